@@ -1,0 +1,643 @@
+Kaolinite-CPMSYNC specification
+===============================
+
+Kaolinite-CPMSYNC (level and top module ``cpm_sync``) acquires a multi-h CPM
+telemetry signal with modulation indices 4/16 and 5/16 at four samples per
+symbol, without a preamble. It takes 12-bit I/Q samples from the down-converter
+at one sample per clock, interpolates them at a fractional interval set by its
+timing loop, raises them to the 16th power and correlates the result with a
+bank of carrier-offset hypotheses (the lanes). A central reduction picks the
+winning lane and derives the index-cycle position, a timing error and a carrier
+error. Two proportional-integral loop filters turn those into the interpolator's
+next fractional interval and a 32-bit carrier correction for the down-converter's
+NCO. Interpolated samples wait 1,048 samples in an SRAM and register delay line
+and leave on the east port tagged with the decisions of the window centered on
+them.
+
+The block is one flat IHP SG13G2 macro with one clock, ``clk``, at 140 MHz
+(7.142 ns). Ports, registers and packets are in the interface specification
+(Kaolinite-CPMSYNC interface, doc/interface.rst). This document gives the
+arithmetic, the pipeline and the physical plan. The reference model in
+``model/`` implements it bit for bit.
+
+Why the 16th power works
+------------------------
+
+Over one symbol the CPM phase moves by a multiple of h times pi. Raised to the
+16th power, a symbol at h = 4/16 moves the phase by a multiple of 4 pi, which
+is no move at all, and a symbol at h = 5/16 moves it by an odd multiple of pi.
+So the 16th power of the signal changes sign once per index cycle (two symbols,
+eight samples) whatever the data, and its mean has period 16 samples. Its
+spectrum has lines at odd multiples of 1/16 cycle per sample around 16 times
+the carrier offset. We use the pair at +1/16 (line A) and -1/16 (line B).
+Their spacing is the index-cycle rate, their mean is 16 times the carrier and
+their phase difference is the timing within the index cycle.
+
+Each index cycle is correlated against ``exp(-j pi g/8)`` (line A) and
+``exp(+j pi g/8)`` (line B), where g = 0 to 7 is the sample's position in the
+cycle. Summing the per-cycle results over cycles needs no sign correction,
+because the factor ``exp(-j pi)`` that the next cycle's phasors carry cancels
+the sign change of the signal.
+
+With a timing offset of tau samples and a 16th-power carrier phase psi, the
+phases of the two lines are ``psi + pi tau/8 + cA`` and ``psi - pi tau/8 + cB``.
+So ``phiA - phiB`` gives tau modulo eight samples, which includes the
+index-cycle position, and ``phiA + phiB`` gives ``2 psi``. The constants cA and
+cB depend on the pulse shape and are absorbed in the reference registers
+``REF_TIMING`` and ``REF_CARRIER``.
+
+Number formats and rounding
+---------------------------
+
+Every requantization in the datapath is round half up followed by saturation
+to the target width:
+
+``rhu(v, s) = floor((v + 2^(s-1)) / 2^s)`` for s >= 1, and ``rhu(v, 0) = v``.
+
+``satN(v)`` clamps v to the N-bit two's complement range. Samples are 12-bit
+two's complement per rail from the west port to the lane mixer. Partial sums
+are 16 bits and window sums 24 bits. Phases are 16-bit fractions of a full
+turn (65,536 = 2 pi). Unless a width is given, intermediate values are exact.
+
+The sample stream and its edges
+-------------------------------
+
+The datapath never stalls. Each clock carries one slot, which holds a sample or
+nothing, and every unit sits a fixed number of edges behind the west port. We
+number edges relative to the acceptance of a beat: edge E0 is the rising edge
+at which the beat is captured by the west pin registers (the AXI transfer
+edge), and stage En is the register loaded n edges later. A register read at
+stage En sees the value held during the cycle that ends at that edge.
+
+A configuration beat accepted at edge w writes its register at edge w+1. A
+sample accepted at edge a therefore uses the new value at stage En exactly
+when ``w <= a + n - 2``. Each configuration field is read at one stage, given
+in the table below, so the model can place every write exactly.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - E0
+     - ``cpm_rx_port``
+     - pin registers, acceptance, sample and configuration split
+   * - E1
+     - ``cpm_farrow``
+     - tap register (shifts on each valid sample)
+   * - E2
+     - ``cpm_farrow``
+     - coefficients V1, V2, index-cycle grid, interval taken at a cycle start
+   * - E3
+     - ``cpm_farrow``
+     - first Horner product, W
+   * - E4
+     - ``cpm_farrow``
+     - second Horner product, rounding, output y
+   * - E5 to E12
+     - ``cpm_power_chain``
+     - four squarings of two stages each
+   * - E13
+     - ``cpm_power_chain``
+     - broadcast register to the lanes
+   * - E14, E15
+     - ``cpm_lane``
+     - lane NCO and mixer (products, then sum and rounding)
+   * - E16, E17
+     - ``cpm_lane``
+     - line products, then sums, rounding and partial sums
+   * - E18
+     - ``cpm_lane``
+     - window update and SRAM write
+   * - E19
+     - ``cpm_reduce``
+     - transport register at the reduction
+   * - E20
+     - ``cpm_reduce``
+     - magnitudes
+   * - E21
+     - ``cpm_reduce``
+     - winner compare and select
+   * - E22 to E27
+     - ``cpm_reduce``
+     - two CORDICs, two iterations per stage
+   * - E28
+     - ``cpm_reduce``
+     - timing and carrier errors, index decision, lock
+   * - E29
+     - ``cpm_loop_filter``
+     - gain products
+   * - E30
+     - ``cpm_loop_filter``
+     - integrators and output registers (``nco_tdata``, next interval)
+
+.. list-table:: Configuration read stages
+   :header-rows: 1
+
+   * - field
+     - read at
+   * - ``SHIFT`` field k (k = 1 to 4)
+     - E(3+2k), carried to the squaring's second stage
+   * - ``LANE_OFFSET``
+     - E14, by the lane NCO
+   * - ``REF_TIMING``, ``REF_CARRIER``, ``LOCK_THRESHOLD``, ``LOCK_COUNT``
+     - E28 of the index-cycle end
+   * - ``KP_TIMING``, ``KI_TIMING``, ``KP_CARRIER``, ``KI_CARRIER``
+     - E29 of the index-cycle end
+
+Interpolator
+------------
+
+``cpm_farrow`` is a piecewise-parabolic Farrow interpolator (alpha = 1/2) on
+each rail. The tap register holds the four newest valid samples, x3 (newest),
+x2, x1 and x0 (oldest), and interpolates between x1 and x2 at the fractional
+interval mu. With M the interval in units of 2^-10:
+
+.. code-block:: text
+
+   V2 = x3 - x2 - x1 + x0                      (E2)
+   V1 = -x3 + 3 x2 - x1 - x0                   (E2)
+   W  = rhu(V1 * 2^10 + V2 * M, 9)             (E3, 17 bits)
+   y  = sat12(rhu(x1 * 2^12 + W * M, 12))      (E4)
+
+W is exact in 17 bits and needs no saturation. The interpolator makes one
+output for each valid input. After reset the first three valid inputs only
+fill the taps and make no output, so output j is made from input sample j+3.
+
+The interval register ``mu`` is 18-bit two's complement in units of 2^-16
+sample and lies in [-8192, 73728), that is [-1/8, 9/8) of a sample. The
+interpolator takes ``M = rhu(mu, 6)`` (12 bits, -128 to 1152). Values outside
+[0, 1) extrapolate slightly with the same polynomial. The margin gives the
+wrap a hysteresis of a quarter sample.
+
+Index-cycle grid
+----------------
+
+Each output gets a position c in its index cycle and a cycle length L of 7, 8
+or 9 samples. The counter starts at c = 0 with L = 8 after reset and advances
+on every output. At each cycle start (c = 0) the interpolator takes the
+pending interval and the pending slip s (-1, 0 or +1) from the timing loop,
+sets ``L = 8 + s`` and clears the pending slip. The output with c = L-1 ends
+the index cycle. Its position in the 16th-power period is
+
+.. list-table:: Grid position g
+   :header-rows: 1
+
+   * - L
+     - g
+   * - 8
+     - g = c
+   * - 9
+     - g = c - 1, and the first output (c = 0) is a repeat of the previous
+       cycle's g = 7 and takes no part in the correlation
+   * - 7
+     - g = c + 1 (position 0 is skipped)
+
+The repeated output of a long cycle is excluded because, after an upward wrap,
+it lies within a quarter sample of the output before it. The symbol strobe
+marks outputs with g = 0 or g = 4 that are not excluded. An excluded output is
+tagged as position g = 7.
+
+Power chain
+-----------
+
+``cpm_power_chain`` squares the complex sample four times. Each squaring
+``cpm_square`` computes, from rails a and b (12 bits),
+
+.. code-block:: text
+
+   P = (a + b) * (a - b)                 (26 bits, exact)
+   R = 2 a b                             (25 bits, exact)
+   a' = sat12(rhu(P, sh))
+   b' = sat12(rhu(R, sh))
+
+where sh is that squaring's field of ``SHIFT`` (0 to 15). The first stage holds
+the pre-adders, the partial products, their reduction with the rounding
+constant ``2^(sh-1)`` as one more row, and the final carry-propagate adder. The
+second stage holds the arithmetic right shift and the saturation. The final
+adder follows the arrival profile of the reduced partial products (least
+significant bits early, middle bits last): ripple carry in the early region,
+carry select with a binary-to-excess-1 converter in the middle, and carry
+lookahead in the top region, after the paper "Optimal Final Carry Propagate
+Adder Design for Parallel Multipliers" (sections IV and V).
+
+The default ``SHIFT`` of 11, 11, 10, 11 suits a constant-envelope input
+magnitude of 1,650 to 1,880 LSB (about -1.8 to -0.7 dBFS), where the chain
+output magnitude lies between 256 and 2,047 and no stage saturates. A level
+error is raised to the 16th power, so the window is only about 1.1 dB wide for
+one setting. For another nominal level A (LSB), choose shifts so that
+``A^16 / 2^(8 s1 + 4 s2 + 2 s3 + s4)`` lies between 256 and 2,047 and no
+intermediate magnitude exceeds 2,047. Full-scale rails (2,047 + j2,047) are
+legal and saturate the first squaring's Q rail.
+
+Lanes
+-----
+
+``LANES`` (3 to 5, default 4) lanes receive the chain output from one
+broadcast register. Lane k tests a 16th-power carrier offset of
+``LANE_OFFSET[k]`` in units of 2^-16 cycle per sample.
+
+Lane NCO and mixer
+~~~~~~~~~~~~~~~~~~
+
+The lane phase theta (16 bits) is 0 after reset. Each valid sample at E14 uses
+the current theta, and theta then advances by ``LANE_OFFSET[k]`` modulo 2^16.
+The table index is ``p = floor(((theta + 128) mod 2^16) / 256)`` (8 bits), and
+with quadrant ``q = p[7:6]`` and ``r = p[5:0]`` the sine and cosine come from
+the 65-entry quarter-wave table T below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - T[r]
+     - T[64-r]
+   * - 1
+     - T[64-r]
+     - -T[r]
+   * - 2
+     - -T[r]
+     - -T[64-r]
+   * - 3
+     - -T[64-r]
+     - T[r]
+
+``T[i] = floor(2047 sin(2 pi i/256) + 0.5)``, i = 0 to 64:
+
+.. code-block:: text
+
+   0 50 100 151 201 251 300 350 399 449 497 546 594 642 690 737
+   783 830 875 920 965 1009 1052 1095 1137 1179 1219 1259 1299 1337 1375 1411
+   1447 1483 1517 1550 1582 1614 1644 1674 1702 1729 1756 1781 1805 1828 1850 1871
+   1891 1910 1927 1944 1959 1973 1986 1997 2008 2017 2025 2032 2037 2041 2045 2046
+   2047
+
+The mixer multiplies by ``exp(-j theta)``:
+
+.. code-block:: text
+
+   mI = sat12(rhu(zI cos + zQ sin, 11))      (products E14, sum E15)
+   mQ = sat12(rhu(zQ cos - zI sin, 11))
+
+Line correlation and partial sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phasor constants are 12-bit fractions of 4,096, ``C[g] = round(4096
+cos(pi g/8))`` and ``S[g] = round(4096 sin(pi g/8))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - g
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - C[g]
+     - 4096
+     - 3784
+     - 2896
+     - 1567
+     - 0
+     - -1567
+     - -2896
+     - -3784
+   * - S[g]
+     - 0
+     - 1567
+     - 2896
+     - 3784
+     - 4096
+     - 3784
+     - 2896
+     - 1567
+
+.. code-block:: text
+
+   aI = sat13(rhu(mI C + mQ S, 12))     line A, m exp(-j pi g/8)
+   aQ = sat13(rhu(mQ C - mI S, 12))
+   bI = sat13(rhu(mI C - mQ S, 12))     line B, m exp(+j pi g/8)
+   bQ = sat13(rhu(mQ C + mI S, 12))
+
+The four products are formed at E16 and the sums at E17. An excluded output
+contributes zero to both lines. The four partial sums (line A and B, I and Q)
+are 16 bits. The first output of a cycle loads them with its terms and every
+later output adds with ``sat16``. When the cycle's last output has been added
+(E17), the partial sums are complete.
+
+Window sums and lane SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps the last 256 partial sums (512 symbols) in its 256x64 SRAM,
+one word per index cycle: line A I, line A Q, line B I and line B Q in bits
+63:48, 47:32, 31:16 and 15:0. The window sums WA and WB (24 bits per rail)
+are updated at E18 of each cycle end:
+
+.. code-block:: text
+
+   if F == 0:        W = P
+   else if F < 256:  W = W + P
+   else:             W = W + P - O
+   F = min(F + 1, 256)
+
+where P is the new partial sum, O the oldest stored one, and F the fill count
+(0 after reset). Since 256 saturated 16-bit values cannot leave 24 bits, W
+needs no saturation. The SRAM address is the cycle count modulo 256. Each
+index cycle the oldest word is read early in the cycle, before the new word is
+written at the same address at the cycle end, so the read never sees the new
+word and the SRAM is never on the loop path. Because the SRAM powers up with
+unknown contents, O is never used until 256 words have been written.
+
+Reduction
+---------
+
+``cpm_reduce`` receives every lane's window sums at E19 after each cycle end.
+
+Magnitudes and winner
+~~~~~~~~~~~~~~~~~~~~~
+
+For each lane and line, ``mag = max(|I|, |Q|) + rhu(min(|I|, |Q|), 1)`` (25
+bits unsigned) and the lane score is ``magA + magB`` (26 bits). The winner is
+the lane with the largest score, the lowest index on a tie (E21).
+
+CORDIC
+~~~~~~
+
+Two CORDICs in vectoring mode take the winner's WA and WB. Each first maps
+its vector into the right half plane (if x < 0, negate x and y and start z at
+32,768, else at 0) and then runs 12 iterations on 26-bit rails, two per stage
+(E22 to E27). Iteration i, with ``d = +1`` when y >= 0 and -1 otherwise:
+
+.. code-block:: text
+
+   x' = x + d rhu(y, i)
+   y' = y - d rhu(x, i)
+   z' = z + d atan[i]          (modulo 2^16)
+
+``atan[i] = round(65536 atan(2^-i) / (2 pi))`` = 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5. The rounding of the shifted rail costs nothing in
+hardware, because ``rhu(y, i) = (y >>> i) + y[i-1]`` and the extra bit is the
+adder's carry in. The phases phiA and phiB are the final z values.
+
+Errors, index decision and lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At E28, modulo 2^16:
+
+.. code-block:: text
+
+   D     = phiA - phiB - REF_TIMING
+   d     = D[15] xor D[14]                 index decision
+   eT    = signed(D[14:0])                 timing error, -16384 to 16383
+   eC    = phiA + phiB - REF_CARRIER       carrier error, signed 16 bits
+
+D covers tau from -4 to +4 samples. The decision d says that the first symbol
+of the index cycle in the block's grid is the h = 5/16 symbol, and eT is the
+remaining timing error of -2 to +2 samples (8,192 per sample).
+
+The lock counter (4 bits) and the previous winner and decision are 0 after
+reset. At each cycle end, with ``score`` the winner's score:
+
+.. code-block:: text
+
+   if score[25:10] >= LOCK_THRESHOLD and winner == previous winner and d == previous d:
+       count = min(count + 1, 15)
+   else:
+       count = 0
+   lock = count >= LOCK_COUNT
+
+Loop filters
+------------
+
+Each ``cpm_loop_filter`` is a proportional-integral filter with a 32-bit
+integrator (0 after reset). Products are formed at E29 and the sums at E30.
+
+Carrier:
+
+.. code-block:: text
+
+   IC        = sat32(IC + eC KI_CARRIER)
+   nco_tdata = sat32(eC KP_CARRIER + IC + LANE_OFFSET[winner] * 2^12)
+
+``nco_tdata`` is the estimated input carrier offset in units of 2^-32 cycle
+per sample, the winner's offset scaled down by 16 plus the filter's
+correction. It leaves on ``nco_tdata`` at E30, once per index cycle.
+
+Timing:
+
+.. code-block:: text
+
+   IT   = sat32(IT + eT KI_TIMING)
+   step = clamp(rhu(eT KP_TIMING + IT, 16), -1024, +1024)
+   mu'  = mu + step
+   if mu' >= 73728:   mu' = mu' - 65536, slip = +1
+   if mu' < -8192:    mu' = mu' + 65536, slip = -1
+
+mu is 32,768 after reset. The result is the pending interval, loaded at E30
+of the cycle end, with the slip made pending beside it. The interpolator takes
+both at its next cycle start. The step cap of 1/64 sample and the quarter-sample
+hysteresis keep two slips at least 16 index cycles apart, so one pending slip
+is never overwritten before it is taken.
+
+Loop latency
+------------
+
+Cycle 0 is the edge that accepts the west sample from which the index cycle's
+last output is interpolated. ``nco_tdata`` and the pending interval are
+loaded at edge 30, so the loop latency is exactly 30 cycles in every case,
+two under the specification's bound of 32. The new interval reaches the
+samples at the next cycle start at E2, for a sample accepted at edge 29 or
+later.
+
+.. list-table:: Loop latency
+   :header-rows: 1
+
+   * - step
+     - edges
+     - cumulative
+   * - Farrow (taps, coefficients, two Horner products with rounding)
+     - 4
+     - 4
+   * - power chain
+     - 8
+     - 12
+   * - broadcast register
+     - 1
+     - 13
+   * - lane mixer
+     - 2
+     - 15
+   * - line correlation and partial sum
+     - 2
+     - 17
+   * - window update
+     - 1
+     - 18
+   * - transport register at the reduction
+     - 1
+     - 19
+   * - magnitudes
+     - 1
+     - 20
+   * - winner compare and select
+     - 1
+     - 21
+   * - CORDIC, 12 iterations at two per stage
+     - 6
+     - 27
+   * - timing and carrier errors
+     - 1
+     - 28
+   * - PI filters, the second stage being the output register
+     - 2
+     - 30
+
+Delay line and tags
+-------------------
+
+``cpm_delay_line`` delays the outputs by 1,048 samples: 1,024 in two
+256x48 SRAMs and 24 in registers. Output pairs (2p, 2p+1) form one 48-bit word
+(even sample in bits 47:24). Words alternate between the two SRAMs, so each is
+read and then rewritten at the same address once every four samples. The
+delay counts samples, not cycles, so a gap at the west port reappears on the
+east side about ten cycles later. Nothing is sent east until 1,048 outputs
+have entered, and an SRAM word is never read before it has been written since
+reset.
+
+Output n leaves the delay line in the slot of output n+1048 and is pushed into
+the east skid FIFO at edge E10 of that slot. It is tagged with:
+
+- its grid position g, strobe and exclusion, regenerated on the east side from
+  a slip FIFO that records the output count and direction of every cycle whose
+  length is not 8;
+- the decision (d and lock) of the latest index cycle whose last output has
+  a count of at most n + 1,024, that is the window whose center is nearest
+  the sample. Before the first decision since reset, d and lock are 0.
+
+The index position bit is ``(g >= 4) xor d``, so 0 marks the h = 4/16 symbol.
+
+Slips are at least 16 cycles (112 outputs) apart and the slip FIFO spans at
+most 1,048 + 24 outputs, so 10 entries suffice and the FIFO has 16. Counts are
+compared modulo 4,096, where "at most n + 1,024" means
+``(n + 1024 - count) mod 4096 < 2048``. A decision leaves E28 24 edges after
+its last output's E4, and the tag stage reads it 24 samples later plus
+five edges, so a decision is always present when its first sample is tagged.
+
+East port and skid FIFO
+-----------------------
+
+The east skid FIFO holds 32 tagged samples. ``rx_tready`` is registered, so
+samples accepted before it falls are still in flight. A sample pushed at edge
+e was accepted at edge e-10. The FIFO count is registered at the east edge and
+``rx_tready`` is registered again at the west edge, so ``rx_tready`` for the
+cycle after edge e+1 is high only when the FIFO held fewer than 20 entries
+after edge e. From a count of 19, at most 12 more samples arrive before the
+low ``rx_tready`` takes effect, so the FIFO never holds more than 31 and never
+overflows. The
+remaining room of 20 entries exceeds a status reply of ``LANES + 4`` beats, so
+the backlog that a reply leaves under sustained traffic never lowers
+``rx_tready``. The next request's gaps drain it.
+
+``det_tready`` drives the load of the ``det_`` output registers directly (load
+when ``det_tvalid`` is low or ``det_tready`` is high). A status reply, once its
+snapshot is taken, goes ahead of the FIFO and is sent as one contiguous packet.
+The cycle-level rules are in the interface specification.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is captured by a pin register and
+then by one register per unit, so a low level sampled at edge r resets every
+unit at edge r+2. Every valid bit, index-cycle marker, counter, FIFO pointer,
+loop state and configuration register is reset. Datapath registers and the
+SRAMs are not. The minimum reset is one cycle (``rst_n`` low at one rising
+edge), because every state that must be cleared is cleared at a single edge,
+clock-gated registers included (each gate's enable contains the reset). After
+``rst_n`` is sampled high at edge q, ``rx_tready`` rises after edge q+2 and
+the first beat can be accepted at edge q+3. Nothing accepted before a reset
+affects any output after it.
+
+Clocks and test
+---------------
+
+There is one clock domain. ``clk`` reaches every register, SRAM and clock
+gate through one balanced tree, with the root brought in from the south pin
+channel. Registers that load once per index cycle (window sums, reduction and
+loop filter state, configuration) sit behind ``cpm_clock_gate`` (an
+``sg13g2_slgcp_1``) whose enable is the load or the local reset and whose test
+enable is ``scan_en``.
+
+Full scan uses mux-D flip-flops (``sg13g2_sdfrbpq_1``) in eight chains,
+``scan_in[i]`` to ``scan_out[i]``, stitched by placement and balanced within
+one flip-flop. The ``shift`` mode runs at 25 MHz (40 ns) with ``scan_en`` held
+at 1. In the ``func`` mode ``scan_en`` is 0. The scan ports are declared in
+the RTL, where ``scan_out`` is tied low until the chains are stitched.
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
+7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
+(0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
+(0.21 ns) and the derate are taken off. The deepest stages are a CORDIC pair
+(two 26-bit carry chains into the sign bit, about 2.35 ns each), the
+squaring's first stage (pre-adder, Booth partial products, four levels of
+carry-save adders and the shaped final adder, about 4.1 ns) and the Farrow's
+second product.
+
+Every input except ``det_tready`` goes straight into a register at the pin and
+every output comes straight from a register at the pin. The west budget of
+4.64 ns on each side leaves about 2.3 ns inside the block for the pin
+register's setup and the wire from the pin. ``det_tready`` has 3.93 ns inside
+the block (7.142 - 3.2 ns, less uncertainty) to reach the load enable of 37
+``det_`` registers and the FIFO read, about 2.4 ns of which remains as slack
+after its buffer tree. The SRAM read path binds. Clock to ``A_DOUT`` is about
+5.2 ns at the slow corner, so every ``A_DOUT`` bit goes straight into a
+register, and the SRAM clock pins may be clocked early within the 0.5 ns of
+input setup slack.
+
+Floorplan
+---------
+
+The starting utilization is the standard-cell area after scan replacement plus
+the SRAM area over the core area, before placement repair and the clock tree
+add cells. The core area is therefore
+
+``(scan-ready cell area + LANES x 93,180.5 um2 + 141,699.8 um2) / 0.47``
+
+and the die is 1.5 to 1 with the long side east-west, the core 10 um inside
+it. The outline is fixed at RTL freeze from the frozen netlist.
+
+- Lane SRAMs (784.48 x 118.78 um) lie along the north and south core edges,
+  two in each row with a 40 um channel, pins toward the center (R0 on the
+  north edge, MX on the south). A row needs 1,630 um of core width.
+- Each lane's logic lies in a band along its SRAM's pin edge.
+- The two delay-line SRAMs (596.48 x 118.78 um) face each other at the east
+  end of the middle band, with the delay line and east port logic between them
+  and the east edge.
+- The middle band runs west to east with the data: west port and Farrow, power
+  chain, then the reduction and loop filters at the center, where all lanes
+  meet.
+- West pins (``rx_``, ``nco_``) and east pins (``det_``) are on horizontal
+  layers, ordered by bus and bit. South pins sit in the channel between the
+  south SRAMs, which leads the clock and reset to the center.
+- Every SRAM has a 20 um halo, and channels between SRAMs carry soft
+  placement blockages.
+- With three lanes the south row holds one SRAM, under the power chain. With
+  five, the fifth stands upright at the east end of the middle band with its
+  pins toward the reduction, the delay-line pair to its west.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
+Metal5 straps across the core and over the SRAMs (which reach the SRAMs'
+vertical Metal4 supply pins) and vertical TopMetal1 straps, which are the
+block's supply pins. TopMetal2 stays with the chip. Static IR drop is at most
+36 mV (3%) per rail, fed where the chip's TopMetal2 grid crosses the TopMetal1
+pins.
