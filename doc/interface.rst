@@ -201,7 +201,7 @@ defaults acquire without any configuration.
    * - 0x08
      - ``LOCK_THRESHOLD``
      - 16
-     - 0x0100
+     - 0x0080
      - compared with the winner's score bits [25:10]
    * - 0x09
      - ``LOCK_COUNT``
@@ -229,7 +229,7 @@ of the gains and references are those of the reference model's package
    * - name
      - default
    * - ``KP_TIMING``
-     - 64
+     - -256
    * - ``KI_TIMING``
      - 0
    * - ``KP_CARRIER``
@@ -237,9 +237,15 @@ of the gains and references are those of the reference model's package
    * - ``KI_CARRIER``
      - 64
    * - ``REF_TIMING``
-     - 0
+     - 16000
    * - ``REF_CARRIER``
      - 0
+
+The timing gain is negative because ``phiA - phiB`` falls as the strobe moves
+late. The timing and reference defaults come from the reference model on a
+clean signal at the nominal level. The carrier gains are not tuned, because
+the carrier loop closes through the down-converter, which the model does not
+contain.
 
 Status requests and replies
 ---------------------------

@@ -35,16 +35,28 @@ their phase difference is the timing within the index cycle.
 
 Each index cycle is correlated against ``exp(-j pi g/8)`` (line A) and
 ``exp(+j pi g/8)`` (line B), where g = 0 to 7 is the sample's position in the
-cycle. Summing the per-cycle results over cycles needs no sign correction,
-because the factor ``exp(-j pi)`` that the next cycle's phasors carry cancels
-the sign change of the signal.
+cycle. The phasors restart at g = 0 in every cycle while the signal changes
+sign, so the window adds the partial sums of even cycles and subtracts those
+of odd cycles (counted from reset). That is the same as running the phasors
+on over the whole 16-sample period.
 
 With a timing offset of tau samples and a 16th-power carrier phase psi, the
-phases of the two lines are ``psi + pi tau/8 + cA`` and ``psi - pi tau/8 + cB``.
-So ``phiA - phiB`` gives tau modulo eight samples, which includes the
-index-cycle position, and ``phiA + phiB`` gives ``2 psi``. The constants cA and
-cB depend on the pulse shape and are absorbed in the reference registers
-``REF_TIMING`` and ``REF_CARRIER``.
+phases of the two lines are ``psi + pi tau/8 + cA`` and ``psi - pi tau/8 + cB``
+for a band-limited 16th power. So ``phiA - phiB`` gives tau modulo eight
+samples, which includes the index-cycle position, and ``phiA + phiB`` gives
+``2 psi``. The constants cA and cB depend on the pulse shape and are absorbed
+in the reference registers ``REF_TIMING`` and ``REF_CARRIER``.
+
+Note that the 16th power of the signal is far wider than the sampling rate of
+four samples per symbol, so the lines at +-1/16 carry aliases of the
+harmonics at +-17/16 and +-15/16. In the reference model, with the
+raised-cosine pulse over three symbols, these dominate: ``phiA - phiB`` moves
+by about 765 degrees per sample of timing offset instead of 45, and the
+timing detector has about two stable points per sample. The loop therefore
+pulls in only from within about 0.2 sample of the true alignment, and the
+index decision is right only then. The winning lane and the carrier error are
+not affected. This is a limit of line-based timing at four samples per symbol,
+and it is listed as open in the README.
 
 Number formats and rounding
 ---------------------------
@@ -223,8 +235,9 @@ lookahead in the top region, after the paper "Optimal Final Carry Propagate
 Adder Design for Parallel Multipliers" (sections IV and V).
 
 The default ``SHIFT`` of 11, 11, 10, 11 suits a constant-envelope input
-magnitude of 1,650 to 1,880 LSB (about -1.8 to -0.7 dBFS), where the chain
-output magnitude lies between 256 and 2,047 and no stage saturates. A level
+magnitude of 1,650 to 1,870 LSB (about -1.9 to -0.8 dBFS), where the chain
+output magnitude lies between 256 and about 2,000 and no stage saturates. At
+1,880 the fourth squaring already saturates. A level
 error is raised to the 16th power, so the window is only about 1.1 dB wide for
 one setting. For another nominal level A (LSB), choose shifts so that
 ``A^16 / 2^(8 s1 + 4 s2 + 2 s3 + s4)`` lies between 256 and 2,047 and no
@@ -343,13 +356,16 @@ are updated at E18 of each cycle end:
 
 .. code-block:: text
 
-   if F == 0:        W = P
-   else if F < 256:  W = W + P
-   else:             W = W + P - O
+   s = -1 if the cycle count is odd, else +1
+   if F == 0:        W = s P
+   else if F < 256:  W = W + s P
+   else:             W = W + s (P - O)
    F = min(F + 1, 256)
 
-where P is the new partial sum, O the oldest stored one, and F the fill count
-(0 after reset). Since 256 saturated 16-bit values cannot leave 24 bits, W
+where P is the new partial sum, O the oldest stored one, F the fill count
+(0 after reset) and the cycle count is that of the ending cycle, 0 for the
+first cycle after reset. The oldest word was written 256 cycles before, an
+even number, so it has the same sign. The SRAM stores P unsigned by s. Since 256 saturated 16-bit values cannot leave 24 bits, W
 needs no saturation. The SRAM address is the cycle count modulo 256. Each
 index cycle the oldest word is read early in the cycle, before the new word is
 written at the same address at the cycle end, so the read never sees the new

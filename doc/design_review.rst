@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each finding below was shown with a
+failing case. The table keeps the case, its severity, the fix now in the
+specification and the bench run or flow run that covers it. Bench runs are
+named by their case (``+case=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - With ``det_tready`` registered at the pin, the block learns of a
+       transfer one edge late. Ready going 1, 0, 1, 1 under valid drops one
+       beat and repeats the next.
+     - high
+     - ``det_tready`` drives the ``det_`` register load and the FIFO read
+       directly. Only the FIFO count is registered.
+     - ``backpressure``, and the ``det_tready`` path in the sign-off timing
+       report
+   * - R2
+     - The running window sum keeps its power-up value for ever, the Farrow's
+       first outputs use pre-reset taps, and NCO phases and counters start
+       anywhere, so nothing is bit-exact after reset.
+     - high
+     - The first window update loads the new partial sum, the Farrow makes no
+       output until three new samples are in, and NCO phases, counters and
+       valid bits are reset.
+     - ``reset_traffic``, gate-level runs from random starts, the four-state
+       reset simulation
+   * - R3
+     - Clock-gated registers never see the synchronous clear, because their
+       gates stay shut in reset.
+     - high
+     - Every gate's enable contains the local reset.
+     - ``reset_idle``, the four-state reset simulation
+   * - R4
+     - A one-beat request makes one gap, but the reply has several beats, so
+       the rest of it stalls the west port under sustained traffic.
+     - high
+     - A request has exactly ``LANES + 4`` beats, the reply is one snapshot,
+       and wrong-length or overlapping requests are ignored.
+     - ``status``, ``workload`` (``samples_per_cycle`` stays 1.0)
+   * - R5
+     - Samples leave the 1,024-sample delay before the decision of the window
+       centered on them exists.
+     - medium
+     - 24 more samples of register delay, and decisions are paired with
+       samples by output count.
+     - every run compares every tag bit
+   * - R6
+     - A sample slip is lost in the delay line, so later strobes and index
+       tags are one sample off.
+     - high
+     - A slip FIFO beside the delay line regenerates the grid on the east
+       side.
+     - ``slips``
+   * - R7
+     - With a fixed scale the power chain works over about 4 dB of input
+       level, because a level error is raised to the 16th power.
+     - medium
+     - Each squaring's shift is a configuration field, and the accepted level
+       window is stated for the default.
+     - ``levels``
+   * - R8
+     - Three CORDIC iterations do not fit one stage at the slow corner.
+     - high
+     - Two iterations a stage, winner select in its own stage. The loop is
+       30 cycles.
+     - placed timing of the reduction, ``FIGURE loop_latency_cycles``
+   * - R9
+     - The floorplan held only four lanes.
+     - medium
+     - Three- and five-lane arrangements, SRAMs placed by query from
+       ``LANES``.
+     - the CI floorplan check
+   * - R10
+     - The outline left out the area that scan adds and assumed four lanes,
+       so the start would be near 50.7%.
+     - medium
+     - The core is sized from the scan-ready cell area and ``LANES``.
+     - the CI floorplan check of starting utilization
+   * - R11
+     - With the step capped alone, an interval hovering at its wrap slips in
+       alternate directions every index cycle and overflows a slip FIFO sized
+       from the step.
+     - high
+     - The interval runs from -1/8 to 9/8 of a sample, a quarter sample of
+       hysteresis, so slips are at least 16 index cycles apart and 16 entries
+       always suffice.
+     - ``slips`` (a noisy loop at the wrap)
+   * - R12
+     - Valid and index-cycle-end bits were not reset, so a sample in flight
+       across a short reset reached the window after it.
+     - high
+     - Every valid and index-cycle marker is reset at the same edge, and the
+       one-cycle minimum reset covers the reset tree.
+     - ``reset_traffic``
+   * - R13
+     - A status reply comes about 30 cycles after the gaps its request made,
+       so a skid FIFO sized for samples in flight alone lowers ``rx_tready``
+       under full-rate traffic.
+     - high
+     - ``rx_tready`` falls at 20 of 32 entries, which leaves more room than a
+       reply of up to nine beats.
+     - ``status``, ``workload``
+   * - R14
+     - Expected outputs written before simulation cannot follow pauses caused
+       by the block's own backpressure, and a configuration write reaches
+       samples already in the pipeline.
+     - medium
+     - Every effect is given to the edge (configuration read stages, interval
+       at cycle starts), and the model simulates the ports cycle by cycle,
+       with the same gaps and ``det_tready`` pattern that the bench drives.
+     - ``gaps``, ``backpressure``, ``config``
+
+Checked and found sound
+-----------------------
+
+The SRAM area and pin edges, the west port budget (about 2.3 ns inside) and
+the registered west handshake, the SRAM read path with ``A_DOUT`` registered
+at the pin, the window-sum and partial-sum widths, the single-port SRAM access
+rates, two stages for each squaring, the pin counts (61 west, 36 east, 19
+south) and a static IR drop of a few millivolts at an estimated 40 to 50 mW.

@@ -1,0 +1,268 @@
+// Reduction of the lane windows to a winner, two phases and the loop errors
+//
+// At every index-cycle end we take all lanes' window sums (E19), form the
+// magnitudes and lane scores (E20), pick the highest score with the lowest
+// index on a tie and route its two windows to the CORDICs (E21). From the two
+// phases we derive the timing and carrier errors, the index decision and the
+// lock state (E28). Each bank loads once per event behind its own clock gate.
+module cpm_reduce #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   window_valid,
+  input  logic [LANES-1:0][23:0] window_a_i,
+  input  logic [LANES-1:0][23:0] window_a_q,
+  input  logic [LANES-1:0][23:0] window_b_i,
+  input  logic [LANES-1:0][23:0] window_b_q,
+
+  input  logic [LANES-1:0][15:0] lane_offset,
+  input  logic [15:0]            ref_timing,
+  input  logic [15:0]            ref_carrier,
+  input  logic [15:0]            lock_threshold,
+  input  logic [3:0]             lock_count,
+
+  output logic                   event19_valid,
+
+  output logic                   event20_valid,
+  output logic [LANES-1:0][24:0] magnitude_a,
+  output logic [LANES-1:0][24:0] magnitude_b,
+
+  output logic                   event27_valid,
+  output logic [15:0]            phase_a,
+  output logic [15:0]            phase_b,
+
+  output logic                   event28_valid,
+  output logic [15:0]            timing_error,
+  output logic [15:0]            carrier_error,
+  output logic                   decision,
+  output logic                   lock,
+  output logic [3:0]             lock_counter,
+  output logic [2:0]             winner,
+  output logic [15:0]            winner_offset,
+  output logic [15:0]            cycle_count
+);
+
+  // mag = max(|I|, |Q|) + rhu(min(|I|, |Q|), 1)
+  function automatic logic [24:0] magnitude(logic [23:0] real_part, logic [23:0] imaginary_part);
+    logic [23:0] real_size;
+    logic [23:0] imaginary_size;
+    logic [23:0] larger;
+    logic [23:0] smaller;
+    real_size = real_part[23] ? -real_part : real_part;
+    imaginary_size = imaginary_part[23] ? -imaginary_part : imaginary_part;
+    larger = (real_size >= imaginary_size) ? real_size : imaginary_size;
+    smaller = (real_size >= imaginary_size) ? imaginary_size : real_size;
+    return 25'(larger) + 25'(smaller[23:1]) + 25'(smaller[0]);
+  endfunction
+
+  // Event valid chain, E19 to E28
+  logic [9:0] event_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 10'd0;
+    end else begin
+      event_valid <= {event_valid[8:0], window_valid};
+    end
+  end
+
+  assign event19_valid = event_valid[0];
+  assign event20_valid = event_valid[1];
+  assign event27_valid = event_valid[8];
+  assign event28_valid = event_valid[9];
+
+  // E19 transport registers
+  logic                   transport_clk;
+  logic [LANES-1:0][23:0] transport_a_i;
+  logic [LANES-1:0][23:0] transport_a_q;
+  logic [LANES-1:0][23:0] transport_b_i;
+  logic [LANES-1:0][23:0] transport_b_q;
+
+  cpm_clock_gate u_transport_gate (
+    .clk        (clk),
+    .enable     (window_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    transport_a_i <= window_a_i;
+    transport_a_q <= window_a_q;
+    transport_b_i <= window_b_i;
+    transport_b_q <= window_b_q;
+  end
+
+  // E20 magnitudes and scores
+  logic                   magnitude_clk;
+  logic [LANES-1:0][25:0] score;
+
+  cpm_clock_gate u_magnitude_gate (
+    .clk        (clk),
+    .enable     (event19_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (magnitude_clk)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
+    logic [24:0] line_a;
+    logic [24:0] line_b;
+
+    assign line_a = magnitude(transport_a_i[lane], transport_a_q[lane]);
+    assign line_b = magnitude(transport_b_i[lane], transport_b_q[lane]);
+
+    always_ff @(posedge magnitude_clk) begin
+      magnitude_a[lane] <= line_a;
+      magnitude_b[lane] <= line_b;
+      score[lane] <= 26'(line_a) + 26'(line_b);
+    end
+  end
+
+  // E21 winner compare, all pairs
+  logic [LANES-1:0]       beats_all;
+  logic [LANES-1:0][15:0] score_high;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
+    logic [LANES-1:0] beats;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other < lane) begin : g_lower
+        assign beats[other] = score[lane] > score[other];
+      end else if (other > lane) begin : g_higher
+        assign beats[other] = score[lane] >= score[other];
+      end else begin : g_self
+        assign beats[other] = 1'b1;
+      end
+    end
+
+    assign beats_all[lane] = &beats;
+    assign score_high[lane] = score[lane][25:10];
+  end
+
+  // E21 winner select
+  //
+  // The winner, its offset and its score are only read again at E28. Events
+  // are at least seven edges apart (an index cycle has at least seven
+  // outputs), so this bank still holds them then and they are not piped.
+  logic        select_clk;
+  logic [23:0] next_a_i;
+  logic [23:0] next_a_q;
+  logic [23:0] next_b_i;
+  logic [23:0] next_b_q;
+  logic [15:0] next_offset;
+  logic [15:0] next_score;
+  logic [2:0]  next_winner;
+  logic [23:0] select_a_i;
+  logic [23:0] select_a_q;
+  logic [23:0] select_b_i;
+  logic [23:0] select_b_q;
+  logic [15:0] select_offset;
+  logic [15:0] select_score;
+  logic [2:0]  select_winner;
+
+  always_comb begin
+    next_a_i = 24'd0;
+    next_a_q = 24'd0;
+    next_b_i = 24'd0;
+    next_b_q = 24'd0;
+    next_offset = 16'd0;
+    next_score = 16'd0;
+    next_winner = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_a_i = next_a_i | (transport_a_i[lane] & {24{beats_all[lane]}});
+      next_a_q = next_a_q | (transport_a_q[lane] & {24{beats_all[lane]}});
+      next_b_i = next_b_i | (transport_b_i[lane] & {24{beats_all[lane]}});
+      next_b_q = next_b_q | (transport_b_q[lane] & {24{beats_all[lane]}});
+      next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
+      next_score = next_score | (score_high[lane] & {16{beats_all[lane]}});
+      next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
+    end
+  end
+
+  cpm_clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (event20_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_a_i <= next_a_i;
+    select_a_q <= next_a_q;
+    select_b_i <= next_b_i;
+    select_b_q <= next_b_q;
+    select_offset <= next_offset;
+    select_score <= next_score;
+    select_winner <= next_winner;
+  end
+
+  // E22 to E27 phases
+  cpm_cordic u_cordic_a (
+    .clk  (clk),
+    .in_x (select_a_i),
+    .in_y (select_a_q),
+    .phase(phase_a)
+  );
+
+  cpm_cordic u_cordic_b (
+    .clk  (clk),
+    .in_x (select_b_i),
+    .in_y (select_b_q),
+    .phase(phase_b)
+  );
+
+  // E28 errors, decision and lock
+  logic        error_clk;
+  logic [15:0] difference;
+  logic [15:0] sum;
+  logic        next_decision;
+  logic        stable;
+  logic [3:0]  next_counter;
+
+  assign difference = phase_a - phase_b - ref_timing;
+  assign sum = phase_a + phase_b - ref_carrier;
+  assign next_decision = difference[15] ^ difference[14];
+  assign stable = (select_score >= lock_threshold) && (select_winner == winner) && (next_decision == decision);
+
+  always_comb begin
+    if (!stable) begin
+      next_counter = 4'd0;
+    end else if (lock_counter == 4'd15) begin
+      next_counter = 4'd15;
+    end else begin
+      next_counter = lock_counter + 4'd1;
+    end
+  end
+
+  cpm_clock_gate u_error_gate (
+    .clk        (clk),
+    .enable     (event27_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    timing_error <= {difference[14], difference[14:0]};
+    carrier_error <= sum;
+    winner_offset <= select_offset;
+  end
+
+  always_ff @(posedge error_clk) begin
+    if (!rst_n) begin
+      decision <= 1'b0;
+      lock <= 1'b0;
+      lock_counter <= 4'd0;
+      winner <= 3'd0;
+      cycle_count <= 16'd0;
+    end else begin
+      decision <= next_decision;
+      lock <= next_counter >= lock_count;
+      lock_counter <= next_counter;
+      winner <= select_winner;
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+endmodule
