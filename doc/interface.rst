@@ -253,7 +253,11 @@ Status requests and replies
 A configuration packet whose first beat has address 0x80 is a status request.
 It writes nothing. It is honoured when it has exactly S = ``LANES`` + 4 beats
 and no reply is pending, and ignored otherwise. A packet's first beat is the
-first configuration beat after reset or after a beat with ``rx_tlast`` high.
+first configuration beat after reset or after a beat with ``rx_tlast`` high. A beat with address 0x80 inside
+an ordinary packet is ignored, and every beat of a status request writes
+nothing, whatever its address. A request is judged against the pending flag
+after edge w, so a reply whose last beat is transferred at edge w frees a
+request whose last beat is accepted at that edge.
 
 A request whose last beat is accepted at edge w makes a reply pending from
 edge w+1 until its last beat is transferred on the east port. The reply is a
@@ -291,7 +295,7 @@ sample stream, a reply under sustained traffic costs no west throughput.
      - index cycles ended since reset, this one included, modulo 2^16
    * - 1 + k
      - [31:16], [15:0]
-     - lane k: ``sat16(rhu(magA, 9))`` and ``sat16(rhu(magB, 9))``
+     - lane k: ``sat16(rhu(magA, 9))`` and ``sat16(rhu(magB, 9))``, from E20 of that cycle end
    * - LANES + 1
      - [31:0]
      - ``nco_tdata`` of that cycle end
@@ -371,8 +375,9 @@ A low ``rst_n`` sampled at edge r resets the block at edge r+2, and the block
 stays in reset while ``rst_n`` is low. The minimum reset is one cycle.
 ``rx_tready``, ``nco_tvalid`` and ``det_tvalid`` are low from edge r+2. After
 ``rst_n`` is sampled high at edge q, ``rx_tready`` rises after edge q+2, so a
-beat offered at once is accepted at edge q+3. A beat accepted between edges r
-and r+2 is dropped. Nothing accepted before the reset affects any later output.
+beat offered at once is accepted at edge q+3. A beat accepted at
+edge r, r+1 or r+2 is dropped, and an east transfer at edge r+2 still takes
+place. Nothing accepted before the reset affects any later output.
 
 After reset, the configuration registers hold their defaults, the loops are
 cleared (both integrators 0, mu 32,768, no slip pending), the lane NCO phases,

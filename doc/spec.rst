@@ -152,7 +152,8 @@ in the table below, so the model can place every write exactly.
    * - ``SHIFT`` field k (k = 1 to 4)
      - E(3+2k), carried to the squaring's second stage
    * - ``LANE_OFFSET``
-     - E14, by the lane NCO
+     - E14, by the lane NCO, and E21 of the index-cycle end for the winner's
+       offset in ``nco_tdata``
    * - ``REF_TIMING``, ``REF_CARRIER``, ``LOCK_THRESHOLD``, ``LOCK_COUNT``
      - E28 of the index-cycle end
    * - ``KP_TIMING``, ``KI_TIMING``, ``KP_CARRIER``, ``KI_CARRIER``
@@ -206,7 +207,7 @@ the index cycle. Its position in the 16th-power period is
    * - 7
      - g = c + 1 (position 0 is skipped)
 
-The repeated output of a long cycle is excluded because, after an upward wrap,
+An excluded output still advances the lane NCO phase. The repeated output of a long cycle is excluded because, after an upward wrap,
 it lies within a quarter sample of the output before it. The symbol strobe
 marks outputs with g = 0 or g = 4 that are not excluded. An excluded output is
 tagged as position g = 7.
@@ -237,7 +238,7 @@ Adder Design for Parallel Multipliers" (sections IV and V).
 The default ``SHIFT`` of 11, 11, 10, 11 suits a constant-envelope input
 magnitude of 1,650 to 1,870 LSB (about -1.9 to -0.8 dBFS), where the chain
 output magnitude lies between 256 and about 2,000 and no stage saturates. At
-1,880 the fourth squaring already saturates. A level
+1,880 the third squaring already saturates (2,067 is clamped to 2,047). A level
 error is raised to the 16th power, so the window is only about 1.1 dB wide for
 one setting. For another nominal level A (LSB), choose shifts so that
 ``A^16 / 2^(8 s1 + 4 s2 + 2 s3 + s4)`` lies between 256 and 2,047 and no
@@ -457,8 +458,11 @@ Timing:
    if mu' >= 73728:   mu' = mu' - 65536, slip = +1
    if mu' < -8192:    mu' = mu' + 65536, slip = -1
 
-mu is 32,768 after reset. The result is the pending interval, loaded at E30
-of the cycle end, with the slip made pending beside it. The interpolator takes
+mu is 32,768 after reset and is the pending interval, not the one in use.
+The result is the new pending interval, loaded at E30 of the cycle end, with
+the slip made pending beside it. A later E30 without a wrap leaves a pending
+slip alone, and only a cycle start takes it. When an E30 and a cycle start's
+E2 fall on the same edge, the cycle start takes the old pending values. The interpolator takes
 both at its next cycle start. The step cap of 1/64 sample and the quarter-sample
 hysteresis keep two slips at least 16 index cycles apart, so one pending slip
 is never overwritten before it is taken.

@@ -1,0 +1,635 @@
+// Top-level testbench for cpm_sync, driven and checked from tests/cases/<name>/
+
+module cpm_sync_tb;
+
+  // The bench cannot override or read LANES, so this must equal the default of cpm_sync.
+  localparam int LANES = 4;
+  localparam int STATUS_BEATS = LANES + 4;
+  localparam int DELAY_OUTPUTS = 1048;
+  localparam int FIRST_OUTPUT_SAMPLE = 3;
+  localparam int LOOP_LATENCY = 30;
+  localparam int MAX_DETAILED = 10;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [23:0] rx_tdata = '0;
+  logic        rx_tuser = 1'b0;
+  logic        rx_tlast = 1'b0;
+  logic        rx_tvalid = 1'b0;
+  wire         rx_tready;
+  wire  [31:0] nco_tdata;
+  wire         nco_tvalid;
+  wire  [31:0] det_tdata;
+  wire         det_tuser;
+  wire         det_tlast;
+  wire         det_tvalid;
+  logic        det_tready = 1'b1;
+  logic        scan_en = 1'b0;
+  logic  [7:0] scan_in = '0;
+  wire   [7:0] scan_out;
+
+  cpm_sync dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rx_tdata   (rx_tdata),
+    .rx_tuser   (rx_tuser),
+    .rx_tlast   (rx_tlast),
+    .rx_tvalid  (rx_tvalid),
+    .rx_tready  (rx_tready),
+    .nco_tdata  (nco_tdata),
+    .nco_tvalid (nco_tvalid),
+    .det_tdata  (det_tdata),
+    .det_tuser  (det_tuser),
+    .det_tlast  (det_tlast),
+    .det_tvalid (det_tvalid),
+    .det_tready (det_tready),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Case contents
+  string       case_name;
+  string       case_dir;
+  real         period_ns = 7.142;
+  int          cycles = -1;
+  int          workload = -1;
+
+  int          reset_start[$];
+  int          reset_length[$];
+
+  int          beat_gap[$];
+  bit          beat_user[$];
+  bit          beat_last[$];
+  logic [23:0] beat_data[$];
+
+  bit          ready_value[$];
+  int          ready_end[$];
+
+  int          det_edge[$];
+  bit          det_user[$];
+  bit          det_last[$];
+  logic [31:0] det_data[$];
+
+  int          nco_edge[$];
+  logic [31:0] nco_data[$];
+  int          nco_sample[$];
+
+  // Errors
+  int          error_count = 0;
+  string       first_error = "";
+
+  function automatic void report_error(int at_edge, string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = $sformatf("edge %0d: %s", at_edge, text);
+    if (error_count <= MAX_DETAILED)
+      $display("ERROR edge %0d: %s", at_edge, text);
+  endfunction
+
+  // The caller must not go on after $finish, because Verilator ends the run only when it waits.
+  task automatic abort_run(string reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+    wait (1'b0);
+  endtask
+
+  // Case loading
+  function automatic int open_case_file(string file_name);
+    int descriptor;
+    descriptor = $fopen({case_dir, "/", file_name}, "r");
+    return descriptor;
+  endfunction
+
+  task automatic load_run_file();
+    int    descriptor;
+    int    count;
+    int    value;
+    string key;
+    descriptor = open_case_file("run.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/run.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%s %d\n", key, value);
+      if (count == -1) break;
+      if (count != 2) abort_run("unparsed line in run.txt");
+      if (key == "CYCLES") cycles = value;
+      else if (key == "WORKLOAD") workload = value;
+      else abort_run({"unknown key ", key, " in run.txt"});
+    end
+    $fclose(descriptor);
+    if (cycles < 0 || workload < 0) abort_run("run.txt lacks CYCLES or WORKLOAD");
+  endtask
+
+  task automatic load_reset_file();
+    int descriptor;
+    int count;
+    int start;
+    int length;
+    descriptor = open_case_file("reset.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/reset.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%d %d\n", start, length);
+      if (count != 2) abort_run("reset.txt is not terminated by -1 0");
+      if (start < 0) break;
+      reset_start.push_back(start);
+      reset_length.push_back(length);
+    end
+    $fclose(descriptor);
+    if (reset_start.size() == 0 || reset_start[0] != 0 || reset_length[0] < 1)
+      abort_run("reset.txt does not begin with the initial reset at edge 0");
+  endtask
+
+  task automatic load_beats_file();
+    int          descriptor;
+    int          count;
+    int          gap;
+    int          user;
+    int          last;
+    logic [23:0] data;
+    descriptor = open_case_file("beats.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/beats.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%d %d %d %h\n", gap, user, last, data);
+      if (count != 4) abort_run($sformatf("unparsed line %0d in beats.txt", beat_gap.size() + 1));
+      if (gap < 0) break;
+      beat_gap.push_back(gap);
+      beat_user.push_back(user[0]);
+      beat_last.push_back(last[0]);
+      beat_data.push_back(data);
+    end
+    $fclose(descriptor);
+  endtask
+
+  task automatic load_ready_file();
+    int descriptor;
+    int count;
+    int value;
+    int length;
+    int total = 0;
+    descriptor = open_case_file("ready.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/ready.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%d %d\n", value, length);
+      if (count != 2) abort_run("ready.txt is not terminated by -1 0");
+      if (value < 0) break;
+      total += length;
+      ready_value.push_back(value[0]);
+      ready_end.push_back(total);
+    end
+    $fclose(descriptor);
+  endtask
+
+  task automatic load_det_file();
+    int          descriptor;
+    int          count;
+    int          at_edge;
+    int          user;
+    int          last;
+    logic [31:0] data;
+    descriptor = open_case_file("det.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/det.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%d %d %d %h\n", at_edge, user, last, data);
+      if (count != 4) abort_run($sformatf("unparsed line %0d in det.txt", det_edge.size() + 1));
+      if (at_edge < 0) break;
+      det_edge.push_back(at_edge);
+      det_user.push_back(user[0]);
+      det_last.push_back(last[0]);
+      det_data.push_back(data);
+    end
+    $fclose(descriptor);
+  endtask
+
+  task automatic load_nco_file();
+    int          descriptor;
+    int          count;
+    int          at_edge;
+    int          sample;
+    logic [31:0] data;
+    descriptor = open_case_file("nco.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/nco.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%d %h %d\n", at_edge, data, sample);
+      if (count != 3) abort_run($sformatf("unparsed line %0d in nco.txt", nco_edge.size() + 1));
+      if (at_edge < 0) break;
+      nco_edge.push_back(at_edge);
+      nco_data.push_back(data);
+      nco_sample.push_back(sample);
+    end
+    $fclose(descriptor);
+  endtask
+
+  task automatic load_case();
+    if (!$value$plusargs("case=%s", case_name)) abort_run("no +case=<name> given");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) abort_run("bad +period_ns");
+    case_dir = {"tests/cases/", case_name};
+    load_run_file();
+    load_reset_file();
+    load_beats_file();
+    load_ready_file();
+    load_det_file();
+    load_nco_file();
+    $display("case %s: %0d cycles, %0d resets, %0d beats, %0d det_ beats, %0d NCO beats, period %.3f ns",
+             case_name, cycles, reset_start.size(), beat_gap.size(), det_edge.size(),
+             nco_edge.size(), period_ns);
+  endtask
+
+  // Bench state, all of it valid for the edge in edge_now
+  int         edge_now = 0;
+  localparam int CHECK_FROM = 3;
+  bit         checking = 1'b0;
+  bit   [7:0] reset_history = '0;
+  bit         forced_low = 1'b0;
+  bit         ready_due = 1'b0;
+  bit         east_never_stalled = 1'b0;
+
+  int         beat_position = 0;
+  int         beat_reference = 0;
+  int         ready_position = 0;
+
+  int         accepted_beats = 0;
+  int         first_accept = -1;
+  int         last_accept = -1;
+  int         sample_edge[$];
+  int         sample_at_edge[int];
+  int         reset_base = 0;
+
+  int         det_position = 0;
+  int         nco_position = 0;
+  int         extra_det = 0;
+  int         extra_nco = 0;
+  int         loop_latency = -1;
+
+  int         nco_seen_edge[$];
+  logic [31:0] nco_seen_data[$];
+  int         previous_cycle_sample = -1;
+  int         previous_nco_edge = -100;
+  int         cycle_number = 0;
+  int         previous_slip_cycle = -100;
+
+  int         east_samples = 0;
+  int         status_beat = 0;
+  int         status_cycle = 0;
+
+  bit         packet_start = 1'b1;
+  bit         packet_is_request = 1'b0;
+  int         packet_length = 0;
+  bit         reply_tracking = 1'b1;
+  bit         reply_pending = 1'b0;
+  int         request_edge = 0;
+  int         ignored_request_edge = -100;
+
+  // Input drive for one edge
+  task automatic drive_inputs(int at_edge);
+    bit level = 1'b1;
+
+    foreach (reset_start[i])
+      if (at_edge >= reset_start[i] && at_edge < reset_start[i] + reset_length[i])
+        level = 1'b0;
+    rst_n = level;
+    reset_history = {reset_history[6:0], level};
+
+    // The block resets at edge r+2, so its outputs are low from the sample at r+3.
+    checking = at_edge >= CHECK_FROM;
+    forced_low = checking && !reset_history[3];
+    ready_due = checking && at_edge >= 4 && reset_history[3] && !reset_history[4];
+
+    while (ready_position < ready_end.size() && at_edge >= ready_end[ready_position])
+      ready_position++;
+    det_tready = ready_position < ready_end.size() ? ready_value[ready_position] : 1'b1;
+
+    if (beat_position < beat_gap.size() &&
+        at_edge > beat_reference + beat_gap[beat_position]) begin
+      rx_tvalid = 1'b1;
+      rx_tuser  = beat_user[beat_position];
+      rx_tlast  = beat_last[beat_position];
+      rx_tdata  = beat_data[beat_position];
+    end else begin
+      rx_tvalid = 1'b0;
+      rx_tuser  = 1'b0;
+      rx_tlast  = 1'b0;
+      rx_tdata  = '0;
+    end
+  endtask
+
+  // Reset cut
+  function automatic void reset_bench_state();
+    reset_base = sample_edge.size();
+    nco_seen_edge.delete();
+    nco_seen_data.delete();
+    previous_cycle_sample = -1;
+    cycle_number = 0;
+    previous_slip_cycle = -100;
+    east_samples = 0;
+    status_beat = 0;
+    packet_start = 1'b1;
+    packet_is_request = 1'b0;
+    packet_length = 0;
+    reply_tracking = 1'b1;
+    reply_pending = 1'b0;
+    ignored_request_edge = -100;
+    east_never_stalled = 1'b1;
+  endfunction
+
+  // West acceptance
+  function automatic void parse_configuration(int at_edge);
+    if (packet_start) begin
+      packet_is_request = rx_tdata[23:16] == 8'h80;
+      packet_length = 1;
+    end else begin
+      packet_length++;
+    end
+    packet_start = rx_tlast;
+
+    if (rx_tlast && packet_is_request && packet_length == STATUS_BEATS) begin
+      if (!reply_pending) begin
+        reply_pending = 1'b1;
+        request_edge = at_edge;
+      end else begin
+        ignored_request_edge = at_edge;
+      end
+    end
+  endfunction
+
+  function automatic void accept_beat(int at_edge);
+    accepted_beats++;
+    if (first_accept < 0) first_accept = at_edge;
+    last_accept = at_edge;
+
+    if (!rx_tuser) begin
+      sample_at_edge[at_edge] = sample_edge.size();
+      sample_edge.push_back(at_edge);
+    end else begin
+      parse_configuration(at_edge);
+    end
+
+    beat_position++;
+    beat_reference = at_edge;
+  endfunction
+
+  // East transfers
+  function automatic void check_status_beat(int at_edge);
+    bit last_expected = status_beat == STATUS_BEATS - 1;
+    int snapshot;
+
+    if (status_beat == 0) begin
+      status_cycle = int'(det_tdata[15:0]);
+      if (det_tdata[31:28] != 4'(LANES))
+        report_error(at_edge, $sformatf("status beat 0 gives LANES %0d", det_tdata[31:28]));
+      if (det_tdata[27:24] >= 4'(LANES))
+        report_error(at_edge, $sformatf("status beat 0 gives winner lane %0d", det_tdata[27:24]));
+      if (det_tdata[17:16] != 2'b00)
+        report_error(at_edge, "status beat 0 has bits 17:16 set");
+      if (status_cycle < 1 || status_cycle > nco_seen_edge.size())
+        report_error(at_edge, $sformatf("status reply of cycle end %0d, but %0d NCO beats since reset",
+                                        status_cycle, nco_seen_edge.size()));
+      else if (at_edge < nco_seen_edge[status_cycle - 1] + 2)
+        report_error(at_edge, $sformatf("status reply leaves before its cycle end's NCO beat (edge %0d) allows",
+                                        nco_seen_edge[status_cycle - 1]));
+
+      // The snapshot is the first cycle end with E19 at or after w+2, that is an NCO beat at w+14 or later.
+      if (reply_tracking && !reply_pending) begin
+        report_error(at_edge, "status reply without an honoured request");
+      end else if (reply_tracking) begin
+        snapshot = -1;
+        foreach (nco_seen_edge[i])
+          if (snapshot < 0 && nco_seen_edge[i] >= request_edge + 14)
+            snapshot = i + 1;
+        if (snapshot != status_cycle)
+          report_error(at_edge, $sformatf("status reply of cycle end %0d for the request at edge %0d, expected %0d",
+                                          status_cycle, request_edge, snapshot));
+      end
+    end else if (status_beat <= LANES) begin
+      if (det_tdata[31] || det_tdata[15])
+        report_error(at_edge, $sformatf("status beat %0d magnitude above 32767: %08h", status_beat, det_tdata));
+    end else if (status_beat == LANES + 1) begin
+      if (status_cycle >= 1 && status_cycle <= nco_seen_data.size() &&
+          det_tdata != nco_seen_data[status_cycle - 1])
+        report_error(at_edge, $sformatf("status beat %0d is %08h, but the NCO beat of cycle end %0d was %08h",
+                                        status_beat, det_tdata, status_cycle, nco_seen_data[status_cycle - 1]));
+    end else if (status_beat == LANES + 2) begin
+      if ($signed(det_tdata) < -8192 || $signed(det_tdata) >= 73728)
+        report_error(at_edge, $sformatf("status beat %0d gives mu %0d", status_beat, $signed(det_tdata)));
+    end
+
+    if (det_tlast != last_expected)
+      report_error(at_edge, $sformatf("status beat %0d has tlast %0d", status_beat, det_tlast));
+
+    if (det_tlast || last_expected) begin
+      status_beat = 0;
+      if (reply_tracking && ignored_request_edge == at_edge - 1) begin
+        // A request that ends one edge before the reply does is neither surely pending nor surely not.
+        reply_tracking = 1'b0;
+        $display("note: edge %0d: request at edge %0d meets the end of a reply, reply tracking off until reset",
+                 at_edge, ignored_request_edge);
+      end
+      reply_pending = 1'b0;
+    end else begin
+      status_beat++;
+    end
+  endfunction
+
+  function automatic void check_sample_beat(int at_edge);
+    int slot_sample = reset_base + east_samples + DELAY_OUTPUTS + FIRST_OUTPUT_SAMPLE;
+
+    if (status_beat != 0) begin
+      report_error(at_edge, $sformatf("sample after status beat %0d of %0d", status_beat, STATUS_BEATS));
+      status_beat = 0;
+    end
+
+    // Output n is pushed at E10 of sample n+1051, so it can be transferred 12 edges after that sample.
+    if (slot_sample >= sample_edge.size() || sample_edge[slot_sample] + 12 > at_edge)
+      report_error(at_edge, $sformatf("east sample %0d since reset leaves before west sample %0d since reset allows",
+                                      east_samples, east_samples + DELAY_OUTPUTS + FIRST_OUTPUT_SAMPLE));
+    east_samples++;
+  endfunction
+
+  function automatic void east_transfer(int at_edge);
+    if (det_position >= det_edge.size()) begin
+      extra_det++;
+      report_error(at_edge, $sformatf("det_ beat after the expected list: tuser %0d tlast %0d data %08h",
+                                      det_tuser, det_tlast, det_tdata));
+    end else begin
+      if (det_edge[det_position] != at_edge || det_user[det_position] != det_tuser ||
+          det_last[det_position] != det_tlast || det_data[det_position] != det_tdata)
+        report_error(at_edge, $sformatf("det_ beat %0d is edge %0d tuser %0d tlast %0d data %08h, expected edge %0d tuser %0d tlast %0d data %08h",
+                                        det_position, at_edge, det_tuser, det_tlast, det_tdata,
+                                        det_edge[det_position], det_user[det_position],
+                                        det_last[det_position], det_data[det_position]));
+      det_position++;
+    end
+
+    if (det_tuser)
+      check_status_beat(at_edge);
+    else
+      check_sample_beat(at_edge);
+  endfunction
+
+  // NCO beats
+  function automatic void nco_beat(int at_edge);
+    int launch = at_edge - 1;
+    int file_sample = -1;
+    int derived;
+
+    if (nco_position >= nco_edge.size()) begin
+      extra_nco++;
+      report_error(at_edge, $sformatf("NCO beat after the expected list: data %08h", nco_tdata));
+    end else begin
+      file_sample = nco_sample[nco_position];
+      if (nco_edge[nco_position] != at_edge || nco_data[nco_position] != nco_tdata)
+        report_error(at_edge, $sformatf("NCO beat %0d is edge %0d data %08h, expected edge %0d data %08h",
+                                        nco_position, at_edge, nco_tdata,
+                                        nco_edge[nco_position], nco_data[nco_position]));
+      if (file_sample < 0 || file_sample >= sample_edge.size())
+        report_error(at_edge, $sformatf("nco.txt names sample %0d, but %0d samples were accepted",
+                                        file_sample, sample_edge.size()));
+      else if (launch - sample_edge[file_sample] > loop_latency)
+        loop_latency = launch - sample_edge[file_sample];
+      nco_position++;
+    end
+
+    // Latency and cycle length from the west record
+    if (!sample_at_edge.exists(launch - LOOP_LATENCY)) begin
+      report_error(at_edge, $sformatf("NCO beat without a west sample accepted at edge %0d",
+                                      launch - LOOP_LATENCY));
+    end else begin
+      derived = sample_at_edge[launch - LOOP_LATENCY];
+      if (file_sample >= 0 && file_sample != derived)
+        report_error(at_edge, $sformatf("nco.txt gives sample %0d, but sample %0d was accepted 30 edges before launch",
+                                        file_sample, derived));
+      if (previous_cycle_sample < 0) begin
+        if (derived - reset_base != FIRST_OUTPUT_SAMPLE + 7)
+          report_error(at_edge, $sformatf("first index cycle after reset ends at sample %0d since reset",
+                                          derived - reset_base));
+      end else if (derived - previous_cycle_sample < 7 || derived - previous_cycle_sample > 9) begin
+        report_error(at_edge, $sformatf("index cycle of %0d samples", derived - previous_cycle_sample));
+      end else if (derived - previous_cycle_sample != 8) begin
+        // Slips are 16 loop updates apart, and each is taken one to five cycles after its update.
+        if (cycle_number - previous_slip_cycle < 12)
+          report_error(at_edge, $sformatf("slips %0d index cycles apart", cycle_number - previous_slip_cycle));
+        previous_slip_cycle = cycle_number;
+      end
+      previous_cycle_sample = derived;
+      cycle_number++;
+    end
+
+    // An index cycle holds at least seven samples, each accepted at its own edge.
+    if (at_edge - previous_nco_edge < 7)
+      report_error(at_edge, $sformatf("NCO beats %0d edges apart", at_edge - previous_nco_edge));
+    previous_nco_edge = at_edge;
+
+    nco_seen_edge.push_back(at_edge);
+    nco_seen_data.push_back(nco_tdata);
+  endfunction
+
+  // Checks for one edge
+  function automatic void check_edge(int at_edge);
+    // Outputs before the initial reset acts are undefined, rx_tready included.
+    if (!checking) return;
+
+    if (forced_low) reset_bench_state();
+
+    if ($isunknown({rx_tready, nco_tvalid, det_tvalid}))
+      report_error(at_edge, "unknown value on rx_tready, nco_tvalid or det_tvalid");
+    if (det_tvalid && $isunknown({det_tdata, det_tuser, det_tlast}))
+      report_error(at_edge, "unknown value on a valid det_ beat");
+    if (nco_tvalid && $isunknown(nco_tdata))
+      report_error(at_edge, "unknown value on a valid NCO beat");
+
+    if (det_tvalid && det_tready) east_transfer(at_edge);
+    if (rx_tvalid && rx_tready) accept_beat(at_edge);
+    if (nco_tvalid) nco_beat(at_edge);
+
+    if (!det_tready) east_never_stalled = 1'b0;
+  endfunction
+
+  // Interface rules
+  property hold_while_stalled;
+    @(posedge clk) checking && det_tvalid && !det_tready |=>
+      forced_low || (det_tvalid && $stable({det_tdata, det_tuser, det_tlast}));
+  endproperty
+
+  property status_packet_contiguous;
+    @(posedge clk) checking && det_tvalid && det_tready && det_tuser && !det_tlast |=>
+      forced_low || (det_tvalid && det_tuser);
+  endproperty
+
+  assert property (hold_while_stalled)
+    else report_error(edge_now, "det_ beat changed or dropped while det_tready was low");
+
+  assert property (status_packet_contiguous)
+    else report_error(edge_now, "status packet not contiguous");
+
+  assert property (@(posedge clk) checking && det_tvalid && !det_tuser |-> det_tdata[31:27] == 5'd0 && !det_tlast)
+    else report_error(edge_now, $sformatf("sample beat with data %08h tlast %0d", $sampled(det_tdata), $sampled(det_tlast)));
+
+  assert property (@(posedge clk) checking && nco_tvalid |=> !nco_tvalid)
+    else report_error(edge_now, "nco_tvalid high for more than one cycle");
+
+  assert property (@(posedge clk) forced_low |-> !rx_tready && !nco_tvalid && !det_tvalid)
+    else report_error(edge_now, "rx_tready, nco_tvalid or det_tvalid high during reset");
+
+  assert property (@(posedge clk) ready_due |-> rx_tready)
+    else report_error(edge_now, "rx_tready low three edges after reset ended");
+
+  // With det_tready high since reset the skid FIFO stays below 20 entries, status replies included.
+  assert property (@(posedge clk) checking && !forced_low && east_never_stalled |-> rx_tready)
+    else report_error(edge_now, "rx_tready low although det_tready stayed high since reset");
+
+  // End of run
+  task automatic finish_run();
+    if (det_position < det_edge.size())
+      report_error(cycles, $sformatf("%0d expected det_ beats missing, the first at edge %0d",
+                                     det_edge.size() - det_position, det_edge[det_position]));
+    if (nco_position < nco_edge.size())
+      report_error(cycles, $sformatf("%0d expected NCO beats missing, the first at edge %0d",
+                                     nco_edge.size() - nco_position, nco_edge[nco_position]));
+    if (beat_position < beat_gap.size())
+      $display("note: %0d west beats not accepted by the end of the run", beat_gap.size() - beat_position);
+
+    $display("det_ beats %0d of %0d, NCO beats %0d of %0d, west beats %0d of %0d",
+             det_position + extra_det, det_edge.size(), nco_position + extra_nco, nco_edge.size(),
+             beat_position, beat_gap.size());
+
+    if (workload == 1 && accepted_beats > 0)
+      $display("FIGURE samples_per_cycle %.4f",
+               real'(accepted_beats) / real'(last_accept - first_accept + 1));
+    if (loop_latency >= 0)
+      $display("FIGURE loop_latency_cycles %0d", loop_latency);
+
+    if (error_count > MAX_DETAILED)
+      $display("%0d errors in all, the first %0d shown", error_count, MAX_DETAILED);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    $finish;
+  endtask
+
+  // Main sequence
+  initial begin
+    load_case();
+
+    fork
+      forever #(period_ns * 0.5 * 1ns) clk = ~clk;
+      begin
+        #((cycles + 100) * period_ns * 1ns);
+        abort_run($sformatf("watchdog, %0d edges not reached", cycles));
+      end
+    join_none
+
+    // Inputs for edge e are driven after edge e-1, and outputs are read where they are stable.
+    for (int e = 0; e <= cycles; e++) begin
+      edge_now = e;
+      drive_inputs(e);
+      check_edge(e);
+      @(posedge clk);
+      @(negedge clk);
+    end
+
+    finish_run();
+  end
+
+endmodule
