@@ -219,7 +219,7 @@ defaults acquire without any configuration.
      -
      - first beat of a status request, writes nothing
 
-The default lane offsets are -48, -16, 16 and 48 for four lanes. The defaults
+The default lane offsets are -32, 0 and 32 for three lanes. The defaults
 of the gains and references are those of the reference model's package
 (``rtl/cpm_pkg.sv`` and ``model/cpm_model.py`` carry the same values):
 

@@ -248,7 +248,7 @@ legal and saturate the first squaring's Q rail.
 Lanes
 -----
 
-``LANES`` (3 to 5, default 4) lanes receive the chain output from one
+``LANES`` (3 to 5, default 3, see Size below) lanes receive the chain output from one
 broadcast register. Lane k tests a 16th-power carrier offset of
 ``LANE_OFFSET[k]`` in units of 2^-16 cycle per sample.
 
@@ -341,7 +341,10 @@ cos(pi g/8))`` and ``S[g] = round(4096 sin(pi g/8))``:
    bI = sat13(rhu(mI C - mQ S, 12))     line B, m exp(+j pi g/8)
    bQ = sat13(rhu(mQ C + mI S, 12))
 
-The four products are formed at E16 and the sums at E17. An excluded output
+The four products are formed at E16 and the sums at E17. A term is at most
+2,896 in magnitude (2,048 times the largest ``|C| + |S|`` of 5,792, over
+4,096) and a partial sum holds at most eight terms (23,168), so neither
+``sat13`` nor ``sat16`` can act and the hardware leaves them out. An excluded output
 contributes zero to both lines. The four partial sums (line A and B, I and Q)
 are 16 bits. The first output of a cycle loads them with its terms and every
 later output adds with ``sat16``. When the cycle's last output has been added
@@ -609,8 +612,9 @@ At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
 (0.21 ns) and the derate are taken off. The deepest stages are a CORDIC pair
 (two 26-bit carry chains into the sign bit, about 2.35 ns each), the
-squaring's first stage (pre-adder, Booth partial products, four levels of
-carry-save adders and the shaped final adder, about 4.1 ns) and the Farrow's
+squaring's first stage (pre-adder, radix-4 Booth partial products, two
+levels of 4:2 compressors and the shaped final adder, about 5.5 ns in the
+synthesized netlist) and the Farrow's
 second product.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
@@ -623,6 +627,38 @@ after its buffer tree. The SRAM read path binds. Clock to ``A_DOUT`` is about
 5.2 ns at the slow corner, so every ``A_DOUT`` bit goes straight into a
 register, and the SRAM clock pins may be clocked early within the 0.5 ns of
 input setup slack.
+
+Size
+----
+
+The first synthesis of the whole design (Yosys with the slow library and the
+flow's area script, buffers included) gave these cell counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - cell area (um2, SRAMs included)
+   * - 3
+     - 89,080
+     - 1,512,101
+   * - 4
+     - 101,531
+     - 1,754,599
+   * - 5
+     - 114,443
+     - 1,998,144
+
+A lane is about 10,300 cells, dominated by its eight multipliers (four in the
+mixer and four line products), the reduction about 21,700 at five lanes, the
+power chain 11,900, the Farrow 7,400, each loop filter 4,700 and the east port
+7,200. Every unit is two to six times the plan's estimate, because the plan
+counted about 300 cells for a 12 by 12 multiplier where the kit's library
+needs about 900. ``LANES`` is 3, the count nearest the planned 33,000 cells.
+With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
+cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the
+input).
 
 Floorplan
 ---------

@@ -4,7 +4,7 @@ from bisect import bisect_right
 from collections import deque
 
 # Package
-LANES = 4
+LANES = 3
 SHIFT_DEFAULT = 0xBABB
 KP_TIMING_DEFAULT = -256
 KI_TIMING_DEFAULT = 0

@@ -113,6 +113,7 @@ class Case:
         with open(os.path.join(path, "run.txt"), "w") as handle:
             handle.write(f"CYCLES {self.cycles}\n")
             handle.write(f"WORKLOAD {self.workload}\n")
+            handle.write(f"LANES {LANES}\n")
         return result
 
 
@@ -139,7 +140,7 @@ def ready_toggling(rng, cycles, holds):
 # Cases
 
 def case_workload():
-    source = CpmSource(303, level=1760, carrier=0.6 * LANE_STEP, phase=0.4, timing=0.6, noise=2)
+    source = CpmSource(303, level=1760, carrier=1.1 * LANE_STEP, phase=0.4, timing=0.6, noise=2)
     stimulus = Stimulus()
     values = source.samples(4600)
     for start in range(0, 4600, 1150):
@@ -151,7 +152,7 @@ def case_workload():
 
 def case_gaps():
     rng = random.Random(202)
-    source = CpmSource(202, level=1760, carrier=-0.4 * LANE_STEP, phase=2.0, timing=-0.2, noise=6)
+    source = CpmSource(202, level=1760, carrier=0.1 * LANE_STEP, phase=2.0, timing=-0.2, noise=6)
     values = source.samples(3600)
     gaps = [rng.choice((0, 0, 0, 0, 1, 1, 2, 3, 7)) for _ in values]
     stimulus = Stimulus()
@@ -163,7 +164,7 @@ def case_gaps():
 
 def case_backpressure():
     rng = random.Random(303)
-    source = CpmSource(303, level=1760, carrier=0.2 * LANE_STEP, phase=1.0, timing=0.77, noise=6)
+    source = CpmSource(303, level=1760, carrier=0.7 * LANE_STEP, phase=1.0, timing=0.77, noise=6)
     stimulus = Stimulus()
     values = source.samples(4800)
     stimulus.samples(values[:2000])
@@ -177,17 +178,24 @@ def case_backpressure():
 
 
 def case_reset_traffic():
-    source = CpmSource(404, level=1760, carrier=-0.3 * LANE_STEP, phase=0.9, timing=0.05, noise=6)
+    source = CpmSource(404, level=1760, carrier=0.2 * LANE_STEP, phase=0.9, timing=0.05, noise=6)
     stimulus = Stimulus()
     values = source.samples(8400)
-    stimulus.samples(values[:5600])
+    stimulus.samples(values[:3600])
+
+    # Carrier integrator driven into both rails, then cleared by the four-cycle reset
+    stimulus.packet([(ADDRESS_KI_CARRIER, 0x7FFF)])
+    stimulus.samples(values[3600:3840])
+    stimulus.packet([(ADDRESS_KI_CARRIER, 0x8001)])
+    stimulus.samples(values[3840:5600])
     stimulus.status_request()
     stimulus.samples(values[5600:])
     stimulus.reset(700)
     stimulus.reset(2300)
     stimulus.reset(2323)
     stimulus.reset(4100, 4)
-    case = Case("reset_traffic", "Minimum resets in mid-traffic and one reset during a status reply.",
+    case = Case("reset_traffic",
+                "Minimum resets in mid-traffic, one during a status reply, carrier integrator at both rails.",
                 9000, stimulus)
 
     # Reset while the reply is on the east port, found from a first run without it
@@ -198,7 +206,7 @@ def case_reset_traffic():
 
 
 def case_reset_idle():
-    source = CpmSource(505, level=1760, carrier=0.5 * LANE_STEP, phase=-1.0, timing=0.4, noise=6)
+    source = CpmSource(505, level=1760, carrier=1.0 * LANE_STEP, phase=-1.0, timing=0.4, noise=6)
     stimulus = Stimulus(first_gap=60)
     stimulus.reset(30)
     stimulus.status_request()
@@ -209,7 +217,7 @@ def case_reset_idle():
 
 def case_status():
     rng = random.Random(606)
-    source = CpmSource(606, level=1760, carrier=0.9 * LANE_STEP, phase=0.3, timing=-0.6, noise=6)
+    source = CpmSource(606, level=1760, carrier=0.4 * LANE_STEP, phase=0.3, timing=-0.6, noise=6)
     stimulus = Stimulus()
     values = iter(source.samples(4400))
 
@@ -223,7 +231,9 @@ def case_status():
     stimulus.status_request(STATUS_BEATS - 1)
     run(40)
     stimulus.status_request(STATUS_BEATS + 1)
-    run(200)
+    run(40)
+    stimulus.status_request(20)
+    run(160)
 
     # Request with samples between its beats
     for k in range(STATUS_BEATS):
@@ -240,14 +250,37 @@ def case_status():
     run(600)
     stimulus.status_request()
     run(1100)
-    return Case("status", "Status requests back to back, of the wrong length and while a reply is pending.",
+    case = Case("status",
+                "Status requests back to back, of the wrong length, while a reply is pending, and one reply held back.",
                 4700, stimulus)
+
+    # Hold back the first reply until the next cycle end has passed E30, found from a first run.
+    # The lock counter moves between the two cycle ends, so a snapshot taken late would show.
+    result = case.simulate()
+    edge, _, _, word = next(transfer for transfer in result.transfers if transfer[1])
+    snapshot = result.cycle_ends[(word & 0xFFFF) - 1]
+    following = result.cycle_ends[word & 0xFFFF]
+    assert snapshot.lock_counter != following.lock_counter, \
+        "the first reply no longer falls while the lock counter counts"
+    start = edge - 12
+    stimulus.ready = [(1, start), (0, following.edge0 + 34 - start)]
+    return case
 
 
 def case_slips():
-    source = CpmSource(707, level=1760, carrier=0.1 * LANE_STEP, phase=0.0, timing=0.2,
-                       drift=-1.2e-3, noise=40)
     stimulus = Stimulus()
+
+    # Zeros leave both line phases fixed, so the timing error is a constant -REF_TIMING. A large
+    # gain walks mu at the step limit, and flipping its sign every 24 cycles slips both ways.
+    stimulus.packet([(ADDRESS_KP_TIMING, 0xC000)])
+    stimulus.samples([(0, 0)] * 384)
+    for k in range(14):
+        stimulus.packet([(ADDRESS_KP_TIMING, 0x4000 if k % 2 == 0 else 0xC000)])
+        stimulus.samples([(0, 0)] * 192)
+    stimulus.packet([(ADDRESS_KP_TIMING, 0xFF00)])
+
+    source = CpmSource(707, level=1760, carrier=0.6 * LANE_STEP, phase=0.0, timing=0.2,
+                       drift=-1.2e-3, noise=40)
     values = source.samples(5200)
     stimulus.samples(values[:3000])
 
@@ -256,17 +289,18 @@ def case_slips():
     stimulus.samples(values[3000:])
 
     # Loop driven by noise, so the interval wanders across both wrap points
-    noisy = CpmSource(708, level=1760, carrier=0.1 * LANE_STEP, phase=0.0, timing=0.2, noise=300)
+    noisy = CpmSource(708, level=1760, carrier=0.6 * LANE_STEP, phase=0.0, timing=0.2, noise=300)
     stimulus.packet([(ADDRESS_KP_TIMING, 0x8000), (ADDRESS_KI_TIMING, 0xFFC0)])
     stimulus.samples(noisy.samples(2400, 5200))
-    return Case("slips", "Timing drift and a noise-driven loop, slips in both directions.", 7800, stimulus)
+    return Case("slips", "Slips on a fixed timing error without signal, then timing drift and a noise-driven loop.",
+                10900, stimulus)
 
 
 def case_levels():
-    low = CpmSource(808, level=1650, carrier=0.3 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
-    high = CpmSource(809, level=1870, carrier=0.3 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
-    other = CpmSource(810, level=1000, carrier=0.3 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
-    over = CpmSource(811, level=1880, carrier=0.3 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
+    low = CpmSource(808, level=1650, carrier=0.8 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
+    high = CpmSource(809, level=1870, carrier=0.8 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
+    other = CpmSource(810, level=1000, carrier=0.8 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
+    over = CpmSource(811, level=1880, carrier=0.8 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
     stimulus = Stimulus()
     stimulus.samples(low.samples(1500))
     stimulus.samples(high.samples(1500, 1500))
@@ -291,8 +325,9 @@ def case_config():
     def run(count):
         stimulus.samples([next(values) for _ in range(count)])
 
+    # Written offsets have bit 3 set. They hand the win from lane 2 to lane 0, and later to lane 1.
     run(900)
-    stimulus.packet([(ADDRESS_LANE_OFFSET + 0, 0x0000), (ADDRESS_LANE_OFFSET + 3, 0x0050)])
+    stimulus.packet([(ADDRESS_LANE_OFFSET + 0, 0x0028), (ADDRESS_LANE_OFFSET + 2, 0x0058)])
     run(7)
     stimulus.packet([(ADDRESS_REF_TIMING, 0x3E80)])
     run(3)
@@ -314,7 +349,7 @@ def case_config():
     run(300)
     stimulus.status_request()
     run(400)
-    stimulus.packet([(ADDRESS_LANE_OFFSET + 1, 0xFFC0), (ADDRESS_LANE_OFFSET + 2, 0x0010)])
+    stimulus.packet([(ADDRESS_LANE_OFFSET + 1, 0x0028), (ADDRESS_LANE_OFFSET + 0, 0xFFC0)])
     run(5)
     stimulus.packet([(ADDRESS_SHIFT, 0xBABA)])
     run(300)
@@ -327,8 +362,8 @@ def case_config():
 
 
 def case_lane_edges():
-    low = CpmSource(1010, level=1760, carrier=-2.0 * LANE_STEP, phase=0.2, timing=0.5, noise=6)
-    high = CpmSource(1011, level=1760, carrier=2.0 * LANE_STEP, phase=1.2, timing=-0.5, noise=6)
+    low = CpmSource(1010, level=1760, carrier=-1.5 * LANE_STEP, phase=0.2, timing=0.1, noise=6)
+    high = CpmSource(1011, level=1760, carrier=1.5 * LANE_STEP, phase=1.2, timing=0.1, noise=6)
     stimulus = Stimulus()
     stimulus.samples(low.samples(3200))
     stimulus.status_request()

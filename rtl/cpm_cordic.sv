@@ -2,9 +2,9 @@
 //
 // We turn the vector (in_x, in_y) onto the positive x axis and accumulate the
 // angle turned, so phase ends up as the vector's angle in 2^-16 turns. The
-// half-plane flip and iteration 0 share the first stage, and then every stage
-// runs two iterations on 26-bit rails. Nothing here is reset, the caller
-// tracks which slots are valid.
+// half-plane flip and iterations 0 and 1 share the first stage, and every
+// later stage runs two iterations on 26-bit rails. Nothing here is reset, the
+// caller tracks which slots are valid.
 module cpm_cordic (
   input  logic        clk,
   input  logic [23:0] in_x,
@@ -56,32 +56,56 @@ module cpm_cordic (
 
   // Half-plane flip and iteration 0
   //
-  // Both are folded into one signed sum per rail, so the flip costs no extra
-  // carry chain. A rail whose two terms are both negated needs +2, which goes
-  // in as a small third operand.
+  // Together they give x_1 and y_1 as one of x + y, x - y, y - x and -x - y,
+  // so we form all four and let the flip and the first direction select.
   rail_t       x_input;
   rail_t       y_input;
   logic        flip;
   logic        clockwise_0;
-  logic        negate_x;
-  logic        negate_y;
+  rail_t       sum;
+  rail_t       difference;
+  rail_t       reverse;
+  rail_t       negative_sum;
   rail_t       x_1;
   rail_t       y_1;
   logic [15:0] z_1;
-  logic        clockwise_1;
 
   assign x_input = 26'(signed'(in_x));
   assign y_input = 26'(signed'(in_y));
   assign flip = in_x[23];
   assign clockwise_0 = flip ? (in_y[23] || in_y == 24'd0) : !in_y[23];
-  assign negate_y = flip ^ !clockwise_0;
-  assign negate_x = flip ^ clockwise_0;
 
-  assign x_1 = (x_input ^ {26{flip}}) + (y_input ^ {26{negate_y}}) + 26'({flip & negate_y, flip ^ negate_y});
-  assign y_1 = (y_input ^ {26{flip}}) + (x_input ^ {26{negate_x}}) + 26'({flip & negate_x, flip ^ negate_x});
+  assign sum = x_input + y_input;
+  assign difference = x_input - y_input;
+  assign reverse = y_input - x_input;
+  assign negative_sum = ~x_input + ~y_input + 26'sd2;
+
+  always_comb begin
+    case ({flip, clockwise_0})
+      2'b01: begin
+        x_1 = sum;
+        y_1 = reverse;
+      end
+      2'b00: begin
+        x_1 = difference;
+        y_1 = sum;
+      end
+      2'b11: begin
+        x_1 = negative_sum;
+        y_1 = difference;
+      end
+      default: begin
+        x_1 = reverse;
+        y_1 = negative_sum;
+      end
+    endcase
+  end
+
   assign z_1 = {flip, 15'd0} + (clockwise_0 ? angle_step(0) : -angle_step(0));
 
   // Iteration 1
+  logic clockwise_1;
+
   assign clockwise_1 = y_1 >= 26'sd0;
 
   always_ff @(posedge clk) begin
@@ -95,48 +119,54 @@ module cpm_cordic (
     localparam int FIRST = 2 * stage;
     localparam int SECOND = 2 * stage + 1;
 
+    rail_t       x_previous;
+    rail_t       y_previous;
     logic        clockwise_first;
-    logic        clockwise_second;
+    rail_t       x_clockwise_first;
+    rail_t       x_counter_first;
+    rail_t       y_clockwise_first;
+    rail_t       y_counter_first;
     rail_t       x_middle;
     rail_t       y_middle;
     logic [15:0] z_middle;
+    logic        clockwise_second;
 
-    assign clockwise_first = y_stage[stage-1] >= 26'sd0;
-    assign x_middle = rotate(x_stage[stage-1], y_stage[stage-1], FIRST, !clockwise_first);
-    assign y_middle = rotate(y_stage[stage-1], x_stage[stage-1], FIRST, clockwise_first);
+    assign x_previous = x_stage[stage-1];
+    assign y_previous = y_stage[stage-1];
+
+    // First iteration, both directions added at once and selected by the
+    // sign of y, so the sign stays off the adder inputs
+    assign clockwise_first = y_previous >= 26'sd0;
+    assign x_clockwise_first = rotate(x_previous, y_previous, FIRST, 1'b0);
+    assign x_counter_first = rotate(x_previous, y_previous, FIRST, 1'b1);
+    assign y_clockwise_first = rotate(y_previous, x_previous, FIRST, 1'b1);
+    assign y_counter_first = rotate(y_previous, x_previous, FIRST, 1'b0);
+    assign x_middle = clockwise_first ? x_clockwise_first : x_counter_first;
+    assign y_middle = clockwise_first ? y_clockwise_first : y_counter_first;
     assign z_middle = turn(z_stage[stage-1], FIRST, clockwise_first);
 
+    // Second iteration
     assign clockwise_second = y_middle >= 26'sd0;
 
-    // Both directions of the second iteration are added up front and the sign
-    // of y_middle only selects, which takes it off the adder inputs.
-    rail_t       x_clockwise;
-    rail_t       x_counter;
-    rail_t       y_clockwise;
-    rail_t       y_counter;
-
-    assign x_clockwise = rotate(x_middle, y_middle, SECOND, 1'b0);
-    assign x_counter = rotate(x_middle, y_middle, SECOND, 1'b1);
-    assign y_clockwise = rotate(y_middle, x_middle, SECOND, 1'b1);
-    assign y_counter = rotate(y_middle, x_middle, SECOND, 1'b0);
-
     always_ff @(posedge clk) begin
-      x_stage[stage] <= clockwise_second ? x_clockwise : x_counter;
-      y_stage[stage] <= clockwise_second ? y_clockwise : y_counter;
+      x_stage[stage] <= rotate(x_middle, y_middle, SECOND, !clockwise_second);
+      y_stage[stage] <= rotate(y_middle, x_middle, SECOND, clockwise_second);
       z_stage[stage] <= turn(z_middle, SECOND, clockwise_second);
     end
   end
 
   // Iterations 10 and 11, only the angle is kept
   logic        clockwise_10;
+  rail_t       y_clockwise_10;
+  rail_t       y_counter_10;
   logic        clockwise_11;
-  rail_t       y_11;
   logic [15:0] z_11;
 
   assign clockwise_10 = y_stage[4] >= 26'sd0;
-  assign y_11 = rotate(y_stage[4], x_stage[4], 10, clockwise_10);
+  assign y_clockwise_10 = rotate(y_stage[4], x_stage[4], 10, 1'b1);
+  assign y_counter_10 = rotate(y_stage[4], x_stage[4], 10, 1'b0);
+  assign clockwise_11 = clockwise_10 ? (y_clockwise_10 >= 26'sd0) : (y_counter_10 >= 26'sd0);
   assign z_11 = turn(z_stage[4], 10, clockwise_10);
-  assign clockwise_11 = y_11 >= 26'sd0;
 
   always_ff @(posedge clk) begin
     phase <= turn(z_11, 11, clockwise_11);

@@ -30,6 +30,8 @@ module cpm_delay_line (
   localparam int REGISTER_OUTPUTS = cpm_pkg::DELAY_REGS;
   localparam int SLIP_DEPTH = cpm_pkg::SLIP_DEPTH;
   localparam int SLIP_BITS = $clog2(SLIP_DEPTH);
+  // At most five cycle ends lie between the push at E5 and the tag stage,
+  // because a cycle has at least seven outputs.
   localparam int END_DEPTH = 8;
   localparam int END_BITS = $clog2(END_DEPTH);
   localparam logic [11:0] LAST_UNWRAPPED = 12'(SRAM_OUTPUTS - 1);

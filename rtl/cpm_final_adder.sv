@@ -99,9 +99,10 @@ module cpm_final_adder #(
     assign term[0] = 1'b0;
 
     for (genvar j = 0; j < k; j++) begin : g_term
-      localparam logic [LOOKAHEAD_WIDTH-1:0] OWN_BIT = 1;
+      // The select starts at the generating bit, whose own propagate is masked
+      localparam logic [LOOKAHEAD_WIDTH-1:0] GENERATE_POSITION = 1;
 
-      assign term[j + 1] = generate_bit[LOOKAHEAD_START + j] & (&(propagate_bit[LOOKAHEAD_START + j +: k - j] | OWN_BIT[k-j-1:0]));
+      assign term[j + 1] = generate_bit[LOOKAHEAD_START + j] & (&(propagate_bit[LOOKAHEAD_START + j +: k - j] | GENERATE_POSITION[k-j-1:0]));
     end
 
     assign lookahead_carry[k] = |term;

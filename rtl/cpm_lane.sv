@@ -3,10 +3,11 @@
 // We mix the broadcast 16th-power samples down by the lane's own NCO, then
 // correlate each sample against the line A and line B phasors of its grid
 // position and add the terms up over the index cycle. At every cycle end the
-// completed partial sums go into the 256-word SRAM and into the running window
-// sums, which drop the partial sum written 256 cycles earlier. That oldest word
-// is read right after each write, so it waits in a register well before the
-// next cycle end, even when cycles of seven samples follow each other.
+// completed partial sums go into the 256-word SRAM and, signed by the cycle's
+// parity, into the running window sums, which drop the partial sum written 256
+// cycles earlier. That oldest word is read right after each write, so it
+// waits in a register well before the next cycle end, even when cycles of
+// seven samples follow each other.
 module cpm_lane #(
   // verilator lint_off UNUSEDPARAM
   parameter int INDEX = 0
@@ -468,7 +469,7 @@ module cpm_lane #(
   // E18 window update
   // The fill count F is the cycle address until it first wraps and 256 after
   // that, so only the full flag is kept. The window sums clear in reset
-  // instead of loading P when F == 0, which gives the same sums without a
+  // instead of loading s P when F == 0, which gives the same sums without a
   // select in front of the adders.
   logic        window_clk;
   logic [63:0] oldest_used;
@@ -485,16 +486,29 @@ module cpm_lane #(
   // Cycle sign
   // The 16th power changes sign every index cycle while the phasors restart,
   // so odd cycles enter the window negated. The oldest word is 256 cycles old
-  // and has the same parity.
-  logic [23:0] change_a_i;
-  logic [23:0] change_a_q;
-  logic [23:0] change_b_i;
-  logic [23:0] change_b_q;
+  // and has the same parity. We form W + s (P - O) as one three-input sum,
+  // with the two's complement carries of both negations folded into the +1.
+  logic        cycle_odd;
+  logic [23:0] sign_mask;
+  logic [23:0] new_a_i;
+  logic [23:0] new_a_q;
+  logic [23:0] new_b_i;
+  logic [23:0] new_b_q;
+  logic [23:0] old_a_i;
+  logic [23:0] old_a_q;
+  logic [23:0] old_b_i;
+  logic [23:0] old_b_q;
 
-  assign change_a_i = 24'(partial_a_i) - 24'($signed(oldest_used[63:48]));
-  assign change_a_q = 24'(partial_a_q) - 24'($signed(oldest_used[47:32]));
-  assign change_b_i = 24'(partial_b_i) - 24'($signed(oldest_used[31:16]));
-  assign change_b_q = 24'(partial_b_q) - 24'($signed(oldest_used[15:0]));
+  assign cycle_odd = cycle_address[0];
+  assign sign_mask = {24{cycle_odd}};
+  assign new_a_i = 24'(partial_a_i) ^ sign_mask;
+  assign new_a_q = 24'(partial_a_q) ^ sign_mask;
+  assign new_b_i = 24'(partial_b_i) ^ sign_mask;
+  assign new_b_q = 24'(partial_b_q) ^ sign_mask;
+  assign old_a_i = 24'($signed(oldest_used[63:48])) ^ ~sign_mask;
+  assign old_a_q = 24'($signed(oldest_used[47:32])) ^ ~sign_mask;
+  assign old_b_i = 24'($signed(oldest_used[31:16])) ^ ~sign_mask;
+  assign old_b_q = 24'($signed(oldest_used[15:0])) ^ ~sign_mask;
 
   always_ff @(posedge window_clk) begin
     if (!rst_n) begin
@@ -509,17 +523,10 @@ module cpm_lane #(
       if (cycle_address == 8'd255) begin
         window_full <= 1'b1;
       end
-      if (cycle_address[0]) begin
-        window_a_i <= window_a_i - change_a_i;
-        window_a_q <= window_a_q - change_a_q;
-        window_b_i <= window_b_i - change_b_i;
-        window_b_q <= window_b_q - change_b_q;
-      end else begin
-        window_a_i <= window_a_i + change_a_i;
-        window_a_q <= window_a_q + change_a_q;
-        window_b_i <= window_b_i + change_b_i;
-        window_b_q <= window_b_q + change_b_q;
-      end
+      window_a_i <= window_a_i + new_a_i + old_a_i + 24'd1;
+      window_a_q <= window_a_q + new_a_q + old_a_q + 24'd1;
+      window_b_i <= window_b_i + new_b_i + old_b_i + 24'd1;
+      window_b_q <= window_b_q + new_b_q + old_b_q + 24'd1;
     end
   end
 

@@ -74,11 +74,19 @@ module cpm_loop_filter #(
   end
 
   // E30 integrator
+  //
+  // The sums below start from the unsaturated integrator and carry the two
+  // saturated cases beside it, so the overflow flags only pick a result at
+  // the end instead of delaying a second adder.
   logic               state_clk;
   logic signed [31:0] integrator;
-  logic signed [31:0] next_integrator;
+  logic signed [32:0] integral_sum;
+  logic               integral_high;
+  logic               integral_low;
 
-  assign next_integrator = saturate(34'(integrator) + 34'(integral));
+  assign integral_sum = 33'(integrator) + 33'(integral);
+  assign integral_high = !integral_sum[32] && integral_sum[31];
+  assign integral_low = integral_sum[32] && !integral_sum[31];
 
   cpm_clock_gate u_state_gate (
     .clk        (clk),
@@ -90,14 +98,21 @@ module cpm_loop_filter #(
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       integrator <= 32'sd0;
+    end else if (integral_high) begin
+      integrator <= LARGEST;
+    end else if (integral_low) begin
+      integrator <= SMALLEST;
     end else begin
-      integrator <= next_integrator;
+      integrator <= integral_sum[31:0];
     end
   end
 
   if (TIMING == 0) begin : g_carrier
     logic signed [15:0] offset_hold;
-    logic signed [33:0] total;
+    logic signed [33:0] offset_scaled;
+    logic signed [33:0] total_free;
+    logic signed [33:0] total_high;
+    logic signed [33:0] total_low;
 
     // Winner offset
     always_ff @(posedge product_clk) begin
@@ -105,10 +120,19 @@ module cpm_loop_filter #(
     end
 
     // E30 correction, offset scaled by 2^12
-    assign total = 34'(proportional) + 34'(next_integrator) + 34'(signed'({offset_hold, 12'd0}));
+    assign offset_scaled = 34'(signed'({offset_hold, 12'd0}));
+    assign total_free = 34'(proportional) + 34'(integrator) + 34'(integral) + offset_scaled;
+    assign total_high = 34'(proportional) + 34'(LARGEST) + offset_scaled;
+    assign total_low = 34'(proportional) + 34'(SMALLEST) + offset_scaled;
 
     always_ff @(posedge state_clk) begin
-      nco_tdata <= saturate(total);
+      if (integral_high) begin
+        nco_tdata <= saturate(total_high);
+      end else if (integral_low) begin
+        nco_tdata <= saturate(total_low);
+      end else begin
+        nco_tdata <= saturate(total_free);
+      end
     end
 
     assign nco_tvalid = event30_valid;
@@ -119,52 +143,62 @@ module cpm_loop_filter #(
     localparam logic signed [17:0] MU_HIGH = 18'sd73728;
     localparam logic signed [17:0] MU_LOW = -18'sd8192;
     localparam logic signed [17:0] MU_SPAN = 18'sd65536;
+    localparam logic signed [17:0] STEP_LIMIT = 18'sd1024;
 
-    logic signed [32:0] total;
-    logic signed [16:0] rounded;
-    logic signed [11:0] step;
+    // Interval wrap with hysteresis, slip in the top two bits
+    function automatic logic [19:0] wrap(logic signed [17:0] moved);
+      if (moved >= MU_HIGH) begin
+        return {2'b01, moved - MU_SPAN};
+      end else if (moved < MU_LOW) begin
+        return {2'b11, moved + MU_SPAN};
+      end else begin
+        return {2'b00, moved};
+      end
+    endfunction
+
+    logic signed [33:0] total;
+    logic signed [33:0] moved_total;
+    logic signed [17:0] rounded;
+    logic               step_up;
+    logic               step_down;
+    logic [19:0]        wrap_up;
+    logic [19:0]        wrap_down;
+    logic [19:0]        wrap_free;
     logic signed [17:0] moved;
-    logic signed [17:0] next_mu;
-    logic [1:0]         next_slip;
-    logic               wrapped;
+    logic [19:0]        next_state;
 
     // E30 step, rhu(total, 16) capped at 1/64 sample
-    assign total = 33'(proportional) + 33'(next_integrator) + 33'sd32768;
-    assign rounded = 17'(total >>> 16);
+    //
+    // A saturated integrator always drives the step to its cap, because the
+    // proportional product stays within 2^30. The interval is added into a
+    // second copy of the sum at bit 16, so mu + step needs no adder of its
+    // own, and each step case is wrapped before the selection.
+    assign total = 34'(proportional) + 34'(integrator) + 34'(integral) + 34'sd32768;
+    assign moved_total = total + 34'({mu_pending, 16'd0});
+    assign rounded = 18'(total >>> 16);
+    assign moved = 18'(moved_total >>> 16);
+    assign step_up = integral_high || (!integral_low && rounded > STEP_LIMIT);
+    assign step_down = integral_low || (!integral_high && rounded < -STEP_LIMIT);
+
+    assign wrap_up = wrap(mu_pending + STEP_LIMIT);
+    assign wrap_down = wrap(mu_pending - STEP_LIMIT);
+    assign wrap_free = wrap(moved);
 
     always_comb begin
-      if (rounded > 17'sd1024) begin
-        step = 12'sd1024;
-      end else if (rounded < -17'sd1024) begin
-        step = -12'sd1024;
+      if (step_up) begin
+        next_state = wrap_up;
+      end else if (step_down) begin
+        next_state = wrap_down;
       end else begin
-        step = rounded[11:0];
+        next_state = wrap_free;
       end
     end
-
-    // E30 interval wrap
-    assign moved = mu_pending + 18'(step);
-
-    always_comb begin
-      if (moved >= MU_HIGH) begin
-        next_mu = moved - MU_SPAN;
-        next_slip = 2'b01;
-      end else if (moved < MU_LOW) begin
-        next_mu = moved + MU_SPAN;
-        next_slip = 2'b11;
-      end else begin
-        next_mu = moved;
-        next_slip = 2'b00;
-      end
-    end
-
-    assign wrapped = next_slip[0];
 
     always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         mu_pending <= MU_RESET;
       end else begin
-        mu_pending <= next_mu;
+        mu_pending <= next_state[17:0];
       end
     end
 
@@ -172,8 +206,8 @@ module cpm_loop_filter #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slip_pending <= 2'b00;
-      end else if (event29_valid && wrapped) begin
-        slip_pending <= next_slip;
+      end else if (event29_valid && next_state[18]) begin
+        slip_pending <= next_state[19:18];
       end else if (slip_taken) begin
         slip_pending <= 2'b00;
       end

@@ -1,10 +1,11 @@
 // Reduction of the lane windows to a winner, two phases and the loop errors
 //
-// At every index-cycle end we take all lanes' window sums (E19), form the
-// magnitudes and lane scores (E20), pick the highest score with the lowest
-// index on a tie and route its two windows to the CORDICs (E21). From the two
-// phases we derive the timing and carrier errors, the index decision and the
-// lock state (E28). Each bank loads once per event behind its own clock gate.
+// At every index-cycle end we take all lanes' window sums (E19) and form the
+// line magnitudes (E20). We then compare the lane scores, pick the highest
+// with the lowest index on a tie and route its two windows to the CORDICs
+// (E21). From the two phases we derive the timing and carrier errors, the
+// index decision and the lock state (E28). Each bank that loads once per
+// event sits behind its own clock gate.
 module cpm_reduce #(
   parameter int LANES = 4
 ) (
@@ -46,16 +47,26 @@ module cpm_reduce #(
 );
 
   // mag = max(|I|, |Q|) + rhu(min(|I|, |Q|), 1)
+  //
+  // Both orderings are summed straight from the conditionally inverted rails
+  // while the two sizes are compared, so the compare only selects. For a
+  // negative rail, |v| = ~v + 1 and rhu(|v|, 1) = (~v >> 1) + 1.
   function automatic logic [24:0] magnitude(logic [23:0] real_part, logic [23:0] imaginary_part);
-    logic [23:0] real_size;
-    logic [23:0] imaginary_size;
-    logic [23:0] larger;
-    logic [23:0] smaller;
-    real_size = real_part[23] ? -real_part : real_part;
-    imaginary_size = imaginary_part[23] ? -imaginary_part : imaginary_part;
-    larger = (real_size >= imaginary_size) ? real_size : imaginary_size;
-    smaller = (real_size >= imaginary_size) ? imaginary_size : real_size;
-    return 25'(larger) + 25'(smaller[23:1]) + 25'(smaller[0]);
+    logic               real_sign;
+    logic               imaginary_sign;
+    logic [23:0]        real_ones;
+    logic [23:0]        imaginary_ones;
+    logic [24:0]        real_larger;
+    logic [24:0]        imaginary_larger;
+    logic signed [25:0] difference;
+    real_sign = real_part[23];
+    imaginary_sign = imaginary_part[23];
+    real_ones = real_part ^ {24{real_sign}};
+    imaginary_ones = imaginary_part ^ {24{imaginary_sign}};
+    real_larger = 25'(real_ones) + 25'(imaginary_ones[23:1]) + 25'(real_sign) + 25'(imaginary_sign | imaginary_part[0]);
+    imaginary_larger = 25'(imaginary_ones) + 25'(real_ones[23:1]) + 25'(imaginary_sign) + 25'(real_sign | real_part[0]);
+    difference = 26'(real_ones) - 26'(imaginary_ones) + 26'(real_sign) - 26'(imaginary_sign);
+    return (difference < 26'sd0) ? imaginary_larger : real_larger;
   endfunction
 
   // Event valid chain, E19 to E28
@@ -95,9 +106,8 @@ module cpm_reduce #(
     transport_b_q <= window_b_q;
   end
 
-  // E20 magnitudes and scores
-  logic                   magnitude_clk;
-  logic [LANES-1:0][25:0] score;
+  // E20 magnitudes
+  logic magnitude_clk;
 
   cpm_clock_gate u_magnitude_gate (
     .clk        (clk),
@@ -107,38 +117,40 @@ module cpm_reduce #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
-    logic [24:0] line_a;
-    logic [24:0] line_b;
-
-    assign line_a = magnitude(transport_a_i[lane], transport_a_q[lane]);
-    assign line_b = magnitude(transport_b_i[lane], transport_b_q[lane]);
-
     always_ff @(posedge magnitude_clk) begin
-      magnitude_a[lane] <= line_a;
-      magnitude_b[lane] <= line_b;
-      score[lane] <= 26'(line_a) + 26'(line_b);
+      magnitude_a[lane] <= magnitude(transport_a_i[lane], transport_a_q[lane]);
+      magnitude_b[lane] <= magnitude(transport_b_i[lane], transport_b_q[lane]);
     end
   end
 
-  // E21 winner compare, all pairs
-  logic [LANES-1:0]       beats_all;
-  logic [LANES-1:0][15:0] score_high;
+  // E21 scores and winner compare, all pairs
+  //
+  // Each pair is decided once, from the sign of magA + magB of the lower lane
+  // less those of the higher lane, without waiting for the score adders. The
+  // lower lane keeps the win on a tie.
+  logic [LANES-1:0][LANES-1:0] wins;
+  logic [LANES-1:0]            beats_all;
+  logic [LANES-1:0][15:0]      score_high;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
-    logic [LANES-1:0] beats;
+    logic [25:0] score;
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
-      if (other < lane) begin : g_lower
-        assign beats[other] = score[lane] > score[other];
-      end else if (other > lane) begin : g_higher
-        assign beats[other] = score[lane] >= score[other];
+      if (other > lane) begin : g_higher
+        logic signed [26:0] margin;
+
+        assign margin = 27'(magnitude_a[lane]) + 27'(magnitude_b[lane]) - 27'(magnitude_a[other]) - 27'(magnitude_b[other]);
+        assign wins[lane][other] = margin >= 27'sd0;
+      end else if (other < lane) begin : g_lower
+        assign wins[lane][other] = !wins[other][lane];
       end else begin : g_self
-        assign beats[other] = 1'b1;
+        assign wins[lane][other] = 1'b1;
       end
     end
 
-    assign beats_all[lane] = &beats;
-    assign score_high[lane] = score[lane][25:10];
+    assign beats_all[lane] = &wins[lane];
+    assign score = 26'(magnitude_a[lane]) + 26'(magnitude_b[lane]);
+    assign score_high[lane] = 16'(score >> 10);
   end
 
   // E21 winner select

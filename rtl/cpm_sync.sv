@@ -1,6 +1,6 @@
 // Kaolinite-CPMSYNC top level
 module cpm_sync #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -46,6 +46,9 @@ module cpm_sync #(
     reset_pin_n <= rst_n;
   end
 
+  // The unit registers are identical, so keep them apart to stop synthesis
+  // merging them into one net that reaches every corner of the block.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_rx_port_n <= reset_pin_n;
     reset_config_n <= reset_pin_n;
@@ -195,6 +198,7 @@ module cpm_sync #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic reset_lane_n;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       reset_lane_n <= reset_pin_n;
     end

@@ -1,10 +1,10 @@
 // East port: skid FIFO, status snapshot and the det_ output registers
 //
-// Tagged samples wait in a 32-entry skid FIFO whose registered count sets
-// skid_room for the west port. A status request arms a stage marker
-// on the first E19 event after it, and each field of the snapshot is caught
-// as that event passes its stage. The reply then goes ahead of the FIFO as
-// one contiguous packet, with det_tready acting directly on the load.
+// We queue tagged samples in a 32-entry skid FIFO, whose registered count
+// tells the west port whether there is room. After a status request we mark
+// the first E19 event and catch each snapshot field as that event passes its
+// stage. The reply then goes out ahead of the FIFO as one contiguous packet,
+// and det_tready acts directly on the output register load.
 module cpm_tx_port #(
   parameter int LANES = 4
 ) (
@@ -50,14 +50,14 @@ module cpm_tx_port #(
   localparam logic [3:0] LANE_COUNT = 4'(LANES);
 
   // Skid FIFO
-  logic [26:0]           skid_data [DEPTH];
+  logic [26:0]             skid_data [DEPTH];
   logic [POINTER_BITS-1:0] skid_write;
   logic [POINTER_BITS-1:0] skid_read;
-  logic [POINTER_BITS:0] skid_count;
-  logic [POINTER_BITS:0] count_held;
-  logic [POINTER_BITS:0] count_popped;
-  logic                  skid_ready;
-  logic                  skid_pop;
+  logic [POINTER_BITS:0]   skid_count;
+  logic [POINTER_BITS:0]   count_held;
+  logic [POINTER_BITS:0]   count_popped;
+  logic                    skid_ready;
+  logic                    skid_pop;
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin

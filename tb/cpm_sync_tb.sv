@@ -2,9 +2,6 @@
 
 module cpm_sync_tb;
 
-  // The bench cannot override or read LANES, so this must equal the default of cpm_sync.
-  localparam int LANES = 4;
-  localparam int STATUS_BEATS = LANES + 4;
   localparam int DELAY_OUTPUTS = 1048;
   localparam int FIRST_OUTPUT_SAMPLE = 3;
   localparam int LOOP_LATENCY = 30;
@@ -55,6 +52,10 @@ module cpm_sync_tb;
   real         period_ns = 7.142;
   int          cycles = -1;
   int          workload = -1;
+
+  // The bench can neither override nor read LANES, so each case states the lane count it was written for.
+  int          lanes = -1;
+  int          status_beats = -1;
 
   int          reset_start[$];
   int          reset_length[$];
@@ -115,10 +116,14 @@ module cpm_sync_tb;
       if (count != 2) abort_run("unparsed line in run.txt");
       if (key == "CYCLES") cycles = value;
       else if (key == "WORKLOAD") workload = value;
+      else if (key == "LANES") lanes = value;
       else abort_run({"unknown key ", key, " in run.txt"});
     end
     $fclose(descriptor);
     if (cycles < 0 || workload < 0) abort_run("run.txt lacks CYCLES or WORKLOAD");
+    if (lanes < 0) abort_run("run.txt lacks LANES, so status packets cannot be checked");
+    if (lanes < 3 || lanes > 5) abort_run($sformatf("run.txt gives LANES %0d, outside 3 to 5", lanes));
+    status_beats = lanes + 4;
   endtask
 
   task automatic load_reset_file();
@@ -231,8 +236,8 @@ module cpm_sync_tb;
     load_ready_file();
     load_det_file();
     load_nco_file();
-    $display("case %s: %0d cycles, %0d resets, %0d beats, %0d det_ beats, %0d NCO beats, period %.3f ns",
-             case_name, cycles, reset_start.size(), beat_gap.size(), det_edge.size(),
+    $display("case %s: %0d lanes, %0d cycles, %0d resets, %0d beats, %0d det_ beats, %0d NCO beats, period %.3f ns",
+             case_name, lanes, cycles, reset_start.size(), beat_gap.size(), det_edge.size(),
              nco_edge.size(), period_ns);
   endtask
 
@@ -343,7 +348,7 @@ module cpm_sync_tb;
     end
     packet_start = rx_tlast;
 
-    if (rx_tlast && packet_is_request && packet_length == STATUS_BEATS) begin
+    if (rx_tlast && packet_is_request && packet_length == status_beats) begin
       if (!reply_pending) begin
         reply_pending = 1'b1;
         request_edge = at_edge;
@@ -371,14 +376,15 @@ module cpm_sync_tb;
 
   // East transfers
   function automatic void check_status_beat(int at_edge);
-    bit last_expected = status_beat == STATUS_BEATS - 1;
+    bit last_expected = status_beat == status_beats - 1;
     int snapshot;
 
     if (status_beat == 0) begin
       status_cycle = int'(det_tdata[15:0]);
-      if (det_tdata[31:28] != 4'(LANES))
-        report_error(at_edge, $sformatf("status beat 0 gives LANES %0d", det_tdata[31:28]));
-      if (det_tdata[27:24] >= 4'(LANES))
+      if (det_tdata[31:28] != 4'(lanes))
+        report_error(at_edge, $sformatf("status beat 0 gives LANES %0d, but the case was written for %0d",
+                                        det_tdata[31:28], lanes));
+      if (det_tdata[27:24] >= 4'(lanes))
         report_error(at_edge, $sformatf("status beat 0 gives winner lane %0d", det_tdata[27:24]));
       if (det_tdata[17:16] != 2'b00)
         report_error(at_edge, "status beat 0 has bits 17:16 set");
@@ -401,15 +407,15 @@ module cpm_sync_tb;
           report_error(at_edge, $sformatf("status reply of cycle end %0d for the request at edge %0d, expected %0d",
                                           status_cycle, request_edge, snapshot));
       end
-    end else if (status_beat <= LANES) begin
+    end else if (status_beat <= lanes) begin
       if (det_tdata[31] || det_tdata[15])
         report_error(at_edge, $sformatf("status beat %0d magnitude above 32767: %08h", status_beat, det_tdata));
-    end else if (status_beat == LANES + 1) begin
+    end else if (status_beat == lanes + 1) begin
       if (status_cycle >= 1 && status_cycle <= nco_seen_data.size() &&
           det_tdata != nco_seen_data[status_cycle - 1])
         report_error(at_edge, $sformatf("status beat %0d is %08h, but the NCO beat of cycle end %0d was %08h",
                                         status_beat, det_tdata, status_cycle, nco_seen_data[status_cycle - 1]));
-    end else if (status_beat == LANES + 2) begin
+    end else if (status_beat == lanes + 2) begin
       if ($signed(det_tdata) < -8192 || $signed(det_tdata) >= 73728)
         report_error(at_edge, $sformatf("status beat %0d gives mu %0d", status_beat, $signed(det_tdata)));
     end
@@ -435,7 +441,7 @@ module cpm_sync_tb;
     int slot_sample = reset_base + east_samples + DELAY_OUTPUTS + FIRST_OUTPUT_SAMPLE;
 
     if (status_beat != 0) begin
-      report_error(at_edge, $sformatf("sample after status beat %0d of %0d", status_beat, STATUS_BEATS));
+      report_error(at_edge, $sformatf("sample after status beat %0d of %0d", status_beat, status_beats));
       status_beat = 0;
     end
 
