@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below was shown with a
-failing case. The table keeps the case, its severity, the fix now in the
+failing case. R15 to R17 came later, from the reference model and the first
+synthesis, and changed the architecture. The table keeps the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their case (``+case=NAME``).
 
@@ -120,6 +121,33 @@ named by their case (``+case=NAME``).
        at cycle starts), and the model simulates the ports cycle by cycle,
        with the same gaps and ``det_tready`` pattern that the bench drives.
      - ``gaps``, ``backpressure``, ``config``
+   * - R15
+     - The line phasors restart at g = 0 in every index cycle while the 16th
+       power changes sign, so the partial sums of successive cycles alternate
+       in sign and the 256-cycle window cancels the line. In the model the
+       right lane won only 9 to 56% of cycle ends on a clean signal.
+     - high
+     - The window update subtracts the partial sums of odd cycles. The
+       oldest word, 256 cycles old, has the same parity.
+     - ``workload`` (the right lane wins and lock is 1 in the second half)
+   * - R16
+     - At four samples per symbol the lines at +-1/16 carry aliases of the
+       16th-power harmonics at +-15/16 and +-17/16, which dominate. The line
+       phase difference moves by about 765 degrees per sample of timing
+       offset, so the timing detector has about two stable points per sample.
+     - high
+     - None within the architecture. The loop pulls in from within about 0.2
+       sample, and the limit is stated in the specification and listed as
+       open.
+     - model experiments on a clean signal at several timing offsets
+   * - R17
+     - The unit estimates assumed about 300 cells for a 12 by 12 multiplier.
+       The first synthesis gave 94,535 cells at three lanes and 125,652 at
+       five, against 33,000 planned.
+     - medium
+     - Three lanes, the count nearest the plan, which keeps the design
+       within the size check. The outline follows the scan-ready area.
+     - the run record "First synthesis of the full RTL at three lane counts", signoff's size check
 
 Checked and found sound
 -----------------------

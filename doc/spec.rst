@@ -16,7 +16,7 @@ them.
 
 The block is one flat IHP SG13G2 macro with one clock, ``clk``, at 140 MHz
 (7.142 ns). Ports, registers and packets are in the interface specification
-(Kaolinite-CPMSYNC interface, doc/interface.rst). This document gives the
+(the Kaolinite-CPMSYNC interface specification). This document gives the
 arithmetic, the pipeline and the physical plan. The reference model in
 ``model/`` implements it bit for bit.
 
@@ -632,28 +632,28 @@ Size
 ----
 
 The first synthesis of the whole design (Yosys with the slow library and the
-flow's area script, buffers included) gave these cell counts:
+flow's area script) gave these cell counts:
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - cells
-     - cell area (um2, SRAMs included)
+     - cells without ABC's buffers
    * - 3
-     - 89,080
-     - 1,512,101
+     - 94,535
+     - 88,330
    * - 4
-     - 101,531
-     - 1,754,599
+     - 107,035
+     - 100,039
    * - 5
-     - 114,443
-     - 1,998,144
+     - 125,652
+     - 112,390
 
 A lane is about 10,300 cells, dominated by its eight multipliers (four in the
-mixer and four line products), the reduction about 21,700 at five lanes, the
-power chain 11,900, the Farrow 7,400, each loop filter 4,700 and the east port
-7,200. Every unit is two to six times the plan's estimate, because the plan
+mixer and four line products), the reduction 21,600 at three lanes, the power
+chain 11,900, the Farrow 7,400, each loop filter 5,300 to 5,700 and the east
+port 6,600. Every unit is two to six times the plan's estimate, because the plan
 counted about 300 cells for a 12 by 12 multiplier where the kit's library
 needs about 900. ``LANES`` is 3, the count nearest the planned 33,000 cells.
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3

@@ -96,12 +96,14 @@ One lane with its share of the network costs about 12,000 cells, against the
 Lane count
 ----------
 
-By the rule in the plan the choice is ``LANES = 3``, which is nearest 33,000.
-But every lane count misses the estimate by a factor of 2.7 to 3.8, so the rule
-no longer separates them well, and the size of the units is the real finding
-of this run. The flow default stays at the RTL's own ``LANES = 4`` until the
-lane count and the unit sizes have been reviewed. Both 3 and 4 lanes were taken
-on through floorplan and placement (see ``placement.rst``).
+By the rule in the plan the choice is ``LANES = 3``, which is nearest 33,000,
+and it is now the default of the RTL and the flow. Every lane count misses the
+estimate by a factor of 2.7 to 3.8, so the size of the units is the real
+finding of this run: the plan counted far fewer cells for the multipliers and
+adders than this kit's library needs. Three lanes also keep the design within
+signoff's size check (1.5 times the 66,000 cells of the specification's
+limits). Both 3 and 4 lanes were taken on through floorplan and placement (see
+"First placement of the full design").
 
 Outline
 -------

@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 # A south lane SRAM turned so that its pins face the core edge
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist" && [$inst getOrient] eq "MX"} {
+        $inst setPlacementStatus PLACED
         $inst setOrient R0
+        $inst setPlacementStatus FIRM
         break
     }
 }

@@ -1,0 +1,95 @@
+# cpm_sync build
+
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+LANES ?= 3
+SIGNOFF_CONFIG ?= signoff/cpm_sync.toml
+
+RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/base
+RTL_FILES = $(shell python3 flow/sources.py --relative $(DESIGN_JSON))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) LANES=$(LANES)
+STAGE = python3 flow/stage.py --build $(FLOW_BUILD) --extra "LANES=$(LANES)" --extra "FLOW_HOME=$(FLOW_HOME)"
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth_keep.tcl \
+	flow/sources.py flow/cpm_sync.sdc constraints/func.sdc
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
+	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
+ROUTE_INPUTS = flow/route.mk
+
+.PHONY: synth floorplan place place-timing place-ir cts route final flow-place check-floorplan check-floorplan-fails ci
+
+# SRAM views
+# Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
+SRAM_LIBS = $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(FLOW_BUILD)/lib/$(sram)_$(corner).lib))
+
+$(FLOW_BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+# Flow stages
+# Each stage reruns only when the content of its inputs, or of an earlier stage's inputs, changed.
+synth: $(SRAM_LIBS)
+	$(STAGE) synth --inputs $(SYNTH_INPUTS) --outputs $(RESULTS)/1_synth.odb \
+		--command '$(ORFS) clean_synth && $(ORFS) synth'
+
+floorplan: synth
+	$(STAGE) floorplan --after synth --inputs $(FLOORPLAN_INPUTS) --outputs $(RESULTS)/2_floorplan.odb \
+		--command '$(ORFS) do-floorplan'
+
+place: floorplan
+	$(STAGE) place --after floorplan --inputs $(PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb \
+		--command '$(ORFS) do-place'
+
+cts: place
+	$(STAGE) cts --after place --inputs $(CTS_INPUTS) --outputs $(RESULTS)/4_cts.odb \
+		--command '$(ORFS) do-cts'
+
+route: cts
+	$(STAGE) route --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb \
+		--command '$(ORFS) do-route'
+
+final: route
+	$(STAGE) final --after route --outputs $(RESULTS)/6_final.odb \
+		--command '$(ORFS) do-finish'
+
+# Placed timing, slow and fast corners
+place-timing: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing > $(FLOW_BUILD)/place_timing.log 2>&1
+	grep -E '^(worst slack|tns)' $(FLOW_BUILD)/place_timing.log
+
+# Placed static IR drop, an estimate at default activity
+place-ir: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_ir.tcl RUN_LOG_NAME_STEM=3_place_ir > $(FLOW_BUILD)/place_ir.log 2>&1
+	grep -E '^(Total power|Worstcase IR drop|Percentage drop)' $(FLOW_BUILD)/place_ir.log
+
+# Placed design against the floorplan and scan targets
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK = openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+CHECK_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_OUTLINE=$(RESULTS)/outline.json CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	CHECK_LANES=$(LANES) CHECK_FLOW_DIR=flow
+
+check-floorplan:
+	$(CHECK_ENV) $(CHECK) > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+
+# The check must reject a damaged copy of the placed design
+check-floorplan-fails:
+	! $(CHECK_ENV) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl $(CHECK) > $(FLOW_BUILD)/check_floorplan_fails.log 2>&1
+	grep -E '^FAIL' $(FLOW_BUILD)/check_floorplan_fails.log
+
+flow-place: place
+	$(MAKE) --no-print-directory check-floorplan FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) LANES=$(LANES)
+
+# Continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early

@@ -1,0 +1,10 @@
+# Clock tree settings
+
+# Liberty limits every net to a fanout of 8, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the tree, so timing repair runs after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.08

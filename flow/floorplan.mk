@@ -1,0 +1,31 @@
+# Floorplan settings
+
+# Outline
+# The core is sized from the scan-ready cell area until RTL freeze. At freeze the
+# recorded CORE_WIDTH and CORE_HEIGHT go here and the outline stops following the netlist.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export CORE_UTILIZATION_TARGET = 0.47
+export CORE_ASPECT = 1.5
+export CORE_SPACE = 10
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+
+# Synthesis buffers go before the core is sized, so the starting utilization counts logic only.
+export REMOVE_ABC_BUFFERS = 1
+
+# Routing resources
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Macros, pins, halos and scan replacement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_HALO = 20
+export SRAM_CHANNEL = 40
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+export SCAN_CHAINS = 8
+
+# Rows and grid
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
