@@ -21,6 +21,8 @@ Farrow orange, power chain yellow, loop filters brown.
 
 ## Status
 
+Figures below come from the commits named in the table (placement from 3ba95b8).
+
 The RTL, reference model and testbench are complete at three lanes, and the
 design is synthesized and placed. Clock tree, routing, GDS and the whole
 sign-off run have not been run yet, so the design is **not signed off**.
@@ -32,8 +34,8 @@ sign-off run have not been run yet, so the design is **not signed off**.
 | loop latency | at most 32 cycles | 30 in every NCO beat | every run, 2674aa2 |
 | mutants caught | 85% / 70% | 29 of 30 / 19 of 20 | `runs/mutants.rst`, 2674aa2 |
 | coverage | 90% lines and branches | 100% / 99.4% | `runs/mutants.rst`, 2674aa2 |
-| clock, slow corner | 7.142 ns | placed WNS -2.03 ns, TNS -352.7 ns (before any timing repair) | `runs/placement_timing.rst`, this commit |
-| starting utilization | 47% | 46.90% (core 2,251.68 x 1,504.44 um) | `runs/placement.rst`, this commit |
+| clock, slow corner | 7.142 ns | placed WNS -2.03 ns, TNS -352.7 ns (before any timing repair) | `runs/placement_timing.rst`, 3ba95b8 |
+| starting utilization | 47% | 46.90% (core 2,251.68 x 1,504.44 um) | `runs/placement.rst`, 3ba95b8 |
 | cells | about 33,000 planned | 94,535 at three lanes (88,330 without ABC's buffers) | `runs/synthesis_lanes.rst`, 2674aa2 |
 | static IR drop | at most 3% per rail | not run | |
 | network wiring ratio | at most 1.3 | not run | |
