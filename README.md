@@ -24,7 +24,8 @@ Farrow orange, power chain yellow, loop filters brown.
 Figures below come from the commits named in the table (placement from 3ba95b8).
 
 The RTL, reference model and testbench are complete at three lanes, and the
-design is synthesized and placed. Clock tree, routing, GDS and the whole
+design is synthesized and placed. `make ci` passed from a clean clone of
+be4071d with an empty HOME in about 25 minutes. Clock tree, routing, GDS and the whole
 sign-off run have not been run yet, so the design is **not signed off**.
 
 | target | specification | measured | run, commit |
@@ -45,7 +46,8 @@ sign-off run have not been run yet, so the design is **not signed off**.
 
 - The design has about 2.7 times the planned cells, because every unit needs
   more cells for its multipliers and adders than the plan assumed
-  (`runs/synthesis_lanes.rst`). Three lanes were chosen for that reason.
+  (`runs/synthesis_lanes.rst`). Three lanes is the count nearest the planned
+  cells, and the only one within signoff's size check with margin.
 - Line-based timing at four samples per symbol is weak: aliases of the
   16th-power harmonics dominate the +-1/16 lines, so the timing loop pulls in
   only from within about 0.2 sample of the true alignment (specification,
