@@ -123,24 +123,61 @@ module cpm_reduce #(
     end
   end
 
+  // Kogge-Stone carries
+  //
+  // The compare and the score sum are written as parallel-prefix logic, since
+  // a ripple carry through 27 bits takes most of the cycle at the slow corner.
+  function automatic logic [26:0] prefix_carries(logic [26:0] x, logic [26:0] y);
+    logic [26:0] carry_generate;
+    logic [26:0] carry_propagate;
+    carry_generate = x & y;
+    carry_propagate = x ^ y;
+    for (int span = 1; span < 27; span = span * 2) begin
+      for (int position = 26; position >= span; position--) begin
+        carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
+        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
+      end
+    end
+    return {carry_generate[25:0], 1'b0};
+  endfunction
+
   // E21 scores and winner compare, all pairs
   //
   // Each pair is decided once, from the sign of magA + magB of the lower lane
   // less those of the higher lane, without waiting for the score adders. The
+  // four terms are compressed to two and only the sign is resolved. The two
+  // carry words take the +1 of each inverted term in their free low bit. The
   // lower lane keeps the win on a tie.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
   logic [LANES-1:0][15:0]      score_high;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
-    logic [25:0] score;
+    logic [26:0] own_a;
+    logic [26:0] own_b;
+    logic [26:0] score;
+
+    assign own_a = 27'(magnitude_a[lane]);
+    assign own_b = 27'(magnitude_b[lane]);
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other > lane) begin : g_higher
-        logic signed [26:0] margin;
+        logic [26:0] less_a;
+        logic [26:0] less_b;
+        logic [26:0] first_sum;
+        logic [26:0] first_carry;
+        logic [26:0] second_sum;
+        logic [26:0] second_carry;
+        logic [26:0] margin_carries;
 
-        assign margin = 27'(magnitude_a[lane]) + 27'(magnitude_b[lane]) - 27'(magnitude_a[other]) - 27'(magnitude_b[other]);
-        assign wins[lane][other] = margin >= 27'sd0;
+        assign less_a = ~27'(magnitude_a[other]);
+        assign less_b = ~27'(magnitude_b[other]);
+        assign first_sum = own_a ^ own_b ^ less_a;
+        assign first_carry = {(own_a[25:0] & own_b[25:0]) | (own_a[25:0] & less_a[25:0]) | (own_b[25:0] & less_a[25:0]), 1'b1};
+        assign second_sum = first_sum ^ first_carry ^ less_b;
+        assign second_carry = {(first_sum[25:0] & first_carry[25:0]) | (first_sum[25:0] & less_b[25:0]) | (first_carry[25:0] & less_b[25:0]), 1'b1};
+        assign margin_carries = prefix_carries(second_sum, second_carry);
+        assign wins[lane][other] = !(second_sum[26] ^ second_carry[26] ^ margin_carries[26]);
       end else if (other < lane) begin : g_lower
         assign wins[lane][other] = !wins[other][lane];
       end else begin : g_self
@@ -149,8 +186,8 @@ module cpm_reduce #(
     end
 
     assign beats_all[lane] = &wins[lane];
-    assign score = 26'(magnitude_a[lane]) + 26'(magnitude_b[lane]);
-    assign score_high[lane] = 16'(score >> 10);
+    assign score = own_a ^ own_b ^ prefix_carries(own_a, own_b);
+    assign score_high[lane] = score[25:10];
   end
 
   // E21 winner select
