@@ -32,6 +32,27 @@ module cpm_cordic (
     endcase
   endfunction
 
+  // x + y + carry_in with Kogge-Stone carries
+  //
+  // A three-term sum is mapped to a ripple adder here, and two of them in
+  // series miss the cycle, so the carry tree is written out.
+  function automatic rail_t prefix_sum(rail_t x, rail_t y, logic carry_in);
+    logic [25:0] half;
+    logic [25:0] carry_generate;
+    logic [25:0] carry_propagate;
+    half = x ^ y;
+    carry_generate = x & y;
+    carry_propagate = half;
+    carry_generate[0] = carry_generate[0] | (half[0] & carry_in);
+    for (int span = 1; span < 26; span = span * 2) begin
+      for (int position = 25; position >= span; position--) begin
+        carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
+        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
+      end
+    end
+    return half ^ {carry_generate[24:0], carry_in};
+  endfunction
+
   // base +/- rhu(other, shift), with the rounding bit as carry in
   function automatic rail_t rotate(rail_t base, rail_t other, int shift, logic subtract);
     rail_t shifted;
@@ -43,7 +64,7 @@ module cpm_cordic (
     shifted = other >>> shift;
     operand = shifted ^ {26{subtract}};
     carry = other[shift-1] ^ subtract;
-    return base + operand + 26'(carry);
+    return prefix_sum(base, operand, carry);
   endfunction
 
   function automatic logic [15:0] turn(logic [15:0] angle, int index, logic clockwise);
@@ -75,10 +96,17 @@ module cpm_cordic (
   assign flip = in_x[23];
   assign clockwise_0 = flip ? (in_y[23] || in_y == 24'd0) : !in_y[23];
 
-  assign sum = x_input + y_input;
-  assign difference = x_input - y_input;
-  assign reverse = y_input - x_input;
-  assign negative_sum = ~x_input + ~y_input + 26'sd2;
+  assign sum = prefix_sum(x_input, y_input, 1'b0);
+  assign difference = prefix_sum(x_input, ~y_input, 1'b1);
+  assign reverse = prefix_sum(y_input, ~x_input, 1'b1);
+
+  // -x - y as ~x + ~y + 2, with the constant taken in a carry-save row
+  rail_t negative_half;
+  rail_t negative_carry;
+
+  assign negative_half = ~x_input ^ ~y_input ^ 26'sd2;
+  assign negative_carry = {(~x_input[24:0] & ~y_input[24:0]) | (~x_input[24:0] & 25'd2) | (~y_input[24:0] & 25'd2), 1'b0};
+  assign negative_sum = prefix_sum(negative_half, negative_carry, 1'b0);
 
   always_comb begin
     case ({flip, clockwise_0})
