@@ -13,6 +13,7 @@
     "rtl/cpm_square.sv",
     "rtl/cpm_power_chain.sv",
     "rtl/cpm_lane.sv",
+    "rtl/cpm_prefix_adder.sv",
     "rtl/cpm_cordic.sv",
     "rtl/cpm_reduce.sv",
     "rtl/cpm_loop_filter.sv",

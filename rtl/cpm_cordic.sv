@@ -32,39 +32,18 @@ module cpm_cordic (
     endcase
   endfunction
 
-  // x + y + carry_in with Kogge-Stone carries
-  //
-  // A three-term sum is mapped to a ripple adder here, and two of them in
-  // series miss the cycle, so the carry tree is written out.
-  function automatic rail_t prefix_sum(rail_t x, rail_t y, logic carry_in);
-    logic [25:0] half;
-    logic [25:0] carry_generate;
-    logic [25:0] carry_propagate;
-    half = x ^ y;
-    carry_generate = x & y;
-    carry_propagate = half;
-    carry_generate[0] = carry_generate[0] | (half[0] & carry_in);
-    for (int span = 1; span < 26; span = span * 2) begin
-      for (int position = 25; position >= span; position--) begin
-        carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
-        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
-      end
-    end
-    return half ^ {carry_generate[24:0], carry_in};
-  endfunction
-
-  // base +/- rhu(other, shift), with the rounding bit as carry in
-  function automatic rail_t rotate(rail_t base, rail_t other, int shift, logic subtract);
+  // Operand and carry of base +/- rhu(other >>> shift), with the rounding bit as carry in
+  function automatic rail_t rotate_operand(rail_t other, int shift, logic subtract);
     rail_t shifted;
-    rail_t operand;
-    logic carry;
 
     // Keep the shift in its own signed statement, an unsigned operand in the
     // same expression would turn it into a logical shift.
     shifted = other >>> shift;
-    operand = shifted ^ {26{subtract}};
-    carry = other[shift-1] ^ subtract;
-    return prefix_sum(base, operand, carry);
+    return shifted ^ {26{subtract}};
+  endfunction
+
+  function automatic logic rotate_carry(rail_t other, int shift, logic subtract);
+    return other[shift-1] ^ subtract;
   endfunction
 
   function automatic logic [15:0] turn(logic [15:0] angle, int index, logic clockwise);
@@ -96,9 +75,26 @@ module cpm_cordic (
   assign flip = in_x[23];
   assign clockwise_0 = flip ? (in_y[23] || in_y == 24'd0) : !in_y[23];
 
-  assign sum = prefix_sum(x_input, y_input, 1'b0);
-  assign difference = prefix_sum(x_input, ~y_input, 1'b1);
-  assign reverse = prefix_sum(y_input, ~x_input, 1'b1);
+  cpm_prefix_adder u_sum (
+    .in_a    (x_input),
+    .in_b    (y_input),
+    .carry_in(1'b0),
+    .sum     (sum)
+  );
+
+  cpm_prefix_adder u_difference (
+    .in_a    (x_input),
+    .in_b    (~y_input),
+    .carry_in(1'b1),
+    .sum     (difference)
+  );
+
+  cpm_prefix_adder u_reverse (
+    .in_a    (y_input),
+    .in_b    (~x_input),
+    .carry_in(1'b1),
+    .sum     (reverse)
+  );
 
   // -x - y as ~x + ~y + 2, with the constant taken in a carry-save row
   rail_t negative_half;
@@ -106,7 +102,13 @@ module cpm_cordic (
 
   assign negative_half = ~x_input ^ ~y_input ^ 26'sd2;
   assign negative_carry = {(~x_input[24:0] & ~y_input[24:0]) | (~x_input[24:0] & 25'd2) | (~y_input[24:0] & 25'd2), 1'b0};
-  assign negative_sum = prefix_sum(negative_half, negative_carry, 1'b0);
+
+  cpm_prefix_adder u_negative_sum (
+    .in_a    (negative_half),
+    .in_b    (negative_carry),
+    .carry_in(1'b0),
+    .sum     (negative_sum)
+  );
 
   always_comb begin
     case ({flip, clockwise_0})
@@ -131,14 +133,46 @@ module cpm_cordic (
 
   assign z_1 = {flip, 15'd0} + (clockwise_0 ? angle_step(0) : -angle_step(0));
 
-  // Iteration 1
-  logic clockwise_1;
+  // Iteration 1, both directions added at once and selected by the sign of y
+  logic  clockwise_1;
+  rail_t x_clockwise_1;
+  rail_t x_counter_1;
+  rail_t y_clockwise_1;
+  rail_t y_counter_1;
 
   assign clockwise_1 = y_1 >= 26'sd0;
 
+  cpm_prefix_adder u_x_clockwise_1 (
+    .in_a    (x_1),
+    .in_b    (rotate_operand(y_1, 1, 1'b0)),
+    .carry_in(rotate_carry(y_1, 1, 1'b0)),
+    .sum     (x_clockwise_1)
+  );
+
+  cpm_prefix_adder u_x_counter_1 (
+    .in_a    (x_1),
+    .in_b    (rotate_operand(y_1, 1, 1'b1)),
+    .carry_in(rotate_carry(y_1, 1, 1'b1)),
+    .sum     (x_counter_1)
+  );
+
+  cpm_prefix_adder u_y_clockwise_1 (
+    .in_a    (y_1),
+    .in_b    (rotate_operand(x_1, 1, 1'b1)),
+    .carry_in(rotate_carry(x_1, 1, 1'b1)),
+    .sum     (y_clockwise_1)
+  );
+
+  cpm_prefix_adder u_y_counter_1 (
+    .in_a    (y_1),
+    .in_b    (rotate_operand(x_1, 1, 1'b0)),
+    .carry_in(rotate_carry(x_1, 1, 1'b0)),
+    .sum     (y_counter_1)
+  );
+
   always_ff @(posedge clk) begin
-    x_stage[0] <= rotate(x_1, y_1, 1, !clockwise_1);
-    y_stage[0] <= rotate(y_1, x_1, 1, clockwise_1);
+    x_stage[0] <= clockwise_1 ? x_clockwise_1 : x_counter_1;
+    y_stage[0] <= clockwise_1 ? y_clockwise_1 : y_counter_1;
     z_stage[0] <= turn(z_1, 1, clockwise_1);
   end
 
@@ -165,20 +199,78 @@ module cpm_cordic (
     // First iteration, both directions added at once and selected by the
     // sign of y, so the sign stays off the adder inputs
     assign clockwise_first = y_previous >= 26'sd0;
-    assign x_clockwise_first = rotate(x_previous, y_previous, FIRST, 1'b0);
-    assign x_counter_first = rotate(x_previous, y_previous, FIRST, 1'b1);
-    assign y_clockwise_first = rotate(y_previous, x_previous, FIRST, 1'b1);
-    assign y_counter_first = rotate(y_previous, x_previous, FIRST, 1'b0);
+
+    cpm_prefix_adder u_x_clockwise_first (
+      .in_a    (x_previous),
+      .in_b    (rotate_operand(y_previous, FIRST, 1'b0)),
+      .carry_in(rotate_carry(y_previous, FIRST, 1'b0)),
+      .sum     (x_clockwise_first)
+    );
+
+    cpm_prefix_adder u_x_counter_first (
+      .in_a    (x_previous),
+      .in_b    (rotate_operand(y_previous, FIRST, 1'b1)),
+      .carry_in(rotate_carry(y_previous, FIRST, 1'b1)),
+      .sum     (x_counter_first)
+    );
+
+    cpm_prefix_adder u_y_clockwise_first (
+      .in_a    (y_previous),
+      .in_b    (rotate_operand(x_previous, FIRST, 1'b1)),
+      .carry_in(rotate_carry(x_previous, FIRST, 1'b1)),
+      .sum     (y_clockwise_first)
+    );
+
+    cpm_prefix_adder u_y_counter_first (
+      .in_a    (y_previous),
+      .in_b    (rotate_operand(x_previous, FIRST, 1'b0)),
+      .carry_in(rotate_carry(x_previous, FIRST, 1'b0)),
+      .sum     (y_counter_first)
+    );
+
     assign x_middle = clockwise_first ? x_clockwise_first : x_counter_first;
     assign y_middle = clockwise_first ? y_clockwise_first : y_counter_first;
     assign z_middle = turn(z_stage[stage-1], FIRST, clockwise_first);
 
-    // Second iteration
+    // Second iteration, the same way
+    rail_t x_clockwise_second;
+    rail_t x_counter_second;
+    rail_t y_clockwise_second;
+    rail_t y_counter_second;
+
     assign clockwise_second = y_middle >= 26'sd0;
 
+    cpm_prefix_adder u_x_clockwise_second (
+      .in_a    (x_middle),
+      .in_b    (rotate_operand(y_middle, SECOND, 1'b0)),
+      .carry_in(rotate_carry(y_middle, SECOND, 1'b0)),
+      .sum     (x_clockwise_second)
+    );
+
+    cpm_prefix_adder u_x_counter_second (
+      .in_a    (x_middle),
+      .in_b    (rotate_operand(y_middle, SECOND, 1'b1)),
+      .carry_in(rotate_carry(y_middle, SECOND, 1'b1)),
+      .sum     (x_counter_second)
+    );
+
+    cpm_prefix_adder u_y_clockwise_second (
+      .in_a    (y_middle),
+      .in_b    (rotate_operand(x_middle, SECOND, 1'b1)),
+      .carry_in(rotate_carry(x_middle, SECOND, 1'b1)),
+      .sum     (y_clockwise_second)
+    );
+
+    cpm_prefix_adder u_y_counter_second (
+      .in_a    (y_middle),
+      .in_b    (rotate_operand(x_middle, SECOND, 1'b0)),
+      .carry_in(rotate_carry(x_middle, SECOND, 1'b0)),
+      .sum     (y_counter_second)
+    );
+
     always_ff @(posedge clk) begin
-      x_stage[stage] <= rotate(x_middle, y_middle, SECOND, !clockwise_second);
-      y_stage[stage] <= rotate(y_middle, x_middle, SECOND, clockwise_second);
+      x_stage[stage] <= clockwise_second ? x_clockwise_second : x_counter_second;
+      y_stage[stage] <= clockwise_second ? y_clockwise_second : y_counter_second;
       z_stage[stage] <= turn(z_middle, SECOND, clockwise_second);
     end
   end
@@ -191,8 +283,21 @@ module cpm_cordic (
   logic [15:0] z_11;
 
   assign clockwise_10 = y_stage[4] >= 26'sd0;
-  assign y_clockwise_10 = rotate(y_stage[4], x_stage[4], 10, 1'b1);
-  assign y_counter_10 = rotate(y_stage[4], x_stage[4], 10, 1'b0);
+
+  cpm_prefix_adder u_y_clockwise_10 (
+    .in_a    (y_stage[4]),
+    .in_b    (rotate_operand(x_stage[4], 10, 1'b1)),
+    .carry_in(rotate_carry(x_stage[4], 10, 1'b1)),
+    .sum     (y_clockwise_10)
+  );
+
+  cpm_prefix_adder u_y_counter_10 (
+    .in_a    (y_stage[4]),
+    .in_b    (rotate_operand(x_stage[4], 10, 1'b0)),
+    .carry_in(rotate_carry(x_stage[4], 10, 1'b0)),
+    .sum     (y_counter_10)
+  );
+
   assign clockwise_11 = clockwise_10 ? (y_clockwise_10 >= 26'sd0) : (y_counter_10 >= 26'sd0);
   assign z_11 = turn(z_stage[4], 10, clockwise_10);
 
