@@ -17,11 +17,12 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth.mk flow/syn
 	flow/sources.py flow/cpm_sync.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
-ROUTE_INPUTS = flow/route.mk
+GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 
-.PHONY: synth floorplan place place-timing place-ir cts route final flow-place check-floorplan check-floorplan-fails ci
+.PHONY: synth floorplan place place-timing place-ir cts grt route final flow-place check-floorplan check-floorplan-fails ci \
+	signoff signoff-command signoff-scripts signoff-faults
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -51,13 +52,18 @@ cts: place
 	$(STAGE) cts --after place --inputs $(CTS_INPUTS) --outputs $(RESULTS)/4_cts.odb \
 		--command '$(ORFS) do-cts'
 
-route: cts
-	$(STAGE) route --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb \
-		--command '$(ORFS) do-route'
+grt: cts
+	$(STAGE) grt --after cts --inputs $(GRT_INPUTS) --outputs $(RESULTS)/5_1_grt.odb \
+		--command '$(ORFS) do-grt'
 
+route: grt
+	$(STAGE) route --after grt --outputs $(RESULTS)/5_route.odb \
+		--command '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
+# Density fill, final reports and the merged GDS
 final: route
-	$(STAGE) final --after route --outputs $(RESULTS)/6_final.odb \
-		--command '$(ORFS) do-finish'
+	$(STAGE) final --after route --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
+		--command '$(ORFS) do-finish && $(ORFS) gds'
 
 # Placed timing, slow and fast corners
 place-timing: place
@@ -93,3 +99,49 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
+
+# Hand-off views
+include flow/handoff.mk
+
+# Sign-off
+# The command judges the final database. The project's own scripts cover scan shift, the
+# four-state reset, the network wiring ratio and the clock tree figures. Every script runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = build/signoff/cpm_sync
+OWN_OUT = build/signoff/own
+
+signoff: final handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > build/signoff/cpm_sync.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' build/signoff/cpm_sync.log; exit $$status
+
+signoff-scripts:
+	mkdir -p $(OWN_OUT)
+	status=0; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
+	scripts/reset_xcheck.sh || status=1; \
+	scripts/wiring_ratio.sh $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
+	for corner in slow fast; do \
+		CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc CLOCK_CORNER=$$corner \
+		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \
+			openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(OWN_OUT)/clock_$$corner.log 2>&1 || status=1; \
+		tail -n 25 $(OWN_OUT)/clock_$$corner.log; \
+	done; \
+	exit $$status
+
+# Each own script must reject a damaged input
+signoff-faults:
+	mkdir -p $(OWN_OUT)
+	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	tests/faults/wiring_faults.sh $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb $(OWN_OUT)/wiring_faults
+	rm -rf build/xcheck-bad/rtl && mkdir -p build/xcheck-bad/rtl && cp rtl/*.sv build/xcheck-bad/rtl/
+	sed -i -f tests/faults/xcheck_lost_reset.sed build/xcheck-bad/rtl/cpm_tx_port.sv
+	! cmp -s rtl/cpm_tx_port.sv build/xcheck-bad/rtl/cpm_tx_port.sv
+	! scripts/reset_xcheck.sh build/xcheck-bad/rtl
+	$(MAKE) --no-print-directory check-floorplan-fails

@@ -7,6 +7,9 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Setup repair before legalization
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
 # Scan chains by location
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
