@@ -68,3 +68,93 @@ spread across the core without regard to the planned bands, so the Farrow and
 power chain sit south of the center, the loop filters at the west edge and the
 east port in the middle. Region guides by unit are the next flow change, and
 the E21 stage is the next RTL change.
+
+Deep stages in the reduction
+----------------------------
+
+The next runs went after the reduction, with placement now repairing setup
+before legalization (``flow/place_repair.tcl``, ``repair_timing -setup`` on
+placement parasitics). Slack is quoted before that repair unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - worst stage
+     - WNS
+     - TNS
+   * - 46d19f9, E21 compare as carry-save rows and a prefix sign
+     - not kept
+     - CORDIC stage 4
+     - -1.379
+     - -185.7
+   * - 5f83a2a, CORDIC sums as Kogge-Stone functions
+     - 95,286
+     - CORDIC stage 4
+     - -2.376
+     - -301.1
+   * - 6984bc8, CORDIC kept apart, both directions of every iteration added
+     - 97,687
+     - lane window adder
+     - -0.598
+     - -44.0
+
+The repair on 46d19f9 had only reached -1.03 ns after some 700 moves and was
+stopped, as was the run on 5f83a2a. On both, the worst path ran through about
+30 NAND stages per adder in the CORDIC, so the prefix adders of 5f83a2a came
+out of synthesis as chains again. ABC's area script maps for delay and then
+recovers area on every path up to the delay of the slowest path in the same
+module, and in the reduction that slowest path was the CORDIC's first stage.
+On ideal wires 5f83a2a read -0.064 ns in the reduction against +0.301 ns before,
+so the relaxed chains only showed once wires were added.
+
+Three experiments on synthesis alone decided the fix (slack with ideal wires
+on ``1_synth.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - worst slack
+     - outcome
+   * - Yosys ``-booth`` on 46d19f9's parent RTL
+     - 89,912
+     - -0.140 (reduction), -0.138 (Farrow)
+     - rejected, slower Farrow and filters
+   * - ABC target 4,800 ps and 5,600 ps instead of 7,142 ps
+     - 95,286
+     - unchanged
+     - the area script ignores the target
+   * - CORDIC kept as a module, adders kept as modules too
+     - 100,856
+     - +0.167
+     - rejected, above signoff's 99,000-cell size bar
+   * - CORDIC kept as a module (6984bc8 also adds both directions)
+     - 95,218
+     - +0.187
+     - taken
+
+With 6984bc8 the placement-stage repair brought the design to -0.232 ns (TNS
+-1.18 ns, 43 endpoints). Legalization then left ``make place-timing`` at::
+
+   worst slack max -0.744
+   tns max -4.420
+   worst slack min -0.559
+   tns min -71.332
+
+The worst path is a lane's window adder, behind a string of about 40
+``sg13g2_buf_1`` cells that the repair had inserted one after another
+(``rebuffer*``). Removing every repair buffer that drives or follows another
+one (541 of 868) gave, on the same database::
+
+   worst slack max -0.234
+   tns max -3.414
+
+The clock tree stage now does this before its own repair
+(``flow/post_cts.tcl``). Placement itself still writes the database with the
+chains, so the placed figure of record is -0.744 ns after legalization, or
+-0.234 ns once the chains are out. Moving the removal into the placement stage
+is the next flow change. The hold figure is before the clock tree and hold
+repair.
