@@ -22,7 +22,7 @@ CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 
 .PHONY: synth floorplan place place-timing place-ir cts grt route final flow-place check-floorplan check-floorplan-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults
+	signoff signoff-command signoff-scripts signoff-faults picture
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -74,6 +74,11 @@ place-timing: place
 place-ir: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_ir.tcl RUN_LOG_NAME_STEM=3_place_ir > $(FLOW_BUILD)/place_ir.log 2>&1
 	grep -E '^(Total power|Worstcase IR drop|Percentage drop)' $(FLOW_BUILD)/place_ir.log
+
+# Routed layout picture for the run records
+picture: final
+	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/routed_layout.png 900 \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 # Placed design against the floorplan and scan targets
 CHECK_ODB ?= $(RESULTS)/3_place.odb

@@ -598,6 +598,15 @@ loop filter state, configuration) sit behind ``cpm_clock_gate`` (an
 ``sg13g2_slgcp_1``) whose enable is the load or the local reset and whose test
 enable is ``scan_en``.
 
+The tree is built after placement. Registers are clustered in groups of at
+most eight, the kit's fanout limit, and an H-tree joins the clusters from the
+center of the register area. The trunk from the ``clk`` pin in the south
+channel to that center is buffered every 100 um. The SRAMs and clock gates
+form a separate branch of their own, balanced against the registers, because
+their pins sit far from the flops they serve. Port budgets are taken against
+the mean clock arrival at the registers, so the SDC is read again once the
+tree exists and setup and hold are repaired from there.
+
 Full scan uses mux-D flip-flops (``sg13g2_sdfrbpq_1``) in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and balanced within
 one flip-flop. The ``shift`` mode runs at 25 MHz (40 ns) with ``scan_en`` held
@@ -656,6 +665,14 @@ chain 11,900, the Farrow 7,400, each loop filter 5,300 to 5,700 and the east
 port 6,600. Every unit is two to six times the plan's estimate, because the plan
 counted about 300 cells for a 12 by 12 multiplier where the kit's library
 needs about 900. ``LANES`` is 3, the count nearest the planned 33,000 cells.
+
+The frozen RTL (commit 6984bc8) synthesizes to 97,687 cells at three lanes.
+The winner compare and the CORDIC were rewritten with carry-save rows and
+Kogge-Stone adders, and the CORDIC adds both rotation directions of every
+iteration, which cost about 3,100 cells over the first synthesis. Sign-off
+accepts at most 1.5 times its planned 66,000 cells, 99,000, in the synthesized
+netlist.
+
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the
 input).
