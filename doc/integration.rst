@@ -10,11 +10,11 @@ behaviour at the ports is specified in the Kaolinite-CPMSYNC interface
 specification, and the sections named below are from that document unless the
 specification is named.
 
-Figures in these notes come from the placed database of the three-lane flow
-(``make place`` at commit 3ba95b8), because the final database does not exist
-yet. They will be replaced by figures from ``6_final.odb`` once the design is
-routed, and the timing figures in particular will change when the clock tree
-and its insertion delay are in.
+Outline, pin and supply figures in these notes come from the final database
+of the first full pass (flow of commit 3fc70b0, RTL of 6984bc8). The timing
+model figures further down are still those of the placed database of commit
+3ba95b8 and are marked as such, because the final models have been written
+but not yet tabulated here.
 
 Hand-off views
 --------------
@@ -59,10 +59,10 @@ change.
 Outline
 -------
 
-The die is 2,271.84 x 1,527.12 um, long side east-west, and the core runs
-from (10.08, 11.34) to (2,261.76, 1,515.78) um, which is 2,251.68 x
-1,504.44 um. The LEF's size is the die. The outline is fixed at RTL freeze and
-has not been frozen yet, so these numbers can still move with the netlist.
+The die is 2,288.64 x 1,538.46 um, long side east-west, and the core runs
+from (10.08, 11.34) to (2,278.56, 1,527.12) um, which is 2,268.48 x
+1,515.78 um. The LEF's size is the die. The outline was frozen at RTL freeze
+(``flow/floorplan.mk``).
 
 Pins
 ----
@@ -86,28 +86,28 @@ south, the south edge west to east. No pin is on the north edge.
      - 61
      - Metal3
      - 3.36 um
-     - y = 864.36 down to 662.76 um
+     - y = 869.82 down to 668.22 um
    * - east
      - ``det_tdata[31:0]``, ``det_tuser``, ``det_tlast``, ``det_tvalid``, ``det_tready``
      - 36
      - Metal3
      - 2.52 um
-     - y = 807.66 down to 719.46 um
+     - y = 813.54 down to 725.34 um
    * - south
      - ``scan_in[0:7]``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out[0:7]``
      - 19
      - Metal2
      - 1.92 um
-     - x = 1,118.88 to 1,153.44 um
+     - x = 1,127.04 to 1,161.60 um
 
 Each pin is 1.0 um deep into the die and 0.2 um wide, on a routing track. The
-``clk`` pin is at x = 1,136.16 um, in the middle of the south group, where the
+``clk`` pin is at x = 1,144.32 um, in the middle of the south group, where the
 channel between the south SRAMs leads the clock to the center.
 
 Both copies are meant to be placed in the same orientation (R0), with the
 down-converter to the west. If a slot has them the other way round, the macro
 can be placed MY. That swaps the west and east edges, and a pin at x moves to
-2,271.84 - x, so the south group stays near the middle of its edge.
+2,288.64 - x, so the south group stays near the middle of its edge.
 
 The LEF carries no antenna figures for its pins. The chip's router and
 antenna check must therefore treat each input of the macro as a gate of
@@ -117,7 +117,7 @@ Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps: 30 for ``VDD`` and
-30 for ``VSS``, each 4.0 um wide and running from y = 11.12 to 1,516.00 um.
+31 for ``VSS``, each 4.0 um wide and running from y = 11.12 to 1,527.34 um.
 The pairs repeat every 75.24 um. The first ``VSS`` strap is centered at
 x = 30.08 um and each ``VDD`` strap lies 8.0 um east of its ``VSS`` strap.
 The pin-order file lists every strap.
@@ -180,7 +180,7 @@ held, so one model per corner serves both modes. The chip sets ``scan_en`` by
 its own case analysis. The models' area is the sum of the cell areas, not the
 die area of the LEF.
 
-The placed models read as follows (clock-to-output at 20 fF). They assume an
+The placed models of commit 3ba95b8 read as follows (clock-to-output at 20 fF). They assume an
 ideal clock, so clock-to-output will grow by the tree's insertion delay and the
 setup figures will shrink by it in the final models.
 

@@ -1,14 +1,15 @@
 # Floorplan settings
 
 # Outline
-# The core is sized from the scan-ready cell area until RTL freeze. At freeze the
-# recorded CORE_WIDTH and CORE_HEIGHT go here and the outline stops following the netlist.
+# Frozen at RTL freeze (6984bc8) from the scan-ready cell area of that netlist, 1,190,921 um2
+# of cells and 421,241 um2 of SRAM at 46.89%. Clearing both values sizes the core from the
+# netlist again.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export CORE_UTILIZATION_TARGET = 0.47
 export CORE_ASPECT = 1.5
 export CORE_SPACE = 10
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 2268.48
+export CORE_HEIGHT ?= 1515.78
 
 # Synthesis buffers go before the core is sized, so the starting utilization counts logic only.
 export REMOVE_ABC_BUFFERS = 1
