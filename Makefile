@@ -17,8 +17,8 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth.mk flow/syn
 	flow/sources.py flow/cpm_sync.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 
 .PHONY: synth floorplan place place-timing place-ir cts grt route final flow-place check-floorplan check-floorplan-fails ci \

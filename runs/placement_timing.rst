@@ -158,3 +158,27 @@ chains, so the placed figure of record is -0.744 ns after legalization, or
 -0.234 ns once the chains are out. Moving the removal into the placement stage
 is the next flow change. The hold figure is before the clock tree and hold
 repair.
+
+Buffer chains removed in placement
+----------------------------------
+
+The placement stage now removes the chained repair buffers itself, right after
+its repair (``flow/place_repair.tcl`` with ``flow/chain_buffers.tcl``), and the
+clock tree stage does it before and after its own repair. Rerun from the
+frozen outline of 49f4ca7 with this change (``make place``, RTL 6984bc8)::
+
+   Chained repair buffers: 541
+   [INFO RSZ-0026] Removed 547 buffers.
+   worst slack max -0.232
+   tns max -2.527
+
+and after legalization (``make place-timing``)::
+
+   worst slack max -0.218
+   tns max -2.843
+   worst slack min -0.555
+   tns min -71.125
+
+This is within the goal of -0.36 ns at placement. ``make check-floorplan``
+and ``signoff run --early`` passed on this database. The routed pass of
+``runs/routing.rst`` still comes from the earlier placement.

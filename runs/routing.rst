@@ -40,3 +40,15 @@ fell from 10,655 after the first iteration to 4,324, 3,615, 35 and 0::
 Metal4 and Metal5 carry 0.45 and 0.49 m of the 3.49 m of signal wire, so the
 upper layers keep most of their capacity. Timing on the routed database is
 given by the sign-off run (``runs/signoff.rst``).
+
+Global route with timing repair
+-------------------------------
+
+After the sign-off run, global route was repeated on a copy of the same clock
+tree database with timing repair switched on, to see what the skipped step
+would give. On global-route parasitics the design read -2.228 ns (TNS -580.5
+ns, 1,242 endpoints) before repair, against -0.209 ns on placement parasitics
+after the clock tree. After 1,620 repair moves in 12 minutes it stood at -0.956
+ns (TNS -497.6 ns), worst in a lane's mixer, and was stopped. The placement
+estimate therefore understates this design's wires by far, and the route was
+not repeated.

@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something, in order. Slack is at the slow corner for
 setup and the fast corner for hold, in ns, with ideal clocks before the clock
-tree. Area is the standard-cell area in um2 without SRAMs. A dash means the
+tree and the built tree after it. Area is the standard-cell area in um2 without SRAMs. A dash means the
 run did not reach the figure.
 
 .. list-table::
@@ -89,3 +89,63 @@ run did not reach the figure.
      - -
      - 1,167,378 before repair
      - ``placement_timing.rst``
+   * - placement with setup repair, RTL 46d19f9 (stopped in repair)
+     - 3
+     - placement repair
+     - -1.38 before repair
+     - -186
+     - -
+     - -
+     - -
+     - -
+     - ``placement_timing.rst``
+   * - same, RTL 5f83a2a (stopped in repair)
+     - 3
+     - placement repair
+     - -2.38 before repair
+     - -301
+     - -
+     - -
+     - -
+     - -
+     - ``placement_timing.rst``
+   * - first full pass, placement, RTL 6984bc8, flow 3fc70b0
+     - 3
+     - detailed placement
+     - -0.744 (-0.232 before legalization)
+     - -4.42
+     - -0.559
+     - 0.099
+     - -
+     - 1,243,662 starting, with ties
+     - ``placement_timing.rst``
+   * - first full pass, clock tree and repair
+     - 3
+     - clock tree
+     - -0.209
+     - -4.9
+     - +0.080
+     - -
+     - -
+     - 1,485,816
+     - ``clock_tree.rst``
+   * - first full pass, routing and finish
+     - 3
+     - GDS
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 1,486,219
+     - ``routing.rst``
+   * - first full pass, whole sign-off run
+     - 3
+     - sign-off
+     - -1.972
+     - -49.4
+     - -0.069
+     - 0
+     - SIGNOFF_DRC
+     - 1,486,219
+     - ``signoff.rst``
