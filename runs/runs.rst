@@ -146,6 +146,6 @@ run did not reach the figure.
      - -49.4
      - -0.069
      - 0
-     - SIGNOFF_DRC
+     - 70 (density deck)
      - 1,486,219
      - ``signoff.rst``

@@ -1,0 +1,156 @@
+Whole sign-off run
+==================
+
+``signoff run signoff/cpm_sync.toml -j 6 --record`` ran on the final database
+and GDS of the first full pass (flow of commit 3fc70b0, RTL of 6984bc8, outline
+later frozen unchanged in 49f4ca7), in both modes (``func`` and ``shift``) at
+the slow, typical and fast corners, with parasitics that signoff extracts
+itself. The run took 88 minutes and ended::
+
+   SIGNOFF FAIL cpm_sync (not signed off): 26 passed; failed: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The three failed checks now stand in ``signoff/pending``, and the run's figures
+are in ``runs/signoff.csv``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or finding
+   * - lock, design, bench, size, coverage
+     - pass
+     - 10 of 10 bench runs, 97,687 synthesized cells, 100% lines and 99.4% branches
+   * - gatesim
+     - pass
+     - the bench on the synthesized and the final netlist, 20 of 20
+   * - equiv, structure, crossings
+     - pass
+     - equivalence compared with ``scan_en`` at 0
+   * - placement, grid, macros, routing, antenna
+     - pass
+     - 0 antenna violations
+   * - lvs
+     - pass
+     - the SRAMs are black boxes
+   * - drc
+     - fail
+     - 13 of 16 items fail, all in the density deck (70 markers): minimum global density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and 800 um window coverage, because the flow placed no metal fill (``USE_FILL`` 0). The main deck and the antenna and extra decks found nothing
+   * - power, ir
+     - pass
+     - 110.8 mW on the workload, static drop 1.89 mV (0.16%) on each of VDD and VSS with the TopMetal1 pins as ideal sources
+   * - slack
+     - fail
+     - see below
+   * - electrical
+     - fail
+     - 22 pins over their slew limit, one output driver at 307 fF against 300 fF
+   * - corners, parasitics, clocks, sdc, constrained, exceptions
+     - pass
+     - the kit's RC rules are nominal only, max and min RC are 1.12 and 0.88 times
+   * - mutants, rtl, goals
+     - pass
+     - 28 of 30 and 19 of 20 mutants; the RTL proof leaves 266 of 20,409 compare points to 20,000 random cycles; throughput 1.0, loop latency 30
+
+Slack by mode and corner
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - -1.972 (295 endpoints, TNS -49.4)
+     - -0.060 (1 endpoint)
+   * - func
+     - typical
+     - +1.403
+     - -0.047 (1 endpoint)
+   * - func
+     - fast
+     - +1.699
+     - -0.069 (9 endpoints)
+   * - shift
+     - slow
+     - +16.275
+     - -0.060 (1 endpoint)
+   * - shift
+     - typical
+     - +17.685
+     - -0.047 (1 endpoint)
+   * - shift
+     - fast
+     - +18.477
+     - -0.069 (9 endpoints)
+
+The worst setup path runs from a lane's partial-sum register through five
+gates and then through 40 single ``rebuffer`` cells into the window register
+(``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+   2.2975 g_lane[1].u_lane/partial_b_i[1]$_DFFE_PP_/CLK
+   4.5889 g_lane[1].u_lane/rebuffer52464/X
+   ...
+   8.6723 g_lane[1].u_lane/rebuffer52434/X
+
+These are the buffer chains that setup repair strings on side paths. The
+clock tree stage removed 541 of them from placement before its repair, but its
+own repair left 1,181 chained buffers, which nothing removed. The hold misses
+are at a lane SRAM's address pins (``cycle_address[0]`` to ``A_ADDR[0]``), by
+at most 0.069 ns against the 0.08 ns margin that the flow repaired to.
+
+Slew misses are at the delay-line SRAMs' ``A_MEN`` and ``A_WEN`` (1.852 ns
+against 0.595 ns), because ``repair_design`` after global route was skipped
+together with the timing repair.
+
+Own scripts
+-----------
+
+``make signoff-scripts`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - figure
+   * - ``scripts/scan_shift.sh``
+     - pass
+     - 8 chains of 790 and 791 flops, 3,228 shift cycles, no mismatch
+   * - ``scripts/reset_xcheck.sh``
+     - pass
+     - no control output unknown after reset, 4,000 cycles
+   * - ``scripts/wiring_ratio.sh``
+     - fail
+     - 3,956 of 28,499 nets over 1.3, 89 nets missing after routing
+   * - ``scripts/clock_report.tcl``, slow
+     - reported
+     - insertion 1.814 to 2.344 ns (mean 2.097), skew 0.530 ns, port registers 0.316 ns
+   * - ``scripts/clock_report.tcl``, fast
+     - reported
+     - insertion 0.880 to 1.165 ns (mean 0.991), skew 0.286 ns, port registers 0.127 ns
+
+Of the wiring ratio's 3,956 nets over 1.3, 2,112 are two-pin nets within one
+row height, where a pin-access jog dominates (worst 122 on
+``u_reduce/u_select_gate.enable``). Of the 8,219 nets with a Steiner length of
+20 um or more, 228 are over 1.3. The worst net with a Steiner length of 100 um
+or more reads 2.49 (121 um placed, 302 um routed). Cells moved by the clock
+tree stage's repair and legalization after placement add to the ratio, since
+the requirement takes the Steiner length at placement. The 89 missing nets
+were selected at placement and removed or renamed by later repair.
+
+What was not run
+----------------
+
+No ECO stage exists yet, so the routed database is the flow's own. The timing
+models of the hand-off views were written (``make handoff``) but not compared
+with the sign-off run's timing. ``make signoff-faults`` was not run on the
+final database in this pass; each script was seen to fail on its damaged
+inputs on earlier databases (``runs/scan_shift.rst``, ``runs/wiring_ratio.rst``,
+``runs/reset_xcheck.rst``, ``runs/floorplan_check.rst``).
