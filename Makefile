@@ -139,8 +139,11 @@ signoff: final handoff
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
+# A whole run writes its figures to runs/signoff.csv (--record), for the run records
+SIGNOFF_THREADS ?= 8
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > build/signoff/cpm_sync.log 2>&1; status=$$?; \
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) > build/signoff/cpm_sync.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' build/signoff/cpm_sync.log; exit $$status
 
 signoff-scripts:

@@ -5,10 +5,10 @@
 # from which the flow's finishing steps (density fill, final report, GDS) run unchanged.
 #
 # One round:
-#  1. Port budgets against the routed tree (the SDC is read again), routed parasitics from the
-#     SPEF for every net, placement estimates for the nets that the repair creates or changes.
-#  2. Filler and decap cells out, then electrical repair (slew, capacitance), setup and hold
-#     repair with margins.
+#  1. Filler and decap cells out (before any parasitics exist, see below). Port budgets
+#     against the routed tree (the SDC is read again), routed parasitics from the SPEF for
+#     every net, placement estimates for the nets that the repair creates or changes.
+#  2. Electrical repair (slew, capacitance), setup and hold repair with margins.
 #  3. Unchanged cells LOCKED while the new and resized cells are legalised, so that nothing
 #     else moves.
 #  4. The wires of every net whose pins changed or moved are destroyed; the fillers and decaps
@@ -24,6 +24,45 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(CPM_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# State before the repair
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc signal_net {net} {
+    expr {[$net getSigType] ni {POWER GROUND}}
+}
+
+set before_insts [dict create]
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        continue
+    }
+    dict set before_insts [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net]} {
+        dict set before_nets [$net getName] [net_signature $net]
+    }
+}
+puts "ECO state: [dict size $before_insts] cells, [llength $fillers] filler and decap cells,\
+    [dict size $before_nets] signal nets"
+
+# Filler and decap cells out before any parasitics are estimated or read. Removing the
+# decaps edits their supply nets, and the estimator refuses a repair (EST-0104, inconsistent
+# parasitics state) while such edits are pending from before the estimate.
+remove_fillers
 
 # Placement estimates first, so that nets that the repair touches are estimated again; the
 # routed extraction then replaces them on every net that the SPEF names.
@@ -63,41 +102,6 @@ eco_report "before repair"
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-# State before the repair
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-proc signal_net {net} {
-    expr {[$net getSigType] ni {POWER GROUND}}
-}
-
-set before_insts [dict create]
-set fillers {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-        lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-        continue
-    }
-    dict set before_insts [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[signal_net $net]} {
-        dict set before_nets [$net getName] [net_signature $net]
-    }
-}
-puts "ECO state: [dict size $before_insts] cells, [llength $fillers] filler and decap cells,\
-    [dict size $before_nets] signal nets"
-
-remove_fillers
 global_route -start_incremental
 
 # Repairs
