@@ -23,7 +23,7 @@ PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/cha
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/layer_rc.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
-ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/row_fill.tcl flow/threads.mk
+ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk
 FINAL_INPUTS = flow/fill.json
 
 include flow/eco.mk

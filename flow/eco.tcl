@@ -8,7 +8,8 @@
 #  1. Filler and decap cells out (before any parasitics exist, see below). Port budgets
 #     against the routed tree (the SDC is read again), routed parasitics from the SPEF for
 #     every net, placement estimates for the nets that the repair creates or changes.
-#  2. Electrical repair (slew, capacitance), setup and hold repair with margins.
+#  2. Electrical repair (slew, capacitance), setup and hold repair with margins, buffers at
+#     macro inputs that still miss their slew limit, then the repair's buffer chains out.
 #  3. Unchanged cells LOCKED while the new and resized cells are legalised, so that nothing
 #     else moves.
 #  4. The wires of every net whose pins changed or moved are destroyed; the fillers and decaps
@@ -113,6 +114,7 @@ eco_report "after electrical repair"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
     -skip_pin_swap -skip_buffer_removal -verbose
 eco_report "after setup repair"
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 eco_report "after hold repair"
 
@@ -163,6 +165,20 @@ foreach pin [macro_slew_pins] {
 puts "ECO: $slew_buffers buffers put at macro inputs over their slew limit"
 eco_report "after macro input buffers"
 
+# Buffer chains
+# Setup repair strings single buffers one after another on side paths: on the second full
+# pass, 516 such buffers, up to 51 on one path, which the routed extraction read 1.46 ns late
+# (the ECO's own estimate had put the new cells where legalisation could not keep them).
+# Every buffer that this stage inserted and that drives or follows another such buffer is
+# taken out, its loads going back to the net that feeds it. The edits are made in the
+# database (flow/eco_chains.tcl): remove_buffers merges the nets in the incremental global
+# router, which stopped with GRT-0703 here, and a repair command after such edits stops with
+# EST-0104. So this is the last netlist edit of the stage, and taking a chain out only
+# shortens a path that had setup slack to spare before this stage.
+source $::env(CPM_FLOW_DIR)/eco_chains.tcl
+eco_remove_chains $before_insts
+eco_report "after removing buffer chains"
+
 # Legalise only what the repair created or resized
 set locked {}
 foreach inst [$block getInsts] {
@@ -182,6 +198,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+eco_report "after legalisation"
 
 # What changed
 set changed {}

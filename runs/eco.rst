@@ -15,12 +15,14 @@ Steps
    rules and the per-cut via resistance that sign-off's extraction uses, and
    writes a SPEF. (Extraction drops the router's patches from the database in
    memory, so the ECO session never extracts.)
-2. The ECO session reads that SPEF for the slow and the fast corner, reads
-   the flow SDC again against the routed clock tree, and removes fillers and
-   decaps.
+2. The ECO session removes fillers and decaps, then reads that SPEF for the
+   slow and the fast corner and the flow SDC again against the routed clock
+   tree.
 3. ``repair_design`` (10% slew and capacitance margin), setup repair (50 ps
    margin, no pin swaps, no buffer removal), hold repair (50 ps margin).
-4. A buffer beside each macro input that still misses its slew limit.
+4. A buffer beside each macro input that still misses its slew limit. Then
+   every buffer that this stage's setup repair inserted and that drives or
+   follows another such buffer is taken out (``flow/eco_chains.tcl``).
 5. Every cell that existed before and keeps its master is LOCKED while the new
    and resized cells are legalised, so nothing else moves.
 6. The wires of every net whose pin list changed, or that touches a new,
@@ -90,10 +92,44 @@ Faults met on the way, each fixed in the script:
   ``check_placement`` passed. The trial was not repeated to its end; the
   second full pass below is the first run of the whole stage.
 
-Second full pass
-----------------
+Second full pass, first run (flow 3b34b65)
+------------------------------------------
 
-On the second pass's routed database (flow 7e11c2d) the stage extracted and
-timed the design (``runs/second_pass.rst``) and then stopped in
-``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``. It
-has not completed on any database yet.
+On the second pass's routed database (flow 7e11c2d) the stage first stopped in
+``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``:
+the fillers and decaps were removed after the SPEF had been read, and the
+decaps' removal edits the supply nets, which the estimator then held as
+pending. With the fillers removed before any parasitics exist (3b34b65) the
+stage ran to its end. ECO log, slack in ns from the stage's own timing (routed
+extraction, placement estimates on nets that the repair changed)::
+
+   ECO before repair:              setup -0.986, TNS -4.514; hold +0.007; 37 pins
+   ECO after electrical repair:    setup -0.746, TNS -10.907; hold +0.007; 21 pins
+   ECO after setup repair:         setup -0.081, TNS -0.470 (1,000 moves)
+   ECO after hold repair:          hold +0.050 (8 buffers)
+   ECO after macro input buffers:  0 pins over a slew, capacitance or fanout limit
+   ECO cells: 693 new, 100 resized, 0 moved, 0 removed
+   ECO nets: 1172 with changed pins or moved cells, 479 wires destroyed
+   detailed route 19 min 48 s, 0 violations; 0 antenna violations
+
+Setup repair ended on ``g_lane[0].u_lane/zi_cos[21]`` (RSZ-0062) after its
+1,000 moves; from move 460 on it gained 6 ps.
+
+The whole sign-off run on this database (``runs/signoff.rst``) passed
+electrical and hold, and read setup -1.717 ns at the slow corner in func, on
+206 endpoints. Reading its worst paths showed why: setup repair had strung
+516 single ``rebuffer`` buffers into chains on side paths, up to 51 on one
+path (``u_power_chain/out_i[2]`` to ``g_lane[2].u_lane/zi_cos[3]``). The
+stage's own timing had counted them at the places where repair put them,
+before legalisation. Taking every chained buffer of the stage out of that
+final database in a scratch session (its loads back on the feeding net) read
+-1.464 ns to -0.061 ns on the hand-off extraction, before any rerouting.
+
+Second full pass, second run
+----------------------------
+
+The stage now takes the chained buffers that it inserted out after the last
+repair (``flow/eco_chains.tcl``), by database edits: ``remove_buffers``
+stopped the incremental global router with GRT-0703 in a scratch session, and
+any repair command after such edits stops with EST-0104, so the removal is the
+stage's last netlist edit. It also reports timing after legalisation.
