@@ -74,7 +74,7 @@ eco: route
 		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
 			&& cp $(RESULTS)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(RESULTS)/5_route.sdc $(FINAL)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-			&& test -s $(FINAL)/5_0_routed.spef \
+			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
 			&& $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 

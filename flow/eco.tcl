@@ -69,7 +69,7 @@ remove_fillers
 # routed extraction then replaces them on every net that the SPEF names.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed_$corner.spef
 }
 
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
@@ -318,12 +318,22 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log] $additional_args]
 detailed_route {*}$route_args
 
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
+# Antenna repair, each round with a detailed route. The counter lives in a procedure: at the
+# top level it was gone after check_antennas had found violations ("can't read
+# antenna_rounds: no such variable"), which stopped a run after its detailed route.
+proc eco_antenna_repair {route_args max_rounds} {
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set result [check_antennas]
+        puts "ECO antenna round $round: check_antennas returned '$result'"
+        if {[string is integer -strict $result] && $result == 0} {
+            return $round
+        }
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    return $round
 }
+puts "ECO antenna repair: [eco_antenna_repair $route_args $::env(ECO_ANTENNA_ROUNDS)] rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "ECO: design has unrouted nets"
