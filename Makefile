@@ -24,7 +24,7 @@ CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/layer_rc.
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk
-FINAL_INPUTS = flow/fill.json
+FINAL_INPUTS = flow/fill.json flow/eco_fill.tcl
 
 include flow/eco.mk
 include flow/threads.mk
@@ -78,10 +78,12 @@ eco: route
 			&& $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
-# Density fill, final reports and the merged GDS of the ECO variant
+# Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then density
+# fill, final reports and the merged GDS of the ECO variant
 final: eco
 	$(STAGE) final --after eco --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
-		--command '$(ORFS) FLOW_VARIANT=eco FILL_CONFIG=$(CURDIR)/flow/fill.json do-finish && $(ORFS) FLOW_VARIANT=eco do-gds'
+		--command '$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+			&& $(ORFS) FLOW_VARIANT=eco FILL_CONFIG=$(CURDIR)/flow/fill.json do-finish && $(ORFS) FLOW_VARIANT=eco do-gds'
 
 # Placed timing, slow and fast corners
 place-timing: place
@@ -171,3 +173,5 @@ signoff-faults:
 	! cmp -s rtl/cpm_tx_port.sv build/xcheck-bad/rtl/cpm_tx_port.sv
 	! scripts/reset_xcheck.sh build/xcheck-bad/rtl
 	$(MAKE) --no-print-directory check-floorplan-fails
+	! ECO_GAP_CHECK_ONLY=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=gap_check_fault > /dev/null 2>&1
+	grep -q 'ECO gap check: [0-9]* free stretches left' $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/base/gap_check_fault.log

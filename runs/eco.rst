@@ -125,11 +125,45 @@ before legalisation. Taking every chained buffer of the stage out of that
 final database in a scratch session (its loads back on the feeding net) read
 -1.464 ns to -0.061 ns on the hand-off extraction, before any rerouting.
 
-Second full pass, second run
-----------------------------
+Second full pass, second run (flow bf9caf5)
+-------------------------------------------
 
-The stage now takes the chained buffers that it inserted out after the last
-repair (``flow/eco_chains.tcl``), by database edits: ``remove_buffers``
-stopped the incremental global router with GRT-0703 in a scratch session, and
-any repair command after such edits stops with EST-0104, so the removal is the
-stage's last netlist edit. It also reports timing after legalisation.
+The stage took the chained buffers that it inserted out after the last repair
+(``flow/eco_chains.tcl``), by database edits: ``remove_buffers`` stopped the
+incremental global router with GRT-0703 in a scratch session, and any repair
+command after such edits stops with EST-0104, so the removal is the stage's
+last netlist edit. On the nominal extraction the stage read setup -0.031 ns
+(TNS -0.089 ns) after removing 516 chained buffers. The detailed route took 47
+minutes and left 5 antenna violations; the stage then stopped in its antenna
+loop with ``can't read "antenna_rounds": no such variable``, so this run
+wrote no database. The antenna rounds now run in a procedure (65a850c).
+
+Second full pass, third run (flow 65a850c)
+------------------------------------------
+
+Sign-off's corners check notes that the kit's extraction rules are nominal
+only and takes maximum and minimum RC as 1.12 and 0.88 times them. The first
+run's -0.081 ns, on the nominal extraction, had read -1.717 ns at sign-off.
+The extraction session now writes one SPEF a corner, scaled with
+``adjust_rc`` by ``ECO_RC_SLOW`` (1.12) and ``ECO_RC_FAST`` (0.88), resistance
+and capacitance alike (sign-off's note names the capacitance; scaling the
+resistance too makes the stage pessimistic for setup at the slow corner and
+for hold at the fast one). ``adjust_rc`` scales from the extraction each time,
+not from the last adjustment: a first try that applied 0.88/1.12 after 1.12
+wrote 0.786 times nominal for the fast corner, and was stopped. ECO log, slack
+in ns::
+
+   ECO before repair:               setup -1.717, TNS -24.419; hold -0.018, TNS -0.029; 44 pins
+   ECO after electrical repair:     setup -0.887, TNS -31.450; 21 pins (11 buffers, 1 resized)
+   ECO after setup repair:          setup -0.219, TNS -7.023 (735 buffers, 177 sized up)
+   ECO after hold repair:           hold +0.051 (15 buffers)
+   ECO after macro input buffers:   0 pins over a slew, capacitance or fanout limit (21 buffers)
+   ECO chains: 579 chained repair buffers removed, 35 left (older than this stage)
+   ECO after removing buffer chains: setup -0.183, TNS -3.879; hold +0.051
+   ECO cells: 226 new, 167 resized, 0 moved, 0 removed
+   ECO nets: 882 with changed pins or moved cells, 656 wires destroyed
+
+Before repair the worst endpoints are the delay-line SRAMs' ``A_MEN`` (-1.72
+and -0.42 ns, slow input edges, mended by the macro input buffers) and the
+power chain's squarers (-0.37 ns); the same routed database had read -0.986,
+and -0.21 ns on the squarers, on the nominal extraction.
