@@ -11,10 +11,11 @@ specification, and the sections named below are from that document unless the
 specification is named.
 
 Outline, pin and supply figures in these notes come from the final database
-of the first full pass (flow of commit 3fc70b0, RTL of 6984bc8). The timing
-model figures further down are still those of the placed database of commit
-3ba95b8 and are marked as such, because the final models have been written
-but not yet tabulated here.
+of the first full pass (flow of commit 3fc70b0, RTL of 6984bc8); the outline
+and pins are frozen and the same in the second pass. The timing model figures
+further down are those of the second full pass's final database (RTL
+fa783d6, flow d09cb1d), whose setup still misses at the slow corner
+(README, "Status").
 
 Hand-off views
 --------------
@@ -180,9 +181,14 @@ held, so one model per corner serves both modes. The chip sets ``scan_en`` by
 its own case analysis. The models' area is the sum of the cell areas, not the
 die area of the LEF.
 
-The placed models of commit 3ba95b8 read as follows (clock-to-output at 20 fF). They assume an
-ideal clock, so clock-to-output will grow by the tree's insertion delay and the
-setup figures will shrink by it in the final models.
+The final models read as follows (``scripts/lib_table.py`` on
+``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib``; clock-to-output at 20 fF).
+They are timed from the ``clk`` port, so they carry the tree's insertion delay
+(about 2.05 ns at the slow corner and 0.99 ns at the fast one, to the
+registers' mean): clock-to-output grows by it, input setup shrinks by it and
+can be negative, and input hold grows by it. The chip's tree must therefore
+deliver its own registers' clock about as late as the macro's, as the
+budgets in the table above assume, or balance the difference.
 
 .. list-table::
    :header-rows: 1
@@ -191,32 +197,32 @@ setup figures will shrink by it in the final models.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - 1.25 ns
-     - 0.52 ns
+     - -0.56 ns
+     - -0.40 ns
    * - ``rx_*`` hold, worst bit
-     - -0.37 ns
-     - -0.15 ns
-   * - ``det_tready`` setup
-     - 3.16 ns
      - 1.43 ns
+     - 0.76 ns
+   * - ``det_tready`` setup
+     - 1.11 ns
+     - 0.30 ns
    * - ``det_tready`` hold
-     - -1.23 ns
-     - -0.63 ns
+     - 0.94 ns
+     - 0.53 ns
    * - ``rst_n`` setup
-     - 0.48 ns
-     - 0.19 ns
+     - -0.69 ns
+     - -0.45 ns
    * - ``clk`` to ``det_*``
-     - 1.01 to 1.68 ns
-     - 0.44 to 0.77 ns
+     - 2.49 to 3.10 ns
+     - 1.19 to 1.44 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 0.61 to 1.09 ns
-     - 0.25 to 0.45 ns
+     - 2.45 to 3.32 ns
+     - 1.18 to 1.50 ns
    * - ``clk`` to ``scan_out``
-     - 0.74 to 2.21 ns
-     - 0.31 to 1.03 ns
+     - 2.74 to 3.18 ns
+     - 1.29 to 1.47 ns
 
-The ``scan_en`` setup of the placed model (8.9 ns at the slow corner) is
-above the functional period. That is expected, because ``scan_en`` changes
+The ``scan_en`` setup of the placed model of commit 3ba95b8 (8.9 ns at the
+slow corner) was above the functional period. That is expected, because ``scan_en`` changes
 only between capture and shift and is timed against the 40 ns shift clock.
 
 The ``det_tready`` path
@@ -232,7 +238,8 @@ repeat beats.
 
 For the chip this means that the detector's ready must arrive within its
 3.2 ns budget at every edge, and that its setup check ends inside the macro
-(3.16 ns at the slow corner in the placed model). The path ends at registers,
+(1.11 ns at the slow corner in the final model, which counts from the
+``clk`` port). The path ends at registers,
 so it forms no combinational loop with the detector, whatever the detector
 does with ``det_tvalid``. The macro's ``det_tvalid`` never depends on
 ``det_tready`` in the same cycle.

@@ -167,3 +167,15 @@ Before repair the worst endpoints are the delay-line SRAMs' ``A_MEN`` (-1.72
 and -0.42 ns, slow input edges, mended by the macro input buffers) and the
 power chain's squarers (-0.37 ns); the same routed database had read -0.986,
 and -0.21 ns on the squarers, on the nominal extraction.
+
+The detailed route reached 0 violations, ``check_antennas`` then found 4
+violations, and one round of antenna repair with its detailed route (15 min)
+left 0 violations and 0 antennas. Wire length 3,536,348 um; 46,116 filler
+cells went into the free sites. The final stage's ``flow/eco_fill.tcl`` then
+found 12,884 free stretches (156,405 sites) that the row fill had missed in
+split rows and placed 32,775 filler cells. The partial sign-off run on the
+result is in ``runs/signoff.rst``: setup -0.378 ns at the slow corner, against
+the stage's own -0.183 ns. The worst path there
+(``u_reduce/u_cordic_b/y_stage[1][4]`` to ``y_stage[2][25]``, about 45 gates)
+was not among the stage's worst; the stage times the nets that it changes
+with placement estimates, which read better than the routed result.

@@ -1,5 +1,20 @@
-Hand-off views from the placed database
-=======================================
+Hand-off views
+==============
+
+Final database of the second full pass
+--------------------------------------
+
+``make handoff`` on the final database of the second pass (RTL fa783d6, flow
+d09cb1d) rebuilt every view from ``results/ihp-sg13g2/cpm_sync/eco/6_final.odb``
+and ``6_final.gds`` in about 3 minutes with 4 threads: GDS, abstract LEF,
+logic and physical netlists, one SPEF a corner, Liberty at the slow and the
+fast corner (each written in a session with that corner alone), both mode
+SDCs and the pin order. ``scripts/lib_table.py`` tabulates the Liberty port
+timing in ``doc/integration.rst``. The views were not compared with the
+sign-off run's timing.
+
+The placed database
+-------------------
 
 The hand-off targets of ``flow/handoff.mk`` were run one by one on the placed
 database of the three-lane flow (``3_place.odb`` of ``make place`` at commit

@@ -219,3 +219,33 @@ run did not reach the figure.
      - -
      - -
      - ``second_pass.rst``
+   * - second pass, ECO first run (3b34b65), whole sign-off
+     - 3
+     - GDS, sign-off
+     - -1.717 (sign-off)
+     - -26.04
+     - +0.029
+     - 0
+     - 2,391 (deck)
+     - 1,494,844
+     - ``signoff.rst``, ``eco.rst``
+   * - second pass, ECO second run (bf9caf5)
+     - 3
+     - ECO, stopped in the antenna loop
+     - -0.031 (nominal RC)
+     - -0.089
+     - +0.050
+     - -
+     - 5 antenna
+     - -
+     - ``eco.rst``
+   * - second pass, ECO third run (65a850c) and final stage (d09cb1d), partial sign-off
+     - 3
+     - GDS, partial sign-off
+     - -0.378 (sign-off)
+     - -14.46
+     - +0.028
+     - 0
+     - not run
+     - 1,491,410
+     - ``signoff.rst``, ``eco.rst``

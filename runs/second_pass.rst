@@ -93,21 +93,18 @@ violations. Wire length 3,530,916 um.
 ECO stage
 ---------
 
-The ECO's own extraction of the routed database (the kit's OpenRCX rules,
-the LEF's cut resistance) read, before any repair::
+Three runs (``runs/eco.rst``). Before any repair, the ECO's own extraction of
+the routed database read setup -0.986 ns on the nominal RC (-1.717 ns at
+sign-off's slow-corner RC factor), at the odd delay-line SRAM's ``A_MEN``,
+whose input edge is slow, then -0.21 ns (-0.37 ns) on the power chain's
+squarers; hold was met by 7 ps on the nominal RC.
 
-   worst slack max -0.986
-   tns max -4.514
-   worst slack min 0.007
-   tns min 0.000
-   37 pins over a slew, capacitance or fanout limit
-
-The worst setup endpoint is the odd delay-line SRAM's ``A_MEN`` (-0.99 ns),
-whose input edge is slow; then the power chain's squarers (-0.21 ns). Hold is
-met at the fast corner by 7 ps.
-
-The stage then stopped in ``repair_design`` with ``[ERROR EST-0104]
-inconsistent parasitics state``, right after removing the fillers and opening
-incremental global routing. The same script had passed that step on the first
-pass's database. The cause is not found yet, so the second pass has no ECO
-output, no final database and no GDS, and no sign-off run.
+- First run (flow 3b34b65): after fixing EST-0104 (fillers removed before the
+  parasitics are read) the stage ran to its end; its whole sign-off run read
+  setup -1.717 ns through buffer chains that the ECO's repair had strung.
+- Second run (bf9caf5): chains removed; stopped in its antenna loop.
+- Third run (65a850c, finished by d09cb1d): repair on sign-off's RC factors,
+  chains removed, 1 antenna round, 0 routing and antenna violations; the
+  final stage filled 32,775 sites that the row fill had missed. Partial
+  sign-off run: setup -0.378 ns in func at the slow corner (136 endpoints),
+  everything else that ran passed (``runs/signoff.rst``).

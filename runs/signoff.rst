@@ -1,5 +1,185 @@
-Whole sign-off run
-==================
+Whole sign-off runs
+===================
+
+Second full pass, final database (partial run)
+----------------------------------------------
+
+The final database of the second pass (RTL fa783d6; ECO third run, flow
+65a850c; final stage with ``flow/eco_fill.tcl``, d09cb1d) has had no whole
+run: with the metal fill, the DRC decks alone took 2 h 27 min in the run
+below. This run left out drc, routing and rtl (the three longest) and the
+RTL-level function checks (lock, design, bench, size, coverage, mutants),
+which the whole run below covered on the same RTL::
+
+   signoff run signoff/cpm_sync.toml --only structure,equiv,crossings,placement,grid,macros,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,gatesim -j 8 --out build/signoff/second-pass
+
+It took 22 minutes and ended::
+
+   SIGNOFF PARTIAL cpm_sync (not signed off): 18 passed; open: slack; not run: lock, design, bench, coverage, mutants, size, rtl, frozen, routing, drc, rebuilt, levels, goals, faults, record
+
+Every check that ran passed but slack, which is open under its pending row:
+
+.. list-table:: Slack by mode and corner, ns
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - -0.378 (136 of 13,006 endpoints, TNS -14.46)
+     - +0.115
+   * - func
+     - typical
+     - +1.275
+     - +0.070
+   * - func
+     - fast
+     - +1.636
+     - +0.028
+   * - shift
+     - slow
+     - +16.213
+     - +0.115
+   * - shift
+     - typical
+     - +17.639
+     - +0.070
+   * - shift
+     - fast
+     - +18.440
+     - +0.028
+
+The worst setup paths run from ``u_reduce/u_cordic_b/y_stage[1][4]`` through
+about 45 gates of the CORDIC's second stage into ``y_stage[2][25]``,
+``[24]``, ``[23]`` and ``[20]`` (-0.378 to -0.296 ns), and from the squarer
+``g_square[1]`` into ``g_square[2].p_stage[22]`` (-0.369 ns). They hold three
+``rebuffer`` cells in all. LVS passed (the SRAMs are black boxes),
+antenna found 0 violations, electrical no slew, capacitance or fanout miss.
+Power on the workload 111.1 mW (clock 36.9 mW, leakage 0.08 mW); static
+drop 2.04 mV (0.17%) on each rail with the TopMetal1 pins as ideal sources;
+cell area 1,491,410 um2, utilization 55.6%; clock skew 0.462 ns, port skew
+0.207 ns, clock slew 124 ps. The partial run does not write
+``runs/signoff.csv``, which holds the whole run's figures below.
+
+``make signoff-scripts`` and ``make signoff-faults`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - figure
+   * - ``scripts/scan_shift.sh``
+     - pass
+     - 8 chains of 790 and 791 flops, 3,228 shift cycles, no mismatch
+   * - ``scripts/reset_xcheck.sh``
+     - pass
+     - no control output unknown after reset, 4,000 cycles
+   * - ``scripts/wiring_ratio.sh``
+     - fail
+     - 4,157 of 28,265 nets over 1.3 (2,249 two-pin nets within one row); 18 of the 1,944 nets of 100 um or more, worst 3.71; 24 nets missing after routing
+   * - ``scripts/clock_report.tcl``, slow
+     - reported
+     - utilization 48.81% starting, 55.62% final; insertion 1.789 to 2.303 ns (mean 2.046), skew 0.514 ns; port registers 1.831 to 2.107 ns, skew 0.276 ns
+   * - ``scripts/clock_report.tcl``, fast
+     - reported
+     - insertion 0.874 to 1.113 ns (mean 0.994), skew 0.240 ns; port registers 0.894 to 1.008 ns, skew 0.114 ns
+   * - ``make signoff-faults``
+     - pass
+     - every own script failed on its damaged input, the row fill's gap check included (on the base variant's routed database)
+
+Second full pass, first ECO run
+-------------------------------
+
+``make signoff-command`` (``signoff run signoff/cpm_sync.toml -j 8 --record``)
+ran on the final database and GDS of the second full pass after its first
+complete ECO run (RTL fa783d6, flow 3b34b65: ECO on the nominal extraction,
+buffer chains not removed, row fill with the defect that ``flow/eco_fill.tcl``
+now mends). Both modes, slow, typical and fast corners, parasitics that
+signoff extracts itself. It took 2 h 40 min, of which the DRC decks took
+2 h 27 min (the metal fill makes the GDS larger), and ended::
+
+   SIGNOFF FAIL cpm_sync (not signed off): 26 passed; failed: electrical; open: drc, slack; not applicable: frozen, rebuilt, levels, faults, record
+
+``electrical`` failed only because the pending row for it no longer matched
+anything: the checks themselves passed (the row is gone, d09cb1d). Figures
+are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or finding
+   * - lock, design, bench, size, coverage, mutants, gatesim, rtl
+     - pass
+     - 13 of 13 bench items; 99,410 synthesized cells (93,233 counted); 100% lines, 99.4% branches; 29 of 30 and 19 of 20 mutants; 271 of 20,409 compare points of the RTL check rest on 20,000 random cycles
+   * - equiv, structure, crossings
+     - pass
+     - equivalence compared with ``scan_en`` at 0
+   * - placement, grid, macros, routing, antenna
+     - pass
+     - utilization 55.7% (cells and macros over the core); 0 antenna violations
+   * - lvs
+     - pass
+     - the SRAMs are black boxes
+   * - drc
+     - open
+     - 2,391 markers: 2,360 NW.b and 30 pSD.b at one- and two-site gaps left without filler cells (the row fill filled one segment of each split row), and TM2.c (TopMetal2 global density). Every other density rule passes with the metal fill
+   * - power, ir
+     - pass
+     - 111.2 mW on the workload (clock 36.9 mW, leakage 0.08 mW); static drop 2.04 mV (0.17%) on each rail with the TopMetal1 pins as ideal sources
+   * - slack
+     - open
+     - setup -1.717 ns in func at the slow corner (206 of 13,006 endpoints, 26.04 ns in all); every other mode and corner and every hold check passes
+   * - electrical
+     - fail (stale pending row)
+     - no slew, capacitance or fanout miss
+   * - corners, parasitics, clocks, sdc, constrained, exceptions
+     - pass
+     - clock skew 0.462 ns, port skew 0.208 ns, clock slew 124 ps
+
+.. list-table:: Slack by mode and corner, ns
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - -1.717
+     - +0.080
+   * - func
+     - typical
+     - +1.275
+     - +0.068
+   * - func
+     - fast
+     - +1.636
+     - +0.029
+   * - shift
+     - slow
+     - +16.214
+     - +0.080
+   * - shift
+     - typical
+     - +17.640
+     - +0.068
+   * - shift
+     - fast
+     - +18.440
+     - +0.029
+
+The worst setup paths ran through chains of up to 51 single ``rebuffer``
+cells that the ECO's setup repair had strung (``runs/eco.rst``): -1.717 ns
+into ``g_lane[2].u_lane/zi_cos[3]``, then -1.668, -1.480, -0.993 and -0.924 ns.
+The ECO now removes those chains and repairs on sign-off's RC factors.
+
+First full pass
+---------------
 
 ``signoff run signoff/cpm_sync.toml -j 6 --record`` ran on the final database
 and GDS of the first full pass (flow of commit 3fc70b0, RTL of 6984bc8, outline

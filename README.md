@@ -15,8 +15,8 @@ The specification is in `doc/spec.rst` and the ports, registers and packets in
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of the first full pass (`make picture`, rendered with the kit's
-layer colours).
+The routed GDS of the second full pass after its ECO stage (`make picture`,
+rendered with the kit's layer colours; flow d09cb1d).
 
 ## Status
 
@@ -27,80 +27,101 @@ RTL freeze is declared at commit 6984bc8. One RTL change followed, with its
 reason from a report: fa783d6 gives the lanes' window sums their own
 carry-save and prefix adder, after placement and clock-tree reports showed
 that three-input add rippled through about 45 levels (`runs/second_pass.rst`).
-The outline is frozen (49f4ca7).
+The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
+1,538.46 um.
 
-Two full passes exist:
+Two full passes exist (`runs/signoff.rst`):
 
-- The first (flow 3fc70b0, RTL 6984bc8) went to GDS and through one whole
-  `signoff run`: SIGNOFF FAIL on drc, slack and electrical
-  (`runs/signoff.rst`). Its figures below are marked "first pass".
-- The second (RTL fa783d6, flow 7e11c2d, `build/flow`) adds the window
-  adders, wire estimates with the technology LEF's via resistance, decaps
-  before routing, metal fill and the ECO stage on the routed database
-  (`runs/second_pass.rst`, `runs/eco.rst`). It is routed (0 violations, 0 antenna
-  violations); its ECO stage stopped in `repair_design` with EST-0104, so it
-  has no final database, GDS or sign-off run yet.
+- First pass (flow 3fc70b0, RTL 6984bc8): GDS and one whole `signoff run`,
+  SIGNOFF FAIL on drc, slack and electrical.
+- Second pass (RTL fa783d6): window adders, wire estimates with the
+  technology LEF's via resistance, decaps before routing, metal fill, and an
+  ECO stage on the routed database (`runs/second_pass.rst`, `runs/eco.rst`).
+  - After its first complete ECO run (flow 3b34b65) one whole `signoff run`
+    ended SIGNOFF FAIL: slack open (-1.717 ns, through buffer chains that
+    the ECO had strung), drc open (TopMetal2 density, and NWell and pSD
+    spacing at gaps without filler cells), and electrical failed only on a
+    pending row that no longer matched anything.
+  - The final database (ECO at sign-off's RC factors with the chains taken
+    out, flow 65a850c; every row segment filled, d09cb1d) has had a partial
+    run only (`signoff run --only`, every check but drc, routing, rtl and
+    the RTL-level function checks, which the first run covered on the same
+    RTL): setup -0.378 ns in func at the slow corner, every other slack,
+    electrical, antenna and the rest passed (figures below). Its DRC has not
+    been run; a whole run takes about 2 h 40 min, most of it in the DRC decks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of ten cases | 13 of 13 bench items pass | `signoff --only bench`, fa783d6 |
-| throughput | 1.0 sample per cycle | 1.0 | bench, fa783d6 |
-| loop latency | at most 32 cycles | 30 in every NCO beat | bench, fa783d6 |
-| mutants caught | 85% / 70% | 28 of 30 / 19 of 20 (first pass) | `runs/signoff.rst`, 6984bc8 |
-| coverage | 90% lines and branches | 100% / 99.4% (first pass) | `runs/mutants.rst`, 46d19f9 |
-| cells | about 33,000 planned, at most 99,000 counted by sign-off | 99,410 synthesized, 93,233 counted (buffers and ties aside) | `signoff --only size`, fa783d6 |
+| function, bit-exact against the model | every beat of ten cases | 13 of 13 bench items pass | whole run, second pass, fa783d6 |
+| throughput | 1.0 sample per cycle | 1.0 | whole run, second pass, fa783d6 |
+| loop latency | at most 32 cycles | 30 in every NCO beat | whole run, second pass, fa783d6 |
+| mutants caught | 85% / 70% | 29 of 30 / 19 of 20 | whole run, second pass, fa783d6 |
+| coverage | 90% lines and branches | 100% / 99.4% | whole run, second pass, fa783d6 |
+| cells | about 33,000 planned, at most 99,000 counted by sign-off | 99,410 synthesized, 93,233 counted (buffers and ties aside) | whole run, second pass, fa783d6 |
 | starting utilization | 47% | 47.27% without the tie cells that the floorplan adds afterwards | `runs/second_pass.rst`, fa783d6 |
-| placed setup, slow corner | within 5% of the period (-0.36 ns) | -0.397 ns, TNS -8.24 ns (estimated with the LEF's via resistance) | `runs/second_pass.rst`, 2614acd |
 | setup after the clock tree, slow corner | 0 | -0.348 ns, TNS -16.8 ns | `runs/second_pass.rst`, cc425ae |
-| hold after the clock tree, fast corner | 0 | +0.078 ns (762 hold buffers) | `runs/second_pass.rst`, cc425ae |
 | global route overflow | 0 | 0 on every layer | `runs/second_pass.rst`, c59fa60 |
 | detailed route | no violations | 0 DRC, 0 antenna, 3.53 m of wire | `runs/second_pass.rst`, 7e11c2d |
-| routed setup / hold, the ECO's extraction | 0 | -0.986 ns (delay-line SRAM enable), TNS -4.51 ns / +0.007 ns | `runs/second_pass.rst`, 7e11c2d |
-| setup, sign-off, func (first pass) | 0 at slow, typical and fast | -1.972 ns slow (295 endpoints), +1.403 typical, +1.699 fast | `runs/signoff.rst`, 3fc70b0 |
-| hold, sign-off, both modes (first pass) | 0 | -0.069 ns fast (9 endpoints) | `runs/signoff.rst`, 3fc70b0 |
-| slew, capacitance, fanout (first pass) | within limits | 22 slew pins over, one output at 307 fF | `runs/signoff.rst`, 3fc70b0 |
-| static IR drop (first pass) | at most 3% per rail | 0.16% on VDD and VSS | `runs/signoff.rst`, 3fc70b0 |
-| LVS, antenna (first pass) | clean | pass, 0 | `runs/signoff.rst`, 3fc70b0 |
-| DRC (first pass) | clean | main deck clean, density deck 70 markers (no metal fill) | `runs/signoff.rst`, 3fc70b0 |
-| network wiring ratio (first pass) | at most 1.3 on every net | 3,956 of 28,499 nets over, worst 2.49 on nets of 100 um or more | `runs/signoff.rst`, 3fc70b0 |
-| scan shift, four-state reset (first pass) | pass | pass, pass | `runs/signoff.rst`, 3fc70b0 |
-| power (first pass) | | 110.8 mW on the workload | `runs/signoff.rst`, 3fc70b0 |
-| sign-off (first pass) | SIGNOFF PASS | SIGNOFF FAIL: drc, slack, electrical (26 checks passed) | `runs/signoff.rst`, 3fc70b0 |
+| setup, func, slow / typical / fast | 0 | **-0.378** (136 of 13,006 endpoints, TNS -14.46) / +1.275 / +1.636 ns | partial run, final database, d09cb1d |
+| setup, shift, slow / typical / fast | 0 | +16.213 / +17.639 / +18.440 ns | partial run, final database, d09cb1d |
+| hold, func and shift, slow / typical / fast | 0 | +0.115 / +0.070 / +0.028 ns | partial run, final database, d09cb1d |
+| slew, capacitance, fanout | within limits | no miss | partial run, final database, d09cb1d |
+| antenna | clean | 0 | partial run, final database, d09cb1d |
+| LVS | clean | pass (the SRAMs are black boxes) | partial run, final database, d09cb1d |
+| static IR drop | at most 3% per rail | 2.04 mV (0.17%) on each rail, TopMetal1 pins as ideal sources | partial run, final database, d09cb1d |
+| power | | 111.1 mW on the workload (clock 36.9 mW, leakage 0.08 mW) | partial run, final database, d09cb1d |
+| DRC | clean | not run on the final database; 2,391 markers on the first ECO run's (2,360 NW.b, 30 pSD.b, TM2.c) | whole run, second pass, 3b34b65 |
+| network wiring ratio | at most 1.3 on every net | 4,157 of 28,265 nets over 1.3 (2,249 of them two-pin nets within one row); of the 1,944 nets with a Steiner length of 100 um or more, 18 over, worst 3.71 | `make signoff-scripts`, final database, d09cb1d |
+| scan shift, four-state reset | pass | pass (8 chains of 790 and 791 flops, 3,228 shift cycles), pass (4,000 cycles) | `make signoff-scripts`, final database, d09cb1d |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first ECO run's database; the final database has no whole run | `runs/signoff.rst` |
 
-Open misses stand in `signoff/pending`; its rows still carry the first pass's
-figures.
+Open misses stand in `signoff/pending`.
 
 ## Open items
 
-- Sign-off does not pass. The only whole run is the first pass's (drc,
-  slack, electrical). The second pass stopped in its ECO stage
-  (`repair_design` ended with EST-0104, "inconsistent parasitics state",
-  after the fillers were removed and incremental global routing opened); its
-  routed database reads -0.986 ns setup at the odd delay-line SRAM's `A_MEN`,
-  whose input edge is too slow, and -0.21 ns on the power chain's squarers.
-  The ECO script passed that step on the first pass's database. Next: find
-  the cause, finish the ECO, `make final`, and a whole `signoff run --record`.
-- Metal density: with the fill step, a klayout area count on a trial copy of
-  the first pass gave Metal2 29.7% and Metal3 30.9% globally and about 19% in
-  the worst 800 um window, under the deck's 35% and 25%: the routing leaves
-  too few gaps of 1.9 um or more for fill. TopMetal2 cannot reach the deck's
-  25% inside the macro while the requirements keep that layer for the chip, so
-  the locked density bar conflicts with the requirements there
-  (`signoff/pending`).
-- Network wiring ratio (requirement 6): on the first pass 3,956 of 28,499
-  nets were over 1.3, 2,112 of them two-pin nets within one row, where pin
-  access alone exceeds the ratio; the worst net of 100 um or more read 2.49.
-  Not addressed in the second pass.
-- The power chain's squarers, the reduction's first CORDIC stage and the
-  lanes' mixers are the worst paths after the clock tree (-0.30 to -0.35 ns).
-  Keeping the squarer as a module of its own in synthesis made it worse
-  (-1.51 ns against -0.87 ns before placement repair) and was not taken.
-- The clock tree's repair strings buffers into chains again (1,301 of 1,738
-  in the second pass), which the flow removes afterwards.
+- Setup at the slow corner misses by 0.378 ns on 136 endpoints (partial
+  run on the final database). The worst paths are logic, not wire: the
+  reduction's CORDIC (`u_cordic_b`, stage 1 to stage 2, about 45 gates), the
+  power chain's squarers and the lanes' mixers. The ECO stage's setup repair
+  stops near -0.22 ns on its own timing (RSZ-0062 after 1,000 moves), and its
+  timing of the nets that it changes (placement estimates) read about 0.2 ns
+  better than sign-off did on the result. Closing this needs fewer levels in
+  those stages (RTL), or a repair that sees routed parasitics on the changed
+  nets (a second ECO round on the ECO's own routed result); neither was done.
+- DRC on the final database has not been run. The first ECO run's database
+  had 2,360 NW.b and 30 pSD.b markers at one- and two-site gaps without filler
+  cells: `flow/row_fill.tcl` keeps only one row segment per row height, so it
+  filled one segment of each row that the macros split. `flow/eco_fill.tcl`
+  now fills every segment before the finishing steps (32,775 cells on the
+  final database) and fails if a free site is left; that the markers are gone
+  is not yet shown by a drc run. The route stage's decap placement uses the
+  same row fill, so the split rows' other segments have no decaps.
+- TopMetal2 cannot reach the deck's 25% global density inside the macro while
+  the requirements keep that layer for the chip, so the locked density bar
+  conflicts with the requirements there (`signoff/pending`). Every other
+  density rule passes with the metal fill.
+- Network wiring ratio (requirement 6): on the final database 4,157 of
+  28,265 nets route longer than 1.3 times their Steiner length at placement
+  (`make signoff-scripts`). 2,249 of them are two-pin nets within one row,
+  where a pin-access jog alone exceeds the ratio (worst 162.6 on
+  `u_reduce/u_error_gate.enable`); of the 1,944 nets with a Steiner length of
+  100 um or more, 18 are over, worst 3.71 on `u_delay_line/chain[3][0]` (217
+  um placed, 807 um routed). 24 nets selected at placement were renamed or
+  removed by later repair and are reported missing. Not addressed.
+- The ECO's extraction scales resistance and capacitance alike by sign-off's
+  RC factors (1.12 slow, 0.88 fast); sign-off's note names the capacitance.
+  That makes the ECO pessimistic for setup at the slow corner and for hold at
+  the fast one.
+- The ECO stage's antenna loop once lost its counter variable at the top
+  level after `check_antennas` found violations; the cause was not found, and
+  the loop now runs in a procedure.
+- The clock tree's repair strings buffers into chains (1,301 of 1,738 in the
+  second pass), which the flow removes afterwards; the ECO's setup repair does
+  the same (579 in the final run), which the ECO now removes.
 - The outline is sized from the scan-ready cell area without the tie cells
   that the floorplan adds afterwards for flops without a reset; with them the
-  starting utilization is above 47% (48.42% on the first pass). The outline
-  stays frozen at 2,268.48 x 1,515.78 um core, 2,288.64 x 1,538.46 um die.
+  starting utilization is 48.81% (`scripts/clock_report.tcl`, second pass),
+  and 55.62% at the end.
 - The design has about 3 times the planned cells, because every unit needs
   more cells for its multipliers and adders than the plan assumed
   (`runs/synthesis_lanes.rst`, `doc/spec.rst`).
@@ -117,8 +138,9 @@ figures.
 - The flow's timing estimates up to placement use the platform's via
   resistance (a tenth of the technology LEF's); from the clock tree on they
   use the LEF's. Placement repair therefore still sees too little wire.
-- `make ci` runs setup repair in placement and takes about 40 minutes.
-  CI was not rerun from a clean clone after the second pass's flow changes.
+- `make ci` runs setup repair in placement and takes about 40 minutes. It was
+  not rerun from a clean clone in this pass; its stages (through placement)
+  did not change.
 
 ## Using the repository
 
@@ -131,11 +153,12 @@ in `$FLOW_HOME` with the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys with
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through placement, the floorplan check, and `signoff --early` on the placed database |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` (`--check` compares) |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database and writes the flow variant `eco`, which `make final` finishes |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database and writes the flow variant `eco`, which `make final` finishes (filler cells in any free site, density fill, reports, GDS) |
 | `make signoff` | builds to GDS and the hand-off views, runs `signoff run` and the project's own sign-off scripts |
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDCs and the pin order under `build/flow/handoff` |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
+| `scripts/lib_table.py SLOW.lib FAST.lib` | the port timing table of `doc/integration.rst` from the hand-off Liberty views |
 
 `build/` holds every generated file and is never committed. Run records are in
 `runs/`.
