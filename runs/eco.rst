@@ -179,3 +179,9 @@ the stage's own -0.183 ns. The worst path there
 (``u_reduce/u_cordic_b/y_stage[1][4]`` to ``y_stage[2][25]``, about 45 gates)
 was not among the stage's worst; the stage times the nets that it changes
 with placement estimates, which read better than the routed result.
+
+The second and third runs ran in copies of the build folder
+(``build/flow-eco2``, ``build/flow-eco3``) while the first run's sign-off was
+still reading ``build/flow``; every stage up to route was kept by its
+content key in each copy, and the third run's copy has since replaced
+``build/flow``.
