@@ -45,8 +45,8 @@ Two full passes exist (`runs/signoff.rst`):
   - The final database (ECO at sign-off's RC factors with the chains taken
     out, flow 65a850c; every row segment filled, d09cb1d) has had a partial
     run only (`signoff run --only`, every check but drc, routing, rtl and
-    the RTL-level function checks, which the first run covered on the same
-    RTL): setup -0.378 ns in func at the slow corner, every other slack,
+    the RTL-level function checks, which the whole run above covered on
+    the same RTL): setup -0.378 ns in func at the slow corner, every other slack,
     electrical, antenna and the rest passed (figures below). Its DRC has not
     been run; a whole run takes about 2 h 40 min, most of it in the DRC decks.
 
