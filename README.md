@@ -138,9 +138,8 @@ Open misses stand in `signoff/pending`.
 - The flow's timing estimates up to placement use the platform's via
   resistance (a tenth of the technology LEF's); from the clock tree on they
   use the LEF's. Placement repair therefore still sees too little wire.
-- `make ci` runs setup repair in placement and takes about 40 minutes. It was
-  not rerun from a clean clone in this pass; its stages (through placement)
-  did not change.
+- `make ci` runs setup repair in placement and takes about 43 minutes
+  (`.ci/run` from a clean clone of d09cb1d with an empty HOME: passed).
 
 ## Using the repository
 
