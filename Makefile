@@ -24,7 +24,7 @@ CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/layer_rc.
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk
-FINAL_INPUTS = flow/fill.json flow/eco_fill.tcl
+FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 
 include flow/eco.mk
 include flow/threads.mk
@@ -78,12 +78,12 @@ eco: route
 			&& $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
-# Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then density
-# fill, final reports and the merged GDS of the ECO variant
+# Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
+# reports and the merged GDS of the ECO variant
 final: eco
 	$(STAGE) final --after eco --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
 		--command '$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
-			&& $(ORFS) FLOW_VARIANT=eco FILL_CONFIG=$(CURDIR)/flow/fill.json do-finish && $(ORFS) FLOW_VARIANT=eco do-gds'
+			&& $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds'
 
 # Placed timing, slow and fast corners
 place-timing: place

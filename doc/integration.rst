@@ -131,6 +131,19 @@ The flow's estimate (``make place-ir``) takes the supply from every TopMetal1
 strap, so it will read lower than the chip's crossings give, and the drop with
 those crossings can only be computed once the chip's TopMetal2 pitch is fixed.
 
+Metal fill and density
+----------------------
+
+The macro carries no metal fill on any layer. Density is judged on the chip,
+and the chip's own fill pass has to run over the macro's area anyway, because
+TopMetal2 above it is the chip's and the global figures count the whole die.
+Fill drawn inside the macro would be fixed shapes that the chip's fill can't
+balance against its neighbours. It also made the GDS several times larger: with
+fill on Metal1 to TopMetal1, the design rule decks ran for 2 h 27 min on this
+block, most of a sign-off run. The chip's fill must therefore treat the macro
+like any other area, keep the fill rules' spacing to the macro's wires and
+leave TopMetal1 over the supply straps to the chip's own grid.
+
 Constraints and timing models
 -----------------------------
 

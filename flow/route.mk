@@ -23,7 +23,6 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export FILL_CELLS =
 
-# Metal fill to the kit's density rules on Metal1 to Metal5 and TopMetal1 (flow/fill.json).
-# TopMetal2 stays with the chip and gets no fill. The platform sets FILL_CONFIG after this
-# file is read, so the Makefile's final stage passes flow/fill.json on the command line.
-export USE_FILL = 1
+# No metal fill in the macro. Density is judged on the chip, whose own fill covers the
+# macro's area too (see the integration notes).
+export USE_FILL = 0

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 33,000 cells
-cells = 66000
+# twice the planned size: trial synthesis at three lanes put it at about 100,000 cells
+cells = 200000
 
 [limits]
 ir_drop_pct = 3
@@ -77,10 +77,6 @@ load_ff = 20.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# the macro drops into the chip unchanged, so it carries its own fill
-[decks]
-density = true
-
 # one sample per cycle, sustained
 [[goal]]
 figure = "bench_samples_per_cycle"
@@ -90,3 +86,9 @@ min = 1.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 32
+
+# outline frozen at RTL freeze: die 2,288.64 x 1,538.46 um, 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3520000
+max = 3522000
