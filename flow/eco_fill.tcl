@@ -1,11 +1,9 @@
 # Filler cells in every free site of every row segment, on the ECO's routed database
 #
-# flow/row_fill.tcl keys the rows by their lower edge, so where macros split a row into
-# several segments at one height it fills only the last of them. On the second full pass
-# that left one- and two-site gaps in the split rows, which the kit's deck reports as NWell
-# and pSD spacing (NW.b, pSD.b). This step runs before the finishing steps and fills every
-# segment of every row in place in 5_route.odb; on a database without gaps it adds nothing.
-# It then fails if any free stretch of one site or more is left.
+# A guard for the finishing steps: the kit's deck reports one- and two-site gaps as NWell and
+# pSD spacing (NW.b, pSD.b). On the second full pass the row fill kept one segment per row
+# height and left 2,360 such markers. This step fills whatever is still free, in place in
+# 5_route.odb, and then fails if any free stretch of one site or more is left.
 #
 # ECO_GAP_CHECK_ONLY=1 counts the gaps without filling and writes nothing (the check's fault
 # run, on a database that has gaps).

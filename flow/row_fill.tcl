@@ -16,10 +16,11 @@ proc fill_rows {block names prefix} {
         lappend masters $master
     }
     set masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $masters]
+    # Rows by their lower edge; macros split a row height into several segments
     set rows [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
     }
     set used [dict create]
     foreach inst [$block getInsts] {
@@ -28,48 +29,57 @@ proc fill_rows {block names prefix} {
         }
         set box [$inst getBBox]
         set span [list [$box xMin] [$box xMax]]
-        if {[dict exists $rows [$box yMin]] && [$box getDY] <= [expr {[lindex [dict get $rows [$box yMin]] 2] - [$box yMin]}]} {
+        if {[dict exists $rows [$box yMin]] && [$box yMax] <= [lindex [dict get $rows [$box yMin]] 0 2]} {
             dict lappend used [$box yMin] $span
             continue
         }
+
         # Macros and anything taller than a row block every row they cross
-        dict for {y row} $rows {
-            if {$y < [$box yMax] && [lindex $row 2] > [$box yMin]} {
+        dict for {y segments} $rows {
+            if {$y < [$box yMax] && [lindex $segments 0 2] > [$box yMin]} {
                 dict lappend used $y $span
             }
         }
     }
+
     set count 0
-    dict for {y row} $rows {
-        lassign $row x_lo x_hi y_hi orient site
+    dict for {y segments} $rows {
         set spans {}
         if {[dict exists $used $y]} {
             set spans [lsort -integer -index 0 [dict get $used $y]]
         }
-        lappend spans [list $x_hi $x_hi]
-        set cursor $x_lo
-        foreach span $spans {
-            lassign $span lo hi
-            set lo [expr {min($lo, $x_hi)}]
-            while {$lo - $cursor >= $site} {
-                set placed 0
-                foreach master $masters {
-                    if {[$master getWidth] <= $lo - $cursor} {
-                        set inst [odb::dbInst_create $block $master "${prefix}_$count"]
-                        $inst setOrient $orient
-                        $inst setLocation $cursor $y
-                        $inst setPlacementStatus PLACED
-                        incr cursor [$master getWidth]
-                        incr count
-                        set placed 1
+        foreach segment $segments {
+            lassign $segment x_lo x_hi y_hi orient site
+            set cursor $x_lo
+            foreach span [concat $spans [list [list $x_hi $x_hi]]] {
+                lassign $span lo hi
+                if {$hi <= $cursor} {
+                    continue
+                }
+                set lo [expr {min($lo, $x_hi)}]
+                while {$lo - $cursor >= $site} {
+                    set placed 0
+                    foreach master $masters {
+                        if {[$master getWidth] <= $lo - $cursor} {
+                            set inst [odb::dbInst_create $block $master "${prefix}_$count"]
+                            $inst setOrient $orient
+                            $inst setLocation $cursor $y
+                            $inst setPlacementStatus PLACED
+                            incr cursor [$master getWidth]
+                            incr count
+                            set placed 1
+                            break
+                        }
+                    }
+                    if {!$placed} {
                         break
                     }
                 }
-                if {!$placed} {
+                set cursor [expr {max($cursor, $hi)}]
+                if {$cursor >= $x_hi} {
                     break
                 }
             }
-            set cursor [expr {max($cursor, $hi)}]
         }
     }
     return $count
