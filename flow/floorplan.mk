@@ -27,6 +27,11 @@ export SRAM_CHANNEL = 40
 export SCAN_FLOP = sg13g2_sdfrbpq_1
 export SCAN_CHAINS = 8
 
+# Tie cells are shared by up to eight loads (flow/tie_share.tcl), the Liberty fanout limit,
+# in place of the stock repair's one tie a load.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_FANOUT = 8
+
 # Rows and grid
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -151,3 +151,7 @@ foreach name $south_pins {
 
 # Scan flops, before the power grid exists
 source $::env(CPM_FLOW_DIR)/scan_replace.tcl
+
+# Shared tie cells
+source $::env(CPM_FLOW_DIR)/tie_share.tcl
+share_ties $block name

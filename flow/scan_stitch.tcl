@@ -158,4 +158,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $record
 remove_idle_ties
 
+# Tie cells regrouped by location, each at the center of its loads
+source $::env(CPM_FLOW_DIR)/tie_share.tcl
+share_ties $block location
+
 utl::info FLW 921 "Stitched $count scan flops into $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]."

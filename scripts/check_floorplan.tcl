@@ -34,13 +34,13 @@ proc setting {name} {
 }
 
 # Inputs
-foreach name {CHECK_ODB CHECK_OUTLINE CHECK_CHAINS CHECK_LANES CHECK_FLOW_DIR} {
+foreach name {CHECK_ODB CHECK_FLOORPLAN CHECK_OUTLINE CHECK_CHAINS CHECK_LANES CHECK_FLOW_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL inputs: $name is not set"
         exit 1
     }
 }
-foreach name {CHECK_ODB CHECK_OUTLINE CHECK_CHAINS} {
+foreach name {CHECK_ODB CHECK_FLOORPLAN CHECK_OUTLINE CHECK_CHAINS} {
     if {![file exists $::env($name)]} {
         puts "FAIL inputs: $::env($name) is missing"
         exit 1
@@ -63,17 +63,35 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
 # Starting utilization
-# The scan-ready cell area is recorded by the outline step, before repair and the clock tree add cells.
+# Cells and SRAMs of the floorplan's database over the core, ties included, taps left out
 set file [open $::env(CHECK_OUTLINE)]
 set outline [json::json2dict [read $file]]
 close $file
-set utilization [expr {([dict get $outline cell_area_um2] + [dict get $outline sram_area_um2]) / ($core_width * $core_height)}]
+set floorplan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)}] || [$floorplan_db getChip] eq "NULL"} {
+    puts "FAIL inputs: cannot read $::env(CHECK_FLOORPLAN)"
+    exit 1
+}
+set start_area 0.0
+set tie_count 0
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "CORE_SPACER" || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
+        continue
+    }
+    set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match sg13g2_tie* [$master getName]]} {
+        incr tie_count
+    }
+}
+set utilization [expr {$start_area / ($core_width * $core_height)}]
 set utilization_target 0.47
 set utilization_tolerance 0.005
 if {abs($utilization - $utilization_target) <= $utilization_tolerance} {
-    pass utilization [format "%.2f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] $core_width $core_height]
+    pass utilization [format "%.2f%% of a %.2f x %.2f um core, %d tie cells" [expr {100 * $utilization}] $core_width $core_height $tie_count]
 } else {
-    fail utilization [format "%.2f%%, target 47%% +- 0.5" [expr {100 * $utilization}]]
+    fail utilization [format "%.2f%% with %d tie cells, target 47%% +- 0.5" [expr {100 * $utilization}] $tie_count]
 }
 if {abs([dict get $outline core_width_um] - $core_width) > 0.01 || abs([dict get $outline core_height_um] - $core_height) > 0.01} {
     fail outline "core is $core_width x $core_height um, the outline step recorded [dict get $outline core_width_um] x [dict get $outline core_height_um]"
