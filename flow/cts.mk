@@ -8,7 +8,3 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
-
-# Wire estimates with the technology LEF's via resistance (flow/layer_rc.tcl), for this stage
-# and every later one
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl

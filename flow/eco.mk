@@ -1,11 +1,5 @@
 # ECO stage settings (flow/eco.tcl)
 #
-# RC factors on the kit's nominal extraction rules: sign-off reads the slow corner with
-# maximum RC, 1.12 times nominal, and the fast corner with minimum RC, 0.88 times (its
-# corners check says so). The ECO's extraction writes one SPEF a corner with these factors.
-export ECO_RC_SLOW = 1.12
-export ECO_RC_FAST = 0.88
-
 # Margins over the sign-off bars: setup and hold each keep 50 ps in hand, slew and
 # capacitance 10%.
 export ECO_SETUP_MARGIN = 0.05

@@ -1,11 +1,41 @@
-# Layer and via parasitics for the flow's wire estimates, from the clock tree stage on
+# Wire and via parasitics for the flow's estimates, at each corner
 #
-# The platform's per-layer values stand. Its via resistances (2 ohms a cut for Via1 to Via4)
-# are a tenth of what the kit's technology LEF gives, which is what the routed extraction
-# uses: 20 ohms a cut for Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2. The estimates
-# take the LEF's values (in kilo-ohms, the libraries' unit).
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's figures give Metal1 to Metal5 three to twelve times the wire resistance of the
+# kit's extraction rules (Metal2 2.5 ohm/um against 0.44), and vias a tenth of the technology
+# LEF's. Repair then saw long wires as slow and strung buffers along them. We take resistance
+# from the extraction rules at minimum width and the vias from the LEF, keep the platform's
+# correlated capacitance (Metal1 gets Metal2's, since its own was never fitted), and scale both
+# by sign-off's RC factors: maximum RC at the slow corner, minimum at the fast one.
+# Values in kilo-ohms and picofarads per micron.
 
-foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+set rc_factors [dict create slow $::env(RC_FACTOR_SLOW) fast $::env(RC_FACTOR_FAST)]
+
+set layer_rc {
+    Metal1 0.6875e-3 1.69121e-4
+    Metal2 0.44e-3   1.69121e-4
+    Metal3 0.44e-3   1.82832e-4
+    Metal4 0.44e-3   1.66454e-4
+    Metal5 0.44e-3   8.57431e-5
+}
+set via_rc {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
+
+# Placement estimates: horizontal wires on Metal3 and Metal5, upright ones on Metal2 and Metal4
+set wire_resistance 0.44e-3
+set horizontal_capacitance [expr {(1.82832e-4 + 8.57431e-5) / 2}]
+set vertical_capacitance [expr {(1.69121e-4 + 1.66454e-4) / 2}]
+
+foreach corner $::env(CORNERS) {
+    set factor [dict get $rc_factors $corner]
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -corner $corner -layer $layer \
+            -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {via resistance} $via_rc {
+        set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $factor}]
+    }
+    foreach kind {-signal -clock} {
+        set_wire_rc $kind -corner $corner \
+            -h_resistance [expr {$wire_resistance * $factor}] -h_capacitance [expr {$horizontal_capacitance * $factor}] \
+            -v_resistance [expr {$wire_resistance * $factor}] -v_capacitance [expr {$vertical_capacitance * $factor}]
+    }
 }
