@@ -11,18 +11,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The Metal1 rails are thin, and most of the drop lies along them, so upright Metal4 straps
-# tap them every 37.62 um. With the rails tied to TopMetal1 alone every 75.24 um the placed
-# design dropped 8.4% on VDD. Metal5 joins Metal4 to the TopMetal1 straps, which are the
-# block's supply pins. TopMetal2 is left to the chip.
+# The Metal1 rails are thin, and most of the drop lies along them, so each rail is tapped every
+# 37.62 um by a via stack straight up to a TopMetal1 strap. TopMetal1 carries no signals, so the
+# straps can stand that close without taking routing tracks, and the stacks are held to two cuts
+# a row to leave Metal2 to Metal5 as free as they can be. (With the rails tapped every 75.24 um
+# the placed design dropped 8.4% on VDD.) The TopMetal1 straps are the block's supply pins, and
+# TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width 1.2 -spacing 1.8 -pitch 37.62 -offset 12.0
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -spacing 2.8 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.24 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 37.62 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid
 # The SRAM supplies (VDD!, VDDARRAY!, VSS!) are upright Metal4 bars, crossed by Metal5 straps
