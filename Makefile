@@ -15,12 +15,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) LANES=$(LANES)
 STAGE = python3 flow/stage.py --build $(FLOW_BUILD) --extra "LANES=$(LANES)" --extra "FLOW_HOME=$(FLOW_HOME)"
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth_keep.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth_keep.tcl \
 	flow/sources.py flow/cpm_sync.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
-	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/layer_rc.tcl
+	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/tie_share.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/tie_share.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk
@@ -29,7 +29,7 @@ FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 include flow/eco.mk
 include flow/threads.mk
 
-.PHONY: synth floorplan place place-timing place-ir cts grt route eco final flow-place check-floorplan check-floorplan-fails ci \
+.PHONY: synth floorplan place-gp place place-timing place-ir cts grt route eco final flow-place check-floorplan check-floorplan-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture
 
 # SRAM views
@@ -103,7 +103,7 @@ picture: final
 # Placed design against the floorplan and scan targets
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK = openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
-CHECK_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_OUTLINE=$(RESULTS)/outline.json CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+CHECK_ENV = CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_OUTLINE=$(RESULTS)/outline.json CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
 	CHECK_LANES=$(LANES) CHECK_FLOW_DIR=flow
 
 check-floorplan:
@@ -119,11 +119,18 @@ flow-place: place
 	$(MAKE) --no-print-directory check-floorplan FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) LANES=$(LANES)
 
 # Continuous integration
+# The flow runs through global placement only (scan chains stitched, ties shared), and the
+# floorplan check and the early sign-off judge that database.
+PLACED_GP = $(RESULTS)/3_3_place_gp.odb
+
+place-gp: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
+	$(MAKE) --no-print-directory place-gp
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_GP)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/signoff/ci-early
 
 # Hand-off views
 include flow/handoff.mk
