@@ -29,7 +29,7 @@ FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 include flow/eco.mk
 include flow/threads.mk
 
-.PHONY: synth floorplan place-gp place place-timing place-ir cts grt route eco final flow-place check-floorplan check-floorplan-fails ci \
+.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco final flow-place check-floorplan check-floorplan-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture
 
 # SRAM views
@@ -94,6 +94,19 @@ place-timing: place
 place-ir: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_ir.tcl RUN_LOG_NAME_STEM=3_place_ir > $(FLOW_BUILD)/place_ir.log 2>&1
 	grep -E '^(Total power|Worstcase IR drop|Percentage drop)' $(FLOW_BUILD)/place_ir.log
+
+# Setup slack of the worst endpoints at the slow corner, on placement, global-route and
+# routed parasitics, for the correlation record in runs/
+SLACK_COUNT ?= 100
+SLACK_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_slack.tcl SLACK_CORNER=slow SLACK_COUNT=$(SLACK_COUNT)
+
+slack-place: place
+	$(SLACK_RUN) RUN_LOG_NAME_STEM=3_slack SLACK_ODB=3_place.odb SLACK_SDC=3_place.sdc SLACK_TREE=0 \
+		SLACK_PARASITICS=placement SLACK_TABLE=$(abspath $(FLOW_BUILD))/slack_place.txt
+
+slack-grt: grt
+	$(SLACK_RUN) RUN_LOG_NAME_STEM=5_1_slack SLACK_ODB=5_1_grt.odb SLACK_SDC=5_1_grt.sdc SLACK_TREE=1 \
+		SLACK_PARASITICS=global_route SLACK_TABLE=$(abspath $(FLOW_BUILD))/slack_grt.txt
 
 # Routed layout picture for the run records
 picture: final
@@ -160,7 +173,7 @@ signoff-scripts:
 	status=0; \
 	scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
-	scripts/wiring_ratio.sh $(RESULTS)/3_place.odb $(FINAL)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
+	scripts/wiring_ratio.sh $(FINAL)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SDC=$(FINAL)/6_final.sdc CLOCK_CORNER=$$corner \
 		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \
@@ -174,7 +187,7 @@ signoff-faults:
 	mkdir -p $(OWN_OUT)
 	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
 	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
-	tests/faults/wiring_faults.sh $(RESULTS)/3_place.odb $(FINAL)/6_final.odb $(OWN_OUT)/wiring_faults
+	tests/faults/wiring_faults.sh $(FINAL)/6_final.odb $(OWN_OUT)/wiring_faults
 	rm -rf build/xcheck-bad/rtl && mkdir -p build/xcheck-bad/rtl && cp rtl/*.sv build/xcheck-bad/rtl/
 	sed -i -f tests/faults/xcheck_lost_reset.sed build/xcheck-bad/rtl/cpm_tx_port.sv
 	! cmp -s rtl/cpm_tx_port.sv build/xcheck-bad/rtl/cpm_tx_port.sv

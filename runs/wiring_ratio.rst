@@ -6,7 +6,7 @@ and of the power-chain broadcast to 1.3 times its Steiner-tree length at
 placement. ``scripts/wiring_ratio.sh`` runs ``scripts/wiring_ratio.tcl`` in
 OpenROAD on a placed and a routed database and writes one row per net::
 
-   scripts/wiring_ratio.sh PLACED_ODB ROUTED_ODB TABLE [LIMIT]
+   scripts/wiring_ratio.sh ROUTED_ODB TABLE [LIMIT]
 
 The script selects the nets in each database separately and takes the union.
 A net belongs to the reduction network when it has a driver or a load in

@@ -1,4 +1,7 @@
-# Routed length against the placed Steiner tree on the reduction network and the power-chain broadcast
+# Routed length against the Steiner tree of the placed pins, on the reduction network and the power-chain broadcast
+#
+# Both come from one database, the final one, whose cells stand where placement and the later
+# repairs put them, so every selected net is measured or counted as a fault.
 
 proc stop {message} {
     puts "error: $message"
@@ -14,7 +17,7 @@ proc setting {name default} {
 }
 
 # Inputs
-foreach name {WIRING_PLACED WIRING_ROUTED WIRING_TABLE} {
+foreach name {WIRING_ROUTED WIRING_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
@@ -181,9 +184,13 @@ proc select_nets {block} {
 proc pin_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isPlaced]} {
+            error "instance [$inst getName] is not placed"
+        }
         lassign [$iterm getAvgXY] ok x y
         if {!$ok} {
-            set box [[$iterm getInst] getBBox]
+            set box [$inst getBBox]
             set x [$box xCenter]
             set y [$box yCenter]
         }
@@ -199,7 +206,7 @@ proc pin_points {net} {
     return $points
 }
 
-# Steiner tree of the pins at placement
+# Steiner tree of the placed pins
 # Alpha 0 builds the FLUTE tree, the shortest rectilinear tree, rather than the Prim-Dijkstra tree
 # at alpha 0.3 that the placement parasitics use, which trades length for radius.
 proc steiner_length {points} {
@@ -253,62 +260,31 @@ proc wire_length {wire} {
     return $length
 }
 
-# Placed database
-set placed [load_block $::env(WIRING_PLACED)]
-set dbu [$placed getDbUnitsPerMicron]
-set row_height [[[lindex [$placed getRows] 0] getSite] getHeight]
-lassign [select_nets $placed] placed_selection placed_clock_nets
-
-# Routed database
+# Final database
 set routed [load_block $::env(WIRING_ROUTED)]
-lassign [select_nets $routed] routed_selection routed_clock_nets
-set selection [dict merge $routed_selection $placed_selection]
-
-set routed_length {}
-foreach name [dict keys $selection] {
-    set net [$routed findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    dict set routed_length $name [expr {$wire eq "NULL" ? "" : [wire_length $wire]}]
-}
+set dbu [$routed getDbUnitsPerMicron]
+set row_height [[[lindex [$routed getRows] 0] getSite] getHeight]
+lassign [select_nets $routed] selection clock_nets
 
 # Ratios
 set rows {}
 set faults {}
 set unloaded 0
 dict for {name kind} $selection {
-    # Repair after placement splits nets and adds new ones. Such a net is measured against the
-    # Steiner tree of its own pins where the repair placed them, and is marked in the table.
-    set placed_net [$placed findNet $name]
-    set added ""
-    if {$placed_net eq "NULL"} {
-        set placed_net [$routed findNet $name]
-        set added added
-        if {$placed_net eq "NULL"} {
-            lappend faults "$name is missing in both databases"
-            lappend rows [list $name $kind - - - missing]
-            continue
-        }
-    }
-    if {[catch {pin_points $placed_net} points]} {
+    set net [$routed findNet $name]
+    if {[catch {pin_points $net} points]} {
         lappend faults "$name: $points"
         lappend rows [list $name $kind - - - unplaced_pin]
         continue
     }
     set count [llength $points]
-    if {![dict exists $routed_length $name]} {
-        lappend faults "$name is missing in the routed database"
-        lappend rows [list $name $kind $count - - missing_in_routing]
-        continue
-    }
     if {$count < 2} {
         incr unloaded
         continue
     }
     set tree [steiner_length $points]
-    set wire [dict get $routed_length $name]
+    set wire [$net getWire]
+    set wire [expr {$wire eq "NULL" ? "" : [wire_length $wire]}]
     if {![string is integer -strict $tree] || $tree < 0} {
         lappend faults "$name has no Steiner tree"
         lappend rows [list $name $kind $count - - no_steiner_tree]
@@ -325,9 +301,9 @@ dict for {name kind} $selection {
         continue
     }
     set ratio [expr {double($wire) / $tree}]
-    set note $added
+    set note ""
     if {$count == 2 && abs([lindex $points 0 1] - [lindex $points 1 1]) < $row_height} {
-        set note [string trim "$added short"]
+        set note short
     }
     lappend rows [list $name $kind $count [expr {$tree / double($dbu)}] [expr {$wire / double($dbu)}] $ratio $note]
 }
@@ -352,12 +328,11 @@ close $table
 # Summary
 set reduction [llength [lsearch -all -exact [dict values $selection] reduction]]
 set broadcast [llength [lsearch -all -exact [dict values $selection] broadcast]]
-puts "placed database: $::env(WIRING_PLACED)"
-puts "routed database: $::env(WIRING_ROUTED)"
+puts "database: $::env(WIRING_ROUTED)"
 puts "table: $::env(WIRING_TABLE)"
 puts "nets: [dict size $selection] ($reduction reduction, $broadcast broadcast)"
 puts "nets measured: [llength $measured]"
-puts "clock nets left out: $placed_clock_nets placed, $routed_clock_nets routed"
+puts "clock nets left out: $clock_nets"
 puts "nets with a single pin, nothing to route: $unloaded"
 
 set over 0
@@ -368,14 +343,18 @@ foreach row $measured {
 }
 set short_rows [lsearch -all -inline -index 6 -glob $measured *short]
 set long_rows [lsearch -all -inline -index 6 -not -glob $measured *short]
-set added_rows [lsearch -all -inline -index 6 -glob $measured added*]
-puts "nets added after placement, measured on their own placed pins: [llength $added_rows]"
 puts "short nets (two pins within one row height): [llength $short_rows]"
 if {[llength $short_rows]} {
     puts [format "worst short net: %.3f on %s" [lindex $short_rows 0 5] [lindex $short_rows 0 0]]
 }
 if {[llength $long_rows]} {
     puts [format "worst other net: %.3f on %s" [lindex $long_rows 0 5] [lindex $long_rows 0 0]]
+}
+set hundred [lmap row $measured {expr {[lindex $row 3] >= 100.0 ? $row : [continue]}}]
+set hundred_over [llength [lmap row $hundred {expr {[lindex $row 5] > $limit ? 1 : [continue]}}]]
+puts "nets with a Steiner length of 100 um or more: [llength $hundred], $hundred_over over $limit"
+if {[llength $hundred]} {
+    puts [format "worst of them: %.3f on %s" [lindex $hundred 0 5] [lindex $hundred 0 0]]
 }
 if {[llength $measured]} {
     puts [format "worst ratio: %.3f on %s" [lindex $measured 0 5] [lindex $measured 0 0]]

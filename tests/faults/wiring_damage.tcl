@@ -9,8 +9,9 @@ if {$net eq "NULL"} {
 }
 
 switch $::env(FAULT_KIND) {
-    renamed {
-        $net rename "$::env(FAULT_NET)_renamed"
+    unplaced {
+        set load [lindex [$net getITerms] end]
+        [$load getInst] setPlacementStatus NONE
     }
     unrouted {
         set wire [$net getWire]
