@@ -30,7 +30,7 @@ include flow/eco.mk
 include flow/threads.mk
 
 .PHONY: synth floorplan place place-timing place-ir cts grt route eco final flow-place check-floorplan check-floorplan-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults picture
+	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -154,6 +154,7 @@ signoff-scripts:
 	scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
 	scripts/wiring_ratio.sh $(RESULTS)/3_place.odb $(FINAL)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
+	$(MAKE) --no-print-directory acquisition || status=1; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SDC=$(FINAL)/6_final.sdc CLOCK_CORNER=$$corner \
 		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \
@@ -175,3 +176,24 @@ signoff-faults:
 	$(MAKE) --no-print-directory check-floorplan-fails
 	! ECO_GAP_CHECK_ONLY=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=gap_check_fault > /dev/null 2>&1
 	grep -q 'ECO gap check: [0-9]* free stretches left' $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/base/gap_check_fault.log
+	$(MAKE) --no-print-directory acquisition-faults
+
+# Blind acquisition in the reference model, from every timing offset of one index cycle
+# (model/acquisition.py). ACQUISITION_RULE names one of the rules in model/acquisition_rules.py.
+ACQUISITION_RULE ?= spec
+ACQUISITION_OUT = build/acquisition
+
+acquisition:
+	mkdir -p $(ACQUISITION_OUT)
+	python3 model/acquisition.py --rule $(ACQUISITION_RULE) --workers 4 --table $(ACQUISITION_OUT)/$(ACQUISITION_RULE).txt \
+		> $(ACQUISITION_OUT)/$(ACQUISITION_RULE).log 2>&1; status=$$?; cat $(ACQUISITION_OUT)/$(ACQUISITION_RULE).log; exit $$status
+
+# Two runs that lock from the true alignment must pass, and fail once the expected strobes
+# are one sample late or the expected index position is one symbol off
+acquisition-faults:
+	mkdir -p $(ACQUISITION_OUT)
+	python3 model/acquisition.py --offsets 0,4 --carriers 0 > $(ACQUISITION_OUT)/faults.log 2>&1
+	! python3 model/acquisition.py --offsets 0,4 --carriers 0 --expect-shift 1 >> $(ACQUISITION_OUT)/faults.log 2>&1
+	! python3 model/acquisition.py --offsets 0,4 --carriers 0 --expect-shift 4 >> $(ACQUISITION_OUT)/faults.log 2>&1
+	grep -E '^(PASS|FAIL)' $(ACQUISITION_OUT)/faults.log
+	test $$(grep -c '^FAIL acquisition: 0 of 2 runs' $(ACQUISITION_OUT)/faults.log) -eq 2
