@@ -99,6 +99,17 @@ def run_one(job):
     if len(verdicts) < cycles:
         raise RuntimeError(f"only {len(verdicts)} index cycles ended, {cycles} needed")
 
+    # Strobe error when a planned acquisition closes the loop
+    track = getattr(getattr(model, "acquisition", None), "track", 0)
+    closing = None
+    if track:
+        closing = judge_cycle(result.cycle_ends[track], record, timing, expect_shift, lane)[2]
+
+    # Error of a rule's own estimate of the offset at the reset interval, modulo one index cycle
+    estimate = getattr(getattr(model, "acquisition", None), "estimate", None)
+    if estimate is not None:
+        estimate = (estimate - offset + 4) % 8 - 4
+
     last = result.cycle_ends[cycles - 1]
     return {
         "offset": offset,
@@ -111,6 +122,8 @@ def run_one(job):
         "final_decision": last.decision,
         "final_winner": last.winner,
         "lock_flag": last.lock,
+        "closing_error": closing,
+        "estimate_error": estimate,
     }
 
 
@@ -179,16 +192,28 @@ def main():
     times = sorted(row["locked_from"] for row in results if locked(row))
     if times:
         print(f"time to lock: median {statistics.median(times):g}, worst {times[-1]} index cycles")
+    closing = [row["closing_error"] for row in results if row["closing_error"] is not None]
+    if closing:
+        print(f"strobes within {TIMING_TOLERANCE} / 0.5 sample of a symbol start when the loop closes: "
+              f"{sum(error <= TIMING_TOLERANCE for error in closing)} / {sum(error < 0.5 for error in closing)} "
+              f"of {len(closing)}")
+
+    estimates = [row["estimate_error"] for row in results if row["estimate_error"] is not None]
+    if estimates:
+        rms = math.sqrt(sum(error ** 2 for error in estimates) / len(estimates))
+        print(f"offset estimate at the reset interval: rms error {rms:.2f} samples, within half a sample "
+              f"modulo one symbol in {sum(abs((error + 2) % 4 - 2) < 0.5 for error in estimates)} of {len(estimates)}")
 
     if arguments.table:
         with open(arguments.table, "w") as handle:
-            handle.write("offset carrier seed locked_from timing_from carrier_from final_error decision winner "
-                         "lock_flag\n")
+            handle.write("offset carrier seed locked_from timing_from carrier_from final_error decision winner lock_flag "
+                         "closing_error\n")
             for row in results:
                 handle.write(f"{row['offset']:g} {row['carrier']:g} {row['seed']} {row['locked_from'] or '-'} "
                              f"{row['timing_from'] or '-'} {row['carrier_from'] or '-'} "
                              f"{row['final_error']:.4f} {row['final_decision']} {row['final_winner']} "
-                             f"{row['lock_flag']}\n")
+                             f"{row['lock_flag']} "
+                             f"{'-' if row['closing_error'] is None else format(row['closing_error'], '.4f')}\n")
 
     share = sum(map(locked, results)) / len(results)
     verdict = "PASS" if share == 1.0 else "FAIL"
