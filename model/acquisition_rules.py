@@ -273,9 +273,22 @@ class DitherIndexSync(PlannedSync):
     plan_class = DitherIndex
 
 
+# Attempt 3 with eight times the dither and about five times the search, for a longer budget
+
+class LongDitherIndex(DitherIndex):
+    dither_cycles = 6144
+    search_start = dither_cycles
+    step_cycles = 512
+
+
+class LongDitherIndexSync(PlannedSync):
+    plan_class = LongDitherIndex
+
+
 RULES = {
     "spec": CpmSync,
     "magnitude_search": MagnitudeSearchSync,
     "magnitude_index": MagnitudeIndexSync,
     "dither_index": DitherIndexSync,
+    "long_dither_index": LongDitherIndexSync,
 }
