@@ -56,6 +56,7 @@ def main():
     print(f"17/16 over 1/16: {c17 / c1:.2f}")
     print(f"line magnitude on a symbol start over half a sample off: {(c1 + c17) / abs(c17 - c1):.2f}")
     print(f"phiA - phiB per sample: {45 + 720 * c17 / (c1 + c17):.0f} degrees on a symbol start, 765 on average")
+    print(f"share of the 16th power's power in its mean: {100 * sum(v * v for v in values) / POINTS:.2f}%")
 
 
 if __name__ == "__main__":
