@@ -53,9 +53,11 @@ harmonics at +-17/16 and +-15/16. In the reference model, with the
 raised-cosine pulse over three symbols, these dominate: ``phiA - phiB`` moves
 by about 765 degrees per sample of timing offset instead of 45, and the
 timing detector has about two stable points per sample. The loop therefore
-pulls in only from within about 0.2 sample of the true alignment, and the
-index decision is right only then. The winning lane and the carrier error are
-not affected. This is a limit of line-based timing at four samples per symbol,
+pulls in only from within about 1/8 sample of the true alignment, and the
+index decision is right only then. ``make acquisition`` measures this over
+every offset of an index cycle in steps of 1/8 sample (runs/acquisition.rst
+gives the figures and three acquisition rules that were tried). The winning
+lane and the carrier error are not affected. This is a limit of line-based timing at four samples per symbol,
 and it is listed as open in the README.
 
 Number formats and rounding
@@ -689,9 +691,12 @@ input).
 Floorplan
 ---------
 
-The starting utilization is the standard-cell area after scan replacement plus
-the SRAM area over the core area, before placement repair and the clock tree
-add cells. The core area is therefore
+The starting utilization is the standard-cell area after scan replacement,
+tie cells included, plus the SRAM area over the core area, before placement
+repair and the clock tree add cells. Flops without a reset have their
+``RESET_B`` tied high, and one tie cell serves up to eight of them (the
+library's fanout limit), grouped by name at the floorplan and by location
+after global placement. The core area is therefore
 
 ``(scan-ready cell area + LANES x 93,180.5 um2 + 141,699.8 um2) / 0.47``
 
@@ -717,9 +722,11 @@ it. The outline is fixed at RTL freeze from the frozen netlist.
   five, the fifth stands upright at the east end of the middle band with its
   pins toward the reduction, the delay-line pair to its west.
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
-Metal5 straps across the core and over the SRAMs (which reach the SRAMs'
-vertical Metal4 supply pins) and vertical TopMetal1 straps, which are the
-block's supply pins. TopMetal2 stays with the chip. Static IR drop is at most
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, vertical
+TopMetal1 straps and, over the SRAMs only, horizontal Metal5 straps that reach
+the SRAMs' vertical Metal4 supply pins. A ``VDD`` and a ``VSS`` strap stand
+every 37.62 um, and each taps every rail of its net where it crosses it, through
+a via stack two cuts wide, so that Metal2 to Metal5 keep their tracks in the
+core. The TopMetal1 straps are the block's supply pins. TopMetal2 stays with the chip. Static IR drop is at most
 36 mV (3%) per rail, fed where the chip's TopMetal2 grid crosses the TopMetal1
 pins.
