@@ -55,7 +55,7 @@ by about 765 degrees per sample of timing offset instead of 45, and the
 timing detector has about two stable points per sample. The loop therefore
 pulls in only from within about 1/8 sample of the true alignment, and the
 index decision is right only then. ``make acquisition`` measures this over
-every offset of an index cycle in steps of 1/8 sample (runs/acquisition.rst
+every offset of an index cycle in steps of 1/8 sample (the acquisition run record
 gives the figures and three acquisition rules that were tried). The winning
 lane and the carrier error are not affected. This is a limit of line-based timing at four samples per symbol,
 and it is listed as open in the README.
