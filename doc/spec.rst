@@ -48,16 +48,16 @@ samples, which includes the index-cycle position, and ``phiA + phiB`` gives
 in the reference registers ``REF_TIMING`` and ``REF_CARRIER``.
 
 Note that the 16th power of the signal is far wider than the sampling rate of
-four samples per symbol, so the lines at +-1/16 carry aliases of the
-harmonics at +-17/16 and +-15/16. In the reference model, with the
-raised-cosine pulse over three symbols, these dominate: ``phiA - phiB`` moves
-by about 765 degrees per sample of timing offset instead of 45, and the
-timing detector has about two stable points per sample. The loop therefore
-pulls in only from within about 1/8 sample of the true alignment, and the
-index decision is right only then. ``make acquisition`` measures this over
-every offset of an index cycle in steps of 1/8 sample (the acquisition run record
-gives the figures and three acquisition rules that were tried). The winning
-lane and the carrier error are not affected. This is a limit of line-based timing at four samples per symbol,
+four samples per symbol, so the lines at +-1/16 carry aliases of the harmonics
+at +-17/16 and +-15/16. In the reference model, with the raised-cosine pulse
+over three symbols, these dominate: ``phiA - phiB`` moves by about 765 degrees
+per sample of timing offset instead of 45, and the timing detector has about
+two stable points per sample. The loop therefore pulls in only from within
+about 1/8 sample of the true alignment, and the index decision is right only
+then. ``make acquisition`` measures this over every offset of an index cycle in
+steps of 1/8 sample (the acquisition run record gives the figures and three
+acquisition rules that were tried). The winning lane and the carrier error are
+not affected. This is a limit of line-based timing at four samples per symbol,
 and it is listed as open in the README.
 
 Number formats and rounding
