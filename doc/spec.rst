@@ -57,8 +57,11 @@ about 1/8 sample of the true alignment, and the index decision is right only
 then. ``make acquisition`` measures this over every offset of an index cycle in
 steps of 1/8 sample (the acquisition run record gives the figures and three
 acquisition rules that were tried). The winning lane and the carrier error are
-not affected. This is a limit of line-based timing at four samples per symbol,
-and it is listed as open in the README.
+not affected at a lane's center. Off the center the winning lane loses up to
+3.9 dB of line magnitude against the data's self-noise, so the winner flickers,
+and even from the true alignment the loop held lock in 84 of 160 runs of the
+model over carriers up to 1.5 lane steps. This is a limit of line-based timing
+at four samples per symbol, and it is listed as open in the README.
 
 Number formats and rounding
 ---------------------------
