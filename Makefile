@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow
 	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/tie_share.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/tie_share.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl
-GRT_INPUTS = flow/route.mk flow/fastroute.tcl
+GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk
 FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk

@@ -10,6 +10,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # route, and the remaining misses go to the ECO stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Detailed route
