@@ -132,6 +132,7 @@ module cpm_lane #(
   );
     logic [12:0]      magnitude;
     logic [12:0]      row;
+    logic [22:0]      shifted;
     logic [6:0][22:0] rows;
     rows = '0;
     for (int j = 0; j < 6; j++) begin
@@ -146,8 +147,10 @@ module cpm_lane #(
       if (j == 0) begin
         rows[0] = {8'b01010101, ~row[12], row[12], row[12], row[11:0]};
       end else begin
-        rows[j] = 23'({~row[12], row[11:0]}) << (2*j);
-        rows[j][2*j-2] = digits[3*j-1];
+        // Icarus takes no variable bit select inside a packed array element
+        shifted = 23'({~row[12], row[11:0]}) << (2*j);
+        shifted[2*j-2] = digits[3*j-1];
+        rows[j] = shifted;
       end
     end
     rows[6][10] = digits[17];
