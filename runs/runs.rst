@@ -249,3 +249,43 @@ run did not reach the figure.
      - not run
      - 1,491,410
      - ``signoff.rst``, ``eco.rst``
+   * - flow trial (flow 68b3182) on RTL fa783d6, placement
+     - 3
+     - detailed placement
+     - -0.335
+     - -
+     - -
+     - -
+     - -
+     - 47.46% starting, 912 ties
+     - ``flow_trial.rst``
+   * - flow trial, clock tree and repair (10.6 min)
+     - 3
+     - clock tree
+     - -0.484
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``flow_trial.rst``
+   * - flow trial, global and detailed route (3.8 and 42 min)
+     - 3
+     - detailed route
+     - -1.701 (global-route estimate)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``flow_trial.rst``
+   * - flow trial, ECO stage and final stage
+     - 3
+     - GDS
+     - -0.369 (ECO's extraction)
+     - -6.98
+     - +0.050
+     - 0
+     - 0 gaps left
+     - -
+     - ``flow_trial.rst``
