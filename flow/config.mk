@@ -42,8 +42,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_LIB_DIR)/$(SRAM_LANE)_fast_1p32V_m55C.lib \
                         $(SRAM_LIB_DIR)/$(SRAM_DELAY)_fast_1p32V_m55C.lib
 
-# Wire estimates at every stage (flow/layer_rc.tcl): the extraction rules' resistance, scaled by
-# sign-off's RC factors, maximum RC at the slow corner and minimum at the fast one
+# Wire estimates at every stage (flow/layer_rc.tcl): the extraction rules' resistance, and the
+# capacitance scaled by sign-off's corner factors
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export RC_FACTOR_SLOW = 1.12
 export RC_FACTOR_FAST = 0.88

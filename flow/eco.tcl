@@ -165,6 +165,48 @@ foreach pin [macro_slew_pins] {
 puts "ECO: $slew_buffers buffers put at macro inputs over their slew limit"
 eco_report "after macro input buffers"
 
+# Macro outputs over their load limit
+# An SRAM's A_DOUT may drive 0.064 pF, and a long wire to its register can load it more than
+# that. repair_design leaves a net driven by a macro, so a buffer just outside the macro edge
+# takes the whole net.
+proc macro_load_pins {} {
+    set file $::env(REPORTS_DIR)/eco_macro_load.rpt
+    report_check_types -max_capacitance -violators > $file
+    set pins {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+set load_buffers 0
+foreach pin [macro_load_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set inst_box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$box yMax]} {
+        set y [expr {[$inst_box yMin] / double($dbu) - 6.0}]
+    } else {
+        set y [expr {[$inst_box yMax] / double($dbu) + 6.0}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [get_nets -of_objects $pin] \
+        -location [list $x $y] -buffer_name eco_macro_output_buffer_$load_buffers -net_name eco_macro_output_net_$load_buffers
+    incr load_buffers
+}
+puts "ECO: $load_buffers buffers put at macro outputs over their load limit"
+eco_report "after macro output buffers"
+
 # Buffer chains
 # Setup repair strings single buffers one after another on side paths: on the second full
 # pass, 516 such buffers, up to 51 on one path, which the routed extraction read 1.46 ns late

@@ -21,12 +21,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Sign-off times the slow corner with maximum and the fast corner with minimum RC, which it
-# takes as fixed factors on the kit's nominal rules (RC_FACTOR_SLOW, RC_FACTOR_FAST in flow/config.mk).
-# One SPEF a corner, each scaled from the nominal extraction. (adjust_rc scales the
+# writes as the nominal extraction with its capacitance scaled (RC_FACTOR_SLOW, RC_FACTOR_FAST
+# in flow/config.mk) and the resistance left as extracted. One SPEF a corner, each scaled
+# from the nominal extraction. (adjust_rc scales the
 # extracted values from the extraction each time, not from the last adjustment: a factor of
 # 0.88/1.12 after 1.12 gave 0.786 times nominal.)
 foreach {corner factor} [list slow $::env(RC_FACTOR_SLOW) fast $::env(RC_FACTOR_FAST)] {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $::env(RESULTS_DIR)/5_0_routed_$corner.spef
-    puts "ECO extraction written: $::env(RESULTS_DIR)/5_0_routed_$corner.spef (RC x $factor)"
+    puts "ECO extraction written: $::env(RESULTS_DIR)/5_0_routed_$corner.spef (capacitance x $factor)"
 }

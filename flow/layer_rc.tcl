@@ -2,10 +2,10 @@
 #
 # The platform's figures give Metal1 to Metal5 three to twelve times the wire resistance of the
 # kit's extraction rules (Metal2 2.5 ohm/um against 0.44), and vias a tenth of the technology
-# LEF's. Repair then saw long wires as slow and strung buffers along them. We take resistance
-# from the extraction rules at minimum width and the vias from the LEF, keep the platform's
-# correlated capacitance (Metal1 gets Metal2's, since its own was never fitted), and scale both
-# by sign-off's RC factors: maximum RC at the slow corner, minimum at the fast one.
+# LEF's. We take resistance from the extraction rules at minimum width and the vias from the
+# LEF, and keep the platform's correlated capacitance (Metal1 gets Metal2's, since its own was
+# never fitted). Sign-off scales the extracted capacitance, and only the capacitance, by its
+# corner factor: 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of its SPEF).
 # Values in kilo-ohms and picofarads per micron.
 
 set rc_factors [dict create slow $::env(RC_FACTOR_SLOW) fast $::env(RC_FACTOR_FAST)]
@@ -28,14 +28,14 @@ foreach corner $::env(CORNERS) {
     set factor [dict get $rc_factors $corner]
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -corner $corner -layer $layer \
-            -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+            -resistance $resistance -capacitance [expr {$capacitance * $factor}]
     }
     foreach {via resistance} $via_rc {
-        set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $factor}]
+        set_layer_rc -corner $corner -via $via -resistance $resistance
     }
     foreach kind {-signal -clock} {
         set_wire_rc $kind -corner $corner \
-            -h_resistance [expr {$wire_resistance * $factor}] -h_capacitance [expr {$horizontal_capacitance * $factor}] \
-            -v_resistance [expr {$wire_resistance * $factor}] -v_capacitance [expr {$vertical_capacitance * $factor}]
+            -h_resistance $wire_resistance -h_capacitance [expr {$horizontal_capacitance * $factor}] \
+            -v_resistance $wire_resistance -v_capacitance [expr {$vertical_capacitance * $factor}]
     }
 }
