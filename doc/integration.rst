@@ -117,10 +117,12 @@ unknown area and add a diode on the chip side where a long wire enters it.
 Supply
 ------
 
-The block's supply pins are its vertical TopMetal1 straps: 30 for ``VDD`` and
-31 for ``VSS``, each 4.0 um wide and running from y = 11.12 to 1,527.34 um.
-The pairs repeat every 75.24 um. The first ``VSS`` strap is centered at
-x = 30.08 um and each ``VDD`` strap lies 8.0 um east of its ``VSS`` strap.
+The block's supply pins are its vertical TopMetal1 straps: 60 for ``VDD`` and
+60 for ``VSS``, each 4.0 um wide and running the core's height (y = 10.71 to
+1,527.75 um). The pairs repeat every 37.62 um. The first ``VSS`` strap is
+centered at x = 30.08 um and each ``VDD`` strap lies 8.0 um east of its ``VSS``
+strap. (These figures are from the flow trial's final database, flow 68b3182;
+the first and second passes had half as many straps, every 75.24 um.)
 The pin-order file lists every strap.
 
 TopMetal2 is the chip's. The macro is fed where the chip's TopMetal2 straps
