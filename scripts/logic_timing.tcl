@@ -31,15 +31,40 @@ set groups {
     cordic          {u_reduce/u_cordic_*/x_stage* u_reduce/u_cordic_*/y_stage* u_reduce/u_cordic_*/z_stage* u_reduce/u_cordic_*/phase*}
     zi_cos          {*u_lane/zi_cos*}
     mi_c            {*u_lane/mi_c*}
-    cordic_y_2      {u_reduce/u_cordic_*/y_stage\[2\]*}
 }
 
-set summary {}
+set group_pins {}
 foreach {name patterns} $groups {
     set pins {}
     foreach pattern $patterns {
         set pins [concat $pins [get_pins -quiet $pattern/D]]
     }
+    dict set group_pins $name $pins
+}
+
+# CORDIC stage registers by stage, and y_stage[2] alone
+# Synthesis names them either per element (y_stage[2][i]) or as one vector of all five
+# (y_stage[0][52 + i]), so the stage is the element plus the bit over the rail width.
+foreach stage {0 1 2 3 4} {
+    dict set group_pins cordic_stage_$stage {}
+}
+dict set group_pins cordic_y_2 {}
+foreach {rail width} {x 26 y 26 z 16} {
+    foreach pin [get_pins -quiet u_reduce/u_cordic_*/${rail}_stage*/D] {
+        if {![regexp "${rail}_stage\\\[(\\d+)\\\]\\\[(\\d+)\\\]" [get_full_name $pin] match element bit]} {
+            puts "FAIL cannot read the stage of [get_full_name $pin]"
+            exit 1
+        }
+        set stage [expr {$element + $bit / $width}]
+        dict lappend group_pins cordic_stage_$stage $pin
+        if {$rail eq "y" && $stage == 2} {
+            dict lappend group_pins cordic_y_2 $pin
+        }
+    }
+}
+
+set summary {}
+dict for {name pins} $group_pins {
     if {[llength $pins] == 0} {
         puts "FAIL no register matches group $name"
         exit 1
