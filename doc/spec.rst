@@ -405,9 +405,19 @@ its vector into the right half plane (if x < 0, negate x and y and start z at
    z' = z + d atan[i]          (modulo 2^16)
 
 ``atan[i] = round(65536 atan(2^-i) / (2 pi))`` = 8192, 4836, 2555, 1297, 651,
-326, 163, 81, 41, 20, 10, 5. The rounding of the shifted rail costs nothing in
-hardware, because ``rhu(y, i) = (y >>> i) + y[i-1]`` and the extra bit is the
-adder's carry in. The phases phiA and phiB are the final z values.
+326, 163, 81, 41, 20, 10, 5. The rounding of the shifted rail costs little in
+hardware, because ``rhu(y, i) = (y >>> i) + y[i-1]`` and the extra bit is a
+carry in. The phases phiA and phiB are the final z values.
+
+x never decreases. It starts at ``|x| + |y|``, at most 2^24, and stays below
+2^25, because iterations 1 to 11 multiply it by less than 1.76 and rounding
+adds only a few units. After iteration 0 the magnitude of y is at most 2^23,
+and after iteration i from 1 to 10 it is at most ``rhu(x, i) + 1.5 (i - 1)``,
+with x as it enters the iteration, which is below 2^(25 - i). The hardware
+therefore adds only the low 26 - i bits of y after iteration i and hands on
+only those, and the results are those of the 26-bit rails. The stages of iterations 4 to 9 leave their first iteration as
+unsummed operands and add both iterations in one carry chain per rail and
+direction.
 
 Errors, index decision and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,11 +631,11 @@ Timing budget
 At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
-(0.21 ns) and the derate are taken off. The deepest stages are a CORDIC pair
-(two 26-bit carry chains into the sign bit, about 2.35 ns each), the
-squaring's first stage (pre-adder, radix-4 Booth partial products and two
-levels of 4:2 compressors, about 4.8 ns in the synthesized netlist) and the
-Farrow's second product.
+(0.21 ns) and the derate are taken off. In the synthesized netlist the
+deepest stages are the timing loop filter's gain products (about 5.5 ns), the
+Farrow's second product (about 5.4 ns) and the squaring's first stage
+(pre-adder, radix-4 Booth partial products and two levels of 4:2 compressors,
+about 4.9 ns). A CORDIC stage takes 4.3 to 4.6 ns.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of
@@ -673,9 +683,11 @@ Kogge-Stone adders, and the CORDIC adds both rotation directions of every
 iteration, which cost about 3,100 cells over the first synthesis. After
 freeze the lanes' window sums got their own adder module (``cpm_window_adder``,
 section "Window sums and lane SRAM"), which brings the synthesized netlist to
-99,410 cells. Sign-off counts 93,233 of them, buffers and ties aside, against
-its bar of 1.5 times the planned 66,000 cells, 99,000 (``signoff run --only
-size`` on that netlist).
+99,410 cells. Sign-off counted 93,233 of them, buffers and ties aside. The
+shorter squarer, lane and CORDIC stages (section "Timing budget") bring it to
+98,900 cells, of which sign-off counts 93,108 against the specification's
+200,000 planned cells (``signoff run --only size``). Each CORDIC is 8,394
+cells, and the starting utilization of the frozen core is 47.16%.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the

@@ -1,9 +1,12 @@
 // Vectoring CORDIC for one line phasor
 //
 // We turn the vector (in_x, in_y) onto the positive x axis and accumulate the
-// angle turned, so phase ends up as the vector's angle in 2^-16 turns. The
-// half-plane flip and iterations 0 and 1 share the first stage, and every
-// later stage runs two iterations on 26-bit rails. Nothing here is reset, the
+// angle turned, so phase ends up as the vector's angle in 2^-16 turns, two
+// iterations per stage after the half-plane flip. After iteration i, |y| is
+// below 2^(25 - i) and x below 2^25, so each stage passes on only the low bits
+// of y, and synthesis merges the upper register bits that repeat the sign. The
+// flip stage and the stages of iterations 4 to 9 are modules of their own,
+// which synthesis maps each against its own depth. Nothing here is reset, the
 // caller tracks which slots are valid.
 module cpm_cordic (
   input  logic        clk,
@@ -17,292 +20,244 @@ module cpm_cordic (
   // atan(2^-i) in 2^-16 turns
   function automatic logic [15:0] angle_step(int index);
     case (index)
-      0: return 16'd8192;
-      1: return 16'd4836;
       2: return 16'd2555;
       3: return 16'd1297;
-      4: return 16'd651;
-      5: return 16'd326;
-      6: return 16'd163;
-      7: return 16'd81;
-      8: return 16'd41;
-      9: return 16'd20;
       10: return 16'd10;
       default: return 16'd5;
     endcase
-  endfunction
-
-  // Operand and carry of base +/- rhu(other >>> shift), with the rounding bit as carry in
-  function automatic rail_t rotate_operand(rail_t other, int shift, logic subtract);
-    rail_t shifted;
-
-    // Keep the shift in its own signed statement, an unsigned operand in the
-    // same expression would turn it into a logical shift.
-    shifted = other >>> shift;
-    return shifted ^ {26{subtract}};
-  endfunction
-
-  function automatic logic rotate_carry(rail_t other, int shift, logic subtract);
-    return other[shift-1] ^ subtract;
-  endfunction
-
-  function automatic logic [15:0] turn(logic [15:0] angle, int index, logic clockwise);
-    return clockwise ? angle + angle_step(index) : angle - angle_step(index);
   endfunction
 
   rail_t       x_stage [5];
   rail_t       y_stage [5];
   logic [15:0] z_stage [5];
 
-  // Half-plane flip and iteration 0
-  //
-  // Together they give x_1 and y_1 as one of x + y, x - y, y - x and -x - y,
-  // so we form all four and let the flip and the first direction select.
-  rail_t       x_input;
-  rail_t       y_input;
-  logic        flip;
-  logic        clockwise_0;
-  rail_t       sum;
-  rail_t       difference;
-  rail_t       reverse;
-  rail_t       negative_sum;
-  rail_t       x_1;
-  rail_t       y_1;
-  logic [15:0] z_1;
+  // Half-plane flip and iterations 0 and 1
+  logic [24:0] x_flip;
+  logic [24:0] y_flip;
+  logic [2:0]  turns;
+  logic [15:0] z_flip;
 
-  assign x_input = 26'(signed'(in_x));
-  assign y_input = 26'(signed'(in_y));
-  assign flip = in_x[23];
-  assign clockwise_0 = flip ? (in_y[23] || in_y == 24'd0) : !in_y[23];
-
-  cpm_prefix_adder u_sum (
-    .in_a    (x_input),
-    .in_b    (y_input),
-    .carry_in(1'b0),
-    .sum     (sum)
+  cpm_cordic_flip u_flip (
+    .x     (in_x),
+    .y     (in_y),
+    .x_next(x_flip),
+    .y_next(y_flip),
+    .turns (turns)
   );
 
-  cpm_prefix_adder u_difference (
-    .in_a    (x_input),
-    .in_b    (~y_input),
-    .carry_in(1'b1),
-    .sum     (difference)
-  );
-
-  cpm_prefix_adder u_reverse (
-    .in_a    (y_input),
-    .in_b    (~x_input),
-    .carry_in(1'b1),
-    .sum     (reverse)
-  );
-
-  // -x - y as ~x + ~y + 2, with the constant taken in a carry-save row
-  rail_t negative_half;
-  rail_t negative_carry;
-
-  assign negative_half = ~x_input ^ ~y_input ^ 26'sd2;
-  assign negative_carry = {(~x_input[24:0] & ~y_input[24:0]) | (~x_input[24:0] & 25'd2) | (~y_input[24:0] & 25'd2), 1'b0};
-
-  cpm_prefix_adder u_negative_sum (
-    .in_a    (negative_half),
-    .in_b    (negative_carry),
-    .carry_in(1'b0),
-    .sum     (negative_sum)
-  );
-
+  // 32768 for the flip, then -/+ atan[0] and -/+ atan[1]
   always_comb begin
-    case ({flip, clockwise_0})
-      2'b01: begin
-        x_1 = sum;
-        y_1 = reverse;
-      end
-      2'b00: begin
-        x_1 = difference;
-        y_1 = sum;
-      end
-      2'b11: begin
-        x_1 = negative_sum;
-        y_1 = difference;
-      end
-      default: begin
-        x_1 = reverse;
-        y_1 = negative_sum;
-      end
+    case (turns)
+      3'b000: z_flip = -16'd8192 - 16'd4836;
+      3'b001: z_flip = -16'd8192 + 16'd4836;
+      3'b010: z_flip = 16'd8192 - 16'd4836;
+      3'b011: z_flip = 16'd8192 + 16'd4836;
+      3'b100: z_flip = 16'd32768 - 16'd8192 - 16'd4836;
+      3'b101: z_flip = 16'd32768 - 16'd8192 + 16'd4836;
+      3'b110: z_flip = 16'd32768 + 16'd8192 - 16'd4836;
+      default: z_flip = 16'd32768 + 16'd8192 + 16'd4836;
     endcase
   end
 
-  assign z_1 = {flip, 15'd0} + (clockwise_0 ? angle_step(0) : -angle_step(0));
-
-  // Iteration 1, both directions added at once and selected by the sign of y
-  logic  clockwise_1;
-  rail_t x_clockwise_1;
-  rail_t x_counter_1;
-  rail_t y_clockwise_1;
-  rail_t y_counter_1;
-
-  assign clockwise_1 = y_1 >= 26'sd0;
-
-  cpm_prefix_adder u_x_clockwise_1 (
-    .in_a    (x_1),
-    .in_b    (rotate_operand(y_1, 1, 1'b0)),
-    .carry_in(rotate_carry(y_1, 1, 1'b0)),
-    .sum     (x_clockwise_1)
-  );
-
-  cpm_prefix_adder u_x_counter_1 (
-    .in_a    (x_1),
-    .in_b    (rotate_operand(y_1, 1, 1'b1)),
-    .carry_in(rotate_carry(y_1, 1, 1'b1)),
-    .sum     (x_counter_1)
-  );
-
-  cpm_prefix_adder u_y_clockwise_1 (
-    .in_a    (y_1),
-    .in_b    (rotate_operand(x_1, 1, 1'b1)),
-    .carry_in(rotate_carry(x_1, 1, 1'b1)),
-    .sum     (y_clockwise_1)
-  );
-
-  cpm_prefix_adder u_y_counter_1 (
-    .in_a    (y_1),
-    .in_b    (rotate_operand(x_1, 1, 1'b0)),
-    .carry_in(rotate_carry(x_1, 1, 1'b0)),
-    .sum     (y_counter_1)
-  );
-
   always_ff @(posedge clk) begin
-    x_stage[0] <= clockwise_1 ? x_clockwise_1 : x_counter_1;
-    y_stage[0] <= clockwise_1 ? y_clockwise_1 : y_counter_1;
-    z_stage[0] <= turn(z_1, 1, clockwise_1);
+    x_stage[0] <= 26'(x_flip);
+    y_stage[0] <= 26'(signed'(y_flip));
+    z_stage[0] <= z_flip;
   end
 
-  // Iterations 2 to 9
-  for (genvar stage = 1; stage < 5; stage++) begin : g_stage
-    localparam int FIRST = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
+  // Iteration 2, both directions added at once and selected by the sign of y
+  //
+  // Its shifts are 2 and 3, so the second adder trails the first by three
+  // bits only and this stage keeps the two adders in series.
+  logic              clockwise_2;
+  logic [23:0]       x_shifted_2;
+  logic [24:0]       y_shifted_2;
+  logic [24:0]       x_clockwise_2;
+  logic [24:0]       x_counter_2;
+  logic [23:0]       y_clockwise_2;
+  logic [23:0]       y_counter_2;
+  logic [24:0]       x_3;
+  logic signed [23:0] y_3;
 
-    rail_t       x_previous;
-    rail_t       y_previous;
-    logic        clockwise_first;
-    rail_t       x_clockwise_first;
-    rail_t       x_counter_first;
-    rail_t       y_clockwise_first;
-    rail_t       y_counter_first;
-    rail_t       x_middle;
-    rail_t       y_middle;
-    logic [15:0] z_middle;
-    logic        clockwise_second;
+  assign clockwise_2 = !y_stage[0][25];
+  assign x_shifted_2 = x_stage[0][25:2];
+  assign y_shifted_2 = 25'(y_stage[0] >>> 2);
 
-    assign x_previous = x_stage[stage-1];
-    assign y_previous = y_stage[stage-1];
+  cpm_prefix_adder #(
+    .WIDTH(25)
+  ) u_x_clockwise_2 (
+    .in_a    (x_stage[0][24:0]),
+    .in_b    (y_shifted_2),
+    .carry_in(y_stage[0][1]),
+    .sum     (x_clockwise_2)
+  );
 
-    // First iteration, both directions added at once and selected by the
-    // sign of y, so the sign stays off the adder inputs
-    assign clockwise_first = y_previous >= 26'sd0;
+  cpm_prefix_adder #(
+    .WIDTH(25)
+  ) u_x_counter_2 (
+    .in_a    (x_stage[0][24:0]),
+    .in_b    (~y_shifted_2),
+    .carry_in(!y_stage[0][1]),
+    .sum     (x_counter_2)
+  );
 
-    cpm_prefix_adder u_x_clockwise_first (
-      .in_a    (x_previous),
-      .in_b    (rotate_operand(y_previous, FIRST, 1'b0)),
-      .carry_in(rotate_carry(y_previous, FIRST, 1'b0)),
-      .sum     (x_clockwise_first)
-    );
+  cpm_prefix_adder #(
+    .WIDTH(24)
+  ) u_y_clockwise_2 (
+    .in_a    (y_stage[0][23:0]),
+    .in_b    (~x_shifted_2),
+    .carry_in(!x_stage[0][1]),
+    .sum     (y_clockwise_2)
+  );
 
-    cpm_prefix_adder u_x_counter_first (
-      .in_a    (x_previous),
-      .in_b    (rotate_operand(y_previous, FIRST, 1'b1)),
-      .carry_in(rotate_carry(y_previous, FIRST, 1'b1)),
-      .sum     (x_counter_first)
-    );
+  cpm_prefix_adder #(
+    .WIDTH(24)
+  ) u_y_counter_2 (
+    .in_a    (y_stage[0][23:0]),
+    .in_b    (x_shifted_2),
+    .carry_in(x_stage[0][1]),
+    .sum     (y_counter_2)
+  );
 
-    cpm_prefix_adder u_y_clockwise_first (
-      .in_a    (y_previous),
-      .in_b    (rotate_operand(x_previous, FIRST, 1'b1)),
-      .carry_in(rotate_carry(x_previous, FIRST, 1'b1)),
-      .sum     (y_clockwise_first)
-    );
+  assign x_3 = clockwise_2 ? x_clockwise_2 : x_counter_2;
+  assign y_3 = clockwise_2 ? y_clockwise_2 : y_counter_2;
 
-    cpm_prefix_adder u_y_counter_first (
-      .in_a    (y_previous),
-      .in_b    (rotate_operand(x_previous, FIRST, 1'b0)),
-      .carry_in(rotate_carry(x_previous, FIRST, 1'b0)),
-      .sum     (y_counter_first)
-    );
+  // Iteration 3, the same way
+  logic        clockwise_3;
+  logic [22:0] x_shifted_3;
+  logic [23:0] y_shifted_3;
+  logic [24:0] x_clockwise_3;
+  logic [24:0] x_counter_3;
+  logic [22:0] y_clockwise_3;
+  logic [22:0] y_counter_3;
+  logic [15:0] z_turn_2;
 
-    assign x_middle = clockwise_first ? x_clockwise_first : x_counter_first;
-    assign y_middle = clockwise_first ? y_clockwise_first : y_counter_first;
-    assign z_middle = turn(z_stage[stage-1], FIRST, clockwise_first);
+  assign clockwise_3 = !y_3[23];
+  assign x_shifted_3 = {1'b0, x_3[24:3]};
+  assign y_shifted_3 = y_3 >>> 3;
 
-    // Second iteration, the same way
-    rail_t x_clockwise_second;
-    rail_t x_counter_second;
-    rail_t y_clockwise_second;
-    rail_t y_counter_second;
+  cpm_prefix_adder #(
+    .WIDTH(25)
+  ) u_x_clockwise_3 (
+    .in_a    (x_3),
+    .in_b    (25'(signed'(y_shifted_3))),
+    .carry_in(y_3[2]),
+    .sum     (x_clockwise_3)
+  );
 
-    assign clockwise_second = y_middle >= 26'sd0;
+  cpm_prefix_adder #(
+    .WIDTH(25)
+  ) u_x_counter_3 (
+    .in_a    (x_3),
+    .in_b    (~25'(signed'(y_shifted_3))),
+    .carry_in(!y_3[2]),
+    .sum     (x_counter_3)
+  );
 
-    cpm_prefix_adder u_x_clockwise_second (
-      .in_a    (x_middle),
-      .in_b    (rotate_operand(y_middle, SECOND, 1'b0)),
-      .carry_in(rotate_carry(y_middle, SECOND, 1'b0)),
-      .sum     (x_clockwise_second)
-    );
+  cpm_prefix_adder #(
+    .WIDTH(23)
+  ) u_y_clockwise_3 (
+    .in_a    (y_3[22:0]),
+    .in_b    (~x_shifted_3),
+    .carry_in(!x_3[2]),
+    .sum     (y_clockwise_3)
+  );
 
-    cpm_prefix_adder u_x_counter_second (
-      .in_a    (x_middle),
-      .in_b    (rotate_operand(y_middle, SECOND, 1'b1)),
-      .carry_in(rotate_carry(y_middle, SECOND, 1'b1)),
-      .sum     (x_counter_second)
-    );
+  cpm_prefix_adder #(
+    .WIDTH(23)
+  ) u_y_counter_3 (
+    .in_a    (y_3[22:0]),
+    .in_b    (x_shifted_3),
+    .carry_in(x_3[2]),
+    .sum     (y_counter_3)
+  );
 
-    cpm_prefix_adder u_y_clockwise_second (
-      .in_a    (y_middle),
-      .in_b    (rotate_operand(x_middle, SECOND, 1'b1)),
-      .carry_in(rotate_carry(x_middle, SECOND, 1'b1)),
-      .sum     (y_clockwise_second)
-    );
+  always_comb begin
+    case ({clockwise_2, clockwise_3})
+      2'b11: z_turn_2 = angle_step(2) + angle_step(3);
+      2'b10: z_turn_2 = angle_step(2) - angle_step(3);
+      2'b01: z_turn_2 = angle_step(3) - angle_step(2);
+      default: z_turn_2 = -(angle_step(2) + angle_step(3));
+    endcase
+  end
 
-    cpm_prefix_adder u_y_counter_second (
-      .in_a    (y_middle),
-      .in_b    (rotate_operand(x_middle, SECOND, 1'b0)),
-      .carry_in(rotate_carry(x_middle, SECOND, 1'b0)),
-      .sum     (y_counter_second)
+  always_ff @(posedge clk) begin
+    x_stage[1] <= 26'(clockwise_3 ? x_clockwise_3 : x_counter_3);
+    y_stage[1] <= 26'(signed'(clockwise_3 ? y_clockwise_3 : y_counter_3));
+    z_stage[1] <= z_stage[0] + z_turn_2;
+  end
+
+  // Iterations 4 to 9
+  for (genvar stage = 2; stage < 5; stage++) begin : g_stage
+    logic [24:0]          x_next;
+    logic [24-2*stage:0]  y_next;
+    logic [15:0]          z_next;
+
+    cpm_cordic_stage #(
+      .FIRST(2 * stage)
+    ) u_stage (
+      .x     (x_stage[stage-1]),
+      .y     (y_stage[stage-1]),
+      .z     (z_stage[stage-1]),
+      .x_next(x_next),
+      .y_next(y_next),
+      .z_next(z_next)
     );
 
     always_ff @(posedge clk) begin
-      x_stage[stage] <= clockwise_second ? x_clockwise_second : x_counter_second;
-      y_stage[stage] <= clockwise_second ? y_clockwise_second : y_counter_second;
-      z_stage[stage] <= turn(z_middle, SECOND, clockwise_second);
+      x_stage[stage] <= 26'(x_next);
+      y_stage[stage] <= 26'(signed'(y_next));
+      z_stage[stage] <= z_next;
     end
   end
 
   // Iterations 10 and 11, only the angle is kept
+  //
+  // y after iteration 10 fits 16 bits, so its sign comes from the low 16 bits
+  // of both directions.
   logic        clockwise_10;
-  rail_t       y_clockwise_10;
-  rail_t       y_counter_10;
+  logic [15:0] x_shifted_10;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] y_clockwise_10;
+  logic [15:0] y_counter_10;
+  // verilator lint_on UNUSEDSIGNAL
   logic        clockwise_11;
-  logic [15:0] z_11;
+  logic [15:0] z_turn_10;
 
-  assign clockwise_10 = y_stage[4] >= 26'sd0;
+  assign clockwise_10 = !y_stage[4][25];
+  assign x_shifted_10 = x_stage[4][25:10];
 
-  cpm_prefix_adder u_y_clockwise_10 (
-    .in_a    (y_stage[4]),
-    .in_b    (rotate_operand(x_stage[4], 10, 1'b1)),
-    .carry_in(rotate_carry(x_stage[4], 10, 1'b1)),
+  cpm_prefix_adder #(
+    .WIDTH(16)
+  ) u_y_clockwise_10 (
+    .in_a    (y_stage[4][15:0]),
+    .in_b    (~x_shifted_10),
+    .carry_in(!x_stage[4][9]),
     .sum     (y_clockwise_10)
   );
 
-  cpm_prefix_adder u_y_counter_10 (
-    .in_a    (y_stage[4]),
-    .in_b    (rotate_operand(x_stage[4], 10, 1'b0)),
-    .carry_in(rotate_carry(x_stage[4], 10, 1'b0)),
+  cpm_prefix_adder #(
+    .WIDTH(16)
+  ) u_y_counter_10 (
+    .in_a    (y_stage[4][15:0]),
+    .in_b    (x_shifted_10),
+    .carry_in(x_stage[4][9]),
     .sum     (y_counter_10)
   );
 
-  assign clockwise_11 = clockwise_10 ? (y_clockwise_10 >= 26'sd0) : (y_counter_10 >= 26'sd0);
-  assign z_11 = turn(z_stage[4], 10, clockwise_10);
+  assign clockwise_11 = clockwise_10 ? !y_clockwise_10[15] : !y_counter_10[15];
+
+  always_comb begin
+    case ({clockwise_10, clockwise_11})
+      2'b11: z_turn_10 = angle_step(10) + angle_step(11);
+      2'b10: z_turn_10 = angle_step(10) - angle_step(11);
+      2'b01: z_turn_10 = angle_step(11) - angle_step(10);
+      default: z_turn_10 = -(angle_step(10) + angle_step(11));
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    phase <= turn(z_11, 11, clockwise_11);
+    phase <= z_stage[4] + z_turn_10;
   end
 
 endmodule
