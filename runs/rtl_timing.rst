@@ -30,8 +30,8 @@ the carry trees come out as long chains of two-input gates.
   carry chain before their five rows. Both are now rows (negations folded
   into spare low bits or a row of completing ones), two compressor levels and
   a Kogge-Stone adder, in the same stages.
-- CORDIC (7c0a90b). Each stage added its first iteration and then its
-  second. The stage logic (``cpm_cordic_stage``) now keeps the first
+- CORDIC (7c0a90b, reverted by 02fa3bf, see section "CORDIC within the
+  outline"). Each stage added its first iteration and then its second. The stage logic (``cpm_cordic_stage``) now keeps the first
   iteration as two words and a carry per rail, rounds and shifts those words
   without adding them, and finishes both iterations for both directions in one
   row of 4:2 compressors and one adder each, selected by a separate sign tree.
@@ -179,3 +179,123 @@ Not checked
 - gatesim, equiv, rtl, structure and the layout checks were not run.
 - The bench never drives the CORDIC with x < 0 and y = 0, so that replacement
   is shown only by the lockstep run against the earlier CORDIC.
+
+CORDIC within the outline
+-------------------------
+
+The outline is frozen, and the starting utilization of the core has to stay
+at 47% within half a point. The floorplan's outline step (``make
+floorplan``, FLW-0903) starts eaa0bb9 at 49.26% with 1,272,406.1 um2 of
+cells, and the same tree without 7c0a90b (02fa3bf) at 47.20% with
+1,201,615.4 um2. The CORDIC of 7c0a90b, 11,870 cells where f628af6 had 8,161,
+was therefore reverted, and a faster CORDIC may add no more than about
+3,000 um2 of standard cells for both CORDICs (about 0.09 points).
+
+The replacement (91d13fe) starts from the size of the rails. x never
+decreases and stays below 2^25, and after iteration i the magnitude of y is
+below 2^(25 - i), as the specification shows in section "CORDIC". Each stage
+now adds only the low 26 - i bits of y and hands only those on, and synthesis
+merges the register bits that repeat the sign. With that, the stages of
+iterations 4 to 9 (``cpm_cordic_stage``) add both iterations in one carry
+chain as 7c0a90b did, for little area. Their compressors for x cover only
+the bits that the increments reach (27 - 2i for iterations i and i + 1),
+because above those the words
+leave an offset that depends on registers only and joins the upper bits of
+x before the adder. Each angle update is one adder whose constant the late
+direction selects. The flip stage (``cpm_cordic_flip``) keeps its four sums
+and the two adders of iteration 1 on 25 bits, and iterations 2 and 3 keep
+their two adders in series. The flip stage and the stages of iterations 4 to
+9 are mapped as modules of their own.
+
+Worst data arrival at the slow corner on the synthesized netlist, as above,
+with the CORDIC's registers grouped by stage:
+
+.. list-table:: CORDIC logic delay by register group, ns
+   :header-rows: 1
+
+   * - registers
+     - 02fa3bf
+     - 91d13fe
+     - change
+   * - ``cordic_stage_0`` (flip, iterations 0 and 1)
+     - 5.045
+     - 4.577
+     - -0.468
+   * - ``cordic_stage_1`` (iterations 2 and 3)
+     - 4.959
+     - 4.300
+     - -0.659
+   * - ``cordic_stage_2`` (iterations 4 and 5)
+     - 5.029
+     - 4.514
+     - -0.515
+   * - ``cordic_stage_3`` (iterations 6 and 7)
+     - 5.025
+     - 4.300
+     - -0.725
+   * - ``cordic_stage_4`` (iterations 8 and 9)
+     - 5.097
+     - 4.438
+     - -0.659
+   * - all CORDIC registers
+     - 5.097
+     - 4.577
+     - -0.520
+   * - ``y_stage[2]`` alone
+     - 4.876
+     - 4.312
+     - -0.564
+   * - whole design, worst slack
+     - +1.491
+     - +1.491
+     - 0
+
+From the run on 91d13fe::
+
+   cordic_stage_0    4.577 ns arrival   2.352 ns slack  u_reduce/u_cordic_a/x_stage[0][8]$_DFF_P_/D
+   cordic_stage_2    4.514 ns arrival   2.425 ns slack  u_reduce/u_cordic_a/x_stage[0][74]$_DFF_P_/D
+   cordic_y_2        4.312 ns arrival   2.634 ns slack  u_reduce/u_cordic_a/y_stage[0][71]$_DFF_P_/D
+
+The netlist of 91d13fe names the stage registers of all five stages as one
+vector (``x_stage[0][74]`` is bit 22 of stage 2), which
+``scripts/logic_timing.tcl`` reads since 1b09fb2.
+
+One CORDIC is 86,919 um2 and 8,394 cells in Yosys ``stat`` of its modules.
+The same sum of cell areas over the synthesized netlists gives 89,483 um2 and
+8,327 cells on 02fa3bf and 86,894 um2 and 8,161 cells on f628af6, which have
+the same CORDIC RTL. Without
+ABC's buffers and with scan flip-flops it is 87,318 um2 against 87,652 um2 on
+02fa3bf. The outline step starts 91d13fe at 47.16% with 1,200,454.2 um2 of
+cells, 1,161 um2 below 02fa3bf. The synthesized netlist has 98,900 cells, of
+which sign-off counts 93,108 of the specification's 200,000 (``signoff run
+--only size``, PASS).
+
+The CORDIC ran in lockstep against the f628af6 CORDIC under Verilator for
+3,999,991 cycles of random and edge-case rails, comparing the phase and every
+stage register, without a difference. A draft in which an unsigned operand
+made the shift of y logical, a copy with the wrong upper-bit carry in
+``cpm_cordic_stage`` and a copy that shifts x_1 as signed in
+``cpm_cordic_flip`` all failed it. The harness stays in the build folder.
+On 91d13fe::
+
+   signoff run signoff/cpm_sync.toml --only lock,design,bench -j 4 --out build/signoff/bench
+   PASS  bench        13 of 13 items passed, 15 s
+
+   signoff run signoff/cpm_sync.toml --only mutants,coverage -j 4 --out build/signoff/mutants
+   PASS  coverage     3 of 3 items passed, 27 s
+   PASS  mutants      2 of 2 items passed, 190 s
+
+Lines 100% (923 of 923), branches 99.4% (350 of 352, both misses in
+``rtl/cpm_tx_port.sv``), mutants 29 of 30 and 19 of 20 with the same two
+survivors as above. The outline figures come from ``make floorplan
+FLOW_BUILD=build/flow`` on each commit, the timing from the commands above.
+
+Not checked on 91d13fe:
+
+- No placement, clock tree, routing or sign-off timing, so whether the
+  margin holds with wires is open.
+- The same CORDIC RTL gave 86,894 and 89,483 um2 and worst stages of 5.310
+  and 5.097 ns in the synthesis runs of f628af6 and 02fa3bf, so differences
+  of that size between runs are noise.
+- The flip stage is now the CORDIC's deepest, at 4.577 ns.
+- gatesim, equiv, rtl, structure and the layout checks were not run.
