@@ -9,7 +9,6 @@
     "rtl/cpm_config.sv",
     "rtl/cpm_farrow.sv",
     "rtl/cpm_compressor.sv",
-    "rtl/cpm_final_adder.sv",
     "rtl/cpm_square.sv",
     "rtl/cpm_power_chain.sv",
     "rtl/cpm_lane.sv",

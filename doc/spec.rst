@@ -226,14 +226,10 @@ Power chain
    b' = sat12(rhu(R, sh))
 
 where sh is that squaring's field of ``SHIFT`` (0 to 15). The first stage holds
-the pre-adders, the partial products, their reduction with the rounding
-constant ``2^(sh-1)`` as one more row, and the final carry-propagate adder. The
-second stage holds the arithmetic right shift and the saturation. The final
-adder follows the arrival profile of the reduced partial products (least
-significant bits early, middle bits last): ripple carry in the early region,
-carry select with a binary-to-excess-1 converter in the middle, and carry
-lookahead in the top region, after the paper "Optimal Final Carry Propagate
-Adder Design for Parallel Multipliers" (sections IV and V).
+the pre-adders, the radix-4 Booth partial products and their reduction, with
+the rounding constant ``2^(sh-1)`` as one more row, to a sum and a carry word.
+The second stage holds the final carry-propagate adder (Kogge-Stone), the
+arithmetic right shift and the saturation.
 
 The default ``SHIFT`` of 11, 11, 10, 11 suits a constant-envelope input
 magnitude of 1,650 to 1,870 LSB (about -1.9 to -0.8 dBFS), where the chain
@@ -627,10 +623,9 @@ At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
 (0.21 ns) and the derate are taken off. The deepest stages are a CORDIC pair
 (two 26-bit carry chains into the sign bit, about 2.35 ns each), the
-squaring's first stage (pre-adder, radix-4 Booth partial products, two
-levels of 4:2 compressors and the shaped final adder, about 5.5 ns in the
-synthesized netlist) and the Farrow's
-second product.
+squaring's first stage (pre-adder, radix-4 Booth partial products and two
+levels of 4:2 compressors, about 4.8 ns in the synthesized netlist) and the
+Farrow's second product.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of

@@ -3,17 +3,11 @@
 // We form P = (a+b)(a-b) and R = 2ab with two radix-4 Booth multipliers. The
 // sign-extension constant rides in the first Booth row and the rounding
 // constant 2^(sh-1) is one more row, so each multiplier has eight rows, which
-// two levels of 4:2 compressors reduce to two. A final adder shaped to the
-// arrival profile adds them, and the second stage shifts by sh and saturates.
-//
-// Final adder regions, after "Optimal Final Carry Propagate Adder Design for
-// Parallel Multipliers" (sections IV and V). Counted in XOR delays after the
-// Booth rows, P settles after 2 to 4.5 in columns 0 to 3, after 5 to 6 in
-// columns 4 to 21 and after 3.5 to 2.5 in columns 22 to 25. R settles after
-// 0 to 4.5 in columns 0 to 4, after 5 to 6 in columns 5 to 18 and after 4.5
-// to 2.5 in columns 19 to 24. So P gets 4 ripple bits, 18 carry-select bits
-// in blocks of 3, 4, 5 and 6, and 4 lookahead bits. R gets 5 ripple bits, 14
-// carry-select bits in blocks of 2, 3, 4 and 5, and 6 lookahead bits.
+// two levels of 4:2 compressors reduce to a sum and a carry word. The first
+// stage registers that carry-save pair, and the second stage adds it in a
+// Kogge-Stone adder, shifts by sh and saturates. The final adder sits behind
+// the register because the pre-adder, the Booth rows and the compressors
+// already take most of the first stage at the slow corner.
 module cpm_square (
   input  logic              clk,
   input  logic signed [11:0] in_a,
@@ -163,42 +157,42 @@ module cpm_square (
     .carry(r_carry[2])
   );
 
-  // Final adders
-  logic [25:0] p_rounded;
-  logic [24:0] r_rounded;
-
-  cpm_final_adder #(
-    .WIDTH(26),
-    .RIPPLE_WIDTH(4),
-    .LOOKAHEAD_WIDTH(4),
-    .FIRST_BLOCK(3)
-  ) u_p_adder (
-    .in_a(p_sum[2]),
-    .in_b(p_carry[2]),
-    .sum(p_rounded)
-  );
-
-  cpm_final_adder #(
-    .WIDTH(25),
-    .RIPPLE_WIDTH(5),
-    .LOOKAHEAD_WIDTH(6),
-    .FIRST_BLOCK(2)
-  ) u_r_adder (
-    .in_a(r_sum[2]),
-    .in_b(r_carry[2]),
-    .sum(r_rounded)
-  );
-
   // Stage 1 registers
-  logic signed [25:0] p_stage;
-  logic signed [24:0] r_stage;
-  logic [3:0]         shift_stage;
+  logic [25:0] p_sum_stage;
+  logic [25:0] p_carry_stage;
+  logic [24:0] r_sum_stage;
+  logic [24:0] r_carry_stage;
+  logic [3:0]  shift_stage;
 
   always_ff @(posedge clk) begin
-    p_stage <= p_rounded;
-    r_stage <= r_rounded;
+    p_sum_stage <= p_sum[2];
+    p_carry_stage <= p_carry[2];
+    r_sum_stage <= r_sum[2];
+    r_carry_stage <= r_carry[2];
     shift_stage <= shift;
   end
+
+  // Final adders
+  logic signed [25:0] p_rounded;
+  logic signed [24:0] r_rounded;
+
+  cpm_prefix_adder #(
+    .WIDTH(26)
+  ) u_p_adder (
+    .in_a    (p_sum_stage),
+    .in_b    (p_carry_stage),
+    .carry_in(1'b0),
+    .sum     (p_rounded)
+  );
+
+  cpm_prefix_adder #(
+    .WIDTH(25)
+  ) u_r_adder (
+    .in_a    (r_sum_stage),
+    .in_b    (r_carry_stage),
+    .carry_in(1'b0),
+    .sum     (r_rounded)
+  );
 
   // Shift and saturate
   logic signed [25:0] p_shifted;
@@ -206,8 +200,8 @@ module cpm_square (
   logic signed [11:0] a_next;
   logic signed [11:0] b_next;
 
-  assign p_shifted = p_stage >>> shift_stage;
-  assign r_shifted = r_stage >>> shift_stage;
+  assign p_shifted = p_rounded >>> shift_stage;
+  assign r_shifted = r_rounded >>> shift_stage;
 
   always_comb begin
     if (p_shifted > 26'sd2047) begin
