@@ -121,56 +121,75 @@ module cpm_lane #(
     return digits;
   endfunction
 
-  // Mixer product from Booth digits
-  // A negative digit inverts its row and adds the missing one at the row's
-  // least significant bit, so no row needs its own negation carry.
-  function automatic logic signed [22:0] booth_product(
+  // Mixer rows from Booth digits
+  // A negative digit inverts its row, and the one that completes the negation
+  // goes into a free low bit of the next row, the last one into a row of its
+  // own. The sign extensions are replaced by an inverted sign bit in each row
+  // and one constant, which rides in row 0 with that row's sign.
+  function automatic logic [6:0][22:0] booth_rows(
     input logic signed [11:0] data,
     input logic [17:0]        digits
   );
-    logic signed [12:0] magnitude;
-    logic signed [12:0] row;
-    logic signed [22:0] sum;
-    sum = 23'sd0;
+    logic [12:0]      magnitude;
+    logic [12:0]      row;
+    logic [6:0][22:0] rows;
+    rows = '0;
     for (int j = 0; j < 6; j++) begin
       if (digits[3*j]) begin
         magnitude = 13'(data);
       end else if (digits[3*j+1]) begin
-        magnitude = 13'(data) <<< 1;
+        magnitude = {data, 1'b0};
       end else begin
-        magnitude = 13'sd0;
+        magnitude = 13'd0;
       end
       row = digits[3*j+2] ? ~magnitude : magnitude;
-      sum = sum + (23'(row) <<< (2*j)) + (23'(digits[3*j+2]) << (2*j));
+      if (j == 0) begin
+        rows[0] = {8'b01010101, ~row[12], row[12], row[12], row[11:0]};
+      end else begin
+        rows[j] = 23'({~row[12], row[11:0]}) << (2*j);
+        rows[j][2*j-2] = digits[3*j-1];
+      end
     end
-    return sum;
+    rows[6][10] = digits[17];
+    return rows;
   endfunction
 
-  // Line phasor products by shift and add
+  // Line phasor rows by shift and add
   // The one-hot angle selects 4096 cos(pi a / 8) rounded, that is 4096, 3784,
   // 2896 or 1567 for a = 0 to 3, and no bit set gives zero. Every constant is
-  // written in signed digits so that five rows cover all of them. The caller
-  // swaps value and negated to flip the sign of the constant.
-  function automatic logic signed [23:0] line_product(
-    input logic signed [12:0] value,
-    input logic signed [12:0] negated,
+  // written in signed digits so that five rows cover all of them, and flip
+  // negates the constant. A negative term takes the inverted value, and the
+  // ones that complete those negations form a sixth row. Within one angle no
+  // two terms share a shift, so each bit of that row is a plain OR.
+  function automatic logic [5:0][23:0] line_rows(
+    input logic signed [11:0] mixed,
+    input logic               flip,
     input logic [3:0]         angle
   );
-    logic signed [24:0] wide_value;
-    logic signed [24:0] wide_negated;
-    logic signed [24:0] row_1;
-    logic signed [24:0] row_2;
-    logic signed [24:0] row_3;
-    logic signed [24:0] row_4;
-    logic signed [24:0] row_5;
-    wide_value = 25'(value);
-    wide_negated = 25'(negated);
-    row_1 = ({25{angle[0] | angle[1] | angle[2]}} & (wide_value <<< 12)) | ({25{angle[3]}} & (wide_value <<< 10));
-    row_2 = ({25{angle[1]}} & (wide_negated <<< 8)) | ({25{angle[2]}} & (wide_negated <<< 10)) | ({25{angle[3]}} & (wide_value <<< 9));
-    row_3 = ({25{angle[1]}} & (wide_negated <<< 6)) | ({25{angle[2]}} & (wide_negated <<< 7)) | ({25{angle[3]}} & (wide_value <<< 5));
-    row_4 = ({25{angle[1]}} & (wide_value <<< 3)) | ({25{angle[2]}} & (wide_negated <<< 6)) | ({25{angle[3]}} & wide_negated);
-    row_5 = {25{angle[2]}} & (wide_value <<< 4);
-    return 24'(row_1 + row_2 + row_3 + row_4 + row_5);
+    logic [23:0]      plus;
+    logic [23:0]      minus;
+    logic [5:0][23:0] rows;
+    plus = 24'(mixed) ^ {24{flip}};
+    minus = ~plus;
+    rows[0] = ({24{angle[0] | angle[1] | angle[2]}} & (plus << 12)) | ({24{angle[3]}} & (plus << 10));
+    rows[1] = ({24{angle[1]}} & (minus << 8)) | ({24{angle[2]}} & (minus << 10)) | ({24{angle[3]}} & (plus << 9));
+    rows[2] = ({24{angle[1]}} & (minus << 6)) | ({24{angle[2]}} & (minus << 7)) | ({24{angle[3]}} & (plus << 5));
+    rows[3] = ({24{angle[1]}} & (plus << 3)) | ({24{angle[2]}} & (minus << 6)) | ({24{angle[3]}} & minus);
+    rows[4] = {24{angle[2]}} & (plus << 4);
+
+    // Completing ones, at the shift of each inverted term
+    rows[5] = 24'd0;
+    rows[5][12] = (angle[0] | angle[1] | angle[2]) & flip;
+    rows[5][10] = (angle[3] & flip) | (angle[2] & ~flip);
+    rows[5][9] = angle[3] & flip;
+    rows[5][8] = angle[1] & ~flip;
+    rows[5][7] = angle[2] & ~flip;
+    rows[5][6] = (angle[1] | angle[2]) & ~flip;
+    rows[5][5] = angle[3] & flip;
+    rows[5][4] = angle[2] & flip;
+    rows[5][3] = angle[1] & flip;
+    rows[5][0] = angle[3] & ~flip;
+    return rows;
   endfunction
 
   // Lane NCO
@@ -240,11 +259,55 @@ module cpm_lane #(
   logic [2:0]         g_e14;
   logic               excluded_e14;
 
+  // Products in the order zi_cos, zq_sin, zq_cos, zi_sin, each from seven
+  // rows in two levels of compressors and a prefix adder
+  logic [22:0] mixer_product [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_mixer
+    logic [6:0][22:0] rows;
+    logic [22:0]      low_sum;
+    logic [22:0]      low_carry;
+    logic [22:0]      high_sum;
+    logic [22:0]      high_carry;
+    logic [22:0]      sum;
+    logic [22:0]      carry;
+
+    assign rows = booth_rows((k == 0 || k == 3) ? in_i : in_q, (k % 2 == 0) ? cosine_digits : sine_digits);
+
+    cpm_compressor #(.WIDTH(23)) u_low (
+      .in_a (rows[0]),
+      .in_b (rows[1]),
+      .in_c (rows[2]),
+      .in_d (rows[3]),
+      .sum  (low_sum),
+      .carry(low_carry)
+    );
+
+    assign high_sum = rows[4] ^ rows[5] ^ rows[6];
+    assign high_carry = {(rows[4][21:0] & rows[5][21:0]) | (rows[4][21:0] & rows[6][21:0]) | (rows[5][21:0] & rows[6][21:0]), 1'b0};
+
+    cpm_compressor #(.WIDTH(23)) u_final (
+      .in_a (low_sum),
+      .in_b (low_carry),
+      .in_c (high_sum),
+      .in_d (high_carry),
+      .sum  (sum),
+      .carry(carry)
+    );
+
+    cpm_prefix_adder #(.WIDTH(23)) u_add (
+      .in_a    (sum),
+      .in_b    (carry),
+      .carry_in(1'b0),
+      .sum     (mixer_product[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    zi_cos <= booth_product(in_i, cosine_digits);
-    zq_sin <= booth_product(in_q, sine_digits);
-    zq_cos <= booth_product(in_q, cosine_digits);
-    zi_sin <= booth_product(in_i, sine_digits);
+    zi_cos <= mixer_product[0];
+    zq_sin <= mixer_product[1];
+    zq_cos <= mixer_product[2];
+    zi_sin <= mixer_product[3];
     g_e14 <= in_g;
     excluded_e14 <= in_excluded;
   end
@@ -331,10 +394,6 @@ module cpm_lane #(
   end
 
   // E16 line products
-  logic signed [12:0] value_i;
-  logic signed [12:0] value_q;
-  logic signed [12:0] negated_i;
-  logic signed [12:0] negated_q;
   logic signed [23:0] mi_c;
   logic signed [23:0] mq_s;
   logic signed [23:0] mq_c;
@@ -343,21 +402,50 @@ module cpm_lane #(
   logic               start_e16;
   logic               end_e16;
 
-  assign value_i = 13'(mixed_i);
-  assign value_q = 13'(mixed_q);
-  assign negated_i = -value_i;
-  assign negated_q = -value_q;
+  // Products in the order mi_c, mq_c, mi_s, mq_s, each from six rows in two
+  // levels of compressors and a prefix adder
+  logic [23:0] line_product [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_line
+    logic [5:0][23:0] rows;
+    logic [23:0]      low_sum;
+    logic [23:0]      low_carry;
+    logic [23:0]      sum;
+    logic [23:0]      carry;
+
+    assign rows = line_rows((k % 2 == 0) ? mixed_i : mixed_q, (k < 2) ? cosine_negative : 1'b0, (k < 2) ? angle_c : angle_s);
+
+    cpm_compressor #(.WIDTH(24)) u_low (
+      .in_a (rows[0]),
+      .in_b (rows[1]),
+      .in_c (rows[2]),
+      .in_d (rows[3]),
+      .sum  (low_sum),
+      .carry(low_carry)
+    );
+
+    cpm_compressor #(.WIDTH(24)) u_final (
+      .in_a (low_sum),
+      .in_b (low_carry),
+      .in_c (rows[4]),
+      .in_d (rows[5]),
+      .sum  (sum),
+      .carry(carry)
+    );
+
+    cpm_prefix_adder #(.WIDTH(24)) u_add (
+      .in_a    (sum),
+      .in_b    (carry),
+      .carry_in(1'b0),
+      .sum     (line_product[k])
+    );
+  end
 
   always_ff @(posedge clk) begin
-    if (cosine_negative) begin
-      mi_c <= line_product(negated_i, value_i, angle_c);
-      mq_c <= line_product(negated_q, value_q, angle_c);
-    end else begin
-      mi_c <= line_product(value_i, negated_i, angle_c);
-      mq_c <= line_product(value_q, negated_q, angle_c);
-    end
-    mi_s <= line_product(value_i, negated_i, angle_s);
-    mq_s <= line_product(value_q, negated_q, angle_s);
+    mi_c <= line_product[0];
+    mq_c <= line_product[1];
+    mi_s <= line_product[2];
+    mq_s <= line_product[3];
   end
 
   always_ff @(posedge clk) begin
