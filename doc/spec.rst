@@ -622,10 +622,9 @@ At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
 (0.21 ns) and the derate are taken off. The deepest stages are a CORDIC pair
-(two 26-bit carry chains into the sign bit, about 2.35 ns each), the
+(two 26-bit carry chains into the sign bit, about 2.35 ns each) and the
 squaring's first stage (pre-adder, radix-4 Booth partial products and two
-levels of 4:2 compressors, about 4.8 ns in the synthesized netlist) and the
-Farrow's second product.
+levels of 4:2 compressors, about 4.8 ns in the synthesized netlist).
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of

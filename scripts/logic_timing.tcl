@@ -1,4 +1,4 @@
-# Slow-corner logic delay into the squarer, mixer, line product and CORDIC registers of a synthesized netlist
+# Slow-corner logic delay into the Farrow, squarer, mixer, line product and CORDIC registers of a synthesized netlist
 
 set netlist build/flow/results/ihp-sg13g2/cpm_sync/base/1_2_yosys.v
 if {[info exists ::env(TIMING_NETLIST)]} {
@@ -22,6 +22,9 @@ create_clock -name clk -period 7.142 [get_ports clk]
 
 # Register groups, by the D pins of their flops
 set groups {
+    farrow_e2       {u_farrow/*v1_e2* u_farrow/*v2_e2* u_farrow/interval_e2*}
+    farrow_w        {u_farrow/*w_e3*}
+    farrow_output   {u_farrow/result*}
     square_first    {u_power_chain/*u_square.*_stage*}
     square_second   {u_power_chain/*u_square.out_*}
     mixer_products  {*u_lane/zi_cos* *u_lane/zq_sin* *u_lane/zq_cos* *u_lane/zi_sin*}
