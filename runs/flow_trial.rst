@@ -148,3 +148,91 @@ placed 53,665 fillers, and the final gap check found nothing left::
 
 The second pass's final stage had to fill 32,775 sites that the old row fill
 missed.
+
+Sign-off run and slack correlation
+----------------------------------
+
+A partial sign-off run on the trial's final database (placement, macros,
+grid, routing, antenna, drc, lvs, power, ir, parasitics, corners, slack,
+clocks, electrical; ``-j 4``) was stopped in its DRC decks after 30 minutes to
+give the machine to the third pass. Before that it reported::
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   13 of 19 items passed
+   OPEN  slack        29 of 30 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  grid         7 of 7 items passed
+
+Electrical failed on five SRAM ``A_DOUT`` pins over their 0.064 pF load (up
+to 0.086 pF), which repair_design leaves because a macro drives the net; the
+ECO stage now buffers such outputs (6785a07). Its fanout report also lists a
+repair buffer with eight loads and an antenna diode. Setup in func at the slow
+corner read -0.768 ns, where the ECO stage had read -0.369 ns on its own
+timing after repair. Sign-off's parasitics script showed how it scales its
+corners: ``C_UNIT 1.12 PF`` at the slow corner and ``0.88`` at the fast one,
+``R_UNIT 1 OHM`` at both, so the flow now scales only the capacitance
+(6785a07).
+
+``scripts/endpoint_slack.tcl`` with sign-off's own SPEF on the final database
+gives -0.7677 ns at the worst endpoint, the same as sign-off's report
+(-0.7676 ns). Against that reference, the same script on the trial's earlier
+databases, with the new wire figures and with the second pass's (platform
+values, LEF via resistance), gives (``scripts/slack_correlation.py``, worst
+100 endpoints of each, compared where both lists hold the endpoint):
+
+.. list-table:: Estimate minus sign-off slack, ns, slow corner
+   :header-rows: 1
+
+   * - stage, parasitics
+     - wire figures
+     - common endpoints
+     - mean
+     - standard deviation
+     - worst estimate
+   * - placement, placement estimate
+     - new
+     - 56
+     - +0.163
+     - 0.177
+     - -0.335
+   * - placement, placement estimate
+     - second pass
+     - 61
+     - +0.059
+     - 0.156
+     - -0.501
+   * - clock tree, placement estimate
+     - new
+     - 69
+     - +0.097
+     - 0.108
+     - -0.484
+   * - clock tree, placement estimate
+     - second pass
+     - 59
+     - -0.031
+     - 0.105
+     - -0.625
+   * - global route, global-route estimate
+     - new
+     - 48
+     - -1.086
+     - 0.133
+     - -1.701
+   * - global route, global-route estimate
+     - second pass
+     - 53
+     - -0.832
+     - 0.123
+     - -1.429
+
+With the extraction rules' resistance the estimates read about 0.1 ns better
+than sign-off after the clock tree, where the platform's higher resistance had
+happened to offset what the estimate leaves out (routed wires longer than the
+Steiner tree, and their vias). The spread is the same. The new figures match
+the extraction per micron but not per net, so a repair that aims at zero slack
+on them leaves about 0.1 ns at sign-off, and the next pass needs that much
+setup margin in the clock tree's repair. The global-route estimate reads about
+1 ns worse than sign-off with either figures and is not used for repair.
