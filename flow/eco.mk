@@ -1,8 +1,10 @@
 # ECO stage settings (flow/eco.tcl)
 #
-# Margins over the sign-off bars: setup and hold each keep 50 ps in hand, slew and
-# capacitance 10%.
-export ECO_SETUP_MARGIN = 0.05
+# Margins over the sign-off bars: setup keeps 150 ps in hand, hold 50 ps, slew and
+# capacitance 10%. The repair times the nets that it changes on placement estimates, which
+# read about 0.1 ns better than sign-off (the flow trial's slack correlation), and on the
+# flow trial the ECO's own figure was 0.4 ns better than sign-off's on its result.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
