@@ -8,3 +8,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
+
+# The placement estimate after the tree reads about 0.1 ns better than sign-off on the same
+# endpoints (flow trial's slack correlation), so the repair keeps that much in hand.
+export SETUP_SLACK_MARGIN = 0.1
