@@ -146,3 +146,62 @@ Open points
   every segment as a new path.
 - The broadcast selection has only been seen on the placed ``cpm_sync``, and
   its run time on a routed ``cpm_sync`` is not known.
+
+One database (third pass)
+-------------------------
+
+The script took the Steiner tree from the placed database and the routed
+length from the final one, so nets that repair had split or renamed after
+placement were missing (24 on the second pass's final database). Since
+9978fd3 both come from the final database, whose cells stand where placement
+and the later repairs put them::
+
+   scripts/wiring_ratio.sh ROUTED_ODB TABLE [LIMIT]
+
+Every selected net is then measured or is a fault, and a pin on an unplaced
+cell is a fault too. The fault run (``tests/faults/wiring_faults.sh``) now
+damages a cell's placement in place of a net's name. It has not been run yet
+on a routed database of this pass.
+
+On the flow trial's final database (flow 68b3182, RTL fa783d6), 12 s::
+
+   nets: 26428 (26329 reduction, 99 broadcast)
+   nets measured: 26428
+   clock nets left out: 443
+   short nets (two pins within one row height): 7471
+   worst short net: 3.610 on u_reduce/u_cordic_a/_04500_
+   nets with a Steiner length of 100 um or more: 1995, 7 over 1.3
+   worst of them: 2.549 on u_reduce/u_cordic_a/u_y_clockwise_10.in_a\[12\]
+   nets over 1.3: 1384
+
+The 1,384 nets over 1.3, by Steiner length: 1,001 under 5 um (877 of them
+two-pin nets within one row), 337 from 5 to 20 um, 33 from 20 to 100 um and 7
+of 100 um or more. The large ratios of the second pass (up to 162.6) came from
+measuring a net against pins that repair had moved since placement.
+
+Long nets
+~~~~~~~~~
+
+The seven long nets over 1.3 are scan links that join a unit's flop to the next
+flop of its chain in another unit (``u_y_clockwise_10.in_a[12]`` also feeds
+``u_delay_line/word_even[7]/SCD``, 170 um south), and fanout trees that
+repair built (``net42300``, six pins over 400 by 220 um). Their detours are
+already in the global route's guides: the first net spans 17 um east to west,
+and its guides hold 209 um of Metal3 and 158 um of Metal5 (horizontal layers),
+as routed. So the cause lies in global routing, not in the detailed router.
+Why the global router sends these nets sideways while Metal4 and Metal5 are
+under 10% used was not found; the congestion map was not read.
+
+Short nets on Metal1
+~~~~~~~~~~~~~~~~~~~~
+
+Requirement 5 allows signals on Metal1, and the flow starts at Metal2. A copy
+of the flow trial's clock-tree database was routed again with Metal1 as the
+lowest signal layer (global-route adjustment 0.8 on Metal1, the rest as in
+``flow/fastroute.tcl``), to see whether the two-pin nets within one row route
+shorter.
+
+The run's global route put 12,303 of Metal1's 46,063 units to use (26.7%)
+with no overflow, and its detailed route was stopped after 11 minutes, in its
+first iteration, to give the machine to the third pass. So this attempt has no
+result yet.
