@@ -133,11 +133,12 @@ flow-place: place
 
 # Continuous integration
 # The flow runs through global placement only (scan chains stitched, ties shared), and the
-# floorplan check and the early sign-off judge that database.
-PLACED_GP = $(RESULTS)/3_3_place_gp.odb
+# floorplan check and the early sign-off judge a legalized copy of that database.
+PLACED_GP = $(RESULTS)/3_3_place_gp_legal.odb
 
 place-gp: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/legalize_gp.tcl RUN_LOG_NAME_STEM=3_3_legalize_gp
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
