@@ -688,10 +688,12 @@ iteration, which cost about 3,100 cells over the first synthesis. After
 freeze the lanes' window sums got their own adder module (``cpm_window_adder``,
 section "Window sums and lane SRAM"), which brings the synthesized netlist to
 99,410 cells. Sign-off counted 93,233 of them, buffers and ties aside. The
-shorter squarer, lane and CORDIC stages (section "Timing budget") bring it to
-98,900 cells, of which sign-off counts 93,108 against the specification's
-200,000 planned cells (``signoff run --only size``). Each CORDIC is 8,394
-cells, and the starting utilization of the frozen core is 47.16%.
+shorter squarer, lane, interpolator and CORDIC stages (section "Timing budget")
+bring it to about 98,900 cells; sign-off counted 93,108 of them in a run on
+the CORDIC change (``signoff run --only size``), against the specification's
+ceiling of 200,000 cells. Each CORDIC is 8,394 cells. The third pass's
+netlist starts the frozen core at 46.85%, and at 47.05% with its 931 shared
+tie cells.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the
