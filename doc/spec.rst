@@ -456,6 +456,9 @@ Loop filters
 
 Each ``cpm_loop_filter`` is a proportional-integral filter with a 32-bit
 integrator (0 after reset). Products are formed at E29 and the sums at E30.
+Each product takes its gain as eight radix-4 Booth digits, which select
+multiples of the error as rows, and sums the rows in two levels of 4:2
+compressors and a prefix adder.
 
 Carrier:
 
@@ -637,9 +640,11 @@ At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
 (0.21 ns) and the derate are taken off. In the synthesized netlist the
-deepest stages are the timing loop filter's gain products (about 5.5 ns), the
-squaring's first stage (pre-adder, radix-4 Booth partial products and two
-levels of 4:2 compressors, about 4.9 ns) and a CORDIC stage (4.3 to 4.6 ns).
+deepest stages are the timing loop filter's integrator and interval update at
+E30 (about 5.0 ns), the squaring's first stage (pre-adder, radix-4 Booth
+partial products and two levels of 4:2 compressors, about 4.9 ns), and the
+lanes' products and a CORDIC stage (4.3 to 4.6 ns). The loop filters' gain
+products take about 4.1 ns.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of
@@ -693,7 +698,9 @@ bring it to about 98,900 cells; sign-off counted 93,108 of them in a run on
 the CORDIC change (``signoff run --only size``), against the specification's
 ceiling of 200,000 cells. Each CORDIC is 8,394 cells. The third pass's
 netlist starts the frozen core at 46.85%, and at 47.05% with its 931 shared
-tie cells.
+tie cells. With the loop filters' Booth gain products (section "Loop
+filters"), made after the third pass, the synthesized netlist has 97,219 cells
+and starts at 46.74% with ties.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the
