@@ -18,6 +18,7 @@
     "rtl/cpm_cordic_stage.sv",
     "rtl/cpm_cordic.sv",
     "rtl/cpm_reduce.sv",
+    "rtl/cpm_gain_product.sv",
     "rtl/cpm_loop_filter.sv",
     "rtl/cpm_delay_line.sv",
     "rtl/cpm_tx_port.sv",

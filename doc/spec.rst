@@ -456,6 +456,9 @@ Loop filters
 
 Each ``cpm_loop_filter`` is a proportional-integral filter with a 32-bit
 integrator (0 after reset). Products are formed at E29 and the sums at E30.
+Each product takes its gain as eight radix-4 Booth digits, which select
+multiples of the error as rows, and sums the rows in two levels of 4:2
+compressors and a prefix adder.
 
 Carrier:
 
@@ -637,9 +640,11 @@ At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
 (0.21 ns) and the derate are taken off. In the synthesized netlist the
-deepest stages are the timing loop filter's gain products (about 5.5 ns), the
-squaring's first stage (pre-adder, radix-4 Booth partial products and two
-levels of 4:2 compressors, about 4.9 ns) and a CORDIC stage (4.3 to 4.6 ns).
+deepest stages are the timing loop filter's integrator and interval update at
+E30 (about 5.0 ns), the squaring's first stage (pre-adder, radix-4 Booth
+partial products and two levels of 4:2 compressors, about 4.9 ns), and the
+lanes' products and a CORDIC stage (4.3 to 4.6 ns). The loop filters' gain
+products take about 4.1 ns.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of
@@ -691,7 +696,9 @@ section "Window sums and lane SRAM"), which brings the synthesized netlist to
 shorter squarer, lane and CORDIC stages (section "Timing budget") bring it to
 98,900 cells, of which sign-off counts 93,108 against the specification's
 200,000 planned cells (``signoff run --only size``). Each CORDIC is 8,394
-cells, and the starting utilization of the frozen core is 47.16%.
+cells, and the starting utilization of the frozen core is 47.16%. With the
+loop filters' Booth gain products (section "Loop filters") the synthesized
+netlist has 97,219 cells, and the starting utilization is 46.74%.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the

@@ -58,8 +58,22 @@ module cpm_loop_filter #(
 
   // E29 gain products
   logic                     product_clk;
+  logic signed [31:0]       proportional_product;
+  logic signed [31:0]       integral_product;
   logic signed [31:0]       proportional;
   logic signed [31:0]       integral;
+
+  cpm_gain_product u_proportional_product (
+    .error  (error),
+    .gain   (kp),
+    .product(proportional_product)
+  );
+
+  cpm_gain_product u_integral_product (
+    .error  (error),
+    .gain   (ki),
+    .product(integral_product)
+  );
 
   cpm_clock_gate u_product_gate (
     .clk        (clk),
@@ -69,8 +83,8 @@ module cpm_loop_filter #(
   );
 
   always_ff @(posedge product_clk) begin
-    proportional <= signed'(error) * signed'(kp);
-    integral <= signed'(error) * signed'(ki);
+    proportional <= proportional_product;
+    integral <= integral_product;
   end
 
   // E30 integrator

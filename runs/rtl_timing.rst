@@ -1,11 +1,13 @@
 Shorter RTL stages after freeze
 ==============================
 
-Two records of the same kind follow: the squarer, lane and CORDIC stages,
-and the interpolator's products. Each change was made on a branch of its own
-and then put on main, where the squarer is 8e14c3c, the lane ab318f5, the
-interpolator 1204d95 and the final CORDIC 541e46e. The first CORDIC change
-(7c0a90b) and its revert (02fa3bf) stay on the branch's history only.
+Three records of the same kind follow: the squarer, lane and CORDIC stages,
+the interpolator's products, and the loop filters' gain products. The first
+two changes were made on branches of their own and then put on main, where
+the squarer is 8e14c3c, the lane ab318f5, the interpolator 1204d95 and the
+final CORDIC 541e46e. The first CORDIC change (7c0a90b) and its revert
+(02fa3bf) stay on the branch's history only. The gain products were made on
+a branch of their own from 908b55a.
 
 Shorter squarer, lane and CORDIC stages
 ---------------------------------------
@@ -485,4 +487,207 @@ Not checked
   compile on this RTL. Icarus rejects the variable bit select within a packed
   array element at line 150 of ``rtl/cpm_lane.sv``, in the lane from c3426da.
   The interpolator compiles, because its rows avoid that form.
+- gatesim, equiv, structure and the layout checks were not run.
+
+Shorter loop filter gain products
+---------------------------------
+
+The third full pass (RTL and flow 541e46e) reads, after its clock tree and
+repair, on the flow's placement parasitics at the slow corner, a worst setup
+slack of -0.141 ns at ``u_timing_filter/integral[31]`` (3 endpoints failing,
+TNS -0.3 ns). Placement repair had stopped at -0.089 ns on the same endpoint.
+Those figures are from that run and were not repeated here. The endpoint is
+one of the E29 gain products, ``proportional <= error * kp`` and
+``integral <= error * ki``, which were the deepest logic of the synthesized
+netlist at 5.45 ns, and routing usually costs about 0.4 ns more than the
+placement figure. The change below shortens all four products by 0.9 to
+1.4 ns without changing a result, a stage's work or the loop latency of 30
+cycles.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Yosys built each product as an array of AND rows in carry-save form inside
+the kept ``cpm_loop_filter``, and ABC mapped it together with the filter's
+E30 sums. The worst path ran from ``u_reduce/timing_error[4]`` through four
+buffers, 12 XOR stages of the array and about 20 NAND and NOR stages of carry
+into ``u_timing_filter/proportional[31]``.
+
+Each product is now a module of its own, ``cpm_gain_product``, two in each
+filter. It takes the gain as eight radix-4 Booth digits, and each digit
+selects once or twice the error, inverted for a negative digit, as a row. The
+ones that complete the negations sit in free low bits of the next row, and
+the sign extensions become one constant in the top bits of row 0. Two levels
+of 4:2 compressors (``cpm_compressor``) and a 32-bit prefix adder
+(``cpm_prefix_adder``) sum the rows. Every row covers bit 14, so the last
+digit's one has no free bit, and a row of half adders from bit 14 up, with a
+full adder at bit 14, takes it in before the adder. We encode the gain
+rather than the error because the gain comes straight from a configuration
+register, so the error reaches the rows through buffers only.
+``flow/synth_keep.tcl`` keeps ``cpm_gain_product``, so that ABC maps each
+product against its own depth.
+
+Other forms were tried and dropped, each with ``make synth`` and the timing
+script below:
+
+- Booth digits of the error selecting multiples of the gain, whose negatives
+  an adder formed from the gain. Mapped inside the filter the products took
+  6.001 ns, kept as modules 5.207 ns, both times behind the gain's negation.
+- An earlier form of the final rows took 5.193 ns when mapped inside the
+  filter and 4.361 ns as modules of their own, so inside the filter it came
+  out about as deep as the timing filter's E30 sums.
+- The gains stored as Booth digits in ``cpm_config``. The products took
+  4.269 ns, only 0.06 ns less than with the digits formed in the product, and
+  ABC's results in unchanged units moved by up to 0.24 ns (the squarer's
+  second stage went from 4.480 to 4.723 ns).
+- The second compressor level with its words in order (both low words, then
+  both high words) took 4.168 ns, against 4.055 ns with both sum words first.
+
+Results
+~~~~~~~
+
+Worst data arrival at the slow corner (1.08 V, 125 C) on the synthesized
+netlist, OpenSTA with an ideal 7.142 ns clock, no wire load and no derate:
+
+.. list-table:: Logic delay by register group, ns
+   :header-rows: 1
+
+   * - registers
+     - before (908b55a)
+     - after
+     - change
+   * - timing filter ``proportional``
+     - 5.446
+     - 4.055
+     - -1.391
+   * - timing filter ``integral``
+     - 5.435
+     - 4.055
+     - -1.380
+   * - ``u_timing_filter/integral[31]`` alone
+     - 5.435
+     - 3.902
+     - -1.533
+   * - carrier filter ``proportional``
+     - 4.977
+     - 4.055
+     - -0.922
+   * - carrier filter ``integral``
+     - 4.961
+     - 4.055
+     - -0.906
+   * - timing filter E30 (``integrator``, ``mu_pending``, ``slip_pending``)
+     - 5.215
+     - 4.954
+     - -0.261
+   * - carrier filter E30 (``integrator``, ``nco_tdata``)
+     - 4.810
+     - 4.583
+     - -0.227
+   * - every other group of ``scripts/logic_timing.tcl``
+     - same
+     - same
+     - 0
+   * - whole design, worst slack
+     - +1.491
+     - +1.682
+     - +0.191
+
+The script now has two loop filter groups, ``loop_products`` and
+``loop_state``. The other units' netlists map exactly as before, so their
+groups read the same to the picosecond. From the after run::
+
+   square_first      4.862 ns arrival   2.089 ns slack  u_power_chain/g_square[0].u_square.p_sum_stage[12]$_DFF_P_/D
+   line_products     4.629 ns arrival   2.312 ns slack  g_lane[0].u_lane/mq_c[23]$_DFF_P_/D
+   cordic            4.577 ns arrival   2.352 ns slack  u_reduce/u_cordic_a/x_stage[0][8]$_DFF_P_/D
+   loop_products     4.055 ns arrival   2.883 ns slack  u_carrier_filter/integral[29]$_DFF_P_/D
+   loop_state        4.954 ns arrival   1.983 ns slack  u_timing_filter/slip_pending[1]$_SDFFE_PN0P_/D
+   whole_design      1.682 ns slack
+
+The worst product path now starts at a gain register (``ki_carrier[3]``)
+and spends about 1.0 ns on the digits and their buffers, 2.0 ns in the rows
+and compressors and 1.0 ns in the adder. From the error registers the
+products take 3.889 ns. The deepest paths of the netlist are the delay
+line's SRAM words (5.26 ns, mostly clock to ``A_DOUT``, unchanged) and the
+timing filter's E30 step (4.954 ns), which got shorter because ABC now maps
+it without the products.
+
+The change adds no area. Yosys ``stat`` gives 97,219 cells and 1,578,189.5
+um2 against 98,066 cells and 1,589,235.0 um2 (SRAMs included), and the two
+filters with their products are 10,153 cells against 11,017. After
+``make floorplan``, FLW-0903 gives 1,179,164.0 um2 of scan-ready cells
+(46.54%) against 1,189,832.7 um2 (46.85%), 10,668.7 um2 less. With the 931
+shared tie cells, counted as the floorplan check counts them on
+``2_floorplan.odb``, the starting utilization goes from 47.05% to 46.74%,
+inside the specification's 47% +- 0.5 points.
+
+Function
+~~~~~~~~
+
+The reference model and the bench are unchanged. On the final RTL::
+
+   signoff run signoff/cpm_sync.toml --only lock,design,bench -j 4 --out build/signoff/bench
+   PASS  bench        13 of 13 items passed
+   figures: bench_samples_per_cycle=1 bench_loop_latency_cycles=30
+
+   signoff run signoff/cpm_sync.toml --only mutants,coverage -j 4 --out build/signoff/mutants
+   PASS  coverage     3 of 3 items passed, 34 s
+   PASS  mutants      2 of 2 items passed, 208 s
+
+Lines 100% (971 of 971), branches 99.4% (355 of 357, both misses in
+``rtl/cpm_tx_port.sv``), mutants 28 of 30 and 19 of 20. The survivors are
+``rtl/cpm_reduce.sv:69`` and the enable of ``g_lane[0].u_lane.u_oldest_gate``
+(``rtl/cpm_lane.sv:551``) as before, and a new one in the gain product,
+``!(window[2*j+1] & window[2*j])`` inverted in the negative flag of the
+timing filter's proportional digits (``rtl/cpm_gain_product.sv:23``). That
+mutant turns the digits 100, 101 and 110 positive, so only a timing gain
+with such a digit in the mutated place shows it, and the bench's timing gains
+(``KP_TIMING`` is -256 by default) have none there.
+
+``scripts/reset_xcheck.sh`` compiles in Icarus and passes (``XCHECK PASS
+after 4000 cycles``).
+
+``cpm_gain_product`` was checked in Verilator against the exact product for
+every pair of error and gain (2^32 pairs), without a difference. Copies with
+one constant bit of row 0 wrong, with the last digit's one left out and with
+a negation one in the wrong row all failed it. Both filters also ran in
+lockstep against their 908b55a version for 4,000,000 random cycles with
+random and extreme errors and gains, gains changed between events, random
+events, slips and resets, comparing the product registers and every output
+each cycle (1,364,252 events, 629,799 saturated ``nco_tdata`` beats). A copy
+without the last digit's one and a copy with a wrong compressor input failed
+it. These harnesses stay in the build folder and are not part of the
+repository.
+
+Commands
+~~~~~~~~
+
+::
+
+   make synth FLOW_BUILD=build/flow
+   TIMING_NETLIST=build/flow/results/ihp-sg13g2/cpm_sync/base/1_2_yosys.v sta -exit scripts/logic_timing.tcl
+   make floorplan FLOW_BUILD=build/flow
+
+The before figures come from the same commands on 908b55a, timed with this
+change's script, and the floorplan of 908b55a ran in a build folder of its
+own. The after figures come from the commit of this change. The per-filter
+figures in the table come from ``report_checks`` to each filter's registers
+on the same netlists. ``scripts/logic_timing.tcl`` still fails when a group
+matches nothing, which was seen with the product registers renamed in a copy
+of the netlist (``FAIL no register matches group loop_products``, exit 1).
+
+Not checked
+~~~~~~~~~~~
+
+- No placement, clock tree, routing or sign-off timing ran on the new RTL.
+  ``integral[31]`` gained 1.53 ns of logic against a miss of 0.141 ns plus
+  about 0.4 ns for routing.
+- The timing filter's E30 step (4.954 ns) is now the deepest loop filter
+  logic. Taken at the third pass's figure for ``integral[31]`` (5.435 ns of
+  logic, -0.141 ns after the clock tree), it would have about +0.34 ns after
+  the clock tree and could lose that to routing. It was not changed.
+- Differences of 0.1 to 0.2 ns between the forms above are within ABC's
+  spread for small changes of the RTL, so only the gain of the final form
+  counts.
+- The starting utilization is 0.24 points above the lower limit of 46.5%.
 - gatesim, equiv, structure and the layout checks were not run.

@@ -1,4 +1,4 @@
-# Slow-corner logic delay into the Farrow, squarer, mixer, line product and CORDIC registers of a synthesized netlist
+# Slow-corner logic delay into the Farrow, squarer, mixer, line product, CORDIC and loop filter registers of a synthesized netlist
 
 set netlist build/flow/results/ihp-sg13g2/cpm_sync/base/1_2_yosys.v
 if {[info exists ::env(TIMING_NETLIST)]} {
@@ -32,6 +32,8 @@ set groups {
     line_products   {*u_lane/mi_c* *u_lane/mq_c* *u_lane/mi_s* *u_lane/mq_s*}
     line_sums       {*u_lane/partial_*}
     cordic          {u_reduce/u_cordic_*/x_stage* u_reduce/u_cordic_*/y_stage* u_reduce/u_cordic_*/z_stage* u_reduce/u_cordic_*/phase*}
+    loop_products   {u_*_filter/proportional* u_*_filter/integral*}
+    loop_state      {u_*_filter/integrator* u_*_filter/nco_tdata* u_*_filter/mu_pending* u_*_filter/slip_pending*}
     zi_cos          {*u_lane/zi_cos*}
     mi_c            {*u_lane/mi_c*}
 }
