@@ -15,8 +15,8 @@ The specification is in `doc/spec.rst` and the ports, registers and packets in
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of the second full pass after its ECO stage (`make picture`,
-rendered with the kit's layer colours; flow d09cb1d).
+The routed GDS of the third full pass after its ECO stage (`make picture`,
+rendered with the kit's layer colours; commit 544ea92).
 
 ## Status
 
@@ -24,28 +24,32 @@ The design is **not signed off**. Only `signoff run` ending in SIGNOFF PASS
 counts as signed off, and no run has.
 
 RTL freeze is declared at commit 6984bc8. Each RTL change since names its
-reason from a report: fa783d6 (the lanes' window sums), and in the third pass
-8e14c3c (squarer), ab318f5 (lane mixer and line products) and 1204d95
-(Farrow), each from the setup misses of the second pass's partial sign-off
-run or of the flow trial's placement (`runs/rtl_timing.rst`). They are bit
-for bit the same in function, keep every stage's work and the loop latency
-of 30 cycles, and the bench passes on e49fc2a. The outline is frozen (49f4ca7):
-core 2,268.48 x 1,515.78 um, die 2,288.64 x 1,538.46 um.
+reason from a report: fa783d6 (the lanes' window sums); for the third pass
+8e14c3c (squarer), ab318f5 (lane mixer and line products), 1204d95
+(interpolator) and 541e46e (CORDIC), from the setup misses of the second
+pass's partial sign-off run and of the flow trial's placement; and after the
+third pass 0338669 (loop filters' gain products), from its clock tree stage's
+worst endpoint (`runs/rtl_timing.rst`). Each is bit for bit the same in
+function, keeps every stage's work and the loop latency of 30 cycles, and the
+bench passes. The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um,
+die 2,288.64 x 1,538.46 um.
 
 Passes (`runs/runs.rst`):
 
 - First pass (flow 3fc70b0, RTL 6984bc8): one whole `signoff run`, SIGNOFF
   FAIL on drc, slack and electrical (`runs/signoff.rst`).
-- Second pass (RTL fa783d6, flow up to d09cb1d): one whole run on its first
+- Second pass (RTL fa783d6, flow up to d09cb1d): a whole run on its first
   ECO database (SIGNOFF FAIL: slack -1.717 ns, 2,391 DRC markers) and a
   partial run on its final database (setup -0.378 ns in func at the slow
-  corner, everything else that ran passed). `runs/second_pass.rst`,
-  `runs/eco.rst`, `runs/signoff.rst`.
+  corner). `runs/second_pass.rst`, `runs/eco.rst`, `runs/signoff.rst`.
 - Flow trial (flow 68b3182 on RTL fa783d6): the changed flow from a clean
-  build in 1 h 47 min to GDS, shared tie cells (starting utilization 47.46%),
-  the grid on TopMetal1 straps, wire estimates from the extraction rules, and
-  0 free sites left by the row fill (`runs/flow_trial.rst`).
-- Third pass (RTL and flow e49fc2a): running.
+  build in 1 h 47 min to GDS, shared tie cells, the grid on TopMetal1
+  straps, wire estimates from the extraction rules, no free site left by the
+  row fill, and the slack correlation of each stage with sign-off
+  (`runs/flow_trial.rst`).
+- Third pass (commit 544ea92, RTL 541e46e): from a clean build folder to GDS in
+  1 h 34 min; the ECO stage read setup -0.182 ns on its own timing
+  (`runs/third_pass.rst`). Its `make signoff` is in `runs/signoff.rst`.
 
 Since the second pass the macro carries no metal fill (the integration notes
 give the reason), and the limits no longer ask for the density decks.
