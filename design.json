@@ -43,7 +43,8 @@
       "+case=slips",
       "+case=levels",
       "+case=config",
-      "+case=lane_edges"
+      "+case=lane_edges",
+      "+case=gains"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cpm_model import CpmSync, LANES, ADDRESS_STATUS, ADDRESS_SHIFT, ADDRESS_KP_TIMING, \
     ADDRESS_KI_TIMING, ADDRESS_KP_CARRIER, ADDRESS_KI_CARRIER, ADDRESS_REF_TIMING, \
-    ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET
+    ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET, \
+    STEP_LIMIT, cordic_phase, rhu, sat, signed
 from cpm_source import CpmSource, sample_word
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -373,8 +374,145 @@ def case_lane_edges():
     return Case("lane_edges", "Carrier offsets at the low and high edges of the lane range.", 7000, stimulus)
 
 
+# Gain products
+
+GAIN_REGISTERS = ("kp_timing", "ki_timing", "kp_carrier", "ki_carrier")
+GAIN_ADDRESSES = (ADDRESS_KP_TIMING, ADDRESS_KI_TIMING, ADDRESS_KP_CARRIER, ADDRESS_KI_CARRIER)
+
+
+def booth_windows(gain):
+    """Radix-4 Booth windows {g[2j+1], g[2j], g[2j-1]} of a 16-bit gain, digit 0 first."""
+    extended = (gain & 0xFFFF) << 1
+    return [(extended >> (2 * j)) & 7 for j in range(8)]
+
+
+def window_pattern(k):
+    """Gain whose digits 1 to 7 all have window k, or k with its outer bits swapped."""
+    value = 0
+    for bit in range(16):
+        if bit % 2 == 0:
+            level = (k >> 1) & 1
+        elif (bit // 2) % 2 == 0:
+            level = k & 1
+        else:
+            level = k >> 2
+        value |= level << bit
+    return value
+
+
+def short_pattern(k):
+    """Window pattern cut to its low eleven bits and sign-extended."""
+    value = window_pattern(k) & 0x07FF
+    return value | 0xF800 if value & 0x0400 else value
+
+
+# The short patterns keep the timing step below its cap at errors near full scale
+GAIN_SETTINGS = [window_pattern(k) for k in range(8)] + [short_pattern(k) for k in range(1, 7)] \
+    + [0x8000, 0x7FFF]
+
+
+def gain_misses(stimulus, cycles):
+    """Booth windows, digit positions and error signs that no visible gain product met."""
+    model = CpmSync()
+    result = model.run(sorted(stimulus.resets), stimulus.beats, stimulus.ready, cycles)
+    config = model.config
+    zero_phase = cordic_phase(0, 0)
+    replies = [data for _, user, _, data in result.transfers if user]
+    assert len(replies) == STATUS_BEATS, "the status reply at the end did not leave"
+    snapshot_cycles = replies[0] & 0xFFFF
+    seen = set()
+    carrier_integrator = 0
+    timing_integrator = 0
+
+    for index, cycle in enumerate(result.cycle_ends):
+        assert cycle.phase_a == cycle.phase_b == zero_phase, "a line phase left the zero vector's angle"
+        e0 = cycle.edge0
+        gains = {name: config.read(name, e0 + 29) for name in GAIN_REGISTERS}
+        offset = config.read(("lane_offset", cycle.winner), e0 + 21)
+
+        # Carrier filter, seen in nco_tdata unless a sum saturates
+        carrier_error = cycle.carrier_error
+        integral = carrier_integrator + carrier_error * gains["ki_carrier"]
+        carrier_integrator = sat(integral, 32)
+        total = carrier_error * gains["kp_carrier"] + carrier_integrator + offset * 4096
+        assert sat(total, 32) == cycle.nco, "replayed carrier filter differs from the model"
+        carrier_visible = integral == carrier_integrator and total == sat(total, 32) \
+            and e0 + 31 <= cycles
+
+        # Timing filter, seen in the interval unless the step is capped
+        timing_error = cycle.timing_error
+        integral = timing_integrator + timing_error * gains["ki_timing"]
+        timing_integrator = sat(integral, 32)
+        step = rhu(timing_error * gains["kp_timing"] + timing_integrator, 16)
+        assert max(-STEP_LIMIT, min(STEP_LIMIT, step)) == cycle.step, \
+            "replayed timing filter differs from the model"
+        timing_visible = integral == timing_integrator and abs(step) <= STEP_LIMIT \
+            and index < snapshot_cycles
+
+        for name, error, visible in (("kp_timing", timing_error, timing_visible),
+                                     ("ki_timing", timing_error, timing_visible),
+                                     ("kp_carrier", carrier_error, carrier_visible),
+                                     ("ki_carrier", carrier_error, carrier_visible)):
+            if visible and error:
+                for digit, window in enumerate(booth_windows(gains[name])):
+                    seen.add((name, digit, window, error > 0))
+
+    # Digit 0 has a zero below it, so only even windows reach it
+    wanted = {(name, digit, window, positive)
+              for name in GAIN_REGISTERS for digit in range(8) for window in range(8)
+              for positive in (False, True) if digit or window % 2 == 0}
+    return sorted(wanted - seen)
+
+
+def case_gains():
+    rng = random.Random(1212)
+    zero_phase = cordic_phase(0, 0)
+    stimulus = Stimulus()
+
+    def samples(count):
+        stimulus.samples([(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(count)])
+
+    # A shift of 15 in every squaring leaves zero after the third for any input. Both line
+    # phases then stay at the CORDIC angle of a zero vector, so the references alone set the
+    # errors, while the interpolated samples still carry the interval east.
+    stimulus.packet([(ADDRESS_SHIFT, 0xFFFF)])
+
+    # Gain settings, four index cycles each
+    # Every eight samples follow the same six writes, so each cycle end reads one packet. The
+    # references go first because they are read one stage before the gains. Errors come in
+    # pairs of opposite sign, which bring both integrators back to about zero.
+    for _ in range(5):
+        orders = [rng.sample(GAIN_SETTINGS, len(GAIN_SETTINGS)) for _ in GAIN_REGISTERS]
+        for settings in zip(*orders):
+            kp_timing, ki_timing = (signed(gain, 16) for gain in settings[:2])
+            timing_bound = min(16383, (60 << 20) // max(abs(kp_timing + ki_timing), abs(kp_timing), 1))
+            carrier_size = rng.randint(1, 32767)
+            timing_size = rng.randint((timing_bound + 1) // 2, timing_bound)
+            carrier_errors = (32767, -32768, carrier_size, -carrier_size)
+            timing_errors = (16383, -16384, timing_size, -timing_size)
+            for carrier_error, timing_error in zip(carrier_errors, timing_errors):
+                writes = [(ADDRESS_REF_TIMING, -timing_error & 0xFFFF),
+                          (ADDRESS_REF_CARRIER, (2 * zero_phase - carrier_error) & 0xFFFF)]
+                stimulus.packet(writes + list(zip(GAIN_ADDRESSES, settings)))
+                samples(8)
+
+    # Interval after every step
+    # A request between the packets would shift the cycle ends against them, so that one error
+    # of a pair is read twice and the timing integrator runs into its rail.
+    stimulus.status_request()
+    samples(16)
+    case = Case("gains", "Every Booth window of all four gains against large errors of both signs.",
+                20000, stimulus)
+
+    # Length up to the last NCO beat and the reply, found from a first run
+    result = case.simulate()
+    case.cycles = max(result.cycle_ends[-1].edge0 + 32, result.transfers[-1][0] + 2)
+    misses = gain_misses(stimulus, case.cycles)
+    assert not misses, f"gain products not seen: {misses[:8]} ({len(misses)} in all)"
+    return case
+
 BUILDERS = (case_workload, case_gaps, case_backpressure, case_reset_traffic, case_reset_idle,
-            case_status, case_slips, case_levels, case_config, case_lane_edges)
+            case_status, case_slips, case_levels, case_config, case_lane_edges, case_gains)
 
 
 def write_all(folder, only=None, verbose=True):
