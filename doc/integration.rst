@@ -128,7 +128,9 @@ The pin-order file lists every strap.
 TopMetal2 is the chip's. The macro is fed where the chip's TopMetal2 straps
 cross the TopMetal1 pins of the same net, so every TopMetal1 strap must be
 crossed by at least one TopMetal2 strap of its net. The limit for static drop
-inside the block is 36 mV (3%) per rail. No drop figure has been recorded yet.
+inside the block is 36 mV (3%) per rail. Sign-off's static analysis of the third
+pass, with every TopMetal1 strap as a source and the workload's activity
+(106.4 mW), read 1.78 mV (0.148%) on ``VDD`` and 1.73 mV on ``VSS``.
 The flow's estimate (``make place-ir``) takes the supply from every TopMetal1
 strap, so it will read lower than the chip's crossings give, and the drop with
 those crossings can only be computed once the chip's TopMetal2 pitch is fixed.

@@ -289,3 +289,33 @@ run did not reach the figure.
      - 0 gaps left
      - -
      - ``flow_trial.rst``
+   * - third pass, first start (RTL 6785a07, without the new CORDIC), stopped after detailed route
+     - 3
+     - detailed route
+     - +0.001 (clock tree)
+     - -
+     - +0.080
+     - 0
+     - 0, 11 antenna
+     - 46.90% starting netlist
+     - ``third_pass.rst``
+   * - third pass (544ea92, RTL 541e46e), placement and clock tree
+     - 3
+     - clock tree
+     - -0.141
+     - -0.3
+     - +0.081
+     - -
+     - -
+     - 47.05% starting, 931 ties
+     - ``third_pass.rst``
+   * - third pass, route, ECO round 1, final; whole ``make signoff``
+     - 3
+     - GDS, sign-off
+     - -0.902 (sign-off)
+     - -3.16
+     - +0.036
+     - 0
+     - 0 (deck)
+     - 1,355,160
+     - ``third_pass.rst``, ``signoff.rst``

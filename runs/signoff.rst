@@ -1,6 +1,84 @@
 Whole sign-off runs
 ===================
 
+Third pass, make signoff
+------------------------
+
+``make signoff SIGNOFF_THREADS=12`` ran in the third pass's build (commit
+544ea92, RTL 541e46e) after its stages had run one by one, so it found every
+stage's inputs unchanged, wrote the hand-off views and ran the command
+(``signoff run signoff/cpm_sync.toml -j 12 --record``) and the own scripts. The
+command took 37 minutes, most of it in the DRC decks (2,227 s), without metal fill. It read
+the final database after one ECO round (the second round was added later) and
+ended::
+
+   SIGNOFF FAIL cpm_sync (not signed off): 26 passed; failed: rtl, drc; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or finding
+   * - lock, design, bench, size, coverage, mutants, gatesim, equiv, structure, crossings
+     - pass
+     - 13 of 13 bench items; 98,061 synthesized cells; mutants and coverage as on the branches
+   * - drc
+     - fail (pending row only)
+     - 0 markers in the main, well, front, back and extra decks; it failed only because its
+       pending row (NW.b and pSD.b at unfilled gaps) matched nothing, and the row is removed
+   * - lvs, routing, antenna, grid, macros, placement
+     - pass
+     - the SRAMs are black boxes in LVS
+   * - electrical
+     - pass
+     - no slew, capacitance or fanout miss
+   * - ir, power
+     - pass
+     - 106.4 mW on the workload; static drop 1.78 mV (0.148%) on VDD and 1.73 mV on VSS with the TopMetal1 grid
+   * - slack
+     - open
+     - setup -0.902 ns in func at the slow corner, 32 of 13,308 endpoints, TNS -3.16 ns; every
+       hold check and every other mode and corner passes (below)
+   * - rtl
+     - fail
+     - 495 of 6,147 registers' next states differ from the RTL, and 470 RTL registers have no
+       partner (``u_reduce.u_cordic_a.x_stage[0][25]``, ``z_stage[0]``,
+       ``u_delay_line.cycle_slip[0]`` and more); not diagnosed
+
+.. list-table:: Slack by mode and corner, ns
+   :header-rows: 1
+
+   * - mode
+     - slow setup / hold
+     - typical setup / hold
+     - fast setup / hold
+   * - func
+     - -0.902 / +0.191
+     - +1.362 / +0.110
+     - +1.739 / +0.036
+   * - shift
+     - +16.318 / +0.191
+     - +17.723 / +0.110
+     - +18.529 / +0.036
+
+The worst path runs from ``u_farrow/out_valid`` to
+``u_delay_line/sram_wrapped``: the flop drives 103 fF, a hold delay cell
+(``sg13g2_dlygate4sd3_1``) on the same net drives 101 fF (1.32 ns), and two
+gates further on each drive 127 and 159 fF (0.77 and 1.71 ns). The ECO round
+had read this path at -1.175 ns before repair and its worst slack at -0.182 ns
+after repair, so its repair of this path did not survive routing. The next
+worst are a lane's mixer (``zi_sin``) and the timing loop filter's gain
+products.
+
+The rtl check compares the final netlist with the RTL register by register.
+The bench on the same netlist passes (gatesim) and the netlist matches the
+synthesized one (equiv), so the difference lies between the RTL and the
+synthesized netlist's registers. It was not diagnosed in this session. The
+CORDIC's narrower rail and its merged stage registers are the first
+suspects; ``u_delay_line.cycle_slip`` is not in a changed unit.
+
+
 Second full pass, final database (partial run)
 ----------------------------------------------
 

@@ -56,20 +56,26 @@ give the reason), and the limits no longer ask for the density decks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of ten cases | 13 of 13 bench items pass | `signoff run --only lock,design,bench`, e49fc2a |
-| throughput | 1.0 sample per cycle | 1.0 | same |
+| function, bit-exact against the model | every beat of eleven cases | 14 of 14 bench items pass | `signoff run --only lock,design,bench`, 39dada1 (gains case) |
+| throughput | 1.0 sample per cycle | 1.0 | `make signoff`, third pass, 544ea92 |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
-| mutants caught | 85% / 70% | 29 of 30 / 19 of 20 | `--only mutants,coverage` on the Farrow change (branch of 1204d95) |
+| mutants caught | 85% / 70% | 29 of 30 / 19 of 20 | `--only mutants,coverage`, 39dada1 |
 | coverage | 90% lines and branches | 100% / 99.4% | same |
 | blind acquisition (requirement 1) | lock from every offset | 19 of 320 model runs (5.9%) | `make acquisition`, 214d297 |
-| starting utilization | 47% | 47.46% with 912 shared tie cells | floorplan check, flow trial, 68b3182 |
-| setup, func, slow / typical / fast | 0 | **-0.378** / +1.275 / +1.636 ns | partial run, second pass final database, d09cb1d |
-| setup, shift, slow / typical / fast | 0 | +16.213 / +17.639 / +18.440 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.115 / +0.070 / +0.028 ns | same |
-| static IR drop | at most 3% per rail | 2.04 mV (0.17%) with the Metal4 grid | same |
-| DRC | clean | not yet run on a database with every row segment filled | |
-| network wiring ratio | at most 1.3 on every net | 1,384 of 26,428 nets over 1.3 (worst 3.61, short net); of the 1,995 nets of 100 um or more, 7 over, worst 2.55 | `scripts/wiring_ratio.sh`, flow trial final database, 9978fd3 |
-| sign-off | SIGNOFF PASS | not reached | `runs/signoff.rst` |
+| cells | ceiling 200,000 | 98,061 synthesized | `make signoff`, third pass, 544ea92 |
+| starting utilization | 47% | 47.05% with 931 shared tie cells | floorplan check, third pass, 544ea92 |
+| setup, func, slow / typical / fast | 0 | **-0.902** (32 of 13,308 endpoints, TNS -3.16) / +1.362 / +1.739 ns | `make signoff`, third pass, one ECO round, 544ea92 |
+| setup, shift, slow / typical / fast | 0 | +16.318 / +17.723 / +18.529 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.191 / +0.110 / +0.036 ns | same |
+| slew, capacitance, fanout | within limits | no miss | same |
+| DRC | clean | 0 markers (no metal fill; density not asked for) | same |
+| LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
+| static IR drop | at most 3% per rail | 1.78 mV (0.148%) on VDD, 1.73 mV (0.144%) on VSS, TopMetal1 pins as sources | same |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | skew 0.339 ns, port skew 0.144 ns, slew 73 ps, insertion 2.03 ns (slow) | same |
+| power | | 106.4 mW on the workload | same |
+| final netlist against the RTL | proved or matched | **fail**: 495 of 6,147 registers differ, 470 without partner | same |
+| network wiring ratio | at most 1.3 on every net | 1,326 of 26,237 nets over 1.3 (worst 4.26, short net); of the 1,973 nets of 100 um or more, 16 over, worst 3.80 | `scripts/wiring_ratio.sh`, third pass routed base, 544ea92 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl, slack; drc only on its stale pending row) | `make signoff`, third pass, 544ea92 |
 
 Open misses stand in `signoff/pending`.
 
