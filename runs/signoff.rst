@@ -71,6 +71,31 @@ after repair, so its repair of this path did not survive routing. The next
 worst are a lane's mixer (``zi_sin``) and the timing loop filter's gain
 products.
 
+``make signoff-scripts`` in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - figure
+   * - ``scripts/scan_shift.sh``
+     - pass
+     - 8 chains of 809 and 810 flops, 3,304 shift cycles, no mismatch
+   * - ``scripts/reset_xcheck.sh``
+     - pass
+     - no control output unknown after reset, 4,000 cycles
+   * - ``scripts/wiring_ratio.sh``
+     - fail
+     - 1,326 of 26,253 nets over 1.3, worst 4.256 (a short net); of the 1,975 nets of 100 um
+       or more, 16 over, worst 3.80 (``u_delay_line/word_even[17]``)
+   * - ``make acquisition``
+     - fail
+     - 19 of 320 runs locked (5.9%)
+   * - ``scripts/clock_report.tcl``
+     - reported
+     - utilization 47.05% starting, 51.66% final
+
 The rtl check compares the final netlist with the RTL register by register.
 The bench on the same netlist passes (gatesim) and the netlist matches the
 synthesized one (equiv), so the difference lies between the RTL and the

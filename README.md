@@ -63,7 +63,7 @@ give the reason), and the limits no longer ask for the density decks.
 | coverage | 90% lines and branches | 100% / 99.4% | same |
 | blind acquisition (requirement 1) | lock from every offset | 19 of 320 model runs (5.9%) | `make acquisition`, 214d297 |
 | cells | ceiling 200,000 | 98,061 synthesized | `make signoff`, third pass, 544ea92 |
-| starting utilization | 47% | 47.05% with 931 shared tie cells | floorplan check, third pass, 544ea92 |
+| starting utilization | 47% | 47.05% with 931 shared tie cells (51.66% final) | floorplan check and `scripts/clock_report.tcl`, third pass, 544ea92 |
 | setup, func, slow / typical / fast | 0 | **-0.902** (32 of 13,308 endpoints, TNS -3.16) / +1.362 / +1.739 ns | `make signoff`, third pass, one ECO round, 544ea92 |
 | setup, shift, slow / typical / fast | 0 | +16.318 / +17.723 / +18.529 ns | same |
 | hold, func and shift, slow / typical / fast | 0 | +0.191 / +0.110 / +0.036 ns | same |
@@ -74,7 +74,8 @@ give the reason), and the limits no longer ask for the density decks.
 | clock tree | port registers within 0.5 ns, clock slew 150 ps | skew 0.339 ns, port skew 0.144 ns, slew 73 ps, insertion 2.03 ns (slow) | same |
 | power | | 106.4 mW on the workload | same |
 | final netlist against the RTL | proved or matched | **fail**: 495 of 6,147 registers differ, 470 without partner | same |
-| network wiring ratio | at most 1.3 on every net | 1,326 of 26,237 nets over 1.3 (worst 4.26, short net); of the 1,973 nets of 100 um or more, 16 over, worst 3.80 | `scripts/wiring_ratio.sh`, third pass routed base, 544ea92 |
+| network wiring ratio | at most 1.3 on every net | 1,326 of 26,253 nets over 1.3 (worst 4.26, short net); of the 1,975 nets of 100 um or more, 16 over, worst 3.80 | `make signoff`, third pass, 544ea92 |
+| scan shift, four-state reset | pass | pass (8 chains of 809 and 810 flops), pass (4,000 cycles) | same |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl, slack; drc only on its stale pending row) | `make signoff`, third pass, 544ea92 |
 
 Open misses stand in `signoff/pending`.
