@@ -319,3 +319,13 @@ run did not reach the figure.
      - 0 (deck)
      - 1,355,160
      - ``third_pass.rst``, ``signoff.rst``
+   * - third pass, second ECO round (69cfff8), partial sign-off
+     - 3
+     - GDS, partial sign-off
+     - -0.391 (sign-off)
+     - -3.10
+     - +0.051
+     - 0
+     - not run again
+     - -
+     - ``third_pass.rst``

@@ -80,3 +80,43 @@ antenna round. The final stage's gap check found no free site::
 The final stage (reports and GDS) took 6 minutes. From synthesis to GDS the
 pass took 1 h 34 min (00:39 to 02:13), on a machine that also ran a second
 flow and the helpers' syntheses for most of that time.
+
+Second ECO round
+----------------
+
+Sign-off read -0.902 ns on the first round's result where the round had read
+-0.182 ns (``runs/signoff.rst``). The stage ``eco2`` (09fa7c1, run on the third
+pass's build as commit 69cfff8 of the branch ``pass3``, which is 544ea92 with
+that change) repeats the extraction and repair on the first round's routed
+database. Its extraction read exactly sign-off's figure before repair::
+
+   ECO before repair:              setup -0.902 ns, TNS -3.163
+   ECO after setup repair:         setup -0.188 ns
+   ECO after removing buffer chains: setup -0.175 ns
+   ECO cells: 23 new, 28 resized; 96 wires destroyed and routed again; one antenna round
+
+It took 23.5 minutes, and the final stage 6.5. A partial sign-off run on the
+result (``signoff run --only parasitics,corners,slack,electrical -j 12``, 102 s)
+read:
+
+.. list-table:: Slack by mode and corner, ns, after the second ECO round
+   :header-rows: 1
+
+   * - mode
+     - slow setup / hold
+     - typical setup / hold
+     - fast setup / hold
+   * - func
+     - -0.391 / +0.193
+     - +1.362 / +0.135
+     - +1.739 / +0.051
+   * - shift
+     - +16.319 / +0.193
+     - +17.724 / +0.135
+     - +18.530 / +0.051
+
+30 of 13,308 endpoints miss (TNS -3.10 ns). The worst path still ends at
+``u_delay_line/sram_wrapped`` (now from ``input_count[0]``), then a lane's
+mixer (``zi_sin[21]``) and the timing loop filter's ``integral[31]``, whose
+gain products 0338669 shortens for the next pass. Electrical passed. drc, lvs
+and the other checks were not run again on this database.

@@ -48,8 +48,9 @@ Passes (`runs/runs.rst`):
   row fill, and the slack correlation of each stage with sign-off
   (`runs/flow_trial.rst`).
 - Third pass (commit 544ea92, RTL 541e46e): from a clean build folder to GDS in
-  1 h 34 min; the ECO stage read setup -0.182 ns on its own timing
-  (`runs/third_pass.rst`). Its `make signoff` is in `runs/signoff.rst`.
+  1 h 34 min, and `make signoff` on it (SIGNOFF FAIL: setup -0.902 ns, rtl;
+  DRC 0 markers). A second ECO round (09fa7c1) took setup to -0.391 ns in a
+  partial run (`runs/third_pass.rst`, `runs/signoff.rst`).
 
 Since the second pass the macro carries no metal fill (the integration notes
 give the reason), and the limits no longer ask for the density decks.
@@ -64,9 +65,9 @@ give the reason), and the limits no longer ask for the density decks.
 | blind acquisition (requirement 1) | lock from every offset | 19 of 320 model runs (5.9%) | `make acquisition`, 214d297 |
 | cells | ceiling 200,000 | 98,061 synthesized | `make signoff`, third pass, 544ea92 |
 | starting utilization | 47% | 47.05% with 931 shared tie cells (51.66% final) | floorplan check and `scripts/clock_report.tcl`, third pass, 544ea92 |
-| setup, func, slow / typical / fast | 0 | **-0.902** (32 of 13,308 endpoints, TNS -3.16) / +1.362 / +1.739 ns | `make signoff`, third pass, one ECO round, 544ea92 |
+| setup, func, slow / typical / fast | 0 | **-0.391** (30 of 13,308 endpoints, TNS -3.10) / +1.362 / +1.739 ns | partial run after the second ECO round, third pass, 69cfff8 (one round: -0.902, `make signoff`, 544ea92) |
 | setup, shift, slow / typical / fast | 0 | +16.318 / +17.723 / +18.529 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.191 / +0.110 / +0.036 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.193 / +0.135 / +0.051 ns | partial run after the second ECO round, 69cfff8 |
 | slew, capacitance, fanout | within limits | no miss | same |
 | DRC | clean | 0 markers (no metal fill; density not asked for) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
