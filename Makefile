@@ -6,8 +6,10 @@ LANES ?= 3
 SIGNOFF_CONFIG ?= signoff/cpm_sync.toml
 
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/base
-# The ECO stage and the finishing steps run as the flow variant "eco", from the routed base
-FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco
+# The ECO stage runs twice, as the flow variants "eco" (from the routed base) and "eco2" (from
+# the first round's routed result); the finishing steps run on the second
+ECO1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco
+FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco2
 RTL_FILES = $(shell python3 flow/sources.py --relative $(DESIGN_JSON))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -29,7 +31,7 @@ FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 include flow/eco.mk
 include flow/threads.mk
 
-.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco final flow-place check-floorplan check-floorplan-fails ci \
+.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 final flow-place check-floorplan check-floorplan-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
@@ -70,20 +72,32 @@ route: grt
 
 # Last repairs on the routed database (flow/eco.tcl), written as the variant "eco"
 eco: route
-	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --outputs $(FINAL)/5_route.odb \
-		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
-			&& cp $(RESULTS)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(RESULTS)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --outputs $(ECO1)/5_route.odb \
+		--command 'rm -rf $(ECO1) && mkdir -p $(ECO1) \
+			&& cp $(RESULTS)/5_route.odb $(ECO1)/5_0_routed.odb && cp $(RESULTS)/5_route.sdc $(ECO1)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& test -s $(ECO1)/5_0_routed_slow.spef && test -s $(ECO1)/5_0_routed_fast.spef \
 			&& $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+			&& test -s $(ECO1)/5_route.odb && test -s $(ECO1)/5_route.sdc'
+
+# A second round on the first round's routed result, as the variant "eco2". The first round
+# times the nets that it changes on placement estimates, and on the third pass sign-off read
+# its result 0.7 ns worse than the round's own figure; this round starts from their routing.
+eco2: eco
+	$(STAGE) eco2 --after eco --inputs $(ECO_INPUTS) --outputs $(FINAL)/5_route.odb \
+		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
+			&& cp $(ECO1)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO1)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+			&& $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& $(ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
-# reports and the merged GDS of the ECO variant
-final: eco
-	$(STAGE) final --after eco --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
-		--command '$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
-			&& $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds'
+# reports and the merged GDS of the second ECO variant
+final: eco2
+	$(STAGE) final --after eco2 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
+		--command '$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+			&& $(ORFS) FLOW_VARIANT=eco2 do-finish && $(ORFS) FLOW_VARIANT=eco2 do-gds'
 
 # Placed timing, slow and fast corners
 place-timing: place
