@@ -83,22 +83,40 @@ Open misses stand in `signoff/pending`.
 
 ## Open items
 
-- Setup at the slow corner (second pass: -0.378 ns). The squarer, lane and
-  Farrow stages are about 1 to 1.4 ns shorter in logic; the third pass shows
-  what remains. The CORDIC's stage change 7c0a90b (0.89 ns faster) was not
-  taken because it raised the starting utilization to 49.26%; a change within
-  the area left is being worked on.
+- Setup at the slow corner: -0.391 ns on 30 endpoints after two ECO rounds
+  (third pass). The worst path ends at `u_delay_line/sram_wrapped` through
+  gates that drive long wires; then a lane's mixer and the timing loop
+  filter's gain products. The loop filters' products were shortened after the
+  pass (0338669, about 1.4 ns in the synthesized netlist) and have not been
+  through a pass. The clock tree's repair now keeps 0.1 ns in hand (c021b1a),
+  also not yet run.
+- The rtl check fails on the third pass: 495 of 6,147 registers of the final
+  netlist have next states that differ from the RTL, and 470 RTL registers have
+  no partner. The bench on the same netlist and the netlist-to-synthesis
+  equivalence pass. Not diagnosed (`runs/signoff.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
   model reached at most 34 of 320 runs (`runs/acquisition.rst`). Off a lane's
   center the loop also loses lock from the true alignment (84 of 160 runs
-  held). No fix fits the specified units; this stays open.
-- Network wiring ratio (requirement 6): measured from the final database
-  alone since 9978fd3, so no net is missing. Most nets over 1.3 are shorter
-  than 20 um, where the pin-access jogs decide the ratio.
-- The repair's buffer chains are load isolation repeated at one spot, not a
-  reaction to the wire model (`runs/flow_trial.rst`); the flow still removes
-  them after each repair.
+  held). No fix fits the specified units.
+- Network wiring ratio (requirement 6): 1,326 of 26,253 nets over 1.3 on the
+  third pass. Most are shorter than 20 um, where pin-access jogs decide the
+  ratio. The 16 long nets over are scan links and repair fanout trees whose
+  global-route guides already detour. A route with signals from Metal1 was
+  started and stopped before it finished; it has no result
+  (`runs/wiring_ratio.rst`).
+- With the extraction rules' wire resistance, the flow's placement estimates
+  read about 0.1 ns better than sign-off after the clock tree, and the ECO's
+  own figure after repair was 0.7 ns better than sign-off's on its routed
+  result (`runs/flow_trial.rst`, `runs/third_pass.rst`); hence the second
+  ECO round.
+- The repair's buffer chains are load isolation stacked at one spot; the
+  flow still removes them after each repair (`runs/flow_trial.rst`).
+- Antenna diodes with a 30% margin after global route did not avoid the
+  antenna rounds after detailed routing (two rounds on the third pass).
+- `make signoff` from a clean checkout has not been run as one command; the
+  third pass ran its stages one by one from a clean build folder (1 h 34 min
+  to GDS) and then `make signoff` (37 minutes for the command).
 - The carrier loop gains are not tuned, because the loop closes through the
   down-converter, which the model does not contain.
 - The design has about 3 times the planned cells (`runs/synthesis_lanes.rst`).
