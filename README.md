@@ -117,6 +117,9 @@ Open misses stand in `signoff/pending`.
 - `make signoff` from a clean checkout has not been run as one command; the
   third pass ran its stages one by one from a clean build folder (1 h 34 min
   to GDS) and then `make signoff` (37 minutes for the command).
+- `.ci/run` (`make ci`) from a clean clone of c488a84 with an empty HOME
+  passed in 13 minutes, through global placement; the bench took 39 s of its
+  40 s budget there.
 - The carrier loop gains are not tuned, because the loop closes through the
   down-converter, which the model does not contain.
 - The design has about 3 times the planned cells (`runs/synthesis_lanes.rst`).
