@@ -79,7 +79,7 @@ antenna round. The final stage's gap check found no free site::
 
 The final stage (reports and GDS) took 6 minutes. From synthesis to GDS the
 pass took 1 h 34 min (00:39 to 02:13), on a machine that also ran a second
-flow and the helpers' syntheses for most of that time.
+flow and several unit syntheses for most of that time.
 
 Second ECO round
 ----------------
