@@ -11,3 +11,14 @@
 setattr -mod -set keep_hierarchy 1 cpm_rx_port* cpm_config* cpm_farrow* cpm_power_chain* \
     cpm_lane* cpm_reduce* cpm_loop_filter* cpm_delay_line* cpm_tx_port* cpm_cordic* cpm_window_adder* \
     cpm_gain_product*
+
+# Register arrays
+# The SystemVerilog reader takes every array of registers for a memory. Mapped late, after the
+# memory passes have merged its word registers, a pipeline array such as the CORDIC's x_stage
+# came out as one register named after its first word (x_stage[0][0] to x_stage[0][129]), which
+# the RTL comparison pairs with the wrong RTL bits. Mapping the named arrays here, before
+# synthesis, gives each word its own register under the RTL's name (x_stage[1][25]). Tables that
+# the reader turns into read-only memories ($auto$ names) are left to synthesis.
+yosys proc
+memory_collect
+memory_map t:\$mem_v2 n:\$* %d
