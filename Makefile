@@ -6,10 +6,11 @@ LANES ?= 3
 SIGNOFF_CONFIG ?= signoff/cpm_sync.toml
 
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/base
-# The ECO stage runs twice, as the flow variants "eco" (from the routed base) and "eco2" (from
-# the first round's routed result); the finishing steps run on the second
+# The ECO stage runs three times, as the flow variants "eco" (from the routed base), "eco2" and
+# "eco3" (each from the previous round's routed result); the finishing steps run on the third
 ECO1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco
-FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco2
+ECO2 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco2
+FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco3
 RTL_FILES = $(shell python3 flow/sources.py --relative $(DESIGN_JSON))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -22,16 +23,16 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/layer_rc.tcl flow
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/tie_share.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/tie_share.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/sram_hold.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
-ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk
+ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk flow/sram_hold.tcl
 FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 
 include flow/eco.mk
 include flow/threads.mk
 
-.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 final flow-place check-floorplan check-floorplan-fails ci \
+.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 final flow-place check-floorplan check-floorplan-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
@@ -80,24 +81,35 @@ eco: route
 			&& $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 			&& test -s $(ECO1)/5_route.odb && test -s $(ECO1)/5_route.sdc'
 
-# A second round on the first round's routed result, as the variant "eco2". The first round
-# times the nets that it changes on placement estimates, and on the third pass sign-off read
-# its result 0.7 ns worse than the round's own figure; this round starts from their routing.
+# Later rounds on the previous round's routed result, as the variants "eco2" and "eco3". A round
+# times the nets that it changes on placement estimates, and on the third pass sign-off read the
+# first round's result 0.7 ns worse than the round's own figure; each later round starts from
+# the routing of the nets that the round before changed. (Third pass: -0.902 ns after one round,
+# -0.391 ns after two.)
 eco2: eco
-	$(STAGE) eco2 --after eco --inputs $(ECO_INPUTS) --outputs $(FINAL)/5_route.odb \
-		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
-			&& cp $(ECO1)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO1)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+	$(STAGE) eco2 --after eco --inputs $(ECO_INPUTS) --outputs $(ECO2)/5_route.odb \
+		--command 'rm -rf $(ECO2) && mkdir -p $(ECO2) \
+			&& cp $(ECO1)/5_route.odb $(ECO2)/5_0_routed.odb && cp $(ECO1)/5_route.sdc $(ECO2)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& test -s $(ECO2)/5_0_routed_slow.spef && test -s $(ECO2)/5_0_routed_fast.spef \
 			&& $(ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+			&& test -s $(ECO2)/5_route.odb && test -s $(ECO2)/5_route.sdc'
+
+eco3: eco2
+	$(STAGE) eco3 --after eco2 --inputs $(ECO_INPUTS) --outputs $(FINAL)/5_route.odb \
+		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
+			&& cp $(ECO2)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO2)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+			&& $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& $(ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
-# reports and the merged GDS of the second ECO variant
-final: eco2
-	$(STAGE) final --after eco2 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
-		--command '$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
-			&& $(ORFS) FLOW_VARIANT=eco2 do-finish && $(ORFS) FLOW_VARIANT=eco2 do-gds'
+# reports and the merged GDS of the third ECO variant
+final: eco3
+	$(STAGE) final --after eco3 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
+		--command '$(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+			&& $(ORFS) FLOW_VARIANT=eco3 do-finish && $(ORFS) FLOW_VARIANT=eco3 do-gds'
 
 # Placed timing, slow and fast corners
 place-timing: place

@@ -115,6 +115,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterat
     -skip_pin_swap -skip_buffer_removal -verbose
 eco_report "after setup repair"
 
+# Hold delay for the SRAMs' inputs at their pins (flow/sram_hold.tcl), before the hold repair
+source $::env(CPM_FLOW_DIR)/sram_hold.tcl
+sram_hold_delays $eco_hold_margin sram_hold_$::env(FLOW_VARIANT)
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 eco_report "after hold repair"
 

@@ -19,6 +19,11 @@ if {[llength $chained] > 0} {
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
+# Hold delay for the SRAMs' inputs at their pins (flow/sram_hold.tcl), before the hold repair
+source $::env(CPM_FLOW_DIR)/sram_hold.tcl
+sram_hold_delays $::env(HOLD_SLACK_MARGIN) sram_hold_cts
+estimate_parasitics -placement
+
 repair_timing_helper
 set chained [chain_buffers]
 puts "Chained repair buffers after repair: [llength $chained]"

@@ -135,7 +135,7 @@ in `$FLOW_HOME` with the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys with
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check, and `signoff --early` on that database |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` (`--check` compares) |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` repeats that on its routed result as `eco2`, which `make final` finishes (filler cells in any free site, reports, GDS) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result as `eco2` and `eco3`, which `make final` finishes (filler cells in any free site, reports, GDS) |
 | `make signoff` | builds to GDS and the hand-off views, runs `signoff run` and the project's own sign-off scripts |
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDCs and the pin order under `build/flow/handoff` |
