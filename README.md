@@ -84,16 +84,22 @@ Open misses stand in `signoff/pending`.
 ## Open items
 
 - Setup at the slow corner: -0.391 ns on 30 endpoints after two ECO rounds
-  (third pass). The worst path ends at `u_delay_line/sram_wrapped` through
-  gates that drive long wires; then a lane's mixer and the timing loop
-  filter's gain products. The loop filters' products were shortened after the
-  pass (0338669, about 1.4 ns in the synthesized netlist) and have not been
-  through a pass. The clock tree's repair now keeps 0.1 ns in hand (c021b1a),
-  also not yet run.
-- The rtl check fails on the third pass: 495 of 6,147 registers of the final
-  netlist have next states that differ from the RTL, and 470 RTL registers have
-  no partner. The bench on the same netlist and the netlist-to-synthesis
-  equivalence pass. Not diagnosed (`runs/signoff.rst`).
+  (third pass). The worst path ended at `u_delay_line/sram_wrapped` through
+  two hold delay cells that served the SRAMs' write enables; these now get
+  delay cells at their own pins (467445a), and a third ECO round follows. The
+  loop filters' products were shortened after the pass (0338669) and the
+  clock tree's repair keeps 0.1 ns in hand (c021b1a). None of this has been
+  through a whole pass yet; the slack row is out of `signoff/pending`, so that
+  the next whole run judges it.
+- The rtl check failed on the third pass: 495 of 6,147 registers of the final
+  netlist had next states that differ from the RTL, and 470 RTL registers had
+  no partner. Cause: synthesis mapped the CORDIC's register arrays as memories
+  late and named each array after its first word, so the comparison paired
+  the wrong bits. Synthesis now maps named register arrays first (e13fe23);
+  the rtl check on that synthesized database passes (7 of 21,007 compare
+  points on random cycles). The final database of a pass with this change has
+  not been judged yet; its row is out of `signoff/pending`, so that the next
+  whole run judges it.
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
   model reached at most 34 of 320 runs (`runs/acquisition.rst`). Off a lane's
