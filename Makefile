@@ -22,7 +22,7 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/layer_rc.tcl flow
 	flow/sources.py flow/cpm_sync.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/tie_share.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/tie_share.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/tie_share.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/sram_hold.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk

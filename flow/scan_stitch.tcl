@@ -163,3 +163,7 @@ source $::env(CPM_FLOW_DIR)/tie_share.tcl
 share_ties $block location
 
 utl::info FLW 921 "Stitched $count scan flops into $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]."
+
+# Port buffers next to their pins (flow/port_buffers.tcl)
+source $::env(CPM_FLOW_DIR)/port_buffers.tcl
+place_port_buffers
