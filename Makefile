@@ -26,7 +26,7 @@ PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/tie
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/sram_hold.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
-ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk flow/sram_hold.tcl
+ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk flow/sram_hold.tcl
 FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 
 include flow/eco.mk

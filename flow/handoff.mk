@@ -59,7 +59,7 @@ $(HANDOFF_DIR)/cpm_sync.v: $(HANDOFF_ODB) flow/handoff_netlist.tcl $(SRAM_LIBS) 
 		|| { rm -f $@ $(HANDOFF_DIR)/cpm_sync_physical.v; exit 1; }
 
 # Extracted parasitics, one session for both corners
-$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) flow/handoff_spef.tcl | $(HANDOFF_LOGS)
+$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) flow/handoff_spef.tcl flow/extraction.tcl | $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_SPEFS)
 	$(call handoff_session,spef,spef,HANDOFF_SPEF="$(abspath $(HANDOFF_SPEFS))")
 	for spef in $(HANDOFF_SPEFS); do grep -q '^\*D_NET' $$spef || { rm -f $(HANDOFF_SPEFS); exit 1; }; done

@@ -10,13 +10,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {!$routed} {
     error "$::env(HANDOFF_ODB) has no routed nets, so there is nothing to extract"
 }
-if {![info exists ::env(RCX_RULES)] || ![file exists $::env(RCX_RULES)]} {
-    error "the platform gives no OpenRCX rules file"
+# One SPEF a corner, extracted as sign-off does it (flow/extraction.tcl); HANDOFF_SPEF lists
+# the slow corner's file, then the fast one's.
+if {[llength $::env(HANDOFF_SPEF)] != 2} {
+    error "HANDOFF_SPEF must name the slow and the fast corner's SPEF"
 }
-
-# The platform's rules carry a single RC model, so every corner gets the same extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach spef $::env(HANDOFF_SPEF) {
-    write_spef $spef
-}
+source $::env(CPM_FLOW_DIR)/extraction.tcl
+extract_corner_spefs {*}$::env(HANDOFF_SPEF)
