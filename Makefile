@@ -177,7 +177,8 @@ include flow/handoff.mk
 
 # Sign-off
 # The command judges the final database. The project's own scripts cover scan shift, the
-# four-state reset, the network wiring ratio and the clock tree figures. Every script runs
+# four-state reset, the network wiring ratio and the clock tree figures, and the hand-off
+# check reads the views against the database and the command's timing. Every script runs
 # even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/cpm_sync
 OWN_OUT = build/signoff/own
@@ -186,6 +187,7 @@ signoff: final handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # A whole run writes its figures to runs/signoff.csv (--record), for the run records
@@ -224,6 +226,7 @@ signoff-faults:
 	! ECO_GAP_CHECK_ONLY=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=gap_check_fault > /dev/null 2>&1
 	grep -q 'ECO gap check: [0-9]* free stretches left' $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/base/gap_check_fault.log
 	$(MAKE) --no-print-directory acquisition-faults
+	$(MAKE) --no-print-directory handoff-check-fails
 
 # Blind acquisition in the reference model, from every timing offset of one index cycle
 # (model/acquisition.py). ACQUISITION_RULE names one of the rules in model/acquisition_rules.py.

@@ -24,7 +24,7 @@ HANDOFF_RUN = $(ORFS) run NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_LOGS) \
 handoff_session = $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) \
 	> /dev/null || { grep -m 10 -E 'ERROR|Error' $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+.PHONY: handoff-check handoff-check-fails handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
 	ls -l $(HANDOFF_DIR)
@@ -92,3 +92,38 @@ $(HANDOFF_DIR)/cpm_sync_pins.txt: $(HANDOFF_ODB) scripts/pin_order.tcl | $(HANDO
 	PIN_ORDER_ODB=$(HANDOFF_ODB) PIN_ORDER_FILE=$@ openroad -exit -no_splash -threads 1 scripts/pin_order.tcl \
 		> $(HANDOFF_LOGS)/pins.log 2>&1 || { rm -f $@; tail -5 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	grep -E '^pin order' $(HANDOFF_LOGS)/pins.log
+
+# The views read against each other, the final database and the sign-off run's timing
+# (scripts/handoff_check.py). Needs a whole sign-off run on the same database.
+HANDOFF_CHECK_SIGNOFF ?= build/signoff/cpm_sync
+HANDOFF_CHECK_DIR = $(FLOW_BUILD)/handoff_check
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_CHECK_LIBS = --slow-libs "$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(abspath $(SRAM_LIBS)))" \
+	--fast-libs "$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(abspath $(SRAM_LIBS)))"
+HANDOFF_CHECK_CELLS = $(HANDOFF_CHECK_DIR)/cells.txt
+
+$(HANDOFF_CHECK_CELLS): $(HANDOFF_ODB) scripts/handoff_cells.tcl
+	mkdir -p $(@D)
+	CELLS_ODB=$(abspath $(HANDOFF_ODB)) CELLS_FILE=$(abspath $@).tmp openroad -exit -no_splash -threads 1 \
+		scripts/handoff_cells.tcl > $(HANDOFF_CHECK_DIR)/cells.log 2>&1
+	mv $@.tmp $@
+
+handoff-check: handoff $(HANDOFF_CHECK_CELLS) $(SRAM_LIBS)
+	test -s $(HANDOFF_CHECK_SIGNOFF)/report.json
+	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_DIR) --cells $(HANDOFF_CHECK_CELLS) \
+		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_CHECK_SIGNOFF)/timing \
+		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_CHECK_LIBS) \
+		--work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/check.txt
+
+# The check must reject a LEF whose pin has moved off the GDS's and the pin-order file's
+handoff-check-fails: $(HANDOFF_CHECK_CELLS) $(SRAM_LIBS)
+	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	for view in $(HANDOFF_DIR)/*; do ln -s "$$(realpath $$view)" $(HANDOFF_CHECK_DIR)/bad/; done
+	rm $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef
+	sed -f tests/faults/handoff_pin_moved.sed $(HANDOFF_DIR)/cpm_sync.lef > $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef
+	! cmp -s $(HANDOFF_DIR)/cpm_sync.lef $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef
+	! $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_CHECK_DIR)/bad --cells $(HANDOFF_CHECK_CELLS) \
+		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_CHECK_SIGNOFF)/timing \
+		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_CHECK_LIBS) \
+		--work $(HANDOFF_CHECK_DIR)/bad_work --report $(HANDOFF_CHECK_DIR)/bad_check.txt
+	grep -q '^FAIL  pins' $(HANDOFF_CHECK_DIR)/bad_check.txt

@@ -1,0 +1,559 @@
+#!/usr/bin/env python3
+"""Read the hand-off views against each other, the final database and the sign-off timing.
+
+    handoff_check.py --handoff DIR --cells FILE --odb ODB --signoff-timing DIR --map FILE
+                     --slow-libs "LIB ..." --fast-libs "LIB ..." --work DIR [--report FILE]
+
+--handoff holds the views of flow/handoff.mk, --cells the final database's cells
+(scripts/handoff_cells.tcl), --odb that database, --signoff-timing the timing folder of a
+sign-off run on it (func/CORNER/sta.tsv), --map the kit's GDS layer map, --slow-libs and
+--fast-libs each corner's cell and SRAM Liberty files. --work takes the constraints and port
+tables that the check writes.
+
+Checks, each printed as PASS or FAIL with its figures:
+  outline   the LEF's size, the pin-order file's die and the GDS's bounding box agree
+  pins      every signal pin of the LEF has one shape, on the layer that the pin-order file
+            gives, holding the file's position; the GDS has a pin shape with the same
+            rectangle and the pin's label in it; no pin is in one view only
+  supply    the LEF's TopMetal1 supply shapes are the pin-order file's straps and the GDS's
+            pin shapes of the same net
+  cells     the physical netlist has every cell of the database with its master; the logic
+            netlist has every cell but the physical-only ones, and nothing else
+  liberty   at each corner, the slack that each port's arcs in the Liberty view give under the
+            model's constraints equals, within TOLERANCE_NS, the slack of flat timing of the
+            final database with the hand-off SPEF of that corner and the same constraints
+            (scripts/port_slack.tcl): port delays from the clk pin and no derates, as the
+            model is written. Sign-off's slack of the same ports, under the functional SDC
+            with its budgets from the registers' mean clock arrival and its derates, is
+            printed beside them with the model's slack under those budgets; that difference
+            is the derates' and is not judged.
+
+Any file that is missing or can't be read, and any line of a view that is not understood,
+fails the check. Exit status 1 if any check fails.
+"""
+
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+
+TOLERANCE_NS = 0.02
+GRID = 0.001
+LIBERTY_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+class Report:
+    def __init__(self, path):
+        self.lines = []
+        self.failed = []
+        self.path = path
+
+    def say(self, text=""):
+        print(text)
+        self.lines.append(text)
+
+    def result(self, name, ok, text):
+        self.say(f"{'PASS' if ok else 'FAIL'}  {name:8s} {text}")
+        if not ok:
+            self.failed.append(name)
+
+    def close(self):
+        if self.path:
+            with open(self.path, "w") as out:
+                out.write("\n".join(self.lines) + "\n")
+
+
+def need(path):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise SystemExit(f"FAIL  missing or empty: {path}")
+    return path
+
+
+# LEF
+
+def read_lef(path):
+    macro = {"size": None, "pins": {}, "obs": collections.defaultdict(list)}
+    pin = None
+    layer = None
+    in_obs = False
+    for number, raw in enumerate(open(path), 1):
+        line = raw.strip()
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        key = words[0]
+        if key == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif key == "PIN":
+            pin = {"name": words[1], "direction": None, "use": None,
+                   "shapes": []}
+            macro["pins"][words[1]] = pin
+        elif key == "DIRECTION" and pin:
+            pin["direction"] = words[1]
+        elif key == "USE" and pin:
+            pin["use"] = words[1]
+        elif key == "OBS":
+            in_obs = True
+            pin = None
+        elif key == "LAYER":
+            layer = words[1]
+        elif key == "RECT":
+            rect = tuple(float(value) for value in words[1:5])
+            if in_obs:
+                macro["obs"][layer].append(rect)
+            elif pin:
+                pin["shapes"].append((layer, rect))
+            else:
+                raise SystemExit(f"FAIL  {path}:{number}: RECT outside a pin or OBS")
+        elif key == "END" and len(words) > 1 and pin and words[1] == pin["name"]:
+            pin = None
+        elif key == "END" and in_obs and len(words) == 1:
+            in_obs = False
+    if macro["size"] is None:
+        raise SystemExit(f"FAIL  {path}: no SIZE")
+    return macro
+
+
+# Pin-order file
+
+def read_pins(path):
+    die = None
+    pins = {}
+    supply = []
+    for number, raw in enumerate(open(path), 1):
+        line = raw.rstrip("\n")
+        if line.startswith("#"):
+            match = re.search(r"die ([\d.]+) x ([\d.]+) um", line)
+            if match:
+                die = (float(match.group(1)), float(match.group(2)))
+            continue
+        words = line.split()
+        if not words or words[0] in ("edge", "supply"):
+            continue
+        if words[0] in ("west", "east", "south", "north") and len(words) == 8:
+            pins[words[2]] = {"edge": words[0], "order": int(words[1]), "dir": words[3],
+                              "layer": words[4], "x": float(words[6]), "y": float(words[7])}
+        elif words[0] in ("VDD", "VSS"):
+            supply.append(words)
+        else:
+            raise SystemExit(f"FAIL  {path}:{number}: line not understood: {line}")
+    if die is None:
+        raise SystemExit(f"FAIL  {path}: no die line")
+    return die, pins, supply
+
+
+# GDS
+
+def read_map(path):
+    """Layer name -> (pin datatype layer, label layer) from the kit's map file."""
+    shapes = {}
+    labels = {}
+    for raw in open(path):
+        words = raw.split()
+        if len(words) < 4 or words[0].startswith("#"):
+            continue
+        if words[1] == "PIN,LEFPIN":
+            shapes[words[0]] = (int(words[2]), int(words[3]))
+        elif words[0] == "NAME" and words[1].endswith("/PIN"):
+            labels[words[1].split("/")[0]] = (int(words[2]), int(words[3]))
+    return shapes, labels
+
+
+def read_gds(path, shape_layers, label_layers):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    unit = layout.dbu
+    box = top.dbbox()
+    rects = {}
+    labels = collections.defaultdict(list)
+    for name, (layer, datatype) in shape_layers.items():
+        index = layout.find_layer(layer, datatype)
+        found = []
+        if index is not None:
+            for shape in top.shapes(index).each():
+                if shape.is_box() or shape.is_polygon() or shape.is_path():
+                    b = shape.dbbox()
+                    found.append((b.left, b.bottom, b.right, b.top))
+        rects[name] = found
+    for name, (layer, datatype) in label_layers.items():
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            if shape.is_text():
+                text = shape.dtext
+                labels[text.string].append((name, text.x, text.y))
+    return (box.left, box.bottom, box.right, box.top), rects, labels, unit
+
+
+def same_rect(a, b):
+    return all(abs(p - q) <= GRID for p, q in zip(a, b))
+
+
+def inside(x, y, rect):
+    return rect[0] - GRID <= x <= rect[2] + GRID and rect[1] - GRID <= y <= rect[3] + GRID
+
+
+# Netlists
+
+INSTANCE = re.compile(r"^\s+([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0",
+            "supply1", "reg"}
+
+
+def read_netlist(path):
+    cells = {}
+    for raw in open(path):
+        match = INSTANCE.match(raw)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        name = match.group(2)
+        if name.startswith("\\"):
+            name = name[1:]
+        cells[name] = match.group(1)
+    return cells
+
+
+def read_cells(path):
+    cells = {}
+    for number, raw in enumerate(open(path), 1):
+        words = raw.split()
+        if len(words) != 2:
+            raise SystemExit(f"FAIL  {path}:{number}: line not understood")
+        cells[words[0].replace("\\", "")] = words[1]
+    return cells
+
+
+# Liberty
+
+def liberty_blocks(text):
+    """Yield (header, body) of every group, depth first, with its parents' headers."""
+    stack = []
+    start = 0
+    for match in re.finditer(r"[{}]", text):
+        if match.group() == "{":
+            header_start = text.rfind("\n", 0, match.start()) + 1
+            header_start = max(header_start, text.rfind(";", 0, match.start()) + 1)
+            header_start = max(header_start, text.rfind("}", 0, match.start()) + 1)
+            stack.append((text[header_start:match.start()].strip(), match.end()))
+        else:
+            header, body_start = stack.pop()
+            yield [h for h, _ in stack], header, text[body_start:match.start()]
+
+
+def read_liberty(path):
+    """Port -> list of (timing_type, kind, index, values) for arcs related to clk."""
+    text = open(path).read()
+    pins = {}
+    directions = {}
+    for parents, header, body in liberty_blocks(text):
+        if header.startswith("pin("):
+            name = header[4:-1].strip('"')
+            match = re.search(r"direction\s*:\s*(\w+)", body)
+            directions[name] = match.group(1) if match else None
+        if not header.startswith("timing("):
+            continue
+        pin_header = [h for h in parents if h.startswith("pin(")]
+        if not pin_header:
+            continue
+        pin = pin_header[-1][4:-1].strip('"')
+        related = re.search(r'related_pin\s*:\s*"?(\w+)"?', body)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        if not kind:
+            raise SystemExit(f"FAIL  {path}: timing group of {pin} without timing_type")
+        arcs = pins.setdefault(pin, [])
+        for table in re.finditer(r"(\w+)\((\w+)\)\s*\{([^{}]*)\}", body):
+            values = re.search(r'values\("([^"]*)"\)', table.group(3))
+            index = re.search(r'index_1\("([^"]*)"\)', table.group(3))
+            if not values:
+                raise SystemExit(f"FAIL  {path}: table {table.group(1)} of {pin} without values")
+            arcs.append((kind.group(1), table.group(1),
+                         [float(v) for v in index.group(1).split(",")] if index else None,
+                         [float(v) for v in values.group(1).split(",")],
+                         related.group(1) if related else None))
+    return pins, directions
+
+
+def at_load(index, values, load):
+    if index is None:
+        return values[0]
+    for i in range(len(index) - 1):
+        if index[i] <= load <= index[i + 1] or i == len(index) - 2:
+            share = (load - index[i]) / (index[i + 1] - index[i])
+            return values[i] + share * (values[i + 1] - values[i])
+    return values[0]
+
+
+# Sign-off facts
+
+def read_facts(path):
+    facts = {"in_max": {}, "in_min": {}, "out_max": {}, "out_min": {}, "load": {},
+             "setup_from": collections.defaultdict(lambda: float("inf")),
+             "hold_from": collections.defaultdict(lambda: float("inf")),
+             "setup_to": {}, "hold_to": {}, "reference": None, "period": None,
+             "unc_setup": 0.0, "unc_hold": 0.0, "early": 1.0, "late": 1.0}
+    for raw in open(path):
+        words = raw.rstrip("\n").split("\t")
+        if words[0] == "sdc" and words[1] in ("set_input_delay", "set_output_delay"):
+            port = words[-1].split(":", 1)[1]
+            side = "max" if "-max" in words else "min"
+            key = ("in_" if words[1] == "set_input_delay" else "out_") + side
+            facts[key][port] = float(words[2])
+        elif words[0] == "sdc" and words[1] == "set_load":
+            facts["load"][words[-1].split(":", 1)[1]] = float(words[3]) / 1000.0
+        elif words[0] == "sdc" and words[1] == "set_timing_derate":
+            facts["early" if words[2] == "-early" else "late"] = float(words[3])
+        elif words[0] == "sdc" and words[1] == "set_clock_uncertainty":
+            facts["unc_setup" if words[2] == "-setup" else "unc_hold"] = float(words[3])
+        elif words[0] == "clock":
+            facts["period"] = float(words[2])
+        elif words[0] == "reference":
+            facts["reference"] = float(words[3])
+        elif words[0] == "slack":
+            value = float(words[4])
+            end, start = words[5], words[6]
+            if words[3] == "1":
+                facts["setup_to" if words[1] == "max" else "hold_to"][end] = value
+            else:
+                key = "setup_from" if words[1] == "max" else "hold_from"
+                facts[key][start] = min(facts[key][start], value)
+    if facts["period"] is None or facts["reference"] is None:
+        raise SystemExit(f"FAIL  {path}: no clock period or reference latency")
+    return facts
+
+
+def plain_sdc(model_sdc, out_path):
+    """The model's constraints with port delays from the clk pin and without derates."""
+    text = open(model_sdc).read()
+    plain, count = re.subn(r"\[at_mean_arrival clk\]", "[list -clock clk]", text)
+    if count == 0:
+        raise SystemExit(f"FAIL  {model_sdc}: no [at_mean_arrival clk] to replace")
+    plain = "\n".join(line for line in plain.splitlines() if not line.startswith("set_timing_derate"))
+    with open(out_path, "w") as out:
+        out.write("# Written by scripts/handoff_check.py from " + model_sdc + "\n" + plain + "\n")
+
+
+def flat_port_slack(odb, libs, spef, sdc, out_path, log_path):
+    env = dict(os.environ, PORT_ODB=odb, PORT_LIBS=libs, PORT_SPEF=spef, PORT_SDC=sdc, PORT_OUT=out_path)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "port_slack.tcl")
+    with open(log_path, "w") as log:
+        status = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", "4", script],
+                                env=env, stdout=log, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(out_path):
+        raise SystemExit(f"FAIL  flat port timing failed (status {status}, {log_path})")
+    table = {}
+    for raw in open(out_path):
+        words = raw.split()
+        if len(words) != 4:
+            raise SystemExit(f"FAIL  {out_path}: line not understood: {raw.strip()}")
+        table[words[0]] = (words[1], None if words[2] == "none" else float(words[2]),
+                           None if words[3] == "none" else float(words[3]))
+    return table
+
+
+def arc_value(arcs, kind, load=None):
+    values = []
+    for k, table, index, vals, related in arcs:
+        if k != kind:
+            continue
+        if kind == "rising_edge" and not table.startswith("cell_"):
+            continue
+        values.append(at_load(index, vals, load) if load is not None else max(vals))
+    return max(values) if values else None
+
+
+def liberty_check(report, corner, lib_path, facts, flat, model_sdc_facts):
+    pins, directions = read_liberty(lib_path)
+    period = facts["period"]
+    reference = facts["reference"]
+    rows = []
+    missing = []
+    for port, arcs in sorted(pins.items()):
+        if port == "clk":
+            continue
+        direction = directions.get(port)
+        flat_row = flat.get(port)
+        if flat_row is None:
+            missing.append(port)
+            continue
+        if direction == "input":
+            for kind, arc, sign in (("setup", "setup_rising", "max"), ("hold", "hold_rising", "min")):
+                value = arc_value(arcs, arc)
+                flat_slack = flat_row[1] if kind == "setup" else flat_row[2]
+                if value is None or flat_slack is None or port not in facts["in_" + sign]:
+                    continue
+                delay = facts["in_" + sign][port]
+                if kind == "setup":
+                    model = period - facts["unc_setup"] - delay - value
+                    budget = model - reference
+                    signed = facts["setup_from"].get(port)
+                else:
+                    model = delay - value - facts["unc_hold"]
+                    budget = model + reference
+                    signed = facts["hold_from"].get(port)
+                rows.append((port, kind, value, model, flat_slack, budget, signed))
+        elif direction == "output" and port in facts["out_max"]:
+            value = arc_value(arcs, "rising_edge", facts["load"].get(port, 0.0))
+            if value is None or flat_row[1] is None:
+                continue
+            model = period - facts["unc_setup"] - facts["out_max"][port] - value
+            rows.append((port, "clk-to-out", value, model, flat_row[1], model + reference,
+                         facts["setup_to"].get(port)))
+    judged = {row[0] for row in rows}
+    unjudged = sorted(p for p in pins if p != "clk" and p not in judged and p not in missing)
+    over = [row for row in rows if abs(row[3] - row[4]) > TOLERANCE_NS]
+    worst = max(rows, key=lambda row: abs(row[3] - row[4]), default=None)
+    report.say(f"  {corner}: {lib_path}; period {period:.3f} ns, sign-off's reference latency {reference:.3f} ns")
+    report.say(f"  {'port':16s} {'arc':10s} {'model':>7s} | {'slack, model':>12s} {'flat':>7s} {'diff':>7s} "
+               f"| {'budgets, model':>14s} {'sign-off':>8s} {'diff':>7s}")
+    for port, kind, value, model, flat_slack, budget, signed in rows:
+        shown = abs(model - flat_slack) > TOLERANCE_NS or not port.endswith("]") or port.endswith("[0]")
+        if shown:
+            signed_text = f"{signed:8.3f} {budget - signed:+7.3f}" if signed not in (None, float("inf")) else f"{'none':>8s} {'':7s}"
+            report.say(f"  {port:16s} {kind:10s} {value:7.3f} | {model:12.3f} {flat_slack:7.3f} "
+                       f"{model - flat_slack:+7.3f} | {budget:14.3f} {signed_text}")
+    negative = [row for row in rows if row[5] < 0]
+    text = (f"{corner}: {len(rows)} port arcs against flat timing, worst difference "
+            f"{(worst[3] - worst[4]) if worst else float('nan'):+.3f} ns "
+            f"({worst[0] + ' ' + worst[1] if worst else 'none'}), {len(over)} over {TOLERANCE_NS} ns; "
+            f"{len(negative)} arcs short of the budgets")
+    if missing:
+        text += f"; no flat timing for {', '.join(missing[:5])}"
+    if unjudged:
+        text += f"; no arc or no timed path for {', '.join(unjudged[:5])}"
+    report.result("liberty", bool(rows) and not over and not missing and not negative, text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[1])
+    for option in ("handoff", "cells", "odb", "signoff-timing", "map", "slow-libs", "fast-libs", "work"):
+        parser.add_argument("--" + option, required=True)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+    handoff = args.handoff
+    report = Report(args.report)
+    os.makedirs(args.work, exist_ok=True)
+    lef = read_lef(need(os.path.join(handoff, "cpm_sync.lef")))
+    die, order, supply = read_pins(need(os.path.join(handoff, "cpm_sync_pins.txt")))
+    shape_layers, label_layers = read_map(need(args.map))
+    box, gds_rects, gds_labels, unit = read_gds(need(os.path.join(handoff, "cpm_sync.gds")),
+                                                shape_layers, label_layers)
+
+    # Outline
+    width, height = lef["size"]
+    gds_size = (box[2] - box[0], box[3] - box[1])
+    ok = same_rect((0, 0, width, height), (0, 0) + die) and same_rect((0, 0, width, height), (0, 0) + gds_size) \
+        and abs(box[0]) <= GRID and abs(box[1]) <= GRID
+    report.result("outline", ok, f"LEF {width:.3f} x {height:.3f}, pin-order file {die[0]:.3f} x {die[1]:.3f}, "
+                  f"GDS box ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um")
+    obs_top = {layer: max(r[3] for r in rects) for layer, rects in lef["obs"].items()}
+    report.say(f"  LEF obstructions on {', '.join(sorted(lef['obs']))}; top edge "
+               f"{max(obs_top.values()) if obs_top else float('nan'):.3f} um; "
+               f"TopMetal2 {'obstructed' if 'TopMetal2' in lef['obs'] else 'free'}")
+
+    # Signal pins
+    problems = []
+    signal = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in sorted(signal.items()):
+        if len(pin["shapes"]) != 1:
+            problems.append(f"{name}: {len(pin['shapes'])} LEF shapes")
+            continue
+        layer, rect = pin["shapes"][0]
+        row = order.get(name)
+        if row is None:
+            problems.append(f"{name}: not in the pin-order file")
+        elif row["layer"] != layer or not inside(row["x"], row["y"], rect):
+            problems.append(f"{name}: pin-order file {row['layer']} ({row['x']}, {row['y']}) "
+                            f"outside LEF {layer} {rect}")
+        if not any(same_rect(rect, r) for r in gds_rects.get(layer, [])):
+            problems.append(f"{name}: no GDS pin shape {layer} {rect}")
+        if not any(lay == layer and inside(x, y, rect) for lay, x, y in gds_labels.get(name, [])):
+            problems.append(f"{name}: no GDS label on {layer} inside {rect}")
+    for name in sorted(set(order) - set(signal)):
+        problems.append(f"{name}: in the pin-order file, not in the LEF")
+    known = set(signal) | {"VDD", "VSS"}
+    for name in sorted(set(gds_labels) - known):
+        problems.append(f"{name}: GDS label, not a LEF pin")
+    report.result("pins", not problems,
+                  f"{len(signal)} LEF signal pins, {len(order)} in the pin-order file, "
+                  f"{sum(len(v) for k, v in gds_labels.items() if k in signal)} GDS labels; "
+                  f"{len(problems)} differences" + (": " + "; ".join(problems[:6]) if problems else ""))
+
+    # Supply
+    problems = []
+    for net in ("VDD", "VSS"):
+        pin = lef["pins"].get(net)
+        if pin is None:
+            problems.append(f"{net}: not in the LEF")
+            continue
+        for layer, rect in pin["shapes"]:
+            if not any(same_rect(rect, r) for r in gds_rects.get(layer, [])):
+                problems.append(f"{net}: LEF {layer} {rect} has no GDS pin shape")
+    for words in supply:
+        net, layer, x, width, bottom, top = words[0], words[1], *map(float, words[2:6])
+        rect = (x - width / 2, bottom, x + width / 2, top)
+        if not any(lay == layer and same_rect(rect, r) for lay, r in lef["pins"].get(net, {"shapes": []})["shapes"]):
+            problems.append(f"{net}: pin-order file strap at x = {x} has no LEF shape")
+    listed = collections.Counter(words[0] for words in supply)
+    lef_count = {net: len(lef["pins"].get(net, {"shapes": []})["shapes"]) for net in ("VDD", "VSS")}
+    for net in ("VDD", "VSS"):
+        if listed[net] != lef_count[net]:
+            problems.append(f"{net}: {lef_count[net]} LEF shapes, {listed[net]} in the pin-order file")
+    report.result("supply", not problems,
+                  f"LEF VDD {lef_count['VDD']}, VSS {lef_count['VSS']} shapes; pin-order file VDD {listed['VDD']}, "
+                  f"VSS {listed['VSS']}" + (": " + "; ".join(problems[:6]) if problems else ""))
+
+    # Cells
+    database = read_cells(need(args.cells))
+    physical = read_netlist(need(os.path.join(handoff, "cpm_sync_physical.v")))
+    logic = read_netlist(need(os.path.join(handoff, "cpm_sync.v")))
+    problems = []
+    missing = [n for n in database if physical.get(n) != database[n]]
+    extra = [n for n in physical if n not in database]
+    if missing:
+        problems.append(f"{len(missing)} database cells missing or of another master in the physical netlist "
+                        f"({', '.join(missing[:3])})")
+    if extra:
+        problems.append(f"{len(extra)} physical-netlist cells not in the database ({', '.join(extra[:3])})")
+    left_out = collections.Counter(database[n] for n in database if n not in logic)
+    wrong = [n for n in logic if database.get(n) != logic[n]]
+    if wrong:
+        problems.append(f"{len(wrong)} logic-netlist cells not in the database or of another master "
+                        f"({', '.join(wrong[:3])})")
+    logical_masters = {m for n, m in logic.items()}
+    mixed = sorted(set(left_out) & logical_masters)
+    if mixed:
+        problems.append(f"masters both kept and left out of the logic netlist: {', '.join(mixed[:5])}")
+    report.result("cells", not problems,
+                  f"database {len(database):,}, physical netlist {len(physical):,}, logic netlist {len(logic):,}; "
+                  f"left out of the logic netlist: "
+                  + ", ".join(f"{count:,} {master}" for master, count in left_out.most_common(6))
+                  + (" and more" if len(left_out) > 6 else "")
+                  + ("; " + "; ".join(problems) if problems else ""))
+
+    # Liberty against flat timing and sign-off
+    model_sdc = need(os.path.join(handoff, "timing_model.sdc"))
+    sdc = os.path.join(args.work, "port_timing.sdc")
+    plain_sdc(model_sdc, sdc)
+    for corner, libs in (("slow", args.slow_libs), ("fast", args.fast_libs)):
+        for lib in libs.split():
+            need(lib)
+        facts = read_facts(need(os.path.join(args.signoff_timing, "func", LIBERTY_CORNERS[corner], "sta.tsv")))
+        flat = flat_port_slack(need(args.odb), libs, need(os.path.join(handoff, f"cpm_sync_{corner}.spef")), sdc,
+                               os.path.join(args.work, f"port_slack_{corner}.txt"),
+                               os.path.join(args.work, f"port_slack_{corner}.log"))
+        liberty_check(report, corner, need(os.path.join(handoff, f"cpm_sync_{corner}.lib")), facts, flat, None)
+
+    report.say(f"{'FAIL' if report.failed else 'PASS'} hand-off views" +
+               (f": {', '.join(report.failed)}" if report.failed else ""))
+    report.close()
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
