@@ -1,6 +1,76 @@
 Hand-off views
 ==============
 
+Third pass views read against each other
+----------------------------------------
+
+``scripts/handoff_check.py`` (commit 82d6a9a) read the hand-off views of the
+third pass (``make handoff`` on ``eco/6_final.odb`` of commit 544ea92, RTL
+541e46e) against each other, the final database and the whole sign-off run of
+the same database. Run by hand with the arguments that ``make handoff-check``
+passes; 61 s, most of it two flat timing sessions.
+
+::
+
+   PASS  outline  LEF 2288.640 x 1538.460, pin-order file 2288.640 x 1538.460, GDS box (0.000, 0.000) to (2288.640, 1538.460) um
+     LEF obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1; top edge 1527.750 um; TopMetal2 free
+   PASS  pins     116 LEF signal pins, 116 in the pin-order file, 116 GDS labels; 0 differences
+   PASS  supply   LEF VDD 60, VSS 60 shapes; pin-order file VDD 60, VSS 60
+   PASS  cells    database 272,318, physical netlist 272,318, logic netlist 104,639; left out of the logic netlist: 100,692 sg13g2_decap_8, 27,500 sg13g2_fill_1, 23,216 sg13g2_fill_2, 16,029 sg13g2_decap_4, 117 sg13g2_antennanp, 110 sg13g2_fill_4 and more
+   FAIL  liberty  slow: 151 port arcs against flat timing, worst difference +0.952 ns (det_tuser clk-to-out), 42 over 0.02 ns; 0 arcs short of the budgets; no arc or no timed path for scan_en
+   FAIL  liberty  fast: 151 port arcs against flat timing, worst difference +0.391 ns (det_tuser clk-to-out), 40 over 0.02 ns; 0 arcs short of the budgets; no arc or no timed path for scan_en
+
+The Liberty comparison forms each port's slack from the model's arc and the
+model's constraints (port delays from the ``clk`` pin, no derates), and times
+the same ports flat on the final database with the hand-off SPEF of the
+corner and the same constraints (``scripts/port_slack.tcl``). Excerpt at the
+slow corner (ns)::
+
+   port             arc          model | slack, model    flat    diff | budgets, model sign-off    diff
+   det_tdata[0]     clk-to-out   2.462 |        1.270   0.808  +0.462 |          3.300    2.599  +0.700
+   det_tuser        clk-to-out   2.571 |        1.161   0.210  +0.952 |          3.191    1.901  +1.290
+   det_tready       setup        1.044 |        2.688   2.688  +0.000 |          0.658    0.260  +0.398
+   rx_tdata[0]      setup       -0.840 |        3.132   3.132  +0.000 |          1.102    0.981  +0.121
+   rx_tdata[0]      hold         0.963 |       -1.013  -1.013  +0.000 |          1.017    0.662  +0.356
+   nco_tdata[0]     clk-to-out   2.376 |       -0.084  -0.099  +0.015 |          1.946    1.761  +0.185
+   scan_out[0]      clk-to-out   3.060 |        0.272   0.260  +0.012 |          2.302    2.004  +0.298
+
+What it showed:
+
+- Every input arc (setup and hold) equals flat timing to the picosecond at
+  both corners, and no arc misses the port budgets once the reference latency
+  is added ("budgets, model").
+- The clock-to-output arcs of 42 outputs (slow) read up to 0.95 ns shorter
+  than flat timing. Each of them has its port buffer far from its pin: the
+  ``det_`` buffers stood about 850 um from the east edge next to their
+  registers, each ``sg13g2_buf_1`` driving about 0.2 pF of wire to the pin
+  (sign-off: 1.138 ns through ``output32`` for ``det_tdata[10]``, slew 1.5 ns
+  at the pin). The timing model takes the port net's wire as external load
+  and leaves it out of the arc. Outputs whose buffer stands at the pin
+  (``scan_out``, most ``nco_tdata``) agree within 15 ps. Cause fixed in the
+  flow (a76416c: port buffers next to their pins after global placement);
+  the check reads the next pass's views.
+- Sign-off's slack of the same ports differs from the model's under the
+  budgets by the derates (0.95 early and 1.05 late on every cell and net,
+  which the models leave to the chip) on top of the wire above: 0.12 to
+  0.40 ns on inputs at the slow corner. This column is printed, not judged.
+- The hand-off SPEF of that pass was the nominal extraction with the kit's
+  via resistance, one file for both corners, while sign-off scales the
+  capacitance (1.12 slow, 0.88 fast) and sets its own cut resistances. The
+  hand-off extraction now uses the same rules as the ECO's, which matched
+  sign-off (044407d).
+- ``scan_en`` has no timed path in flat timing, where the functional SDC holds
+  it at 0; its model arcs are not compared.
+- The LEF's obstructions end at y = 1,527.75 um, the top of the supply straps,
+  so the top 10.71 um of the macro, where nothing of it is drawn, is open to
+  the chip's router on every layer.
+
+``make handoff-check-fails`` gave the same check a LEF with ``det_tdata[0]``
+on Metal2 instead of Metal3 (``tests/faults/handoff_pin_moved.sed``); it
+failed as it should::
+
+   FAIL  pins     116 LEF signal pins, 116 in the pin-order file, 116 GDS labels; 3 differences: det_tdata[0]: pin-order file Metal3 (2288.14, 735.42) outside LEF Metal2 (2287.64, 735.32, 2288.64, 735.52); det_tdata[0]: no GDS pin shape Metal2 (2287.64, 735.32, 2288.64, 735.52); det_tdata[0]: no GDS label on Metal2 inside (2287.64, 735.32, 2288.64, 735.52)
+
 Final database of the second full pass
 --------------------------------------
 
