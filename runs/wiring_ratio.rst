@@ -190,7 +190,32 @@ already in the global route's guides: the first net spans 17 um east to west,
 and its guides hold 209 um of Metal3 and 158 um of Metal5 (horizontal layers),
 as routed. So the cause lies in global routing, not in the detailed router.
 Why the global router sends these nets sideways while Metal4 and Metal5 are
-under 10% used was not found; the congestion map was not read.
+under 10% used was not found then; the congestion map was not read.
+
+Pin positions answer it. On the third pass's final database (``eco/6_final.odb``
+of 544ea92) the four worst long nets each join a register below the delay
+line's even SRAM (``u_delay_line/u_sram_even.u_macro``, x = 1,602.7 to
+2,199.1 um, y = 820.3 to 939.0 um) to a register above it, and each is a scan
+link: the chain runs from a delay-line register to a CORDIC register (or the
+other way) straight across the SRAM::
+
+   net                                            pins  steiner   routed  ratio
+   u_delay_line/word_even[17]                        3   202.28   768.78  3.801
+     Q at (1883.7, 794.6), and2 B at (1885.3, 776.3), SCD of u_reduce/u_cordic_a/z_stage[0][60] at (1878.9, 972.5)
+   u_delay_line/word_even[2]                         3   217.63   635.82  2.922
+     Q at (1809.8, 790.6), SCD of u_reduce/u_cordic_a/z_stage[0][32] at (1810.3, 995.2)
+   u_reduce/u_cordic_a/z_stage[0][58]                5   311.48   882.60  2.834
+     Q at (1917.3, 979.6), SCD of u_delay_line/even_sample[1] at (1927.4, 795.7)
+   u_reduce/u_cordic_a/u_y_counter_10.in_b[12]       6   229.73   562.98  2.451
+     Q at (2055.1, 979.6), SCD of u_delay_line/word_even[34] at (2036.3, 783.5)
+
+The Steiner tree of the placed pins crosses the SRAM, which the router can't:
+the SRAM obstructs Metal1 to Metal4 and its supply stripes take Metal5, so the
+wire goes round one end of the SRAM, 300 to 600 um out of its way. The cause
+is the scan stitching, which orders each chain by location without regard to
+macros, together with a Steiner measure that ignores blockages. A stitch that
+never joins two flops on opposite sides of a macro would remove this class;
+it has not been written or run.
 
 Short nets on Metal1
 ~~~~~~~~~~~~~~~~~~~~
