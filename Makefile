@@ -71,6 +71,15 @@ route: grt
 	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb \
 		--command '$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
+# One ECO session (flow/eco.tcl) of the variant $(1). If the setup repair stops with RSZ-0074,
+# the session runs again without rebuffering (ECO_SETUP_SKIP_BUFFERING), and the stopped
+# session's log is kept as 5_5_eco_stopped.log. Any other failure stops the stage.
+ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync
+eco_session = $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	|| { grep -q "RSZ-0074" $(ECO_LOGS)/$(1)/5_5_eco.log \
+		&& mv $(ECO_LOGS)/$(1)/5_5_eco.log $(ECO_LOGS)/$(1)/5_5_eco_stopped.log \
+		&& $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_THREADS) ECO_SETUP_SKIP_BUFFERING=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco; }
+
 # Last repairs on the routed database (flow/eco.tcl), written as the variant "eco"
 eco: route
 	$(STAGE) eco --after route --inputs $(ECO_INPUTS) --outputs $(ECO1)/5_route.odb \
@@ -78,7 +87,7 @@ eco: route
 			&& cp $(RESULTS)/5_route.odb $(ECO1)/5_0_routed.odb && cp $(RESULTS)/5_route.sdc $(ECO1)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 			&& test -s $(ECO1)/5_0_routed_slow.spef && test -s $(ECO1)/5_0_routed_fast.spef \
-			&& $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+			&& { $(call eco_session,eco); } \
 			&& test -s $(ECO1)/5_route.odb && test -s $(ECO1)/5_route.sdc'
 
 # Later rounds on the previous round's routed result, as the variants "eco2" and "eco3". A round
@@ -92,7 +101,7 @@ eco2: eco
 			&& cp $(ECO1)/5_route.odb $(ECO2)/5_0_routed.odb && cp $(ECO1)/5_route.sdc $(ECO2)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 			&& test -s $(ECO2)/5_0_routed_slow.spef && test -s $(ECO2)/5_0_routed_fast.spef \
-			&& $(ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+			&& { $(call eco_session,eco2); } \
 			&& test -s $(ECO2)/5_route.odb && test -s $(ECO2)/5_route.sdc'
 
 eco3: eco2
@@ -101,7 +110,7 @@ eco3: eco2
 			&& cp $(ECO2)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO2)/5_route.sdc $(FINAL)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
-			&& $(ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+			&& { $(call eco_session,eco3); } \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final

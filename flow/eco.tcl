@@ -111,8 +111,17 @@ eco_report "after electrical repair"
 # Pin swaps and buffer removal are left out: a swap moves a connection without changing any
 # cell, and removing a buffer makes the global router merge two nets' routes, which stopped
 # with GRT-0703 on the routed database.
+# ECO_SETUP_SKIP_BUFFERING: set by the Makefile when a round's session stopped in this repair
+# with RSZ-0074 (a net whose global route the resizer could not turn into a buffer tree; the
+# release run's second round stopped so on a CORDIC net). The session then runs again with
+# sizing, cloning and load splitting only.
+set setup_flags {-skip_pin_swap -skip_buffer_removal}
+if {[info exists ::env(ECO_SETUP_SKIP_BUFFERING)] && $::env(ECO_SETUP_SKIP_BUFFERING)} {
+    lappend setup_flags -skip_buffering
+    puts "ECO: setup repair without rebuffering (ECO_SETUP_SKIP_BUFFERING)"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
-    -skip_pin_swap -skip_buffer_removal -verbose
+    {*}$setup_flags -verbose
 eco_report "after setup repair"
 
 # Hold delay for the SRAMs' inputs at their pins (flow/sram_hold.tcl), before the hold repair
