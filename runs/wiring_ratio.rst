@@ -227,6 +227,38 @@ lowest signal layer (global-route adjustment 0.8 on Metal1, the rest as in
 shorter.
 
 The run's global route put 12,303 of Metal1's 46,063 units to use (26.7%)
-with no overflow, and its detailed route was stopped after 11 minutes, in its
-first iteration, to give the machine to the third pass. So this attempt has no
-result yet.
+with no overflow, and its detailed route was stopped twice to give the machine
+to other runs. The third start ran the detailed route alone from that global
+route (``do-5_2_route`` of the flow trial's flow 68b3182, 3 threads at low
+priority beside the release run, 3 h 01 min): 0 violations after four
+iterations and antenna rounds. Measured with ``scripts/wiring_ratio.sh`` on
+its ``5_2_route.odb`` against the flow trial's own ``5_2_route.odb`` (signals
+from Metal2, same placement and tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - Metal1 wire
+     - nets over 1.3 (of 26,370)
+     - short nets over 1.3
+     - worst short net
+     - long nets over 1.3 (of about 1,990)
+   * - signals from Metal2 (flow trial)
+     - 0 um
+     - 1,386
+     - 905
+     - 3.610
+     - 7, worst 2.549
+   * - signals from Metal1
+     - 21,676 um (0.6% of 3,549,151 um)
+     - 1,401
+     - 893
+     - 4.409
+     - 7, worst 2.535
+
+The detailed router put almost nothing on Metal1, whose tracks the supply
+rails and the cells' own pins fill, and the short nets kept their pin-access
+jogs: 12 fewer short nets over, 27 more other nets over, and a worse worst
+case. Metal1 routing is no lever for this class, and the flow keeps signals
+from Metal2.
