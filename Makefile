@@ -7,10 +7,12 @@ SIGNOFF_CONFIG ?= signoff/cpm_sync.toml
 
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/base
 # The ECO stage runs three times, as the flow variants "eco" (from the routed base), "eco2" and
-# "eco3" (each from the previous round's routed result); the finishing steps run on the third
+# "eco3" (each from the previous round's routed result); then the fix stage makes targeted edits
+# on the third round's result as the variant "fix", on which the finishing steps run
 ECO1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco
 ECO2 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco2
-FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco3
+ECO3 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco3
+FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix
 RTL_FILES = $(shell python3 flow/sources.py --relative $(DESIGN_JSON))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -27,12 +29,15 @@ CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/sram_hold
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk flow/sram_hold.tcl
+FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_extract.tcl flow/extraction.tcl flow/eco_chains.tcl flow/chain_buffers.tcl \
+	flow/row_fill.tcl flow/threads.mk flow/eco.mk
 FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 
 include flow/eco.mk
+include flow/eco_fix.mk
 include flow/threads.mk
 
-.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 final flow-place check-floorplan check-floorplan-fails ci \
+.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
@@ -105,20 +110,32 @@ eco2: eco
 			&& test -s $(ECO2)/5_route.odb && test -s $(ECO2)/5_route.sdc'
 
 eco3: eco2
-	$(STAGE) eco3 --after eco2 --inputs $(ECO_INPUTS) --outputs $(FINAL)/5_route.odb \
-		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
-			&& cp $(ECO2)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO2)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+	$(STAGE) eco3 --after eco2 --inputs $(ECO_INPUTS) --outputs $(ECO3)/5_route.odb \
+		--command 'rm -rf $(ECO3) && mkdir -p $(ECO3) \
+			&& cp $(ECO2)/5_route.odb $(ECO3)/5_0_routed.odb && cp $(ECO2)/5_route.sdc $(ECO3)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& test -s $(ECO3)/5_0_routed_slow.spef && test -s $(ECO3)/5_0_routed_fast.spef \
 			&& { $(call eco_session,eco3); } \
+			&& test -s $(ECO3)/5_route.odb && test -s $(ECO3)/5_route.sdc'
+
+# Targeted edits on the third round's routed result (flow/eco_fix.tcl), as the variant "fix":
+# clock drivers over their fanout limit, register clock pins with a slow edge, SRAM outputs
+# near their load limit, which the rounds' repair does not judge
+fix: eco3
+	$(STAGE) fix --after eco3 --inputs $(FIX_INPUTS) --outputs $(FINAL)/5_route.odb \
+		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
+			&& cp $(ECO3)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO3)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+			&& $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& $(ORFS) FLOW_VARIANT=fix NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
-# reports and the merged GDS of the third ECO variant
-final: eco3
-	$(STAGE) final --after eco3 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
-		--command '$(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
-			&& $(ORFS) FLOW_VARIANT=eco3 do-finish && $(ORFS) FLOW_VARIANT=eco3 do-gds'
+# reports and the merged GDS of the fix variant
+final: fix
+	$(STAGE) final --after fix --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
+		--command '$(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+			&& $(ORFS) FLOW_VARIANT=fix do-finish && $(ORFS) FLOW_VARIANT=fix do-gds'
 
 # Placed timing, slow and fast corners
 place-timing: place

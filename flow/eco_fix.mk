@@ -1,0 +1,11 @@
+# ECO fix stage settings (flow/eco_fix.tcl)
+
+# Liberty's fanout limit, which binds clock buffers too
+export ECO_FIX_CLOCK_FANOUT = 8
+# Sign-off's clock slew limit is 0.150 ns; the slow corner reads the release run's one offending
+# pin at 0.221 ns and every other register clock pin at 0.109 ns or less.
+export ECO_FIX_CLOCK_SLEW = 0.150
+export ECO_FIX_CLOCK_BUFFER = sg13g2_buf_4
+# 95% of the SRAMs' 0.064 pF output limit: the ECO rounds' extraction read the release run's
+# offending pin under the limit that sign-off found it 0.92 fF over.
+export ECO_FIX_MACRO_LOAD_PF = 0.0608

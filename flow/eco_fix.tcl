@@ -1,0 +1,415 @@
+# ECO fix stage: targeted edits on the last ECO round's routed database
+#
+# The three ECO rounds repair timing and the limits that the resizer judges. On the release run
+# sign-off then found three items that no round touches: a clock buffer over its fanout limit
+# (clkbuf_0_u_timing_filter/product_clk, 16 loads against 8), a register clock pin hanging off a
+# trunk net 180 um from its driver (u_delay_line/chain[1][20], 221 ps of slew at the slow
+# corner against 150), and an SRAM output 0.92 fF over its load limit after the third round's
+# resizing (u_sram_even A_DOUT[26], 64.92 fF against 64). This session, the variant "fix",
+# makes only these kinds of edits, each found by rule:
+#  - a clock net whose driver has more loads than ECO_FIX_CLOCK_FANOUT is split: a copy of the
+#    driver takes the half of the loads that lie east of the median, at their centroid;
+#  - a register clock pin whose slew at the slow corner exceeds ECO_FIX_CLOCK_SLEW gets a clock
+#    buffer of its own next to the pin;
+#  - an SRAM output whose load exceeds ECO_FIX_MACRO_LOAD_PF gets a buffer just
+#    outside the macro (as in the ECO rounds, with a margin, since the rounds' own extraction
+#    read that pin under its limit);
+# then hold repair, and the ECO rounds' legalisation, rerouting, antenna and fill steps.
+#
+# Everything from loading the database to the incremental global route, and from the
+# legalisation on, is the same as in flow/eco.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(CPM_FLOW_DIR)/row_fill.tcl
+load_design 5_0_routed.odb 5_0_routed.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(CPM_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# State before the repair
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc signal_net {net} {
+    expr {[$net getSigType] ni {POWER GROUND}}
+}
+
+set before_insts [dict create]
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        continue
+    }
+    dict set before_insts [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net]} {
+        dict set before_nets [$net getName] [net_signature $net]
+    }
+}
+puts "ECO state: [dict size $before_insts] cells, [llength $fillers] filler and decap cells,\
+    [dict size $before_nets] signal nets"
+
+# Filler and decap cells out before any parasitics are estimated or read. Removing the
+# decaps edits their supply nets, and the estimator refuses a repair (EST-0104, inconsistent
+# parasitics state) while such edits are pending from before the estimate.
+remove_fillers
+
+# Placement estimates first, so that nets that the repair touches are estimated again; the
+# routed extraction then replaces them on every net that the SPEF names.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed_$corner.spef
+}
+
+set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Slew, capacitance and fanout violators as report_check_types lists them. (The STA's own
+# violation counters crashed in this build, in its fanout check.)
+proc eco_violations {label} {
+    set file $::env(REPORTS_DIR)/eco_[string map {" " _} $label]_drv.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set stream [open $file]
+    set violated 0
+    while {[gets $stream line] >= 0} {
+        if {[string match "*(VIOLATED)*" $line]} {
+            incr violated
+        }
+    }
+    close $stream
+    return "$violated pins over a slew, capacitance or fanout limit ($file)"
+}
+
+proc eco_report {label} {
+    puts "ECO $label"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    puts "ECO $label: [eco_violations $label]"
+}
+eco_report "before repair"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+global_route -start_incremental
+
+
+# Targeted edits
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Clock drivers over their fanout limit
+proc split_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] <= $limit} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+        set copy_name "[$inst getName]_split"
+        set copy [odb::dbInst_create $block $master $copy_name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $moved {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x [lindex $load 0]
+            incr sum_y [lindex $load 1]
+        }
+        $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $copy setPlacementStatus PLACED
+        puts "ECO fix: [$inst getName] drove [llength $loads] clock loads; $copy_name takes [llength $moved]"
+        incr split
+    }
+    return $split
+}
+puts "ECO fix: [split_clock_drivers $::env(ECO_FIX_CLOCK_FANOUT)] clock drivers split"
+
+# Register clock pins with a slow edge
+set clock_buffers 0
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_FIX_CLOCK_SLEW)} {
+        lappend slow_pins [list [sta::sta_to_db_pin $pin] [get_full_name $pin] $slew]
+    }
+}
+set block [ord::get_db_block]
+set clock_master [[ord::get_db] findMaster $::env(ECO_FIX_CLOCK_BUFFER)]
+foreach entry $slow_pins {
+    lassign $entry iterm pin_name slew
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block $clock_master eco_fix_clock_buffer_$clock_buffers]
+    set buffer_net [odb::dbNet_create $block eco_fix_clock_net_$clock_buffers]
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "ECO fix: $pin_name had [format %.3f $slew] ns of slew; eco_fix_clock_buffer_$clock_buffers drives it"
+    incr clock_buffers
+}
+puts "ECO fix: $clock_buffers register clock pins given a buffer of their own"
+
+# SRAM outputs near their load limit
+proc net_load {net_name} {
+    sta::redirect_string_begin
+    report_net -digits 6 $net_name
+    set text [sta::redirect_string_end]
+    # One figure, or the smallest and largest of rise and fall ("0.064851-0.064916")
+    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "ECO fix: no total capacitance in report_net of $net_name"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+proc macro_load_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 1} {
+                continue
+            }
+            set load [net_load [get_full_name $net]]
+            if {$load > $::env(ECO_FIX_MACRO_LOAD_PF)} {
+                puts "ECO fix: [get_full_name $pin] drives [format %.5f $load] pF (threshold $::env(ECO_FIX_MACRO_LOAD_PF))"
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+set load_buffers 0
+foreach pin [macro_load_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set inst_box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$box yMax]} {
+        set y [expr {[$inst_box yMin] / double($dbu) - 6.0}]
+    } else {
+        set y [expr {[$inst_box yMax] / double($dbu) + 6.0}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [get_nets -of_objects $pin] \
+        -location [list $x $y] -buffer_name eco_fix_macro_output_buffer_$load_buffers -net_name eco_fix_macro_output_net_$load_buffers
+    incr load_buffers
+}
+puts "ECO: $load_buffers buffers put at macro outputs over their load limit"
+
+
+
+# Hold, after the clock edits
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
+eco_report "after the targeted edits and hold repair"
+
+# Legalise only what the repair created or resized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 0]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+eco_report "after legalisation"
+
+# What changed
+set changed {}
+set new_cells 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        lappend changed $inst
+        incr new_cells
+        continue
+    }
+    lassign [dict get $before_insts $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend changed $inst
+        incr resized
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        lappend changed $inst
+        incr moved
+    }
+}
+set removed 0
+dict for {name state} $before_insts {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "ECO cells: $new_cells new, $resized resized, $moved moved, $removed removed"
+
+set reroute [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![signal_net $net]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+        dict set reroute $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO nets: [dict size $reroute] with changed pins or moved cells, $destroyed wires destroyed"
+
+# Decaps back where no changed cell stands; their Metal1 was there when the design was routed.
+# Filler cells carry only the supply rails, so they come back after routing, in every gap
+# (fill_rows), when the antenna repair has had the free sites for its diodes. (The flow's
+# filler_placement does not see fillers that are already placed, so it is not used here.)
+set taken [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set db [ord::get_db]
+set restored 0
+set dropped 0
+foreach filler $fillers {
+    lassign $filler name master_name x y orient
+    if {![string match "sg13g2_decap_*" $master_name]} {
+        continue
+    }
+    set master [$db findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set clear 1
+    if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+            lassign $span lo hi
+            if {$x < $hi && $lo < $x_max} {
+                set clear 0
+                break
+            }
+        }
+    }
+    if {!$clear} {
+        incr dropped
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+puts "ECO decaps: $restored put back, $dropped displaced by changed cells"
+
+check_placement -verbose
+global_connect
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route with the flow's own arguments
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log] $additional_args]
+detailed_route {*}$route_args
+
+# Antenna repair, each round with a detailed route. The counter lives in a procedure: at the
+# top level it was gone after check_antennas had found violations ("can't read
+# antenna_rounds: no such variable"), which stopped a run after its detailed route.
+proc eco_antenna_repair {route_args max_rounds} {
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set result [check_antennas]
+        puts "ECO antenna round $round: check_antennas returned '$result'"
+        if {[string is integer -strict $result] && $result == 0} {
+            return $round
+        }
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    return $round
+}
+puts "ECO antenna repair: [eco_antenna_repair $route_args $::env(ECO_ANTENNA_ROUNDS)] rounds"
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO: design has unrouted nets"
+}
+
+puts "ECO fillers: [fill_rows $block $::env(ECO_FILL_CELLS) ECO_FILLER] filler cells placed in the free sites"
+check_placement -verbose
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "ECO written: $::env(RESULTS_DIR)/5_route.odb"
