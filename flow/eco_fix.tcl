@@ -107,8 +107,59 @@ report_checks -path_delay min -group_path_count 3 -format end
 global_route -start_incremental
 
 
-# Targeted edits
+# Targeted edits: SRAM outputs first, through the resizer, then the clock edits in the
+# database
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM outputs near their load limit
+proc net_load {net_name} {
+    sta::redirect_string_begin
+    report_net -digits 6 $net_name
+    set text [sta::redirect_string_end]
+    # One figure, or the smallest and largest of rise and fall ("0.064851-0.064916")
+    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "ECO fix: no total capacitance in report_net of $net_name"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+proc macro_load_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 1} {
+                continue
+            }
+            set load [net_load [get_full_name $net]]
+            if {$load > $::env(ECO_FIX_MACRO_LOAD_PF)} {
+                puts "ECO fix: [get_full_name $pin] drives [format %.5f $load] pF (threshold $::env(ECO_FIX_MACRO_LOAD_PF))"
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+set load_buffers 0
+foreach pin [macro_load_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set inst_box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$box yMax]} {
+        set y [expr {[$inst_box yMin] / double($dbu) - 6.0}]
+    } else {
+        set y [expr {[$inst_box yMax] / double($dbu) + 6.0}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [get_nets -of_objects $pin] \
+        -location [list $x $y] -buffer_name eco_fix_macro_output_buffer_$load_buffers -net_name eco_fix_macro_output_net_$load_buffers
+    incr load_buffers
+}
+puts "ECO fix: $load_buffers buffers put at SRAM outputs near their load limit"
+
+
 
 # Clock drivers over their fanout limit
 proc split_clock_drivers {limit} {
@@ -192,58 +243,17 @@ foreach entry $slow_pins {
 }
 puts "ECO fix: $clock_buffers register clock pins given a buffer of their own"
 
-# SRAM outputs near their load limit
-proc net_load {net_name} {
-    sta::redirect_string_begin
-    report_net -digits 6 $net_name
-    set text [sta::redirect_string_end]
-    # One figure, or the smallest and largest of rise and fall ("0.064851-0.064916")
-    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-        error "ECO fix: no total capacitance in report_net of $net_name"
-    }
-    return [expr {$high eq "" ? $low : max($low, $high)}]
+# Parasitics again after the database edits, then hold
+# The clock edits above are database edits, after which the estimator refuses a repair
+# (EST-0104) until the parasitics are built again: placement estimates for every net, then the
+# routed extraction for every net that it names, as at the start of the session.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed_$corner.spef
 }
-proc macro_load_pins {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
-            set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net] != 1} {
-                continue
-            }
-            set load [net_load [get_full_name $net]]
-            if {$load > $::env(ECO_FIX_MACRO_LOAD_PF)} {
-                puts "ECO fix: [get_full_name $pin] drives [format %.5f $load] pF (threshold $::env(ECO_FIX_MACRO_LOAD_PF))"
-                lappend pins $pin
-            }
-        }
-    }
-    return $pins
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose} message]} {
+    puts "ECO fix: hold repair did not run: $message"
 }
-set load_buffers 0
-foreach pin [macro_load_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    set inst_box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {[$box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$box yMax]} {
-        set y [expr {[$inst_box yMin] / double($dbu) - 6.0}]
-    } else {
-        set y [expr {[$inst_box yMax] / double($dbu) + 6.0}]
-    }
-    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [get_nets -of_objects $pin] \
-        -location [list $x $y] -buffer_name eco_fix_macro_output_buffer_$load_buffers -net_name eco_fix_macro_output_net_$load_buffers
-    incr load_buffers
-}
-puts "ECO: $load_buffers buffers put at macro outputs over their load limit"
-
-
-
-# Hold, after the clock edits
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 eco_report "after the targeted edits and hold repair"
 
 # Legalise only what the repair created or resized
