@@ -1,15 +1,15 @@
 name,figure,value
 cpm_sync,bench_loop_latency_cycles,30
 cpm_sync,bench_samples_per_cycle,1
-cpm_sync,cell_area_um2,1.35516e+06
+cpm_sync,cell_area_um2,1.33718e+06
 cpm_sync,core_area_um2,3.43852e+06
 cpm_sync,die_area_um2,3.52098e+06
 cpm_sync,excepted_endpoints,0
 cpm_sync,exceptions,2
-cpm_sync,hold_slack_ns,0.035703
+cpm_sync,hold_slack_ns,0.02757
 cpm_sync,period_ns,7.142
-cpm_sync,power_mw,106.436
-cpm_sync,setup_slack_ns,-0.90208
-cpm_sync,synth_cells,98061
-cpm_sync,timed_endpoints,26770
-cpm_sync,wire_length_um,3.45198e+06
+cpm_sync,power_mw,106.38
+cpm_sync,setup_slack_ns,0.007819
+cpm_sync,synth_cells,96778
+cpm_sync,timed_endpoints,26722
+cpm_sync,wire_length_um,3.4994e+06
