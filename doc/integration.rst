@@ -5,24 +5,23 @@ Kaolinite-CPMSYNC integration notes
 140 MHz. The receiver carries two copies, one per diversity channel, each
 between the down-converter (west edge) and the trellis detector (east edge).
 Both copies are the same macro with the same views, and it must drop into
-either channel slot unchanged. These notes give what the chip needs for that. The
-behaviour at the ports is specified in the Kaolinite-CPMSYNC interface
+either channel slot unchanged. These notes give what the chip needs for that.
+The behaviour at the ports is specified in the Kaolinite-CPMSYNC interface
 specification, and the sections named below are from that document unless the
 specification is named.
 
-Outline, pin and supply figures in these notes come from the final database
-of the first full pass (flow of commit 3fc70b0, RTL of 6984bc8); the outline
-and pins are frozen and the same in the second pass. The timing model figures
-further down are those of the second full pass's final database (RTL
-fa783d6, flow d09cb1d), whose setup still misses at the slow corner
-(README, "Status").
+Every figure in these notes comes from the release run: one ``make signoff``
+from a clean checkout of commit 5c2d944 (README, "Release 1.0"), its
+final database ``eco3/6_final.odb`` and the hand-off views that it built,
+unless a figure names another run. Figures that rest on the SRAMs' abstract
+views or on models that exist at one corner only are marked as estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view under ``build/flow/handoff/`` from
-``6_final.odb``. Setting ``HANDOFF_ODB`` to another database (for example
-``3_place.odb``) builds the views that do not need routing from it.
+``make handoff`` writes every view under ``build/flow/handoff/`` from the
+final database; ``make handoff-check`` reads them against each other, the
+database and the sign-off run (``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +42,7 @@ Hand-off views
      - netlist without physical-only cells, and with every cell and its supply pins
      - ``handoff-netlist``
    * - ``cpm_sync_slow.spef``, ``cpm_sync_fast.spef``
-     - extracted parasitics of the routed design
+     - extracted parasitics, with sign-off's capacitance factors (1.12 slow, 0.88 fast) and cut resistances
      - ``handoff-spef``
    * - ``cpm_sync_func.sdc``, ``cpm_sync_shift.sdc``
      - the block's constraints in each mode
@@ -52,18 +51,35 @@ Hand-off views
      - every port with its edge, order, layer and position, and the supply straps
      - ``handoff-pins``
 
-The kit's OpenRCX rules hold a single RC model, so the two SPEF files come from
-the same extraction and are equal. They are named by corner so that a chip
-flow can read one per corner now and get distinct files later without a
-change.
-
-Outline
--------
+Placement in the channel slots
+------------------------------
 
 The die is 2,288.64 x 1,538.46 um, long side east-west, and the core runs
-from (10.08, 11.34) to (2,278.56, 1,527.12) um, which is 2,268.48 x
-1,515.78 um. The LEF's size is the die. The outline was frozen at RTL freeze
-(``flow/floorplan.mk``).
+from (10.08, 11.34) to (2,278.56, 1,527.12) um. The LEF's size is the die. The
+outline was frozen at RTL freeze (``flow/floorplan.mk``).
+
+Both copies are placed in the same orientation, R0: the west edge, with the
+``rx_`` and ``nco_`` pins, faces the down-converter, and the east edge, with
+the ``det_`` pins, faces the detector. The south edge carries clock, reset and
+scan; the north edge has no pin.
+
+If a slot has the down-converter to the east, place the macro MY (mirrored
+about the vertical axis). The west and east pin groups then swap edges, a pin
+at x moves to 2,288.64 - x, and the order along each edge is unchanged from
+north to south. The south group stays where it is (x = 1,127.04 to 1,161.60 um), in reverse
+order from west to east.
+The supply straps move with the mirror (section "Supply"). MX or R180 would
+put the south group on the north edge, away from the chip's clock and scan
+routing, and is not meant to be used. No view depends on the orientation.
+
+Halo and keep-out: the macro keeps its own cells 10.08 um inside its west and
+east edges and 11.34 um inside the south and north edges, so chip cells may
+abut the die edge without breaking a well or implant rule. The LEF obstructs
+Metal1 to TopMetal1 from y = 0 to 1,527.75 um over the whole width, and
+leaves TopMetal2 to the chip; the top 10.71 um strip of the die, where the
+macro draws nothing, is open on every layer. In front of each pin group the chip should keep
+a placement blockage about 10 um deep along the group's span, so that its
+router reaches every pin on the pin's own layer without a detour.
 
 Pins
 ----
@@ -71,7 +87,7 @@ Pins
 Signal pins are placed on three edges. The pin-order file lists them edge by
 edge, in order along the edge, with the position of each pin center measured
 from the lower left corner of the die. West and east edges are listed north to
-south, the south edge west to east. No pin is on the north edge.
+south, the south edge west to east.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +97,7 @@ south, the south edge west to east. No pin is on the north edge.
      - count
      - layer
      - pitch
-     - span along the edge (placed)
+     - span along the edge
    * - west
      - ``rx_tdata[23:0]``, ``rx_tuser``, ``rx_tlast``, ``rx_tvalid``, ``rx_tready``, ``nco_tdata[31:0]``, ``nco_tvalid``
      - 61
@@ -103,12 +119,8 @@ south, the south edge west to east. No pin is on the north edge.
 
 Each pin is 1.0 um deep into the die and 0.2 um wide, on a routing track. The
 ``clk`` pin is at x = 1,144.32 um, in the middle of the south group, where the
-channel between the south SRAMs leads the clock to the center.
-
-Both copies are meant to be placed in the same orientation (R0), with the
-down-converter to the west. If a slot has them the other way round, the macro
-can be placed MY. That swaps the west and east edges, and a pin at x moves to
-2,288.64 - x, so the south group stays near the middle of its edge.
+channel between the south SRAMs leads the clock to the center. Every port has
+a buffer of its own next to its pin, inside the macro.
 
 The LEF carries no antenna figures for its pins. The chip's router and
 antenna check must therefore treat each input of the macro as a gate of
@@ -118,22 +130,30 @@ Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps: 60 for ``VDD`` and
-60 for ``VSS``, each 4.0 um wide and running the core's height (y = 10.71 to
-1,527.75 um). The pairs repeat every 37.62 um. The first ``VSS`` strap is
-centered at x = 30.08 um and each ``VDD`` strap lies 8.0 um east of its ``VSS``
-strap. (These figures are from the flow trial's final database, flow 68b3182;
-the first and second passes had half as many straps, every 75.24 um.)
-The pin-order file lists every strap.
+60 for ``VSS``, each 4.0 um wide, over y = 10.71 to 1,527.75 um (``VSS``
+10.71 to 1,527.34 um). The pairs repeat every 37.62 um. In R0 the first
+``VSS`` strap is centered at x = 30.08 um from the macro origin and each
+``VDD`` strap lies 8.0 um east of its ``VSS`` strap; the last ``VDD`` strap is
+at x = 2,257.66 um. Mirrored (MY), the first ``VSS`` strap is at x = 2,258.56
+um and each ``VDD`` strap lies 8.0 um west of its ``VSS`` strap. The pin-order
+file lists every strap.
 
 TopMetal2 is the chip's. The macro is fed where the chip's TopMetal2 straps
-cross the TopMetal1 pins of the same net, so every TopMetal1 strap must be
-crossed by at least one TopMetal2 strap of its net. The limit for static drop
-inside the block is 36 mV (3%) per rail. Sign-off's static analysis of the third
-pass, with every TopMetal1 strap as a source and the workload's activity
-(106.4 mW), read 1.78 mV (0.148%) on ``VDD`` and 1.73 mV on ``VSS``.
-The flow's estimate (``make place-ir``) takes the supply from every TopMetal1
-strap, so it will read lower than the chip's crossings give, and the drop with
-those crossings can only be computed once the chip's TopMetal2 pitch is fixed.
+cross the TopMetal1 pins of the same net, so in either slot every TopMetal1
+strap must be crossed by at least one TopMetal2 strap of its net; horizontal
+TopMetal2 straps that span the macro's width do that in both orientations.
+
+The limit for static drop is 36 mV (3%) per rail, shared between the block and
+the chip. Sign-off's static analysis took every TopMetal1 strap as a source
+along its whole length, with the workload's activity at the typical corner
+(106.4 mW), and read 1.84 mV (0.153%) on ``VDD`` and 2.48 mV (0.207%) on ``VSS``. The
+drop with the chip's crossings can only be computed once the chip's TopMetal2
+pitch is fixed, and it adds to the chip's own drop. The SRAMs' share of the
+current comes from their abstract power model, so the drop is an estimate.
+
+Decoupling capacitance is inside the macro: 102,342 ``sg13g2_decap_8`` and 16,026 ``sg13g2_decap_4`` decap cells fill the
+rows wherever no logic stands. The macro carries no metal fill on any layer
+(section "Metal fill and density").
 
 Metal fill and density
 ----------------------
@@ -148,8 +168,86 @@ block, most of a sign-off run. The chip's fill must therefore treat the macro
 like any other area, keep the fill rules' spacing to the macro's wires and
 leave TopMetal1 over the supply straps to the chip's own grid.
 
-Constraints and timing models
------------------------------
+Clock
+-----
+
+``clk`` enters at the south pin and is buffered inside the macro. The timing
+models give the insertion delay from the pin to the registers as clock tree
+paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+   * - insertion delay, models' clock tree path, min to max
+     - 1.62 to 2.27 ns
+     - 0.74 to 1.09 ns
+   * - registers' arrival, min / mean / max
+     - 1.733 / 2.008 / 2.286 ns
+     - 0.770 / 0.910 / 1.081 ns
+   * - skew at the 115 port registers
+     - 0.396 ns (0.237 ns in sign-off, from the mean)
+     - 0.201 ns (0.133 ns in sign-off, from the mean)
+   * - ``clk`` pin capacitance in the model
+     - 126 fF
+     - 111 fF
+
+The chip drives ``clk`` with an ``sg13g2_buf_8`` or stronger, as the SDCs
+assume, and must deliver the edge to its own registers that talk to the macro
+about as late as the macro's mean register arrival, since the port budgets
+below count from there. With a different latency the budgets shift by the
+difference. Sign-off's clock checks on the macro alone: pass, with port skew at most 0.237 ns against 0.5 ns, clock slew at most 86 ps against 150 ps and 6,469 clock pins on the tree.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and one cycle low is enough. A low
+level sampled at edge r resets the block at edge r+2, and ``rx_tready``,
+``nco_tvalid`` and ``det_tvalid`` are low from then on. After ``rst_n`` is
+sampled high at edge q, ``rx_tready`` rises after edge q+2, so the first beat
+can be accepted at edge q+3. A status packet cut by reset ends without
+``det_tlast``, so the detector must drop a packet whose ``det_tvalid`` falls
+before its last beat. The full rules are in section "Reset" and in the table
+of section "Where requests meet".
+
+Scan
+----
+
+Full scan has eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
+The ports sit on the south edge in the order ``scan_in[0]`` to ``scan_in[7]``
+(west to east), then ``rst_n``, ``clk``, ``scan_en``, then ``scan_out[0]`` to
+``scan_out[7]``. The chip shifts the chains at up to 25 MHz with ``scan_en``
+at 1, and holds ``scan_en`` at 0 in functional operation.
+
+.. list-table:: Chain lengths in the final database
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+   * - 0
+     - 808
+   * - 1
+     - 808
+   * - 2
+     - 808
+   * - 3
+     - 808
+   * - 4
+     - 808
+   * - 5
+     - 808
+   * - 6
+     - 808
+   * - 7
+     - 808
+
+The chains are stitched by placement, so the order of flip-flops in a chain
+follows ``scan_chains.txt`` of the build, not the RTL.
+
+Port timing
+-----------
 
 The functional mode (``func``) runs ``clk`` at 140 MHz (7.142 ns) with
 ``scan_en`` held at 0. The scan shift mode (``shift``) runs it at 25 MHz
@@ -162,50 +260,49 @@ macro's ports, and the chip must provide no worse.
    * - ports
      - driven by
      - load
-     - budget outside the macro (func), max / min
+     - budget outside the macro, func, max / min
+     - budget outside the macro, shift, max / min
    * - ``rx_*`` inputs, ``nco_*`` and ``rx_tready`` outputs
      - ``sg13g2_buf_4``
      - 20 fF
      - 4.64 ns / 0 ns
+     - 20 ns / 0 ns
    * - ``det_tready`` input, ``det_*`` outputs
      - ``sg13g2_buf_4``
      - 20 fF
      - 3.2 ns / 0 ns
+     - 20 ns / 0 ns
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``sg13g2_buf_4``
      - 20 fF
      - 3.6 ns / 0 ns
+     - 20 ns / 0 ns
    * - ``clk``
      - ``sg13g2_buf_8``
      -
      -
+     -
 
-In ``shift`` every port gets half the period on each side (20 ns). The
-budgets count from the mean clock arrival at the macro's registers, not from
-the ``clk`` pin. For this the SDCs source ``/opt/signoff/sdc.tcl`` from the
-sign-off installation and call ``at_mean_arrival``, so a chip flow that reads
-them needs that file too, or must replace the reference with its own latency
-figure.
+The budgets count from the mean clock arrival at the macro's registers, not
+from the ``clk`` pin. For this the SDCs source ``/opt/signoff/sdc.tcl`` from
+the sign-off installation and call ``at_mean_arrival``, so a chip flow that
+reads them needs that file too, or must replace the reference with its own
+latency figure.
 
 The timing models carry setup and hold checks for every input against the
-rising edge of ``clk`` and clock-to-output arcs for every output. There are no
-combinational arcs. Each corner was written in an OpenROAD session with only
-that corner's Liberty loaded, because with both loaded the fast model takes
-the slow clock-to-output and hides hold misses at the chip level. The clock
-port's driving cell is left out of the models, so the chip's own clock buffer
-is counted only once. Derates are left out as usual, and ``scan_en`` is not
-held, so one model per corner serves both modes. The chip sets ``scan_en`` by
-its own case analysis. The models' area is the sum of the cell areas, not the
-die area of the LEF.
+rising edge of ``clk`` and clock-to-output arcs for every output, each timed
+from the ``clk`` pin. There are no combinational arcs. Each corner was
+written in an OpenROAD session with only that corner's Liberty and SPEF
+loaded. The clock pin's driving cell and the derates are left out of the
+models, so that the chip counts its own; ``scan_en`` is not held, so one model
+per corner serves both modes, and the chip sets ``scan_en`` by its own case
+analysis. The models' area is the sum of the cell areas, not the die area of
+the LEF.
 
 The final models read as follows (``scripts/lib_table.py`` on
 ``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib``; clock-to-output at 20 fF).
-They are timed from the ``clk`` port, so they carry the tree's insertion delay
-(about 2.05 ns at the slow corner and 0.99 ns at the fast one, to the
-registers' mean): clock-to-output grows by it, input setup shrinks by it and
-can be negative, and input hold grows by it. The chip's tree must therefore
-deliver its own registers' clock about as late as the macro's, as the
-budgets in the table above assume, or balance the difference.
+They carry the tree's insertion delay: clock-to-output grows by it, input
+setup shrinks by it and can be negative, and input hold grows by it.
 
 .. list-table::
    :header-rows: 1
@@ -214,33 +311,39 @@ budgets in the table above assume, or balance the difference.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - -0.56 ns
-     - -0.40 ns
+     - -0.43 ns
+     - -0.33 ns
    * - ``rx_*`` hold, worst bit
-     - 1.43 ns
-     - 0.76 ns
+     - 1.10 ns
+     - 0.61 ns
    * - ``det_tready`` setup
-     - 1.11 ns
-     - 0.30 ns
+     - 1.21 ns
+     - 0.28 ns
    * - ``det_tready`` hold
-     - 0.94 ns
-     - 0.53 ns
+     - 0.90 ns
+     - 0.50 ns
    * - ``rst_n`` setup
-     - -0.69 ns
-     - -0.45 ns
+     - -1.00 ns
+     - -0.57 ns
    * - ``clk`` to ``det_*``
-     - 2.49 to 3.10 ns
-     - 1.19 to 1.44 ns
+     - 3.10 to 4.01 ns
+     - 1.33 to 1.62 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.45 to 3.32 ns
-     - 1.18 to 1.50 ns
+     - 2.34 to 3.03 ns
+     - 1.02 to 1.30 ns
    * - ``clk`` to ``scan_out``
-     - 2.74 to 3.18 ns
-     - 1.29 to 1.47 ns
+     - 2.55 to 3.37 ns
+     - 1.14 to 1.41 ns
 
-The ``scan_en`` setup of the placed model of commit 3ba95b8 (8.9 ns at the
-slow corner) was above the functional period. That is expected, because ``scan_en`` changes
-only between capture and shift and is timed against the 40 ns shift clock.
+What the chip must meet, from these arcs: in ``func`` an input must arrive at
+the pin no later than 7.142 ns less its setup arc and the clock uncertainty
+after the ``clk`` edge at the pin, and stay until its hold arc after that
+edge; an output is valid its clock-to-output arc after the edge at the pin.
+In ``shift`` the same arcs hold against the 40 ns period, which leaves every
+scan port more than 15 ns of margin. ``make handoff-check``
+compared every arc with flat timing of the final database under the same
+constraints (at the fast corner every arc within 7 ps; at the slow corner every input arc exact and three ``det_tdata`` clock-to-output arcs 21 ps short, which is the wire from the output buffer to its pin that the model counts as external load), and with sign-off's slack of the same ports, which
+is lower by the derates (``runs/handoff.rst``).
 
 The ``det_tready`` path
 -----------------------
@@ -255,11 +358,10 @@ repeat beats.
 
 For the chip this means that the detector's ready must arrive within its
 3.2 ns budget at every edge, and that its setup check ends inside the macro
-(1.11 ns at the slow corner in the final model, which counts from the
-``clk`` port). The path ends at registers,
-so it forms no combinational loop with the detector, whatever the detector
-does with ``det_tvalid``. The macro's ``det_tvalid`` never depends on
-``det_tready`` in the same cycle.
+(1.21 ns at the slow corner in the final model, which counts from
+the ``clk`` pin). The path ends at registers, so it forms no combinational
+loop with the detector, whatever the detector does with ``det_tvalid``. The
+macro's ``det_tvalid`` never depends on ``det_tready`` in the same cycle.
 
 Input level
 -----------
@@ -288,22 +390,31 @@ the request left as many gaps in the sample stream as the reply has beats,
 a reply under sustained traffic costs no throughput. Beat contents and timing
 are in section "Status requests and replies".
 
-Reset
+Power
 -----
 
-``rst_n`` is synchronous and active low, and one cycle low is enough. A low
-level sampled at edge r resets the block at edge r+2, and ``rx_tready``,
-``nco_tvalid`` and ``det_tvalid`` are low from then on. After ``rst_n`` is
-sampled high at edge q, ``rx_tready`` rises after edge q+2, so the first beat
-can be accepted at edge q+3. A status packet cut by reset ends without
-``det_tlast``, so the detector must drop a packet whose ``det_tvalid`` falls
-before its last beat. The full rules are in section "Reset" and in the table
-of section "Where requests meet".
+On the bench's workload at the typical corner (1.20 V, 25 C), with activity
+from the RTL simulation of the same run, sign-off reads 106.4 mW: 74.5 mW internal, 31.8 mW switching, 0.11 mW leakage; by group 35.9 mW in the clock network, 37.2 mW in registers, 27.5 mW in logic and 5.8 mW in the SRAMs.
+The SRAMs' part rests on their own power model and is an estimate; glitch
+power is left out, since the activity comes from a simulation without cell
+delays.
 
-Scan
-----
+Open misses and what they mean for the chip
+-------------------------------------------
 
-Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, of 790 or
-791 flip-flops each in the placed database. The chip shifts them at up to
-25 MHz with ``scan_en`` at 1, and holds ``scan_en`` at 0 in functional
-operation.
+- Blind acquisition (requirement 1) is not met: the timing loop pulls in only
+  from within about 1/8 sample of a symbol start, and in the reference model
+  19 of 320 starts lock within 2,048 index cycles. The receiver must bring the
+  sample timing near alignment before it relies on ``det_tuser`` lock, or
+  expect long or failed acquisition from a blind start.
+- The network wiring ratio (requirement 6) is not met on 1,314 of 26,161 nets.
+  It is a layout figure inside the macro with no effect at the ports; timing
+  and sign-off include those wires.
+- At the slow corner three ``det_tdata`` clock-to-output arcs of the model
+  read up to 21 ps short of flat timing. A chip flow that times with the
+  Liberty views should keep 25 ps on the ``det_`` outputs at the slow corner,
+  or time flat with the netlist and SPEF.
+- Setup inside the macro closes with 8 ps to spare at the slow corner and
+  hold with 28 ps at the fast corner (sign-off, derates 0.95 / 1.05). The chip
+  sees neither figure directly, but a supply drop larger than sign-off's
+  ideal-supply assumption eats into them.

@@ -1,6 +1,50 @@
 Hand-off views
 ==============
 
+Release run views
+-----------------
+
+``make handoff`` and ``make handoff-check`` ran inside ``make signoff`` of the
+release run (part 3, commit 5c2d944, ``fix/6_final.odb``; ``runs/release.rst``):
+views in 1 min 44 s, the check in about 2 min. With the port buffers at their
+pins and the hand-off SPEF extracted as sign-off does it::
+
+   PASS  outline  LEF 2288.640 x 1538.460, pin-order file 2288.640 x 1538.460, GDS box (0.000, 0.000) to (2288.640, 1538.460) um
+     LEF obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1; top edge 1527.750 um; TopMetal2 free
+   PASS  pins     116 LEF signal pins, 116 in the pin-order file, 116 GDS labels; 0 differences
+   PASS  supply   LEF VDD 60, VSS 60 shapes; pin-order file VDD 60, VSS 60
+   PASS  cells    database 271,093, physical netlist 271,093, logic netlist 102,785; left out of the logic netlist: 102,342 sg13g2_decap_8, 27,091 sg13g2_fill_1, 22,685 sg13g2_fill_2, 16,026 sg13g2_decap_4, 77 sg13g2_antennanp, 73 sg13g2_fill_4 and more
+   FAIL  liberty  slow: 151 port arcs against flat timing, worst difference +0.021 ns (det_tdata[18] clk-to-out), 3 over 0.02 ns; 0 arcs short of the budgets; no arc or no timed path for scan_en
+   PASS  liberty  fast: 151 port arcs against flat timing, worst difference +0.007 ns (det_tdata[18] clk-to-out), 0 over 0.02 ns; 0 arcs short of the budgets; no arc or no timed path for scan_en
+   FAIL hand-off views: liberty
+
+Excerpt at the slow corner (ns)::
+
+   port             arc          model | slack, model    flat    diff | budgets, model sign-off    diff
+   det_tdata[0]     clk-to-out   4.006 |       -0.274  -0.293  +0.019 |          1.734    1.504  +0.230
+   det_tready       setup        1.208 |        2.524   2.524  -0.000 |          0.516    0.280  +0.235
+   rx_tdata[0]      setup       -0.844 |        3.136   3.136  -0.000 |          1.128    0.994  +0.134
+   rx_tdata[0]      hold         0.963 |       -1.013  -1.013  -0.000 |          0.995    0.653  +0.342
+   nco_tvalid       clk-to-out   2.707 |       -0.415  -0.424  +0.009 |          1.593    1.439  +0.154
+   scan_out[0]      clk-to-out   3.285 |        0.047   0.038  +0.009 |          2.055    1.872  +0.183
+
+What remains:
+
+- The largest output difference fell from 0.95 ns (third pass) to 21 ps at the
+  slow corner and 7 ps at the fast one. Three ``det_tdata`` arcs stay 1 ps
+  over the check's 20 ps tolerance, which was set before this run; it stays,
+  and the item is listed in ``signoff/pending``. Their buffers stand just
+  inside the core, about 10 um from the pin, and the model counts that wire
+  as external load.
+- Every input arc equals flat timing, and no arc misses the port budgets.
+  Sign-off's slack of the same ports is lower by the derates (0.95 / 1.05) that
+  the models leave to the chip: 0.12 to 0.36 ns at the slow corner, 0.04 to
+  0.14 ns at the fast one. The models rest on the SRAMs' slow and fast Liberty
+  views and on their abstract LEF; the SRAMs' internal timing is the kit's.
+- ``scan_en`` arcs are in the models but have no timed path in flat timing,
+  since the functional SDC holds the port at 0; they are not compared.
+- The LEF leaves the top 10.71 um of the macro open on every layer.
+
 Third pass views read against each other
 ----------------------------------------
 

@@ -329,3 +329,34 @@ run did not reach the figure.
      - not run again
      - -
      - ``third_pass.rst``
+
+   * - release run, part 1 (044407d, clean clone): synthesis to detailed route
+     - 3
+     - detailed route, ECO round 1
+     - +0.042 (clock tree, estimate)
+     - 0.0
+     - +0.081
+     - 0
+     - 0 after two antenna rounds
+     - 45.96% placement utilization
+     - ``release.rst``
+   * - release run, part 2 (c36f387): three ECO rounds, ``signoff run`` on eco3
+     - 3
+     - GDS, sign-off
+     - +0.008 (sign-off)
+     - 0.0
+     - +0.028
+     - 0
+     - 0 (deck)
+     - -
+     - ``release.rst``
+   * - release run, part 3 (5c2d944): fix stage, whole ``make signoff``
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.008 (sign-off)
+     - 0.0
+     - +0.028
+     - 0
+     - 0 (deck)
+     - 1,337,177
+     - ``release.rst``, ``signoff.rst``, ``handoff.rst``

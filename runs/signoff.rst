@@ -1,6 +1,21 @@
 Whole sign-off runs
 ===================
 
+Release run, make signoff
+-------------------------
+
+``make signoff SIGNOFF_THREADS=12`` of the release run's third part (commit
+5c2d944, ``fix/6_final.odb``; ``runs/release.rst``) ended the command in
+**SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
+record not applicable) after 37 min 22 s, drc the longest check (2,234 s).
+Setup +0.008 ns and hold +0.203 ns at the slow corner, hold +0.028 ns at the
+fast corner; DRC 0 markers; IR 0.153% (VDD) and 0.207% (VSS); 106.4 mW; rtl
+proves all but 7 of 21,007 compare points. On the same build, before its
+third part, the command read ``eco3/6_final.odb`` as SIGNOFF FAIL on three
+electrical and clock items, which the fix stage removed. The own scripts and
+the hand-off check ran after the command; acquisition, the wiring ratio and
+the slow corner's Liberty comparison miss (``signoff/pending``).
+
 Third pass, make signoff
 ------------------------
 
