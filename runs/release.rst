@@ -224,5 +224,14 @@ Own scripts in ``make signoff`` (``build/signoff/own``)::
    hand-off check: outline, pins, supply, cells PASS; liberty fast PASS (worst 7 ps); liberty slow FAIL (3 of 151 arcs 21 ps, tolerance 20 ps)
 
 ``make signoff`` therefore exits with status 2. ``signoff run --release`` on
-the same build: @@RELEASE_RESULT@@
+the same build, from the checkout at 6131339 (the record above committed),
+``-j 8``, 1,324 s::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cpm_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A first ``--release`` run before the record was committed failed only on
+``record`` (``setup_slack_ns: 0.007819, recorded as -0.90208``, the third
+pass's figure). The release bars passed every other check, so release 1.0
+was not refused.
 

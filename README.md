@@ -26,10 +26,12 @@ rebuilt, levels, faults and record not applicable): the one in `make signoff`
 of the release run, on `fix/6_final.odb` at commit 5c2d944
 (`runs/release.rst`, `runs/signoff.rst`). Only a whole run ending in SIGNOFF
 PASS counts as signed off. The project's own sign-off scripts beside it
-(`make signoff-scripts`) do not all pass: blind acquisition (requirement 1)
-and the network wiring ratio (requirement 6) miss, and stand in
-`signoff/pending` with their figures. So the design meets every bar of the
-`signoff` command and misses two of the customer's requirements.
+(`make signoff-scripts`) and the hand-off check do not all pass: blind
+acquisition (requirement 1) and the network wiring ratio (requirement 6)
+miss, and the hand-off Liberty view at the slow corner is 1 ps outside the
+check's tolerance on three arcs; each stands in `signoff/pending` with its
+figures. So the design meets every bar of the `signoff` command and misses
+two of the customer's requirements.
 
 The release run was `make signoff` from a clean clone with an empty build
 folder. It stopped twice on tool errors and once needed a new stage, so it ran
@@ -89,13 +91,18 @@ release run (`runs/release.rst`):
 
 - `signoff run`: SIGNOFF PASS. Setup +0.008 ns at the slow corner, hold
   +0.028 ns at the fast corner, DRC 0 markers, IR 0.153% / 0.207%, 106.4 mW.
-- `signoff run --release` on the same build: @@RELEASE_VERDICT@@
+- `signoff run --release -j 8` on the same build, with the record above
+  committed (6131339): SIGNOFF PASS, 30 checks passed (record included), in
+  22 min. The release bars did not refuse the design; the own scripts' misses
+  are the project's own rows and are not judged by it.
 - Own scripts: scan shift, four-state reset and the clock report pass; blind
   acquisition (19 of 320) and the network wiring ratio (1,314 nets over) miss;
   the hand-off check misses its 20 ps tolerance on 3 slow-corner output arcs
   by 1 ps.
 
-What is open is listed below; the integration notes say what each open item
+Between 5c2d944 and the tagged commit only `runs/`, `doc/`, this README and
+`signoff/pending` changed, so the tag builds the released design. What is open
+is listed below; the integration notes say what each open item
 means for the chip.
 
 ## Open items
@@ -145,7 +152,7 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check, and `signoff --early` on that database |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` (`--check` compares) |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result as `eco2` and `eco3`, which `make final` finishes (filler cells in any free site, reports, GDS) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make fix`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result, `make fix` makes the targeted edits of `flow/eco_fix.tcl` (clock drivers over their fanout limit, slow clock pins, SRAM outputs near their load limit) as `fix`, which `make final` finishes (filler cells in any free site, reports, GDS) |
 | `make signoff` | builds to GDS and the hand-off views, runs `signoff run`, the project's own sign-off scripts and the hand-off check |
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDCs and the pin order under `build/flow/handoff` |
