@@ -122,9 +122,17 @@ Each pin is 1.0 um deep into the die and 0.2 um wide, on a routing track. The
 channel between the south SRAMs leads the clock to the center. Every port has
 a buffer of its own next to its pin, inside the macro.
 
-The LEF carries no antenna figures for its pins. The chip's router and
-antenna check must therefore treat each input of the macro as a gate of
-unknown area and add a diode on the chip side where a long wire enters it.
+Each signal pin of the LEF gives the antenna areas of what stands on its net
+inside the macro, summed from the cell LEFs (``flow/handoff_lef.tcl``): an
+input its gate area (``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``; 0.109 um2 on
+a data input, 2.90 um2 on ``clk``, whose net enters two clock buffers), an
+output the diffusion area of its driver (``ANTENNADIFFAREA``, 0.709 um2 for
+the ``sg13g2_buf_1`` port drivers). The wire from the pin to its buffer inside
+the macro is not given (no ``ANTENNAPARTIALMETALAREA``); it is short, since
+every buffer stands next to its pin. The chip's antenna check reads these
+values: a long chip-level wire into an input needs the chip's own diode, as on
+any gate of that area. The release 1.0 views were built before these values
+were added; ``make handoff`` from a later commit gives them (``runs/handoff.rst``).
 
 Supply
 ------

@@ -101,29 +101,40 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_CHECK_LIBS = --slow-libs "$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(abspath $(SRAM_LIBS)))" \
 	--fast-libs "$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(abspath $(SRAM_LIBS)))"
 HANDOFF_CHECK_CELLS = $(HANDOFF_CHECK_DIR)/cells.txt
+HANDOFF_CHECK_PORTS = $(HANDOFF_CHECK_DIR)/ports.txt
+HANDOFF_CHECK_LEFS = --cell-lefs "$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(sram).lef)"
+HANDOFF_CHECK_INPUTS = --cells $(HANDOFF_CHECK_CELLS) --ports $(HANDOFF_CHECK_PORTS) $(HANDOFF_CHECK_LEFS)
 
-$(HANDOFF_CHECK_CELLS): $(HANDOFF_ODB) scripts/handoff_cells.tcl
-	mkdir -p $(@D)
-	CELLS_ODB=$(abspath $(HANDOFF_ODB)) CELLS_FILE=$(abspath $@).tmp openroad -exit -no_splash -threads 1 \
+$(HANDOFF_CHECK_CELLS) $(HANDOFF_CHECK_PORTS) &: $(HANDOFF_ODB) scripts/handoff_cells.tcl
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	CELLS_ODB=$(abspath $(HANDOFF_ODB)) CELLS_FILE=$(abspath $(HANDOFF_CHECK_CELLS)).tmp \
+		PORTS_FILE=$(abspath $(HANDOFF_CHECK_PORTS)).tmp openroad -exit -no_splash -threads 1 \
 		scripts/handoff_cells.tcl > $(HANDOFF_CHECK_DIR)/cells.log 2>&1
-	mv $@.tmp $@
+	mv $(HANDOFF_CHECK_CELLS).tmp $(HANDOFF_CHECK_CELLS)
+	mv $(HANDOFF_CHECK_PORTS).tmp $(HANDOFF_CHECK_PORTS)
 
-handoff-check: handoff $(HANDOFF_CHECK_CELLS) $(SRAM_LIBS)
+handoff-check: handoff $(HANDOFF_CHECK_CELLS) $(HANDOFF_CHECK_PORTS) $(SRAM_LIBS)
 	test -s $(HANDOFF_CHECK_SIGNOFF)/report.json
-	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_DIR) --cells $(HANDOFF_CHECK_CELLS) \
+	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_DIR) $(HANDOFF_CHECK_INPUTS) \
 		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_CHECK_SIGNOFF)/timing \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_CHECK_LIBS) \
 		--work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/check.txt
 
 # The check must reject a LEF whose pin has moved off the GDS's and the pin-order file's
-handoff-check-fails: $(HANDOFF_CHECK_CELLS) $(SRAM_LIBS)
-	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
-	for view in $(HANDOFF_DIR)/*; do ln -s "$$(realpath $$view)" $(HANDOFF_CHECK_DIR)/bad/; done
-	rm $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef
-	sed -f tests/faults/handoff_pin_moved.sed $(HANDOFF_DIR)/cpm_sync.lef > $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef
-	! cmp -s $(HANDOFF_DIR)/cpm_sync.lef $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef
-	! $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_CHECK_DIR)/bad --cells $(HANDOFF_CHECK_CELLS) \
+# (tests/faults/handoff_pin_moved.sed), and one whose pin has lost its antenna gate area
+# (tests/faults/handoff_antenna_dropped.sed)
+handoff_fault = rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad \
+	&& for view in $(HANDOFF_DIR)/*; do ln -s "$$(realpath $$view)" $(HANDOFF_CHECK_DIR)/bad/; done \
+	&& rm $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef \
+	&& sed -f tests/faults/$(1).sed $(HANDOFF_DIR)/cpm_sync.lef > $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef \
+	&& ! cmp -s $(HANDOFF_DIR)/cpm_sync.lef $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef \
+	&& ! $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_CHECK_DIR)/bad $(HANDOFF_CHECK_INPUTS) \
 		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_CHECK_SIGNOFF)/timing \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_CHECK_LIBS) \
-		--work $(HANDOFF_CHECK_DIR)/bad_work --report $(HANDOFF_CHECK_DIR)/bad_check.txt
-	grep -q '^FAIL  pins' $(HANDOFF_CHECK_DIR)/bad_check.txt
+		--work $(HANDOFF_CHECK_DIR)/bad_work --report $(HANDOFF_CHECK_DIR)/bad_$(1).txt \
+	&& grep -q '^FAIL  $(2) ' $(HANDOFF_CHECK_DIR)/bad_$(1).txt
+
+handoff-check-fails: $(HANDOFF_CHECK_CELLS) $(HANDOFF_CHECK_PORTS) $(SRAM_LIBS)
+	$(call handoff_fault,handoff_pin_moved,pins)
+	$(call handoff_fault,handoff_antenna_dropped,antenna)

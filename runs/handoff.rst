@@ -1,6 +1,32 @@
 Hand-off views
 ==============
 
+Antenna values in the LEF (after release 1.0)
+---------------------------------------------
+
+``write_abstract_lef`` gives the macro's pins no antenna values, so a chip's
+router and antenna check would take each net across the macro's edge as one
+with neither gates nor diffusion inside. ``flow/handoff_lef.tcl`` now adds to
+each signal pin the gate area (inputs) and diffusion area (outputs) that the
+cell LEFs give for the cell pins on its net, and ``scripts/handoff_check.py``
+has a new ``antenna`` check that sums them again from the database's
+connections (``scripts/handoff_cells.tcl``, ``ports.txt``).
+
+Run by hand on the release run's ``fix/6_final.odb`` (commit 5c2d944), with
+the arguments that ``make handoff-check`` passes, the new LEF in place of the
+release one and the release run's other views::
+
+   antenna values written to 116 LEF pins (gate area: 39, diffusion only: 77, none: 0)
+   PASS  antenna  116 ports; gate area on 39, diffusion area on 77 pins, as the cell LEFs sum on their nets; 0 differences
+
+The other checks gave the release run's lines (outline, pins, supply and cells
+pass; Liberty slow 21 ps on 3 arcs, fast 7 ps). The release run's LEF, which
+has no antenna values, fails the new check (232 differences). Fault case
+(``tests/faults/handoff_antenna_dropped.sed``, in ``make handoff-check-fails``):
+with the gate area of ``rx_tdata[0]`` deleted the check gives
+``FAIL  antenna ... 2 differences: rx_tdata[0]: gate area 0.0000 in the LEF,
+0.1092 on its net; rx_tdata[0]: input without gate area``.
+
 Release run views
 -----------------
 

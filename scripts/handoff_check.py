@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Read the hand-off views against each other, the final database and the sign-off timing.
 
-    handoff_check.py --handoff DIR --cells FILE --odb ODB --signoff-timing DIR --map FILE
-                     --slow-libs "LIB ..." --fast-libs "LIB ..." --work DIR [--report FILE]
+    handoff_check.py --handoff DIR --cells FILE --ports FILE --cell-lefs "LEF ..." --odb ODB
+                     --signoff-timing DIR --map FILE --slow-libs "LIB ..." --fast-libs "LIB ..."
+                     --work DIR [--report FILE]
 
---handoff holds the views of flow/handoff.mk, --cells the final database's cells
-(scripts/handoff_cells.tcl), --odb that database, --signoff-timing the timing folder of a
+--handoff holds the views of flow/handoff.mk, --cells the final database's cells and --ports
+the cell pins on each port's net (both from scripts/handoff_cells.tcl), --cell-lefs the LEFs
+of the cells and SRAMs, --odb that database, --signoff-timing the timing folder of a
 sign-off run on it (func/CORNER/sta.tsv), --map the kit's GDS layer map, --slow-libs and
 --fast-libs each corner's cell and SRAM Liberty files. --work takes the constraints and port
 tables that the check writes.
@@ -19,6 +21,9 @@ Checks, each printed as PASS or FAIL with its figures:
             pin shapes of the same net
   cells     the physical netlist has every cell of the database with its master; the logic
             netlist has every cell but the physical-only ones, and nothing else
+  antenna   every signal pin of the LEF gives the antenna gate area and diffusion area that
+            the cell LEFs give for the cell pins on its net in the database, summed (to
+            ANTENNA_GRID); an input must have gate area, an output diffusion area
   liberty   at each corner, the slack that each port's arcs in the Liberty view give under the
             model's constraints equals, within TOLERANCE_NS, the slack of flat timing of the
             final database with the hand-off SPEF of that corner and the same constraints
@@ -40,6 +45,7 @@ import subprocess
 import sys
 
 TOLERANCE_NS = 0.02
+ANTENNA_GRID = 0.0001
 GRID = 0.001
 LIBERTY_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
@@ -88,12 +94,20 @@ def read_lef(path):
             macro["size"] = (float(words[1]), float(words[3]))
         elif key == "PIN":
             pin = {"name": words[1], "direction": None, "use": None,
-                   "shapes": []}
+                   "shapes": [], "ANTENNAGATEAREA": [], "ANTENNADIFFAREA": [], "ANTENNAMODEL": []}
             macro["pins"][words[1]] = pin
         elif key == "DIRECTION" and pin:
             pin["direction"] = words[1]
         elif key == "USE" and pin:
             pin["use"] = words[1]
+        elif key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+            if len(words) != 2:
+                raise SystemExit(f"FAIL  {path}:{number}: {key} with a layer or without a value: {line}")
+            pin[key].append(float(words[1]))
+        elif key == "ANTENNAMODEL" and pin:
+            pin[key].append(words[1])
+        elif key.startswith("ANTENNA"):
+            raise SystemExit(f"FAIL  {path}:{number}: {key} not understood here: {line}")
         elif key == "OBS":
             in_obs = True
             pin = None
@@ -217,6 +231,47 @@ def read_netlist(path):
             name = name[1:]
         cells[name] = match.group(1)
     return cells
+
+
+def read_ports(path):
+    ports = {}
+    for number, raw in enumerate(open(path), 1):
+        words = raw.split()
+        if len(words) < 2 or words[1] not in ("INPUT", "OUTPUT", "INOUT") \
+                or any(word.count("/") != 1 for word in words[2:]):
+            raise SystemExit(f"FAIL  {path}:{number}: line not understood")
+        ports[words[0]] = (words[1], [tuple(word.split("/")) for word in words[2:]])
+    return ports
+
+
+def read_cell_antenna(paths):
+    """Largest ANTENNAGATEAREA and ANTENNADIFFAREA of each (master, pin) in the cell LEFs."""
+    areas = {}
+    for path in paths:
+        macro = pin = None
+        for number, raw in enumerate(open(path), 1):
+            words = raw.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and macro and pin:
+                try:
+                    value = float(words[1])
+                except (IndexError, ValueError):
+                    raise SystemExit(f"FAIL  {path}:{number}: line not understood: {raw.strip()}")
+                key = (words[0], macro, pin)
+                areas[key] = max(areas.get(key, 0.0), value)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    if not areas:
+        raise SystemExit(f"FAIL  no antenna values in {' '.join(paths)}")
+    return areas
 
 
 def read_cells(path):
@@ -433,6 +488,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[1])
     for option in ("handoff", "cells", "odb", "signoff-timing", "map", "slow-libs", "fast-libs", "work"):
         parser.add_argument("--" + option, required=True)
+    parser.add_argument("--ports", required=True)
+    parser.add_argument("--cell-lefs", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()
     handoff = args.handoff
@@ -535,6 +592,41 @@ def main():
                   + ", ".join(f"{count:,} {master}" for master, count in left_out.most_common(6))
                   + (" and more" if len(left_out) > 6 else "")
                   + ("; " + "; ".join(problems) if problems else ""))
+
+    # Antenna areas of the signal pins
+    ports = read_ports(need(args.ports))
+    areas = read_cell_antenna([need(path) for path in args.cell_lefs.split()])
+    problems = []
+    counted = collections.Counter()
+    for name in sorted(set(signal) | set(ports)):
+        if name not in ports:
+            problems.append(f"{name}: LEF pin, not a database port")
+            continue
+        if name not in signal:
+            problems.append(f"{name}: database port, not a LEF signal pin")
+            continue
+        direction, cell_pins = ports[name]
+        pin = signal[name]
+        for key, short in (("ANTENNAGATEAREA", "gate"), ("ANTENNADIFFAREA", "diffusion")):
+            want = sum(areas.get((key, master, term), 0.0) for master, term in cell_pins)
+            given = pin[key]
+            if len(given) > 1:
+                problems.append(f"{name}: {len(given)} {key} lines")
+            have = given[0] if given else 0.0
+            if abs(have - want) > ANTENNA_GRID:
+                problems.append(f"{name}: {short} area {have:.4f} in the LEF, {want:.4f} on its net")
+            if want > 0:
+                counted[short] += 1
+        if pin["ANTENNAGATEAREA"] and pin["ANTENNAMODEL"] != ["OXIDE1"]:
+            problems.append(f"{name}: gate area without ANTENNAMODEL OXIDE1")
+        if direction == "INPUT" and not pin["ANTENNAGATEAREA"]:
+            problems.append(f"{name}: input without gate area")
+        if direction == "OUTPUT" and not pin["ANTENNADIFFAREA"]:
+            problems.append(f"{name}: output without diffusion area")
+    report.result("antenna", not problems,
+                  f"{len(ports)} ports; gate area on {counted['gate']}, diffusion area on {counted['diffusion']} "
+                  f"pins, as the cell LEFs sum on their nets; {len(problems)} differences"
+                  + (": " + "; ".join(problems[:6]) if problems else ""))
 
     # Liberty against flat timing and sign-off
     model_sdc = need(os.path.join(handoff, "timing_model.sdc"))
