@@ -37,7 +37,7 @@ include flow/eco.mk
 include flow/eco_fix.mk
 include flow/threads.mk
 
-.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails ci \
+.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
@@ -239,6 +239,20 @@ signoff-scripts:
 	exit $$status
 
 # Each own script must reject a damaged input
+# Stricter antenna check of the final GDS (scripts/antenna_strict.sh): no gate counts a diode.
+# Not part of make signoff (about 26 min); run by hand, results in runs/antenna.rst.
+antenna-strict:
+	scripts/antenna_strict.sh $(FINAL)/6_final.gds cpm_sync build/antenna
+
+# The check must report a 20 x 20 um Metal2 plate on one inverter's input
+antenna-strict-fails:
+	mkdir -p build/antenna-bad
+	$(PYTHON_EXE) tests/faults/antenna_plate.py build/antenna-bad/plate.gds
+	! scripts/antenna_strict.sh build/antenna-bad/plate.gds bad build/antenna-bad > build/antenna-bad/check.txt
+	cat build/antenna-bad/check.txt
+	grep -q '^ANTENNA FAIL: [1-9][0-9]* markers' build/antenna-bad/check.txt
+	grep -q '^  Ant.b_Metal2 ' build/antenna-bad/check.txt
+
 signoff-faults:
 	mkdir -p $(OWN_OUT)
 	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt

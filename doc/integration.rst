@@ -134,6 +134,10 @@ values: a long chip-level wire into an input needs the chip's own diode, as on
 any gate of that area. The release 1.0 views were built before these values
 were added; ``make handoff`` from a later commit gives them (``runs/handoff.rst``).
 
+Inside the macro, the release GDS has no antenna marker under a stricter copy
+of the kit's antenna deck in which no gate counts a protection diode
+(``make antenna-strict``, ``runs/antenna.rst``).
+
 Supply
 ------
 
