@@ -1,6 +1,91 @@
 Release run
 ===========
 
+Clean run of the release commit
+-------------------------------
+
+``make signoff`` once, uninterrupted, from a clean clone of the tag ``v1.0``
+(commit 4a24861; its design files are those of 5c2d944) with an empty build
+folder, on this machine (``ROUTE_THREADS`` 12, ``SIGNOFF_THREADS`` 8), started
+09:18:07 and ended 12:33:41: **3 h 15 min 34 s**. Every stage ran; none was
+kept. Its record is ``runs/signoff.csv``.
+
+.. list-table:: Stages, wall time (stage stamps and the run's log)
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - wall time
+   * - synthesis
+     - 09:20:10
+     - 2 min 03 s
+   * - floorplan, grid, ties
+     - 09:20:26
+     - 16 s
+   * - placement, scan, port buffers, repair
+     - 09:27:16
+     - 6 min 50 s
+   * - clock tree and repair
+     - 09:28:42
+     - 1 min 26 s
+   * - global route and antenna repair
+     - 09:32:42
+     - 4 min 00 s
+   * - detailed route (12 threads), antenna rounds
+     - 10:20:36
+     - 47 min 54 s
+   * - ECO round 1
+     - 10:46:35
+     - 25 min 59 s
+   * - ECO round 2 (setup repair stopped with RSZ-0074, ran again without rebuffering)
+     - 11:03:06
+     - 16 min 31 s
+   * - ECO round 3 (the same)
+     - 11:18:25
+     - 15 min 19 s
+   * - fix stage
+     - 11:32:48
+     - 14 min 23 s
+   * - final stage
+     - 11:39:03
+     - 6 min 15 s
+   * - hand-off views
+     - 11:41:03
+     - about 2 min
+   * - ``signoff run`` (8 jobs; drc 2,622 s of it)
+     - 12:24:47
+     - about 43 min 44 s
+   * - own scripts and hand-off check
+     - 12:33:41
+     - 8 min 54 s
+
+Result (``build/signoff/cpm_sync.log`` of the run)::
+
+   SIGNOFF PASS cpm_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=106.38 period_ns=7.142 setup_slack_ns=0.007792 hold_slack_ns=0.02757 timed_endpoints=26722 ...
+
+Setup func slow / typical / fast +0.008 / +1.262 / +1.633 ns, shift +16.338 /
++17.717 / +18.483 ns; hold +0.203 / +0.108 / +0.028 ns in both modes; DRC 0
+markers on 862 rules; IR 1.84 mV (0.153%) VDD, 2.48 mV (0.207%) VSS; port skew
+0.237 ns (slow), clock slew 86 ps; 106.4 mW. ``make`` ended with status 2 on
+the own scripts' listed misses, each the figure of the three-part run below:
+acquisition 19 of 320, wiring ratio 1,314 nets over 1.3 (worst short 3.729,
+15 of 1,997 long nets over, worst 4.364), hand-off check Liberty slow corner
+3 of 151 arcs 21 ps (fast 7 ps); scan shift, reset and clock report pass.
+
+Synthesis, placement and detailed route gave files identical to the
+three-part run (same checksums). The ECO rounds did not repeat bit for bit: on
+the same input database, ECO round 1 made the same repair and its detailed
+route ended with other wires (637 against 639 violations in its first
+iteration, both 0 at the end), so the fix stage buffered the same seven SRAM
+outputs in another order. Every sign-off figure above equals the three-part
+run's to the digits given; setup at the slow corner read +0.007792 against
++0.007819 ns. ``signoff run --release`` was not repeated on this build; it
+passed on the three-part run's build (below).
+
+Three-part run
+--------------
+
 The run that release 1.0 rests on: ``make signoff`` from a clean clone, with an
 empty build folder, on this machine (15 cores, 48 GiB; ``ROUTE_THREADS`` 12,
 other stages 8 threads, ``SIGNOFF_THREADS=12``). Beside it, one detailed route

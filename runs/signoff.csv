@@ -8,8 +8,8 @@ cpm_sync,excepted_endpoints,0
 cpm_sync,exceptions,2
 cpm_sync,hold_slack_ns,0.02757
 cpm_sync,period_ns,7.142
-cpm_sync,power_mw,106.38
-cpm_sync,setup_slack_ns,0.007819
+cpm_sync,power_mw,106.379
+cpm_sync,setup_slack_ns,0.007792
 cpm_sync,synth_cells,96778
 cpm_sync,timed_endpoints,26722
-cpm_sync,wire_length_um,3.4994e+06
+cpm_sync,wire_length_um,3.49941e+06

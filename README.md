@@ -22,9 +22,12 @@ layer colours; commit 5c2d944).
 ## Status
 
 A whole `signoff run` ended in **SIGNOFF PASS** (29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable): the one in `make signoff`
-of the release run, on `fix/6_final.odb` at commit 5c2d944
-(`runs/release.rst`, `runs/signoff.rst`). Only a whole run ending in SIGNOFF
+rebuilt, levels, faults and record not applicable): the one in one
+uninterrupted `make signoff` from a clean clone of the tag `v1.0` (commit
+4a24861, design files of 5c2d944) with an empty build folder, 3 h 15 min 34 s
+(`runs/release.rst`, "Clean run of the release commit"; record
+`runs/signoff.csv`). The earlier three-part release run gave the same figures
+(`runs/signoff.rst`). Only a whole run ending in SIGNOFF
 PASS counts as signed off. The project's own sign-off scripts beside it
 (`make signoff-scripts`) and the hand-off check do not all pass: blind
 acquisition (requirement 1) and the network wiring ratio (requirement 6)
@@ -33,12 +36,11 @@ check's tolerance on three arcs; each stands in `signoff/pending` with its
 figures. So the design meets every bar of the `signoff` command and misses
 two of the customer's requirements.
 
-The release run was `make signoff` from a clean clone with an empty build
-folder. It stopped twice on tool errors and once needed a new stage, so it ran
-in three parts in the same checkout, each from a later commit, keeping the
-stages whose inputs had not changed (synthesis to detailed route from the
-clean start at 044407d). From synthesis to the end of the sign-off command the
-stages that make up the final result took 3 h 08 min of wall time (`runs/release.rst`).
+The figures below come from the clean run of `v1.0` and, identically to the
+digits given, from the first release run, which ran in three parts from three
+commits in one checkout (044407d, c36f387, 5c2d944; `runs/release.rst`). The
+clean run's ECO rounds did not repeat the three-part run's wiring bit for bit
+(same repairs, other detailed routes); no figure changed.
 
 RTL freeze is declared at commit 6984bc8. Each RTL change since names its
 reason from a report: fa783d6 (the lanes' window sums), 8e14c3c (squarer),
@@ -54,15 +56,15 @@ trial (68b3182), third pass (544ea92; `runs/third_pass.rst`), release run
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of eleven cases | 14 of 14 bench items pass | `make signoff`, release run, 5c2d944 |
+| function, bit-exact against the model | every beat of eleven cases | 14 of 14 bench items pass | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
 | mutants caught | 85% / 70% | 29 of 30 / 19 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.4% | same |
-| blind acquisition (requirement 1) | lock from every offset | **19 of 320** model runs (5.9%) | `make signoff` (own scripts), release run |
-| cells | ceiling 200,000 | 96,778 synthesized, 90,999 logic cells in the final netlist | `make signoff`, release run, 5c2d944 |
-| starting utilization | 47% | 46.68% (51.14% final) | `scripts/clock_report.tcl` in `make signoff`, release run |
-| setup, func, slow / typical / fast | 0 | +0.008 / +1.262 / +1.633 ns | `make signoff`, release run, 5c2d944 |
+| blind acquisition (requirement 1) | lock from every offset | **19 of 320** model runs (5.9%) | `make signoff` (own scripts), clean run of v1.0 and release run |
+| cells | ceiling 200,000 | 96,778 synthesized, 90,999 logic cells in the final netlist | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
+| starting utilization | 47% | 46.68% (51.14% final) | `scripts/clock_report.tcl` in `make signoff`, clean run of v1.0 and release run |
+| setup, func, slow / typical / fast | 0 | +0.008 / +1.262 / +1.633 ns | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
 | setup, shift, slow / typical / fast | 0 | +16.338 / +17.717 / +18.483 ns | same |
 | hold, func and shift, slow / typical / fast | 0 | +0.203 / +0.108 / +0.028 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
@@ -72,10 +74,10 @@ trial (68b3182), third pass (544ea92; `runs/third_pass.rst`), release run
 | clock tree | port registers within 0.5 ns, clock slew 150 ps | port skew 0.237 ns, slew 86 ps, mean insertion 2.008 ns (slow) | same |
 | power |  | 106.4 mW on the workload (typical corner) | same |
 | final netlist against the RTL | proved or matched | pass (7 of 21,007 compare points on random cycles) | same |
-| network wiring ratio (requirement 6) | at most 1.3 on every net | **1,314 of 26,161** nets over 1.3 (worst short net 3.73); of the 1,997 nets of 100 um or more, 15 over, worst 4.36 | `make signoff` (own scripts), release run |
+| network wiring ratio (requirement 6) | at most 1.3 on every net | **1,314 of 26,161** nets over 1.3 (worst short net 3.73); of the 1,997 nets of 100 um or more, 15 over, worst 4.36 | `make signoff` (own scripts), clean run of v1.0 and release run |
 | scan shift, four-state reset | pass | pass (8 chains of 808 flops), pass (4,000 cycles) | same |
-| hand-off views against each other and sign-off | agree | outline, pins, supply, cells pass; Liberty: fast corner pass, slow corner **miss** (3 of 151 arcs 21 ps from flat timing, tolerance 20 ps) | `make handoff-check` in `make signoff`, release run |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `make signoff`, release run, 5c2d944 |
+| hand-off views against each other and sign-off | agree | outline, pins, supply, cells pass; Liberty: fast corner pass, slow corner **miss** (3 of 151 arcs 21 ps from flat timing, tolerance 20 ps) | `make handoff-check` in `make signoff`, clean run of v1.0 and release run |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
 
 Open misses stand in `signoff/pending`.
 
@@ -101,7 +103,15 @@ release run (`runs/release.rst`):
   by 1 ps.
 
 Between 5c2d944 and the tagged commit only `runs/`, `doc/`, this README and
-`signoff/pending` changed, so the tag builds the released design. What is open
+`signoff/pending` changed, so the tag builds the released design; one
+uninterrupted `make signoff` from a clean clone of the tag gave SIGNOFF PASS
+with the figures above.
+
+After the tag: the hand-off LEF gives each signal pin its antenna gate and
+diffusion areas, and the hand-off check compares them with the database
+(`runs/handoff.rst`; run by hand on the release database, not yet inside a
+whole `make signoff`); `make antenna-strict` runs a stricter copy of the kit's
+antenna deck, with 0 markers on the release GDS (`runs/antenna.rst`). What is open
 is listed below; the integration notes say what each open item
 means for the chip.
 
@@ -129,9 +139,11 @@ means for the chip.
   RSZ-0074 and ran again without rebuffering (sizing only), and the fix stage
   first stopped with EST-0104; both are handled by the flow now and recorded.
   Setup closed with 8 ps to spare, so a small change upstream can reopen it.
-- The release run was not one uninterrupted `make signoff`: it ran in three
-  parts from three commits in one checkout (`runs/release.rst`). One run from
-  a clean clone of the release commit has not been made.
+- Detailed routing inside the ECO rounds does not repeat bit for bit at 12
+  threads: the clean run of `v1.0` and the three-part run made the same
+  repairs but different wires, with equal sign-off figures.
+- `signoff run --release` ran on the three-part run's build (30 passed), not
+  again on the clean run's build.
 - `.ci/run` (`make ci`) from a clean clone of 5c2d944 with an empty HOME
   passed in 938 s (15.6 min), through global placement.
 - The carrier loop gains are not tuned, because the loop closes through the
@@ -157,6 +169,7 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDCs and the pin order under `build/flow/handoff` |
 | `make handoff-check` | the hand-off views read against each other, the final database and the sign-off run's timing |
+| `make antenna-strict` | the final GDS under a stricter copy of the kit's antenna deck (no gate counts a diode; about 26 min) |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
 | `make acquisition` | the model's blind acquisition over every timing offset of an index cycle |
 | `make slack-place`, `make slack-grt` | setup slack of the worst 100 endpoints on placement or global-route parasitics |
