@@ -360,3 +360,23 @@ run did not reach the figure.
      - 0 (deck)
      - 1,337,177
      - ``release.rst``, ``signoff.rst``, ``handoff.rst``
+   * - clean run of ``v1.0`` (4a24861): one uninterrupted ``make signoff`` from an empty build folder, 3 h 15 min 34 s
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.008 (sign-off)
+     - 0.0
+     - +0.028
+     - 0
+     - 0 (deck)
+     - 1,337,177
+     - ``release.rst``
+   * - stricter antenna deck on the release GDS (5c2d944), by hand
+     - 3
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0 antenna markers
+     - -
+     - ``antenna.rst``
