@@ -36,8 +36,12 @@ FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 include flow/eco.mk
 include flow/eco_fix.mk
 include flow/threads.mk
+include eco/eco.mk
 
-.PHONY: synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
+# The shipped design: release 1.1, the metal-only ECO on the release 1.0 database
+SHIP = $(METAL)
+
+.PHONY: checksums signoff-start synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
@@ -137,6 +141,14 @@ final: fix
 		--command '$(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
 			&& $(ORFS) FLOW_VARIANT=fix do-finish && $(ORFS) FLOW_VARIANT=fix do-gds'
 
+# Checksums of each stage's outputs in this build, in flow order (recorded by flow/stage.py)
+CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix final metal
+checksums:
+	@for stage in $(CHECKSUM_STAGES); do \
+		test -s $(FLOW_BUILD)/stamps/$$stage.outputs || { echo "no output checksums of stage $$stage" >&2; exit 1; }; \
+		sed "s/^/$$stage  /" $(FLOW_BUILD)/stamps/$$stage.outputs; \
+	done
+
 # Placed timing, slow and fast corners
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing > $(FLOW_BUILD)/place_timing.log 2>&1
@@ -160,9 +172,9 @@ slack-grt: grt
 	$(SLACK_RUN) RUN_LOG_NAME_STEM=5_1_slack SLACK_ODB=5_1_grt.odb SLACK_SDC=5_1_grt.sdc SLACK_TREE=1 \
 		SLACK_PARASITICS=global_route SLACK_TABLE=$(abspath $(FLOW_BUILD))/slack_grt.txt
 
-# Routed layout picture for the run records
-picture: final
-	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL)/6_final.gds runs/routed_layout.png 900 \
+# Routed layout picture of the shipped database for the run records
+picture: metal
+	$(PYTHON_EXE) scripts/gds_picture.py $(SHIP)/6_final.gds runs/routed_layout.png 900 \
 		$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 # Placed design against the floorplan and scan targets
@@ -202,14 +214,16 @@ ci:
 include flow/handoff.mk
 
 # Sign-off
-# The command judges the final database. The project's own scripts cover scan shift, the
-# four-state reset, the network wiring ratio and the clock tree figures, and the hand-off
-# check reads the views against the database and the command's timing. Every script runs
-# even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OUT = build/signoff/cpm_sync
+# The shipped design is release 1.1, the metal-only ECO (eco/eco.mk) on the release 1.0
+# database. The command judges it under signoff/cpm_sync_eco.toml. The project's own scripts
+# cover scan shift, the four-state reset, the network wiring ratio and the clock tree figures,
+# and the hand-off check reads the views against the database and the command's timing. Every
+# script runs even when an earlier one fails, and the target fails if any did.
+SHIP_CONFIG = signoff/cpm_sync_eco.toml
+SHIP_OUT = build/signoff/cpm_sync_eco
 OWN_OUT = build/signoff/own
 
-signoff: final handoff
+signoff: metal handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
@@ -220,18 +234,25 @@ signoff: final handoff
 SIGNOFF_THREADS ?= 8
 signoff-command:
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) > build/signoff/cpm_sync.log 2>&1; status=$$?; \
-		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' build/signoff/cpm_sync.log; exit $$status
+	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SHIP_OUT) > $(SHIP_OUT).log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' $(SHIP_OUT).log; exit $$status
 
-signoff-scripts:
+# Release 1.0's database under its own configuration; not part of make signoff
+START_OUT = build/signoff/cpm_sync
+signoff-start: final
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(START_OUT) > $(START_OUT).log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' $(START_OUT).log; exit $$status
+
+signoff-scripts: metal-links
 	mkdir -p $(OWN_OUT)
 	status=0; \
-	scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
+	scripts/scan_shift.sh $(SHIP)/6_final.odb $(SHIP)/scan_chains.txt || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
-	scripts/wiring_ratio.sh $(FINAL)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
+	scripts/wiring_ratio.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
 	$(MAKE) --no-print-directory acquisition || status=1; \
 	for corner in slow fast; do \
-		CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SDC=$(FINAL)/6_final.sdc CLOCK_CORNER=$$corner \
+		CLOCK_ODB=$(SHIP)/6_final.odb CLOCK_SDC=$(SHIP)/6_final.sdc CLOCK_CORNER=$$corner \
 		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \
 			openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(OWN_OUT)/clock_$$corner.log 2>&1 || status=1; \
 		tail -n 25 $(OWN_OUT)/clock_$$corner.log; \
@@ -242,7 +263,7 @@ signoff-scripts:
 # Stricter antenna check of the final GDS (scripts/antenna_strict.sh): no gate counts a diode.
 # Not part of make signoff (about 26 min); run by hand, results in runs/antenna.rst.
 antenna-strict:
-	scripts/antenna_strict.sh $(FINAL)/6_final.gds cpm_sync build/antenna
+	scripts/antenna_strict.sh $(SHIP)/6_final.gds cpm_sync build/antenna
 
 # The check must report a 20 x 20 um Metal2 plate on one inverter's input
 antenna-strict-fails:
@@ -255,9 +276,9 @@ antenna-strict-fails:
 
 signoff-faults:
 	mkdir -p $(OWN_OUT)
-	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
-	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
-	tests/faults/wiring_faults.sh $(FINAL)/6_final.odb $(OWN_OUT)/wiring_faults
+	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(SHIP)/6_final.odb $(SHIP)/scan_chains.txt
+	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(SHIP)/6_final.odb $(SHIP)/scan_chains.txt
+	tests/faults/wiring_faults.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_faults
 	rm -rf build/xcheck-bad/rtl && mkdir -p build/xcheck-bad/rtl && cp rtl/*.sv build/xcheck-bad/rtl/
 	sed -i -f tests/faults/xcheck_lost_reset.sed build/xcheck-bad/rtl/cpm_tx_port.sv
 	! cmp -s rtl/cpm_tx_port.sv build/xcheck-bad/rtl/cpm_tx_port.sv

@@ -2,8 +2,8 @@
 
 # HANDOFF_ODB may point at 3_place.odb while the flow is under way. Every view but the GDS and
 # the SPEF can then be built, with placement parasitics in the timing models.
-HANDOFF_ODB ?= $(FINAL)/6_final.odb
-HANDOFF_GDS ?= $(FINAL)/6_final.gds
+HANDOFF_ODB ?= $(SHIP)/6_final.odb
+HANDOFF_GDS ?= $(SHIP)/6_final.gds
 HANDOFF_THREADS ?= 4
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs
@@ -95,7 +95,7 @@ $(HANDOFF_DIR)/cpm_sync_pins.txt: $(HANDOFF_ODB) scripts/pin_order.tcl | $(HANDO
 
 # The views read against each other, the final database and the sign-off run's timing
 # (scripts/handoff_check.py). Needs a whole sign-off run on the same database.
-HANDOFF_CHECK_SIGNOFF ?= build/signoff/cpm_sync
+HANDOFF_CHECK_SIGNOFF ?= build/signoff/cpm_sync_eco
 HANDOFF_CHECK_DIR = $(FLOW_BUILD)/handoff_check
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_CHECK_LIBS = --slow-libs "$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(abspath $(SRAM_LIBS)))" \

@@ -8,6 +8,14 @@ import subprocess
 import sys
 
 
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stage")
@@ -52,6 +60,11 @@ def main():
     missing = [path for path in args.outputs if not os.path.exists(path)]
     if missing:
         sys.exit(f"stage {args.stage}: no {' '.join(missing)}")
+
+    # Output checksums, so that a later build can be compared with this one
+    with open(os.path.join(stamps, args.stage + ".outputs"), "w") as out:
+        for path in args.outputs:
+            out.write(f"{file_digest(path)}  {os.path.relpath(path, args.build)}\n")
     with open(stamp, "w") as out:
         out.write(key + "\n")
 

@@ -1,0 +1,35 @@
+# Release 1.1: metal-only ECO on the released database
+#
+# The start is the final database of the release 1.0 flow (make final). The ECO moves scan
+# inputs so that no scan link crosses a macro (eco/scan_links.tcl, eco/restitch.py) and routes
+# the touched nets again (eco/restitch.tcl). No cell is added, removed, resized or moved.
+
+METAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/metal
+METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/metal
+METAL_INPUTS = eco/eco.mk eco/scan_links.tcl eco/restitch.py eco/restitch.tcl flow/threads.mk
+SCAN_LINKS = SCAN_FLOP=sg13g2_sdfrbpq_1 SCAN_CHAINS=8 openroad -exit -no_splash -threads 1 eco/scan_links.tcl
+
+.PHONY: metal metal-links
+
+metal: final
+	$(STAGE) metal --after final --inputs $(METAL_INPUTS) --outputs $(METAL)/6_final.odb $(METAL)/6_final.gds \
+		--command 'rm -rf $(METAL) $(METAL_LOGS) && mkdir -p $(METAL) $(METAL_LOGS) \
+			&& cp $(FINAL)/6_final.odb $(METAL)/5_0_start.odb && cp $(FINAL)/6_final.sdc $(METAL)/5_0_start.sdc \
+			&& SCAN_LINKS_ODB=$(METAL)/5_0_start.odb SCAN_LINKS_FILE=$(METAL)/scan_links_start.txt \
+				$(SCAN_LINKS) > $(METAL_LOGS)/5_0_scan_links.log 2>&1 \
+			&& python3 eco/restitch.py $(METAL)/scan_links_start.txt $(METAL)/eco_plan.txt $(METAL)/scan_chains.txt \
+				| tee $(METAL_LOGS)/5_0_restitch.log \
+			&& $(ORFS) FLOW_VARIANT=metal NUM_CORES=$(ROUTE_THREADS) ECO_PLAN=$(abspath $(METAL))/eco_plan.txt \
+				run RUN_SCRIPT=$(CURDIR)/eco/restitch.tcl RUN_LOG_NAME_STEM=5_5_eco_scan \
+			&& test -s $(METAL)/5_route.odb && test -s $(METAL)/5_route.sdc \
+			&& $(ORFS) FLOW_VARIANT=metal do-finish && $(ORFS) FLOW_VARIANT=metal do-gds'
+
+# Scan links of the ECO's result, and the plan that the re-stitch would make from them, which
+# must be empty
+metal-links: metal
+	SCAN_LINKS_ODB=$(METAL)/6_final.odb SCAN_LINKS_FILE=$(METAL)/scan_links_final.txt \
+		$(SCAN_LINKS) > $(METAL_LOGS)/6_scan_links.log 2>&1
+	python3 eco/restitch.py $(METAL)/scan_links_final.txt $(METAL)/eco_plan_final.txt $(METAL)/scan_chains_final.txt \
+		| tee $(METAL_LOGS)/6_restitch.log
+	cmp $(METAL)/scan_chains.txt $(METAL)/scan_chains_final.txt
+	test $$(grep -vc '^#' $(METAL)/eco_plan_final.txt) -eq 0
