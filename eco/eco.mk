@@ -7,7 +7,7 @@
 METAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/metal
 METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/metal
 METAL_INPUTS = eco/eco.mk eco/scan_links.tcl eco/restitch.py eco/restitch.tcl flow/threads.mk
-SCAN_LINKS = SCAN_FLOP=sg13g2_sdfrbpq_1 SCAN_CHAINS=8 openroad -exit -no_splash -threads 1 eco/scan_links.tcl
+SCAN_LINKS = SCAN_CHAINS=8 openroad -exit -no_splash -threads 1 eco/scan_links.tcl
 
 .PHONY: metal metal-links
 

@@ -35,7 +35,7 @@ while {[gets $plan line] >= 0} {
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$kind eq "flop"} {
         set driver [$block findInst $source]
-        if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::env(SCAN_FLOP)} {
+        if {$driver eq "NULL" || [[$driver getMaster] findMTerm SCD] eq "NULL"} {
             error "ECO plan: $source is no scan flop"
         }
         set net [[$driver findITerm Q] getNet]

@@ -26,6 +26,11 @@ proc driver_of {net} {
     return NULL
 }
 
+# Scan flops of every drive strength, since repair resizes some
+proc is_scan_flop {inst} {
+    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
 # Buffers and delay cells pass the scan data on unchanged
 proc is_repeater {inst} {
     return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
@@ -43,7 +48,7 @@ proc source_of {net} {
             return [list none [$net getName] $repeaters]
         }
         set inst [$driver getInst]
-        if {[[$inst getMaster] getName] eq $::env(SCAN_FLOP)} {
+        if {[is_scan_flop $inst]} {
             return [list flop [$inst getName] $repeaters]
         }
         if {![is_repeater $inst]} {
@@ -70,7 +75,7 @@ foreach inst [$block getInsts] {
 set predecessor [dict create]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP)} {
+    if {![is_scan_flop $inst]} {
         continue
     }
     set scd [$inst findITerm SCD]
