@@ -287,3 +287,24 @@ acquisition-faults:
 	! python3 model/acquisition.py --offsets 0,4 --carriers 0 --expect-shift 4 >> $(ACQUISITION_OUT)/faults.log 2>&1
 	grep -E '^(PASS|FAIL)' $(ACQUISITION_OUT)/faults.log
 	test $$(grep -c '^FAIL acquisition: 0 of 2 runs' $(ACQUISITION_OUT)/faults.log) -eq 2
+
+# Causes of the nets over the wiring ratio limit (scripts/wiring_causes.sh), by default on the
+# release database with the guides of the base global route. Nets that repair made after that
+# global route have no guides there.
+CAUSES_ODB ?= $(FINAL)/6_final.odb
+CAUSES_GUIDES ?= $(RESULTS)/route.guide
+CAUSES_OUT ?= build/wiring_causes
+
+.PHONY: wiring-causes wiring-causes-faults
+
+# The ratio fails whenever a net is over the limit, so its table is kept if it was written. A
+# table with a net the ratio could not measure fails the causes in turn.
+$(CAUSES_OUT)/wiring_ratio.txt: $(CAUSES_ODB)
+	mkdir -p $(CAUSES_OUT)
+	scripts/wiring_ratio.sh $(CAUSES_ODB) $@ || test -s $@
+
+wiring-causes: $(CAUSES_OUT)/wiring_ratio.txt
+	scripts/wiring_causes.sh $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/wiring_causes.txt
+
+wiring-causes-faults: $(CAUSES_OUT)/wiring_ratio.txt
+	tests/faults/causes_faults.sh $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/faults
