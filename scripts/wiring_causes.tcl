@@ -27,10 +27,9 @@ set guide_path [setting CAUSES_GUIDES -]
 set map_path [setting CAUSES_MAP $::env(CAUSES_ROUTED)]
 set limit [setting CAUSES_LIMIT 1.3]
 set short_um [setting CAUSES_SHORT 5.0]
-set margin_um [setting CAUSES_MARGIN 2.0]
-foreach value [list $limit $short_um $margin_um] {
-    if {![string is double -strict $value] || $value < 0} {
-        stop "'$value' is not a number of zero or more"
+foreach value [list $limit $short_um] {
+    if {![string is double -strict $value] || $value <= 0} {
+        stop "'$value' is not a positive number"
     }
 }
 
@@ -52,11 +51,22 @@ proc load_block {path} {
 set block [load_block $::env(CAUSES_ROUTED)]
 set tech [[$block getDataBase] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round($margin_um * $dbu)}]
+
+# A wire counts as leaving the pins' box when it gets further from it than one row height. Within
+# a row the router picks any of the row's tracks, which puts the wire of two pins in one row up to
+# half a row off their centres.
+set margin [[[lindex [$block getRows] 0] getSite] getHeight]
+if {[info exists ::env(CAUSES_MARGIN)] && $::env(CAUSES_MARGIN) ne ""} {
+    if {![string is double -strict $::env(CAUSES_MARGIN)] || $::env(CAUSES_MARGIN) < 0} {
+        stop "'$::env(CAUSES_MARGIN)' is not a margin in um"
+    }
+    set margin [expr {round($::env(CAUSES_MARGIN) * $dbu)}]
+}
 
 # Ratio table
-# Every row must read, and the count over the limit must agree with the summary in the ratio log,
-# so that a table cut short is not taken for a design with fewer nets over.
+# The table rounds the ratio to three places, so a row at the limit is taken and measured again
+# from the database. Every row must read, and the count over the limit must agree with the summary
+# in the ratio log, so that a table cut short is not taken for a design with fewer nets over.
 if {[catch {open $::env(CAUSES_RATIOS)} channel]} {
     stop "cannot read $::env(CAUSES_RATIOS)"
 }
@@ -65,7 +75,7 @@ close $channel
 if {![regexp {^net\s+network\s+pins\s+steiner_um\s+routed_um\s+ratio\s+note} [lindex $lines 0]]} {
     stop "$::env(CAUSES_RATIOS) has no ratio table header"
 }
-set over {}
+set candidates {}
 set number {^[0-9]+(\.[0-9]+)?$}
 set line_number 1
 foreach line [lrange $lines 1 end] {
@@ -77,8 +87,8 @@ foreach line [lrange $lines 1 end] {
         || ![regexp $number $steiner] || ![regexp $number $routed] || ![regexp $number $ratio]} {
         stop "line $line_number of the ratio table does not read: $line"
     }
-    if {$ratio > $limit} {
-        lappend over [list $name $kind $pins $steiner $routed $ratio]
+    if {$ratio >= $limit - 0.0005} {
+        lappend candidates [list $name $kind $pins $steiner $routed $ratio]
     }
 }
 set ratio_log $::env(CAUSES_RATIOS).log
@@ -90,13 +100,10 @@ close $channel
 if {![regexp -line "^nets over $limit: (\[0-9\]+)$" $log_text -> logged]} {
     stop "the ratio log $ratio_log has no count of nets over $limit"
 }
-if {$logged != [llength $over]} {
-    stop "the table holds [llength $over] nets over $limit, its log $logged"
-}
 
 # Macros and routing blockages
 # A pin of an SRAM sits just inside its outline, so each outline is shrunk by the margin before a
-# tree or a bounding box is said to meet it.
+# tree or a box is said to meet it.
 set obstacles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -105,33 +112,38 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
     }
 }
-set blockage_count 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getType] ne "ROUTING"} {
-        continue
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend obstacles [list "blockage on [$layer getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    incr blockage_count
-    lappend obstacles [list "blockage_[[$box getTechLayer] getName]_$blockage_count" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc overlaps {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+proc segment_meets {segment box} {
+    lassign $segment x0 y0 x1 y1
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 == $x1 && $y0 == $y1} {
+        return 0
+    }
+    expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0
+          || ($x0 == $x1 && $x0 > $bx0 && $x0 < $bx1 && $y0 < $by1 && $y1 > $by0)
+          || ($y0 == $y1 && $y0 > $by0 && $y0 < $by1 && $x0 < $bx1 && $x1 > $bx0)}
 }
 
 proc obstacle_on_box {box} {
+    lassign $box x0 y0 x1 y1
     foreach obstacle $::obstacles {
-        if {[overlaps $box [lrange $obstacle 1 4]]} {
-            return [lindex $obstacle 0]
+        lassign $obstacle name bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            return $name
         }
     }
     return ""
 }
 
-# An edge between two tree nodes that differ in x and y may be drawn as either L, so it meets an
-# obstacle only when both L shapes do.
+# A tree edge between nodes that differ in x and in y may be drawn as either L, so it meets an
+# obstacle only when both L shapes do
 proc obstacle_on_edge {x0 y0 x1 y1} {
     set corners [list [list $x1 $y0] [list $x0 $y1]]
     if {$x0 == $x1 || $y0 == $y1} {
@@ -156,18 +168,7 @@ proc obstacle_on_edge {x0 y0 x1 y1} {
     return ""
 }
 
-proc segment_meets {segment box} {
-    lassign $segment x0 y0 x1 y1
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 == $x1 && $y0 == $y1} {
-        return 0
-    }
-    expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0
-          || ($x0 == $x1 && $x0 > $bx0 && $x0 < $bx1 && $y0 < $by1 && $y1 > $by0)
-          || ($y0 == $y1 && $y0 > $by0 && $y0 < $by1 && $x0 < $bx1 && $x1 > $bx0)}
-}
-
-# Pins and Steiner tree, as scripts/wiring_ratio.tcl takes them
+# Pins and Steiner tree, taken as scripts/wiring_ratio.tcl takes them
 proc pin_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
@@ -218,8 +219,8 @@ proc steiner_tree {points} {
     set edges {}
     dict for {index node} $nodes {
         lassign $node x y neighbor
-        lassign [dict get $nodes $neighbor] nx ny
         if {$neighbor != $index} {
+            lassign [dict get $nodes $neighbor] nx ny
             lappend edges [list $x $y $nx $ny]
         }
     }
@@ -258,30 +259,38 @@ proc wire_segments {wire} {
     return [list $segments $vias]
 }
 
-# Length of an axis-parallel segment inside a box
-proc length_inside {x0 y0 x1 y1 box} {
+# Length that pulling each segment's ends into the box would save, the going out and coming back
+proc length_outside {segments box} {
     lassign $box bx0 by0 bx1 by1
-    if {$y0 == $y1} {
-        if {$y0 < $by0 || $y0 > $by1} {
-            return 0
-        }
-        return [expr {max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+    set saved 0
+    foreach segment $segments {
+        lassign $segment layer x0 y0 x1 y1
+        set cx0 [expr {min(max($x0, $bx0), $bx1)}]
+        set cy0 [expr {min(max($y0, $by0), $by1)}]
+        set cx1 [expr {min(max($x1, $bx0), $bx1)}]
+        set cy1 [expr {min(max($y1, $by0), $by1)}]
+        incr saved [expr {abs($x1 - $x0) + abs($y1 - $y0) - abs($cx1 - $cx0) - abs($cy1 - $cy0)}]
     }
-    if {$x0 < $bx0 || $x0 > $bx1} {
-        return 0
-    }
-    return [expr {max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    return $saved
 }
 
-proc distance_out {x y box} {
+proc reach_out {segments box} {
     lassign $box bx0 by0 bx1 by1
-    expr {max(0, $bx0 - $x, $x - $bx1) + max(0, $by0 - $y, $y - $by1)}
+    set reach 0
+    foreach segment $segments {
+        lassign $segment layer x0 y0 x1 y1
+        foreach {x y} [list $x0 $y0 $x1 $y1] {
+            set reach [expr {max($reach, max(0, $bx0 - $x, $x - $bx1) + max(0, $by0 - $y, $y - $by1))}]
+        }
+    }
+    return $reach
 }
 
 # Congestion map
 # The global router keeps its capacity and usage per GCell and layer in the database's GCell grid.
-# A database from detailed routing or an ECO carries the map of its last global route, which may
-# be an older one, so the run names the database it reads the map from.
+# A database from detailed routing or an ECO carries the map of its last global route, so the run
+# names the database the map was read from. The usage includes the blockages and the layer
+# adjustments of flow/fastroute.tcl: a GCell over an SRAM is full with no net in it.
 if {$map_path eq $::env(CAUSES_ROUTED)} {
     set map_block $block
 } else {
@@ -294,56 +303,78 @@ if {$grid eq "NULL"} {
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+
 set map_layers {}
 foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set capacity 0.0
+    for {set ix 0} {$ix < [llength $grid_x]} {incr ix} {
+        for {set iy 0} {$iy < [llength $grid_y]} {incr iy} {
+            set capacity [expr {$capacity + [$grid getCapacity $layer $ix $iy]}]
+        }
+    }
+    if {$capacity > 0} {
         lappend map_layers $layer
     }
 }
+if {[llength $map_layers] == 0} {
+    stop "the GCell grid of $map_path holds no capacity"
+}
 
-# A GCell counts as full when the layers of one direction have no track left between them. The
-# router's usage includes the blockages and the layer adjustments of flow/fastroute.tcl, so a GCell
-# over an SRAM is full with no net in it.
-proc gcell_load {ix iy} {
-    if {[info exists ::gcell_load($ix,$iy)]} {
-        return $::gcell_load($ix,$iy)
+# Capacity and usage of each layer in a GCell, and whether one direction has no track left
+proc gcell_load {cell} {
+    if {[info exists ::gcell_load($cell)]} {
+        return $::gcell_load($cell)
     }
-    set usage 0.0
-    set capacity 0.0
+    lassign $cell ix iy
+    set layers {}
     set room(HORIZONTAL) 0.0
     set room(VERTICAL) 0.0
     foreach layer $::map_layers {
-        set layer_capacity [$::grid getCapacity $layer $ix $iy]
-        set layer_usage [$::grid getUsage $layer $ix $iy]
-        if {$layer_capacity <= 0} {
-            continue
-        }
-        set usage [expr {$usage + $layer_usage}]
-        set capacity [expr {$capacity + $layer_capacity}]
+        set capacity [$::grid getCapacity $layer $ix $iy]
+        set usage [$::grid getUsage $layer $ix $iy]
+        lappend layers [list $capacity $usage]
         set direction [$layer getDirection]
-        set room($direction) [expr {$room($direction) + max(0.0, $layer_capacity - $layer_usage)}]
+        set room($direction) [expr {$room($direction) + max(0.0, $capacity - $usage)}]
     }
-    set full [expr {$capacity > 0 && ($room(HORIZONTAL) < 1 || $room(VERTICAL) < 1)}]
-    set ::gcell_load($ix,$iy) [list $usage $capacity $full]
-    return $::gcell_load($ix,$iy)
+    set full [expr {$room(HORIZONTAL) < 1 || $room(VERTICAL) < 1}]
+    set ::gcell_load($cell) [list $layers $full]
+    return $::gcell_load($cell)
 }
 
-# Usage over capacity, and the share of GCells with a layer at capacity, over a set of GCells
+# Usage over capacity, and the share of GCells at capacity, per layer over a set of GCells; then
+# the share of GCells with no track left in one direction
 proc map_figures {cells} {
     if {[llength $cells] == 0} {
-        return [list - -]
+        return {}
     }
-    set usage 0.0
-    set capacity 0.0
+    set count [llength $::map_layers]
+    set capacity [lrepeat $count 0.0]
+    set usage [lrepeat $count 0.0]
+    set at_capacity [lrepeat $count 0]
     set full 0
     foreach cell $cells {
-        lassign [gcell_load {*}$cell] cell_usage cell_capacity cell_full
-        set usage [expr {$usage + $cell_usage}]
-        set capacity [expr {$capacity + $cell_capacity}]
+        lassign [gcell_load $cell] layers cell_full
         incr full $cell_full
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $layers $index] layer_capacity layer_usage
+            lset capacity $index [expr {[lindex $capacity $index] + $layer_capacity}]
+            lset usage $index [expr {[lindex $usage $index] + $layer_usage}]
+            if {$layer_usage >= $layer_capacity} {
+                lset at_capacity $index [expr {[lindex $at_capacity $index] + 1}]
+            }
+        }
     }
-    set use [expr {$capacity > 0 ? $usage / $capacity : 1.0}]
-    return [list [format %.2f $use] [format %.2f [expr {$full / double([llength $cells])}]]]
+    set figures {}
+    for {set index 0} {$index < $count} {incr index} {
+        set total [lindex $capacity $index]
+        lappend figures [expr {$total > 0 ? [lindex $usage $index] / $total : 1.0}] \
+            [expr {[lindex $at_capacity $index] / double([llength $cells])}]
+    }
+    lappend figures [expr {$full / double([llength $cells])}]
+    return $figures
 }
 
 proc gcell_index {coordinate lines} {
@@ -362,36 +393,12 @@ proc box_cells {box} {
     return $cells
 }
 
-set chip_usage 0.0
-set chip_capacity 0.0
-set chip_full 0
-foreach layer $map_layers {
-    set layer_usage([$layer getName]) 0.0
-    set layer_capacity([$layer getName]) 0.0
-}
-for {set ix 0} {$ix < [llength $grid_x]} {incr ix} {
-    for {set iy 0} {$iy < [llength $grid_y]} {incr iy} {
-        lassign [gcell_load $ix $iy] usage capacity full
-        set chip_usage [expr {$chip_usage + $usage}]
-        set chip_capacity [expr {$chip_capacity + $capacity}]
-        incr chip_full $full
-        foreach layer $map_layers {
-            set name [$layer getName]
-            set layer_usage($name) [expr {$layer_usage($name) + [$grid getUsage $layer $ix $iy]}]
-            set layer_capacity($name) [expr {$layer_capacity($name) + [$grid getCapacity $layer $ix $iy]}]
-        }
-    }
-}
-if {$chip_capacity <= 0} {
-    stop "the GCell grid of $map_path holds no capacity"
-}
-
-# Global-route guides of the nets over the limit
-# Each guide counts from the centre of its first GCell to the centre of its last, the length that
-# the global router reports. Nets that repair made after global routing have none.
+# Global-route guides of the candidate nets
+# Each guide counts from the centre of its first GCell to the centre of its last, as the global
+# router measures it. Nets that repair made after global routing have none.
 array set guides {}
 if {$guide_path ne "-"} {
-    foreach row $over {
+    foreach row $candidates {
         set wanted([lindex $row 0]) 1
     }
     if {[catch {open $guide_path} channel]} {
@@ -437,10 +444,10 @@ if {$guide_path ne "-"} {
 }
 
 proc guide_segments {rects} {
+    set half [expr {$::gcell / 2}]
     set segments {}
     foreach rect $rects {
         lassign $rect x0 y0 x1 y1 layer
-        set half [expr {$::gcell / 2}]
         if {$x1 - $x0 >= $y1 - $y0} {
             set y [expr {($y0 + $y1) / 2}]
             lappend segments [list $layer [expr {$x0 + $half}] $y [expr {$x1 - $half}] $y]
@@ -452,89 +459,123 @@ proc guide_segments {rects} {
     return $segments
 }
 
+proc segments_length {segments} {
+    set length 0
+    foreach segment $segments {
+        lassign $segment layer x0 y0 x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
 # Nets over the limit
+set classes {pin_access macro congestion other}
+array set guide_count {used 0 stale 0 none 0}
 set results {}
 set faults {}
-foreach row $over {
+foreach class $classes {
+    set class_box($class) {}
+    set class_path($class) {}
+}
+foreach row $candidates {
     lassign $row name kind pins steiner_um routed_um ratio
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         lappend faults "$name is missing in the database"
         continue
     }
-    if {[catch {steiner_tree [pin_points $net]} tree]} {
+    if {[catch {pin_points $net} points]} {
+        lappend faults "$name: $points"
+        continue
+    }
+    if {[catch {steiner_tree $points} tree]} {
         lappend faults "$name: $tree"
         continue
     }
-    set points [pin_points $net]
     lassign $tree steiner edges
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        lappend faults "$name has no routing"
-        continue
+    set segments {}
+    if {$wire ne "NULL"} {
+        lassign [wire_segments $wire] segments vias
     }
-    lassign [wire_segments $wire] segments vias
     if {[llength $segments] == 0} {
         lappend faults "$name has no routing"
         continue
     }
+    set length [segments_length $segments]
 
-    # Pins' bounding box and the GCells it covers
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    set cells [box_cells $box]
-    set snapped [list [expr {[lindex $cells 0 0] * $gcell}] [expr {[lindex $cells 0 1] * $gcell}] \
-        [expr {([lindex $cells end 0] + 1) * $gcell}] [expr {([lindex $cells end 1] + 1) * $gcell}]]
-
-    # Routed wire against the box
-    set length 0
-    set outside 0
-    set reach 0
-    set wrong_way 0
-    array unset path_cells
-    foreach segment $segments {
-        lassign $segment layer x0 y0 x1 y1
-        set segment_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        incr length $segment_length
-        set segment_outside [expr {$segment_length - [length_inside $x0 $y0 $x1 $y1 $box]}]
-        incr outside $segment_outside
-        set reach [expr {max($reach, [distance_out $x0 $y0 $box], [distance_out $x1 $y1 $box])}]
-        set horizontal [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
-        if {($horizontal && $x0 == $x1) || (!$horizontal && $y0 == $y1)} {
-            incr wrong_way $segment_length
-        }
-        if {$segment_outside > 0} {
-            foreach cell [box_cells [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]] {
-                if {[lsearch -exact $cells $cell] < 0} {
-                    set path_cells($cell) 1
-                }
-            }
-        }
-    }
-
-    # Both lengths must be the ones in the table, or the table belongs to another database
+    # Both lengths must be the table's, or the table belongs to another database
     if {abs($steiner / double($dbu) - $steiner_um) > 0.006 || abs($length / double($dbu) - $routed_um) > 0.006} {
         lappend faults [format "%s: table %s and %s um, database %.2f and %.2f um" $name $steiner_um $routed_um \
             [expr {$steiner / double($dbu)}] [expr {$length / double($dbu)}]]
         continue
     }
-
-    # Guides against the GCells of the box
-    set guide_length -
-    set guide_outside -
-    if {[info exists guides($name)]} {
-        set guide_length 0
-        set guide_outside 0
-        foreach segment [guide_segments $guides($name)] {
-            lassign $segment layer x0 y0 x1 y1
-            set segment_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            incr guide_length $segment_length
-            incr guide_outside [expr {$segment_length - [length_inside $x0 $y0 $x1 $y1 $snapped]}]
-        }
+    if {$length <= $limit * $steiner} {
+        continue
     }
 
-    # Obstacles on the tree and on the box
+    # Pins' box and the GCells under it
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    set cells [box_cells $box]
+    set cell_box [list [expr {[lindex $cells 0 0] * $gcell}] [expr {[lindex $cells 0 1] * $gcell}] \
+        [expr {([lindex $cells end 0] + 1) * $gcell}] [expr {([lindex $cells end 1] + 1) * $gcell}]]
+
+    # Wire against the box
+    set outside [length_outside $segments $box]
+    set reach [reach_out $segments $box]
+    set wrong_way 0
+    array unset path
+    foreach segment $segments {
+        lassign $segment layer x0 y0 x1 y1
+        set horizontal [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
+        if {($horizontal && $x0 == $x1) || (!$horizontal && $y0 == $y1)} {
+            incr wrong_way [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        foreach cell [box_cells [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]] {
+            set path($cell) 1
+        }
+    }
+    foreach cell $cells {
+        unset -nocomplain path($cell)
+    }
+
+    # Guides against the GCells of the box
+    # A net that an ECO re-routed with other pins keeps its name and the guide of its old
+    # connection, so a guide that misses one of the pins is left out. The router may put a pin in
+    # the GCell next to its centre when the pin's shape crosses a GCell edge, hence the margin.
+    set guide_length -
+    set guide_outside -
+    set guide_state none
+    if {[info exists guides($name)]} {
+        set guide_state stale
+        foreach point $points {
+            lassign $point x y
+            set covered 0
+            foreach rect $guides($name) {
+                lassign $rect x0 y0 x1 y1
+                if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                break
+            }
+        }
+        if {$covered} {
+            set guide_state used
+        }
+    }
+    incr guide_count($guide_state)
+    if {$guide_state eq "used"} {
+        set guide [guide_segments $guides($name)]
+        set guide_length [segments_length $guide]
+        set guide_outside [length_outside $guide $cell_box]
+    }
+
+    # Class
     set tree_obstacle ""
     foreach edge $edges {
         set tree_obstacle [obstacle_on_edge {*}$edge]
@@ -543,10 +584,8 @@ foreach row $over {
         }
     }
     set box_obstacle [obstacle_on_box $box]
-
-    # Class
     set leaves [expr {$reach > $margin}]
-    set guide_leaves [expr {$guide_outside ne "-" && $guide_outside > 0}]
+    set guide_leaves [expr {$guide_outside ne "-" && $guide_outside > $gcell}]
     if {$steiner < $short_um * $dbu} {
         set class pin_access
     } elseif {$tree_obstacle ne "" || ($box_obstacle ne "" && $leaves)} {
@@ -556,25 +595,31 @@ foreach row $over {
     } else {
         set class other
     }
-    set obstacle [expr {$tree_obstacle ne "" ? $tree_obstacle : ($box_obstacle ne "" ? $box_obstacle : "-")}]
-    lassign [map_figures $cells] box_use box_full
-    lassign [map_figures [array names path_cells]] path_use path_full
+    set obstacle [lsearch -inline -not -exact [list $tree_obstacle $box_obstacle -] ""]
 
+    set box_figures [map_figures $cells]
+    set path_figures [map_figures [array names path]]
+    lappend class_box($class) {*}$cells
+    lappend class_path($class) {*}[array names path]
     set um [expr {1.0 / $dbu}]
-    lappend results [list $name $kind $pins $steiner_um $routed_um $ratio $class \
-        [expr {($length - $steiner) * $um}] [expr {$outside * $um}] [expr {$reach * $um}] \
+    lappend results [list $name $kind $pins $steiner_um $routed_um [format %.3f [expr {double($length) / $steiner}]] $class \
+        [expr {($length - $steiner) * $um}] [expr {($length - $limit * $steiner) * $um}] [expr {$outside * $um}] \
+        [expr {$reach * $um}] $leaves \
         [expr {$guide_length eq "-" ? "-" : $guide_length * $um}] [expr {$guide_outside eq "-" ? "-" : $guide_outside * $um}] \
-        $vias [expr {$wrong_way * $um}] $box_use $box_full $path_use $path_full $obstacle]
+        $guide_leaves $vias [expr {$wrong_way * $um}] [lindex $box_figures end] \
+        [expr {[llength $path_figures] ? [lindex $path_figures end] : "-"}] [string map {" " _} $obstacle]]
+}
+if {[llength $faults] == 0 && [llength $results] != $logged} {
+    stop "the table holds [llength $results] nets over $limit, its log $logged"
 }
 
 # Per-net table, by class and then by excess
-set classes {pin_access macro congestion other}
 if {[catch {open $::env(CAUSES_TABLE) w} table]} {
     stop "cannot write $::env(CAUSES_TABLE): $table"
 }
-set row_format "%-60s %-10s %5s %9s %9s %7s %-10s %9s %9s %8s %9s %9s %5s %9s %6s %6s %6s %6s %s"
-puts $table [format $row_format net network pins steiner_um routed_um ratio class excess_um outside_um reach_um \
-    guide_um guide_out_um vias wrong_um box_use box_full path_use path_full obstacle]
+set row_format "%-60s %-10s %5s %9s %9s %7s %-10s %9s %9s %10s %8s %6s %9s %12s %11s %5s %9s %8s %9s %s"
+puts $table [format $row_format net network pins steiner_um routed_um ratio class excess_um over_um outside_um reach_um leaves \
+    guide_um guide_out_um guide_leaves vias wrong_um box_full path_full obstacle]
 proc number {value} {
     expr {$value eq "-" ? "-" : [format %.2f $value]}
 }
@@ -583,11 +628,11 @@ foreach class $classes {
     set members [lsort -real -decreasing -index 7 [lsearch -all -inline -exact -index 6 $results $class]]
     dict set sorted $class $members
     foreach result $members {
-        lassign $result name kind pins steiner_um routed_um ratio class excess outside reach guide_length guide_outside \
-            vias wrong_way box_use box_full path_use path_full obstacle
+        lassign $result name kind pins steiner_um routed_um ratio class excess over outside reach leaves guide_length \
+            guide_outside guide_leaves vias wrong_way box_full path_full obstacle
         puts $table [format $row_format $name $kind $pins $steiner_um $routed_um $ratio $class [number $excess] \
-            [number $outside] [number $reach] [number $guide_length] [number $guide_outside] $vias [number $wrong_way] \
-            $box_use $box_full $path_use $path_full $obstacle]
+            [number $over] [number $outside] [number $reach] $leaves [number $guide_length] [number $guide_outside] $guide_leaves \
+            $vias [number $wrong_way] [number $box_full] [number $path_full] $obstacle]
     }
 }
 close $table
@@ -598,66 +643,83 @@ puts "ratio table: $::env(CAUSES_RATIOS)"
 puts "guides: $guide_path"
 puts "congestion map: $map_path"
 puts "table: $::env(CAUSES_TABLE)"
-puts [format "limit %s, short under %s um, margin %s um, GCell %.2f um" $limit $short_um $margin_um [expr {$gcell / double($dbu)}]]
-puts [format "macros and routing blockages: %d, GCells %d x %d, usage over capacity %.2f, GCells full in one direction %.1f%%" \
-    [llength $obstacles] [llength $grid_x] [llength $grid_y] [expr {$chip_usage / $chip_capacity}] \
-    [expr {100.0 * $chip_full / ([llength $grid_x] * [llength $grid_y])}]]
-foreach layer $map_layers {
-    set name [$layer getName]
-    if {$layer_capacity($name) > 0} {
-        puts [format "  %-9s usage over capacity %.2f" $name [expr {$layer_usage($name) / $layer_capacity($name)}]]
-    }
-}
-puts "nets over $limit: [llength $over], classified: [llength $results]"
+puts [format "limit %s, short under %s um, margin %.2f um, GCell %.2f um, macros and routing blockages %d" \
+    $limit $short_um [expr {$margin / double($dbu)}] [expr {$gcell / double($dbu)}] [llength $obstacles]]
+puts "nets over $limit: $logged in the ratio log, [llength $results] classified"
+puts "guides: $guide_count(used) nets, $guide_count(stale) missing a pin of the net (left out), $guide_count(none) without"
 puts ""
-puts [format "%-11s %5s %10s %10s %10s %10s %6s %10s %10s %7s %7s %7s" class nets excess_um outside_um inside_um \
-    wrong_um guided guide_um routed_um g_leave box_use path_use]
+puts [format "%-11s %5s %10s %9s %10s %10s %10s %6s %6s %10s %10s %10s %6s" class nets excess_um over_um outside_um \
+    inside_um wrong_um leave guided routed_um guide_um guide_out g_leave]
+set total_excess 0.0
 foreach class $classes {
-    set members [dict get $sorted $class]
-    set excess 0.0
-    set outside 0.0
-    set wrong 0.0
-    set guided 0
-    set guide_total 0.0
-    set guided_routed 0.0
-    set guide_leaves 0
-    set box_sum 0.0
-    set path_sum 0.0
-    set path_count 0
-    foreach result $members {
-        lassign $result name kind pins steiner_um routed_um ratio class net_excess net_outside reach guide_length guide_outside \
-            vias wrong_way box_use box_full path_use path_full obstacle
-        set excess [expr {$excess + $net_excess}]
-        set outside [expr {$outside + $net_outside}]
-        set wrong [expr {$wrong + $wrong_way}]
+    set count 0
+    foreach name {excess over outside wrong leave guided routed guide guide_out guide_leave} {
+        set sum($name) 0.0
+    }
+    foreach result [dict get $sorted $class] {
+        lassign $result name kind pins steiner_um routed_um ratio class excess over outside reach leaves guide_length \
+            guide_outside guide_leaves vias wrong_way
+        incr count
+        set sum(excess) [expr {$sum(excess) + $excess}]
+        set sum(over) [expr {$sum(over) + $over}]
+        set sum(outside) [expr {$sum(outside) + $outside}]
+        set sum(wrong) [expr {$sum(wrong) + $wrong_way}]
+        set sum(leave) [expr {$sum(leave) + $leaves}]
         if {$guide_length ne "-"} {
-            incr guided
-            set guide_total [expr {$guide_total + $guide_length}]
-            set guided_routed [expr {$guided_routed + $routed_um}]
-            if {$guide_outside > 0} {
-                incr guide_leaves
-            }
-        }
-        set box_sum [expr {$box_sum + $box_use}]
-        if {$path_use ne "-"} {
-            set path_sum [expr {$path_sum + $path_use}]
-            incr path_count
+            set sum(guided) [expr {$sum(guided) + 1}]
+            set sum(routed) [expr {$sum(routed) + $routed_um}]
+            set sum(guide) [expr {$sum(guide) + $guide_length}]
+            set sum(guide_out) [expr {$sum(guide_out) + $guide_outside}]
+            set sum(guide_leave) [expr {$sum(guide_leave) + $guide_leaves}]
         }
     }
-    set count [llength $members]
-    puts [format "%-11s %5d %10.1f %10.1f %10.1f %10.1f %6d %10.1f %10.1f %7d %7s %7s" $class $count $excess $outside \
-        [expr {$excess - $outside}] $wrong $guided $guide_total $guided_routed $guide_leaves \
-        [expr {$count ? [format %.2f [expr {$box_sum / $count}]] : "-"}] \
-        [expr {$path_count ? [format %.2f [expr {$path_sum / $path_count}]] : "-"}]]
+    set total_excess [expr {$total_excess + $sum(excess)}]
+    puts [format "%-11s %5d %10.1f %9.1f %10.1f %10.1f %10.1f %6d %6d %10.1f %10.1f %10.1f %6d" $class $count $sum(excess) \
+        $sum(over) $sum(outside) [expr {$sum(excess) - $sum(outside)}] $sum(wrong) [expr {int($sum(leave))}] [expr {int($sum(guided))}] \
+        $sum(routed) $sum(guide) $sum(guide_out) [expr {int($sum(guide_leave))}]]
 }
+puts [format "total excess %.1f um" $total_excess]
+
+# Congestion map under the boxes of each class and along the wires outside them
+puts ""
+set heading [format "%-18s %6s" GCells count]
+foreach layer $map_layers {
+    append heading [format " %13s" [$layer getName]]
+}
+puts "$heading   full (use and share at capacity per layer, share with a direction full)"
+set all_cells {}
+for {set ix 0} {$ix < [llength $grid_x]} {incr ix} {
+    for {set iy 0} {$iy < [llength $grid_y]} {incr iy} {
+        lappend all_cells [list $ix $iy]
+    }
+}
+proc map_line {label cells} {
+    set cells [lsort -unique $cells]
+    set line [format "%-18s %6d" $label [llength $cells]]
+    if {[llength $cells] == 0} {
+        return $line
+    }
+    set figures [map_figures $cells]
+    foreach {use share} [lrange $figures 0 end-1] {
+        append line [format "   %4.2f %5.1f%%" $use [expr {100.0 * $share}]]
+    }
+    append line [format " %5.1f%%" [expr {100.0 * [lindex $figures end]}]]
+    return $line
+}
+puts [map_line chip $all_cells]
+foreach class $classes {
+    puts [map_line "$class box" $class_box($class)]
+    puts [map_line "$class path" $class_path($class)]
+}
+
 foreach class $classes {
     puts ""
     puts "$class, largest excess:"
     foreach result [lrange [dict get $sorted $class] 0 2] {
-        lassign $result name kind pins steiner_um routed_um ratio class excess outside reach guide_length guide_outside \
-            vias wrong_way box_use box_full path_use path_full obstacle
-        puts [format "  %s  %d pins  %s -> %s um (%s)  outside %.2f um, reach %.2f um, guide %s um, use %s box, %s path, %s" \
-            $name $pins $steiner_um $routed_um $ratio $outside $reach [number $guide_length] $box_use $path_use $obstacle]
+        lassign $result name kind pins steiner_um routed_um ratio class excess over outside reach leaves guide_length \
+            guide_outside guide_leaves vias wrong_way box_full path_full obstacle
+        puts [format "  %s, %d pins, %s to %s um (%s), outside %.2f um, reach %.2f um, guide %s um (%s outside), %s" \
+            $name $pins $steiner_um $routed_um $ratio $outside $reach [number $guide_length] [number $guide_outside] $obstacle]
     }
 }
 
@@ -667,8 +729,8 @@ foreach fault [lrange $faults 0 19] {
 if {[llength $faults] > 20} {
     puts "fault: [expr {[llength $faults] - 20}] more"
 }
-if {[llength $faults] || [llength $results] != [llength $over]} {
-    puts "nets not classified: [expr {[llength $over] - [llength $results]}]"
+if {[llength $faults]} {
+    puts "nets not classified: [llength $faults]"
     puts FAIL
     exit 1
 }
