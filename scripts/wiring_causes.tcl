@@ -126,9 +126,7 @@ proc segment_meets {segment box} {
     if {$x0 == $x1 && $y0 == $y1} {
         return 0
     }
-    expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0
-          || ($x0 == $x1 && $x0 > $bx0 && $x0 < $bx1 && $y0 < $by1 && $y1 > $by0)
-          || ($y0 == $y1 && $y0 > $by0 && $y0 < $by1 && $x0 < $bx1 && $x1 > $bx0)}
+    expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0}
 }
 
 proc obstacle_on_box {box} {
