@@ -619,7 +619,10 @@ set row_format "%-60s %-10s %5s %9s %9s %7s %-10s %9s %9s %10s %8s %6s %9s %12s 
 puts $table [format $row_format net network pins steiner_um routed_um ratio class excess_um over_um outside_um reach_um leaves \
     guide_um guide_out_um guide_leaves vias wrong_um box_full path_full obstacle]
 proc number {value} {
-    expr {$value eq "-" ? "-" : [format %.2f $value]}
+    if {$value eq "-"} {
+        return -
+    }
+    return [format %.2f $value]
 }
 set sorted {}
 foreach class $classes {
