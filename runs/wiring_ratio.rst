@@ -262,3 +262,401 @@ rails and the cells' own pins fill, and the short nets kept their pin-access
 jogs: 12 fewer short nets over, 27 more other nets over, and a worse worst
 case. Metal1 routing is no lever for this class, and the flow keeps signals
 from Metal2.
+
+Causes of the nets over 1.3
+---------------------------
+
+``scripts/wiring_causes.sh`` runs ``scripts/wiring_causes.tcl`` in OpenROAD on a
+routed database, the ratio table that ``scripts/wiring_ratio.sh`` wrote for it
+and the global router's ``route.guide``, and puts every net over the limit into
+one of four classes::
+
+   scripts/wiring_causes.sh ROUTED_ODB RATIO_TABLE GUIDES TABLE [LIMIT]
+   make wiring-causes CAUSES_ODB=... CAUSES_GUIDES=... CAUSES_OUT=...
+
+The make target runs the ratio first and keeps its table, since the ratio fails
+whenever a net is over. The classes are tried in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rule
+   * - ``pin_access``
+     - Steiner length under 5 um
+   * - ``macro``
+     - an edge of the Steiner tree crosses an SRAM or a routing blockage, or
+       the pins' box overlaps one and the wire leaves the box
+   * - ``congestion``
+     - the wire leaves the pins' box, or its guide leaves the box's GCells by
+       more than one GCell, with no macro in the way
+   * - ``other``
+     - the wire stays within the box
+
+A wire leaves the box when it gets more than one row height (3.78 um) away
+from it. Within a row the router may take any of the row's tracks, so the wire
+of two pins in one row can lie up to half a row off their centres. Macro
+outlines are shrunk by the same margin, because an SRAM pin sits just inside
+its outline. For each net the script reports the excess over the Steiner
+length, the length the net would have to lose to pass (routed length minus 1.3
+times the Steiner length), the part of the wire outside the box (the length
+saved if every segment's ends were pulled into the box), wire drawn against the
+layer's preferred direction, and the guide's length from GCell centre to GCell
+centre. A guide that misses one of the net's pins belongs to an older
+connection of that net and is left out.
+
+The congestion figures come from the GCell grid that the global router keeps in
+the database, with capacity and usage per GCell and layer. The usage includes
+blockages and the layer adjustments of ``flow/fastroute.tcl``, so a GCell over an
+SRAM is full with no net in it. A layer is at capacity in a GCell when its usage
+has reached its capacity, and a GCell is full when the layers of one direction
+have no track left. The script gives both for the GCells under the boxes of
+each class and for the GCells that the wires cross outside their boxes.
+
+A net over the limit that is missing from the database, has no wire, or whose
+lengths differ from the table fails the run, as does a table or guide line that
+does not read. The table rounds ratios to three places, so rows at 1.300 are
+measured again from the database, and the count must then agree with the
+ratio's log.
+
+Runs
+~~~~
+
+Both databases come from a rebuild of d8a7ce5, and the script was run at
+5fdf3a3 with 2 threads. The routed base (``base/5_route.odb``) carries the map
+of the base global route, and the release database (``fix/6_final.odb``) carries
+that of the fix stage's incremental global route. The guides are those of the
+base global route in both runs, because the ECO stages write none. Every guide
+of a net over the limit still reaches all of its pins on the release database.
+The ratio on the release database gave the released figures, 1,314 of 26,161
+nets over and 15 of the 1,997 nets of 100 um or more. Each run of the causes
+took 21 s, and the ratio on the release database 17 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - nets
+     - excess (um)
+     - to lose (um)
+     - outside the box (um)
+     - inside the box (um)
+     - against the preferred direction (um)
+     - routed / guide (um)
+     - guide leaves
+   * - pin access, base
+     - 901
+     - 1,177.7
+     - 497.2
+     - 1,303.7
+     - -126.0
+     - 1,426.9
+     - 3,445.9 / 1,929.6
+     - 0
+   * - pin access, release
+     - 902
+     - 1,179.3
+     - 497.3
+     - 1,305.5
+     - -126.2
+     - 1,428.8
+     - 3,452.5 / 1,929.6
+     - 0
+   * - macro, base
+     - 15
+     - 5,023.4
+     - 3,580.2
+     - 4,422.3
+     - 601.0
+     - 34.4
+     - 9,833.9 / 9,820.8
+     - 15
+   * - macro, release
+     - 15
+     - 5,022.1
+     - 3,578.9
+     - 4,422.3
+     - 599.8
+     - 34.0
+     - 9,833.0 / 9,820.8
+     - 15
+   * - congestion, both
+     - 9
+     - 128.6
+     - 24.6
+     - 110.8
+     - 17.7
+     - 19.2
+     - 475.0 / 482.4
+     - 2
+   * - other, base
+     - 390
+     - 1,497.6
+     - 373.2
+     - 841.9
+     - 655.6
+     - 679.9
+     - 5,245.2 / 3,996.0
+     - 0
+   * - other, release
+     - 388
+     - 1,491.6
+     - 370.8
+     - 835.6
+     - 656.0
+     - 673.7
+     - 5,227.7 / 3,996.0
+     - 0
+
+The release database has one more pin-access net and two fewer in the other
+class than the base. The three largest excesses of each class are the same
+nets on both. On the release database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - net
+     - pins
+     - Steiner / routed (um)
+     - ratio
+     - outside the box (um)
+     - guide (um)
+   * - pin access
+     - ``u_reduce/u_cordic_b/g_stage[2].u_stage/_0068_``
+     - 3
+     - 4.96 / 11.52
+     - 2.321
+     - 3.07
+     - 7.2
+   * - pin access
+     - ``u_reduce/u_cordic_a/u_flip/_0357_``
+     - 2
+     - 2.32 / 8.64
+     - 3.729
+     - 6.28
+     - 0
+   * - pin access
+     - ``u_reduce/u_cordic_b/g_stage[2].u_stage/_1136_``
+     - 3
+     - 3.88 / 8.40
+     - 2.163
+     - 4.69
+     - 7.2
+   * - macro
+     - ``u_reduce/u_cordic_a/u_y_counter_10.in_b[3]``
+     - 4
+     - 191.56 / 835.98
+     - 4.364
+     - 640.61
+     - 842.4
+   * - macro
+     - ``net27837``
+     - 6
+     - 1,077.77 / 1,592.28
+     - 1.477
+     - 421.53
+     - 1,584.0
+   * - macro
+     - ``u_delay_line/word_even[20]``
+     - 3
+     - 253.87 / 760.38
+     - 2.995
+     - 502.59
+     - 756.0
+   * - congestion
+     - ``u_reduce/u_cordic_a/y_stage[3][0]``
+     - 5
+     - 66.49 / 86.70
+     - 1.304
+     - 19.54
+     - 86.4
+   * - congestion
+     - ``u_reduce/_03214_``
+     - 4
+     - 62.22 / 82.20
+     - 1.321
+     - 11.80
+     - 86.4
+   * - congestion
+     - ``u_reduce/u_cordic_a/g_stage[2].u_stage/_0072_``
+     - 3
+     - 32.58 / 51.42
+     - 1.578
+     - 14.32
+     - 50.4
+   * - other
+     - ``net27043``
+     - 9
+     - 80.39 / 109.08
+     - 1.357
+     - 0.10
+     - 86.4
+   * - other
+     - ``tie_share_net_sg13g2_tiehi_34``
+     - 9
+     - 70.01 / 93.84
+     - 1.340
+     - 0.27
+     - 64.8
+   * - other
+     - ``u_reduce/net20352``
+     - 9
+     - 34.06 / 48.96
+     - 1.437
+     - 5.81
+     - 36.0
+
+``_0357_`` shows the short nets' pattern. Its two pins are 2.1 um apart in one
+row. The wire climbs 3.8 um on Metal2 from one access point, runs 1.9 um across
+on Metal2 against its direction and comes down 2.9 um to the other pin.
+
+All 15 nets of the macro class cross the delay line's even SRAM, and they are
+the 15 long nets over 1.3. Their detours are in the guides already (4,320 um of
+guide outside the boxes against 4,422 um of wire), so the global router chose
+them. Nine are scan links whose only pin across the SRAM is a scan input, two
+are shared tie nets (``tie_share_net_sg13g2_tiehi_94`` ties SRAM inputs under the
+SRAM from a tie cell above it, ``tiehi_81`` ties resets on both sides), two are
+fanout trees that repair built (``net27837``, ``net27815``) and two have functional
+loads on both sides (``u_delay_line/input_count[7]``,
+``u_reduce/u_cordic_a/z_stage[2][11]``).
+
+The congestion class is small and depends on the margin. With a margin of 2 um
+(``CAUSES_MARGIN=2.0``) it holds 43 nets on the release database and 44 on the
+base, taken from the other class.
+
+Congestion map
+~~~~~~~~~~~~~~
+
+Usage over capacity, and the share of GCells at capacity, per layer, on the
+release database. The base map reads alike, except that Metal2 and Metal3 are at
+capacity in 29.1% and 18.6% of the chip's GCells in place of 21.6% and 11.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GCells
+     - count
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - full
+   * - chip
+     - 67,521
+     - 0.86, 21.6%
+     - 0.73, 11.8%
+     - 0.39, 12.2%
+     - 0.37, 12.0%
+     - 12.4%
+   * - pin access, boxes
+     - 999
+     - 0.95, 41.1%
+     - 0.79, 0.1%
+     - 0.34, 0%
+     - 0.30, 0%
+     - 0%
+   * - macro, boxes
+     - 3,773
+     - 0.91, 44.2%
+     - 0.83, 32.0%
+     - 0.53, 33.8%
+     - 0.59, 31.4%
+     - 33.8%
+   * - macro, wire outside
+     - 611
+     - 0.83, 7.9%
+     - 0.72, 2.6%
+     - 0.43, 3.8%
+     - 0.44, 2.6%
+     - 6.4%
+   * - congestion, boxes
+     - 90
+     - 0.91, 25.6%
+     - 0.78, 0%
+     - 0.34, 0%
+     - 0.32, 0%
+     - 0%
+   * - congestion, wire outside
+     - 53
+     - 0.88, 17.0%
+     - 0.74, 0%
+     - 0.31, 0%
+     - 0.28, 0%
+     - 0%
+   * - other, boxes
+     - 949
+     - 0.94, 31.3%
+     - 0.78, 0.2%
+     - 0.36, 0%
+     - 0.30, 0%
+     - 0%
+
+The full GCells of the chip are those over the SRAMs, which is where the macro
+class's boxes lie. Outside them no GCell under a box of a net over 1.3 is full,
+and Metal4 and Metal5 are about a third used with no GCell at capacity. So the
+map shows no congestion that would force a detour, and the nine nets of the
+congestion class, whose guides left their boxes in only two cases, are the
+detailed router's choices rather than a lack of tracks. Metal2, the layer on
+which the short nets jog, is at capacity in 41% of the GCells under their boxes
+on the release database against 22% over the chip. On the base the two shares
+are equal (29.4% and 29.1%), so we don't read this as a cause.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/faults/causes_faults.sh`` (``make wiring-causes-faults``) damages copies
+of the inputs and expects each run to fail for the right reason. On the release
+database all five cases were caught in 69 s, and on the base in 52 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - message
+   * - a ratio that does not read
+     - ``line 2 of the ratio table does not read``
+   * - a net renamed in the table
+     - ``u_reduce/u_cordic_a/u_y_counter_10.in_b\[3\]_gone is missing in the database``
+   * - a row dropped
+     - ``the table holds 1313 nets over 1.3, its log 1314``
+   * - guides cut to 1 MB
+     - ``cut.guide ends inside a net or holds none``
+   * - the net's wire removed
+     - ``u_reduce/u_cordic_a/u_y_counter_10.in_b\[3\] has no routing``
+
+What a metal-only change could reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest class by count is pin access, 902 of the 1,314 nets, 753 of them
+with two pins and all with a Steiner length under 5 um (2.52 um on average).
+Their excess is all outside the pins' box (1,306 um outside against 1,179 um in
+all), that is in the stubs from the pin centres to the access points and in the
+jogs between them, and 41% of their wire runs against the layer's direction.
+The guides tell nothing about them, since 671 lie within one GCell. A
+change that never moves a cell can only pick other access points or other
+tracks for these wires, so the one that could reach the class is a rip-up and
+re-route of these nets alone in the detailed router, with their wires routed
+before the surrounding traffic. The figures say how little each net must lose.
+382 are over by less than 0.25 um and 586 by less than 0.5 um, under the
+0.42 um pitch of Metal3, so removing a single jog would bring them in. That
+route has not been run. Against it stands the Metal1 run above, where more
+access room left the class as it was, and the fact that a re-route shares Metal2
+with the same neighbours as before. A floor for short nets in the
+rule, as discussed under open points, would settle the class without any
+change to the layout.
+
+By length the macro class dominates. It holds 3,579 um of the 4,472 um that the
+nets over 1.3 must lose together. Moving the scan inputs so that no link crosses
+an SRAM reaches the nine scan links, 2,672 um of that. Reconnecting the tie
+inputs on the far side of the SRAM to a tie cell on their own side would reach
+the two tie nets (512 um), provided such tie cells are there. The fanout trees
+and the two nets with functional loads on both sides would need cells moved.
+
+Not run
+~~~~~~~
+
+The detailed re-route of the short nets was not tried. No metal-only ECO
+database was available for these runs, so the breakdown has not been seen on
+one. The guides of the release run are those of the base global route, which is
+sound only while every guide reaches its net's pins, as it does here.
