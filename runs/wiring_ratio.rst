@@ -607,7 +607,7 @@ Bad inputs
 
 ``tests/faults/causes_faults.sh`` (``make wiring-causes-faults``) damages copies
 of the inputs and expects each run to fail for the right reason. On the release
-database all five cases were caught in 64 s, and on the base in 52 s:
+database all five cases were caught in 64 s, and on the base in 83 s:
 
 .. list-table::
    :header-rows: 1
