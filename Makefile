@@ -310,9 +310,9 @@ acquisition-faults:
 	test $$(grep -c '^FAIL acquisition: 0 of 2 runs' $(ACQUISITION_OUT)/faults.log) -eq 2
 
 # Causes of the nets over the wiring ratio limit (scripts/wiring_causes.sh), by default on the
-# release database with the guides of the base global route. Nets that repair made after that
+# shipped database with the guides of the base global route. Nets that repair made after that
 # global route have no guides there.
-CAUSES_ODB ?= $(FINAL)/6_final.odb
+CAUSES_ODB ?= $(SHIP)/6_final.odb
 CAUSES_GUIDES ?= $(RESULTS)/route.guide
 CAUSES_OUT ?= build/wiring_causes
 

@@ -233,30 +233,43 @@ The ports sit on the south edge in the order ``scan_in[0]`` to ``scan_in[7]``
 ``scan_out[7]``. The chip shifts the chains at up to 25 MHz with ``scan_en``
 at 1, and holds ``scan_en`` at 0 in functional operation.
 
-.. list-table:: Chain lengths in the final database
+.. list-table:: Chains of release 1.1
    :header-rows: 1
 
    * - chain
      - flip-flops
+     - scan inputs moved by the ECO
    * - 0
      - 808
+     - 0
    * - 1
      - 808
+     - 0
    * - 2
      - 808
+     - 3
    * - 3
      - 808
+     - 3
    * - 4
      - 808
+     - 0
    * - 5
      - 808
+     - 0
    * - 6
      - 808
+     - 18
    * - 7
      - 808
+     - 17
 
-The chains are stitched by placement, so the order of flip-flops in a chain
-follows ``scan_chains.txt`` of the build, not the RTL.
+The chains are stitched by placement and then re-stitched by the release 1.1
+ECO, which moved 41 scan inputs so that no link runs straight across the
+delay-line SRAMs. The order of flip-flops therefore follows neither the RTL nor
+placement alone. The hand-off file ``cpm_sync_scan_chains.txt`` lists every
+chain from ``scan_in`` to ``scan_out``, one flip-flop a line, and the chip's
+test patterns must be generated from it.
 
 Port timing
 -----------

@@ -60,6 +60,25 @@ while {[gets $plan line] >= 0} {
 close $plan
 puts "ECO scan: $reconnected scan inputs reconnected, [dict size $touched] nets touched"
 
+# Nets routed again without a change of pins, when ECO_REROUTE names a list of them
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+    set stream [open $::env(ECO_REROUTE)]
+    set rerouted 0
+    while {[gets $stream name] >= 0} {
+        if {[string trim $name] eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO reroute: no net $name"
+        }
+        dict set touched $name $net
+        incr rerouted
+    }
+    close $stream
+    puts "ECO reroute: $rerouted nets listed in $::env(ECO_REROUTE)"
+}
+
 # Old wires of the touched nets
 set destroyed 0
 dict for {name net} $touched {
