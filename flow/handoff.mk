@@ -135,13 +135,14 @@ handoff-check: handoff $(HANDOFF_CHECK_CELLS) $(HANDOFF_CHECK_PORTS) $(SRAM_LIBS
 		--work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/check.txt
 
 # The check must reject a LEF whose pin has moved off the GDS's and the pin-order file's
-# (tests/faults/handoff_pin_moved.sed), and one whose pin has lost its antenna gate area
-# (tests/faults/handoff_antenna_dropped.sed)
+# (tests/faults/handoff_pin_moved.sed), one whose pin has lost its antenna gate area
+# (tests/faults/handoff_antenna_dropped.sed), and a functional SDC whose west input budget
+# has lost the reference arrival (tests/faults/handoff_sdc_reference.sed)
 handoff_fault = rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad \
 	&& for view in $(HANDOFF_DIR)/*; do ln -s "$$(realpath $$view)" $(HANDOFF_CHECK_DIR)/bad/; done \
-	&& rm $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef \
-	&& sed -f tests/faults/$(1).sed $(HANDOFF_DIR)/cpm_sync.lef > $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef \
-	&& ! cmp -s $(HANDOFF_DIR)/cpm_sync.lef $(HANDOFF_CHECK_DIR)/bad/cpm_sync.lef \
+	&& rm $(HANDOFF_CHECK_DIR)/bad/$(3) \
+	&& sed -f tests/faults/$(1).sed $(HANDOFF_DIR)/$(3) > $(HANDOFF_CHECK_DIR)/bad/$(3) \
+	&& ! cmp -s $(HANDOFF_DIR)/$(3) $(HANDOFF_CHECK_DIR)/bad/$(3) \
 	&& ! $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_CHECK_DIR)/bad $(HANDOFF_CHECK_INPUTS) \
 		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_CHECK_SIGNOFF)/timing \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_CHECK_LIBS) \
@@ -149,5 +150,6 @@ handoff_fault = rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)
 	&& grep -q '^FAIL  $(2) ' $(HANDOFF_CHECK_DIR)/bad_$(1).txt
 
 handoff-check-fails: $(HANDOFF_CHECK_CELLS) $(HANDOFF_CHECK_PORTS) $(SRAM_LIBS)
-	$(call handoff_fault,handoff_pin_moved,pins)
-	$(call handoff_fault,handoff_antenna_dropped,antenna)
+	$(call handoff_fault,handoff_pin_moved,pins,cpm_sync.lef)
+	$(call handoff_fault,handoff_antenna_dropped,antenna,cpm_sync.lef)
+	$(call handoff_fault,handoff_sdc_reference,sdc,cpm_sync_func_slow.sdc)

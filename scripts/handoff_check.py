@@ -8,7 +8,7 @@
 --handoff holds the views of flow/handoff.mk, --cells the final database's cells and --ports
 the cell pins on each port's net (both from scripts/handoff_cells.tcl), --cell-lefs the LEFs
 of the cells and SRAMs, --odb that database, --signoff-timing the timing folder of a
-sign-off run on it (func/CORNER/sta.tsv), --map the kit's GDS layer map, --slow-libs and
+sign-off run on it (MODE/CORNER/sta.tsv), --map the kit's GDS layer map, --slow-libs and
 --fast-libs each corner's cell and SRAM Liberty files. --work takes the constraints and port
 tables that the check writes.
 
@@ -32,6 +32,12 @@ Checks, each printed as PASS or FAIL with its figures:
             with its budgets from the registers' mean clock arrival and its derates, is
             printed beside them with the model's slack under those budgets; that difference
             is the derates' and is not judged.
+  sdc       for each mode and corner, OpenSTA reads the logic netlist, the corner's SPEF and
+            Liberty and the hand-off SDC of that mode and corner, and nothing else
+            (scripts/handoff_sdc_slack.tcl). The worst setup and hold slack of every port
+            that sign-off gives a budget must equal sign-off's within TOLERANCE_NS; a port
+            timed in one and not the other fails. The file must say that it is generated
+            and must not use at_mean_arrival, the sign-off installation or a reference pin.
 
 Any file that is missing or can't be read, and any line of a view that is not understood,
 fails the check. Exit status 1 if any check fails.
@@ -41,6 +47,7 @@ import argparse
 import collections
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -48,6 +55,8 @@ TOLERANCE_NS = 0.02
 ANTENNA_GRID = 0.0001
 GRID = 0.001
 LIBERTY_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+SDC_MODES = ("func", "shift")
+STA_TIMEOUT_S = 1800
 
 
 class Report:
@@ -401,13 +410,22 @@ def flat_port_slack(odb, libs, spef, sdc, out_path, log_path):
                                 env=env, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0 or not os.path.isfile(out_path):
         raise SystemExit(f"FAIL  flat port timing failed (status {status}, {log_path})")
+    return read_port_table(out_path)
+
+
+def read_port_table(path):
     table = {}
-    for raw in open(out_path):
+    for raw in open(path):
         words = raw.split()
         if len(words) != 4:
-            raise SystemExit(f"FAIL  {out_path}: line not understood: {raw.strip()}")
-        table[words[0]] = (words[1], None if words[2] == "none" else float(words[2]),
-                           None if words[3] == "none" else float(words[3]))
+            raise SystemExit(f"FAIL  {path}: line not understood: {raw.strip()}")
+        try:
+            table[words[0]] = (words[1], None if words[2] == "none" else float(words[2]),
+                               None if words[3] == "none" else float(words[3]))
+        except ValueError:
+            raise SystemExit(f"FAIL  {path}: line not understood: {raw.strip()}")
+    if not table:
+        raise SystemExit(f"FAIL  {path}: no port")
     return table
 
 
@@ -482,6 +500,83 @@ def liberty_check(report, corner, lib_path, facts, flat, model_sdc_facts):
     if unjudged:
         text += f"; no arc or no timed path for {', '.join(unjudged[:5])}"
     report.result("liberty", bool(rows) and not over and not missing and not negative, text)
+
+
+def sta_port_slack(libs, netlist, spef, sdc, out_path, log_path):
+    """Port slack in OpenSTA from the hand-off views and one hand-off SDC, or None and the reason."""
+    if shutil.which("sta") is None:
+        return None, "no sta on the PATH"
+    if os.path.exists(out_path):
+        os.remove(out_path)
+    env = dict(os.environ, SDC_LIBS=libs, SDC_NETLIST=netlist, SDC_SPEF=spef, SDC_FILE=sdc, SDC_OUT=out_path)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_sdc_slack.tcl")
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
+                                    env=env, stdout=log, stderr=subprocess.STDOUT, timeout=STA_TIMEOUT_S).returncode
+    except subprocess.TimeoutExpired:
+        return None, f"sta timed out after {STA_TIMEOUT_S} s ({log_path})"
+    text = open(log_path).read()
+    errors = [line for line in text.splitlines() if line.startswith("Error")]
+    if status != 0 or errors or "port slack:" not in text or not os.path.isfile(out_path):
+        return None, f"sta failed (status {status}{', ' + errors[0] if errors else ''}; {log_path})"
+    return read_port_table(out_path), None
+
+
+def sdc_check(report, mode, corner, sdc_path, facts, table):
+    """The hand-off SDC's port slack in OpenSTA against sign-off's, port by port."""
+    lines = open(sdc_path).read().splitlines()
+    problems = []
+    if not lines or not lines[0].startswith("# Generated by flow/handoff_sdc.tcl"):
+        problems.append("first line does not say the file is generated")
+    for word in ("at_mean_arrival", "/opt/signoff", "-reference_pin"):
+        if any(word in line for line in lines if not line.startswith("#")):
+            problems.append(f"still uses {word}")
+    match = re.search(r"mean clock arrival \(([-\d.]+) ns\)\. Its clock arrives ([-\d.]+) ns late and ([-\d.]+) ns early", "\n".join(lines))
+    figures = (f"reference {float(match.group(2)):.3f} late, {float(match.group(3)):.3f} early "
+               f"(mean {float(match.group(1)):.3f}) ns" if match else "no reference figures")
+    if not match:
+        problems.append("no reference figures in the header")
+    rows = []
+    untimed = []
+    ports = [(port, "input") for port in sorted(set(facts["in_max"]) | set(facts["in_min"]))] \
+        + [(port, "output") for port in sorted(set(facts["out_max"]) | set(facts["out_min"]))]
+    if not ports:
+        problems.append("sign-off gives no port with a budget")
+    for port, direction in ports:
+        row = table.get(port)
+        if row is None or row[0] != direction:
+            problems.append(f"{port}: no {direction} in the hand-off timing")
+            continue
+        if direction == "input":
+            signed = (facts["setup_from"].get(port), facts["hold_from"].get(port))
+        else:
+            signed = (facts["setup_to"].get(port), facts["hold_to"].get(port))
+        for kind, signed_slack, slack in zip(("setup", "hold"), signed, row[1:]):
+            if signed_slack in (None, float("inf")):
+                signed_slack = None
+            if signed_slack is None and slack is None:
+                untimed.append(f"{port} {kind}")
+            elif signed_slack is None or slack is None:
+                problems.append(f"{port} {kind}: slack {'none' if slack is None else f'{slack:.3f}'} here, "
+                                f"{'none' if signed_slack is None else f'{signed_slack:.3f}'} in sign-off")
+            else:
+                rows.append((port, kind, slack, signed_slack))
+    over = [row for row in rows if abs(row[2] - row[3]) > TOLERANCE_NS]
+    worst = max(rows, key=lambda row: abs(row[2] - row[3]), default=None)
+    report.say(f"  {mode} {corner}: {sdc_path}")
+    report.say(f"  {'port':16s} {'check':6s} {'hand-off':>9s} {'sign-off':>9s} {'diff':>7s}")
+    for port, kind, slack, signed_slack in rows:
+        if abs(slack - signed_slack) > TOLERANCE_NS or not port.endswith("]") or port.endswith("[0]"):
+            report.say(f"  {port:16s} {kind:6s} {slack:9.3f} {signed_slack:9.3f} {slack - signed_slack:+7.3f}")
+    text = (f"{mode} {corner}: {figures}; {len(rows)} port slacks against sign-off, worst difference "
+            f"{(worst[2] - worst[3]) if worst else float('nan'):+.3f} ns "
+            f"({worst[0] + ' ' + worst[1] if worst else 'none'}), {len(over)} over {TOLERANCE_NS} ns")
+    if untimed:
+        text += f"; no timed path in either: {', '.join(untimed[:6])}" + (" and more" if len(untimed) > 6 else "")
+    if problems:
+        text += f"; {len(problems)} problems: " + "; ".join(problems[:6])
+    report.result("sdc", bool(rows) and not over and not problems, text)
 
 
 def main():
@@ -640,6 +735,23 @@ def main():
                                os.path.join(args.work, f"port_slack_{corner}.txt"),
                                os.path.join(args.work, f"port_slack_{corner}.log"))
         liberty_check(report, corner, need(os.path.join(handoff, f"cpm_sync_{corner}.lib")), facts, flat, None)
+
+    # Hand-off SDCs in OpenSTA against sign-off
+    netlist = need(os.path.join(handoff, "cpm_sync.v"))
+    for mode in SDC_MODES:
+        for corner, libs in (("slow", args.slow_libs), ("fast", args.fast_libs)):
+            facts = read_facts(need(os.path.join(args.signoff_timing, mode, LIBERTY_CORNERS[corner], "sta.tsv")))
+            sdc = os.path.join(handoff, f"cpm_sync_{mode}_{corner}.sdc")
+            if not os.path.isfile(sdc) or os.path.getsize(sdc) == 0:
+                report.result("sdc", False, f"{mode} {corner}: missing or empty: {sdc}")
+                continue
+            table, reason = sta_port_slack(libs, netlist, need(os.path.join(handoff, f"cpm_sync_{corner}.spef")), sdc,
+                                           os.path.join(args.work, f"sdc_slack_{mode}_{corner}.txt"),
+                                           os.path.join(args.work, f"sdc_slack_{mode}_{corner}.log"))
+            if table is None:
+                report.result("sdc", False, f"{mode} {corner}: {reason}")
+                continue
+            sdc_check(report, mode, corner, sdc, facts, table)
 
     report.say(f"{'FAIL' if report.failed else 'PASS'} hand-off views" +
                (f": {', '.join(report.failed)}" if report.failed else ""))
