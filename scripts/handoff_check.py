@@ -34,10 +34,13 @@ Checks, each printed as PASS or FAIL with its figures:
             is the derates' and is not judged.
   sdc       for each mode and corner, OpenSTA reads the logic netlist, the corner's SPEF and
             Liberty and the hand-off SDC of that mode and corner, and nothing else
-            (scripts/handoff_sdc_slack.tcl). The worst setup and hold slack of every port
-            that sign-off gives a budget must equal sign-off's within TOLERANCE_NS; a port
-            timed in one and not the other fails. The file must say that it is generated
-            and must not use at_mean_arrival, the sign-off installation or a reference pin.
+            (scripts/handoff_sdc_slack.tcl). Sign-off lists each endpoint's worst path; every
+            one that starts at an input or ends at an output with a budget is timed again
+            from the same start to the same end, setup and hold, and must give sign-off's
+            slack within TOLERANCE_NS. Every port with a budget that case analysis does not
+            hold must have such a path on both sides. The file must say that it is
+            generated and must not use at_mean_arrival, the sign-off installation or a
+            reference pin.
 
 Any file that is missing or can't be read, and any line of a view that is not understood,
 fails the check. Exit status 1 if any check fails.
@@ -410,22 +413,13 @@ def flat_port_slack(odb, libs, spef, sdc, out_path, log_path):
                                 env=env, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0 or not os.path.isfile(out_path):
         raise SystemExit(f"FAIL  flat port timing failed (status {status}, {log_path})")
-    return read_port_table(out_path)
-
-
-def read_port_table(path):
     table = {}
-    for raw in open(path):
+    for raw in open(out_path):
         words = raw.split()
         if len(words) != 4:
-            raise SystemExit(f"FAIL  {path}: line not understood: {raw.strip()}")
-        try:
-            table[words[0]] = (words[1], None if words[2] == "none" else float(words[2]),
-                               None if words[3] == "none" else float(words[3]))
-        except ValueError:
-            raise SystemExit(f"FAIL  {path}: line not understood: {raw.strip()}")
-    if not table:
-        raise SystemExit(f"FAIL  {path}: no port")
+            raise SystemExit(f"FAIL  {out_path}: line not understood: {raw.strip()}")
+        table[words[0]] = (words[1], None if words[2] == "none" else float(words[2]),
+                           None if words[3] == "none" else float(words[3]))
     return table
 
 
@@ -502,13 +496,53 @@ def liberty_check(report, corner, lib_path, facts, flat, model_sdc_facts):
     report.result("liberty", bool(rows) and not over and not missing and not negative, text)
 
 
-def sta_port_slack(libs, netlist, spef, sdc, out_path, log_path):
-    """Port slack in OpenSTA from the hand-off views and one hand-off SDC, or None and the reason."""
+def read_port_paths(path):
+    """Sign-off's endpoint rows on port paths, {(side, start port or "-", end): slack}, the ports
+    with a budget and their direction, and the ports held by case analysis."""
+    rows = []
+    budgets = {}
+    held = set()
+    for number, raw in enumerate(open(path), 1):
+        words = raw.rstrip("\n").split("\t")
+        if words[0] == "sdc" and words[1] in ("set_input_delay", "set_output_delay", "set_case_analysis"):
+            if not words[-1].startswith("ports:"):
+                raise SystemExit(f"FAIL  {path}:{number}: line not understood: {raw.strip()}")
+            for port in words[-1][len("ports:"):].split():
+                if words[1] == "set_case_analysis":
+                    held.add(port)
+                else:
+                    budgets[port] = "input" if words[1] == "set_input_delay" else "output"
+        elif words[0] == "slack":
+            if len(words) != 7 or words[1] not in ("max", "min") or words[3] not in ("0", "1"):
+                raise SystemExit(f"FAIL  {path}:{number}: line not understood: {raw.strip()}")
+            try:
+                rows.append((words[1], words[3] == "1", float(words[4]), words[5], words[6]))
+            except ValueError:
+                raise SystemExit(f"FAIL  {path}:{number}: line not understood: {raw.strip()}")
+    paths = {}
+    for side, to_port, slack, end, start in rows:
+        if to_port and budgets.get(end) == "output":
+            paths[(side, "-", end)] = slack
+        elif not to_port and budgets.get(start) == "input":
+            paths[(side, start, end)] = slack
+    if not budgets or not paths:
+        raise SystemExit(f"FAIL  {path}: no port budget or no port path")
+    return paths, budgets, held
+
+
+def sta_port_paths(libs, netlist, spef, sdc, paths, work, name):
+    """The same paths in OpenSTA from the hand-off views and one hand-off SDC, or None and the reason."""
     if shutil.which("sta") is None:
         return None, "no sta on the PATH"
+    query = os.path.join(work, f"{name}_paths.txt")
+    out_path = os.path.join(work, f"{name}.txt")
+    log_path = os.path.join(work, f"{name}.log")
+    with open(query, "w") as out:
+        out.write("".join("\t".join(key) + "\n" for key in sorted(paths)))
     if os.path.exists(out_path):
         os.remove(out_path)
-    env = dict(os.environ, SDC_LIBS=libs, SDC_NETLIST=netlist, SDC_SPEF=spef, SDC_FILE=sdc, SDC_OUT=out_path)
+    env = dict(os.environ, SDC_LIBS=libs, SDC_NETLIST=netlist, SDC_SPEF=spef, SDC_FILE=sdc,
+               SDC_PATHS=query, SDC_OUT=out_path)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_sdc_slack.tcl")
     try:
         with open(log_path, "w") as log:
@@ -518,13 +552,22 @@ def sta_port_slack(libs, netlist, spef, sdc, out_path, log_path):
         return None, f"sta timed out after {STA_TIMEOUT_S} s ({log_path})"
     text = open(log_path).read()
     errors = [line for line in text.splitlines() if line.startswith("Error")]
-    if status != 0 or errors or "port slack:" not in text or not os.path.isfile(out_path):
+    if status != 0 or errors or "port paths:" not in text or not os.path.isfile(out_path):
         return None, f"sta failed (status {status}{', ' + errors[0] if errors else ''}; {log_path})"
-    return read_port_table(out_path), None
+    measured = {}
+    for raw in open(out_path):
+        words = raw.rstrip("\n").split("\t")
+        try:
+            measured[tuple(words[:3])] = None if words[3] == "none" else float(words[3])
+        except (IndexError, ValueError):
+            return None, f"{out_path}: line not understood: {raw.strip()}"
+        if len(words) != 4:
+            return None, f"{out_path}: line not understood: {raw.strip()}"
+    return measured, None
 
 
-def sdc_check(report, mode, corner, sdc_path, facts, table):
-    """The hand-off SDC's port slack in OpenSTA against sign-off's, port by port."""
+def sdc_check(report, mode, corner, sdc_path, paths, budgets, held, measured):
+    """The hand-off SDC's port paths in OpenSTA against sign-off's, path by path."""
     lines = open(sdc_path).read().splitlines()
     problems = []
     if not lines or not lines[0].startswith("# Generated by flow/handoff_sdc.tcl"):
@@ -532,51 +575,47 @@ def sdc_check(report, mode, corner, sdc_path, facts, table):
     for word in ("at_mean_arrival", "/opt/signoff", "-reference_pin"):
         if any(word in line for line in lines if not line.startswith("#")):
             problems.append(f"still uses {word}")
-    match = re.search(r"mean clock arrival \(([-\d.]+) ns\)\. Its clock arrives ([-\d.]+) ns late and ([-\d.]+) ns early", "\n".join(lines))
+    match = re.search(r"mean clock arrival \(([-\d.]+) ns\)\. Its clock arrives ([-\d.]+) ns late and ([-\d.]+) ns early",
+                      "\n".join(lines))
     figures = (f"reference {float(match.group(2)):.3f} late, {float(match.group(3)):.3f} early "
                f"(mean {float(match.group(1)):.3f}) ns" if match else "no reference figures")
     if not match:
         problems.append("no reference figures in the header")
-    rows = []
-    untimed = []
-    ports = [(port, "input") for port in sorted(set(facts["in_max"]) | set(facts["in_min"]))] \
-        + [(port, "output") for port in sorted(set(facts["out_max"]) | set(facts["out_min"]))]
-    if not ports:
-        problems.append("sign-off gives no port with a budget")
-    for port, direction in ports:
-        row = table.get(port)
-        if row is None or row[0] != direction:
-            problems.append(f"{port}: no {direction} in the hand-off timing")
+
+    # Port by port, the worst of its paths on either side
+    worst = {}
+    over = []
+    for key, signed in paths.items():
+        side, start, end = key
+        port = end if start == "-" else start
+        slack = measured.get(key)
+        if slack is None:
+            problems.append(f"{port} {'setup' if side == 'max' else 'hold'} to {end}: no slack here, {signed:.3f} in sign-off")
             continue
-        if direction == "input":
-            signed = (facts["setup_from"].get(port), facts["hold_from"].get(port))
-        else:
-            signed = (facts["setup_to"].get(port), facts["hold_to"].get(port))
-        for kind, signed_slack, slack in zip(("setup", "hold"), signed, row[1:]):
-            if signed_slack in (None, float("inf")):
-                signed_slack = None
-            if signed_slack is None and slack is None:
-                untimed.append(f"{port} {kind}")
-            elif signed_slack is None or slack is None:
-                problems.append(f"{port} {kind}: slack {'none' if slack is None else f'{slack:.3f}'} here, "
-                                f"{'none' if signed_slack is None else f'{signed_slack:.3f}'} in sign-off")
-            else:
-                rows.append((port, kind, slack, signed_slack))
-    over = [row for row in rows if abs(row[2] - row[3]) > TOLERANCE_NS]
-    worst = max(rows, key=lambda row: abs(row[2] - row[3]), default=None)
+        if abs(slack - signed) > TOLERANCE_NS:
+            over.append((port, side, slack - signed))
+        here, there = worst.get((port, side), (float("inf"), float("inf")))
+        worst[(port, side)] = (min(here, slack), min(there, signed))
+    for port, direction in sorted(budgets.items()):
+        for side in ("max", "min"):
+            if port not in held and (port, side) not in worst:
+                problems.append(f"{port} {'setup' if side == 'max' else 'hold'}: no port slack in sign-off or here")
     report.say(f"  {mode} {corner}: {sdc_path}")
     report.say(f"  {'port':16s} {'check':6s} {'hand-off':>9s} {'sign-off':>9s} {'diff':>7s}")
-    for port, kind, slack, signed_slack in rows:
-        if abs(slack - signed_slack) > TOLERANCE_NS or not port.endswith("]") or port.endswith("[0]"):
-            report.say(f"  {port:16s} {kind:6s} {slack:9.3f} {signed_slack:9.3f} {slack - signed_slack:+7.3f}")
-    text = (f"{mode} {corner}: {figures}; {len(rows)} port slacks against sign-off, worst difference "
-            f"{(worst[2] - worst[3]) if worst else float('nan'):+.3f} ns "
-            f"({worst[0] + ' ' + worst[1] if worst else 'none'}), {len(over)} over {TOLERANCE_NS} ns")
-    if untimed:
-        text += f"; no timed path in either: {', '.join(untimed[:6])}" + (" and more" if len(untimed) > 6 else "")
+    for (port, side), (slack, signed) in sorted(worst.items(), key=lambda item: (budgets[item[0][0]], item[0])):
+        if abs(slack - signed) > TOLERANCE_NS or not port.endswith("]") or port.endswith("[0]"):
+            report.say(f"  {port:16s} {'setup' if side == 'max' else 'hold':6s} {slack:9.3f} {signed:9.3f} "
+                       f"{slack - signed:+7.3f}")
+    largest = max(((key, measured[key] - signed) for key, signed in paths.items() if measured.get(key) is not None),
+                  key=lambda item: abs(item[1]), default=None)
+    text = (f"{mode} {corner}: {figures}; {len(paths)} port paths of {len({port for port, _ in worst})} ports "
+            f"against sign-off, worst difference {largest[1] if largest else float('nan'):+.4f} ns"
+            f"{' (' + largest[0][1] + ' to ' + largest[0][2] + ')' if largest else ''}, {len(over)} over {TOLERANCE_NS} ns")
+    if held:
+        text += f"; held by case analysis: {', '.join(sorted(held))}"
     if problems:
         text += f"; {len(problems)} problems: " + "; ".join(problems[:6])
-    report.result("sdc", bool(rows) and not over and not problems, text)
+    report.result("sdc", bool(worst) and not over and not problems, text)
 
 
 def main():
@@ -740,18 +779,18 @@ def main():
     netlist = need(os.path.join(handoff, "cpm_sync.v"))
     for mode in SDC_MODES:
         for corner, libs in (("slow", args.slow_libs), ("fast", args.fast_libs)):
-            facts = read_facts(need(os.path.join(args.signoff_timing, mode, LIBERTY_CORNERS[corner], "sta.tsv")))
+            paths, budgets, held = read_port_paths(
+                need(os.path.join(args.signoff_timing, mode, LIBERTY_CORNERS[corner], "sta.tsv")))
             sdc = os.path.join(handoff, f"cpm_sync_{mode}_{corner}.sdc")
             if not os.path.isfile(sdc) or os.path.getsize(sdc) == 0:
                 report.result("sdc", False, f"{mode} {corner}: missing or empty: {sdc}")
                 continue
-            table, reason = sta_port_slack(libs, netlist, need(os.path.join(handoff, f"cpm_sync_{corner}.spef")), sdc,
-                                           os.path.join(args.work, f"sdc_slack_{mode}_{corner}.txt"),
-                                           os.path.join(args.work, f"sdc_slack_{mode}_{corner}.log"))
-            if table is None:
+            measured, reason = sta_port_paths(libs, netlist, need(os.path.join(handoff, f"cpm_sync_{corner}.spef")),
+                                              sdc, paths, args.work, f"sdc_{mode}_{corner}")
+            if measured is None:
                 report.result("sdc", False, f"{mode} {corner}: {reason}")
                 continue
-            sdc_check(report, mode, corner, sdc, facts, table)
+            sdc_check(report, mode, corner, sdc, paths, budgets, held, measured)
 
     report.say(f"{'FAIL' if report.failed else 'PASS'} hand-off views" +
                (f": {', '.join(report.failed)}" if report.failed else ""))

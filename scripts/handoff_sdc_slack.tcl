@@ -1,10 +1,11 @@
-# Setup and hold slack of every signal port in OpenSTA from the hand-off views alone, for
+# Slack of sign-off's port paths in OpenSTA from the hand-off views alone, for
 # scripts/handoff_check.py
 #
 # Environment: SDC_LIBS (the corner's Liberty files, separated by spaces), SDC_NETLIST (logic
-# netlist), SDC_SPEF (the corner's SPEF), SDC_FILE (hand-off SDC of a mode and corner), SDC_OUT
-# (table to write). One line a port as in scripts/port_slack.tcl: name, direction, worst setup
-# slack, worst hold slack (ns), "none" where no path is timed.
+# netlist), SDC_SPEF (the corner's SPEF), SDC_FILE (hand-off SDC of a mode and corner),
+# SDC_PATHS (one path a line: max or min, the start port or "-", the end pin or port, separated
+# by tabs), SDC_OUT (table to write). Each line of the table is the path's line with the worst
+# slack (ns) of the paths from that start to that end added, or "none" where no path is timed.
 
 foreach lib $::env(SDC_LIBS) {
     read_liberty $lib
@@ -14,31 +15,35 @@ link_design cpm_sync
 read_spef $::env(SDC_SPEF)
 read_sdc $::env(SDC_FILE)
 
-proc worst_slack {side args} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
-    if {[llength $ends] == 0} {
-        return none
+proc find_end {name} {
+    set found [get_pins -quiet $name]
+    if {[llength $found] == 0} {
+        set found [get_ports -quiet $name]
     }
-    return [format %.4f [get_property [lindex $ends 0] slack]]
+    if {[llength $found] != 1} {
+        error "path end $name: [llength $found] matches in the netlist"
+    }
+    return $found
 }
 
+set paths [open $::env(SDC_PATHS)]
 set stream [open $::env(SDC_OUT) w]
 set count 0
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name eq "clk"} {
-        continue
+while {[gets $paths line] >= 0} {
+    lassign [split $line "\t"] side start end
+    set through [list -to [find_end $end]]
+    if {$start ne "-"} {
+        set port [get_ports -quiet $start]
+        if {[llength $port] != 1} {
+            error "path start $start is not a port"
+        }
+        lappend through -from $port
     }
-    set direction [get_property $port direction]
-    if {$direction eq "input"} {
-        set setup [worst_slack max -from $port]
-        set hold [worst_slack min -from $port]
-    } else {
-        set setup [worst_slack max -to $port]
-        set hold [worst_slack min -to $port]
-    }
-    puts $stream "$name $direction $setup $hold"
+    set found [find_timing_paths -path_delay $side -group_path_count 1 {*}$through]
+    set slack [expr {[llength $found] ? [format %.4f [get_property [lindex $found 0] slack]] : "none"}]
+    puts $stream "$line\t$slack"
     incr count
 }
+close $paths
 close $stream
-puts "port slack: $count ports written to $::env(SDC_OUT)"
+puts "port paths: $count written to $::env(SDC_OUT)"
