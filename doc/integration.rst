@@ -39,13 +39,13 @@ database and the sign-off run (``runs/handoff.rst``).
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C (the SRAMs' fast view is at -55 C)
      - ``handoff-lib``
    * - ``cpm_sync.v``, ``cpm_sync_physical.v``
-     - netlist without physical-only cells, and with every cell and its supply pins
+     - netlist without fill, decap and tap cells (antenna diodes kept), and with every cell and its supply pins
      - ``handoff-netlist``
    * - ``cpm_sync_slow.spef``, ``cpm_sync_fast.spef``
      - extracted parasitics, with sign-off's capacitance factors (1.12 slow, 0.88 fast) and cut resistances
      - ``handoff-spef``
-   * - ``cpm_sync_func.sdc``, ``cpm_sync_shift.sdc``
-     - the block's constraints in each mode
+   * - ``cpm_sync_func_slow.sdc``, ``cpm_sync_func_fast.sdc``, ``cpm_sync_shift_slow.sdc``, ``cpm_sync_shift_fast.sdc``
+     - the block's constraints in each mode, with the port budgets' reference written in for each corner
      - ``handoff-sdc``
    * - ``cpm_sync_pins.txt``
      - every port with its edge, order, layer and position, and the supply straps
@@ -296,10 +296,54 @@ macro's ports, and the chip must provide no worse.
      -
 
 The budgets count from the mean clock arrival at the macro's registers, not
-from the ``clk`` pin. For this the SDCs source ``/opt/signoff/sdc.tcl`` from
-the sign-off installation and call ``at_mean_arrival``, so a chip flow that
-reads them needs that file too, or must replace the reference with its own
-latency figure.
+from the ``clk`` pin. The block's own constraints find that arrival when they
+are read: they pick the register whose clock arrives nearest the registers'
+mean and name its clock pin as the reference pin of every port delay. The
+hand-off SDCs carry the same budgets with that register's arrival written in
+as figures, so OpenSTA reads them with the hand-off netlist, SPEF and Liberty
+alone. There is one file for each mode and corner, because the arrival differs
+by corner and the reference register is picked in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - reference register (clock pin)
+     - late arrival
+     - early arrival
+     - registers' mean
+   * - ``cpm_sync_func_slow.sdc``, ``cpm_sync_shift_slow.sdc``
+     - ``u_power_chain/g_square[0].u_square.r_sum_stage[2]$_DFF_P_/CLK``
+     - 2.1086 ns
+     - 1.9078 ns
+     - 2.0082 ns
+   * - ``cpm_sync_func_fast.sdc``, ``cpm_sync_shift_fast.sdc``
+     - ``g_lane[0].u_lane/zq_sin[17]$_DFF_P_/CLK``
+     - 0.9554 ns
+     - 0.8644 ns
+     - 0.9099 ns
+
+With a propagated clock, OpenSTA counts a port delay that has a reference pin
+from the clock's arrival at that pin, the late arrival for ``-max`` and the
+early one for ``-min``, at inputs and outputs alike. A delay against the clock
+alone counts from the clock edge at the ``clk`` pin. Each hand-off file
+therefore adds the late arrival to the ``-max`` input delays and the early
+arrival to the ``-min`` ones, and subtracts them from the output delays (the
+west inputs at the slow corner become 6.7486 ns ``-max`` and 1.9078 ns
+``-min``). The arrivals include the derates of the SDC (0.95 early, 1.05 late)
+and hold only with the clock tree propagated, which the files set. Clocks,
+uncertainty, derates, case analysis, drivers, loads and fanout are those of
+the mode's constraints. A chip team times the macro alone with the file of the
+mode and corner, ``cpm_sync.v`` and that corner's SPEF and Liberty;
+``make handoff-check`` does the same in OpenSTA and finds sign-off's slack
+within 0.1 ps on every port path of both modes at both corners
+(``runs/handoff.rst``).
+
+The figures above come from ``make handoff`` on ``fix/6_final.odb`` of a full
+rebuild of commit d8a7ce5 (the release design), written by
+``flow/handoff_sdc.tcl`` as of commit f321e8e. They change with the database,
+so the files of the database that is handed off must be used, never these
+numbers typed into an SDC.
 
 The timing models carry setup and hold checks for every input against the
 rising edge of ``clk`` and clock-to-output arcs for every output, each timed

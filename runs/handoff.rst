@@ -1,6 +1,95 @@
 Hand-off views
 ==============
 
+Hand-off SDCs with the reference written in (after release 1.0)
+----------------------------------------------------------------
+
+The hand-off SDCs were copies of ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Both source ``/opt/signoff/sdc.tcl`` and take the
+port delays' reference pin from ``at_mean_arrival``, so a chip team's STA,
+which has no such file, could not read them. ``flow/handoff_sdc.tcl`` (f321e8e)
+now reads each mode's constraints on the hand-off database with the corner's
+hand-off SPEF, as sign-off does, takes the register that ``at_mean_arrival``
+picked and writes its clock arrival into the port delays, one file per mode
+and corner.
+
+Which arrival to write was read from OpenSTA's search code and then tried. For
+an input delay with a reference pin, OpenSTA seeds the port's arrival from the
+clock path at that pin for each of max and min, so setup starts at the pin's
+late arrival and hold at its early one. Output delays take the reference path
+of the data path's own side the same way. A delay against the clock alone, with
+a propagated clock, starts at the clock edge with no latency. We checked it on
+``base/4_cts.odb`` of the rebuild (d8a7ce5) with placement parasitics at the
+slow corner in the functional mode: the original SDC against copies with the
+reference replaced by figures, 228 port slacks each (ns, worst difference from
+the original)::
+
+   reference written in             input setup  input hold  output setup  output hold
+   late (-max) and early (-min)       +0.000       -0.000      -0.000        +0.000
+   registers' mean, 2.1549            +0.107       +0.109      -0.107        -0.109
+   late on both, 2.2617               -0.000       +0.215      +0.000        -0.215
+   early on both, 2.0463              +0.215       -0.000      -0.215        +0.000
+   early for -max, late for -min      +0.215       +0.215      -0.215        -0.215
+   none (clock edge)                  +2.262       -2.046      -2.262        +2.046
+
+With an estimated SPEF of the same database, ``sta`` on the logic netlist with
+the generated file gave the slacks of OpenROAD with the original file within
+0.07 ps (functional mode at both corners, shift mode at the slow corner).
+
+The new check ``sdc`` in ``scripts/handoff_check.py`` runs ``sta`` on the
+logic netlist, the corner's SPEF and Liberty and the hand-off SDC, and nothing
+else. Sign-off's ``sta.tsv`` lists each endpoint's worst path rather than each
+port's, so the check times every listed path that starts at an input or ends
+at an output with a budget again, from the same start to the same end.
+
+Rebuild of the release design
+-----------------------------
+
+``make handoff`` (one thread, 5 min 21 s for every view) and
+``signoff run signoff/cpm_sync.toml --only timing -j 2`` (7 min 54 s, eight
+checks passed, SIGNOFF PARTIAL as expected) ran on ``fix/6_final.odb`` of a
+full rebuild of d8a7ce5. The generator and sign-off picked the same reference
+registers::
+
+   reference func slow: u_power_chain/g_square[0].u_square.r_sum_stage[2]$_DFF_P_/CLK, late 2.1086, early 1.9078, mean of the registers 2.0082 ns
+   reference func fast: g_lane[0].u_lane/zq_sin[17]$_DFF_P_/CLK, late 0.9554, early 0.8644, mean of the registers 0.9099 ns
+
+The shift mode picked the same registers with the same figures. The first try
+of the check's ``sta`` sessions left ``scan_out[5]`` 27 ps off at the slow corner (setup +0.027,
+hold -0.023 ns). The input net of its buffer carries three antenna diodes,
+which the logic netlist left out with the other physical-only cells, so
+``sta`` dropped their pins from the SPEF (439 warnings). The logic netlist now
+keeps the 77 diodes (d7cfe3f; the netlist target ran again in 7 s). Then
+``make handoff-check``::
+
+   PASS  sdc      func slow: reference 2.109 late, 1.908 early (mean 2.008) ns; 287 port paths of 114 ports against sign-off, worst difference -0.0001 ns (- to det_tdata[3]), 0 over 0.02 ns; held by case analysis: scan_en
+   PASS  sdc      func fast: reference 0.955 late, 0.864 early (mean 0.910) ns; 290 port paths of 114 ports against sign-off, worst difference -0.0001 ns (rx_tdata[4] to u_rx_port/pin_data[4]$_DFF_P_/D), 0 over 0.02 ns; held by case analysis: scan_en
+   PASS  sdc      shift slow: reference 2.109 late, 1.908 early (mean 2.008) ns; 288 port paths of 114 ports against sign-off, worst difference -0.0001 ns (- to nco_tdata[14]), 0 over 0.02 ns; held by case analysis: scan_en
+   PASS  sdc      shift fast: reference 0.955 late, 0.864 early (mean 0.910) ns; 290 port paths of 114 ports against sign-off, worst difference +0.0001 ns (- to det_tdata[0]), 0 over 0.02 ns; held by case analysis: scan_en
+
+The other checks gave the release run's lines: outline, pins, supply, cells
+(logic netlist 102,862 cells with the diodes) and antenna pass, Liberty passes
+at the fast corner and misses by 1 ps on three ``det_tdata`` arcs at the slow
+corner, the open item that ``signoff/pending`` lists. The whole check took
+3 min 39 s on three cores, of which the four ``sta`` sessions took about
+30 s each. Every input but ``scan_en`` (held by case analysis in both modes)
+and every output has a path on both sides.
+
+Fault case (``tests/faults/handoff_sdc_reference.sed``, in
+``make handoff-check-fails``): the functional slow-corner file with the west
+inputs' ``-max`` put back to the bare 4.64 ns budget::
+
+   rx_tdata[0]      setup      3.102     0.994  +2.109
+   FAIL  sdc      func slow: reference 2.109 late, 1.908 early (mean 2.008) ns; 287 port paths of 114 ports against sign-off, worst difference +2.1086 ns (rx_tdata[2] to u_rx_port/pin_data[2]$_DFF_P_/D), 27 over 0.02 ns; held by case analysis: scan_en
+
+The other three files still pass in that run, and ``make handoff-check-fails``
+passed with all three faults (pins, antenna, sdc) seen to fail, in 9 min 21 s.
+
+What was not checked: the typical corner, which has no hand-off view; the
+Liberty models against the new files (they keep ``timing_model.sdc``); the
+chip's own STA tools other than OpenSTA. A metal-only ECO of the database will
+need the views, SDCs included, built again from it.
+
 Antenna values in the LEF (after release 1.0)
 ---------------------------------------------
 

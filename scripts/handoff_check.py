@@ -20,7 +20,7 @@ Checks, each printed as PASS or FAIL with its figures:
   supply    the LEF's TopMetal1 supply shapes are the pin-order file's straps and the GDS's
             pin shapes of the same net
   cells     the physical netlist has every cell of the database with its master; the logic
-            netlist has every cell but the physical-only ones, and nothing else
+            netlist has every cell but the fill, decap and tap cells, and nothing else
   antenna   every signal pin of the LEF gives the antenna gate area and diffusion area that
             the cell LEFs give for the cell pins on its net in the database, summed (to
             ANTENNA_GRID); an input must have gate area, an output diffusion area

@@ -110,7 +110,11 @@ with the figures above.
 After the tag: the hand-off LEF gives each signal pin its antenna gate and
 diffusion areas, and the hand-off check compares them with the database
 (`runs/handoff.rst`; run by hand on the release database, not yet inside a
-whole `make signoff`); `make antenna-strict` runs a stricter copy of the kit's
+whole `make signoff`). The hand-off SDCs, one for each mode and corner, carry
+the reference register's clock arrival as figures instead of sourcing the
+sign-off installation, the logic netlist keeps the antenna diodes, and the
+check reads the SDCs in OpenSTA against sign-off's port slack (on a full
+rebuild of d8a7ce5, every port path within 0.1 ps); `make antenna-strict` runs a stricter copy of the kit's
 antenna deck, with 0 markers on the release GDS (`runs/antenna.rst`). What is open
 is listed below; the integration notes say what each open item
 means for the chip.
@@ -167,7 +171,7 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make fix`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result, `make fix` makes the targeted edits of `flow/eco_fix.tcl` (clock drivers over their fanout limit, slow clock pins, SRAM outputs near their load limit) as `fix`, which `make final` finishes (filler cells in any free site, reports, GDS) |
 | `make signoff` | builds to GDS and the hand-off views, runs `signoff run`, the project's own sign-off scripts and the hand-off check |
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDCs and the pin order under `build/flow/handoff` |
+| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, an SDC for each mode and corner and the pin order under `build/flow/handoff` |
 | `make handoff-check` | the hand-off views read against each other, the final database and the sign-off run's timing |
 | `make antenna-strict` | the final GDS under a stricter copy of the kit's antenna deck (no gate counts a diode; about 26 min) |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
