@@ -16,6 +16,13 @@ final database ``eco3/6_final.odb`` and the hand-off views that it built,
 unless a figure names another run. Figures that rest on the SRAMs' abstract
 views or on models that exist at one corner only are marked as estimates.
 
+Release 1.1 is a metal-only ECO on that database (README, "Release 1.1"). It
+moved 41 scan inputs to other flip-flops of the same chain and routed the nets
+that they touch again, and it added, removed, resized or moved no cell. The
+hand-off views of release 1.1 are built from the ECO's database
+``metal/6_final.odb``, and the sections below say where a figure comes from
+that database.
+
 Hand-off views
 --------------
 
@@ -50,6 +57,9 @@ database and the sign-off run (``runs/handoff.rst``).
    * - ``cpm_sync_pins.txt``
      - every port with its edge, order, layer and position, and the supply straps
      - ``handoff-pins``
+   * - ``cpm_sync_scan_chains.txt``
+     - every scan chain from ``scan_in`` to ``scan_out``, one flip-flop a line, as read back from the final database
+     - ``handoff-scan``
 
 Placement in the channel slots
 ------------------------------

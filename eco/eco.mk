@@ -25,11 +25,15 @@ metal: final
 			&& $(ORFS) FLOW_VARIANT=metal do-finish && $(ORFS) FLOW_VARIANT=metal do-gds'
 
 # Scan links of the ECO's result, and the plan that the re-stitch would make from them, which
-# must be empty
-metal-links: metal
+# must be empty. The chains read back here are the hand-off's chain order.
+$(METAL)/scan_chains_final.txt: $(METAL)/6_final.odb $(METAL)/scan_chains.txt eco/scan_links.tcl eco/restitch.py
+	rm -f $@
 	SCAN_LINKS_ODB=$(METAL)/6_final.odb SCAN_LINKS_FILE=$(METAL)/scan_links_final.txt \
 		$(SCAN_LINKS) > $(METAL_LOGS)/6_scan_links.log 2>&1
-	python3 eco/restitch.py $(METAL)/scan_links_final.txt $(METAL)/eco_plan_final.txt $(METAL)/scan_chains_final.txt \
+	python3 eco/restitch.py $(METAL)/scan_links_final.txt $(METAL)/eco_plan_final.txt $@.tmp \
 		| tee $(METAL_LOGS)/6_restitch.log
-	cmp $(METAL)/scan_chains.txt $(METAL)/scan_chains_final.txt
+	cmp $(METAL)/scan_chains.txt $@.tmp
 	test $$(grep -vc '^#' $(METAL)/eco_plan_final.txt) -eq 0
+	mv $@.tmp $@
+
+metal-links: $(METAL)/scan_chains_final.txt

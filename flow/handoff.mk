@@ -25,9 +25,9 @@ HANDOFF_RUN = $(ORFS) run NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_LOGS) \
 handoff_session = $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) \
 	> /dev/null || { grep -m 10 -E 'ERROR|Error' $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff-check handoff-check-fails handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+.PHONY: handoff-check handoff-check-fails handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-scan
 
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-scan
 	ls -l $(HANDOFF_DIR)
 
 handoff-gds: $(HANDOFF_DIR)/cpm_sync.gds
@@ -37,6 +37,7 @@ handoff-netlist: $(HANDOFF_DIR)/cpm_sync.v
 handoff-spef: $(HANDOFF_SPEFS)
 handoff-sdc: $(HANDOFF_SDCS)
 handoff-pins: $(HANDOFF_DIR)/cpm_sync_pins.txt
+handoff-scan: $(HANDOFF_DIR)/cpm_sync_scan_chains.txt
 
 $(HANDOFF_LOGS):
 	mkdir -p $@
@@ -105,6 +106,11 @@ $(HANDOFF_DIR)/cpm_sync_pins.txt: $(HANDOFF_ODB) scripts/pin_order.tcl | $(HANDO
 	PIN_ORDER_ODB=$(HANDOFF_ODB) PIN_ORDER_FILE=$@ openroad -exit -no_splash -threads 1 scripts/pin_order.tcl \
 		> $(HANDOFF_LOGS)/pins.log 2>&1 || { rm -f $@; tail -5 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	grep -E '^pin order' $(HANDOFF_LOGS)/pins.log
+
+# Scan chain order, as read back from the shipped database (eco/eco.mk)
+$(HANDOFF_DIR)/cpm_sync_scan_chains.txt: $(METAL)/scan_chains_final.txt | $(HANDOFF_LOGS)
+	test -s $<
+	cp $< $@
 
 # The views read against each other, the final database and the sign-off run's timing
 # (scripts/handoff_check.py). Needs a whole sign-off run on the same database.
