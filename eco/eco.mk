@@ -1,12 +1,15 @@
 # Release 1.1: metal-only ECO on the released database
 #
 # The start is the final database of the release 1.0 flow (make final). The ECO moves scan
-# inputs so that no scan link crosses a macro (eco/scan_links.tcl, eco/restitch.py) and routes
-# the touched nets again (eco/restitch.tcl). No cell is added, removed, resized or moved.
+# inputs so that no link between two scan flops crosses a macro (eco/scan_links.tcl,
+# eco/restitch.py), never onto a Q with less than 0.3 ns of setup slack (eco/flop_slack.tcl), and
+# routes the touched nets again (eco/restitch.tcl). Each chain keeps its first and last flop. No
+# cell is added, removed, resized or moved.
 
 METAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/metal
 METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/metal
-METAL_INPUTS = eco/eco.mk eco/scan_links.tcl eco/restitch.py eco/restitch.tcl flow/threads.mk
+METAL_INPUTS = eco/eco.mk eco/scan_links.tcl eco/flop_slack.tcl eco/restitch.py eco/restitch.tcl flow/threads.mk \
+	flow/extraction.tcl
 SCAN_LINKS = SCAN_CHAINS=8 openroad -exit -no_splash -threads 1 eco/scan_links.tcl
 
 .PHONY: metal metal-links
@@ -17,7 +20,10 @@ metal: final
 			&& cp $(FINAL)/6_final.odb $(METAL)/5_0_start.odb && cp $(FINAL)/6_final.sdc $(METAL)/5_0_start.sdc \
 			&& SCAN_LINKS_ODB=$(METAL)/5_0_start.odb SCAN_LINKS_FILE=$(METAL)/scan_links_start.txt \
 				$(SCAN_LINKS) > $(METAL_LOGS)/5_0_scan_links.log 2>&1 \
+			&& $(ORFS) FLOW_VARIANT=metal ECO_SLACK=$(abspath $(METAL))/flop_slack.txt \
+				run RUN_SCRIPT=$(CURDIR)/eco/flop_slack.tcl RUN_LOG_NAME_STEM=5_0_flop_slack \
 			&& python3 eco/restitch.py $(METAL)/scan_links_start.txt $(METAL)/eco_plan.txt $(METAL)/scan_chains.txt \
+				--slack $(METAL)/flop_slack.txt \
 				| tee $(METAL_LOGS)/5_0_restitch.log \
 			&& $(ORFS) FLOW_VARIANT=metal NUM_CORES=$(ROUTE_THREADS) ECO_PLAN=$(abspath $(METAL))/eco_plan.txt \
 				run RUN_SCRIPT=$(CURDIR)/eco/restitch.tcl RUN_LOG_NAME_STEM=5_5_eco_scan \

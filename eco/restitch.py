@@ -48,6 +48,24 @@ def read_links(path):
     return macros, chains
 
 
+def read_critical(path, limit, chains):
+    """Flops whose Q has less setup slack than limit; every scan flop must have a row."""
+    slack = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2:
+                raise SystemExit(f"FAIL unread line in {path}: {line.strip()}")
+            slack[words[0]] = float(words[1]) if words[1] != "INF" else float("inf")
+    names = {flop["name"] for chain in chains for flop in chain["flops"]}
+    missing = names - set(slack)
+    if missing:
+        raise SystemExit(f"FAIL {len(missing)} scan flops have no slack in {path}, e.g. {sorted(missing)[0]}")
+    return {name for name in names if slack[name] < limit}
+
+
 def straight_crossing(ax, ay, bx, by, macros):
     """Whether the segment from a to b meets the inside of a macro (Liang-Barsky)."""
     dx, dy = bx - ax, by - ay
@@ -82,7 +100,7 @@ def blocked(ax, ay, bx, by, macros):
 class Chain:
     """A chain as the scan-in buffer (index n), its flops (0 to n - 1) and the scan-out buffer (n + 1)."""
 
-    def __init__(self, chain, macros):
+    def __init__(self, chain, macros, critical_flops=()):
         flops = chain["flops"]
         count = len(flops)
         self.count = count
@@ -100,16 +118,19 @@ class Chain:
         for a, b in zip(built[:-1], built[1:]):
             self.original[a, b] = 0
         self.order = numpy.array(built)
-        self.tables = (self.blocked, self.straight, self.original, self.length)
+        sources = numpy.array([flop["name"] in critical_flops for flop in flops] + [False, False])
+        self.critical = (sources[:, None] & (self.original == 1)).astype(int)
+        self.tables = (self.critical, self.blocked, self.straight, self.original, self.length)
 
     def cost(self, a, b):
-        """Blocked, straight crossings, changed, length of the links a to b (arrays)."""
+        """New links from a critical flop, blocked, straight crossings, changed, length of the links a to b."""
         return numpy.stack([table[a, b] for table in self.tables])
 
     def bad_positions(self):
         order = self.order
         links = self.cost(order[:-1], order[1:])
-        return [int(p) + 1 for p in numpy.nonzero(links[0] + links[1])[0]]
+        bad = numpy.nonzero(links[1] + links[2])[0] + 1
+        return [int(p) for p in bad if 2 <= p <= len(order) - 2]
 
     def totals(self):
         order = self.order
@@ -120,7 +141,7 @@ class Chain:
         order = self.order
         forward = self.cost(order[:-1], order[1:])
         backward = self.cost(order[1:], order[:-1])
-        self.reverse_sums = numpy.concatenate([numpy.zeros((4, 1)), numpy.cumsum(backward - forward, axis=1)],
+        self.reverse_sums = numpy.concatenate([numpy.zeros((5, 1)), numpy.cumsum(backward - forward, axis=1)],
                                               axis=1)
 
     def reversed_inside(self, start, end):
@@ -129,11 +150,11 @@ class Chain:
 
     @staticmethod
     def pick(delta):
-        """The best column of a 4 x N change table, if it lowers blocked or straight crossings."""
-        key = numpy.lexsort((delta[3], delta[2], delta[1], delta[0]))
+        """The best column of a 5 x N change table, if it lowers the crossings and adds no critical link."""
+        key = numpy.lexsort((delta[4], delta[3], delta[2], delta[1], delta[0]))
         k = int(key[0])
         score = tuple(float(value) for value in delta[:, k])
-        if score[:2] < (0, 0):
+        if score[:3] < (0, 0, 0):
             return k, score
         return None, None
 
@@ -142,10 +163,10 @@ class Chain:
         order = self.order
         last = len(order) - 2
         best = None
-        candidates = [(position, end) for end in range(position, min(position + MAX_SEGMENT, last + 1))]
-        candidates += [(start, position - 1) for start in range(max(1, position - MAX_SEGMENT), position)]
+        candidates = [(position, end) for end in range(position, min(position + MAX_SEGMENT, last))]
+        candidates += [(start, position - 1) for start in range(max(2, position - MAX_SEGMENT), position)]
         for start, end in candidates:
-            if start < 1 or end > last or start > end:
+            if start < 2 or end > last - 1 or start > end:
                 continue
             before, after = order[start - 1], order[end + 1]
             head, tail = order[start], order[end]
@@ -156,9 +177,11 @@ class Chain:
             opened = self.cost(left, right)
             for reverse in (False, True):
                 first, final = (tail, head) if reverse else (head, tail)
-                inside = self.reversed_inside(start, end) if reverse else numpy.zeros(4)
+                inside = self.reversed_inside(start, end) if reverse else numpy.zeros(5)
                 delta = (closed - taken + inside)[:, None] + self.cost(left, first) + self.cost(final, right) - opened
                 delta[:, start - 1] = 1e12
+                delta[:, 0] = 1e12
+                delta[:, -1] = 1e12
                 k, score = self.pick(delta)
                 if k is not None and (best is None or score < best[0]):
                     best = (score, "segment", start, end, k + 1, reverse)
@@ -171,7 +194,7 @@ class Chain:
         a, b = order[position - 1], order[position]
         best = None
         for size in range(1, MAX_SEGMENT + 1):
-            starts = numpy.arange(1, last - size + 2)
+            starts = numpy.arange(2, last - size + 1)
             ends = starts + size - 1
             keep = (ends < position - 1) | (starts > position)
             starts, ends = starts[keep], ends[keep]
@@ -227,20 +250,24 @@ def main():
     parser.add_argument("links")
     parser.add_argument("plan")
     parser.add_argument("chains")
+    parser.add_argument("--slack", help="table of each scan flop's setup slack at Q (eco/flop_slack.tcl)")
+    parser.add_argument("--min-slack", type=float, default=0.3)
     args = parser.parse_args()
     macros, chains = read_links(args.links)
+    critical = read_critical(args.slack, args.min_slack, chains) if args.slack else set()
+    print(f"critical flops (setup slack at Q under {args.min_slack} ns): {len(critical)}")
 
     plan = open(args.plan, "w")
     record = open(args.chains, "w")
     plan.write("# written by eco/restitch.py: scan input pin, then the flop whose Q now drives it or the net\n")
-    totals = numpy.zeros(4)
-    totals_before = numpy.zeros(4)
+    totals = numpy.zeros(5)
+    totals_before = numpy.zeros(5)
     changed_inputs = 0
     flop_totals = [0, 0]
     for chain in chains:
         flops = chain["flops"]
         count = len(flops)
-        work = Chain(chain, macros)
+        work = Chain(chain, macros, critical)
         before = work.totals()
         moves = work.improve()
         after = work.totals()
@@ -265,9 +292,10 @@ def main():
         built = [count] + list(range(count)) + [count + 1]
         flop_before = sum(int(work.straight[a, b]) for a, b in zip(built[1:-2], built[2:-1]))
         flop_after = sum(int(work.straight[a, b]) for a, b in zip(order[1:-2], order[2:-1]))
-        print(f"chain {chain['index']}: links blocked by a macro {before[0]:.0f} -> {after[0]:.0f}, "
-              f"crossing a macro {before[1]:.0f} -> {after[1]:.0f} (between flops {flop_before} -> {flop_after}), "
-              f"{moves} moves, {changed} scan inputs reconnected, link length {before[3]:.0f} -> {after[3]:.0f} um")
+        print(f"chain {chain['index']}: links blocked by a macro {before[1]:.0f} -> {after[1]:.0f}, "
+              f"crossing a macro {before[2]:.0f} -> {after[2]:.0f} (between flops {flop_before} -> {flop_after}), "
+              f"{moves} moves, {changed} scan inputs reconnected, new links from critical flops {after[0]:.0f}, "
+              f"link length {before[4]:.0f} -> {after[4]:.0f} um")
         flop_totals[0] += flop_before
         flop_totals[1] += flop_after
         for a, b in zip(order[:-1], order[1:]):
@@ -282,8 +310,8 @@ def main():
         changed_inputs += changed
     plan.close()
     record.close()
-    print(f"all chains: links blocked by a macro {totals_before[0]:.0f} -> {totals[0]:.0f}, crossing a macro "
-          f"{totals_before[1]:.0f} -> {totals[1]:.0f} (between flops {flop_totals[0]} -> {flop_totals[1]}), "
+    print(f"all chains: links blocked by a macro {totals_before[1]:.0f} -> {totals[1]:.0f}, crossing a macro "
+          f"{totals_before[2]:.0f} -> {totals[2]:.0f} (between flops {flop_totals[0]} -> {flop_totals[1]}), "
           f"scan inputs reconnected {changed_inputs}")
 
 
