@@ -3,13 +3,15 @@
 # The start is the final database of the release 1.0 flow (make final). The ECO moves scan
 # inputs so that no link between two scan flops crosses a macro (eco/scan_links.tcl,
 # eco/restitch.py), never onto a Q with less than 0.3 ns of setup slack (eco/flop_slack.tcl), and
-# routes the touched nets again (eco/restitch.tcl). Each chain keeps its first and last flop. No
-# cell is added, removed, resized or moved.
+# routes the touched nets again (eco/restitch.tcl). Each chain keeps its first and last flop.
+# The nets over the wiring ratio limit that are pin-access stubs (scripts/wiring_causes.sh) are
+# routed again in the same pass, since the router alone chose their access points. No cell is
+# added, removed, resized or moved.
 
 METAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/metal
 METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/metal
 METAL_INPUTS = eco/eco.mk eco/scan_links.tcl eco/flop_slack.tcl eco/restitch.py eco/restitch.tcl flow/threads.mk \
-	flow/extraction.tcl
+	flow/extraction.tcl scripts/wiring_ratio.sh scripts/wiring_ratio.tcl scripts/wiring_causes.sh scripts/wiring_causes.tcl
 SCAN_LINKS = SCAN_CHAINS=8 openroad -exit -no_splash -threads 1 eco/scan_links.tcl
 
 .PHONY: metal metal-links
@@ -25,7 +27,13 @@ metal: final
 			&& python3 eco/restitch.py $(METAL)/scan_links_start.txt $(METAL)/eco_plan.txt $(METAL)/scan_chains.txt \
 				--slack $(METAL)/flop_slack.txt \
 				| tee $(METAL_LOGS)/5_0_restitch.log \
+			&& { scripts/wiring_ratio.sh $(METAL)/5_0_start.odb $(METAL)/wiring_start.txt || test -s $(METAL)/wiring_start.txt; } \
+			&& scripts/wiring_causes.sh $(METAL)/5_0_start.odb $(METAL)/wiring_start.txt $(RESULTS)/route.guide \
+				$(METAL)/wiring_causes_start.txt \
+			&& awk '"'"'NR > 1 && $$7 == "pin_access" {print $$1}'"'"' $(METAL)/wiring_causes_start.txt > $(METAL)/reroute.txt \
+			&& test -s $(METAL)/reroute.txt \
 			&& $(ORFS) FLOW_VARIANT=metal NUM_CORES=$(ROUTE_THREADS) ECO_PLAN=$(abspath $(METAL))/eco_plan.txt \
+				ECO_REROUTE=$(abspath $(METAL))/reroute.txt \
 				run RUN_SCRIPT=$(CURDIR)/eco/restitch.tcl RUN_LOG_NAME_STEM=5_5_eco_scan \
 			&& test -s $(METAL)/5_route.odb && test -s $(METAL)/5_route.sdc \
 			&& $(ORFS) FLOW_VARIANT=metal do-finish && $(ORFS) FLOW_VARIANT=metal do-gds'
