@@ -18,6 +18,7 @@ import argparse
 import numpy
 
 MAX_SEGMENT = 250
+CRITICAL_SLACK_UM = 5.0
 
 
 def read_links(path):
@@ -118,8 +119,12 @@ class Chain:
         for a, b in zip(built[:-1], built[1:]):
             self.original[a, b] = 0
         self.order = numpy.array(built)
+        # A new link from a critical flop counts only where it is longer than the link that the
+        # flop drove before, because only then does its Q carry more wire than it did.
         sources = numpy.array([flop["name"] in critical_flops for flop in flops] + [False, False])
-        self.critical = (sources[:, None] & (self.original == 1)).astype(int)
+        driven = numpy.array([self.length[a, b] for a, b in zip(built[1:-1], built[2:])] + [0.0, 0.0])
+        longer = self.length > driven[:, None] + CRITICAL_SLACK_UM
+        self.critical = (sources[:, None] & (self.original == 1) & longer).astype(int)
         self.tables = (self.critical, self.blocked, self.straight, self.original, self.length)
 
     def cost(self, a, b):
