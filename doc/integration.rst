@@ -17,7 +17,7 @@ unless a figure names another run. Figures that rest on the SRAMs' abstract
 views or on models that exist at one corner only are marked as estimates.
 
 Release 1.1 is a metal-only ECO on that database (README, "Release 1.1"). It
-moved 41 scan inputs to other flip-flops of the same chain and routed the nets
+moved 35 scan inputs to other flip-flops of the same chain and routed the nets
 that they touch again, and it added, removed, resized or moved no cell. The
 hand-off views of release 1.1 are built from the ECO's database
 ``metal/6_final.odb``, and the sections below say where a figure comes from
@@ -257,10 +257,10 @@ at 1, and holds ``scan_en`` at 0 in functional operation.
      - 0
    * - 2
      - 808
-     - 3
+     - 0
    * - 3
      - 808
-     - 3
+     - 0
    * - 4
      - 808
      - 0
@@ -275,8 +275,10 @@ at 1, and holds ``scan_en`` at 0 in functional operation.
      - 17
 
 The chains are stitched by placement and then re-stitched by the release 1.1
-ECO, which moved 41 scan inputs so that no link runs straight across the
-delay-line SRAMs. The order of flip-flops therefore follows neither the RTL nor
+ECO, which moved 35 scan inputs so that no link between two flip-flops is
+blocked by the delay-line SRAMs. One link of chain 7 still crosses the odd
+SRAM's corner, because that chain's flip-flops south of it have no other way
+out. Each chain kept its first and last flip-flop. The order of flip-flops therefore follows neither the RTL nor
 placement alone. The hand-off file ``cpm_sync_scan_chains.txt`` lists every
 chain from ``scan_in`` to ``scan_out``, one flip-flop a line, and the chip's
 test patterns must be generated from it.

@@ -21,26 +21,34 @@ layer colours; commit 5c2d944).
 
 ## Status
 
-A whole `signoff run` ended in **SIGNOFF PASS** (29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable): the one in one
-uninterrupted `make signoff` from a clean clone of the tag `v1.0` (commit
-4a24861, design files of 5c2d944) with an empty build folder, 3 h 15 min 34 s
+Release 1.0 (tag `v1.0`) is signed off: one uninterrupted `make signoff` from
+a clean clone of the tag (commit 4a24861, design files of 5c2d944) with an
+empty build folder ended in **SIGNOFF PASS** (29 checks passed; frozen,
+rebuilt, levels, faults and record not applicable) in 3 h 15 min 34 s
 (`runs/release.rst`, "Clean run of the release commit"; record
-`runs/signoff.csv`). The earlier three-part release run gave the same figures
-(`runs/signoff.rst`). Only a whole run ending in SIGNOFF
-PASS counts as signed off. The project's own sign-off scripts beside it
-(`make signoff-scripts`) and the hand-off check do not all pass: blind
-acquisition (requirement 1) and the network wiring ratio (requirement 6)
-miss, and the hand-off Liberty view at the slow corner is 1 ps outside the
-check's tolerance on three arcs; each stands in `signoff/pending` with its
-figures. So the design meets every bar of the `signoff` command and misses
-two of the customer's requirements.
+`runs/signoff.csv`). Only a whole run ending in SIGNOFF PASS counts as signed
+off. Two of the customer's requirements miss on it: blind acquisition
+(requirement 1) and the network wiring ratio (requirement 6), each in
+`signoff/pending` with its figures, and the hand-off Liberty view at the slow
+corner is 1 ps outside the hand-off check's tolerance on three arcs.
 
-The figures below come from the clean run of `v1.0` and, identically to the
-digits given, from the first release run, which ran in three parts from three
-commits in one checkout (044407d, c36f387, 5c2d944; `runs/release.rst`). The
-clean run's ECO rounds did not repeat the three-part run's wiring bit for bit
-(same repairs, other detailed routes); no figure changed.
+Release 1.1 is in work and not yet signed off or tagged. It is a metal-only
+ECO on release 1.0's final database (`make metal`, `eco/`,
+`runs/eco_metal.rst`): scan links no longer run straight across the
+delay-line SRAMs, the pin-access stubs over the wiring ratio limit are routed
+again, and no cell is added, removed, resized or moved. `make signoff` now
+builds release 1.0's database, applies the ECO, builds the hand-off views from
+the ECO's database and judges it under `signoff/cpm_sync_eco.toml`. Its
+figures so far come from a rebuild of d8a7ce5 with the ECO of 1acbf85 applied
+in the same build folder (see "Release 1.1" below), not from one `make
+signoff` from a clean checkout, which is the release run still to do.
+
+The table below gives release 1.0's figures, from the clean run of `v1.0` and,
+identically to the digits given, from the first release run, which ran in
+three parts from three commits in one checkout (044407d, c36f387, 5c2d944;
+`runs/release.rst`). The clean run's ECO rounds did not repeat the three-part
+run's wiring bit for bit (same repairs, other detailed routes; the cause is in
+`runs/eco_repeat.rst`); no figure changed.
 
 RTL freeze is declared at commit 6984bc8. Each RTL change since names its
 reason from a report: fa783d6 (the lanes' window sums), 8e14c3c (squarer),
@@ -52,7 +60,8 @@ loop latency of 30 cycles, and the bench passes. The outline is frozen
 
 Passes (`runs/runs.rst`): first pass (3fc70b0), second pass (fa783d6), flow
 trial (68b3182), third pass (544ea92; `runs/third_pass.rst`), release run
-(044407d to 5c2d944; `runs/release.rst`).
+(044407d to 5c2d944; `runs/release.rst`), release 1.1 ECO (1acbf85;
+`runs/eco_metal.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -127,12 +136,16 @@ means for the chip.
   run's model run locks 19 of 320. Off a lane's center the loop also loses
   lock from the true alignment (84 of 160 runs held). No fix fits the
   specified units.
-- Network wiring ratio (requirement 6): 1,314 of 26,161 nets over 1.3 on the
-  release run. Most are shorter than 20 um, where pin-access jogs decide the
-  ratio; signals from Metal1 did not help (1,401 against 1,386 on the same
-  placement). The worst long nets are scan links that the location-ordered
-  stitching draws straight across a delay-line SRAM; a stitch that never
-  crosses a macro has not been written (`runs/wiring_ratio.rst`).
+- Network wiring ratio (requirement 6): 1,314 of 26,161 nets over 1.3 on
+  release 1.0 and 1,240 of 26,156 on the release 1.1 ECO. Most are shorter
+  than 5 um, where pin-access jogs decide the ratio (838 after one attempt,
+  routing them again alone, from 902); of the nets of 100 um or more 5 remain
+  over (15 on release 1.0, worst 2.546 from 4.364): two shared tie nets, an
+  antenna diode left from release 1.0's scan link, and two repair fanout trees
+  with loads on both sides of an SRAM (`runs/eco_metal.rst`,
+  `runs/wiring_ratio.rst`). One re-stitched scan link in chain 7 must cross an
+  SRAM, because the chain's 357 flops south of it have no other way out; it is
+  not blocked.
 - Hand-off check: at the slow corner 3 of 151 Liberty arcs (`det_tdata`
   clock-to-output) read up to 21 ps shorter than flat timing of the same
   database, against the check's 20 ps tolerance; the port buffers now stand at
@@ -142,10 +155,21 @@ means for the chip.
 - The second and third ECO rounds' setup repair stopped in OpenROAD with
   RSZ-0074 and ran again without rebuffering (sizing only), and the fix stage
   first stopped with EST-0104; both are handled by the flow now and recorded.
-  Setup closed with 8 ps to spare, so a small change upstream can reopen it.
-- Detailed routing inside the ECO rounds does not repeat bit for bit at 12
-  threads: the clean run of `v1.0` and the three-part run made the same
-  repairs but different wires, with equal sign-off figures.
+  Setup closed with 8 ps to spare on release 1.0, so a small change upstream
+  can reopen it. On the release 1.1 ECO it reads +0.088 ns; the re-stitch
+  replaced a link of about 190 um round the even SRAM on the worst path's
+  start flop with a short one, which is the likely reason.
+- Detailed routing inside release 1.0's ECO rounds does not repeat bit for
+  bit: the first round numbers its SRAM output buffers in the order of their
+  pins' memory addresses, which moves with the thread count and address
+  randomization (`runs/eco_repeat.rst`). The fix, sorting the pins by name,
+  is not applied, because release 1.0's flow stays as it is. Cells, placement
+  and sign-off figures were equal in every run so far.
+- The detailed router also routes again about 93 nets that an ECO does not
+  touch, 82 of them clock nets, whenever it runs on the routed database; a run
+  with an empty plan showed it. The frozen check counts them as rerouted.
+- Release 1.1 still needs its release run: one `make signoff` from a clean
+  checkout, then `signoff run --release` on `cpm_sync_eco` and the tag `v1.1`.
 - `signoff run --release` ran on the three-part run's build (30 passed), not
   again on the clean run's build.
 - `.ci/run` (`make ci`) from a clean clone of 5c2d944 with an empty HOME
@@ -169,9 +193,13 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` (`--check` compares) |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make fix`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result, `make fix` makes the targeted edits of `flow/eco_fix.tcl` (clock drivers over their fanout limit, slow clock pins, SRAM outputs near their load limit) as `fix`, which `make final` finishes (filler cells in any free site, reports, GDS) |
-| `make signoff` | builds to GDS and the hand-off views, runs `signoff run`, the project's own sign-off scripts and the hand-off check |
+| `make metal` | the release 1.1 metal-only ECO on the final database (`eco/eco.mk`), as the flow variant `metal`; `make metal-links` reads the chains back from its result |
+| `make signoff` | builds to the ECO's GDS and the hand-off views, runs `signoff run` on `signoff/cpm_sync_eco.toml`, the project's own sign-off scripts and the hand-off check |
+| `make signoff-start` | `signoff run` on release 1.0's final database under `signoff/cpm_sync.toml` (not part of `make signoff`) |
+| `make checksums` | the checksum of each stage's outputs in this build, as `flow/stage.py` recorded them |
+| `make wiring-causes` | the nets over the wiring ratio limit by cause (`scripts/wiring_causes.sh`) |
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, an SDC for each mode and corner and the pin order under `build/flow/handoff` |
+| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, an SDC for each mode and corner, the pin order and the scan chain order under `build/flow/handoff` |
 | `make handoff-check` | the hand-off views read against each other, the final database and the sign-off run's timing |
 | `make antenna-strict` | the final GDS under a stricter copy of the kit's antenna deck (no gate counts a diode; about 26 min) |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
