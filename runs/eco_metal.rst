@@ -191,3 +191,76 @@ so no re-stitch reaches them:
 The two tie nets could be split in metal alone by moving the far pins to a
 tie net on their own side, and the diode could be disconnected. Neither was
 tried. The fanout trees need cells moved.
+
+Sign-off
+--------
+
+``signoff run signoff/cpm_sync_eco.toml -j 8`` on the ECO's database (through
+``make signoff-command``, 48 min, drc 2,782 s)::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS cpm_sync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check's figures are ``cells_added=0 cells_removed=0
+cells_resized=0 cells_moved=0 nets_rerouted=231``. Of the 937 nets whose wires
+the ECO destroyed, most came back on the same tracks, and the 231 include the
+nets that the router routes again on any pass.
+
+.. list-table:: Worst slack in ns, release 1.0 (clean run of v1.0) and the ECO
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.0
+     - setup ECO
+     - hold 1.0
+     - hold ECO
+   * - func, slow
+     - +0.008
+     - +0.088
+     - +0.203
+     - +0.212
+   * - func, typical
+     - +1.262
+     - +1.264
+     - +0.108
+     - +0.114
+   * - func, fast
+     - +1.633
+     - +1.634
+     - +0.028
+     - +0.028
+   * - shift, slow
+     - +16.338
+     - +16.349
+     - +0.203
+     - +0.212
+   * - shift, typical
+     - +17.717
+     - +17.723
+     - +0.108
+     - +0.114
+   * - shift, fast
+     - +18.483
+     - +18.487
+     - +0.028
+     - +0.028
+
+Hold in shift mode at the fast corner stays at +0.028 ns with no new cell.
+DRC has 0 markers, IR drop is 2.48 mV (0.207%) on VSS, port skew 0.235 ns and
+power 106.3 mW. The scan shift simulation passes through all eight chains in
+the new order (``make metal-links`` found nothing more to change), and the
+wiring ratio is in the section above.
+
+Not run
+-------
+
+- One ``make signoff`` from a clean checkout of the ECO's commit: the figures
+  above come from a rebuild and an ECO applied in the same build folder.
+- ``signoff run`` on ``cpm_sync`` for the rebuild's start database, and
+  ``signoff run --release`` on ``cpm_sync_eco``.
+- The first attempt's sign-off was stopped once its setup failure was read,
+  before DRC.
+- ``make antenna-strict`` on the ECO's GDS.

@@ -380,3 +380,33 @@ run did not reach the figure.
      - 0 antenna markers
      - -
      - ``antenna.rst``
+   * - rebuild of d8a7ce5 from an empty build folder, ``make final`` (2 h 45 min)
+     - 3
+     - GDS
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 1,337,177
+     - ``stage_checksums.txt``, ``eco_repeat.rst``
+   * - release 1.1 ECO, first attempt (2bd124e) on that rebuild, chain ends moved
+     - 3
+     - GDS, sign-off stopped after timing
+     - -0.188 (sign-off)
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 1,337,177
+     - ``eco_metal.rst``
+   * - release 1.1 ECO (1acbf85) on that rebuild, ``signoff run`` on ``cpm_sync_eco``
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.088 (sign-off)
+     - 0.0
+     - +0.028
+     - 0
+     - 0 (deck)
+     - 1,337,177
+     - ``eco_metal.rst``

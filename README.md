@@ -40,7 +40,7 @@ again, and no cell is added, removed, resized or moved. `make signoff` now
 builds release 1.0's database, applies the ECO, builds the hand-off views from
 the ECO's database and judges it under `signoff/cpm_sync_eco.toml`. Its
 figures so far come from a rebuild of d8a7ce5 with the ECO of 1acbf85 applied
-in the same build folder (see "Release 1.1" below), not from one `make
+in the same build folder (see "Release 1.1 (in work)" below), not from one `make
 signoff` from a clean checkout, which is the release run still to do.
 
 The table below gives release 1.0's figures, from the clean run of `v1.0` and,
@@ -127,6 +127,33 @@ rebuild of d8a7ce5, every port path within 0.1 ps); `make antenna-strict` runs a
 antenna deck, with 0 markers on the release GDS (`runs/antenna.rst`). What is open
 is listed below; the integration notes say what each open item
 means for the chip.
+
+## Release 1.1 (in work)
+
+Release 1.1 is the metal-only ECO of `eco/` on release 1.0's database. Its
+figures so far come from one run: a rebuild of d8a7ce5 from an empty build
+folder, `make metal` at 1acbf85 in the same folder (20 min), then `make
+signoff-command` (`signoff run signoff/cpm_sync_eco.toml -j 8`, 48 min), the
+hand-off views and the own scripts by hand (`runs/eco_metal.rst`). It was not
+one `make signoff` from a clean checkout, and `signoff run` on `cpm_sync` was
+not repeated on the start database of this rebuild.
+
+| figure | release 1.0 (clean run of `v1.0`) | release 1.1 ECO (rebuild + 1acbf85) |
+|---|---|---|
+| `signoff run` | SIGNOFF PASS (`cpm_sync`) | **SIGNOFF PASS** (`cpm_sync_eco`, 30 passed) |
+| frozen: cells added, removed, resized, moved | - | 0, 0, 0, 0 (base layers, ports, pins, pin order, outline, clock tree kept) |
+| nets rerouted (frozen check) | - | 231 |
+| scan inputs moved | - | 35 (chains 6 and 7) |
+| scan links between flops crossing a macro, blocked | 28, 25 | 1, 0 |
+| setup func slow / typ / fast | +0.008 / +1.262 / +1.633 ns | +0.088 / +1.264 / +1.634 ns |
+| setup shift slow / typ / fast | +16.338 / +17.717 / +18.483 ns | +16.349 / +17.723 / +18.487 ns |
+| hold func and shift slow / typ / fast | +0.203 / +0.108 / +0.028 ns | +0.212 / +0.114 / +0.028 ns |
+| DRC | 0 | 0 |
+| IR drop, VSS | 0.207% | 0.207% |
+| port skew, clock slew (slow) | 0.237 ns, 86 ps | 0.235 ns, 86 ps |
+| power (workload, typical) | 106.4 mW | 106.3 mW |
+| nets over 1.3 (all; of 100 um or more) | 1,314; 15 (worst 4.364) | 1,240; 5 (worst 2.546) |
+| scan shift | pass | pass (8 chains, new order) |
 
 ## Open items
 
