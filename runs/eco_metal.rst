@@ -254,6 +254,12 @@ power 106.3 mW. The scan shift simulation passes through all eight chains in
 the new order (``make metal-links`` found nothing more to change), and the
 wiring ratio is in the section above.
 
+``make handoff-check`` on the views built from the ECO's database, against
+that sign-off run: outline, pins, supply, cells, antenna and the four
+hand-off SDCs (every port path within 0.1 ps of sign-off) pass, and the
+Liberty view misses at the slow corner exactly as on release 1.0 (3 of 151
+arcs 21 ps from flat timing against the 20 ps tolerance; fast corner 7 ps).
+
 Not run
 -------
 

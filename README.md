@@ -154,6 +154,7 @@ not repeated on the start database of this rebuild.
 | power (workload, typical) | 106.4 mW | 106.3 mW |
 | nets over 1.3 (all; of 100 um or more) | 1,314; 15 (worst 4.364) | 1,240; 5 (worst 2.546) |
 | scan shift | pass | pass (8 chains, new order) |
+| hand-off check | Liberty slow 3 arcs 21 ps (tolerance 20 ps), rest pass | the same; the hand-off SDCs per mode and corner within 0.1 ps of sign-off |
 
 ## Open items
 
