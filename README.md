@@ -16,8 +16,9 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of the release run (`make picture`, rendered with the kit's
-layer colours; commit 5c2d944).
+The routed GDS of the release 1.1 ECO (`make picture`, rendered with the kit's
+layer colours; rebuild of d8a7ce5 with the ECO of 1acbf85). Release 1.0's
+picture is in the history at 5c2d944.
 
 ## Status
 
