@@ -226,10 +226,12 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and one cycle low is enough. A low
-level sampled at edge r resets the block at edge r+2, and ``rx_tready``,
-``nco_tvalid`` and ``det_tvalid`` are low from then on. After ``rst_n`` is
-sampled high at edge q, ``rx_tready`` rises after edge q+2, so the first beat
-can be accepted at edge q+3. A status packet cut by reset ends without
+level sampled at edge r resets the block at edge r+2. ``rx_tready`` is low
+from edge r+1, so a beat accepted at edge r or r+1 is dropped and none is
+accepted while the block is in reset, and ``nco_tvalid`` and ``det_tvalid``
+are low from edge r+2. After ``rst_n`` is sampled high at edge q,
+``rx_tready`` rises after edge q+2, so the first beat can be accepted at edge
+q+3. A status packet cut by reset ends without
 ``det_tlast``, so the detector must drop a packet whose ``det_tvalid`` falls
 before its last beat. The full rules are in section "Reset" and in the table
 of section "Where requests meet".

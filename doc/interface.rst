@@ -140,9 +140,9 @@ Samples may come between the beats of a packet. Every configuration beat
 leaves a gap in the sample stream, and the gap travels through the block with
 the samples.
 
-``rx_tready`` for the cycle after edge e+1 is high when the block is out of
-reset at edge e+1 and the east skid FIFO held fewer than 20 entries after edge
-e. Under
+``rx_tready`` for the cycle after edge e+1 is high when ``rst_n`` was sampled
+high at edge e, the block is out of reset at edge e+1 and the east skid FIFO
+held fewer than 20 entries after edge e. Under
 sustained traffic with ``det_tready`` high it never falls, status replies
 included.
 
@@ -373,11 +373,11 @@ Reset
 
 A low ``rst_n`` sampled at edge r resets the block at edge r+2, and the block
 stays in reset while ``rst_n`` is low. The minimum reset is one cycle.
-``rx_tready``, ``nco_tvalid`` and ``det_tvalid`` are low from edge r+2. After
-``rst_n`` is sampled high at edge q, ``rx_tready`` rises after edge q+2, so a
-beat offered at once is accepted at edge q+3. A beat accepted at
-edge r, r+1 or r+2 is dropped, and an east transfer at edge r+2 still takes
-place. Nothing accepted before the reset affects any later output.
+``rx_tready`` is low from edge r+1, and ``nco_tvalid`` and ``det_tvalid`` are
+low from edge r+2. After ``rst_n`` is sampled high at edge q, ``rx_tready``
+rises after edge q+2, so a beat offered at once is accepted at edge q+3. A beat
+accepted at edge r or r+1 is dropped, no beat is accepted from edge r+2 to edge
+q+2, and an east transfer at edge r+2 still takes place. Nothing accepted before the reset affects any later output.
 
 After reset, the configuration registers hold their defaults, the loops are
 cleared (both integrators 0, mu 32,768, no slip pending), the lane NCO phases,

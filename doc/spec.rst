@@ -214,7 +214,9 @@ the index cycle. Its position in the 16th-power period is
 
 An excluded output still advances the lane NCO phase. The repeated output of a long cycle is excluded because, after an upward wrap,
 it lies within a quarter sample of the output before it. The symbol strobe
-marks outputs with g = 0 or g = 4 that are not excluded. An excluded output is
+marks outputs with g = 0 or g = 4 that are not excluded, and the first output
+of a seven-output cycle (g = 1), which is the nearest to the skipped symbol
+start, so that every symbol carries one strobe. An excluded output is
 tagged as position g = 7.
 
 Power chain
@@ -603,7 +605,9 @@ unit at edge r+2. Every valid bit, index-cycle marker, counter, FIFO pointer,
 loop state and configuration register is reset. Datapath registers and the
 SRAMs are not. The minimum reset is one cycle (``rst_n`` low at one rising
 edge), because every state that must be cleared is cleared at a single edge,
-clock-gated registers included (each gate's enable contains the reset). After
+clock-gated registers included (each gate's enable contains the reset). The
+``rx_tready`` register also takes the pin register, so it falls after edge r+1
+and no beat is accepted at the edge where the units are reset. After
 ``rst_n`` is sampled high at edge q, ``rx_tready`` rises after edge q+2 and
 the first beat can be accepted at edge q+3. Nothing accepted before a reset
 affects any output after it.

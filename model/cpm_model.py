@@ -425,7 +425,8 @@ class DelayLine:
         if position >= 0:
             decision, lock, edge = self.decisions[position]
             assert edge < tag_edge, "decision not ready at the tag stage"
-        strobe = int(output.g in (0, 4) and not output.excluded)
+        # A seven-output cycle skips position 0, so its first output strobes the symbol that starts there
+        strobe = int((output.g in (0, 4) and not output.excluded) or (output.start and output.length == 7))
         index_position = int(output.g >= 4) ^ decision
         return (lock << 26) | (strobe << 25) | (index_position << 24) | \
             ((output.i & 0xFFF) << 12) | (output.q & 0xFFF)
@@ -650,7 +651,8 @@ class CpmSync:
                     sample_count += 1
             if beat is not None and not self.rx_ready and not in_reset:
                 result.rx_ready_low.append(t)
-            self.rx_ready = not in_reset and count_before < SKID_THRESHOLD
+            # rx_tready also falls with the reset pin register, one edge ahead of the units' reset
+            self.rx_ready = not in_reset and (t - 1) not in low_edges and count_before < SKID_THRESHOLD
 
             if in_reset:
                 self.reset(t)

@@ -279,7 +279,9 @@ module cpm_delay_line (
 
   assign grid = position[2:0] - {tag_slip[1], tag_slip};
   assign excluded = cycle_start && tag_slip == 2'b01;
-  assign strobe = !excluded && grid[1:0] == 2'b00;
+  // A seven-output cycle skips position 0, so its first output carries the
+  // strobe of the symbol that starts there.
+  assign strobe = (!excluded && grid[1:0] == 2'b00) || (cycle_start && tag_slip == 2'b11);
   assign cycle_last = position == 4'd7 + {{2{tag_slip[1]}}, tag_slip};
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module cpm_rx_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_pin_n,
 
   input  logic [23:0] rx_tdata,
   input  logic        rx_tuser,
@@ -34,6 +35,9 @@ module cpm_rx_port (
     pin_last <= rx_tlast;
   end
 
+  // rx_tready also falls with the block's reset pin register, one edge ahead
+  // of this unit's reset, so that no beat is taken at the edge where every
+  // unit is reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
@@ -42,7 +46,7 @@ module cpm_rx_port (
     end else begin
       pin_valid <= rx_tvalid;
       pin_ready <= rx_tready;
-      rx_tready <= skid_room;
+      rx_tready <= skid_room & reset_pin_n;
     end
   end
 

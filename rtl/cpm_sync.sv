@@ -74,6 +74,7 @@ module cpm_sync #(
   cpm_rx_port u_rx_port (
     .clk           (clk),
     .rst_n         (reset_rx_port_n),
+    .reset_pin_n   (reset_pin_n),
     .rx_tdata      (rx_tdata),
     .rx_tuser      (rx_tuser),
     .rx_tlast      (rx_tlast),

@@ -580,8 +580,12 @@ module cpm_sync_tb;
   assert property (@(posedge clk) ready_due |-> rx_tready)
     else report_error(edge_now, "rx_tready low three edges after reset ended");
 
+  // rx_tready falls one edge ahead of the other outputs, with the reset pin register.
+  assert property (@(posedge clk) checking && !reset_history[2] |-> !rx_tready)
+    else report_error(edge_now, "rx_tready high in the cycle before the reset acts");
+
   // With det_tready high since reset the skid FIFO stays below 20 entries, status replies included.
-  assert property (@(posedge clk) checking && !forced_low && east_never_stalled |-> rx_tready)
+  assert property (@(posedge clk) checking && !forced_low && reset_history[2] && east_never_stalled |-> rx_tready)
     else report_error(edge_now, "rx_tready low although det_tready stayed high since reset");
 
   // End of run
