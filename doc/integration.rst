@@ -488,7 +488,8 @@ Open misses and what they mean for the chip
 - Blind acquisition (requirement 1) is not met: the timing loop pulls in only
   from within about 1/8 sample of a symbol start, and in the reference model
   19 of 320 starts lock within 2,048 index cycles. The receiver must bring the
-  sample timing near alignment before it relies on ``det_tuser`` lock, or
+  sample timing near alignment before it relies on the lock bit (``det_tdata[26]``,
+  and bit 23 of status beat 0), or
   expect long or failed acquisition from a blind start.
 - The network wiring ratio (requirement 6) is not met on 1,314 of 26,161 nets.
   It is a layout figure inside the macro with no effect at the ports; timing

@@ -152,8 +152,11 @@ Configuration registers
 A configuration beat at edge w writes the register at its address at edge
 w+1, and each field takes effect at the stage given in the specification
 (Kaolinite-CPMSYNC specification, section "The sample stream and its edges").
-Writes to addresses not in the table are ignored. There are no reads. The
-defaults acquire without any configuration.
+Writes to addresses not in the table are ignored. There are no reads. A
+register narrower than 16 bits takes the low bits of the data (``LOCK_COUNT``
+keeps data[3:0]). The defaults serve a constant-envelope input at the nominal
+level whose timing lies near the true alignment and whose carrier lies near a
+lane's center. The carrier gains must be set for the down-converter's NCO.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +246,9 @@ of the gains and references are those of the reference model's package
 
 The timing gain is negative because ``phiA - phiB`` falls as the strobe moves
 late. The timing and reference defaults come from the reference model on a
-clean signal at the nominal level. The carrier gains are not tuned, because
+clean signal at the nominal level. With the default ``REF_TIMING`` the timing
+loop settles with the outputs g = 0 and g = 4 at the start of a symbol's
+frequency pulse, which is the true alignment. The carrier gains are not tuned, because
 the carrier loop closes through the down-converter, which the model does not
 contain.
 
@@ -253,7 +258,8 @@ Status requests and replies
 A configuration packet whose first beat has address 0x80 is a status request.
 It writes nothing. It is honoured when it has exactly S = ``LANES`` + 4 beats
 and no reply is pending, and ignored otherwise. A packet's first beat is the
-first configuration beat after reset or after a beat with ``rx_tlast`` high. A beat with address 0x80 inside
+first configuration beat after reset or after a configuration beat with
+``rx_tlast`` high. A beat with address 0x80 inside
 an ordinary packet is ignored, and every beat of a status request writes
 nothing, whatever its address. A request is judged against the pending flag
 after edge w, so a reply whose last beat is transferred at edge w frees a
@@ -261,9 +267,9 @@ request whose last beat is accepted at that edge.
 
 A request whose last beat is accepted at edge w makes a reply pending from
 edge w+1 until its last beat is transferred on the east port. The reply is a
-snapshot of the first index-cycle end whose E19 edge is at or after w+2, and
-its first beat can be loaded into the ``det_`` registers at the E30 edge of
-that cycle end plus two, or later. Because its request left S gaps in the
+snapshot of the first index-cycle end whose E19 edge is at or after w+2. The
+reply is ready at edge E30+2 of that cycle end, and its first beat loads at
+the first edge from then on at which the ``det_`` registers load. Because its request left S gaps in the
 sample stream, a reply under sustained traffic costs no west throughput.
 
 .. list-table:: Status packet (``det_tuser`` high, ``det_tlast`` on beat S-1)
@@ -301,7 +307,7 @@ sample stream, a reply under sustained traffic costs no west throughput.
      - ``nco_tdata`` of that cycle end
    * - LANES + 2
      - [31:0]
-     - pending interval mu, sign-extended
+     - pending interval mu loaded at E30 of that cycle end, sign-extended
    * - LANES + 3
      - [31:16], [15:0]
      - phiA and phiB of the winner

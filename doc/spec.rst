@@ -2,8 +2,9 @@ Kaolinite-CPMSYNC specification
 ===============================
 
 Kaolinite-CPMSYNC (level and top module ``cpm_sync``) acquires a multi-h CPM
-telemetry signal with modulation indices 4/16 and 5/16 at four samples per
-symbol, without a preamble. It takes 12-bit I/Q samples from the down-converter
+telemetry signal at four samples per symbol, without a preamble. The signal
+has quaternary symbols (+-1, +-3) with a 3RC frequency pulse and h alternating
+4/16 and 5/16 (the ARTM CPM of IRIG 106). It takes 12-bit I/Q samples from the down-converter
 at one sample per clock, interpolates them at a fractional interval set by its
 timing loop, raises them to the 16th power and correlates the result with a
 bank of carrier-offset hypotheses (the lanes). A central reduction picks the
@@ -469,6 +470,9 @@ Carrier:
    IC        = sat32(IC + eC KI_CARRIER)
    nco_tdata = sat32(eC KP_CARRIER + IC + LANE_OFFSET[winner] * 2^12)
 
+Both ``nco_tdata`` here and ``step`` below take the integrator after this
+cycle's update.
+
 ``nco_tdata`` is the estimated input carrier offset in units of 2^-32 cycle
 per sample, the winner's offset scaled down by 16 plus the filter's
 correction. It leaves on ``nco_tdata`` at E30, once per index cycle.
@@ -653,10 +657,10 @@ products take about 4.1 ns.
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of
 4.64 ns on each side leaves about 2.3 ns inside the block for the pin
-register's setup and the wire from the pin. ``det_tready`` has 3.93 ns inside
-the block (7.142 - 3.2 ns, less uncertainty) to reach the load enable of 37
-``det_`` registers and the FIFO read, about 2.4 ns of which remains as slack
-after its buffer tree. The SRAM read path binds. Clock to ``A_DOUT`` is about
+register's setup and the wire from the pin. ``det_tready`` has 3.73 ns inside
+the block (7.142 - 3.2 - 0.21 ns) to reach the load enable of 37 ``det_``
+registers and the FIFO read, and the release 1.0 sign-off run leaves 0.28 ns
+of it as slack at the slow corner. The SRAM read path binds. Clock to ``A_DOUT`` is about
 5.2 ns at the slow corner, so every ``A_DOUT`` bit goes straight into a
 register, and the SRAM clock pins may be clocked early within the 0.5 ns of
 input setup slack.
