@@ -36,12 +36,11 @@ FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 include flow/eco.mk
 include flow/eco_fix.mk
 include flow/threads.mk
-include eco/eco.mk
 
-# The shipped design: release 1.1, the metal-only ECO on the release 1.0 database
-SHIP = $(METAL)
+# The shipped design
+SHIP = $(FINAL)
 
-.PHONY: checksums signoff-start synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
+.PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
 
 # SRAM views
@@ -142,7 +141,7 @@ final: fix
 			&& $(ORFS) FLOW_VARIANT=fix do-finish && $(ORFS) FLOW_VARIANT=fix do-gds'
 
 # Checksums of each stage's outputs in this build, in flow order (recorded by flow/stage.py)
-CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix final metal
+CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix final
 checksums:
 	@for stage in $(CHECKSUM_STAGES); do \
 		test -s $(FLOW_BUILD)/stamps/$$stage.outputs || { echo "no output checksums of stage $$stage" >&2; exit 1; }; \
@@ -173,7 +172,7 @@ slack-grt: grt
 		SLACK_PARASITICS=global_route SLACK_TABLE=$(abspath $(FLOW_BUILD))/slack_grt.txt
 
 # Routed layout picture of the shipped database for the run records
-picture: metal
+picture: final
 	$(PYTHON_EXE) scripts/gds_picture.py $(SHIP)/6_final.gds runs/routed_layout.png 900 \
 		$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
@@ -214,16 +213,15 @@ ci:
 include flow/handoff.mk
 
 # Sign-off
-# The shipped design is release 1.1, the metal-only ECO (eco/eco.mk) on the release 1.0
-# database. The command judges it under signoff/cpm_sync_eco.toml. The project's own scripts
-# cover scan shift, the four-state reset, the network wiring ratio and the clock tree figures,
-# and the hand-off check reads the views against the database and the command's timing. Every
-# script runs even when an earlier one fails, and the target fails if any did.
-SHIP_CONFIG = signoff/cpm_sync_eco.toml
-SHIP_OUT = build/signoff/cpm_sync_eco
+# The command judges the final database. The project's own scripts cover scan shift, the
+# four-state reset, the network wiring ratio and the clock tree figures, and the hand-off
+# check reads the views against the database and the command's timing. Every script runs
+# even when an earlier one fails, and the target fails if any did.
+SHIP_CONFIG = $(SIGNOFF_CONFIG)
+SHIP_OUT = build/signoff/cpm_sync
 OWN_OUT = build/signoff/own
 
-signoff: metal handoff
+signoff: final handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
@@ -237,17 +235,10 @@ signoff-command:
 	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SHIP_OUT) > $(SHIP_OUT).log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' $(SHIP_OUT).log; exit $$status
 
-# Release 1.0's database under its own configuration; not part of make signoff
-START_OUT = build/signoff/cpm_sync
-signoff-start: final
-	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(START_OUT) > $(START_OUT).log 2>&1; status=$$?; \
-		grep -E '^(PASS|FAIL|OPEN|SKIP|N/A)|^SIGNOFF|^figures' $(START_OUT).log; exit $$status
-
-signoff-scripts: metal-links
+signoff-scripts:
 	mkdir -p $(OWN_OUT)
 	status=0; \
-	scripts/scan_shift.sh $(SHIP)/6_final.odb $(SHIP)/scan_chains.txt || status=1; \
+	scripts/scan_shift.sh $(SHIP)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
 	scripts/wiring_ratio.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
 	$(MAKE) --no-print-directory acquisition || status=1; \
@@ -276,8 +267,8 @@ antenna-strict-fails:
 
 signoff-faults:
 	mkdir -p $(OWN_OUT)
-	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(SHIP)/6_final.odb $(SHIP)/scan_chains.txt
-	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(SHIP)/6_final.odb $(SHIP)/scan_chains.txt
+	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(SHIP)/6_final.odb $(RESULTS)/scan_chains.txt
+	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(SHIP)/6_final.odb $(RESULTS)/scan_chains.txt
 	tests/faults/wiring_faults.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_faults
 	rm -rf build/xcheck-bad/rtl && mkdir -p build/xcheck-bad/rtl && cp rtl/*.sv build/xcheck-bad/rtl/
 	sed -i -f tests/faults/xcheck_lost_reset.sed build/xcheck-bad/rtl/cpm_tx_port.sv

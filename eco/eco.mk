@@ -7,6 +7,10 @@
 # The nets over the wiring ratio limit that are pin-access stubs (scripts/wiring_causes.sh) are
 # routed again in the same pass, since the router alone chose their access points. No cell is
 # added, removed, resized or moved.
+#
+# The current design is laid out again from its RTL, and this stage is not part of its build.
+# It runs at commit 80f5f23, where the Makefile includes it and signoff/cpm_sync_eco.toml (now
+# eco/cpm_sync_eco.toml) judges its result.
 
 METAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/metal
 METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/metal

@@ -150,11 +150,12 @@ proc macro_slew_pins {} {
         }
         set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
         if {[$master isBlock]} {
-            lappend pins $pin
+            lappend pins [list [get_full_name $pin] $pin]
         }
     }
     close $stream
-    return [lsort -unique $pins]
+    # Sorted by name, since a pin handle is a memory address that moves from run to run
+    return [lmap entry [lsort -unique -index 0 $pins] {lindex $entry 1}]
 }
 set slew_buffers 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -195,11 +196,12 @@ proc macro_load_pins {} {
             continue
         }
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            lappend pins $pin
+            lappend pins [list [get_full_name $pin] $pin]
         }
     }
     close $stream
-    return [lsort -unique $pins]
+    # Sorted by name, since a pin handle is a memory address that moves from run to run
+    return [lmap entry [lsort -unique -index 0 $pins] {lindex $entry 1}]
 }
 set load_buffers 0
 foreach pin [macro_load_pins] {

@@ -107,14 +107,14 @@ $(HANDOFF_DIR)/cpm_sync_pins.txt: $(HANDOFF_ODB) scripts/pin_order.tcl | $(HANDO
 		> $(HANDOFF_LOGS)/pins.log 2>&1 || { rm -f $@; tail -5 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	grep -E '^pin order' $(HANDOFF_LOGS)/pins.log
 
-# Scan chain order, as read back from the shipped database (eco/eco.mk)
-$(HANDOFF_DIR)/cpm_sync_scan_chains.txt: $(METAL)/scan_chains_final.txt | $(HANDOFF_LOGS)
+# Scan chain order, as the placement stage stitched it (flow/scan_stitch.tcl)
+$(HANDOFF_DIR)/cpm_sync_scan_chains.txt: $(RESULTS)/scan_chains.txt | $(HANDOFF_LOGS)
 	test -s $<
 	cp $< $@
 
 # The views read against each other, the final database and the sign-off run's timing
 # (scripts/handoff_check.py). Needs a whole sign-off run on the same database.
-HANDOFF_CHECK_SIGNOFF ?= build/signoff/cpm_sync_eco
+HANDOFF_CHECK_SIGNOFF ?= build/signoff/cpm_sync
 HANDOFF_CHECK_DIR = $(FLOW_BUILD)/handoff_check
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_CHECK_LIBS = --slow-libs "$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(abspath $(SRAM_LIBS)))" \
