@@ -41,7 +41,7 @@ include flow/threads.mk
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults
+	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -299,6 +299,15 @@ acquisition-faults:
 	! python3 model/acquisition.py --offsets 0,4 --carriers 0 --expect-shift 4 >> $(ACQUISITION_OUT)/faults.log 2>&1
 	grep -E '^(PASS|FAIL)' $(ACQUISITION_OUT)/faults.log
 	test $$(grep -c '^FAIL acquisition: 0 of 2 runs' $(ACQUISITION_OUT)/faults.log) -eq 2
+
+# Strobes under symbol clock drift, lock on noise alone and lock at the center lane, judged from
+# the stimulus over many seeds in the reference model (model/lock_runs.py)
+LOCK_RUNS_OUT = build/lock_runs
+
+lock-runs:
+	mkdir -p $(LOCK_RUNS_OUT)
+	python3 model/lock_runs.py --workers 2 --table $(LOCK_RUNS_OUT)/runs.txt > $(LOCK_RUNS_OUT)/lock_runs.log 2>&1; \
+		status=$$?; cat $(LOCK_RUNS_OUT)/lock_runs.log; exit $$status
 
 # Causes of the nets over the wiring ratio limit (scripts/wiring_causes.sh), by default on the
 # shipped database with the guides of the base global route. Nets that repair made after that

@@ -44,7 +44,8 @@
       "+case=levels",
       "+case=config",
       "+case=lane_edges",
-      "+case=gains"
+      "+case=gains",
+      "+case=acquisition"
     ]
   },
   "spec": "doc/spec.rst",

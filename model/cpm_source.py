@@ -96,6 +96,36 @@ class CpmSource:
     def samples(self, count, start=0):
         return [self.sample(n) for n in range(start, start + count)]
 
+    def index_at(self, position):
+        """h in 1/16 of the symbol whose start lies nearest to the sample instant `position`."""
+        return self.index(round(self.timing + position * self.rate))
+
+
+class NoiseSource:
+    """Input without a signal at the documented level.
+
+    The phase kind has a constant magnitude and a new uniformly random phase on every
+    sample. The gaussian kind is complex Gaussian noise of `level` LSB rms, split evenly
+    over the two rails.
+    """
+
+    def __init__(self, seed, kind, level=1760.0):
+        assert kind in ("phase", "gaussian")
+        self.random = random.Random(seed)
+        self.kind = kind
+        self.level = level
+
+    def sample(self):
+        if self.kind == "phase":
+            angle = 2.0 * math.pi * self.random.random()
+            return quantize(self.level * math.cos(angle)), quantize(self.level * math.sin(angle))
+        rail = self.level / math.sqrt(2.0)
+        return tuple(quantize(rail * math.sqrt(-2.0 * math.log(1.0 - self.random.random())) *
+                              math.cos(2.0 * math.pi * self.random.random())) for _ in range(2))
+
+    def samples(self, count):
+        return [self.sample() for _ in range(count)]
+
 
 def quantize(value):
     return max(-2048, min(2047, math.floor(value + 0.5)))

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import math
 import os
 import random
 import sys
@@ -14,8 +15,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cpm_model import CpmSync, LANES, ADDRESS_STATUS, ADDRESS_SHIFT, ADDRESS_KP_TIMING, \
     ADDRESS_KI_TIMING, ADDRESS_KP_CARRIER, ADDRESS_KI_CARRIER, ADDRESS_REF_TIMING, \
     ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET, \
-    STEP_LIMIT, cordic_phase, rhu, sat, signed
-from cpm_source import CpmSource, sample_word
+    DELAY, STEP_LIMIT, cordic_phase, rhu, sat, signed
+from cpm_source import CpmSource, NoiseSource, sample_word
+from acquisition import TIMING_ALIGNED
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -25,6 +27,20 @@ STATUS_BEATS = LANES + 4
 # One lane step at the 16th power is 32 / 65536 cycle per sample, so 2 / 65536 at the input
 LANE_STEP = 2.0 / 65536
 
+# Truth is written only for outputs this close to a symbol start, in samples
+TRUTH_TOLERANCE = 0.5
+
+
+class Segment:
+    """Run between two resets with the checks that its stimulus allows."""
+
+    def __init__(self, kind, first_sample, source=None, lane=-1, first_cycle=0):
+        self.kind = kind
+        self.first_sample = first_sample
+        self.source = source
+        self.lane = lane
+        self.first_cycle = first_cycle
+
 
 class Stimulus:
     def __init__(self, first_gap=2):
@@ -32,6 +48,8 @@ class Stimulus:
         self.resets = [(0, 4)]
         self.ready = []
         self.next_gap = first_gap
+        self.sample_count = 0
+        self.segments = []
 
     def gap(self, cycles):
         self.next_gap += cycles
@@ -46,6 +64,7 @@ class Stimulus:
             if gaps is not None:
                 self.next_gap += gaps[k]
             self.beats.append((self.take_gap(), 0, 0, sample_word(i, q)))
+        self.sample_count += len(values)
 
     def config(self, address, data, last=1):
         self.beats.append((self.take_gap(), 1, int(last), ((address & 0xFF) << 16) | (data & 0xFFFF)))
@@ -61,6 +80,29 @@ class Stimulus:
     def reset(self, edge, length=1):
         self.resets.append((edge, length))
 
+    def accept_edges(self):
+        """Acceptance edge of every beat, for a west port that stalls only in reset."""
+        edges = []
+        edge = 0
+        for gap, _, _, _ in self.beats:
+            edge += gap + 1
+            for start, length in self.resets:
+                if start <= edge <= start + length + 2:
+                    edge = start + length + 3
+            edges.append(edge)
+        return edges
+
+    def last_edge(self):
+        return self.accept_edges()[-1] if self.beats else 0
+
+    def segment(self, kind, **options):
+        """Start a segment, after a reset in an idle west port unless it is the first."""
+        if self.segments:
+            edge = self.last_edge() + 20
+            self.reset(edge, 4)
+            self.next_gap = edge + 10 - self.last_edge() - 1
+        self.segments.append(Segment(kind, self.sample_count, **options))
+
 
 class Case:
     def __init__(self, name, title, cycles, stimulus, workload=0):
@@ -73,7 +115,37 @@ class Case:
     def simulate(self):
         model = CpmSync()
         stimulus = self.stimulus
-        return model.run(sorted(stimulus.resets), stimulus.beats, stimulus.ready, self.cycles)
+        self.record = []
+        if stimulus.segments:
+            push = model.farrow.push
+
+            def recording_push(*arguments):
+                output = push(*arguments)
+                if output is not None:
+                    self.record.append((output.count, output.sample, rhu(model.farrow.mu, 6)))
+                return output
+
+            model.farrow.push = recording_push
+        result = model.run(sorted(stimulus.resets), stimulus.beats, stimulus.ready, self.cycles)
+        if stimulus.segments:
+            assert result.accept_edges == stimulus.accept_edges(), "the west port stalled in a segmented case"
+        return result
+
+    def truth(self):
+        """Index position of every output near a symbol start in a center segment, from the source."""
+        segments = self.stimulus.segments
+        lines = []
+        for count, sample, interval in self.record:
+            number = max(k for k, segment in enumerate(segments) if segment.first_sample <= sample)
+            segment = segments[number]
+            if segment.kind != "center":
+                continue
+            position = sample - segment.first_sample - 2 + interval / 1024
+            symbol_time = segment.source.timing + position * segment.source.rate
+            if abs(symbol_time - round(symbol_time)) > TRUTH_TOLERANCE * segment.source.rate:
+                continue
+            lines.append((number, count, int(segment.source.index_at(position) == 5)))
+        return lines
 
     def write(self, folder):
         result = self.simulate()
@@ -115,6 +187,19 @@ class Case:
             handle.write(f"CYCLES {self.cycles}\n")
             handle.write(f"WORKLOAD {self.workload}\n")
             handle.write(f"LANES {LANES}\n")
+            if stimulus.segments:
+                handle.write(f"SEGMENTS {len(stimulus.segments)}\n")
+
+        if stimulus.segments:
+            assert len(stimulus.segments) == len(stimulus.resets)
+            with open(os.path.join(path, "segments.txt"), "w") as handle:
+                for segment in stimulus.segments:
+                    handle.write(f"{segment.kind} {segment.lane} {segment.first_cycle}\n")
+                handle.write("end -1 0\n")
+            with open(os.path.join(path, "truth.txt"), "w") as handle:
+                for number, count, position in self.truth():
+                    handle.write(f"{number} {count} {position}\n")
+                handle.write("-1 0 0\n")
         return result
 
 
@@ -511,8 +596,85 @@ def case_gains():
     assert not misses, f"gain products not seen: {misses[:8]} ({len(misses)} in all)"
     return case
 
+# Drift, noise and lane centers
+
+# Runs that fail today: 40 ppm fast loses a strobe once in 41,000 samples, the fast loop slips
+# both ways, the noise seeds lock, and the center seeds move the winner or lock on the wrong
+# index position.
+DRIFT_SEED = 5
+NOISE_RUNS = (("phase", 1), ("gaussian", 3))
+NOISE_SAMPLES = 8000
+CENTER_RUNS = ((8, 0), (13, 4), (22, 0))
+CENTER_CYCLES = 2048
+CENTER_FROM = 400
+CENTER_LANE = 1
+REQUEST_CYCLES = 4
+
+
+def lane_carrier(lane):
+    """Input carrier that a lane's default offset removes exactly."""
+    return (lane - (LANES - 1) / 2) * LANE_STEP
+
+
+def noise_source(kind, seed):
+    level = 1760 if kind == "gaussian" else random.Random(seed).uniform(1650, 1870)
+    return NoiseSource(seed, kind, level)
+
+
+def center_source(seed, offset, lane=CENTER_LANE):
+    phase = random.Random(seed).uniform(0.0, 2.0 * math.pi)
+    return CpmSource(seed, level=1760, carrier=lane_carrier(lane), phase=phase,
+                     timing=TIMING_ALIGNED + offset / 4)
+
+
+def center_samples(stimulus, source, requests=True):
+    """2,048 index cycles and the delay line's length, with status requests from CENTER_FROM on."""
+    values = source.samples(CENTER_CYCLES * 8 + DELAY + 8)
+    first = 8 * (CENTER_FROM - REQUEST_CYCLES) if requests else len(values)
+    stimulus.samples(values[:first])
+    for start in range(first, len(values), 8 * REQUEST_CYCLES):
+        stimulus.status_request()
+        stimulus.samples(values[start:start + 8 * REQUEST_CYCLES])
+
+
+def noise_samples(stimulus, source, count=NOISE_SAMPLES):
+    values = source.samples(count)
+    for start in range(0, count, count // 4):
+        if start:
+            stimulus.status_request()
+        stimulus.samples(values[start:start + count // 4])
+
+
+def case_acquisition():
+    stimulus = Stimulus()
+
+    # Symbol clock 40 ppm fast at the defaults, then 0.1% slow against a fast timing loop
+    stimulus.segment("drift")
+    drift = CpmSource(DRIFT_SEED, level=1760, carrier=lane_carrier(2), phase=0.3,
+                      timing=TIMING_ALIGNED, drift=40e-6)
+    stimulus.samples(drift.samples(41000))
+    stimulus.segment("drift")
+    stimulus.packet([(ADDRESS_KP_TIMING, 0xF000)])
+    drift = CpmSource(DRIFT_SEED, level=1760, carrier=lane_carrier(2), phase=0.3,
+                      timing=TIMING_ALIGNED, drift=-1e-3)
+    stimulus.samples(drift.samples(8400))
+
+    for kind, seed in NOISE_RUNS:
+        stimulus.segment("noise")
+        noise_samples(stimulus, noise_source(kind, seed))
+
+    for seed, offset in CENTER_RUNS:
+        source = center_source(seed, offset)
+        stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        center_samples(stimulus, source)
+
+    return Case("acquisition", "Symbol clock drift, noise alone and carriers at a lane center, each after its own reset.",
+                stimulus.last_edge() + 60, stimulus)
+
+
 BUILDERS = (case_workload, case_gaps, case_backpressure, case_reset_traffic, case_reset_idle,
-            case_status, case_slips, case_levels, case_config, case_lane_edges, case_gains)
+            case_status, case_slips, case_levels, case_config, case_lane_edges, case_gains,
+            case_acquisition)
 
 
 def write_all(folder, only=None, verbose=True):

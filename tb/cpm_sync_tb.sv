@@ -77,6 +77,13 @@ module cpm_sync_tb;
   logic [31:0] nco_data[$];
   int          nco_sample[$];
 
+  // Checks of the run after each reset, and the stimulus's index position at outputs near a symbol start
+  int          segments = 0;
+  string       segment_kind[$];
+  int          segment_lane[$];
+  int          segment_from[$];
+  bit          truth_position[int];
+
   // Errors
   int          error_count = 0;
   string       first_error = "";
@@ -87,6 +94,15 @@ module cpm_sync_tb;
       first_error = $sformatf("edge %0d: %s", at_edge, text);
     if (error_count <= MAX_DETAILED)
       $display("ERROR edge %0d: %s", at_edge, text);
+  endfunction
+
+  // Errors of the property checks, counted by check for the summary at the end
+  int          check_errors[string];
+
+  function automatic void check_error(string check, int at_edge, string text);
+    if (check_errors.exists(check)) check_errors[check]++;
+    else check_errors[check] = 1;
+    report_error(at_edge, {check, ": ", text});
   endfunction
 
   // The caller must not go on after $finish, because Verilator ends the run only when it waits.
@@ -117,6 +133,7 @@ module cpm_sync_tb;
       if (key == "CYCLES") cycles = value;
       else if (key == "WORKLOAD") workload = value;
       else if (key == "LANES") lanes = value;
+      else if (key == "SEGMENTS") segments = value;
       else abort_run({"unknown key ", key, " in run.txt"});
     end
     $fclose(descriptor);
@@ -225,6 +242,55 @@ module cpm_sync_tb;
     $fclose(descriptor);
   endtask
 
+  task automatic load_segments_file();
+    int    descriptor;
+    int    count;
+    string kind;
+    int    lane;
+    int    first_cycle;
+    descriptor = open_case_file("segments.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/segments.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%s %d %d\n", kind, lane, first_cycle);
+      if (count != 3) abort_run("segments.txt is not terminated by end -1 0");
+      if (kind == "end") break;
+      if (kind != "drift" && kind != "noise" && kind != "center")
+        abort_run({"unknown segment kind ", kind, " in segments.txt"});
+      if (kind == "center" && (lane < 0 || lane >= lanes))
+        abort_run($sformatf("center segment on lane %0d", lane));
+      segment_kind.push_back(kind);
+      segment_lane.push_back(lane);
+      segment_from.push_back(first_cycle);
+    end
+    $fclose(descriptor);
+    if (segment_kind.size() != segments || segments != reset_start.size())
+      abort_run($sformatf("segments.txt has %0d lines, run.txt gives %0d and reset.txt %0d resets",
+                          segment_kind.size(), segments, reset_start.size()));
+  endtask
+
+  function automatic int truth_key(int segment, int output_count);
+    return segment * (1 << 21) + output_count;
+  endfunction
+
+  task automatic load_truth_file();
+    int descriptor;
+    int count;
+    int segment;
+    int output_count;
+    int position;
+    descriptor = open_case_file("truth.txt");
+    if (descriptor == 0) abort_run({"cannot open ", case_dir, "/truth.txt"});
+    forever begin
+      count = $fscanf(descriptor, "%d %d %d\n", segment, output_count, position);
+      if (count != 3) abort_run($sformatf("unparsed line %0d in truth.txt", truth_position.num() + 1));
+      if (segment < 0) break;
+      if (segment >= segments || segment_kind[segment] != "center" || output_count >= (1 << 21) || position > 1)
+        abort_run($sformatf("truth.txt line %0d names no output of a center segment", truth_position.num() + 1));
+      truth_position[truth_key(segment, output_count)] = position[0];
+    end
+    $fclose(descriptor);
+  endtask
+
   task automatic load_case();
     if (!$value$plusargs("case=%s", case_name)) abort_run("no +case=<name> given");
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -236,6 +302,10 @@ module cpm_sync_tb;
     load_ready_file();
     load_det_file();
     load_nco_file();
+    if (segments > 0) begin
+      load_segments_file();
+      load_truth_file();
+    end
     $display("case %s: %0d lanes, %0d cycles, %0d resets, %0d beats, %0d det_ beats, %0d NCO beats, period %.3f ns",
              case_name, lanes, cycles, reset_start.size(), beat_gap.size(), det_edge.size(),
              nco_edge.size(), period_ns);
@@ -247,7 +317,10 @@ module cpm_sync_tb;
   bit         checking = 1'b0;
   bit   [7:0] reset_history = '0;
   bit         forced_low = 1'b0;
+  bit         west_closed = 1'b0;
   bit         ready_due = 1'b0;
+  int         segment = -1;
+  string      kind_now = "";
   bit         east_never_stalled = 1'b0;
 
   int         beat_position = 0;
@@ -275,6 +348,7 @@ module cpm_sync_tb;
   int         previous_slip_cycle = -100;
 
   int         east_samples = 0;
+  int         previous_strobe = -1;
   int         status_beat = 0;
   int         status_cycle = 0;
 
@@ -300,6 +374,15 @@ module cpm_sync_tb;
     checking = at_edge >= CHECK_FROM;
     forced_low = checking && !reset_history[3];
     ready_due = checking && at_edge >= 4 && reset_history[3] && !reset_history[4];
+
+    // No handshake may complete from edge r+2, where the reset acts, to q+2.
+    west_closed = checking && (!reset_history[2] || !reset_history[3]);
+
+    // Segment from the edge after the reset acts
+    segment = -1;
+    foreach (reset_start[i])
+      if (at_edge >= reset_start[i] + 3) segment = i;
+    kind_now = segments > 0 && segment >= 0 ? segment_kind[segment] : "";
 
     while (ready_position < ready_end.size() && at_edge >= ready_end[ready_position])
       ready_position++;
@@ -328,6 +411,7 @@ module cpm_sync_tb;
     cycle_number = 0;
     previous_slip_cycle = -100;
     east_samples = 0;
+    previous_strobe = -1;
     status_beat = 0;
     packet_start = 1'b1;
     packet_is_request = 1'b0;
@@ -388,6 +472,12 @@ module cpm_sync_tb;
         report_error(at_edge, $sformatf("status beat 0 gives winner lane %0d", det_tdata[27:24]));
       if (det_tdata[17:16] != 2'b00)
         report_error(at_edge, "status beat 0 has bits 17:16 set");
+      if (kind_now == "noise" && det_tdata[23])
+        check_error("noise", at_edge, $sformatf("status reply of cycle end %0d gives lock", det_tdata[15:0]));
+      if (kind_now == "center" && int'(det_tdata[15:0]) > segment_from[segment] &&
+          det_tdata[27:24] != 4'(segment_lane[segment]))
+        check_error("center_lane", at_edge, $sformatf("status reply of cycle end %0d gives winner lane %0d, the carrier is on lane %0d",
+                                        det_tdata[15:0], det_tdata[27:24], segment_lane[segment]));
       if (status_cycle < 1 || status_cycle > nco_seen_edge.size())
         report_error(at_edge, $sformatf("status reply of cycle end %0d, but %0d NCO beats since reset",
                                         status_cycle, nco_seen_edge.size()));
@@ -449,6 +539,26 @@ module cpm_sync_tb;
     if (slot_sample >= sample_edge.size() || sample_edge[slot_sample] + 12 > at_edge)
       report_error(at_edge, $sformatf("east sample %0d since reset leaves before west sample %0d since reset allows",
                                       east_samples, east_samples + DELAY_OUTPUTS + FIRST_OUTPUT_SAMPLE));
+
+    // One strobe per symbol of about four samples, whatever the slips
+    if (det_tdata[25]) begin
+      if (previous_strobe >= 0 && (east_samples - previous_strobe < 3 || east_samples - previous_strobe > 5))
+        check_error("strobes", at_edge, $sformatf("strobes on east samples %0d and %0d since reset, %0d apart",
+                                        previous_strobe, east_samples, east_samples - previous_strobe));
+      previous_strobe = east_samples;
+    end
+
+    if (kind_now == "noise" && det_tdata[26])
+      check_error("noise", at_edge, $sformatf("east sample %0d since reset carries lock", east_samples));
+
+    if (kind_now == "center" && det_tdata[26] && det_tdata[25]) begin
+      if (!truth_position.exists(truth_key(segment, east_samples)))
+        check_error("center_index", at_edge, $sformatf("locked strobe on east sample %0d since reset lies over half a sample from a symbol start",
+                                        east_samples));
+      else if (det_tdata[24] != truth_position[truth_key(segment, east_samples)])
+        check_error("center_index", at_edge, $sformatf("locked strobe on east sample %0d since reset gives index position %0d, the symbol's is %0d",
+                                        east_samples, det_tdata[24], truth_position[truth_key(segment, east_samples)]));
+    end
     east_samples++;
   endfunction
 
@@ -545,6 +655,8 @@ module cpm_sync_tb;
       report_error(at_edge, "unknown value on a valid NCO beat");
 
     if (det_tvalid && det_tready) east_transfer(at_edge);
+    if (rx_tvalid && rx_tready && west_closed)
+      check_error("west_reset", at_edge, "west beat accepted while the port is in reset");
     if (rx_tvalid && rx_tready) accept_beat(at_edge);
     if (nco_tvalid) nco_beat(at_edge);
 
@@ -585,7 +697,7 @@ module cpm_sync_tb;
     else report_error(edge_now, "rx_tready high in the cycle before the reset acts");
 
   // With det_tready high since reset the skid FIFO stays below 20 entries, status replies included.
-  assert property (@(posedge clk) checking && !forced_low && reset_history[2] && east_never_stalled |-> rx_tready)
+  assert property (@(posedge clk) checking && !west_closed && east_never_stalled |-> rx_tready)
     else report_error(edge_now, "rx_tready low although det_tready stayed high since reset");
 
   // End of run
@@ -609,6 +721,8 @@ module cpm_sync_tb;
     if (loop_latency >= 0)
       $display("FIGURE loop_latency_cycles %0d", loop_latency);
 
+    foreach (check_errors[check])
+      $display("check %s: %0d errors", check, check_errors[check]);
     if (error_count > MAX_DETAILED)
       $display("%0d errors in all, the first %0d shown", error_count, MAX_DETAILED);
     if (error_count == 0)

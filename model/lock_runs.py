@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Strobes under drift, lock on noise alone and lock at a lane center, over many seeds in the reference model."""
+
+import argparse
+import os
+import sys
+import time
+from multiprocessing import Pool
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cpm_source import CpmSource
+from make_cases import CENTER_FROM, CENTER_LANE, NOISE_SAMPLES, TIMING_ALIGNED, Case, Stimulus, \
+    center_samples, center_source, lane_carrier, noise_source
+
+DRIFTS = (40e-6, -40e-6)
+DRIFT_SAMPLES = 41000
+NOISE_KINDS = ("phase", "gaussian")
+OFFSETS = (0, 4)
+
+
+def strobe_gaps(words):
+    strobes = [k for k, word in enumerate(words) if word >> 25 & 1]
+    return [b - a for a, b in zip(strobes, strobes[1:])]
+
+
+def run_one(job):
+    kind, seed, option, samples = job
+    stimulus = Stimulus()
+    if kind == "drift":
+        stimulus.segment("drift")
+        source = CpmSource(seed, level=1760, carrier=lane_carrier(seed % 3), phase=0.3 * seed,
+                           timing=TIMING_ALIGNED, drift=option)
+        stimulus.samples(source.samples(samples))
+    elif kind == "noise":
+        stimulus.segment("noise")
+        noise_samples = samples or NOISE_SAMPLES
+        source = noise_source(option, seed)
+        stimulus.samples(source.samples(noise_samples))
+    else:
+        source = center_source(seed, option)
+        stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        center_samples(stimulus, source, requests=False)
+
+    case = Case(f"{kind}-{seed}", "", stimulus.last_edge() + 60, stimulus)
+    result = case.simulate()
+    words = [data for _, user, _, data in result.transfers if not user]
+    row = {"kind": kind, "seed": seed, "option": option, "east": len(words), "faults": 0, "text": ""}
+
+    if kind == "drift":
+        gaps = strobe_gaps(words)
+        bad = [gap for gap in gaps if not 3 <= gap <= 5]
+        lengths = [cycle.length for cycle in result.cycle_ends]
+        row["faults"] = len(bad)
+        row["text"] = (f"{len(gaps) + 1} strobes, gaps outside 3 to 5: {sorted(set(bad))}, "
+                       f"cycles of 7 / 9: {lengths.count(7)} / {lengths.count(9)}")
+    elif kind == "noise":
+        east_locked = sum(word >> 26 & 1 for word in words)
+        cycles_locked = sum(cycle.lock for cycle in result.cycle_ends)
+        row["faults"] = east_locked + cycles_locked
+        row["text"] = f"east samples with lock {east_locked}, cycle ends with lock {cycles_locked}"
+    else:
+        truth = {count: position for _, count, position in case.truth()}
+        judged = result.cycle_ends[CENTER_FROM:]
+        moved = sum(cycle.winner != CENTER_LANE for cycle in judged)
+        wrong = missing = 0
+        for count, word in enumerate(words):
+            if word >> 26 & 1 and word >> 25 & 1:
+                if count not in truth:
+                    missing += 1
+                elif word >> 24 & 1 != truth[count]:
+                    wrong += 1
+        row["faults"] = moved + wrong + missing
+        row["text"] = (f"cycle ends off lane {CENTER_LANE} {moved} of {len(judged)}, locked strobes at the "
+                       f"wrong index position {wrong}, away from a symbol start {missing}")
+    return row
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--center-seeds", type=int, default=40)
+    parser.add_argument("--noise-seeds", type=int, default=20)
+    parser.add_argument("--noise-samples", type=int, default=24900)
+    parser.add_argument("--drift-seeds", type=int, default=2)
+    parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--table", help="write one line per run to this file")
+    arguments = parser.parse_args()
+
+    jobs = [("drift", seed, drift, DRIFT_SAMPLES) for seed in range(1, arguments.drift_seeds + 1) for drift in DRIFTS]
+    jobs += [("noise", seed, kind, arguments.noise_samples)
+             for kind in NOISE_KINDS for seed in range(1, arguments.noise_seeds + 1)]
+    jobs += [("center", seed, offset, 0) for seed in range(1, arguments.center_seeds + 1) for offset in OFFSETS]
+
+    start = time.time()
+    try:
+        with Pool(arguments.workers) as pool:
+            rows = pool.map(run_one, jobs)
+    except Exception as error:
+        print(f"FAIL lock runs: the runs did not complete ({error!r})")
+        return 2
+
+    if arguments.table:
+        with open(arguments.table, "w") as handle:
+            for row in rows:
+                handle.write(f"{row['kind']} seed {row['seed']} {row['option']}: east {row['east']}, "
+                             f"{row['text']}\n")
+
+    failed = 0
+    for kind, label in (("drift", "strobe gaps of 3 to 5 samples"), ("noise", "no lock on noise"),
+                        ("center", f"winner stays on lane {CENTER_LANE}, lock only on the true index position")):
+        group = [row for row in rows if row["kind"] == kind]
+        bad = [row for row in group if row["faults"]]
+        failed += len(bad)
+        print(f"{kind:7s} {len(group) - len(bad):3d} of {len(group):3d} runs pass ({label})")
+        for row in bad:
+            print(f"        seed {row['seed']} {row['option']}: {row['text']}")
+
+    verdict = "PASS" if failed == 0 else "FAIL"
+    print(f"{verdict} lock runs: {len(rows) - failed} of {len(rows)} runs pass ({time.time() - start:.0f} s)")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
