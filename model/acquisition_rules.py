@@ -3,7 +3,7 @@
 import cmath
 import math
 
-from cpm_model import CpmSync, Farrow, Lane, Loop, MU_RESET, REF_TIMING_DEFAULT, WINDOW_CYCLES
+from cpm_model import CpmSync, Farrow, Lane, Loop, MU_RESET, REF_TIMING_DEFAULT, Reduce, WINDOW_CYCLES
 
 SAMPLE = 65536
 DEGREE = 65536 / 360
@@ -285,10 +285,37 @@ class LongDitherIndexSync(PlannedSync):
     plan_class = LongDitherIndex
 
 
+# The lock rule before the coherence margin, for comparison of the lock flag
+# Lock feeds no loop, so the rule runs beside the specified reduction and only replaces lock.
+
+class MagnitudeLockReduce(Reduce):
+    def reset(self):
+        super().reset()
+        self.magnitude_counter = 0
+
+    def finish(self, cycle, config, loop):
+        winner, decision = self.previous_winner, self.previous_decision
+        super().finish(cycle, config, loop)
+        stable = cycle.winner == winner and cycle.decision == decision
+        if (cycle.score >> 10) >= config.read("lock_threshold", cycle.edge0 + 28) and stable:
+            self.magnitude_counter = min(self.magnitude_counter + 1, 15)
+        else:
+            self.magnitude_counter = 0
+        cycle.lock = int(self.magnitude_counter >= config.read("lock_count", cycle.edge0 + 28))
+        cycle.lock_counter = self.magnitude_counter
+
+
+class MagnitudeLockSync(CpmSync):
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.reduce = MagnitudeLockReduce(self.lanes)
+
+
 RULES = {
     "spec": CpmSync,
     "magnitude_search": MagnitudeSearchSync,
     "magnitude_index": MagnitudeIndexSync,
     "dither_index": DitherIndexSync,
     "long_dither_index": LongDitherIndexSync,
+    "magnitude_lock": MagnitudeLockSync,
 }

@@ -24,6 +24,11 @@ MU_RESET = 32768
 MU_HIGH = 73728
 MU_LOW = -8192
 STEP_LIMIT = 1024
+COHERENCE_NUMERATOR = 19
+COHERENCE_SHIFT = 7
+COHERENCE_SMOOTHING = 8
+LOCK_COUNT_UNIT = 16
+LOCK_COUNTER_LIMIT = 255
 
 # Configuration map
 ADDRESS_SHIFT = 0x01
@@ -251,6 +256,11 @@ class Farrow:
 
 # Lanes
 
+def partial_magnitude(partial):
+    # Sum of both lines' magnitudes, the same for a word stored unsigned by s
+    return magnitude(partial[0], partial[1]) + magnitude(partial[2], partial[3])
+
+
 class Lane:
     def __init__(self, index):
         self.index = index
@@ -260,6 +270,7 @@ class Lane:
         self.theta = 0
         self.partial = [0, 0, 0, 0]
         self.window = [0, 0, 0, 0]
+        self.spread = 0
         self.fill = 0
         self.cycles = 0
         self.stored = deque()
@@ -292,17 +303,22 @@ class Lane:
         # Window update at the cycle end
         sign = -1 if self.cycles % 2 else 1
         self.cycles += 1
+        spread = partial_magnitude(self.partial)
         if self.fill == 0:
             self.window = [sign * p for p in self.partial]
+            self.spread = spread
         elif self.fill < WINDOW_CYCLES:
             self.window = [w + sign * p for w, p in zip(self.window, self.partial)]
+            self.spread += spread
         else:
             oldest = self.stored.popleft()
             self.window = [w + sign * (p - o) for w, p, o in zip(self.window, self.partial, oldest)]
+            self.spread += spread - partial_magnitude(oldest)
         self.stored.append(tuple(self.partial))
         self.fill = min(self.fill + 1, WINDOW_CYCLES)
         assert all(-(1 << 23) <= w < (1 << 23) for w in self.window)
-        return tuple(self.window)
+        assert 0 <= self.spread < (1 << 25)
+        return tuple(self.window) + (self.spread,)
 
 
 # Reduction and loop filters
@@ -337,6 +353,7 @@ class Reduce:
     def reset(self):
         self.cycles = 0
         self.lock_counter = 0
+        self.coherence = 0
         self.previous_winner = 0
         self.previous_decision = 0
 
@@ -358,22 +375,42 @@ class Reduce:
         cycle.phase_a = cordic_phase(window[0], window[1])
         cycle.phase_b = cordic_phase(window[2], window[3])
 
+        # Coherence margin
+        # Noise at the held input level scores as high as the signal. We compare instead the
+        # score with 19/128 of the window's sum of partial-sum magnitudes (noise 0.08, signal
+        # 0.19), averaged over about 256 cycle ends and started from zero, because a single
+        # window of noise reaches 0.185.
+        spread = window[4]
+        margin = (cycle.score << COHERENCE_SHIFT) - COHERENCE_NUMERATOR * spread
+        full = self.cycles >= WINDOW_CYCLES - 1
+        if not full:
+            self.coherence = 0
+        elif self.cycles == WINDOW_CYCLES - 1:
+            self.coherence = -COHERENCE_NUMERATOR * spread
+        else:
+            self.coherence += (margin - self.coherence) >> COHERENCE_SMOOTHING
+        assert -(1 << 33) <= self.coherence < (1 << 33)
+        cycle.coherence = self.coherence
+
         # Errors, decision and lock
         difference = (cycle.phase_a - cycle.phase_b - config.read("ref_timing", e0 + 28)) & 0xFFFF
         decision = ((difference >> 15) ^ (difference >> 14)) & 1
         timing_error = signed(difference, 15)
         carrier_error = signed(cycle.phase_a + cycle.phase_b - config.read("ref_carrier", e0 + 28), 16)
         stable = winner == self.previous_winner and decision == self.previous_decision
-        if (cycle.score >> 10) >= config.read("lock_threshold", e0 + 28) and stable:
-            self.lock_counter = min(self.lock_counter + 1, 15)
+        coherent = full and self.coherence > 0
+
+        # LOCK_COUNT is in steps of 16 cycle ends, and status beat 0 shows the counter over 16
+        if (cycle.score >> 10) >= config.read("lock_threshold", e0 + 28) and coherent and stable:
+            self.lock_counter = min(self.lock_counter + 1, LOCK_COUNTER_LIMIT)
         else:
             self.lock_counter = 0
         self.previous_winner = winner
         self.previous_decision = decision
         self.cycles += 1
         cycle.decision = decision
-        cycle.lock = int(self.lock_counter >= config.read("lock_count", e0 + 28))
-        cycle.lock_counter = self.lock_counter
+        cycle.lock = int(self.lock_counter >= LOCK_COUNT_UNIT * config.read("lock_count", e0 + 28))
+        cycle.lock_counter = self.lock_counter // LOCK_COUNT_UNIT
         cycle.cycles = self.cycles & 0xFFFF
         cycle.timing_error = timing_error
         cycle.carrier_error = carrier_error
