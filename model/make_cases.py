@@ -341,13 +341,13 @@ def case_status():
                 4700, stimulus)
 
     # Hold back the first reply until the next cycle end has passed E30, found from a first run.
-    # The lock counter moves between the two cycle ends, so a snapshot taken late would show.
+    # The winner's phases move between the two cycle ends, so a snapshot taken late would show.
     result = case.simulate()
     edge, _, _, word = next(transfer for transfer in result.transfers if transfer[1])
     snapshot = result.cycle_ends[(word & 0xFFFF) - 1]
     following = result.cycle_ends[word & 0xFFFF]
-    assert snapshot.lock_counter != following.lock_counter, \
-        "the first reply no longer falls while the lock counter counts"
+    assert (snapshot.phase_a, snapshot.phase_b, snapshot.mu) != (following.phase_a, following.phase_b, following.mu), \
+        "the first reply's phases and interval no longer move at the next cycle end"
     start = edge - 12
     stimulus.ready = [(1, start), (0, following.edge0 + 34 - start)]
     return case

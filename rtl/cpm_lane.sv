@@ -31,7 +31,8 @@ module cpm_lane #(
   output logic [23:0] window_a_i,
   output logic [23:0] window_a_q,
   output logic [23:0] window_b_i,
-  output logic [23:0] window_b_q
+  output logic [23:0] window_b_q,
+  output logic [24:0] window_spread
 );
 
   // Quarter-wave sine table, T[i] = round(2047 sin(2 pi i / 256))
@@ -637,6 +638,52 @@ module cpm_lane #(
       window_valid <= 1'b0;
     end else begin
       window_valid <= cycle_end;
+    end
+  end
+
+  // Window spread
+  // Beside the window sums we keep the sum of both lines' partial-sum
+  // magnitudes over the same cycles, which the lock rule weighs the score
+  // against. It is read from E20 on, so it is updated one edge behind the
+  // windows (E19), with both magnitudes registered at E18. A word is stored
+  // unsigned by the cycle sign, which leaves its magnitudes unchanged.
+  function automatic logic [15:0] magnitude(logic [15:0] real_part, logic [15:0] imaginary_part);
+    logic [15:0] real_size;
+    logic [15:0] imaginary_size;
+    logic [15:0] larger;
+    logic [15:0] smaller;
+    real_size = real_part[15] ? 16'(-real_part) : real_part;
+    imaginary_size = imaginary_part[15] ? 16'(-imaginary_part) : imaginary_part;
+    larger = (real_size > imaginary_size) ? real_size : imaginary_size;
+    smaller = (real_size > imaginary_size) ? imaginary_size : real_size;
+    return larger + 16'((17'(smaller) + 17'd1) >> 1);
+  endfunction
+
+  function automatic logic [16:0] word_magnitude(logic [63:0] word);
+    return 17'(magnitude(word[63:48], word[47:32])) + 17'(magnitude(word[31:16], word[15:0]));
+  endfunction
+
+  logic [16:0] spread_new;
+  logic [16:0] spread_old;
+  logic        spread_clk;
+
+  always_ff @(posedge window_clk) begin
+    spread_new <= word_magnitude({partial_a_i, partial_a_q, partial_b_i, partial_b_q});
+    spread_old <= word_magnitude(oldest_used);
+  end
+
+  cpm_clock_gate u_spread_gate (
+    .clk        (clk),
+    .enable     (window_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (spread_clk)
+  );
+
+  always_ff @(posedge spread_clk) begin
+    if (!rst_n) begin
+      window_spread <= 25'd0;
+    end else begin
+      window_spread <= window_spread + 25'(spread_new) - 25'(spread_old);
     end
   end
 

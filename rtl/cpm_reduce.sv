@@ -18,6 +18,7 @@ module cpm_reduce #(
   input  logic [LANES-1:0][23:0] window_a_q,
   input  logic [LANES-1:0][23:0] window_b_i,
   input  logic [LANES-1:0][23:0] window_b_q,
+  input  logic [LANES-1:0][24:0] window_spread,
 
   input  logic [LANES-1:0][15:0] lane_offset,
   input  logic [15:0]            ref_timing,
@@ -116,10 +117,15 @@ module cpm_reduce #(
     .gated_clk  (magnitude_clk)
   );
 
+  // The lanes update their spreads one edge behind the windows, so the
+  // spreads are taken here.
+  logic [LANES-1:0][24:0] transport_spread;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
     always_ff @(posedge magnitude_clk) begin
       magnitude_a[lane] <= magnitude(transport_a_i[lane], transport_a_q[lane]);
       magnitude_b[lane] <= magnitude(transport_b_i[lane], transport_b_q[lane]);
+      transport_spread[lane] <= window_spread[lane];
     end
   end
 
@@ -150,7 +156,7 @@ module cpm_reduce #(
   // lower lane keeps the win on a tie.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
-  logic [LANES-1:0][15:0]      score_high;
+  logic [LANES-1:0][25:0]      score_full;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
     logic [26:0] own_a;
@@ -187,7 +193,7 @@ module cpm_reduce #(
 
     assign beats_all[lane] = &wins[lane];
     assign score = own_a ^ own_b ^ prefix_carries(own_a, own_b);
-    assign score_high[lane] = score[25:10];
+    assign score_full[lane] = score[25:0];
   end
 
   // E21 winner select
@@ -201,14 +207,16 @@ module cpm_reduce #(
   logic [23:0] next_b_i;
   logic [23:0] next_b_q;
   logic [15:0] next_offset;
-  logic [15:0] next_score;
+  logic [25:0] next_score;
+  logic [24:0] next_spread;
   logic [2:0]  next_winner;
   logic [23:0] select_a_i;
   logic [23:0] select_a_q;
   logic [23:0] select_b_i;
   logic [23:0] select_b_q;
   logic [15:0] select_offset;
-  logic [15:0] select_score;
+  logic [25:0] select_score;
+  logic [24:0] select_spread;
   logic [2:0]  select_winner;
 
   always_comb begin
@@ -217,7 +225,8 @@ module cpm_reduce #(
     next_b_i = 24'd0;
     next_b_q = 24'd0;
     next_offset = 16'd0;
-    next_score = 16'd0;
+    next_score = 26'd0;
+    next_spread = 25'd0;
     next_winner = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       next_a_i = next_a_i | (transport_a_i[lane] & {24{beats_all[lane]}});
@@ -225,7 +234,8 @@ module cpm_reduce #(
       next_b_i = next_b_i | (transport_b_i[lane] & {24{beats_all[lane]}});
       next_b_q = next_b_q | (transport_b_q[lane] & {24{beats_all[lane]}});
       next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
-      next_score = next_score | (score_high[lane] & {16{beats_all[lane]}});
+      next_score = next_score | (score_full[lane] & {26{beats_all[lane]}});
+      next_spread = next_spread | (transport_spread[lane] & {25{beats_all[lane]}});
       next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
     end
   end
@@ -244,7 +254,32 @@ module cpm_reduce #(
     select_b_q <= next_b_q;
     select_offset <= next_offset;
     select_score <= next_score;
+    select_spread <= next_spread;
     select_winner <= next_winner;
+  end
+
+  // E22 coherence margin
+  // Noise at the level that the gain control holds scores as high as the
+  // signal, but its score is a smaller share of the window spread (about 0.08
+  // against 0.19). The margin weighs the score against 19/128 of the spread,
+  // by shifts and adds.
+  logic               margin_clk;
+  logic        [29:0] share;
+  logic signed [33:0] margin;
+  logic        [29:0] spread_share;
+
+  assign share = 30'({select_spread, 4'd0}) + 30'({select_spread, 1'b0}) + 30'(select_spread);
+
+  cpm_clock_gate u_margin_gate (
+    .clk        (clk),
+    .enable     (event_valid[2] | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (margin_clk)
+  );
+
+  always_ff @(posedge margin_clk) begin
+    spread_share <= share;
+    margin <= $signed(34'({select_score, 7'd0})) - $signed(34'(share));
   end
 
   // E22 to E27 phases
@@ -263,25 +298,50 @@ module cpm_reduce #(
   );
 
   // E28 errors, decision and lock
-  logic        error_clk;
-  logic [15:0] difference;
-  logic [15:0] sum;
-  logic        next_decision;
-  logic        stable;
-  logic [3:0]  next_counter;
+  // The margin is averaged over about 256 cycle ends, starting from zero
+  // before the window is full and from minus the spread share at the first
+  // full window, because a single window of noise can pass the share.
+  // Lock counts in steps of 16 cycle ends of LOCK_COUNT.
+  logic               error_clk;
+  logic [15:0]        difference;
+  logic [15:0]        sum;
+  logic               next_decision;
+  logic               stable;
+  logic               window_full;
+  logic               first_full;
+  logic signed [33:0] coherence;
+  logic signed [34:0] coherence_step;
+  logic signed [33:0] next_coherence;
+  logic [7:0]         counter;
+  logic [7:0]         next_counter;
 
   assign difference = phase_a - phase_b - ref_timing;
   assign sum = phase_a + phase_b - ref_carrier;
   assign next_decision = difference[15] ^ difference[14];
-  assign stable = (select_score >= lock_threshold) && (select_winner == winner) && (next_decision == decision);
+  assign first_full = !window_full && cycle_count == 16'd255;
+  assign coherence_step = (35'(margin) - 35'(coherence)) >>> 8;
+  assign lock_counter = counter[7:4];
+
+  always_comb begin
+    if (first_full) begin
+      next_coherence = -$signed(34'(spread_share));
+    end else if (window_full) begin
+      next_coherence = coherence + 34'(coherence_step);
+    end else begin
+      next_coherence = 34'sd0;
+    end
+  end
+
+  assign stable = (select_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0)
+    && (select_winner == winner) && (next_decision == decision);
 
   always_comb begin
     if (!stable) begin
-      next_counter = 4'd0;
-    end else if (lock_counter == 4'd15) begin
-      next_counter = 4'd15;
+      next_counter = 8'd0;
+    end else if (counter == 8'd255) begin
+      next_counter = 8'd255;
     end else begin
-      next_counter = lock_counter + 4'd1;
+      next_counter = counter + 8'd1;
     end
   end
 
@@ -302,13 +362,17 @@ module cpm_reduce #(
     if (!rst_n) begin
       decision <= 1'b0;
       lock <= 1'b0;
-      lock_counter <= 4'd0;
+      counter <= 8'd0;
+      window_full <= 1'b0;
+      coherence <= 34'sd0;
       winner <= 3'd0;
       cycle_count <= 16'd0;
     end else begin
       decision <= next_decision;
-      lock <= next_counter >= lock_count;
-      lock_counter <= next_counter;
+      lock <= next_counter >= {lock_count, 4'd0};
+      counter <= next_counter;
+      window_full <= window_full | first_full;
+      coherence <= next_coherence;
       winner <= select_winner;
       cycle_count <= cycle_count + 16'd1;
     end

@@ -195,6 +195,7 @@ module cpm_sync #(
   logic [LANES-1:0][23:0] window_a_q;
   logic [LANES-1:0][23:0] window_b_i;
   logic [LANES-1:0][23:0] window_b_q;
+  logic [LANES-1:0][24:0] window_spread;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic reset_lane_n;
@@ -222,7 +223,8 @@ module cpm_sync #(
       .window_a_i  (window_a_i[k]),
       .window_a_q  (window_a_q[k]),
       .window_b_i  (window_b_i[k]),
-      .window_b_q  (window_b_q[k])
+      .window_b_q  (window_b_q[k]),
+      .window_spread(window_spread[k])
     );
   end
 
@@ -256,6 +258,7 @@ module cpm_sync #(
     .window_a_q    (window_a_q),
     .window_b_i    (window_b_i),
     .window_b_q    (window_b_q),
+    .window_spread (window_spread),
     .lane_offset   (lane_offset),
     .ref_timing    (ref_timing),
     .ref_carrier   (ref_carrier),
