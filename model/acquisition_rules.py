@@ -311,8 +311,22 @@ class MagnitudeLockSync(CpmSync):
         self.reduce = MagnitudeLockReduce(self.lanes)
 
 
+# Winner by the largest score alone, without the hold
+
+class FreeWinnerReduce(Reduce):
+    def select(self, magnitude_a, magnitude_b, scores):
+        return max(range(self.lanes), key=lambda k: (scores[k], -k))
+
+
+class FreeWinnerSync(CpmSync):
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.reduce = FreeWinnerReduce(self.lanes)
+
+
 RULES = {
     "spec": CpmSync,
+    "free_winner": FreeWinnerSync,
     "magnitude_search": MagnitudeSearchSync,
     "magnitude_index": MagnitudeIndexSync,
     "dither_index": DitherIndexSync,

@@ -354,8 +354,18 @@ class Reduce:
         self.cycles = 0
         self.lock_counter = 0
         self.coherence = 0
+        self.holder = 0
         self.previous_winner = 0
         self.previous_decision = 0
+
+    def select(self, magnitude_a, magnitude_b, scores):
+        # The holder is the winner chosen at the last E21, not the copy loaded at E28, because
+        # cycle ends can be seven edges apart. A lane must beat the holder by half the holder's
+        # score to take over, since at a lane's center the self-noise of a neighbor whose line is
+        # nulled can outscore the line, and its phases then pull the timing loop.
+        held = [score + (a >> 1) + (b >> 1) if k == self.holder else score
+                for k, (a, b, score) in enumerate(zip(magnitude_a, magnitude_b, scores))]
+        return max(range(self.lanes), key=lambda k: (held[k], -k))
 
     def finish(self, cycle, config, loop):
         """E19 to E30 of one cycle end, with each field read at its stage edge."""
@@ -365,7 +375,8 @@ class Reduce:
         cycle.magnitude_a = [magnitude(w[0], w[1]) for w in cycle.windows]
         cycle.magnitude_b = [magnitude(w[2], w[3]) for w in cycle.windows]
         scores = [a + b for a, b in zip(cycle.magnitude_a, cycle.magnitude_b)]
-        winner = max(range(self.lanes), key=lambda k: (scores[k], -k))
+        winner = self.select(cycle.magnitude_a, cycle.magnitude_b, scores)
+        self.holder = winner
         cycle.winner = winner
         cycle.score = scores[winner]
         offset = config.read(("lane_offset", winner), e0 + 21)
