@@ -151,12 +151,17 @@ module cpm_reduce #(
   //
   // Each pair is decided once, from the sign of magA + magB of the lower lane
   // less those of the higher lane, without waiting for the score adders. The
-  // four terms are compressed to two and only the sign is resolved. The two
-  // carry words take the +1 of each inverted term in their free low bit. The
-  // lower lane keeps the win on a tie.
+  // last winner (the holder) adds half of each of its magnitudes, so a lane
+  // must beat it by half its score to take over. At a lane's center a
+  // neighbor whose line is nulled can outscore the line on self-noise alone,
+  // and its phases would then pull the timing loop. The six terms are
+  // compressed to two and only the sign is resolved. The carry words take the
+  // +1 of each inverted term in their free low bit. The lower lane keeps the
+  // win on a tie.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
   logic [LANES-1:0][25:0]      score_full;
+  logic [2:0]                  holder;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
     logic [26:0] own_a;
@@ -174,6 +179,14 @@ module cpm_reduce #(
         logic [26:0] first_carry;
         logic [26:0] second_sum;
         logic [26:0] second_carry;
+        logic        own_holds;
+        logic        other_holds;
+        logic [26:0] hold_a;
+        logic [26:0] hold_b;
+        logic [26:0] third_sum;
+        logic [26:0] third_carry;
+        logic [26:0] fourth_sum;
+        logic [26:0] fourth_carry;
         logic [26:0] margin_carries;
 
         assign less_a = ~27'(magnitude_a[other]);
@@ -182,8 +195,16 @@ module cpm_reduce #(
         assign first_carry = {(own_a[25:0] & own_b[25:0]) | (own_a[25:0] & less_a[25:0]) | (own_b[25:0] & less_a[25:0]), 1'b1};
         assign second_sum = first_sum ^ first_carry ^ less_b;
         assign second_carry = {(first_sum[25:0] & first_carry[25:0]) | (first_sum[25:0] & less_b[25:0]) | (first_carry[25:0] & less_b[25:0]), 1'b1};
-        assign margin_carries = prefix_carries(second_sum, second_carry);
-        assign wins[lane][other] = !(second_sum[26] ^ second_carry[26] ^ margin_carries[26]);
+        assign own_holds = holder == 3'(lane);
+        assign other_holds = holder == 3'(other);
+        assign hold_a = own_holds ? (own_a >> 1) : (other_holds ? ~(27'(magnitude_a[other]) >> 1) : 27'd0);
+        assign hold_b = own_holds ? (own_b >> 1) : (other_holds ? ~(27'(magnitude_b[other]) >> 1) : 27'd0);
+        assign third_sum = second_sum ^ second_carry ^ hold_a;
+        assign third_carry = {(second_sum[25:0] & second_carry[25:0]) | (second_sum[25:0] & hold_a[25:0]) | (second_carry[25:0] & hold_a[25:0]), other_holds};
+        assign fourth_sum = third_sum ^ third_carry ^ hold_b;
+        assign fourth_carry = {(third_sum[25:0] & third_carry[25:0]) | (third_sum[25:0] & hold_b[25:0]) | (third_carry[25:0] & hold_b[25:0]), other_holds};
+        assign margin_carries = prefix_carries(fourth_sum, fourth_carry);
+        assign wins[lane][other] = !(fourth_sum[26] ^ fourth_carry[26] ^ margin_carries[26]);
       end else if (other < lane) begin : g_lower
         assign wins[lane][other] = !wins[other][lane];
       end else begin : g_self
@@ -246,6 +267,16 @@ module cpm_reduce #(
     .test_enable(scan_en),
     .gated_clk  (select_clk)
   );
+
+  // The holder is the winner chosen here at the last cycle end, not the copy
+  // loaded at E28, which at seven edges apart loads at this same edge.
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      holder <= 3'd0;
+    end else begin
+      holder <= next_winner;
+    end
+  end
 
   always_ff @(posedge select_clk) begin
     select_a_i <= next_a_i;
