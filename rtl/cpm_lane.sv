@@ -644,37 +644,108 @@ module cpm_lane #(
   // Window spread
   // Beside the window sums we keep the sum of both lines' partial-sum
   // magnitudes over the same cycles, which the lock rule weighs the score
-  // against. It is read from E20 on, so it is updated one edge behind the
-  // windows (E19), with both magnitudes registered at E18. A word is stored
+  // against. Lock is not on the loop path, so the spread runs two edges
+  // behind the windows (E20), with the rail sizes registered at E18 and the
+  // magnitudes at E19. The oldest word's magnitude is ready long before the
+  // next cycle end, two edges after the word itself. A word is stored
   // unsigned by the cycle sign, which leaves its magnitudes unchanged.
-  function automatic logic [15:0] magnitude(logic [15:0] real_part, logic [15:0] imaginary_part);
-    logic [15:0] real_size;
-    logic [15:0] imaginary_size;
+  function automatic logic [15:0] size(logic [15:0] rail);
+    return rail[15] ? 16'(-rail) : rail;
+  endfunction
+
+  function automatic logic [15:0] magnitude(logic [15:0] real_size, logic [15:0] imaginary_size);
     logic [15:0] larger;
     logic [15:0] smaller;
-    real_size = real_part[15] ? 16'(-real_part) : real_part;
-    imaginary_size = imaginary_part[15] ? 16'(-imaginary_part) : imaginary_part;
     larger = (real_size > imaginary_size) ? real_size : imaginary_size;
     smaller = (real_size > imaginary_size) ? imaginary_size : real_size;
     return larger + 16'((17'(smaller) + 17'd1) >> 1);
   endfunction
 
-  function automatic logic [16:0] word_magnitude(logic [63:0] word);
-    return 17'(magnitude(word[63:48], word[47:32])) + 17'(magnitude(word[31:16], word[15:0]));
-  endfunction
+  logic             oldest_size_load;
+  logic             oldest_magnitude_load;
+  logic             oldest_size_clk;
+  logic             oldest_magnitude_clk;
+  logic [3:0][15:0] oldest_size;
+  logic [16:0]      oldest_magnitude;
 
-  logic [16:0] spread_new;
-  logic [16:0] spread_old;
-  logic        spread_clk;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_size_load <= 1'b0;
+      oldest_magnitude_load <= 1'b0;
+    end else begin
+      oldest_size_load <= oldest_load;
+      oldest_magnitude_load <= oldest_size_load;
+    end
+  end
+
+  cpm_clock_gate u_oldest_size_gate (
+    .clk        (clk),
+    .enable     (oldest_size_load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (oldest_size_clk)
+  );
+
+  always_ff @(posedge oldest_size_clk) begin
+    oldest_size[3] <= size(oldest_word[63:48]);
+    oldest_size[2] <= size(oldest_word[47:32]);
+    oldest_size[1] <= size(oldest_word[31:16]);
+    oldest_size[0] <= size(oldest_word[15:0]);
+  end
+
+  cpm_clock_gate u_oldest_magnitude_gate (
+    .clk        (clk),
+    .enable     (oldest_magnitude_load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (oldest_magnitude_clk)
+  );
+
+  always_ff @(posedge oldest_magnitude_clk) begin
+    oldest_magnitude <= 17'(magnitude(oldest_size[3], oldest_size[2])) + 17'(magnitude(oldest_size[1], oldest_size[0]));
+  end
+
+  // E18 rail sizes of the new partial sums, and the oldest word's magnitude
+  // once the window is full
+  logic [3:0][15:0] new_size;
+  logic [16:0]      spread_old;
 
   always_ff @(posedge window_clk) begin
-    spread_new <= word_magnitude({partial_a_i, partial_a_q, partial_b_i, partial_b_q});
-    spread_old <= word_magnitude(oldest_used);
+    new_size[3] <= size(partial_a_i);
+    new_size[2] <= size(partial_a_q);
+    new_size[1] <= size(partial_b_i);
+    new_size[0] <= size(partial_b_q);
+    spread_old <= window_full ? oldest_magnitude : 17'd0;
+  end
+
+  // E19 magnitudes of the new partial sums
+  logic        magnitude_clk;
+  logic [16:0] spread_new;
+
+  cpm_clock_gate u_magnitude_gate (
+    .clk        (clk),
+    .enable     (window_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    spread_new <= 17'(magnitude(new_size[3], new_size[2])) + 17'(magnitude(new_size[1], new_size[0]));
+  end
+
+  // E20 spread
+  logic spread_load;
+  logic spread_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spread_load <= 1'b0;
+    end else begin
+      spread_load <= window_valid;
+    end
   end
 
   cpm_clock_gate u_spread_gate (
     .clk        (clk),
-    .enable     (window_valid | !rst_n),
+    .enable     (spread_load | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (spread_clk)
   );

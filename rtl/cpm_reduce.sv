@@ -117,15 +117,10 @@ module cpm_reduce #(
     .gated_clk  (magnitude_clk)
   );
 
-  // The lanes update their spreads one edge behind the windows, so the
-  // spreads are taken here.
-  logic [LANES-1:0][24:0] transport_spread;
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
     always_ff @(posedge magnitude_clk) begin
       magnitude_a[lane] <= magnitude(transport_a_i[lane], transport_a_q[lane]);
       magnitude_b[lane] <= magnitude(transport_b_i[lane], transport_b_q[lane]);
-      transport_spread[lane] <= window_spread[lane];
     end
   end
 
@@ -229,7 +224,6 @@ module cpm_reduce #(
   logic [23:0] next_b_q;
   logic [15:0] next_offset;
   logic [25:0] next_score;
-  logic [24:0] next_spread;
   logic [2:0]  next_winner;
   logic [23:0] select_a_i;
   logic [23:0] select_a_q;
@@ -237,7 +231,6 @@ module cpm_reduce #(
   logic [23:0] select_b_q;
   logic [15:0] select_offset;
   logic [25:0] select_score;
-  logic [24:0] select_spread;
   logic [2:0]  select_winner;
 
   always_comb begin
@@ -247,7 +240,6 @@ module cpm_reduce #(
     next_b_q = 24'd0;
     next_offset = 16'd0;
     next_score = 26'd0;
-    next_spread = 25'd0;
     next_winner = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       next_a_i = next_a_i | (transport_a_i[lane] & {24{beats_all[lane]}});
@@ -256,7 +248,6 @@ module cpm_reduce #(
       next_b_q = next_b_q | (transport_b_q[lane] & {24{beats_all[lane]}});
       next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
       next_score = next_score | (score_full[lane] & {26{beats_all[lane]}});
-      next_spread = next_spread | (transport_spread[lane] & {25{beats_all[lane]}});
       next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
     end
   end
@@ -285,32 +276,73 @@ module cpm_reduce #(
     select_b_q <= next_b_q;
     select_offset <= next_offset;
     select_score <= next_score;
-    select_spread <= next_spread;
     select_winner <= next_winner;
   end
 
-  // E22 coherence margin
+  // Coherence, E21 to E26
   // Noise at the level that the gain control holds scores as high as the
   // signal, but its score is a smaller share of the window spread (about 0.08
-  // against 0.19). The margin weighs the score against 19/128 of the spread,
-  // by shifts and adds.
-  logic               margin_clk;
-  logic        [29:0] share;
-  logic signed [33:0] margin;
-  logic        [29:0] spread_share;
+  // against 0.19). We weigh the score against 19/128 of the spread, by shifts
+  // and adds, and average the margin over about 256 cycle ends, starting from
+  // zero before the window is full and from minus the spread share at the
+  // first full window, because a single window of noise can pass the share.
+  // The lanes update their spreads two edges behind the windows, and lock is
+  // not on the loop path, so the average takes one step an edge up to E26.
+  // Each register of this chain reloads at every edge from E22 to E26 with
+  // inputs that no longer change, since cycle ends are at least seven edges
+  // apart and the average and fill flag last changed at the previous E28.
+  logic                   spread_clk;
+  logic                   coherence_clk;
+  logic [LANES-1:0][24:0] transport_spread;
+  logic [24:0]            select_spread;
+  logic [29:0]            spread_share;
+  logic signed [33:0]     margin;
+  logic signed [34:0]     coherence_step;
+  logic signed [33:0]     next_coherence;
+  logic signed [33:0]     coherence;
+  logic                   window_full;
+  logic                   first_full;
+  logic [24:0]            winner_spread;
 
-  assign share = 30'({select_spread, 4'd0}) + 30'({select_spread, 1'b0}) + 30'(select_spread);
-
-  cpm_clock_gate u_margin_gate (
+  cpm_clock_gate u_spread_gate (
     .clk        (clk),
-    .enable     (event_valid[2] | !rst_n),
+    .enable     (event20_valid | !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (margin_clk)
+    .gated_clk  (spread_clk)
   );
 
-  always_ff @(posedge margin_clk) begin
-    spread_share <= share;
-    margin <= $signed(34'({select_score, 7'd0})) - $signed(34'(share));
+  always_ff @(posedge spread_clk) begin
+    transport_spread <= window_spread;
+  end
+
+  cpm_clock_gate u_coherence_gate (
+    .clk        (clk),
+    .enable     ((|event_valid[6:2]) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (coherence_clk)
+  );
+
+  always_comb begin
+    winner_spread = 25'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      winner_spread = winner_spread | (transport_spread[lane] & {25{beats_all[lane]}});
+    end
+  end
+
+  assign first_full = !window_full && cycle_count == 16'd255;
+
+  always_ff @(posedge coherence_clk) begin
+    select_spread <= winner_spread;
+    spread_share <= 30'({select_spread, 4'd0}) + 30'({select_spread, 1'b0}) + 30'(select_spread);
+    margin <= $signed(34'({select_score, 7'd0})) - $signed(34'(spread_share));
+    coherence_step <= (35'(margin) - 35'(coherence)) >>> 8;
+    if (first_full) begin
+      next_coherence <= -$signed(34'(spread_share));
+    end else if (window_full) begin
+      next_coherence <= coherence + 34'(coherence_step);
+    end else begin
+      next_coherence <= 34'sd0;
+    end
   end
 
   // E22 to E27 phases
@@ -329,39 +361,19 @@ module cpm_reduce #(
   );
 
   // E28 errors, decision and lock
-  // The margin is averaged over about 256 cycle ends, starting from zero
-  // before the window is full and from minus the spread share at the first
-  // full window, because a single window of noise can pass the share.
   // Lock counts in steps of 16 cycle ends of LOCK_COUNT.
   logic               error_clk;
   logic [15:0]        difference;
   logic [15:0]        sum;
   logic               next_decision;
   logic               stable;
-  logic               window_full;
-  logic               first_full;
-  logic signed [33:0] coherence;
-  logic signed [34:0] coherence_step;
-  logic signed [33:0] next_coherence;
   logic [7:0]         counter;
   logic [7:0]         next_counter;
 
   assign difference = phase_a - phase_b - ref_timing;
   assign sum = phase_a + phase_b - ref_carrier;
   assign next_decision = difference[15] ^ difference[14];
-  assign first_full = !window_full && cycle_count == 16'd255;
-  assign coherence_step = (35'(margin) - 35'(coherence)) >>> 8;
   assign lock_counter = counter[7:4];
-
-  always_comb begin
-    if (first_full) begin
-      next_coherence = -$signed(34'(spread_share));
-    end else if (window_full) begin
-      next_coherence = coherence + 34'(coherence_step);
-    end else begin
-      next_coherence = 34'sd0;
-    end
-  end
 
   assign stable = (select_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0)
     && (select_winner == winner) && (next_decision == decision);
