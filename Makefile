@@ -37,7 +37,7 @@ include flow/eco.mk
 include flow/eco_fix.mk
 include flow/threads.mk
 
-# The shipped design
+# The shipped design, release 2.0
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
@@ -214,7 +214,8 @@ include flow/handoff.mk
 
 # Sign-off
 # The command judges the final database. The project's own scripts cover scan shift, the
-# four-state reset, the network wiring ratio and the clock tree figures, and the hand-off
+# four-state reset, the network wiring ratio, blind acquisition and the lock runs in the
+# model, and the clock tree figures, and the hand-off
 # check reads the views against the database and the command's timing. Every script runs
 # even when an earlier one fails, and the target fails if any did.
 SHIP_CONFIG = $(SIGNOFF_CONFIG)
@@ -242,6 +243,7 @@ signoff-scripts:
 	scripts/reset_xcheck.sh || status=1; \
 	scripts/wiring_ratio.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
 	$(MAKE) --no-print-directory acquisition || status=1; \
+	$(MAKE) --no-print-directory lock-runs || status=1; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(SHIP)/6_final.odb CLOCK_SDC=$(SHIP)/6_final.sdc CLOCK_CORNER=$$corner \
 		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \

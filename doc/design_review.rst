@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below was shown with a
 failing case. R15 to R17 came later, from the reference model and the first
-synthesis, and changed the architecture. The table keeps the case, its severity, the fix now in the
+synthesis, and R18 to R21 from runs of the model and the RTL at the ports
+after release 1.0. All of them changed the architecture. The table keeps the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their case (``+case=NAME``).
 
@@ -148,6 +149,47 @@ named by their case (``+case=NAME``).
      - Three lanes, the count nearest the plan, which keeps the design
        within the size check. The outline follows the scan-ready area.
      - the run record "First synthesis of the full RTL at three lane counts", signoff's size check
+   * - R18
+     - With the transmitter's symbol clock 40 ppm fast the timing loop wraps
+       mu downward about every 25,000 samples. The seven-output cycle that
+       follows strobes only g = 4, so the symbol at the skipped position 0
+       has no strobe and a detector that counts strobes loses a symbol.
+     - high
+     - The first output of a seven-output cycle (g = 1) carries the strobe.
+     - the bench's strobes check (gaps of 3 to 5 samples) in every case,
+       ``acquisition`` (drift segments), ``make lock-runs``
+   * - R19
+     - With ``rx_tvalid`` high and ``rst_n`` low at edge r, ``rx_tready`` is
+       still high in the cycle before r+2, so a beat is transferred at the
+       edge where every unit is reset, and lost.
+     - high
+     - ``rx_tready`` also takes the reset pin register and is low from edge
+       r+1.
+     - the bench's west_reset check and its ``rx_tready`` assertion,
+       ``reset_traffic``
+   * - R20
+     - Noise alone at the nominal level (constant envelope with random phase,
+       or Gaussian) sets lock on thousands of east samples: the absolute
+       score cannot separate noise from the signal at the level that the gain
+       control holds, and the 256-cycle window keeps winner and decision
+       stable on noise too.
+     - high
+     - Lock weighs the score against 19/128 of the window spread, averaged
+       over about 256 cycle ends, and counts 16 ``LOCK_COUNT`` stable cycle
+       ends.
+     - the bench's noise check in ``acquisition``, ``make lock-runs``
+   * - R21
+     - At a lane's center from the true alignment a neighbor lane, whose line
+       cancels over the window, outscores the center lane on self-noise in
+       about one run in four; its phases then pull the timing loop to another
+       stable point and lock is set with the wrong index position.
+     - high
+     - The last winner holds unless a lane beats it by half its score.
+       Self-noise in the center lane's own phases can still move the loop,
+       which the lock rule cannot tell from the true alignment; that rest is
+       listed as open.
+     - the bench's center_lane and center_index checks in ``acquisition``,
+       ``make lock-runs``
 
 Checked and found sound
 -----------------------

@@ -487,10 +487,21 @@ Open misses and what they mean for the chip
 
 - Blind acquisition (requirement 1) is not met: the timing loop pulls in only
   from within about 1/8 sample of a symbol start, and in the reference model
-  19 of 320 starts lock within 2,048 index cycles. The receiver must bring the
+  23 of 320 starts lock within 2,048 index cycles. The receiver must bring the
   sample timing near alignment before it relies on the lock bit (``det_tdata[26]``,
   and bit 23 of status beat 0), or
   expect long or failed acquisition from a blind start.
+- Lock is not set on noise at the nominal level, but it waits for a full
+  window, a positive coherence average and 128 stable cycle ends: from the
+  true alignment at a lane's center the model first sets it after 577 to
+  1,342 index cycles (median 756) without noise, and after 628 to 1,597
+  (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
+  in fewer runs, and at the edges of the lanes' range hardly at all.
+- Lock can still be set with the wrong index position when self-noise has
+  moved the timing loop to the stable point about a quarter sample late: in
+  the model, 1 of 80 noise-free runs at a lane's center from the true
+  alignment (``make lock-runs``). The detector should confirm the index
+  position from its own metrics before it trusts the tag.
 - The network wiring ratio (requirement 6) is not met on 1,314 of 26,161 nets.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.

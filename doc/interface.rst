@@ -205,12 +205,12 @@ lane's center. The carrier gains must be set for the down-converter's NCO.
      - ``LOCK_THRESHOLD``
      - 16
      - 0x0080
-     - compared with the winner's score bits [25:10]
+     - floor for the winner's score bits [25:10] while lock counts
    * - 0x09
      - ``LOCK_COUNT``
      - 4
      - 8
-     - index cycles of stable winner and decision before lock
+     - lock after 16 ``LOCK_COUNT`` index cycles of stable winner and decision with a coherent average
    * - 0x10 + k
      - ``LANE_OFFSET[k]``
      - 16 signed
@@ -292,7 +292,7 @@ sample stream, a reply under sustained traffic costs no west throughput.
      - index decision d
    * - 0
      - [21:18]
-     - lock counter
+     - lock counter over 16
    * - 0
      - [17:16]
      - 0

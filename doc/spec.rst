@@ -57,11 +57,16 @@ two stable points per sample. The loop therefore pulls in only from within
 about 1/8 sample of the true alignment, and the index decision is right only
 then. ``make acquisition`` measures this over every offset of an index cycle in
 steps of 1/8 sample (the acquisition run record gives the figures and three
-acquisition rules that were tried). The winning lane and the carrier error are
-not affected at a lane's center. Off the center the winning lane loses up to
-3.9 dB of line magnitude against the data's self-noise, so the winner flickers,
-and even from the true alignment the loop held lock in 84 of 160 runs of the
-model over carriers up to 1.5 lane steps. This is a limit of line-based timing
+acquisition rules that were tried). The lines are also weak against the data's
+self-noise. At a lane's center a neighbor lane, whose line rotates by one turn
+over the window and cancels, can still outscore the center lane now and then,
+and its phases would then pull the timing loop, so the winner is held (section
+"Magnitudes and winner"). Off the center the winning lane loses up to 3.9 dB
+of line magnitude, and even from the true alignment the loop held timing,
+index position and winner in 115 of 160 runs of the model over carriers up to
+1.5 lane steps. Self-noise in the center lane's own phases can still move the
+loop to the stable point about a quarter sample late, where the index
+decision is wrong, and lock does not see it. This is a limit of line-based timing
 at four samples per symbol, and it is listed as open in the README.
 
 Number formats and rounding
@@ -129,17 +134,17 @@ in the table below, so the model can place every write exactly.
      - ``cpm_lane``
      - window update and SRAM write
    * - E19
-     - ``cpm_reduce``
-     - transport register at the reduction
+     - ``cpm_reduce``, ``cpm_lane``
+     - transport register at the reduction, partial-sum magnitudes
    * - E20
-     - ``cpm_reduce``
-     - magnitudes
+     - ``cpm_reduce``, ``cpm_lane``
+     - magnitudes, spread update
    * - E21
      - ``cpm_reduce``
-     - winner compare and select
+     - winner compare with the hold, select, spread transport register
    * - E22 to E27
      - ``cpm_reduce``
-     - two CORDICs, two iterations per stage
+     - two CORDICs, two iterations per stage; lock average (E22 to E26)
    * - E28
      - ``cpm_reduce``
      - timing and carrier errors, index decision, lock
@@ -374,7 +379,16 @@ where P is the new partial sum, O the oldest stored one, F the fill count
 (0 after reset) and the cycle count is that of the ending cycle, 0 for the
 first cycle after reset. The oldest word was written 256 cycles before, an
 even number, so it has the same sign. The SRAM stores P unsigned by s. Since 256 saturated 16-bit values cannot leave 24 bits, W
-needs no saturation. The SRAM address is the cycle count modulo 256. Each
+needs no saturation. The SRAM address is the cycle count modulo 256.
+
+Beside the window sums each lane keeps the spread, the sum of both lines'
+partial-sum magnitudes over the same cycles, which only the lock rule reads.
+With ``m(P) = mag(PA) + mag(PB)`` of the 16-bit rails (17 bits, ``mag`` as in
+"Magnitudes and winner"), the spread follows the window's fill rule:
+``S = m(P)`` when F == 0, ``S + m(P)`` while F < 256, and ``S + m(P) - m(O)``
+after that, in 25 bits unsigned. A word stored unsigned by s has the same
+magnitudes. The rail sizes of P are registered at E18, m(P) at E19 and S at
+E20. m(O) is formed in the two edges after the oldest word is read. Each
 index cycle the oldest word is read early in the cycle, before the new word is
 written at the same address at the cycle end, so the read never sees the new
 word and the SRAM is never on the loop path. Because the SRAM powers up with
@@ -395,8 +409,12 @@ Magnitudes and winner
 ~~~~~~~~~~~~~~~~~~~~~
 
 For each lane and line, ``mag = max(|I|, |Q|) + rhu(min(|I|, |Q|), 1)`` (25
-bits unsigned) and the lane score is ``magA + magB`` (26 bits). The winner is
-the lane with the largest score, the lowest index on a tie (E21).
+bits unsigned) and the lane score is ``magA + magB`` (26 bits). The holder is
+the winner of the previous cycle end, lane 0 after reset, and its held score
+is ``magA + magB + (magA >> 1) + (magB >> 1)``. Every other lane's held score
+is its score. The winner is the lane with the largest held score, the lowest
+index on a tie (E21), so a lane must beat the holder by half the holder's
+score to take over. The winner's unheld score is the one that lock reads.
 
 CORDIC
 ~~~~~~
@@ -443,16 +461,31 @@ D covers tau from -4 to +4 samples. The decision d says that the first symbol
 of the index cycle in the block's grid is the h = 5/16 symbol, and eT is the
 remaining timing error of -2 to +2 samples (8,192 per sample).
 
-The lock counter (4 bits) and the previous winner and decision are 0 after
-reset. At each cycle end, with ``score`` the winner's score:
+At the gain control's level, noise scores as high as the signal, but its
+score is a smaller share of the spread (about 0.08 of the winner's spread
+against 0.19 on the signal in the model). Lock therefore weighs the score
+against 19/128 of the spread and averages that margin over about 256 cycle
+ends. The average C (34 bits signed), the lock counter (8 bits) and the
+previous winner and decision are 0 after reset. At each cycle end k (counted
+from 0), with ``score`` and ``S`` the winner's score and spread:
 
 .. code-block:: text
 
-   if score[25:10] >= LOCK_THRESHOLD and winner == previous winner and d == previous d:
-       count = min(count + 1, 15)
+   margin = 128 score - 19 S
+   if k < 255:        C = 0
+   else if k == 255:  C = -19 S
+   else:              C = C + ((margin - C) >>> 8)
+   if score[25:10] >= LOCK_THRESHOLD and C > 0 and winner == previous winner and d == previous d:
+       count = min(count + 1, 255)
    else:
        count = 0
-   lock = count >= LOCK_COUNT
+   lock = count >= 16 LOCK_COUNT
+
+The average starts from minus the share at the first full window, because a
+single window of noise can pass it. The winner's spread is registered at E22,
+``19 S`` at E23, the margin at E24, the step ``(margin - C) >>> 8`` at E25 and
+the next C at E26, and C, the counter and lock load at E28. Lock feeds no
+loop.
 
 Loop filters
 ------------
