@@ -406,12 +406,13 @@ def case_levels():
 def case_config():
     source = CpmSource(909, level=1760, carrier=1.1 * LANE_STEP, phase=2.5, timing=0.9, noise=6)
     stimulus = Stimulus()
-    values = iter(source.samples(4700))
+    values = iter(source.samples(5900))
 
     def run(count):
         stimulus.samples([next(values) for _ in range(count)])
 
-    # Written offsets have bit 3 set. They hand the win from lane 2 to lane 0, and later to lane 1.
+    # Written offsets have bit 3 set. They hand the win between lanes 2 and 0, and at last to lane 1,
+    # which needs most of a window to beat the holder by half its score.
     run(900)
     stimulus.packet([(ADDRESS_LANE_OFFSET + 0, 0x0028), (ADDRESS_LANE_OFFSET + 2, 0x0058)])
     run(7)
@@ -440,11 +441,15 @@ def case_config():
     stimulus.packet([(ADDRESS_SHIFT, 0xBABA)])
     run(300)
     stimulus.packet([(ADDRESS_SHIFT, 0xBABB), (ADDRESS_REF_TIMING, 0), (ADDRESS_LOCK_COUNT, 15)])
-    run(1200)
+    run(2400)
     stimulus.status_request()
     run(300)
-    return Case("config", "Configuration writes in mid-window: lane offsets, gains, references.",
-                4900, stimulus)
+    case = Case("config", "Configuration writes in mid-window: lane offsets, gains, references.",
+                6100, stimulus)
+    winners = [cycle.winner for cycle in case.simulate().cycle_ends]
+    order = [winner for k, winner in enumerate(winners) if k == 0 or winner != winners[k - 1]]
+    assert order[-1] == 1 and {0, 2} <= set(order), f"lanes 0, 2 and then 1 no longer win ({order})"
+    return case
 
 
 def case_lane_edges():
