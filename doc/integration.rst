@@ -245,45 +245,21 @@ The ports sit on the south edge in the order ``scan_in[0]`` to ``scan_in[7]``
 ``scan_out[7]``. The chip shifts the chains at up to 25 MHz with ``scan_en``
 at 1, and holds ``scan_en`` at 0 in functional operation.
 
-.. list-table:: Chains of release 1.1
+.. list-table:: Chains
    :header-rows: 1
 
    * - chain
      - flip-flops
-     - scan inputs moved by the ECO
-   * - 0
-     - 808
-     - 0
-   * - 1
-     - 808
-     - 0
-   * - 2
-     - 808
-     - 0
-   * - 3
-     - 808
-     - 0
-   * - 4
-     - 808
-     - 0
-   * - 5
-     - 808
-     - 0
-   * - 6
-     - 808
-     - 18
-   * - 7
-     - 808
-     - 17
+   * - 0, 2, 5
+     - 919
+   * - 1, 3, 4, 6, 7
+     - 920
 
-The chains are stitched by placement and then re-stitched by the release 1.1
-ECO, which moved 35 scan inputs so that no link between two flip-flops is
-blocked by the delay-line SRAMs. One link of chain 7 still crosses the odd
-SRAM's corner, because that chain's flip-flops south of it have no other way
-out. Each chain kept its first and last flip-flop. The order of flip-flops therefore follows neither the RTL nor
-placement alone. The hand-off file ``cpm_sync_scan_chains.txt`` lists every
-chain from ``scan_in`` to ``scan_out``, one flip-flop a line, and the chip's
-test patterns must be generated from it.
+The chains are stitched by location in the placement stage
+(``flow/scan_stitch.tcl``), so the order of flip-flops follows placement and
+not the RTL. The hand-off file ``cpm_sync_scan_chains.txt`` lists every chain
+from ``scan_in`` to ``scan_out``, one flip-flop a line, and the chip's test
+patterns must be generated from it.
 
 Port timing
 -----------
