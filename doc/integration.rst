@@ -16,12 +16,11 @@ final database ``eco3/6_final.odb`` and the hand-off views that it built,
 unless a figure names another run. Figures that rest on the SRAMs' abstract
 views or on models that exist at one corner only are marked as estimates.
 
-Release 1.1 is a metal-only ECO on that database (README, "Release 1.1"). It
-moved 35 scan inputs to other flip-flops of the same chain and routed the nets
-that they touch again, and it added, removed, resized or moved no cell. The
-hand-off views of release 1.1 are built from the ECO's database
-``metal/6_final.odb``, and the sections below say where a figure comes from
-that database.
+Release 2.0 changes the behaviour at the ports in three places (a strobe on
+the first output of a seven-output index cycle, ``rx_tready`` low from edge
+r+1 of a reset, and the lock rule) and is laid out again from its RTL. The
+layout figures below are release 1.0's until they are measured again on
+release 2.0's layout.
 
 Hand-off views
 --------------
