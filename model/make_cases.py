@@ -614,6 +614,7 @@ CENTER_CYCLES = 2048
 CENTER_FROM = 400
 CENTER_LANE = 1
 REQUEST_CYCLES = 4
+HOLD_RUN = (17, 0)
 
 
 def lane_carrier(lane):
@@ -650,6 +651,15 @@ def noise_samples(stimulus, source, count=NOISE_SAMPLES):
         stimulus.samples(values[start:start + count // 4])
 
 
+def lock_step(source):
+    """First cycle end after which the lock counter's top four bits change, with the source alone."""
+    stimulus = Stimulus()
+    stimulus.segment("center", source=source)
+    stimulus.samples(source.samples(CENTER_CYCLES * 8))
+    cycles = Case("lock_step", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
+    return next(k for k in range(len(cycles) - 1) if cycles[k].lock_counter != cycles[k + 1].lock_counter), cycles
+
+
 def case_acquisition():
     stimulus = Stimulus()
 
@@ -673,8 +683,38 @@ def case_acquisition():
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source)
 
-    return Case("acquisition", "Symbol clock drift, noise alone and carriers at a lane center, each after its own reset.",
+    # Reply held across a lock counter step
+    # The request ends at E18 of cycle end k-1, so the snapshot is cycle end k, whose counter over 16
+    # differs from the next one's. det_tready then keeps beat 0 from loading until cycle end k+1 has
+    # passed E30. The hold is kept short, because the skid FIFO gains about one entry per edge and a
+    # segmented case allows no west stall, which comes at 20 entries.
+    source = center_source(*HOLD_RUN)
+    step, alone = lock_step(source)
+    values = source.samples(8 * (step + 4))
+    request = alone[step - 1].sample + 12
+    stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+    first_edge = stimulus.resets[-1][0]
+    stimulus.samples(values[:request])
+    stimulus.status_request()
+    stimulus.samples(values[request:])
+    case = Case("acquisition", "Symbol clock drift, noise alone and carriers at a lane center, each after its own reset.",
                 stimulus.last_edge() + 60, stimulus)
+
+    cycles = [cycle for cycle in case.simulate().cycle_ends if cycle.edge0 > first_edge]
+    snapshot, following = cycles[step], cycles[step + 1]
+    hold_start = snapshot.edge0 + 30
+    hold_end = following.edge0 + 31
+    stimulus.ready = [(1, hold_start), (0, hold_end - hold_start)]
+
+    result = case.simulate()
+    transfers = [transfer for transfer in result.transfers if transfer[0] > first_edge]
+    position = next(k for k, transfer in enumerate(transfers) if transfer[1])
+    edge, _, _, word = transfers[position]
+    assert (word & 0xFFFF) == step + 1 and (word >> 18) & 0xF == snapshot.lock_counter != following.lock_counter, \
+        "the held reply no longer shows a cycle end whose counter over 16 differs from the next one's"
+    assert transfers[position - 1][:2] == (edge - 1, 0) and edge - 1 > following.edge0 + 30, \
+        "beat 0 of the held reply was loaded before det_tready rose after cycle end k+1's E30"
+    return case
 
 
 BUILDERS = (case_workload, case_gaps, case_backpressure, case_reset_traffic, case_reset_idle,
