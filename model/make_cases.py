@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cpm_model import CpmSync, LANES, ADDRESS_STATUS, ADDRESS_SHIFT, ADDRESS_KP_TIMING, \
     ADDRESS_KI_TIMING, ADDRESS_KP_CARRIER, ADDRESS_KI_CARRIER, ADDRESS_REF_TIMING, \
     ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET, \
-    DELAY, STEP_LIMIT, cordic_phase, rhu, sat, signed
+    COHERENCE_NUMERATOR, COHERENCE_SHIFT, COHERENCE_SMOOTHING, DELAY, LOCK_COUNT_DEFAULT, \
+    LOCK_COUNT_UNIT, STEP_LIMIT, WINDOW_CYCLES, cordic_phase, rhu, sat, signed
 from cpm_source import CpmSource, NoiseSource, sample_word
 from acquisition import TIMING_ALIGNED
 
@@ -615,6 +616,12 @@ CENTER_FROM = 400
 CENTER_LANE = 1
 REQUEST_CYCLES = 4
 HOLD_RUN = (17, 0)
+WEAK_RUN = (12, 0)
+WEAK_LEVEL = 1500
+WEAK_THRESHOLD = 0x0008
+WEAK_CYCLES = 700
+WEAK_ERROR = 2000
+WEAK_MOVE = 8
 
 
 def lane_carrier(lane):
@@ -627,15 +634,15 @@ def noise_source(kind, seed):
     return NoiseSource(seed, kind, level)
 
 
-def center_source(seed, offset, lane=CENTER_LANE):
+def center_source(seed, offset, lane=CENTER_LANE, level=1760):
     phase = random.Random(seed).uniform(0.0, 2.0 * math.pi)
-    return CpmSource(seed, level=1760, carrier=lane_carrier(lane), phase=phase,
+    return CpmSource(seed, level=level, carrier=lane_carrier(lane), phase=phase,
                      timing=TIMING_ALIGNED + offset / 4)
 
 
-def center_samples(stimulus, source, requests=True):
-    """2,048 index cycles and the delay line's length, with status requests from CENTER_FROM on."""
-    values = source.samples(CENTER_CYCLES * 8 + DELAY + 8)
+def center_samples(stimulus, source, requests=True, cycles=CENTER_CYCLES):
+    """Index cycles and the delay line's length, with status requests from CENTER_FROM on."""
+    values = source.samples(cycles * 8 + DELAY + 8)
     first = 8 * (CENTER_FROM - REQUEST_CYCLES) if requests else len(values)
     stimulus.samples(values[:first])
     for start in range(first, len(values), 8 * REQUEST_CYCLES):
@@ -658,6 +665,21 @@ def lock_step(source):
     stimulus.samples(source.samples(CENTER_CYCLES * 8))
     cycles = Case("lock_step", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
     return next(k for k in range(len(cycles) - 1) if cycles[k].lock_counter != cycles[k + 1].lock_counter), cycles
+
+
+def first_coherent(cycles, error=0):
+    """First cycle end after the reset with a positive coherence average, full windows' spreads moved by error."""
+    coherence = 0
+    for k, cycle in enumerate(cycles):
+        spread = cycle.windows[cycle.winner][4] + (error if k >= WINDOW_CYCLES else 0)
+        if k == WINDOW_CYCLES - 1:
+            coherence = -COHERENCE_NUMERATOR * spread
+        elif k >= WINDOW_CYCLES:
+            margin = (cycle.score << COHERENCE_SHIFT) - COHERENCE_NUMERATOR * spread
+            coherence += (margin - coherence) >> COHERENCE_SMOOTHING
+        if coherence > 0:
+            return k
+    return None
 
 
 def case_acquisition():
@@ -697,6 +719,16 @@ def case_acquisition():
     stimulus.samples(values[:request])
     stimulus.status_request()
     stimulus.samples(values[request:])
+
+    # Weak center run on lane 0
+    # At 1,500 LSB the 16th power is about a thirteenth of its size at 1,760 LSB, so LOCK_THRESHOLD is
+    # lowered to 8 against a score near 17,000. The coherence average then crosses zero slowly, and
+    # an error of a few percent in lane 0's window spread moves the lock by many cycle ends.
+    weak = center_source(*WEAK_RUN, lane=0, level=WEAK_LEVEL)
+    stimulus.segment("center", source=weak, lane=0, first_cycle=CENTER_FROM)
+    weak_edge = stimulus.resets[-1][0]
+    stimulus.packet([(ADDRESS_LOCK_THRESHOLD, WEAK_THRESHOLD)])
+    center_samples(stimulus, weak, cycles=WEAK_CYCLES)
     case = Case("acquisition", "Symbol clock drift, noise alone and carriers at a lane center, each after its own reset.",
                 stimulus.last_edge() + 60, stimulus)
 
@@ -714,6 +746,22 @@ def case_acquisition():
         "the held reply no longer shows a cycle end whose counter over 16 differs from the next one's"
     assert transfers[position - 1][:2] == (edge - 1, 0) and edge - 1 > following.edge0 + 30, \
         "beat 0 of the held reply was loaded before det_tready rose after cycle end k+1's E30"
+
+    # The weak run locks from its first positive coherence average on. A spread too low by less
+    # than one partial sum's magnitude at 1,760 LSB locks it at least WEAK_MOVE cycle ends earlier.
+    cycles = [cycle for cycle in result.cycle_ends if cycle.edge0 > weak_edge]
+    crossing = first_coherent(cycles)
+    positive = next((k for k, cycle in enumerate(cycles) if cycle.coherence > 0), None)
+    locked = next((k for k, cycle in enumerate(cycles) if cycle.lock), None)
+    assert crossing is not None and crossing == positive, \
+        "the replayed coherence average of the weak run differs from the model"
+    assert all(cycle.winner == 0 for cycle in cycles[CENTER_FROM:]), "lane 0 no longer wins the weak run"
+    assert locked == crossing + LOCK_COUNT_UNIT * LOCK_COUNT_DEFAULT - 1 and locked <= WEAK_CYCLES - 8 \
+        and all(cycle.lock for cycle in cycles[locked:]), \
+        "the weak run no longer locks without a break from its first positive coherence average"
+    moved = first_coherent(cycles, -WEAK_ERROR)
+    assert moved is not None and crossing - moved >= WEAK_MOVE, \
+        f"a spread {WEAK_ERROR} low moves the weak run's lock by {crossing - (moved or crossing)} cycle ends only"
     return case
 
 
