@@ -248,7 +248,7 @@ signoff-scripts:
 	status=0; \
 	scripts/scan_shift.sh $(SHIP)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
-	scripts/wiring_ratio.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
+	scripts/wiring_ratio.sh $(RESULTS)/3_place.odb $(SHIP)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
 	$(MAKE) --no-print-directory acquisition || status=1; \
 	$(MAKE) --no-print-directory lock-runs || status=1; \
 	for corner in slow fast; do \
@@ -278,7 +278,7 @@ signoff-faults:
 	mkdir -p $(OWN_OUT)
 	! SCAN_DAMAGE=tests/faults/scan_swap_inputs.sed scripts/scan_shift.sh $(SHIP)/6_final.odb $(RESULTS)/scan_chains.txt
 	! SCAN_DAMAGE=tests/faults/scan_skip_flop.sh scripts/scan_shift.sh $(SHIP)/6_final.odb $(RESULTS)/scan_chains.txt
-	tests/faults/wiring_faults.sh $(SHIP)/6_final.odb $(OWN_OUT)/wiring_faults
+	tests/faults/wiring_faults.sh $(RESULTS)/3_place.odb $(SHIP)/6_final.odb $(OWN_OUT)/wiring_faults
 	rm -rf build/xcheck-bad/rtl && mkdir -p build/xcheck-bad/rtl && cp rtl/*.sv build/xcheck-bad/rtl/
 	sed -i -f tests/faults/xcheck_lost_reset.sed build/xcheck-bad/rtl/cpm_tx_port.sv
 	! cmp -s rtl/cpm_tx_port.sv build/xcheck-bad/rtl/cpm_tx_port.sv
@@ -319,8 +319,9 @@ lock-runs:
 		status=$$?; cat $(LOCK_RUNS_OUT)/lock_runs.log; exit $$status
 
 # Causes of the nets over the wiring ratio limit (scripts/wiring_causes.sh), by default on the
-# shipped database with the guides of the base global route. Nets that repair made after that
-# global route have no guides there.
+# shipped database against the placed one, with the guides of the base global route. Nets that
+# repair made after that global route have no guides there.
+CAUSES_PLACED ?= $(RESULTS)/3_place.odb
 CAUSES_ODB ?= $(SHIP)/6_final.odb
 CAUSES_GUIDES ?= $(RESULTS)/route.guide
 CAUSES_OUT ?= build/wiring_causes
@@ -329,12 +330,12 @@ CAUSES_OUT ?= build/wiring_causes
 
 # The ratio fails whenever a net is over the limit, so its table is kept if it was written. A
 # table with a net the ratio could not measure fails the causes in turn.
-$(CAUSES_OUT)/wiring_ratio.txt: $(CAUSES_ODB)
+$(CAUSES_OUT)/wiring_ratio.txt: $(CAUSES_PLACED) $(CAUSES_ODB)
 	mkdir -p $(CAUSES_OUT)
-	scripts/wiring_ratio.sh $(CAUSES_ODB) $@ || test -s $@
+	scripts/wiring_ratio.sh $(CAUSES_PLACED) $(CAUSES_ODB) $@ || test -s $@
 
 wiring-causes: $(CAUSES_OUT)/wiring_ratio.txt
-	scripts/wiring_causes.sh $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/wiring_causes.txt
+	scripts/wiring_causes.sh $(CAUSES_PLACED) $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/wiring_causes.txt
 
 wiring-causes-faults: $(CAUSES_OUT)/wiring_ratio.txt
-	tests/faults/causes_faults.sh $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/faults
+	tests/faults/causes_faults.sh $(CAUSES_PLACED) $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/faults

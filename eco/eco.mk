@@ -15,7 +15,8 @@
 METAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/metal
 METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/metal
 METAL_INPUTS = eco/eco.mk eco/scan_links.tcl eco/flop_slack.tcl eco/restitch.py eco/restitch.tcl flow/threads.mk \
-	flow/extraction.tcl scripts/wiring_ratio.sh scripts/wiring_ratio.tcl scripts/wiring_causes.sh scripts/wiring_causes.tcl
+	flow/extraction.tcl scripts/wiring_ratio.sh scripts/wiring_ratio.tcl scripts/wiring_causes.sh scripts/wiring_causes.tcl \
+	scripts/wiring_nets.tcl
 SCAN_LINKS = SCAN_CHAINS=8 openroad -exit -no_splash -threads 1 eco/scan_links.tcl
 
 .PHONY: metal metal-links
@@ -31,10 +32,12 @@ metal: final
 			&& python3 eco/restitch.py $(METAL)/scan_links_start.txt $(METAL)/eco_plan.txt $(METAL)/scan_chains.txt \
 				--slack $(METAL)/flop_slack.txt \
 				| tee $(METAL_LOGS)/5_0_restitch.log \
-			&& { scripts/wiring_ratio.sh $(METAL)/5_0_start.odb $(METAL)/wiring_start.txt || test -s $(METAL)/wiring_start.txt; } \
-			&& scripts/wiring_causes.sh $(METAL)/5_0_start.odb $(METAL)/wiring_start.txt $(RESULTS)/route.guide \
-				$(METAL)/wiring_causes_start.txt \
-			&& awk '"'"'NR > 1 && $$7 == "pin_access" {print $$1}'"'"' $(METAL)/wiring_causes_start.txt > $(METAL)/reroute.txt \
+			&& { scripts/wiring_ratio.sh $(RESULTS)/3_place.odb $(METAL)/5_0_start.odb $(METAL)/wiring_start.txt \
+				|| test -s $(METAL)/wiring_start.txt; } \
+			&& scripts/wiring_causes.sh $(RESULTS)/3_place.odb $(METAL)/5_0_start.odb $(METAL)/wiring_start.txt \
+				$(RESULTS)/route.guide $(METAL)/wiring_causes_start.txt \
+			&& awk '"'"'NR > 1 && $$7 == "pin_access" {count = split($$21, nets, ","); for (i = 1; i <= count; i++) print nets[i]}'"'"' \
+				$(METAL)/wiring_causes_start.txt > $(METAL)/reroute.txt \
 			&& test -s $(METAL)/reroute.txt \
 			&& $(ORFS) FLOW_VARIANT=metal NUM_CORES=$(ROUTE_THREADS) ECO_PLAN=$(abspath $(METAL))/eco_plan.txt \
 				ECO_REROUTE=$(abspath $(METAL))/reroute.txt \

@@ -4,22 +4,25 @@ Network wiring ratio
 Requirement 6 limits the routed length of every net of the reduction network
 and of the power-chain broadcast to 1.3 times its Steiner-tree length at
 placement. ``scripts/wiring_ratio.sh`` runs ``scripts/wiring_ratio.tcl`` in
-OpenROAD on a placed and a routed database and writes one row per net::
+OpenROAD on the placed and the routed database and writes one row per placed
+net::
 
-   scripts/wiring_ratio.sh ROUTED_ODB TABLE [LIMIT]
+   scripts/wiring_ratio.sh PLACED_ODB ROUTED_ODB TABLE [LIMIT]
 
-The script selects the nets in each database separately and takes the union.
-A net belongs to the reduction network when it has a driver or a load in
+The placed database is ``3_place.odb``, taken after detailed placement and the
+placement stage's repair and before the clock tree, and the nets are selected
+there. A net belongs to the reduction network when it has a driver or a load in
 ``u_reduce``, and to the broadcast when it is driven from ``u_power_chain`` and
 reaches a ``g_lane[k].u_lane``. Buffers that the flow inserts have top-level
 names, so we follow nets through them: the nets of a buffered connection
 between two units are all selected. Clock nets are left out and counted,
 because the clock tree replaces them. The Steiner length is the FLUTE tree on
-the pin centers of the placed database. The routed length is the sum of the
-path segments of the net's wire. A net that is missing from either database, a
-net without a wire and a value that cannot be read each fail the run, and the
-last line of the log is ``PASS`` or ``FAIL``. The wrapper exits 0 only when
-OpenROAD exits cleanly and prints ``PASS``.
+the pin centers in the placed database. The routed length is the sum of the
+path segments of the wires that the net became in the routed database, found
+as described below. A net that cannot be mapped, a routed net without a wire
+and a value that cannot be read each fail the run, and the last line of the
+log is ``PASS`` or ``FAIL``. The wrapper exits 0 only when OpenROAD exits
+cleanly and prints ``PASS``.
 
 No routed database of ``cpm_sync`` exists yet, so the selection and the Steiner
 lengths were run on the placed design, and the routed half on the gcd example
@@ -263,16 +266,53 @@ jogs: 12 fewer short nets over, 27 more other nets over, and a worse worst
 case. Metal1 routing is no lever for this class, and the flow keeps signals
 from Metal2.
 
+Placed nets on the routed database
+----------------------------------
+
+Repair after placement changes the nets. The clock tree stage, the three ECO
+rounds and the fix stage add buffers, inverters and delay cells (hold repair,
+rebuffering, SRAM output buffers), resize cells and take out chained repair
+buffers. Cells that exist in both databases keep their instance names while
+net names can change, so we map each placed net by its pins:
+
+- A cell found only in the routed database was added after placement. When it
+  is a buffer, inverter or delay cell (one signal input and one signal
+  output), the net is followed through it, and the routed lengths of all the
+  nets reached from the placed driver are summed. A net that a hold buffer
+  split is thus one row, judged against its placed tree, and the way to the
+  buffer and back counts.
+- A buffer found only in the placed database was removed, which joined its
+  input and output nets. Those placed nets form one row, judged against the
+  Steiner tree of their remaining pins at the placed positions. The removed
+  buffer's own pins are left out, because no routed wire goes to them.
+- The routed nets must reach every load of the placed net and no other pin
+  that existed at placement. A load that ends on another routed net, a pin
+  that was on another net at placement (after a pin swap or a re-stitched scan
+  link, for example), an added cell other than a repeater on the net, and a
+  removed cell other than a buffer each make the net a mapping fault. These are
+  listed by name in the log, and the run fails.
+
+The table's ``note`` marks rows that are ``split``, ``merged`` or ``renamed``,
+and its last column names the routed nets that were summed. The log reports the
+counts over the limit, the worst ratio and the nets of 100 um or more for each
+network.
+
+Beside this, the log gives the figure of the third pass under the name "routed
+database alone", with the tree and the length both taken from the routed nets
+and their pins where repair left them. It judges a split net as separate short
+nets against their new pins, which understates the detour, so it decides
+nothing.
+
 Causes of the nets over 1.3
 ---------------------------
 
-``scripts/wiring_causes.sh`` runs ``scripts/wiring_causes.tcl`` in OpenROAD on a
-routed database, the ratio table that ``scripts/wiring_ratio.sh`` wrote for it
-and the global router's ``route.guide``, and puts every net over the limit into
-one of four classes::
+``scripts/wiring_causes.sh`` runs ``scripts/wiring_causes.tcl`` in OpenROAD on the
+placed and the routed database, the ratio table that ``scripts/wiring_ratio.sh``
+wrote for them and the global router's ``route.guide``, and puts every net over
+the limit into one of four classes::
 
-   scripts/wiring_causes.sh ROUTED_ODB RATIO_TABLE GUIDES TABLE [LIMIT]
-   make wiring-causes CAUSES_ODB=... CAUSES_GUIDES=... CAUSES_OUT=...
+   scripts/wiring_causes.sh PLACED_ODB ROUTED_ODB RATIO_TABLE GUIDES TABLE [LIMIT]
+   make wiring-causes CAUSES_PLACED=... CAUSES_ODB=... CAUSES_GUIDES=... CAUSES_OUT=...
 
 The make target runs the ratio first and keeps its table, since the ratio fails
 whenever a net is over. The classes are tried in this order:
@@ -297,13 +337,15 @@ A wire leaves the box when it gets more than one row height (3.78 um) away
 from it. Within a row the router may take any of the row's tracks, so the wire
 of two pins in one row can lie up to half a row off their centres. Macro
 outlines are shrunk by the same margin, because an SRAM pin sits just inside
-its outline. For each net the script reports the excess over the Steiner
-length, the length the net would have to lose to pass (routed length minus 1.3
-times the Steiner length), the part of the wire outside the box (the length
-saved if every segment's ends were pulled into the box), wire drawn against the
-layer's preferred direction, and the guide's length from GCell centre to GCell
-centre. A guide that misses one of the net's pins belongs to an older
-connection of that net and is left out.
+its outline. The pins' box and the tree are those of the placed pins, and the
+wire is that of all the routed nets of the row. For each net the script
+reports the excess over the Steiner length, the length the net would have to
+lose to pass (routed length minus 1.3 times the Steiner length), the part of
+the wire outside the box (the length saved if every segment's ends were pulled
+into the box), wire drawn against the layer's preferred direction, and the
+guide's length from GCell centre to GCell centre. Each routed net's guide is held against that net's own routed pins. A
+guide that misses one of them belongs to an older connection, and the row is
+then counted without a guide.
 
 The congestion figures come from the GCell grid that the global router keeps in
 the database, with capacity and usage per GCell and layer. The usage includes
@@ -313,8 +355,9 @@ has reached its capacity, and a GCell is full when the layers of one direction
 have no track left. The script gives both for the GCells under the boxes of
 each class and for the GCells that the wires cross outside their boxes.
 
-A net over the limit that is missing from the database, has no wire, or whose
-lengths differ from the table fails the run, as does a table or guide line that
+A net over the limit that is missing from the placed database, cannot be mapped
+onto the routed one as the ratio maps it, has a routed net without a wire, or
+whose routed nets or lengths differ from the table fails the run, as does a table or guide line that
 does not read. The table rounds ratios to three places, so rows at 1.300 are
 measured again from the database, and the count must then agree with the
 ratio's log.

@@ -1,24 +1,13 @@
 # Causes of the nets over the wiring ratio limit
 #
-# Reads the table of scripts/wiring_ratio.tcl together with the database it was measured on, the
-# global-route guides and the global router's congestion map, and puts every net over the limit
-# into one class: pin access, macro, congestion or other.
+# Reads the table of scripts/wiring_ratio.tcl together with the placed and routed databases it was
+# measured on, the global-route guides and the global router's congestion map, and puts every net
+# over the limit into one class: pin access, macro, congestion or other.
 
-proc stop {message} {
-    puts "error: $message"
-    puts FAIL
-    exit 1
-}
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [info script]] wiring_nets.tcl]
 
 # Inputs
-foreach name {CAUSES_ROUTED CAUSES_RATIOS CAUSES_TABLE} {
+foreach name {CAUSES_PLACED CAUSES_ROUTED CAUSES_RATIOS CAUSES_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
@@ -33,22 +22,12 @@ foreach value [list $limit $short_um] {
     }
 }
 
-proc load_block {path} {
-    if {![file readable $path]} {
-        stop "cannot read $path"
-    }
-    set db [odb::dbDatabase_create]
-    if {[catch {odb::read_db $db $path} message]} {
-        stop "cannot load $path: $message"
-    }
-    set chip [$db getChip]
-    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-        stop "$path holds no design"
-    }
-    return [$chip getBlock]
+set placed_block [load_block $::env(CAUSES_PLACED)]
+set routed_block [load_block $::env(CAUSES_ROUTED)]
+if {[$placed_block getName] ne [$routed_block getName]} {
+    stop "the placed database holds [$placed_block getName], the routed one [$routed_block getName]"
 }
-
-set block [load_block $::env(CAUSES_ROUTED)]
+set block $routed_block
 set tech [[$block getDataBase] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -66,29 +45,36 @@ if {[info exists ::env(CAUSES_MARGIN)] && $::env(CAUSES_MARGIN) ne ""} {
 # Ratio table
 # The table rounds the ratio to three places, so a row at the limit is taken and measured again
 # from the database. Every row must read, and the count over the limit must agree with the summary
-# in the ratio log, so that a table cut short is not taken for a design with fewer nets over.
+# in the ratio log, so that a table cut short is not taken for a design with fewer nets over. A row
+# that the ratio could not measure is counted, and it fails the run after the others are classified.
 if {[catch {open $::env(CAUSES_RATIOS)} channel]} {
     stop "cannot read $::env(CAUSES_RATIOS)"
 }
 set lines [split [read -nonewline $channel] "\n"]
 close $channel
-if {![regexp {^net\s+network\s+pins\s+steiner_um\s+routed_um\s+ratio\s+note} [lindex $lines 0]]} {
+if {![regexp {^net\s+network\s+pins\s+steiner_um\s+routed_um\s+ratio\s+note\s+routed_nets$} [lindex $lines 0]]} {
     stop "$::env(CAUSES_RATIOS) has no ratio table header"
 }
 set candidates {}
+set unmeasured {}
 set number {^[0-9]+(\.[0-9]+)?$}
 set line_number 1
 foreach line [lrange $lines 1 end] {
     incr line_number
     set fields [regexp -all -inline {\S+} $line]
-    lassign $fields name kind pins steiner routed ratio note
-    if {[llength $fields] < 6 || [llength $fields] > 7 || $kind ni {reduction broadcast}
+    lassign $fields name kind pins steiner routed ratio note pieces
+    if {[llength $fields] == 8 && $kind in {reduction broadcast} && $ratio eq "-"
+        && $note in {unmapped unplaced_pin no_steiner_tree unrouted zero_steiner}} {
+        lappend unmeasured "$name ($note)"
+        continue
+    }
+    if {[llength $fields] != 8 || $kind ni {reduction broadcast}
         || ![string is integer -strict $pins]
         || ![regexp $number $steiner] || ![regexp $number $routed] || ![regexp $number $ratio]} {
         stop "line $line_number of the ratio table does not read: $line"
     }
     if {$ratio >= $limit - 0.0005} {
-        lappend candidates [list $name $kind $pins $steiner $routed $ratio]
+        lappend candidates [list $name $kind $pins $steiner $routed $ratio [split $pieces ,]]
     }
 }
 set ratio_log $::env(CAUSES_RATIOS).log
@@ -164,97 +150,6 @@ proc obstacle_on_edge {x0 y0 x1 y1} {
         }
     }
     return ""
-}
-
-# Pins and Steiner tree, taken as scripts/wiring_ratio.tcl takes them
-proc pin_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$inst isPlaced]} {
-            error "instance [$inst getName] is not placed"
-        }
-        lassign [$iterm getAvgXY] ok x y
-        if {!$ok} {
-            set box [$inst getBBox]
-            set x [$box xCenter]
-            set y [$box yCenter]
-        }
-        lappend points [list $x $y [$iterm isOutputSignal]]
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] ok x y
-        if {!$ok} {
-            error "port [$bterm getName] has no pin"
-        }
-        lappend points [list $x $y [expr {[$bterm getIoType] eq "INPUT"}]]
-    }
-    return $points
-}
-
-proc steiner_tree {points} {
-    set xs {}
-    set ys {}
-    set driver 0
-    foreach point $points {
-        lassign $point x y drives
-        if {$drives} {
-            set driver [llength $xs]
-        }
-        lappend xs $x
-        lappend ys $y
-    }
-    utl::redirectStringBegin
-    set failed [catch {stt::report_stt_tree $xs $ys $driver 0.0}]
-    set text [utl::redirectStringEnd]
-    if {$failed || ![regexp {Wire length = (\d+)} $text -> length]} {
-        error "no Steiner tree"
-    }
-    set nodes {}
-    foreach {-> index x y neighbor} [regexp -all -inline -line {^(\d+) \((-?\d+) (-?\d+)\) neighbor (\d+)} $text] {
-        dict set nodes $index [list $x $y $neighbor]
-    }
-    set edges {}
-    dict for {index node} $nodes {
-        lassign $node x y neighbor
-        if {$neighbor != $index} {
-            lassign [dict get $nodes $neighbor] nx ny
-            lappend edges [list $x $y $nx $ny]
-        }
-    }
-    return [list $length $edges]
-}
-
-# Wire segments with their layers
-# The path arithmetic follows scripts/wiring_ratio.tcl, so that both scripts find the same length.
-set decoder [odb::dbWireDecoder]
-
-proc wire_segments {wire} {
-    set decoder $::decoder
-    $decoder begin $wire
-    set segments {}
-    set vias 0
-    set previous ""
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set previous ""
-        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
-            set previous [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
-        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-            incr vias
-        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$previous ne "" && $point ne $previous} {
-                lappend segments [list [[$decoder getLayer] getName] {*}$previous {*}$point]
-            }
-            set previous $point
-        }
-    }
-    return [list $segments $vias]
 }
 
 # Length that pulling each segment's ends into the box would save, the going out and coming back
@@ -393,11 +288,14 @@ proc box_cells {box} {
 
 # Global-route guides of the candidate nets
 # Each guide counts from the centre of its first GCell to the centre of its last, as the global
-# router measures it. Nets that repair made after global routing have none.
+# router measures it. Nets that repair made after global routing have none. The guides are read for
+# the routed nets of each row.
 array set guides {}
 if {$guide_path ne "-"} {
     foreach row $candidates {
-        set wanted([lindex $row 0]) 1
+        foreach piece [lindex $row 6] {
+            set wanted($piece) 1
+        }
     }
     if {[catch {open $guide_path} channel]} {
         stop "cannot read $guide_path"
@@ -440,7 +338,6 @@ if {$guide_path ne "-"} {
         stop "$guide_path ends inside a net or holds none"
     }
 }
-
 proc guide_segments {rects} {
     set half [expr {$::gcell / 2}]
     set segments {}
@@ -457,15 +354,6 @@ proc guide_segments {rects} {
     return $segments
 }
 
-proc segments_length {segments} {
-    set length 0
-    foreach segment $segments {
-        lassign $segment layer x0 y0 x1 y1
-        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    return $length
-}
-
 # Nets over the limit
 set classes {pin_access macro congestion other}
 array set guide_count {used 0 stale 0 none 0}
@@ -476,13 +364,22 @@ foreach class $classes {
     set class_path($class) {}
 }
 foreach row $candidates {
-    lassign $row name kind pins steiner_um routed_um ratio
-    set net [$block findNet $name]
+    lassign $row name kind pins steiner_um routed_um ratio piece_names
+    set net [$placed_block findNet $name]
     if {$net eq "NULL"} {
-        lappend faults "$name is missing in the database"
+        lappend faults "$name is missing in the placed database"
         continue
     }
-    if {[catch {pin_points $net} points]} {
+    if {[placed_group $net] ne $net} {
+        lappend faults "$name is not the first net of its group at placement"
+        continue
+    }
+    if {[catch {map_group $net} mapping]} {
+        lappend faults "$name: $mapping"
+        continue
+    }
+    lassign $mapping placed_pins pieces
+    if {[catch {placed_points $placed_pins} points]} {
         lappend faults "$name: $points"
         continue
     }
@@ -491,20 +388,32 @@ foreach row $candidates {
         continue
     }
     lassign $tree steiner edges
-    set wire [$net getWire]
-    set segments {}
-    if {$wire ne "NULL"} {
-        lassign [wire_segments $wire] segments vias
+    if {[lmap piece $pieces {$piece getName}] ne $piece_names} {
+        lappend faults "$name: table routed nets [join $piece_names ,], database [join [lmap piece $pieces {$piece getName}] ,]"
+        continue
     }
-    if {[llength $segments] == 0} {
-        lappend faults "$name has no routing"
+    set segments {}
+    set vias 0
+    set bare {}
+    foreach piece $pieces {
+        set wire [$piece getWire]
+        if {$wire eq "NULL"} {
+            lappend bare [$piece getName]
+            continue
+        }
+        lassign [wire_segments $wire] piece_segments piece_vias
+        lappend segments {*}$piece_segments
+        incr vias $piece_vias
+    }
+    if {[llength $bare] || [llength $segments] == 0} {
+        lappend faults "$name has no routing[expr {[llength $bare] ? " on [join $bare {, }]" : ""}]"
         continue
     }
     set length [segments_length $segments]
 
-    # Both lengths must be the table's, or the table belongs to another database
+    # Both lengths must be the table's, or the table belongs to other databases
     if {abs($steiner / double($dbu) - $steiner_um) > 0.006 || abs($length / double($dbu) - $routed_um) > 0.006} {
-        lappend faults [format "%s: table %s and %s um, database %.2f and %.2f um" $name $steiner_um $routed_um \
+        lappend faults [format "%s: table %s and %s um, databases %.2f and %.2f um" $name $steiner_um $routed_um \
             [expr {$steiner / double($dbu)}] [expr {$length / double($dbu)}]]
         continue
     }
@@ -541,17 +450,27 @@ foreach row $candidates {
 
     # Guides against the GCells of the box
     # A net that an ECO re-routed with other pins keeps its name and the guide of its old
-    # connection, so a guide that misses one of the pins is left out. The router may put a pin in
-    # the GCell next to its centre when the pin's shape crosses a GCell edge, hence the margin.
+    # connection, so a guide that misses one of the pins is left out. Each routed net's guide is
+    # held against that net's own pins in the routed database. The router may put a pin in the
+    # GCell next to its centre when the pin's shape crosses a GCell edge, hence the margin.
     set guide_length -
     set guide_outside -
-    set guide_state none
-    if {[info exists guides($name)]} {
-        set guide_state stale
-        foreach point $points {
+    set guide_state used
+    set guide_rects {}
+    foreach piece $pieces {
+        set piece_name [$piece getName]
+        if {![info exists guides($piece_name)]} {
+            set guide_state none
+            break
+        }
+        if {[catch {pin_points $piece} piece_points]} {
+            set guide_state stale
+            break
+        }
+        foreach point $piece_points {
             lassign $point x y
             set covered 0
-            foreach rect $guides($name) {
+            foreach rect $guides($piece_name) {
                 lassign $rect x0 y0 x1 y1
                 if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
                     set covered 1
@@ -559,16 +478,18 @@ foreach row $candidates {
                 }
             }
             if {!$covered} {
+                set guide_state stale
                 break
             }
         }
-        if {$covered} {
-            set guide_state used
+        if {$guide_state ne "used"} {
+            break
         }
+        lappend guide_rects {*}$guides($piece_name)
     }
     incr guide_count($guide_state)
     if {$guide_state eq "used"} {
-        set guide [guide_segments $guides($name)]
+        set guide [guide_segments $guide_rects]
         set guide_length [segments_length $guide]
         set guide_outside [length_outside $guide $cell_box]
     }
@@ -605,7 +526,8 @@ foreach row $candidates {
         [expr {$reach * $um}] $leaves \
         [expr {$guide_length eq "-" ? "-" : $guide_length * $um}] [expr {$guide_outside eq "-" ? "-" : $guide_outside * $um}] \
         $guide_leaves $vias [expr {$wrong_way * $um}] [lindex $box_figures end] \
-        [expr {[llength $path_figures] ? [lindex $path_figures end] : "-"}] [string map {" " _} $obstacle]]
+        [expr {[llength $path_figures] ? [lindex $path_figures end] : "-"}] [string map {" " _} $obstacle] \
+        [join $piece_names ,]]
 }
 if {[llength $faults] == 0 && [llength $results] != $logged} {
     stop "the table holds [llength $results] nets over $limit, its log $logged"
@@ -615,9 +537,9 @@ if {[llength $faults] == 0 && [llength $results] != $logged} {
 if {[catch {open $::env(CAUSES_TABLE) w} table]} {
     stop "cannot write $::env(CAUSES_TABLE): $table"
 }
-set row_format "%-60s %-10s %5s %9s %9s %7s %-10s %9s %9s %10s %8s %6s %9s %12s %11s %5s %9s %8s %9s %s"
+set row_format "%-60s %-10s %5s %9s %9s %7s %-10s %9s %9s %10s %8s %6s %9s %12s %11s %5s %9s %8s %9s %-24s %s"
 puts $table [format $row_format net network pins steiner_um routed_um ratio class excess_um over_um outside_um reach_um leaves \
-    guide_um guide_out_um guide_leaves vias wrong_um box_full path_full obstacle]
+    guide_um guide_out_um guide_leaves vias wrong_um box_full path_full obstacle routed_nets]
 proc number {value} {
     if {$value eq "-"} {
         return -
@@ -630,16 +552,17 @@ foreach class $classes {
     dict set sorted $class $members
     foreach result $members {
         lassign $result name kind pins steiner_um routed_um ratio class excess over outside reach leaves guide_length \
-            guide_outside guide_leaves vias wrong_way box_full path_full obstacle
+            guide_outside guide_leaves vias wrong_way box_full path_full obstacle routed_nets
         puts $table [format $row_format $name $kind $pins $steiner_um $routed_um $ratio $class [number $excess] \
             [number $over] [number $outside] [number $reach] $leaves [number $guide_length] [number $guide_outside] $guide_leaves \
-            $vias [number $wrong_way] [number $box_full] [number $path_full] $obstacle]
+            $vias [number $wrong_way] [number $box_full] [number $path_full] $obstacle $routed_nets]
     }
 }
 close $table
 
 # Summary
-puts "database: $::env(CAUSES_ROUTED)"
+puts "database: $::env(CAUSES_ROUTED) (routed)"
+puts "placed database: $::env(CAUSES_PLACED)"
 puts "ratio table: $::env(CAUSES_RATIOS)"
 puts "guides: $guide_path"
 puts "congestion map: $map_path"
@@ -649,11 +572,13 @@ puts [format "limit %s, short under %s um, margin %.2f um, GCell %.2f um, macros
 puts "nets over $limit: $logged in the ratio log, [llength $results] classified"
 puts "guides: $guide_count(used) nets, $guide_count(stale) missing a pin of the net (left out), $guide_count(none) without"
 puts ""
-puts [format "%-11s %5s %10s %9s %10s %10s %10s %6s %6s %10s %10s %10s %6s" class nets excess_um over_um outside_um \
-    inside_um wrong_um leave guided routed_um guide_um guide_out g_leave]
+puts [format "%-11s %5s %9s %9s %10s %9s %10s %10s %10s %6s %6s %10s %10s %10s %6s" class nets reduction broadcast excess_um \
+    over_um outside_um inside_um wrong_um leave guided routed_um guide_um guide_out g_leave]
 set total_excess 0.0
 foreach class $classes {
     set count 0
+    set network(reduction) 0
+    set network(broadcast) 0
     foreach name {excess over outside wrong leave guided routed guide guide_out guide_leave} {
         set sum($name) 0.0
     }
@@ -661,6 +586,7 @@ foreach class $classes {
         lassign $result name kind pins steiner_um routed_um ratio class excess over outside reach leaves guide_length \
             guide_outside guide_leaves vias wrong_way
         incr count
+        incr network($kind)
         set sum(excess) [expr {$sum(excess) + $excess}]
         set sum(over) [expr {$sum(over) + $over}]
         set sum(outside) [expr {$sum(outside) + $outside}]
@@ -675,7 +601,8 @@ foreach class $classes {
         }
     }
     set total_excess [expr {$total_excess + $sum(excess)}]
-    puts [format "%-11s %5d %10.1f %9.1f %10.1f %10.1f %10.1f %6d %6d %10.1f %10.1f %10.1f %6d" $class $count $sum(excess) \
+    puts [format "%-11s %5d %9d %9d %10.1f %9.1f %10.1f %10.1f %10.1f %6d %6d %10.1f %10.1f %10.1f %6d" $class $count \
+        $network(reduction) $network(broadcast) $sum(excess) \
         $sum(over) $sum(outside) [expr {$sum(excess) - $sum(outside)}] $sum(wrong) [expr {int($sum(leave))}] [expr {int($sum(guided))}] \
         $sum(routed) $sum(guide) $sum(guide_out) [expr {int($sum(guide_leave))}]]
 }
@@ -730,8 +657,14 @@ foreach fault [lrange $faults 0 19] {
 if {[llength $faults] > 20} {
     puts "fault: [expr {[llength $faults] - 20}] more"
 }
-if {[llength $faults]} {
-    puts "nets not classified: [llength $faults]"
+foreach row [lrange $unmeasured 0 19] {
+    puts "not measured by the ratio: $row"
+}
+if {[llength $unmeasured] > 20} {
+    puts "not measured by the ratio: [expr {[llength $unmeasured] - 20}] more"
+}
+if {[llength $faults] || [llength $unmeasured]} {
+    puts "nets not classified: [llength $faults], nets the ratio could not measure: [llength $unmeasured]"
     puts FAIL
     exit 1
 }

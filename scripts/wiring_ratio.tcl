@@ -1,23 +1,9 @@
-# Routed length against the Steiner tree of the placed pins, on the reduction network and the power-chain broadcast
-#
-# Both come from one database, the final one, whose cells stand where placement and the later
-# repairs put them, so every selected net is measured or counted as a fault.
+# Routed length against the Steiner tree at placement, on the reduction network and the power-chain broadcast
 
-proc stop {message} {
-    puts "error: $message"
-    puts FAIL
-    exit 1
-}
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [info script]] wiring_nets.tcl]
 
 # Inputs
-foreach name {WIRING_ROUTED WIRING_TABLE} {
+foreach name {WIRING_PLACED WIRING_ROUTED WIRING_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
@@ -27,271 +13,112 @@ if {![string is double -strict $limit] || $limit <= 0} {
     stop "ratio limit '$limit' is not a positive number"
 }
 
-# Unit patterns on the flat instance names, which another design can override
-# The lane names keep the escaped brackets of the generate block, so the pattern matches a literal backslash.
-set reduce_pattern [setting WIRING_REDUCE {u_reduce/*}]
-set source_pattern [setting WIRING_SOURCE {u_power_chain/*}]
-set lane_pattern [setting WIRING_LANES {g_lane\\\[[0-9]\\\].u_lane/*}]
+# Databases
+# The placed database is the one after detailed placement and the placement stage's repair, before
+# the clock tree (3_place.odb). Its Steiner trees are the requirement's measure.
+set placed_block [load_block $::env(WIRING_PLACED)]
+set routed_block [load_block $::env(WIRING_ROUTED)]
+if {[$placed_block getName] ne [$routed_block getName]} {
+    stop "the placed database holds [$placed_block getName], the routed one [$routed_block getName]"
+}
+set dbu [$routed_block getDbUnitsPerMicron]
+if {[$placed_block getDbUnitsPerMicron] != $dbu} {
+    stop "the databases differ in units per micron"
+}
+set row_height [[[lindex [$routed_block getRows] 0] getSite] getHeight]
 
-proc load_block {path} {
-    if {![file readable $path]} {
-        stop "cannot read $path"
+# Cells added and removed after placement
+set added 0
+set added_repeaters 0
+foreach inst [$routed_block getInsts] {
+    if {![in_placed [$inst getName]]} {
+        incr added
+        incr added_repeaters [repeater [$inst getMaster]]
     }
-    set db [odb::dbDatabase_create]
-    if {[catch {odb::read_db $db $path} message]} {
-        stop "cannot load $path: $message"
+}
+set removed 0
+set removed_repeaters 0
+foreach inst [$placed_block getInsts] {
+    if {![in_routed [$inst getName]]} {
+        incr removed
+        incr removed_repeaters [repeater [$inst getMaster]]
     }
-    set chip [$db getChip]
-    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-        stop "$path holds no design"
-    }
-    return [$chip getBlock]
 }
 
-proc unit_of {inst} {
-    global reduce_pattern source_pattern lane_pattern
-    if {[info exists ::unit($inst)]} {
-        return $::unit($inst)
+# Selection at placement, one row per group of placed nets
+lassign [select_nets $placed_block] selection clock_nets
+set groups {}
+dict for {name kind} $selection {
+    set root [placed_group [$placed_block findNet $name]]
+    if {![dict exists $groups $root] || $kind eq "reduction"} {
+        dict set groups $root $kind
     }
-    set name [$inst getName]
-    set unit ""
-    if {[string match $reduce_pattern $name]} {
-        set unit reduce
-    } elseif {[string match $source_pattern $name]} {
-        set unit source
-    } elseif {[string match $lane_pattern $name]} {
-        set unit lane
-    } elseif {[regexp {^sg13g2_(buf|clkbuf|dlygate|dlyb)} [[$inst getMaster] getName]]} {
-        set unit buffer
-    }
-    set ::unit($inst) $unit
-    return $unit
 }
-
-# Buffers that the flow inserts sit outside every unit. A net is followed through them, so that a
-# connection split by repair or by the clock tree still counts as one connection between units.
-proc buffer_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return ""
-}
-
-proc buffer_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return ""
-}
-
-# Units and clock pins reached downstream of a net
-proc reaches {net} {
-    if {[info exists ::reaches($net)]} {
-        return $::reaches($net)
-    }
-    set ::reaches($net) {}
-    set found {}
-    if {[$net getSigType] eq "CLOCK"} {
-        dict set found clock 1
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set unit [unit_of $inst]
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-            dict set found clock 1
-        }
-        if {$unit eq "buffer"} {
-            set next [buffer_output $inst]
-            if {$next ne ""} {
-                set found [dict merge $found [reaches $next]]
-            }
-        } elseif {$unit ne ""} {
-            dict set found $unit 1
-        }
-    }
-    set ::reaches($net) $found
-    return $found
-}
-
-# Unit of the driver, upstream through flow buffers
-proc root_of {net} {
-    for {set depth 0} {$depth < 1000} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                break
-            }
-        }
-        if {$driver eq ""} {
-            return port
-        }
-        set inst [$driver getInst]
-        set unit [unit_of $inst]
-        if {$unit ne "buffer"} {
-            return $unit
-        }
-        set net [buffer_input $inst]
-        if {$net eq ""} {
-            return ""
-        }
-    }
-    return ""
-}
-
-# Net selection
-# A net belongs to the reduction network when its driver, traced back through flow buffers, is in the
-# reduction or when it reaches a reduction pin. It belongs to the broadcast when its driver is in the
-# power chain and it reaches a lane. Clock nets are left out, because the clock tree replaces them
-# after placement and they have no placed counterpart.
-proc select_nets {block} {
-    array unset ::unit
-    array unset ::reaches
-    set selected {}
-    set clock_nets 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set reached [reaches $net]
-        set root [root_of $net]
-        set kind ""
-        if {$root eq "reduce" || [dict exists $reached reduce]} {
-            set kind reduction
-        } elseif {$root eq "source" && [dict exists $reached lane]} {
-            set kind broadcast
-        }
-        if {$kind eq ""} {
-            continue
-        }
-        if {[dict exists $reached clock]} {
-            incr clock_nets
-            continue
-        }
-        dict set selected [$net getName] $kind
-    }
-    return [list $selected $clock_nets]
-}
-
-proc pin_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$inst isPlaced]} {
-            error "instance [$inst getName] is not placed"
-        }
-        lassign [$iterm getAvgXY] ok x y
-        if {!$ok} {
-            set box [$inst getBBox]
-            set x [$box xCenter]
-            set y [$box yCenter]
-        }
-        lappend points [list $x $y [$iterm isOutputSignal]]
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] ok x y
-        if {!$ok} {
-            error "port [$bterm getName] has no pin"
-        }
-        lappend points [list $x $y [expr {[$bterm getIoType] eq "INPUT"}]]
-    }
-    return $points
-}
-
-# Steiner tree of the placed pins
-# Alpha 0 builds the FLUTE tree, the shortest rectilinear tree, rather than the Prim-Dijkstra tree
-# at alpha 0.3 that the placement parasitics use, which trades length for radius.
-proc steiner_length {points} {
-    set xs {}
-    set ys {}
-    set driver 0
-    foreach point $points {
-        lassign $point x y drives
-        if {$drives} {
-            set driver [llength $xs]
-        }
-        lappend xs $x
-        lappend ys $y
-    }
-    utl::redirectStringBegin
-    set failed [catch {stt::report_stt_tree $xs $ys $driver 0.0}]
-    set text [utl::redirectStringEnd]
-    if {$failed || ![regexp {Wire length = (\d+)} $text -> length]} {
-        return ""
-    }
-    return $length
-}
-
-# Routed length, the sum of the path segments of the wire
-# dbWire getLength reaches Tcl as an unusable uint64 pointer, so the wire is decoded here. Summed over
-# a design, it agrees with the total wire length that the detailed router reports.
-set decoder [odb::dbWireDecoder]
-
-proc wire_length {wire} {
-    set decoder $::decoder
-    $decoder begin $wire
-    set length 0
-    set previous ""
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set previous ""
-        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
-            set previous [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
-        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$previous ne ""} {
-                incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-            }
-            set previous $point
-        }
-    }
-    return $length
-}
-
-# Final database
-set routed [load_block $::env(WIRING_ROUTED)]
-set dbu [$routed getDbUnitsPerMicron]
-set row_height [[[lindex [$routed getRows] 0] getSite] getHeight]
-lassign [select_nets $routed] selection clock_nets
 
 # Ratios
 set rows {}
 set faults {}
+set mapping_faults {}
 set unloaded 0
-dict for {name kind} $selection {
-    set net [$routed findNet $name]
-    if {[catch {pin_points $net} points]} {
-        lappend faults "$name: $points"
-        lappend rows [list $name $kind - - - unplaced_pin]
+array set shape {whole 0 split 0 merged 0 renamed 0 pieces 0 members 0}
+dict for {root kind} $groups {
+    set name [$root getName]
+    if {[catch {map_group $root} mapping]} {
+        lappend mapping_faults "$name: $mapping"
+        lappend faults "$name: $mapping"
+        lappend rows [list $name $kind - - - unmapped]
         continue
     }
-    set count [llength $points]
+    lassign $mapping pins pieces
+    set count [llength $pins]
     if {$count < 2} {
         incr unloaded
         continue
     }
-    set tree [steiner_length $points]
-    set wire [$net getWire]
-    set wire [expr {$wire eq "NULL" ? "" : [wire_length $wire]}]
-    if {![string is integer -strict $tree] || $tree < 0} {
+    set piece_names [join [lmap piece $pieces {$piece getName}] ,]
+    set notes {}
+    set members [llength $::group_members($root)]
+    if {$members > 1} {
+        lappend notes merged
+        incr shape(merged)
+        incr shape(members) $members
+    }
+    if {[llength $pieces] > 1} {
+        lappend notes split
+        incr shape(split)
+        incr shape(pieces) [llength $pieces]
+    } elseif {$piece_names ne $name} {
+        lappend notes renamed
+        incr shape(renamed)
+    }
+    if {$members == 1 && [llength $pieces] == 1} {
+        incr shape(whole)
+    }
+    if {[catch {placed_points $pins} points]} {
+        lappend faults "$name: $points"
+        lappend rows [list $name $kind $count - - unplaced_pin]
+        continue
+    }
+    if {[catch {steiner_tree $points} tree]} {
         lappend faults "$name has no Steiner tree"
         lappend rows [list $name $kind $count - - no_steiner_tree]
         continue
     }
-    if {![string is integer -strict $wire] || $wire <= 0} {
-        lappend faults "$name has no routing"
+    set tree [lindex $tree 0]
+
+    # Routed pieces
+    set wire 0
+    set bare {}
+    foreach piece $pieces {
+        set piece_wire [$piece getWire]
+        if {$piece_wire eq "NULL"} {
+            lappend bare [$piece getName]
+            continue
+        }
+        incr wire [segments_length [lindex [wire_segments $piece_wire] 0]]
+    }
+    if {[llength $bare] || $wire <= 0} {
+        lappend faults "$name has no routing[expr {[llength $bare] ? " on [join $bare {, }]" : ""}]"
         lappend rows [list $name $kind $count [format %.2f [expr {$tree / double($dbu)}]] - unrouted]
         continue
     }
@@ -300,12 +127,13 @@ dict for {name kind} $selection {
         lappend rows [list $name $kind $count 0 [format %.2f [expr {$wire / double($dbu)}]] zero_steiner]
         continue
     }
-    set ratio [expr {double($wire) / $tree}]
-    set note ""
+
     if {$count == 2 && abs([lindex $points 0 1] - [lindex $points 1 1]) < $row_height} {
-        set note short
+        set notes [linsert $notes 0 short]
     }
-    lappend rows [list $name $kind $count [expr {$tree / double($dbu)}] [expr {$wire / double($dbu)}] $ratio $note]
+    set note [expr {[llength $notes] ? [join $notes ,] : "-"}]
+    lappend rows [list $name $kind $count [expr {$tree / double($dbu)}] [expr {$wire / double($dbu)}] \
+        [expr {double($wire) / $tree}] $note $piece_names]
 }
 
 # Table, worst ratio first
@@ -314,25 +142,75 @@ set broken [lsearch -all -inline -index 5 -not -regexp $rows {^[0-9.eE+-]+$}]
 if {[catch {open $::env(WIRING_TABLE) w} table]} {
     stop "cannot write $::env(WIRING_TABLE): $table"
 }
-puts $table [format "%-60s %-10s %5s %12s %12s %8s %s" net network pins steiner_um routed_um ratio note]
+set row_format "%-60s %-10s %5s %12s %12s %8s %-14s %s"
+puts $table [format $row_format net network pins steiner_um routed_um ratio note routed_nets]
 foreach row $broken {
     lassign $row name kind count tree wire status
-    puts $table [format "%-60s %-10s %5s %12s %12s %8s %s" $name $kind $count $tree $wire - $status]
+    puts $table [format $row_format $name $kind $count $tree $wire - $status -]
 }
 foreach row $measured {
-    lassign $row name kind count tree wire ratio note
-    puts $table [format "%-60s %-10s %5d %12.2f %12.2f %8.3f %s" $name $kind $count $tree $wire $ratio $note]
+    lassign $row name kind count tree wire ratio note piece_names
+    puts $table [format "%-60s %-10s %5d %12.2f %12.2f %8.3f %-14s %s" $name $kind $count $tree $wire $ratio $note $piece_names]
 }
 close $table
+
+# Routed database alone
+# The earlier figure: Steiner tree and length both from the routed nets, with the cells where the
+# later repairs put them. A split net is judged there as pieces against their own pins, which
+# understates a detour, so it is reported beside the requirement's measure and decides nothing.
+lassign [select_nets $routed_block] routed_selection routed_clock_nets
+set alone {}
+set alone_faults 0
+dict for {name kind} $routed_selection {
+    set net [$routed_block findNet $name]
+    if {[catch {pin_points $net} points]} {
+        incr alone_faults
+        continue
+    }
+    if {[llength $points] < 2} {
+        continue
+    }
+    set wire [$net getWire]
+    if {[catch {steiner_tree $points} tree] || $wire eq "NULL"} {
+        incr alone_faults
+        continue
+    }
+    set tree [lindex $tree 0]
+    set length [segments_length [lindex [wire_segments $wire] 0]]
+    if {$tree <= 0 || $length <= 0} {
+        incr alone_faults
+        continue
+    }
+    lappend alone [list $name $kind [llength $points] [expr {$tree / double($dbu)}] [expr {$length / double($dbu)}] [expr {double($length) / $tree}]]
+}
+set alone [lsort -real -decreasing -index 5 $alone]
+
+# Per network: nets measured, over the limit, worst ratio, and the same for nets of 100 um or more
+proc network_line {label rows kind} {
+    set members [lsearch -all -inline -exact -index 1 $rows $kind]
+    set over [llength [lmap row $members {expr {[lindex $row 5] > $::limit ? 1 : [continue]}}]]
+    set long [lmap row $members {expr {[lindex $row 3] >= 100.0 ? $row : [continue]}}]
+    set long_over [llength [lmap row $long {expr {[lindex $row 5] > $::limit ? 1 : [continue]}}]]
+    set worst [expr {[llength $members] ? [format %.3f [lindex $members 0 5]] : "-"}]
+    set long_worst [expr {[llength $long] ? [format %.3f [lindex $long 0 5]] : "-"}]
+    format "  %-28s %-10s %6d %6d %8s %6d %6d %8s" $label $kind [llength $members] $over $worst [llength $long] $long_over $long_worst
+}
 
 # Summary
 set reduction [llength [lsearch -all -exact [dict values $selection] reduction]]
 set broadcast [llength [lsearch -all -exact [dict values $selection] broadcast]]
-puts "database: $::env(WIRING_ROUTED)"
+foreach fault $mapping_faults {
+    puts "mapping fault: $fault"
+}
+puts "database: $::env(WIRING_ROUTED) (routed)"
+puts "placed database: $::env(WIRING_PLACED) (after detailed placement, before the clock tree)"
 puts "table: $::env(WIRING_TABLE)"
-puts "nets: [dict size $selection] ($reduction reduction, $broadcast broadcast)"
-puts "nets measured: [llength $measured]"
+puts "placed nets: [dict size $selection] ($reduction reduction, $broadcast broadcast), [dict size $groups] nets after joining through removed buffers"
 puts "clock nets left out: $clock_nets"
+puts "cells added after placement: $added ($added_repeaters buffers, inverters or delay cells); removed: $removed ($removed_repeaters buffers)"
+puts "nets as placed: $shape(whole); split by added cells: $shape(split) (into $shape(pieces) routed nets); merged through removed buffers: $shape(merged) (from $shape(members) placed nets); renamed: $shape(renamed)"
+puts "nets that cannot be mapped: [llength $mapping_faults]"
+puts "nets measured: [llength $measured]"
 puts "nets with a single pin, nothing to route: $unloaded"
 
 set over 0
@@ -341,8 +219,8 @@ foreach row $measured {
         incr over
     }
 }
-set short_rows [lsearch -all -inline -index 6 -glob $measured *short]
-set long_rows [lsearch -all -inline -index 6 -not -glob $measured *short]
+set short_rows [lsearch -all -inline -index 6 -glob $measured *short*]
+set long_rows [lsearch -all -inline -index 6 -not -glob $measured *short*]
 puts "short nets (two pins within one row height): [llength $short_rows]"
 if {[llength $short_rows]} {
     puts [format "worst short net: %.3f on %s" [lindex $short_rows 0 5] [lindex $short_rows 0 0]]
@@ -360,11 +238,21 @@ if {[llength $measured]} {
     puts [format "worst ratio: %.3f on %s" [lindex $measured 0 5] [lindex $measured 0 0]]
 }
 puts "nets over $limit: $over"
+puts ""
+puts [format "  %-28s %-10s %6s %6s %8s %6s %6s %8s" measure network nets over worst 100um+ over worst]
+foreach kind {reduction broadcast} {
+    puts [network_line "placed tree, routed pieces" $measured $kind]
+}
+foreach kind {reduction broadcast} {
+    puts [network_line "routed database alone" $alone $kind]
+}
+puts "routed database alone: [llength $alone] nets measured, [llength [lmap row $alone {expr {[lindex $row 5] > $limit ? 1 : [continue]}}]] over $limit, $alone_faults not measured, $routed_clock_nets clock nets left out"
+puts ""
 foreach fault [lrange $faults 0 19] {
     puts "fault: $fault"
 }
 if {[llength $faults] > 20} {
-    puts "fault: [expr {[llength $faults] - 20}] more in the table"
+    puts "fault: [expr {[llength $faults] - 20}] more in the table and the log"
 }
 
 if {[dict size $selection] == 0 || [llength $measured] == 0} {
@@ -372,7 +260,7 @@ if {[dict size $selection] == 0 || [llength $measured] == 0} {
     puts FAIL
     exit 1
 }
-if {[llength $faults] || $over} {
+if {[llength $faults] || $over || $alone_faults} {
     puts FAIL
     exit 1
 }
