@@ -303,6 +303,32 @@ and their pins where repair left them. It judges a split net as separate short
 nets against their new pins, which understates the detour, so it decides
 nothing.
 
+``tests/faults/wiring_faults.sh PLACED_ODB ROUTED_ODB OUT_DIR`` (part of
+``make signoff-faults``) picks a net within 1.3 from a reference run at a
+limit of 100 and expects the ratio to fail, for the reason given, on each of
+these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected message
+   * - limit 1.0
+     - ``nets over 1.0: ...``
+   * - the net's driver unplaced in the placed database
+     - ``... is not placed``
+   * - a load pin of the net disconnected in the placed database
+     - ``mapping fault: ... which was on no net at placement``
+   * - the wire of its first routed net replaced by a straight run of 200
+       times its Steiner length
+     - one more net over 100 than the reference
+   * - that wire removed
+     - ``... has no routing ...``
+   * - the routed database cut to 200 kB
+     - ``cannot load ...``
+   * - no placed database
+     - ``cannot read ...``
+
 Causes of the nets over 1.3
 ---------------------------
 
@@ -357,9 +383,11 @@ each class and for the GCells that the wires cross outside their boxes.
 
 A net over the limit that is missing from the placed database, cannot be mapped
 onto the routed one as the ratio maps it, has a routed net without a wire, or
-whose routed nets or lengths differ from the table fails the run, as does a table or guide line that
-does not read. The table rounds ratios to three places, so rows at 1.300 are
-measured again from the database, and the count must then agree with the
+whose routed nets or lengths differ from the table fails the run, as does a
+table or guide line that does not read. A row that the ratio could not measure
+(an unmapped net, for example) is counted and fails the run once the other
+rows are classified. The table rounds ratios to three places, so rows at 1.300
+are measured again from the database, and the count must then agree with the
 ratio's log.
 
 Runs
