@@ -155,9 +155,9 @@ foreach row $measured {
 close $table
 
 # Routed database alone
-# The earlier figure: Steiner tree and length both from the routed nets, with the cells where the
-# later repairs put them. A split net is judged there as pieces against their own pins, which
-# understates a detour, so it is reported beside the requirement's measure and decides nothing.
+# This earlier figure takes the Steiner tree and the length both from the routed nets, with the cells
+# where the later repairs put them. It judges a split net as pieces against their own pins and so
+# understates a detour. It is reported beside the requirement's measure and decides nothing.
 lassign [select_nets $routed_block] routed_selection routed_clock_nets
 set alone {}
 set alone_faults 0
