@@ -285,12 +285,15 @@ net names can change, so we map each placed net by its pins:
   input and output nets. Those placed nets form one row, judged against the
   Steiner tree of their remaining pins at the placed positions. The removed
   buffer's own pins are left out, because no routed wire goes to them.
-- The routed nets must reach every load of the placed net and no other pin
-  that existed at placement. A load that ends on another routed net, a pin
-  that was on another net at placement (after a pin swap or a re-stitched scan
-  link, for example), an added cell other than a repeater on the net, and a
-  removed cell other than a buffer each make the net a mapping fault. These are
-  listed by name in the log, and the run fails.
+- Repair swaps the inputs of commutative cells. A load that now sits on
+  another input of the same cell still counts as reached, and the log counts
+  such loads.
+- Otherwise the routed nets must reach every load of the placed net and no
+  other pin that existed at placement. A load that ends on another routed net,
+  a pin that was on another net at placement (a re-stitched scan link, for
+  example), an added cell other than a repeater on the net, and a removed cell
+  other than a buffer each make the net a mapping fault. These are listed by
+  name in the log, and the run fails.
 
 The table's ``note`` marks rows that are ``split``, ``merged`` or ``renamed``,
 and its last column names the routed nets that were summed. The log reports the

@@ -1,5 +1,7 @@
 # Net selection, placed-to-routed net mapping and lengths for the wiring ratio and its causes
 
+set ::swapped_loads 0
+
 proc stop {message} {
     puts "error: $message"
     puts FAIL
@@ -530,11 +532,12 @@ proc map_group {root} {
     set missing [lmap key [dict keys $loads] {expr {[dict exists $reached $key] ? [continue] : $key}}]
     set extra [lmap key [dict keys $reached] {expr {[dict exists $loads $key] ? [continue] : $key}}]
 
-    # An input swap moves the net to another pin of the same cell, which is named as such
+    # Repair swaps the inputs of commutative cells, which moves a load to another input of the
+    # same cell. The net still reaches that cell, so the load counts as reached and is counted.
     foreach key $missing {
         set swapped [lsearch -inline -exact -index 0 $extra [lindex $key 0]]
         if {[llength $key] == 2 && $swapped ne ""} {
-            lappend problems "input swap on [lindex $key 0]: [lindex $key 1] at placement, [lindex $swapped 1] after routing"
+            incr ::swapped_loads
             set extra [lsearch -all -inline -not -exact $extra $swapped]
         } else {
             lappend problems "load [key_text $key] is on [routed_net_of $key] after routing, not on the net's pieces"

@@ -209,6 +209,7 @@ puts "placed nets: [dict size $selection] ($reduction reduction, $broadcast broa
 puts "clock nets left out: $clock_nets"
 puts "cells added after placement: $added ($added_repeaters buffers, inverters or delay cells); removed: $removed ($removed_repeaters buffers)"
 puts "nets as placed: $shape(whole); split by added cells: $shape(split) (into $shape(pieces) routed nets); merged through removed buffers: $shape(merged) (from $shape(members) placed nets); renamed: $shape(renamed)"
+puts "loads reached on the other input of the same cell after an input swap: $::swapped_loads"
 puts "nets that cannot be mapped: [llength $mapping_faults]"
 puts "nets measured: [llength $measured]"
 puts "nets with a single pin, nothing to route: $unloaded"
