@@ -9,3 +9,7 @@ export ECO_FIX_CLOCK_BUFFER = sg13g2_buf_4
 # 95% of the SRAMs' 0.064 pF output limit: the ECO rounds' extraction read the release run's
 # offending pin under the limit that sign-off found it 0.92 fF over.
 export ECO_FIX_MACRO_LOAD_PF = 0.0608
+# Setup paths on the routed extraction: cells on paths with less slack than this try the next
+# larger size, in up to this many passes
+export ECO_FIX_SETUP_MARGIN = 0.05
+export ECO_FIX_SIZING_PASSES = 8

@@ -14,6 +14,8 @@
 #  - an SRAM output whose load exceeds ECO_FIX_MACRO_LOAD_PF gets a buffer just
 #    outside the macro (as in the ECO rounds, with a margin, since the rounds' own extraction
 #    read that pin under its limit);
+#  - each cell on a setup path short of ECO_FIX_SETUP_MARGIN on the routed extraction tries
+#    the next larger size, which stays where it helps;
 # then hold repair, and the ECO rounds' legalisation, rerouting, antenna and fill steps.
 #
 # Everything from loading the database to the incremental global route, and from the
@@ -242,6 +244,88 @@ foreach entry $slow_pins {
     incr clock_buffers
 }
 puts "ECO fix: $clock_buffers register clock pins given a buffer of their own"
+
+# Setup paths that the rounds leave short
+# A round times the nets that it changes on placement estimates. On the release 2.0 run those
+# read the interpolator's long fan-out into the first squaring about 0.3 ns short, so its paths
+# came back failing after every round (-0.751, -0.410, -0.254 ns). Here each cell on a path
+# short of ECO_FIX_SETUP_MARGIN, flip-flops included, tries the next larger size, timed on the
+# routed extraction, whose wires a new size leaves as they are. The paths are found again after
+# each pass, up to ECO_FIX_SIZING_PASSES times.
+proc larger_master {master} {
+    set name [$master getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family size]
+        || [regexp {(fill|decap|tie|antenna|lgcp|ebufn|einvn)} $family]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size} {
+            set larger [[ord::get_db] findMaster ${family}_$next]
+            if {$larger ne "NULL"} {
+                return $larger
+            }
+        }
+    }
+    return ""
+}
+
+# A new size stays only where it raises the worst slack, or the total negative slack without
+# lowering the worst, since a larger cell also loads its own driver more.
+# Both in ns; the STA returns seconds.
+proc worst_setup_slack {} {
+    return [expr {[sta::worst_slack_cmd max] * 1e9}]
+}
+
+proc total_setup_slack {} {
+    return [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+}
+
+set setup_margin $::env(ECO_FIX_SETUP_MARGIN)
+set sized_cells 0
+for {set pass 1} {$pass <= $::env(ECO_FIX_SIZING_PASSES)} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $setup_margin -sort_by_slack]
+    if {[llength $paths] == 0} {
+        break
+    }
+    # The paths are read out before any swap, since a swap frees what they point to
+    set candidates {}
+    set seen [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![dict exists $seen [$inst getName]] && [larger_master [$inst getMaster]] ne ""} {
+                dict set seen [$inst getName] 1
+                lappend candidates $inst
+            }
+        }
+    }
+    set before [worst_setup_slack]
+    set kept 0
+    foreach inst $candidates {
+        set master [$inst getMaster]
+        set slack [worst_setup_slack]
+        set total [total_setup_slack]
+        $inst swapMaster [larger_master $master]
+        set new_slack [worst_setup_slack]
+        if {$new_slack > $slack + 0.001 || ($new_slack >= $slack && [total_setup_slack] > $total + 0.001)} {
+            incr kept
+        } else {
+            $inst swapMaster $master
+        }
+    }
+    puts "ECO fix: sizing pass $pass, [llength $paths] endpoints short of $setup_margin ns, worst [format %.3f $before] -> [format %.3f [worst_setup_slack]], $kept of [llength $candidates] cells made larger"
+    incr sized_cells $kept
+    if {$kept == 0} {
+        break
+    }
+}
+puts "ECO fix: $sized_cells cells made larger on short setup paths"
+eco_report "after setup path sizing"
 
 # Parasitics again after the database edits, then hold
 # The clock edits above are database edits, after which the estimator refuses a repair
