@@ -182,7 +182,7 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check, and `signoff --early` on that database |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` (`--check` compares) |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make fix`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result, `make fix` makes the targeted edits of `flow/eco_fix.tcl` (clock drivers over their fanout limit, slow clock pins, SRAM outputs near their load limit) as `fix`, which `make final` finishes (filler cells in any free site, reports, GDS) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make fix`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result, `make fix` makes the targeted edits of `flow/eco_fix.tcl` (clock drivers over their fanout limit, slow clock pins, SRAM outputs near their load limit, cells on setup paths still short on the routed extraction) as `fix`, which `make final` finishes (filler cells in any free site, reports, GDS) |
 | `make signoff` | builds to the final GDS and the hand-off views, runs `signoff run` on `signoff/cpm_sync.toml`, the project's own sign-off scripts and the hand-off check |
 | `make checksums` | the checksum of each stage's outputs in this build, as `flow/stage.py` recorded them |
 | `make wiring-causes` | the nets over the wiring ratio limit by cause (`scripts/wiring_causes.sh`) |
