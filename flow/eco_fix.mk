@@ -13,3 +13,7 @@ export ECO_FIX_MACRO_LOAD_PF = 0.0608
 # larger size, in up to this many passes
 export ECO_FIX_SETUP_MARGIN = 0.05
 export ECO_FIX_SIZING_PASSES = 8
+# A register still short of setup after the sizing takes a clock buffer of its own, if its
+# outputs keep this much setup slack and its inputs this much hold slack
+export ECO_FIX_SKEW_OUTPUT_SLACK = 0.3
+export ECO_FIX_SKEW_HOLD_SLACK = 0.1

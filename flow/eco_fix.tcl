@@ -16,6 +16,8 @@
 #    read that pin under its limit);
 #  - each cell on a setup path short of ECO_FIX_SETUP_MARGIN on the routed extraction tries
 #    the next larger size, which stays where it helps;
+#  - a register still short of that margin after the sizing, whose outputs and hold have margin,
+#    gets a clock buffer of its own;
 # then hold repair, and the ECO rounds' legalisation, rerouting, antenna and fill steps.
 #
 # Everything from loading the database to the incremental global route, and from the
@@ -326,6 +328,52 @@ for {set pass 1} {$pass <= $::env(ECO_FIX_SIZING_PASSES)} {incr pass} {
 }
 puts "ECO fix: $sized_cells cells made larger on short setup paths"
 eco_report "after setup path sizing"
+
+# Registers still short of setup take their clock later
+# Where sizing leaves a register's setup short of ECO_FIX_SETUP_MARGIN, its clock pin gets a
+# clock buffer of its own,
+# which moves its capture edge later by the buffer's delay. Only registers whose own outputs
+# have ECO_FIX_SKEW_OUTPUT_SLACK of setup slack and whose inputs have ECO_FIX_SKEW_HOLD_SLACK
+# of hold slack are moved, so that the later edge costs no other path its margin.
+# The endpoints are read out before any slack query, which frees what the paths point to
+set skew_endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+    lappend skew_endpoints [get_full_name [get_property $path endpoint]]
+}
+set skew_targets {}
+foreach endpoint $skew_endpoints {
+    set pin [get_pins $endpoint]
+    set name [get_full_name [$pin instance]]
+    set clock_pin [get_pins -quiet $name/CLK]
+    set output_pin [get_pins -quiet $name/Q]
+    if {[llength $clock_pin] != 1 || [llength $output_pin] != 1 || $name in $skew_targets} {
+        continue
+    }
+    set output_slack [get_property $output_pin slack_max]
+    set hold_slack [get_property $pin slack_min]
+    if {$output_slack ne "" && $output_slack > $::env(ECO_FIX_SKEW_OUTPUT_SLACK)
+        && $hold_slack ne "" && $hold_slack > $::env(ECO_FIX_SKEW_HOLD_SLACK)} {
+        lappend skew_targets $name
+    }
+}
+set skew_buffers 0
+foreach name $skew_targets {
+    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block $clock_master eco_fix_skew_buffer_$skew_buffers]
+    set buffer_net [odb::dbNet_create $block eco_fix_skew_net_$skew_buffers]
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "ECO fix: $name short of setup; eco_fix_skew_buffer_$skew_buffers drives its clock pin"
+    incr skew_buffers
+}
+puts "ECO fix: $skew_buffers registers short of setup given a later clock"
 
 # Parasitics again after the database edits, then hold
 # The clock edits above are database edits, after which the estimator refuses a repair
