@@ -1,0 +1,115 @@
+Release 2.0 layout run
+======================
+
+Release 2.0 lays out the RTL with the four function mends (``runs/function_faults.rst``)
+from synthesis, with the flow of release 1.0 and two changes: the first ECO
+round numbers its SRAM buffers by pin name (6bd9057), and the fix stage sizes
+cells on setup paths that are still short on the routed extraction (9e59eb8).
+
+How it ran
+----------
+
+One ``make signoff`` from a clean clone of aead62d with an empty build folder
+(``build`` a link to a new folder) ran synthesis through the third ECO round
+and was stopped in the fix stage, because every ECO round had left the same
+paths failing (below). The fix stage was then changed twice. ``make signoff``
+at 9e59eb8 in the same folder kept every stage up to the third ECO round by
+its content key (``stage eco3: inputs unchanged (55f1d8254322), kept``), ran
+the fix stage with the sizing and the final stage, and was stopped as the
+sign-off command began, since the fix stage's own timing still read -0.017
+ns. ``make signoff`` at 374d83d in the same folder then ran the fix stage
+with the sizing and the later clocks, the final stage, the hand-off views,
+the sign-off command and the own scripts. Between aead62d and 374d83d no RTL,
+constraint or stage input before the fix stage changed. It is not one
+uninterrupted ``make signoff`` from a clean checkout.
+
+.. list-table:: Stage times
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+     - minutes
+   * - synthesis (started 12:27:11)
+     - 12:29:49
+     - 2.6
+   * - floorplan, power grid, scan
+     - 12:30:12
+     - 0.4
+   * - placement
+     - 12:40:18
+     - 10.1
+   * - clock tree
+     - 12:42:38
+     - 2.3
+   * - global route
+     - 12:47:33
+     - 4.9
+   * - detailed route
+     - 13:43:41
+     - 56.1
+   * - ECO round 1
+     - 14:10:14
+     - 26.6
+   * - ECO round 2
+     - 14:40:34
+     - 30.3
+   * - ECO round 3
+     - 14:57:12
+     - 16.6
+
+Global route
+------------
+
+No overflow (Metal2 49.7%, Metal3 50.2%, Metal4 10.9%, Metal5 10.7%), 1 antenna
+diode. Setup on global-route parasitics was -1.154 ns, on the first
+squaring's second stage and the carrier filter's output register, the paths
+that the ECO rounds closed on release 1.0.
+
+ECO rounds
+----------
+
+Each round starts from the routed extraction of the round before::
+
+   round  before repair (extracted)   after repair (estimates)
+   eco    setup -0.628, hold -0.059   setup +0.103, hold +0.050   18 SRAM output buffers, 64 chained buffers out
+   eco2   setup -0.751, hold +0.046   setup +0.151, hold +0.050
+   eco3   setup -0.410, hold +0.046   setup +0.142, hold +0.050
+   fix    setup -0.254, hold +0.046
+
+The worst path of every round's start was the same: the interpolator's output
+register ``u_farrow/result[1][8]`` through three fan-out buffers, each driving
+0.16 to 0.17 pF, into the first squaring's partial products
+(``u_power_chain/g_square[0].u_square.p_sum_stage[12]``), with the capture
+clock 0.35 ns ahead of the launch. At the start of the third round::
+
+   0.733    2.908 ^ u_farrow/result[1][8]$_DFF_P_/Q (sg13g2_sdfrbpq_2)     0.167 pF
+   0.533    3.441 ^ fanout29075/X (sg13g2_buf_4)                          0.170 pF
+   0.562    4.003 ^ fanout31213/X (sg13g2_buf_2)                          0.156 pF
+   0.528    4.531 ^ fanout31416/X (sg13g2_buf_1)                          0.063 pF
+   ...
+           -0.410   slack (VIOLATED)
+
+A round times the nets that it changes on placement estimates, which read
+these long wires short, so each round's sizing looked sufficient and the
+path came back after the route. The fix stage now tries the next larger size
+for every cell on a path short of 0.05 ns, timed on the routed extraction,
+whose wires a new size leaves as they are, and keeps it only where the worst
+or the total negative slack improves::
+
+   ECO fix: sizing pass 1, 35 endpoints short of 0.05 ns, worst -0.254 -> -0.066, 10 of 151 cells made larger
+   ECO fix: sizing pass 2, 20 endpoints short of 0.05 ns, worst -0.066 -> -0.017, 1 of 125 cells made larger
+   ECO fix: sizing pass 3, 15 endpoints short of 0.05 ns, worst -0.017 -> -0.017, 0 of 101 cells made larger
+   ECO cells: 2 new, 11 resized, 0 moved, 0 removed
+   ECO nets: 35 with changed pins or moved cells, 33 wires destroyed
+
+The two new cells are the stage's buffers at SRAM outputs near their load
+limit (``A_DOUT[38]`` and ``A_DOUT[40]`` of the odd delay-line SRAM). The
+last path left, lane 0's oldest-word magnitude register at -0.017 ns, is
+ripple logic that no larger size helped. The fix stage now also gives a
+register that is still short of 0.05 ns a clock buffer of its own on its
+clock pin, which moves its capture edge later, where the register's outputs
+keep 0.3 ns of setup slack and its inputs 0.1 ns of hold slack. On the same
+input, timed on the extraction with the new nets estimated, this gave 15
+registers a later clock (lane 0's oldest-word magnitude, five reduction
+magnitudes, six carrier filter output bits, two first-squaring partial sums
+and a lane mixer gain digit), worst setup +0.05 ns, TNS 0, hold +0.26 ns.
