@@ -24,6 +24,45 @@ and a value that cannot be read each fail the run, and the last line of the
 log is ``PASS`` or ``FAIL``. The wrapper exits 0 only when OpenROAD exits
 cleanly and prints ``PASS``.
 
+Release 2.0
+-----------
+
+On release 2.0's final database (``fix/6_final.odb`` of the run in
+``runs/release_2.rst``) against its ``base/3_place.odb``, ``make
+wiring-causes`` at commit 083dc54::
+
+   placed nets: 29154 (29027 reduction, 127 broadcast), 29153 nets after joining through removed buffers
+   cells added after placement: 164602 (3271 buffers, inverters or delay cells); removed: 1 (1 buffers)
+   nets as placed: 29055; split by added cells: 97 (into 201 routed nets); merged through removed buffers: 1 (from 2 placed nets); renamed: 0
+   loads reached on the other input of the same cell after an input swap: 12
+   nets that cannot be mapped: 0
+   nets with a Steiner length of 100 um or more: 2302, 7 over 1.3
+   worst ratio: 234.462 on u_reduce/u_error_gate.enable
+   nets over 1.3: 4449
+
+     measure                      network      nets   over    worst 100um+   over    worst
+     placed tree, routed pieces   reduction   29026   4440  234.462   2211      7    2.197
+     placed tree, routed pieces   broadcast     127      9    4.479     91      0    1.241
+     routed database alone        reduction   29111   1492    4.576   2235      3    2.197
+     routed database alone        broadcast     128      0    1.195     92      0    1.195
+
+The requirement's figure is 4,449 nets over 1.3, three times the 1,492 that
+the final database's own pins give. The largest ratios are short nets whose
+cells moved after placement: the enable of the error stage's clock gate is
+1.90 um at placement and 444.5 um routed, because the clock tree stage moved
+the gate next to its registers. By cause (``wiring_causes.sh``)::
+
+   class        nets  excess_um
+   pin_access   2459     6493.2
+   macro           3     1215.0
+   congestion    783    10294.1
+   other        1204     5241.4
+
+The causes script has no class of its own for cells moved after placement, so
+such nets fall into the pin-access and congestion classes by their length.
+The 7 long nets over 1.3 are a shared tie net and two repair trees round the
+even SRAM (macro class) and four longer detours.
+
 No routed database of ``cpm_sync`` exists yet, so the selection and the Steiner
 lengths were run on the placed design, and the routed half on the gcd example
 of OpenROAD-flow-scripts, built on ihp-sg13g2 under ``build/reports/``.
