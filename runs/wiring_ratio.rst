@@ -60,8 +60,11 @@ the gate next to its registers. By cause (``wiring_causes.sh``)::
 
 The causes script has no class of its own for cells moved after placement, so
 such nets fall into the pin-access and congestion classes by their length.
-The 7 long nets over 1.3 are a shared tie net and two repair trees round the
-even SRAM (macro class) and four longer detours.
+Of the 7 long nets over 1.3, three go round the even SRAM (the shared tie net
+``tie_share_net_sg13g2_tielo_22`` at 2.197 and the repair nets ``net30344``
+and ``net30383`` at 2.012 and 1.551), and four lie between 1.306 and 1.402: a
+second shared tie net, two nets that repair split (``net29433``,
+``winner_offset[12]``) and the repair net ``net29206``.
 
 No routed database of ``cpm_sync`` exists yet, so the selection and the Steiner
 lengths were run on the placed design, and the routed half on the gcd example
