@@ -18,6 +18,7 @@
 #    the next larger size, which stays where it helps;
 #  - a register still short of that margin after the sizing, whose outputs and hold have margin,
 #    gets a clock buffer of its own;
+#  - a driver over its capacitance limit on the routed extraction takes the next larger size;
 # then hold repair, and the ECO rounds' legalisation, rerouting, antenna and fill steps.
 #
 # Everything from loading the database to the incremental global route, and from the
@@ -374,6 +375,42 @@ foreach name $skew_targets {
     incr skew_buffers
 }
 puts "ECO fix: $skew_buffers registers short of setup given a later clock"
+
+# Drivers over their capacitance limit
+# A round judges capacitance with its margin on its own estimates and can leave a driver a
+# few femtofarads over on the routed extraction (release 2.0: u_tx_port/place25516, 305.6 fF
+# against 300). Such a driver takes the next larger size, which allows more.
+set cap_resized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set file $::env(REPORTS_DIR)/eco_fix_capacitance_$pass.rpt
+    report_check_types -max_capacitance -violators > $file
+    set drivers {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+            lappend drivers [sta::sta_to_db_inst [$pin instance]]
+        }
+    }
+    close $stream
+    set swapped 0
+    foreach inst [lsort -unique $drivers] {
+        set larger [larger_master [$inst getMaster]]
+        if {$larger ne ""} {
+            puts "ECO fix: [$inst getName] over its capacitance limit, [[$inst getMaster] getName] -> [$larger getName]"
+            $inst swapMaster $larger
+            incr swapped
+        }
+    }
+    incr cap_resized $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "ECO fix: $cap_resized drivers over their capacitance limit made larger"
 
 # Parasitics again after the database edits, then hold
 # The clock edits above are database edits, after which the estimator refuses a repair
