@@ -357,8 +357,9 @@ per corner serves both modes, and the chip sets ``scan_en`` by its own case
 analysis. The models' area is the sum of the cell areas, not the die area of
 the LEF.
 
-The final models read as follows (``scripts/lib_table.py`` on
-``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib``; clock-to-output at 20 fF).
+The final models of release 2.0 read as follows (``scripts/lib_table.py`` on
+``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib`` of the run in
+``runs/release_2.rst``; clock-to-output at 20 fF).
 They carry the tree's insertion delay: clock-to-output grows by it, input
 setup shrinks by it and can be negative, and input hold grows by it.
 
@@ -369,29 +370,29 @@ setup shrinks by it and can be negative, and input hold grows by it.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - -0.43 ns
-     - -0.33 ns
+     - -0.55 ns
+     - -0.38 ns
    * - ``rx_*`` hold, worst bit
-     - 1.10 ns
-     - 0.61 ns
+     - 1.20 ns
+     - 0.66 ns
    * - ``det_tready`` setup
      - 1.21 ns
-     - 0.28 ns
+     - 0.20 ns
    * - ``det_tready`` hold
-     - 0.90 ns
-     - 0.50 ns
+     - 0.95 ns
+     - 0.54 ns
    * - ``rst_n`` setup
-     - -1.00 ns
-     - -0.57 ns
+     - -1.13 ns
+     - -0.62 ns
    * - ``clk`` to ``det_*``
-     - 3.10 to 4.01 ns
-     - 1.33 to 1.62 ns
+     - 3.05 to 3.81 ns
+     - 1.32 to 1.59 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.34 to 3.03 ns
-     - 1.02 to 1.30 ns
+     - 2.56 to 3.02 ns
+     - 1.12 to 1.31 ns
    * - ``clk`` to ``scan_out``
-     - 2.55 to 3.37 ns
-     - 1.14 to 1.41 ns
+     - 2.54 to 3.82 ns
+     - 1.15 to 1.61 ns
 
 What the chip must meet, from these arcs: in ``func`` an input must arrive at
 the pin no later than 7.142 ns less its setup arc and the clock uncertainty

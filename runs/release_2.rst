@@ -113,3 +113,16 @@ input, timed on the extraction with the new nets estimated, this gave 15
 registers a later clock (lane 0's oldest-word magnitude, five reduction
 magnitudes, six carrier filter output bits, two first-squaring partial sums
 and a lane mixer gain digit), worst setup +0.05 ns, TNS 0, hold +0.26 ns.
+
+A first sign-off command on the fix stage with the sizing and the later
+clocks (374d83d), stopped when the capacitance item had failed, had read
+setup and every other finished check as passing and one driver over its
+capacitance limit: ``u_tx_port/place25516/X`` at 305.6 fF against 300 in both
+modes at the slow corner, left over from the ECO rounds. The fix stage's
+capacitance pass (302dd8b) makes that buffer a ``sg13g2_buf_2``::
+
+   ECO fix: 11 cells made larger on short setup paths
+   ECO fix: 15 registers short of setup given a later clock
+   ECO fix: u_tx_port/place25516 over its capacitance limit, sg13g2_buf_1 -> sg13g2_buf_2
+   ECO cells: 17 new, 12 resized, 0 moved, 0 removed
+   ECO nets: 63 with changed pins or moved cells, 46 wires destroyed
