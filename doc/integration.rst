@@ -19,8 +19,8 @@ views or on models that exist at one corner only are marked as estimates.
 Release 2.0 changes the behaviour at the ports in three places (a strobe on
 the first output of a seven-output index cycle, ``rx_tready`` low from edge
 r+1 of a reset, and the lock rule) and is laid out again from its RTL. The
-layout figures below are release 1.0's until they are measured again on
-release 2.0's layout.
+sections "Clock" and "Port timing" give release 2.0's figures; the other
+layout figures below are release 1.0's until they are measured again.
 
 Hand-off views
 --------------
@@ -194,7 +194,8 @@ Clock
 
 ``clk`` enters at the south pin and is buffered inside the macro. The timing
 models give the insertion delay from the pin to the registers as clock tree
-paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals:
+paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
+2.0, the run in ``runs/release_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -203,23 +204,24 @@ paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals:
      - slow (1.08 V, 125 C)
      - fast (1.32 V, -40 C)
    * - insertion delay, models' clock tree path, min to max
-     - 1.62 to 2.27 ns
-     - 0.74 to 1.09 ns
+     - 1.67 to 2.24 ns
+     - 0.78 to 1.09 ns
    * - registers' arrival, min / mean / max
-     - 1.733 / 2.008 / 2.286 ns
-     - 0.770 / 0.910 / 1.081 ns
+     - 1.790 / 2.040 / 2.356 ns
+     - 0.809 / 0.933 / 1.125 ns
    * - skew at the 115 port registers
-     - 0.396 ns (0.237 ns in sign-off, from the mean)
-     - 0.201 ns (0.133 ns in sign-off, from the mean)
+     - 0.280 ns (0.159 ns from the mean)
+     - 0.137 ns (0.075 ns from the mean)
    * - ``clk`` pin capacitance in the model
-     - 126 fF
-     - 111 fF
+     - 162 fF
+     - 139 fF
 
 The chip drives ``clk`` with an ``sg13g2_buf_8`` or stronger, as the SDCs
 assume, and must deliver the edge to its own registers that talk to the macro
 about as late as the macro's mean register arrival, since the port budgets
 below count from there. With a different latency the budgets shift by the
-difference. Sign-off's clock checks on the macro alone: pass, with port skew at most 0.237 ns against 0.5 ns, clock slew at most 86 ps against 150 ps and 6,469 clock pins on the tree.
+difference. Sign-off's clock checks on the macro alone pass (port skew limit 0.5 ns, clock slew
+limit 150 ps), with 7,362 clock pins on the tree.
 
 Reset
 -----

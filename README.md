@@ -16,80 +16,80 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of the release 1.1 ECO on release 1.0 (`make picture` at
-80f5f23, rendered with the kit's layer colours). Release 1.0's picture is in
-the history at 5c2d944.
+The routed GDS of release 2.0 (`make picture` rendered from `fix/6_final.gds`
+of the run in `runs/release_2.rst`, with the kit's layer colours). Release
+1.0's picture is in the history at 5c2d944.
 
 ## Status
 
-Release 2.0 is in work and not yet signed off. Its RTL mends four faults that
-runs at the ports found in release 1.0 (`runs/function_faults.rst`): a
-seven-output index cycle now strobes its first output, so every symbol
-carries one strobe; `rx_tready` falls one edge earlier at a reset, so no beat
-is taken at the edge where the units are reset; lock weighs the winner's
-score against the window's spread of partial-sum magnitudes, so noise alone
-no longer sets it; and the last winner holds unless a lane beats it by half
-its score, so the winner stays on a lane's center. The bench passes 15 of 15
-runs bit for bit against the mended model, and the model's lock runs pass
-122 of 124 (two center runs still fail, listed in `signoff/pending`). The
-design is laid out again from this RTL; `make signoff` builds it from
-synthesis to GDS and judges `fix/6_final.odb` under `signoff/cpm_sync.toml`.
+Release 2.0 mends four faults that runs at the ports found in release 1.0
+(`runs/function_faults.rst`): a seven-output index cycle now strobes its first
+output, so every symbol carries one strobe; `rx_tready` falls one edge earlier
+at a reset, so no beat is taken at the edge where the units are reset; lock
+weighs the winner's score against the window's spread of partial-sum
+magnitudes, so noise alone no longer sets it; and the last winner holds
+unless a lane beats it by half its score, so the winner stays on a lane's
+center. The design is laid out again from this RTL (`runs/release_2.rst`).
+Its run was **@VERDICT@**. It was not one uninterrupted `make signoff` from a
+clean checkout: synthesis to the third ECO round ran from a clean clone of
+aead62d, and the fix stage, the final stage, the hand-off views, `signoff run`
+and the own scripts ran at 302dd8b in the same build folder, after the fix
+stage had been changed twice, with every earlier stage kept by its content
+key. Only one whole run ending in SIGNOFF PASS counts as signed off, so
+release 2.0 still needs its release run.
+
+Two of the customer's requirements miss on release 2.0, as on release 1.0:
+blind acquisition (requirement 1) and the network wiring ratio (requirement
+6), now measured against the Steiner tree at placement as the requirement
+names it. Two more miss since the mends: the starting utilization (50.43%
+against 47%, inside the outline frozen at RTL freeze) and lock at a lane's
+center in 2 of 80 model runs. Each stands in `signoff/pending` with its
+figures. `make ci` fails on the floorplan check's utilization for that
+reason; its other checks pass.
 
 Release 1.0 (tag `v1.0`, commit 4a24861, design files of 5c2d944) is signed
-off: one uninterrupted `make signoff` from a clean clone of the tag with an
-empty build folder ended in **SIGNOFF PASS** (29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable) in 3 h 15 min 34 s
-(`runs/release.rst`, "Clean run of the release commit"; record
-`runs/signoff.csv`). Only a whole run ending in SIGNOFF PASS counts as signed
-off. The table below gives release 1.0's figures, from that run and,
-identically to the digits given, from the first release run (044407d,
-c36f387, 5c2d944; `runs/release.rst`).
-
-Release 1.1, a metal-only ECO on release 1.0's database that re-stitched the
-scan links across the delay-line SRAMs, was not released. Its scripts stay in
-`eco/` outside the build and CI, and run at commit 80f5f23 (`make metal`,
-judged there by `signoff/cpm_sync_eco.toml`, now `eco/cpm_sync_eco.toml`;
-`runs/eco_metal.rst`).
+off: one uninterrupted `make signoff` from a clean clone of the tag ended in
+SIGNOFF PASS (`runs/release.rst`). Release 1.1, a metal-only ECO on release
+1.0's database that re-stitched the scan links across the delay-line SRAMs,
+was not released; its scripts stay in `eco/` outside the build and CI, and run
+at commit 80f5f23 (`make metal`, judged there by `signoff/cpm_sync_eco.toml`,
+now `eco/cpm_sync_eco.toml`; `runs/eco_metal.rst`).
 
 RTL freeze was declared at commit 6984bc8. Each RTL change since names its
-reason from a report: fa783d6 (the lanes' window sums), 8e14c3c (squarer),
-ab318f5 (lane mixer and line products), 1204d95 (interpolator), 541e46e
-(CORDIC) and 0338669 (loop filters' gain products) (`runs/rtl_timing.rst`),
-and 68560bf, 3b8cb4a, 37df41c and aead62d (the four function mends;
-`runs/function_faults.rst`). The outline is frozen (49f4ca7): core 2,268.48 x
-1,515.78 um, die 2,288.64 x 1,538.46 um.
+reason from a report: fa783d6, 8e14c3c, ab318f5, 1204d95, 541e46e and 0338669
+(timing; `runs/rtl_timing.rst`), and 68560bf, 3b8cb4a, 37df41c and aead62d
+(the four function mends; `runs/function_faults.rst`). The outline is frozen
+(49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x 1,538.46 um.
 
-Passes (`runs/runs.rst`): first pass (3fc70b0), second pass (fa783d6), flow
-trial (68b3182), third pass (544ea92; `runs/third_pass.rst`), release run
-(044407d to 5c2d944; `runs/release.rst`), release 1.1 ECO (1acbf85;
-`runs/eco_metal.rst`).
-
-Release 1.0's figures:
+Release 2.0's figures, all from the run of `runs/release_2.rst` (layout of
+aead62d's RTL, fix stage and sign-off at 302dd8b) unless the row says
+otherwise:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of eleven cases | 14 of 14 bench items pass | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 302dd8b |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
-| mutants caught | 85% / 70% | 29 of 30 / 19 of 20 | same |
-| coverage | 90% lines and branches | 100% / 99.4% | same |
-| blind acquisition (requirement 1) | lock from every offset | **19 of 320** model runs (5.9%) | `make signoff` (own scripts), clean run of v1.0 and release run |
-| cells | ceiling 200,000 | 96,778 synthesized, 90,999 logic cells in the final netlist | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
-| starting utilization | 47% | 46.68% (51.14% final) | `scripts/clock_report.tcl` in `make signoff`, clean run of v1.0 and release run |
-| setup, func, slow / typical / fast | 0 | +0.008 / +1.262 / +1.633 ns | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
-| setup, shift, slow / typical / fast | 0 | +16.338 / +17.717 / +18.483 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.203 / +0.108 / +0.028 ns | same |
+| mutants caught | 85% / 70% | @MUTANTS@ | same |
+| coverage | 90% lines and branches | @COVERAGE@ | same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 302dd8b |
+| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), 302dd8b |
+| cells | ceiling 200,000 | @CELLS@ | `signoff run`, 302dd8b |
+| starting utilization | 47% | **50.43%** (55.39% final) | `scripts/clock_report.tcl` in `make signoff`, 302dd8b |
+| setup, func, slow / typical / fast | 0 | +0.051 / +1.312 / +1.658 ns | `signoff run`, 302dd8b |
+| setup, shift, slow / typical / fast | 0 | +16.299 / +17.739 / +18.544 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.261 / +0.130 / +0.046 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (no metal fill; density not asked for) | same |
-| LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
-| static IR drop | at most 3% per rail | 1.84 mV (0.153%) on VDD, 2.48 mV (0.207%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port skew 0.237 ns, slew 86 ps, mean insertion 2.008 ns (slow) | same |
-| power |  | 106.4 mW on the workload (typical corner) | same |
-| final netlist against the RTL | proved or matched | pass (7 of 21,007 compare points on random cycles) | same |
-| network wiring ratio (requirement 6) | at most 1.3 on every net | **1,314 of 26,161** nets over 1.3 (worst short net 3.73); of the 1,997 nets of 100 um or more, 15 over, worst 4.36 | `make signoff` (own scripts), clean run of v1.0 and release run |
-| scan shift, four-state reset | pass | pass (8 chains of 808 flops), pass (4,000 cycles) | same |
-| hand-off views against each other and sign-off | agree | outline, pins, supply, cells pass; Liberty: fast corner pass, slow corner **miss** (3 of 151 arcs 21 ps from flat timing, tolerance 20 ps) | `make handoff-check` in `make signoff`, clean run of v1.0 and release run |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `make signoff`, clean run of v1.0 (and release run, 5c2d944) |
+| DRC | clean | @DRC@ | same |
+| LVS, antenna, routing | clean | @LVS@ | same |
+| static IR drop | at most 3% per rail | @IR@ | same |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.280 ns (0.159 ns from the mean), mean insertion 2.040 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, 302dd8b |
+| power |  | @POWER@ | `signoff run`, 302dd8b |
+| final netlist against the RTL | proved or matched | @EQUIV@ | same |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **4,449 of 29,153** nets over 1.3 (worst short net 234.5); of the 2,302 nets of 100 um or more, 7 over, worst 2.197 | `make wiring-causes` at 083dc54 on the final database |
+| scan shift, four-state reset | pass | pass (8 chains of 919 or 920 flops, 3,744 shift cycles), pass (4,000 cycles) | own scripts, 302dd8b |
+| hand-off views against each other and sign-off | agree | @HANDOFF@ | `make handoff-check`, 302dd8b |
+| sign-off | SIGNOFF PASS | **@VERDICT@** | `signoff run`, 302dd8b |
 
 Open misses stand in `signoff/pending`.
 
@@ -100,8 +100,9 @@ both modes, the flow from synthesis through three ECO rounds and the fix stage
 to GDS, the hand-off views (`make handoff`: GDS, abstract LEF, Liberty at the
 slow and fast corner, netlists with and without supply pins, SPEF per corner,
 SDC per mode, pin order), the sign-off configuration, the integration notes
-and the run records. Its figures are those of the table above, all from the
-release run (`runs/release.rst`):
+and the run records. Its figures, all from the release run
+(`runs/release.rst`; the whole targets table of release 1.0 is in this
+README's history at 80f5f23):
 
 - `signoff run`: SIGNOFF PASS. Setup +0.008 ns at the slow corner, hold
   +0.028 ns at the fast corner, DRC 0 markers, IR 0.153% / 0.207%, 106.4 mW.
