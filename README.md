@@ -134,39 +134,40 @@ means for the chip.
 
 ## Open items
 
+- Release 2.0's release run: one uninterrupted `make signoff` from a clean
+  checkout, then `signoff run --release` and a tag. The run recorded here
+  changed the fix stage midway (`runs/release_2.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
-  model reached at most 34 of 320 runs (`runs/acquisition.rst`). Release 1.0's
-  model locks 19 of 320 and release 2.0's 23 of 320; from the true alignment
-  115 of 160 runs over carriers up to 1.5 lane steps hold timing, index
-  position and winner (84 on release 1.0). No fix fits the specified units.
-- Lock at a lane's center (`signoff/pending`, `lock_runs`): 2 of 80
-  noise-free model runs from the true alignment still fail, one with lock on
-  318 strobes at the wrong index position after self-noise in the center
-  lane's own phases moved the timing loop to the stable point about a quarter
-  sample late, which the lock rule cannot tell from the true one.
+  model reached at most 34 of 320 runs (`runs/acquisition.rst`). Release 2.0's
+  model locks 23 of 320 (19 on release 1.0); from the true alignment 115 of
+  160 runs over carriers up to 1.5 lane steps hold timing, index position and
+  winner (84 on release 1.0). No fix fits the specified units.
+- Lock at a lane's center (`lock_runs`): 2 of 80 noise-free model runs from
+  the true alignment still fail, one with lock on 318 strobes at the wrong
+  index position after self-noise in the center lane's own phases moved the
+  timing loop to the stable point about a quarter sample late, which the lock
+  rule cannot tell from the true one.
 - Lock since release 2.0 comes after 577 to 1,342 index cycles from the true
-  alignment (median 756, model), about five times later than before, and is
-  set in fewer runs off a lane's center (`runs/function_faults.rst`).
-- Network wiring ratio (requirement 6): 1,314 of 26,161 nets over 1.3 on
-  release 1.0, measured against the Steiner tree of the final database's own
-  pins (`runs/wiring_ratio.rst`). The requirement names the Steiner tree at
-  placement, against which release 1.0's second pass had 4,157 nets over 1.3,
-  so this figure understates the miss.
-- Hand-off check: at the slow corner 3 of 151 Liberty arcs (`det_tdata`
-  clock-to-output) read up to 21 ps shorter than flat timing of the same
-  database on release 1.0, against the check's 20 ps tolerance; what is left
-  is the short wire from buffer to pin, which the model counts as external
-  load (`runs/handoff.rst`).
-- The second and third ECO rounds' setup repair stopped in OpenROAD with
-  RSZ-0074 and ran again without rebuffering (sizing only), and the fix stage
-  first stopped with EST-0104; both are handled by the flow now and recorded.
-  Setup closed with 8 ps to spare on release 1.0.
-- The first ECO round numbered its SRAM buffers in the order of their pins'
-  memory addresses, so its detailed routes did not repeat bit for bit
-  (`runs/eco_repeat.rst`). Since 6bd9057 the pins are sorted by name.
-- `signoff run --release` ran on release 1.0's three-part run's build (30
-  passed), not again on the clean run's build.
+  alignment (median 756, model), about five times later than before, is set
+  in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
+  margin over the noise seen in the model (`runs/function_faults.rst`).
+- Starting utilization (`floorplan_utilization`): 50.43% against 47%, since the
+  mends add about 117,500 um2 of cells inside the frozen outline. `make ci`
+  fails on it.
+- Network wiring ratio (requirement 6), against the Steiner tree at placement
+  as the requirement names it: 4,449 of 29,153 nets over 1.3 on release 2.0,
+  most of them short nets whose cells the clock tree, repair and the ECO
+  rounds moved or added after placement (worst 234.5, a clock gate's enable);
+  7 of the 2,302 nets of 100 um or more are over, worst 2.197. Against the
+  final database's own pins, the measure used until release 1.1, 1,492 are
+  over (`runs/wiring_ratio.rst`).
+- Hand-off check: @HANDOFF_OPEN@
+- The fix stage's later clocks (15 registers) and sizing were chosen on the
+  routed extraction of this run; the ECO rounds still time the nets that they
+  change on placement estimates, which read long wires short.
+- Two mutants survive in the general draw and one in control logic, within
+  the bars (`runs/mutants.rst`, on the cases of 5596f88).
 - The carrier loop gains are not tuned, because the loop closes through the
   down-converter, which the model does not contain.
 - The design has about 3 times the planned cells (`runs/synthesis_lanes.rst`).
