@@ -741,7 +741,10 @@ ceiling of 200,000 cells. Each CORDIC is 8,394 cells. The third pass's
 netlist starts the frozen core at 46.85%, and at 47.05% with its 931 shared
 tie cells. With the loop filters' Booth gain products (section "Loop
 filters"), made after the third pass, the synthesized netlist has 97,219 cells
-and starts at 46.74% with ties.
+and starts at 46.74% with ties. The window spread, the winner hold and the
+lock average of release 2.0 add about 117,500 um2 of cells in synthesis
+(about 106,560 cells in sign-off's count), and the frozen core then starts
+at 50.43% with ties, which misses the 47% target.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the

@@ -126,3 +126,68 @@ capacitance pass (302dd8b) makes that buffer a ``sg13g2_buf_2``::
    ECO fix: u_tx_port/place25516 over its capacitance limit, sg13g2_buf_1 -> sg13g2_buf_2
    ECO cells: 17 new, 12 resized, 0 moved, 0 removed
    ECO nets: 63 with changed pins or moved cells, 46 wires destroyed
+
+Sign-off
+--------
+
+``signoff run signoff/cpm_sync.toml -j 8 --record`` on ``fix/6_final.odb``
+(inside ``make signoff`` at 302dd8b)::
+
+   PASS  slack        30 of 30 items passed, 224 s
+   PASS  electrical   19 of 19 items passed, 209 s
+   PASS  drc          3 of 3 items passed, 3343 s
+   PASS  lvs          11 of 11 items passed, 1473 s
+   PASS  mutants      2 of 2 items passed, 1663 s
+   PASS  ir           2 of 2 items passed, 1670 s
+   figures: bench_samples_per_cycle=1 bench_loop_latency_cycles=30 synth_cells=1.0656e+05 die_area_um2=3.521e+06 core_area_um2=3.4385e+06 cell_area_um2=1.4834e+06 wire_length_um=3.9304e+06 power_mw=110.86 period_ns=7.142 setup_slack_ns=0.051255 hold_slack_ns=0.046278 timed_endpoints=30322 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cpm_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - func
+     - +0.051 / +1.312 / +1.658
+     - +0.261 / +0.130 / +0.046
+   * - shift
+     - +16.299 / +17.739 / +18.544
+     - +0.261 / +0.130 / +0.046
+
+Static IR drop 2.09 mV (0.17%) on VDD and 2.39 mV (0.20%) on VSS; power
+110.9 mW on the workload at the typical corner; 29 of 30 and 19 of 20 mutants
+are not the figures: 28 of 30 in the general draw and 19 of 20 in control
+logic were caught (survivors in ``runs/mutants.rst``). The final netlist
+matched the RTL with 7 of 23,716 compare points on 20,000 random cycles.
+
+.. list-table:: Release 1.0 against release 2.0 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 2.0
+   * - synthesized cells (sign-off's count)
+     - 96,778
+     - 106,560
+   * - cell area, um2
+     - 1,337,180
+     - 1,483,400
+   * - starting utilization
+     - 46.68%
+     - 50.43%
+   * - setup func slow, hold fast
+     - +0.008, +0.028
+     - +0.051, +0.046
+   * - timed endpoints
+     - 26,722
+     - 30,322
+   * - IR drop VDD / VSS
+     - 0.153% / 0.207%
+     - 0.17% / 0.20%
+   * - power
+     - 106.4 mW
+     - 110.9 mW
+   * - port registers' skew (slow, from the mean)
+     - 0.237 ns
+     - 0.159 ns

@@ -410,3 +410,34 @@ run did not reach the figure.
      - 0 (deck)
      - 1,337,177
      - ``eco_metal.rst``
+   * - release 2.0 RTL (aead62d) from a clean clone, ``make signoff``, stopped in the fix stage
+     - 3
+     - third ECO round
+     - -0.254 (fix stage's extraction)
+     - -3.05
+     - +0.046
+     - 0
+     - -
+     - -
+     - ``release_2.rst``
+   * - release 2.0, fix stage with sizing and later clocks (374d83d), sign-off stopped
+     - 3
+     - GDS, sign-off stopped
+     - (passed in the stopped run)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``release_2.rst``
+   * - release 2.0, fix stage with the capacitance pass (302dd8b), ``make signoff`` in the same folder
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.051 (sign-off)
+     - 0.0
+     - +0.046
+     - 0
+     - 0 (deck)
+     - 1,483,400
+     - ``release_2.rst``
+

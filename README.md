@@ -30,7 +30,7 @@ weighs the winner's score against the window's spread of partial-sum
 magnitudes, so noise alone no longer sets it; and the last winner holds
 unless a lane beats it by half its score, so the winner stays on a lane's
 center. The design is laid out again from this RTL (`runs/release_2.rst`).
-Its run was **@VERDICT@**. It was not one uninterrupted `make signoff` from a
+Its sign-off run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), setup +0.051 ns at the slow corner and hold +0.046 ns at the fast corner. It was not one uninterrupted `make signoff` from a
 clean checkout: synthesis to the third ECO round ran from a clean clone of
 aead62d, and the fix stage, the final stage, the hand-off views, `signoff run`
 and the own scripts ran at 302dd8b in the same build folder, after the fix
@@ -70,26 +70,26 @@ otherwise:
 | function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 302dd8b |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
-| mutants caught | 85% / 70% | @MUTANTS@ | same |
-| coverage | 90% lines and branches | @COVERAGE@ | same |
+| mutants caught | 85% / 70% | 28 of 30 / 19 of 20 | same |
+| coverage | 90% lines and branches | pass; 100% / 99.48% (`--only coverage` on the same RTL and cases, `runs/mutants.rst`) | same |
 | blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 302dd8b |
 | lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), 302dd8b |
-| cells | ceiling 200,000 | @CELLS@ | `signoff run`, 302dd8b |
+| cells | ceiling 200,000 | about 106,560 synthesized (sign-off's synth_cells 1.0656e+05) | `signoff run`, 302dd8b |
 | starting utilization | 47% | **50.43%** (55.39% final) | `scripts/clock_report.tcl` in `make signoff`, 302dd8b |
 | setup, func, slow / typical / fast | 0 | +0.051 / +1.312 / +1.658 ns | `signoff run`, 302dd8b |
 | setup, shift, slow / typical / fast | 0 | +16.299 / +17.739 / +18.544 ns | same |
 | hold, func and shift, slow / typical / fast | 0 | +0.261 / +0.130 / +0.046 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | @DRC@ | same |
-| LVS, antenna, routing | clean | @LVS@ | same |
-| static IR drop | at most 3% per rail | @IR@ | same |
+| DRC | clean | 0 markers (drc 3 of 3, 3,343 s; no metal fill) | same |
+| LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
+| static IR drop | at most 3% per rail | 2.09 mV (0.17%) on VDD, 2.39 mV (0.20%) on VSS, TopMetal1 pins as sources | same |
 | clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.280 ns (0.159 ns from the mean), mean insertion 2.040 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, 302dd8b |
-| power |  | @POWER@ | `signoff run`, 302dd8b |
-| final netlist against the RTL | proved or matched | @EQUIV@ | same |
+| power |  | 110.9 mW on the workload (typical corner) | `signoff run`, 302dd8b |
+| final netlist against the RTL | proved or matched | pass (7 of 23,716 compare points on 20,000 random cycles) | same |
 | network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **4,449 of 29,153** nets over 1.3 (worst short net 234.5); of the 2,302 nets of 100 um or more, 7 over, worst 2.197 | `make wiring-causes` at 083dc54 on the final database |
 | scan shift, four-state reset | pass | pass (8 chains of 919 or 920 flops, 3,744 shift cycles), pass (4,000 cycles) | own scripts, 302dd8b |
 | hand-off views against each other and sign-off | agree | @HANDOFF@ | `make handoff-check`, 302dd8b |
-| sign-off | SIGNOFF PASS | **@VERDICT@** | `signoff run`, 302dd8b |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, 302dd8b |
 
 Open misses stand in `signoff/pending`.
 
