@@ -155,11 +155,11 @@ Sign-off
      - +16.299 / +17.739 / +18.544
      - +0.261 / +0.130 / +0.046
 
-Static IR drop 2.09 mV (0.17%) on VDD and 2.39 mV (0.20%) on VSS; power
-110.9 mW on the workload at the typical corner; 29 of 30 and 19 of 20 mutants
-are not the figures: 28 of 30 in the general draw and 19 of 20 in control
-logic were caught (survivors in ``runs/mutants.rst``). The final netlist
-matched the RTL with 7 of 23,716 compare points on 20,000 random cycles.
+Static IR drop is 2.09 mV (0.17%) on VDD and 2.39 mV (0.20%) on VSS, and power
+110.9 mW on the workload at the typical corner. The mutants check caught 28 of
+30 in the general draw and 19 of 20 in control logic (survivors in
+``runs/mutants.rst``). The final netlist matched the RTL with 7 of 23,716
+compare points on 20,000 random cycles.
 
 .. list-table:: Release 1.0 against release 2.0 (sign-off)
    :header-rows: 1
