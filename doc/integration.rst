@@ -480,14 +480,16 @@ Open misses and what they mean for the chip
   the model, 1 of 80 noise-free runs at a lane's center from the true
   alignment (``make lock-runs``). The detector should confirm the index
   position from its own metrics before it trusts the tag.
-- The network wiring ratio (requirement 6) is not met on 1,314 of 26,161 nets.
+- The network wiring ratio (requirement 6) is not met: on release 2.0, 4,449
+  of 29,153 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
 - At the slow corner three ``det_tdata`` clock-to-output arcs of the model
   read up to 21 ps short of flat timing. A chip flow that times with the
   Liberty views should keep 25 ps on the ``det_`` outputs at the slow corner,
   or time flat with the netlist and SPEF.
-- Setup inside the macro closes with 8 ps to spare at the slow corner and
-  hold with 28 ps at the fast corner (sign-off, derates 0.95 / 1.05). The chip
+- Setup inside the macro closes with 51 ps to spare at the slow corner and
+  hold with 46 ps at the fast corner (release 2.0's sign-off, derates 0.95 /
+  1.05). The chip
   sees neither figure directly, but a supply drop larger than sign-off's
   ideal-supply assumption eats into them.
