@@ -692,7 +692,7 @@ every output comes straight from a register at the pin. The west budget of
 4.64 ns on each side leaves about 2.3 ns inside the block for the pin
 register's setup and the wire from the pin. ``det_tready`` has 3.73 ns inside
 the block (7.142 - 3.2 - 0.21 ns) to reach the load enable of 37 ``det_``
-registers and the FIFO read, and the release 1.0 sign-off run leaves 0.28 ns
+registers and the FIFO read, and release 2.0's sign-off run leaves 0.24 ns
 of it as slack at the slow corner. The SRAM read path binds. Clock to ``A_DOUT`` is about
 5.2 ns at the slow corner, so every ``A_DOUT`` bit goes straight into a
 register, and the SRAM clock pins may be clocked early within the 0.5 ns of

@@ -191,3 +191,22 @@ compare points on 20,000 random cycles.
    * - port registers' skew (slow, from the mean)
      - 0.237 ns
      - 0.159 ns
+
+Own scripts and hand-off
+------------------------
+
+In the same ``make signoff``: scan shift PASS (8 chains of 919 or 920 flops,
+3,744 shift cycles), four-state reset PASS (4,000 cycles), clock report
+complete at both corners (port registers' skew 0.280 ns slow, 0.137 ns fast),
+network wiring ratio FAIL (4,449 of 29,153 nets over 1.3 against the Steiner
+tree at placement; ``runs/wiring_ratio.rst``), blind acquisition FAIL (23 of
+320), lock runs FAIL (122 of 124). The hand-off check::
+
+   PASS  outline, pins, supply, cells, antenna
+   FAIL  liberty  slow: 151 port arcs against flat timing, worst difference +0.026 ns (det_tdata[7] clk-to-out), 3 over 0.02 ns
+   PASS  liberty  fast: worst difference +0.009 ns (det_tdata[7] clk-to-out), 0 over 0.02 ns
+   PASS  sdc      func and shift, slow and fast: every port path within 0.0001 ns of sign-off
+
+``make signoff`` therefore exits with 2 (16:16 to 18:02 for the fix stage to
+the hand-off check). ``make checksums`` and ``signoff run --release`` were not
+run.
