@@ -403,7 +403,7 @@ edge; an output is valid its clock-to-output arc after the edge at the pin.
 In ``shift`` the same arcs hold against the 40 ns period, which leaves every
 scan port more than 15 ns of margin. ``make handoff-check``
 compared every arc with flat timing of the final database under the same
-constraints (at the fast corner every arc within 7 ps; at the slow corner every input arc exact and three ``det_tdata`` clock-to-output arcs 21 ps short, which is the wire from the output buffer to its pin that the model counts as external load), and with sign-off's slack of the same ports, which
+constraints (release 2.0: at the fast corner every arc within 9 ps; at the slow corner every input arc exact and three ``det_tdata`` clock-to-output arcs up to 26 ps short, which is the wire from the output buffer to its pin that the model counts as external load), and with sign-off's slack of the same ports, which
 is lower by the derates (``runs/handoff.rst``).
 
 The ``det_tready`` path
@@ -485,8 +485,8 @@ Open misses and what they mean for the chip
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
 - At the slow corner three ``det_tdata`` clock-to-output arcs of the model
-  read up to 21 ps short of flat timing. A chip flow that times with the
-  Liberty views should keep 25 ps on the ``det_`` outputs at the slow corner,
+  read up to 26 ps short of flat timing. A chip flow that times with the
+  Liberty views should keep 30 ps on the ``det_`` outputs at the slow corner,
   or time flat with the netlist and SPEF.
 - Setup inside the macro closes with 51 ps to spare at the slow corner and
   hold with 46 ps at the fast corner (release 2.0's sign-off, derates 0.95 /
