@@ -76,9 +76,12 @@ foreach load [loads_of $enable_net] {
 }
 
 # Flops sorted west to east
+# Timing-driven placement can already have upsized a scan flop with a large fanout
+# (sg13g2_sdfrbpq_2), so every drive strength of the scan flop is stitched.
+regsub {_[0-9]+$} $::env(SCAN_FLOP) {} scan_family
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SCAN_FLOP)} {
+    if {[string match ${scan_family}_* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
         lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
     }
