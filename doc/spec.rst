@@ -144,8 +144,7 @@ in the table below, so the model can place every write exactly.
      - winner compare with the hold, select, spread transport register
    * - E22 to E27
      - ``cpm_reduce``
-     - two iterated CORDICs, the flip and iterations 0 and 1 at E22, then two
-       iterations an edge; lock average (E22 to E26)
+     - two CORDICs, two iterations per stage; lock average (E22 to E26)
    * - E28
      - ``cpm_reduce``
      - timing and carrier errors, index decision, lock
@@ -422,8 +421,8 @@ CORDIC
 
 Two CORDICs in vectoring mode take the winner's WA and WB. Each first maps
 its vector into the right half plane (if x < 0, negate x and y and start z at
-32,768, else at 0) and then runs 12 iterations, two per edge from E22 to E27.
-Iteration i, with ``d = +1`` when y >= 0 and -1 otherwise:
+32,768, else at 0) and then runs 12 iterations on 26-bit rails, two per stage
+(E22 to E27). Iteration i, with ``d = +1`` when y >= 0 and -1 otherwise:
 
 .. code-block:: text
 
@@ -441,22 +440,10 @@ x never decreases. It starts at ``|x| + |y|``, at most 2^24, and stays below
 adds only a few units. After iteration 0 the magnitude of y is at most 2^23,
 and after iteration i from 1 to 10 it is at most ``rhu(x, i) + 1.5 (i - 1)``,
 with x as it enters the iteration, which is below 2^(25 - i). The hardware
-therefore keeps x in 25 bits unsigned and y in 25 bits signed from iteration
-1 on, and its results are those of unbounded integers.
-
-Each CORDIC is iterated and has one register set (x, y and z). At E22 it
-loads the flip and iterations 0 and 1, which are formed from the four sums
-x + y, x - y, y - x and -x - y. At every edge from E23 to E27 one shared step
-applies the next two iterations, 2 and 3 first and 10 and 11 last. The event
-valid bits of the reduction select the step's shifts and angles, so the
-CORDIC needs no reset of its own. Each iteration is one adder per rail, with
-the direction from the sign of y inverting the shifted operand and its
-rounding bit. The z register holds the phase from E27 until the next
-cycle end's E22, since the step adds zero while no select bit is set.
-
-The CORDICs and the winner's registers hold one cycle end's values from E21
-to E28, so cycle ends must be at least seven edges apart. An index cycle has
-at least seven outputs, and the reduction asserts the spacing in simulation.
+therefore adds only the low 26 - i bits of y after iteration i and hands on
+only those, and the results are those of the 26-bit rails. The stages of iterations 4 to 9 leave their first iteration as
+unsummed operands and add both iterations in one carry chain per rail and
+direction.
 
 Errors, index decision and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,7 +572,7 @@ later.
    * - winner compare and select
      - 1
      - 21
-   * - CORDIC, 12 iterations at two per edge
+   * - CORDIC, 12 iterations at two per stage
      - 6
      - 27
    * - timing and carrier errors
@@ -694,13 +681,11 @@ At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
 (0.21 ns) and the derate are taken off. In the synthesized netlist the
-deepest stage is the CORDIC's step, whose two iterations are two carry chains
-in series. Its path from the step select to y arrives at 6.47 ns with an
-ideal clock and no wires, which misses that budget. The next are the timing
-loop filter's integrator and interval update at E30 (about 5.0 ns), the
-squaring's first stage (pre-adder, radix-4 Booth partial products and two
-levels of 4:2 compressors, about 4.9 ns), and the lanes' products (4.3 to
-4.6 ns). The loop filters' gain products take about 4.1 ns.
+deepest stages are the timing loop filter's integrator and interval update at
+E30 (about 5.0 ns), the squaring's first stage (pre-adder, radix-4 Booth
+partial products and two levels of 4:2 compressors, about 4.9 ns), and the
+lanes' products and a CORDIC stage (4.3 to 4.6 ns). The loop filters' gain
+products take about 4.1 ns.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of
@@ -752,17 +737,14 @@ section "Window sums and lane SRAM"), which brings the synthesized netlist to
 shorter squarer, lane, interpolator and CORDIC stages (section "Timing budget")
 bring it to about 98,900 cells; sign-off counted 93,108 of them in a run on
 the CORDIC change (``signoff run --only size``), against the specification's
-ceiling of 200,000 cells. The third pass's
+ceiling of 200,000 cells. Each CORDIC is 8,394 cells. The third pass's
 netlist starts the frozen core at 46.85%, and at 47.05% with its 931 shared
 tie cells. With the loop filters' Booth gain products (section "Loop
 filters"), made after the third pass, the synthesized netlist has 97,219 cells
 and starts at 46.74% with ties. The window spread, the winner hold and the
 lock average of release 2.0 add about 117,500 um2 of cells in synthesis
 (about 106,560 cells in sign-off's count), and the frozen core then starts
-at 50.43% with ties, which misses the 47% target. The pipelined CORDICs
-were 8,394 cells and 87,269 um2 each. The iterated ones (section "CORDIC")
-are about 3,390 cells and 33,200 um2 each after scan replacement, flip
-included, and the core now starts at 47.33% with ties.
+at 50.43% with ties, which misses the 47% target.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the

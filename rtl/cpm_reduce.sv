@@ -81,17 +81,6 @@ module cpm_reduce #(
     end
   end
 
-  // Cycle ends at least seven edges apart
-  //
-  // The select bank, the coherence chain and the CORDICs hold one cycle end's
-  // data from E21 to E28, so a cycle end within six edges of the last one
-  // would overwrite it.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      cycle_end_spacing: assert (!(window_valid && (|event_valid[5:0])));
-    end
-  end
-
   assign event19_valid = event_valid[0];
   assign event20_valid = event_valid[1];
   assign event27_valid = event_valid[8];
@@ -357,12 +346,8 @@ module cpm_reduce #(
   end
 
   // E22 to E27 phases
-  // Each CORDIC loads its flip at E22 and steps from E23 to E27, so the two
-  // phases are ready for E28.
   cpm_cordic u_cordic_a (
     .clk  (clk),
-    .load (event_valid[2]),
-    .step (event_valid[7:3]),
     .in_x (select_a_i),
     .in_y (select_a_q),
     .phase(phase_a)
@@ -370,8 +355,6 @@ module cpm_reduce #(
 
   cpm_cordic u_cordic_b (
     .clk  (clk),
-    .load (event_valid[2]),
-    .step (event_valid[7:3]),
     .in_x (select_b_i),
     .in_y (select_b_q),
     .phase(phase_b)

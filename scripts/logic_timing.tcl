@@ -31,7 +31,7 @@ set groups {
     mixer_sum       {*u_lane/mixed_*}
     line_products   {*u_lane/mi_c* *u_lane/mq_c* *u_lane/mi_s* *u_lane/mq_s*}
     line_sums       {*u_lane/partial_*}
-    cordic          {u_reduce/u_cordic_*/x_rail* u_reduce/u_cordic_*/y_rail* u_reduce/u_cordic_*/phase*}
+    cordic          {u_reduce/u_cordic_*/x_stage* u_reduce/u_cordic_*/y_stage* u_reduce/u_cordic_*/z_stage* u_reduce/u_cordic_*/phase*}
     loop_products   {u_*_filter/proportional* u_*_filter/integral*}
     loop_state      {u_*_filter/integrator* u_*_filter/nco_tdata* u_*_filter/mu_pending* u_*_filter/slip_pending*}
     zi_cos          {*u_lane/zi_cos*}
@@ -45,6 +45,27 @@ foreach {name patterns} $groups {
         set pins [concat $pins [get_pins -quiet $pattern/D]]
     }
     dict set group_pins $name $pins
+}
+
+# CORDIC stage registers by stage, and y_stage[2] alone
+# Synthesis names them either per element (y_stage[2][i]) or as one vector of all five
+# (y_stage[0][52 + i]), so the stage is the element plus the bit over the rail width.
+foreach stage {0 1 2 3 4} {
+    dict set group_pins cordic_stage_$stage {}
+}
+dict set group_pins cordic_y_2 {}
+foreach {rail width} {x 26 y 26 z 16} {
+    foreach pin [get_pins -quiet u_reduce/u_cordic_*/${rail}_stage*/D] {
+        if {![regexp "${rail}_stage\\\[(\\d+)\\\]\\\[(\\d+)\\\]" [get_full_name $pin] match element bit]} {
+            puts "FAIL cannot read the stage of [get_full_name $pin]"
+            exit 1
+        }
+        set stage [expr {$element + $bit / $width}]
+        dict lappend group_pins cordic_stage_$stage $pin
+        if {$rail eq "y" && $stage == 2} {
+            dict lappend group_pins cordic_y_2 $pin
+        }
+    }
 }
 
 set summary {}
