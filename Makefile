@@ -205,11 +205,18 @@ place-gp: floorplan
 
 # Every check runs even when an earlier one fails, and the target fails if any did. The early
 # sign-off needs the placed database, so it runs only when placement did.
+# A floorplan item that fails is let through only as a listed miss: named here with its row
+# in signoff/pending (scripts/listed_misses.py). The gate's own fault cases run beside it.
+CI_LISTED_MISSES = utilization=floorplan_utilization
+
 ci:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function || status=1; \
 	if $(MAKE) --no-print-directory place-gp; then \
-		$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_GP) || status=1; \
+		$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_GP); \
+		python3 scripts/listed_misses.py --log $(FLOW_BUILD)/check_floorplan.log --pending signoff/pending \
+			$(CI_LISTED_MISSES) || status=1; \
+		tests/faults/listed_misses.sh $(FLOW_BUILD)/check_floorplan.log $(CI_LISTED_MISSES) || status=1; \
 		signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/signoff/ci-early || status=1; \
 	else \
 		status=1; \

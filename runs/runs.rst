@@ -441,3 +441,13 @@ run did not reach the figure.
      - 1,483,400
      - ``release_2.rst``
 
+   * - iterated CORDIC trial (f2a86e0), stopped in placement repair
+     - 3
+     - placement repair
+     - -1.747 (-2.213 before repair)
+     - -504.6
+     - -
+     - -
+     - -
+     - starts the core at 47.33%
+     - ``utilization.rst``

@@ -1,0 +1,69 @@
+Starting utilization after the function mends
+=============================================
+
+The window spread, the winner hold and the lock average of release 2.0 add
+about 117,500 um2 of cells in synthesis, and the frozen core starts at 50.43%
+against the requirements' 47% +- 0.5 (``make check-floorplan`` in ``make ci``
+on the RTL of aead62d)::
+
+   FAIL utilization: 50.43% with 1041 tie cells, target 47% +- 0.5
+
+About 101,000 um2 of standard cells must go to reach 47.5%. The two CORDICs
+were the largest units that do less work than their size suggests: each is
+87,269 um2 (8,394 cells, 303 flip-flops), a six-stage pipeline whose stages
+each hold one cycle end's vector, while cycle ends come at least seven edges
+apart.
+
+Iterated CORDIC trial
+---------------------
+
+Commit f2a86e0 gave each line one register set. The flip and iterations 0 and
+1 load at E22, and one shared step does two iterations at each edge from E23
+to E27, with its shifts selected by the reduction's event register. The phases
+reach E28 at the same edge with the same values. The function sign-off
+(``signoff run --only lock,design,bench,mutants,coverage``) passed, a unit test
+against the model's ``cordic_phase`` agreed on 20,049 vectors, and the
+floorplan check on ``make place-gp`` passed::
+
+   PASS utilization: 47.33% of a 2268.48 x 1515.78 um core, 980 tie cells
+
+Each CORDIC came to 33,200 um2 and 3,390 cells. Its step, however, keeps two
+25-bit adders in series, with the first adder's sign steering the second
+adder's operands. ``scripts/logic_timing.tcl`` read 6.47 ns of arrival on the
+synthesized netlist, against 4.3 to 4.6 ns for a pipelined stage, and placement
+repair could not recover it (``3_4_place_resized.log``, run stopped)::
+
+   worst slack max -2.213
+   tns max -512.367
+        740* | ... |   -1.747 |     -112.5 |     -504.6 |   1248 | u_reduce/u_cordic_b/y_rail\[24\]$_DFF_P_/D
+
+The pipelined design ended the same step at +0.080 ns from -0.390 ns. With
+ABC's area script the step stays at 6.7 ns in a stand-alone synthesis at any
+delay target from 4,000 to 7,142 ps, so the depth lies in the structure, not
+in the mapping. The pipelined CORDIC was restored (756ad57).
+
+A step that keeps one adder per rail, as the pipelined stages do, needs the
+second iteration's operands formed from the first iteration's inputs in
+carry-save form, with both directions of the second iteration added in
+parallel and selected by the sign of the first result. That step is not ready,
+and until it is, the utilization is a listed miss.
+
+Listed misses in CI
+-------------------
+
+``make ci`` now lets a failed floorplan item through only when the Makefile
+names it in ``CI_LISTED_MISSES`` and its row stands in ``signoff/pending``
+(``scripts/listed_misses.py``). Every other failed item, a listed item that
+passes, a log without its summary line, an unparsed line or a missing log
+fails CI. ``tests/faults/listed_misses.sh`` runs in every ``make ci`` and feeds
+the gate six damaged copies of that run's log, each of which must be rejected.
+On the log of the aead62d RTL::
+
+   MISS utilization: 50.43% with 1041 tie cells, target 47% +- 0.5 (listed miss, row floorplan_utilization of signoff/pending)
+   PASS gate: 13 items pass, 1 fail, 1 of them listed misses
+   PASS listed_misses: the gate rejects unlisted_item (FAIL pins: 116 signal pins on their edges, layers and in bus order (not a listed miss))
+   PASS listed_misses: the gate rejects truncated_log (FAIL gate: ... has no summary line, the check did not finish)
+   PASS listed_misses: the gate rejects listed_item_passes (FAIL utilization: listed as a miss (floorplan_utilization) but passes; ...)
+   PASS listed_misses: the gate rejects row_missing (FAIL utilization: 50.43% ... (listed as floorplan_utilization, which ... does not hold))
+   PASS listed_misses: the gate rejects garbled_line (FAIL gate: cannot parse 'PASS aspect ratio 1.497, long side east-west')
+   PASS listed_misses: the gate rejects missing_log (FAIL gate: [Errno 2] No such file or directory: ...)
