@@ -22,7 +22,7 @@ Commit f2a86e0 gave each line one register set. The flip and iterations 0 and
 to E27, with its shifts selected by the reduction's event register. The phases
 reach E28 at the same edge with the same values. The function sign-off
 (``signoff run --only lock,design,bench,mutants,coverage``) passed, a unit test
-against the model's ``cordic_phase`` agreed on 20,049 vectors, and the
+against the model's ``cordic_phase``, not kept in the tree, agreed on 20,049 vectors, and the
 floorplan check on ``make place-gp`` passed::
 
    PASS utilization: 47.33% of a 2268.48 x 1515.78 um core, 980 tie cells
