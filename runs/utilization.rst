@@ -56,14 +56,18 @@ names it in ``CI_LISTED_MISSES`` and its row stands in ``signoff/pending``
 (``scripts/listed_misses.py``). Every other failed item, a listed item that
 passes, a log without its summary line, an unparsed line or a missing log
 fails CI. ``tests/faults/listed_misses.sh`` runs in every ``make ci`` and feeds
-the gate six damaged copies of that run's log, each of which must be rejected.
-On the log of the aead62d RTL::
+the gate seven damaged copies of that run's log, each of which must be
+rejected. On the log of the aead62d RTL::
 
    MISS utilization: 50.43% with 1041 tie cells, target 47% +- 0.5 (listed miss, row floorplan_utilization of signoff/pending)
    PASS gate: 13 items pass, 1 fail, 1 of them listed misses
    PASS listed_misses: the gate rejects unlisted_item (FAIL pins: 116 signal pins on their edges, layers and in bus order (not a listed miss))
+   PASS listed_misses: the gate rejects row_missing (FAIL pins: ... (listed as no_such_row, which signoff/pending does not hold))
+   PASS listed_misses: the gate rejects listed_item_passes (FAIL aspect: listed as a miss (floorplan_utilization) but passes; ...)
    PASS listed_misses: the gate rejects truncated_log (FAIL gate: ... has no summary line, the check did not finish)
-   PASS listed_misses: the gate rejects listed_item_passes (FAIL utilization: listed as a miss (floorplan_utilization) but passes; ...)
-   PASS listed_misses: the gate rejects row_missing (FAIL utilization: 50.43% ... (listed as floorplan_utilization, which ... does not hold))
+   PASS listed_misses: the gate rejects summary_count (FAIL gate: summary '1 checks failed' against 2 failed items)
    PASS listed_misses: the gate rejects garbled_line (FAIL gate: cannot parse 'PASS aspect ratio 1.497, long side east-west')
    PASS listed_misses: the gate rejects missing_log (FAIL gate: [Errno 2] No such file or directory: ...)
+
+The first form of these cases, six of them, also ran in the CI run of f9f2dde
+(empty HOME, 17 minutes, exit 0).

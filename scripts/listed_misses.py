@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Judge a check log against the misses listed in signoff/pending.
 
-usage: listed_misses.py --log LOG --pending PENDING ITEM=ROW [ITEM=ROW ...]
+usage: listed_misses.py --log LOG --pending PENDING [ITEM=ROW ...]
 
 Every line of LOG that starts with PASS or FAIL names an item ("FAIL utilization: ...").
 A failed item passes this gate only when it is named on the command line and its row
@@ -31,7 +31,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
     parser.add_argument("--pending", required=True)
-    parser.add_argument("listed", nargs="+", metavar="ITEM=ROW")
+    parser.add_argument("listed", nargs="*", metavar="ITEM=ROW")
     args = parser.parse_args()
 
     listed = {}

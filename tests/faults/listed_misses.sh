@@ -1,6 +1,6 @@
 #!/bin/sh
 # Damaged copies of a floorplan check log, each of which the listed-miss gate must reject
-# usage: listed_misses.sh CHECK_LOG ITEM=ROW...
+# usage: listed_misses.sh CHECK_LOG [ITEM=ROW ...]
 set -u
 log=$1
 shift
@@ -20,24 +20,27 @@ expect_fail() {
     fi
 }
 
-# An unlisted item fails beside the listed one
-sed 's/^PASS pins:/FAIL pins:/; s/^FAIL summary: \([0-9]*\)/FAIL summary: X\1/' "$log" > "$work/unlisted.log"
-count=$(grep -c '^FAIL [a-z_]*:' "$work/unlisted.log")
-sed -i "s/^FAIL summary: X[0-9]*/FAIL summary: $((count - 1))/" "$work/unlisted.log"
-expect_fail unlisted_item --log "$work/unlisted.log" "$@"
+# The log with the pins item failed as well, and the summary counting it
+failed=$(grep -c '^FAIL [a-z_]*:' "$log")
+grep -v '^\(PASS\|FAIL\) summary' "$log" | sed 's/^PASS pins:/FAIL pins:/' > "$work/pins.log"
+echo "FAIL summary: $((failed + 1)) checks failed" >> "$work/pins.log"
+
+# An unlisted item fails
+expect_fail unlisted_item --log "$work/pins.log" "$@"
+
+# A listed item whose row is not in signoff/pending
+expect_fail row_missing --log "$work/pins.log" "$@" pins=no_such_row
+
+# A listed item that passes
+expect_fail listed_item_passes --log "$log" "$@" aspect=floorplan_utilization
 
 # The check stopped before its summary
 grep -v '^\(PASS\|FAIL\) summary' "$log" > "$work/truncated.log"
 expect_fail truncated_log --log "$work/truncated.log" "$@"
 
-# A listed item that passes
-sed 's/^FAIL utilization:/PASS utilization:/' "$log" | sed '/^FAIL summary/d' > "$work/passing.log"
-echo "PASS summary: every check passed" >> "$work/passing.log"
-expect_fail listed_item_passes --log "$work/passing.log" "$@"
-
-# A listed item whose row is not in signoff/pending
-sed 's/^floorplan_utilization /floorplan_removed /' signoff/pending > "$work/pending"
-expect_fail row_missing --log "$log" "$@" --pending "$work/pending"
+# A summary that disagrees with the items
+sed 's/^PASS pins:/FAIL pins:/' "$log" > "$work/summary.log"
+expect_fail summary_count --log "$work/summary.log" "$@" pins=floorplan_utilization
 
 # A line that does not parse
 sed 's/^PASS aspect:/PASS aspect ratio/' "$log" > "$work/garbled.log"
