@@ -45,8 +45,69 @@ in the mapping. The pipelined CORDIC was restored (756ad57).
 A step that keeps one adder per rail, as the pipelined stages do, needs the
 second iteration's operands formed from the first iteration's inputs in
 carry-save form, with both directions of the second iteration added in
-parallel and selected by the sign of the first result. That step is not ready,
-and until it is, the utilization is a listed miss.
+parallel and selected by the sign of the first result. Until such a step closes
+timing, the utilization is a listed miss.
+
+Carry-save step
+---------------
+
+The branch ``cordic-carry-save`` (9a53e32, RTL unchanged at c2e89da) builds
+the step that way. Each rail and direction is one row of 4:2 compressors and
+one adder, the rounding corrections enter after the prefix tree, and the
+second direction only selects. The flip and iterations 0 and 1 run as a step
+on the selected vector at E22, which removes ``cpm_cordic_flip``, and the
+reduction selects iteration 0's direction with the winner at E21. A unit
+bench (``make cordic-unit``) compares 40,836 vectors against the model's
+``cordic_phase`` with idle gaps and junk inputs between loads, and fails on a
+damaged copy of the vectors (``make cordic-unit-fails``). The function
+sign-off passed on it. Each CORDIC is about 33,100 um2 and 3,320 cells with 74
+flip-flops, and the core starts at 47.39%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORDIC
+     - synthesized step
+     - placement repair, start / end
+     - failing endpoints
+     - utilization
+   * - pipelined (release 2.0)
+     - 4.3 to 4.6 ns
+     - -0.390 / +0.080 ns
+     - 0
+     - 50.43%
+   * - iterated, two adders in series (f2a86e0)
+     - 6.47 ns
+     - -2.213 / -1.747 ns (stopped)
+     - 1,248
+     - 47.33%
+   * - iterated, carry-save step (9a53e32)
+     - 5.41 ns
+     - -1.153 / -0.052 ns, -0.092 ns after the chained buffers are removed
+     - 8
+     - 47.39%
+   * - carry-save, select registers copied per operand group (fe7a211)
+     - 5.19 ns
+     - -1.018 / -0.247 ns
+     - -
+     - 47.24% at the floorplan
+   * - the same, load words as in 9a53e32
+     - 5.19 ns
+     - -1.792 / -0.405 ns
+     - 51
+     - 47.42%
+
+The worst paths left on 9a53e32's placement are CORDIC loads through the
+buffer trees of the reduction's select registers (-0.057 ns on
+``u_cordic_b/y_rail[21]``). Copying the select registers closed the step
+paths but moved global placement enough to lose elsewhere (``det_tdata``
+-0.335 ns, the lanes' ``zi_cos`` -0.257 ns), so one placement run does not
+judge a change of this size here. The branch was not laid out further and
+is not on ``main``.
+
+One mutant of the new step (an inverted bit 21 of a shifted x term) survives
+the system bench, because no generated case drives a CORDIC input above about
+2^17.8 and the fault shows only from 2^21. The unit bench kills it.
 
 Listed misses in CI
 -------------------

@@ -155,9 +155,11 @@ means for the chip.
 - Starting utilization (`floorplan_utilization`): 50.43% against 47%, since the
   mends add about 117,500 um2 of cells inside the frozen outline. An iterated
   CORDIC started the core at 47.33% but missed placement timing by 1.75 ns,
-  because its step keeps two adders in series; the pipelined CORDIC stays
-  until a step with one adder per rail closes (`runs/utilization.rst`). `make
-  ci` lets this one item through as a listed miss.
+  because its step keeps two adders in series. A carry-save step with one
+  adder per rail (branch `cordic-carry-save`) starts it at 47.39% and ends
+  placement repair 0.052 ns short; it is not laid out further and not on
+  `main` (`runs/utilization.rst`). `make ci` lets this one item through as a
+  listed miss.
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
   as the requirement names it: 4,449 of 29,153 nets over 1.3 on release 2.0,
   most of them short nets whose cells the clock tree, repair and the ECO
