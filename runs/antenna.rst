@@ -24,6 +24,45 @@ Every layer was read (the log's polygon counts: GatPoly 2,911,574, Metal1
 5,927,404, Metal2 2,971,689, Metal3 1,284,539, Metal4 172,901, Metal5 66,448,
 TopMetal1 22,812, TopVia2 and TopMetal2 none, 154 diode recognition shapes).
 
+Release 2.0 GDS
+---------------
+
+The release run's ``fix/6_final.gds`` (``make signoff`` from a clean clone of
+f9f2dde, byte for byte the database of the 302dd8b build),
+``scripts/antenna_strict.sh`` on 2 threads, 30 min::
+
+     Ant.b_Metal4       4
+     Ant.b_Metal5       4
+     Ant.b_TopMetal1    4
+     Ant.b_TopMetal2    4
+   ANTENNA FAIL: 16 markers on 31 rules
+
+The 16 markers are two gates, each with two gate polygons, reported once for
+every cumulative rule from Metal4 up. Their cumulative Metal1 to Metal4 ratio
+is 200.9 and 222.5 against 200, almost all of it on Metal2 (176.7 and 123.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate at (um)
+     - cell
+     - net
+     - ratio to Metal4
+   * - 1788.7, 1385.5
+     - hold buffer ``g_lane[1].u_lane/sram_hold_cts_10830586`` (``sg13g2_dlygate4sd3_1``)
+     - ``g_lane[1].u_lane/net27415``
+     - 200.9
+   * - 1904.5, 864.7
+     - a gate inside the even delay-line SRAM, under its pin row
+     - one of the nets on its pins near ``A_DIN[22]`` to ``A_DIN[26]``
+     - 222.5
+
+The kit's deck and sign-off's antenna item pass both, because the strict copy
+ignores every protection diode, so each is a net to read rather than a
+violation by itself. Neither was read further: which of the SRAM's pin nets
+the second gate belongs to, and whether either net has a diode that the kit's
+deck counts, is not established.
+
 Bad input
 ---------
 
