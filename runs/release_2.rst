@@ -210,3 +210,52 @@ tree at placement; ``runs/wiring_ratio.rst``), blind acquisition FAIL (23 of
 ``make signoff`` therefore exits with 2 (16:16 to 18:02 for the fix stage to
 the hand-off check). ``make checksums`` and ``signoff run --release`` were not
 run.
+
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of f9f2dde with an empty build folder,
+started at 19:30:25 and finished at 23:18, with nothing stopped or changed on
+the way. Against 302dd8b its design files, constraints and flow are the same,
+except that ``flow/scan_stitch.tcl`` also takes the scan flop's larger drive
+strengths (8f17aa8), which this netlist does not use, and the CI target. Every
+stage output equals the run above: ``make checksums`` gives the same digest for
+each database from synthesis to ``fix/6_final.odb``
+(``bf515f76f13f1daf...``). The two GDS files are the same size and differ in
+1,626 bytes within the first 1.4 MB, where the structure headers carry their
+dates (not decoded further).
+
+.. list-table:: Stage times of the release run
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+   * - synthesis, floorplan
+     - 19:33
+   * - placement, clock tree, global route
+     - 19:47
+   * - detailed route
+     - 20:44
+   * - ECO rounds 1 to 3
+     - 21:12, 21:43, 21:57
+   * - fix stage, final stage (GDS)
+     - 22:11, 22:16
+   * - sign-off command (drc 2,568 s)
+     - 23:03
+   * - own scripts and hand-off check
+     - 23:18
+
+``signoff run -j 8 --record``::
+
+   PASS  drc          3 of 3 items passed, 2568 s
+   figures: bench_samples_per_cycle=1 bench_loop_latency_cycles=30 synth_cells=1.0656e+05 die_area_um2=3.521e+06 core_area_um2=3.4385e+06 cell_area_um2=1.4834e+06 wire_length_um=3.9304e+06 power_mw=110.86 period_ns=7.142 setup_slack_ns=0.051255 hold_slack_ns=0.046278 timed_endpoints=30322 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cpm_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record it wrote into ``runs/signoff.csv`` equals the committed one. The own
+scripts and the hand-off check gave the figures above: scan shift PASS (8
+chains, 3,744 shift cycles), four-state reset PASS (4,000 cycles), port
+registers' skew 0.280 ns (0.159 from the mean) at the slow corner, wiring
+ratio FAIL (4,449 of 29,153 nets over 1.3, 7 of the 2,302 nets of 100 um or
+more), acquisition FAIL (23 of 320), lock runs FAIL (122 of 124), hand-off
+Liberty FAIL at the slow corner (3 of 151 arcs, worst +0.026 ns) and every
+other hand-off item PASS. ``make signoff`` exits with 2 for those misses.

@@ -451,3 +451,13 @@ run did not reach the figure.
      - -
      - starts the core at 47.33%
      - ``utilization.rst``
+   * - release 2.0 release run, ``make signoff`` from a clean clone of f9f2dde
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.051 (sign-off)
+     - 0.0
+     - +0.046
+     - 0
+     - 0 (deck)
+     - 1,483,400
+     - ``release_2.rst``
