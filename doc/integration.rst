@@ -19,8 +19,11 @@ views or on models that exist at one corner only are marked as estimates.
 Release 2.0 changes the behaviour at the ports in three places (a strobe on
 the first output of a seven-output index cycle, ``rx_tready`` low from edge
 r+1 of a reset, and the lock rule) and is laid out again from its RTL. The
-sections "Clock" and "Port timing" give release 2.0's figures; the other
-layout figures below are release 1.0's until they are measured again.
+sections "Clock" and "Port timing" give release 2.0's figures, from its
+release run (``make signoff`` from a clean checkout of commit f9f2dde, tag
+``v2.0``, whose databases equal those of the run in ``runs/release_2.rst``);
+the other layout figures below are release 1.0's until they are measured
+again.
 
 Hand-off views
 --------------

@@ -259,3 +259,15 @@ ratio FAIL (4,449 of 29,153 nets over 1.3, 7 of the 2,302 nets of 100 um or
 more), acquisition FAIL (23 of 320), lock runs FAIL (122 of 124), hand-off
 Liberty FAIL at the slow corner (3 of 151 arcs, worst +0.026 ns) and every
 other hand-off item PASS. ``make signoff`` exits with 2 for those misses.
+
+``signoff run signoff/cpm_sync.toml --release -j 8`` on the same build (own
+``--out``), 23:11 to 23:40, with the committed record::
+
+   PASS  drc          3 of 3 items passed, 1012 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cpm_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.0 is tagged ``v2.0`` on the commit that records this run. Between
+f9f2dde and the tag only the CI's listed-miss gate (``Makefile`` target
+``ci``, ``scripts/listed_misses.py``, ``tests/faults/listed_misses.sh``),
+``runs/``, ``doc/``, the README and ``signoff/pending`` changed.

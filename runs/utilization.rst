@@ -102,8 +102,14 @@ buffer trees of the reduction's select registers (-0.057 ns on
 ``u_cordic_b/y_rail[21]``). Copying the select registers closed the step
 paths but moved global placement enough to lose elsewhere (``det_tdata``
 -0.335 ns, the lanes' ``zi_cos`` -0.257 ns), so one placement run does not
-judge a change of this size here. The branch was not laid out further and
-is not on ``main``.
+judge a change of this size here. The branch's 9a53e32 placement was then
+taken through the clock tree and global route (``make grt``, 23:20 to 23:34 on
+25 December). Repair after the tree ended at +0.014 ns (9 endpoints below its
+0.1 ns margin, worst ``u_cordic_b/y_rail[23]``), against +0.089 ns for release
+2.0, and global route had no overflow and read the clock at -1.110 ns
+(``FLW-0009``), against -1.154 ns for release 2.0 at the same stage, which
+closed at +0.051 ns after routing, the ECO rounds and the fix stage. The
+branch was not routed further and is not on ``main``.
 
 One mutant of the new step (an inverted bit 21 of a shifted x term) survives
 the system bench, because no generated case drives a CORDIC input above about

@@ -30,13 +30,16 @@ weighs the winner's score against the window's spread of partial-sum
 magnitudes, so noise alone no longer sets it; and the last winner holds
 unless a lane beats it by half its score, so the winner stays on a lane's
 center. The design is laid out again from this RTL (`runs/release_2.rst`).
-Its sign-off run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), setup +0.051 ns at the slow corner and hold +0.046 ns at the fast corner. It was not one uninterrupted `make signoff` from a
-clean checkout: synthesis to the third ECO round ran from a clean clone of
-aead62d, and the fix stage, the final stage, the hand-off views, `signoff run`
-and the own scripts ran at 302dd8b in the same build folder, after the fix
-stage had been changed twice, with every earlier stage kept by its content
-key. Only one whole run ending in SIGNOFF PASS counts as signed off, so
-release 2.0 still needs its release run.
+Its release run, one uninterrupted `make signoff` from a clean clone of
+f9f2dde with an empty build folder, ended in **SIGNOFF PASS** (29 checks
+passed; frozen, rebuilt, levels, faults and record not applicable), setup
++0.051 ns at the slow corner and hold +0.046 ns at the fast corner. Every
+stage's database equals that of the earlier, stopped-and-resumed run at
+302dd8b. `signoff run --release -j 8` on the same build then passed the
+release bars: SIGNOFF PASS, 30 checks passed (record included), in 29
+minutes. The release is tagged `v2.0`; between f9f2dde and the tag only the
+CI's listed-miss gate, `runs/`, `doc/`, this README and `signoff/pending`
+changed.
 
 Two of the customer's requirements miss on release 2.0, as on release 1.0:
 blind acquisition (requirement 1) and the network wiring ratio (requirement
@@ -61,35 +64,35 @@ reason from a report: fa783d6, 8e14c3c, ab318f5, 1204d95, 541e46e and 0338669
 (the four function mends; `runs/function_faults.rst`). The outline is frozen
 (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x 1,538.46 um.
 
-Release 2.0's figures, all from the run of `runs/release_2.rst` (layout of
-aead62d's RTL, fix stage and sign-off at 302dd8b) unless the row says
-otherwise:
+Release 2.0's figures, all from its release run (`runs/release_2.rst`,
+`make signoff` from a clean clone of f9f2dde, RTL of aead62d) unless the row
+says otherwise:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 302dd8b |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, f9f2dde |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
 | mutants caught | 85% / 70% | 28 of 30 / 19 of 20 | same |
 | coverage | 90% lines and branches | pass; 100% / 99.48% (`--only coverage` on the same RTL and cases, `runs/mutants.rst`) | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 302dd8b |
-| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), 302dd8b |
-| cells | ceiling 200,000 | about 106,560 synthesized (sign-off's synth_cells 1.0656e+05) | `signoff run`, 302dd8b |
-| starting utilization | 47% | **50.43%** (55.39% final) | `scripts/clock_report.tcl` in `make signoff`, 302dd8b |
-| setup, func, slow / typical / fast | 0 | +0.051 / +1.312 / +1.658 ns | `signoff run`, 302dd8b |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), f9f2dde |
+| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), f9f2dde |
+| cells | ceiling 200,000 | about 106,560 synthesized (sign-off's synth_cells 1.0656e+05) | `signoff run`, f9f2dde |
+| starting utilization | 47% | **50.43%** (55.39% final) | `scripts/clock_report.tcl` in `make signoff`, f9f2dde |
+| setup, func, slow / typical / fast | 0 | +0.051 / +1.312 / +1.658 ns | `signoff run`, f9f2dde |
 | setup, shift, slow / typical / fast | 0 | +16.299 / +17.739 / +18.544 ns | same |
 | hold, func and shift, slow / typical / fast | 0 | +0.261 / +0.130 / +0.046 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
 | DRC | clean | 0 markers (drc 3 of 3, 3,343 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
 | static IR drop | at most 3% per rail | 2.09 mV (0.17%) on VDD, 2.39 mV (0.20%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.280 ns (0.159 ns from the mean), mean insertion 2.040 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, 302dd8b |
-| power |  | 110.9 mW on the workload (typical corner) | `signoff run`, 302dd8b |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.280 ns (0.159 ns from the mean), mean insertion 2.040 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, f9f2dde |
+| power |  | 110.9 mW on the workload (typical corner) | `signoff run`, f9f2dde |
 | final netlist against the RTL | proved or matched | pass (7 of 23,716 compare points on 20,000 random cycles) | same |
 | network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **4,449 of 29,153** nets over 1.3 (worst short net 234.5); of the 2,302 nets of 100 um or more, 7 over, worst 2.197 | `make wiring-causes` at 083dc54 on the final database |
-| scan shift, four-state reset | pass | pass (8 chains of 919 or 920 flops, 3,744 shift cycles), pass (4,000 cycles) | own scripts, 302dd8b |
-| hand-off views against each other and sign-off | agree | outline, pins, supply, cells, antenna, SDCs (4 files, every port path within 0.1 ps of sign-off) pass; Liberty: fast corner pass, slow corner **miss** (3 of 151 arcs up to 26 ps from flat timing, tolerance 20 ps) | `make handoff-check`, 302dd8b |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, 302dd8b |
+| scan shift, four-state reset | pass | pass (8 chains of 919 or 920 flops, 3,744 shift cycles), pass (4,000 cycles) | own scripts, f9f2dde |
+| hand-off views against each other and sign-off | agree | outline, pins, supply, cells, antenna, SDCs (4 files, every port path within 0.1 ps of sign-off) pass; Liberty: fast corner pass, slow corner **miss** (3 of 151 arcs up to 26 ps from flat timing, tolerance 20 ps) | `make handoff-check`, f9f2dde |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, f9f2dde |
 
 Open misses stand in `signoff/pending`.
 
@@ -134,9 +137,11 @@ means for the chip.
 
 ## Open items
 
-- Release 2.0's release run: one uninterrupted `make signoff` from a clean
-  checkout, then `signoff run --release` and a tag. The run recorded here
-  changed the fix stage midway (`runs/release_2.rst`).
+- The stricter antenna deck (`make antenna-strict`) marks two gates on
+  release 2.0's GDS at a cumulative ratio of 200.9 and 222.5 against 200, a
+  lane's hold buffer and a gate inside the even delay-line SRAM, which the
+  kit's deck and sign-off pass; they are not read further
+  (`runs/antenna.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
   model reached at most 34 of 320 runs (`runs/acquisition.rst`). Release 2.0's
@@ -156,9 +161,10 @@ means for the chip.
   mends add about 117,500 um2 of cells inside the frozen outline. An iterated
   CORDIC started the core at 47.33% but missed placement timing by 1.75 ns,
   because its step keeps two adders in series. A carry-save step with one
-  adder per rail (branch `cordic-carry-save`) starts it at 47.39% and ends
-  placement repair 0.052 ns short; it is not laid out further and not on
-  `main` (`runs/utilization.rst`). `make ci` lets this one item through as a
+  adder per rail (branch `cordic-carry-save`) starts it at 47.39%, ends
+  placement repair 0.052 ns short and reads -1.110 ns at global route
+  against release 2.0's -1.154 ns there; it is not routed and not on `main`
+  (`runs/utilization.rst`). `make ci` lets this one item through as a
   listed miss.
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
   as the requirement names it: 4,449 of 29,153 nets over 1.3 on release 2.0,
