@@ -14,7 +14,6 @@
     "rtl/cpm_lane.sv",
     "rtl/cpm_prefix_adder.sv",
     "rtl/cpm_window_adder.sv",
-    "rtl/cpm_cordic_flip.sv",
     "rtl/cpm_cordic.sv",
     "rtl/cpm_reduce.sv",
     "rtl/cpm_gain_product.sv",

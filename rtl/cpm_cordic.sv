@@ -2,16 +2,18 @@
 //
 // We turn the vector (in_x, in_y) onto the positive x axis and accumulate the
 // angle turned, so phase ends up as the vector's angle in 2^-16 turns. One
-// register set loads the half-plane flip and iterations 0 and 1 at load, and
-// then one shared step applies two more iterations at each edge whose bit of
-// step is set, iterations 2 and 3 for step[0] up to 10 and 11 for step[4].
-// With no bit set the step adds nothing, so the registers hold the last phase.
+// register set and one shared step apply two iterations per edge, the flip
+// and iterations 0 and 1 on the inputs at load, then 2 and 3 for step[0] up
+// to 10 and 11 for step[4]. The step forms the second iteration's rounded
+// shifts from the first one's operands, so each rail and direction is one row
+// of 4:2 compressors and one adder, and the second direction only selects.
 module cpm_cordic (
   input  logic        clk,
-  input  logic        load,
-  input  logic [4:0]  step,
+  input  logic        load_next,
+  input  logic [4:0]  step_next,
   input  logic [23:0] in_x,
   input  logic [23:0] in_y,
+  input  logic        in_y_zero,
   output logic [15:0] phase
 );
 
@@ -36,160 +38,329 @@ module cpm_cordic (
     return value >>> amount;
   endfunction
 
+  // a + b + c + d and a one-bit term in a row of 4:2 compressors, the term
+  // as the intermediate carry into bit 0. The carry word is returned without
+  // its bit 0, which stays free.
+  function automatic logic [48:0] carry_save(
+    input logic [24:0] in_a,
+    input logic [24:0] in_b,
+    input logic [24:0] in_c,
+    input logic [24:0] in_d,
+    input logic        first_one
+  );
+    logic [24:0] parity;
+    logic [24:0] middle;
+    logic [24:0] sum;
+    logic [24:1] carry;
+    parity = in_a ^ in_b ^ in_c ^ in_d;
+    middle = {(in_a[23:0] & in_b[23:0]) | (in_a[23:0] & in_c[23:0]) | (in_b[23:0] & in_c[23:0]), first_one};
+    sum = parity ^ middle;
+    carry = (parity[23:0] & middle[23:0]) | (~parity[23:0] & in_d[23:0]);
+    return {sum, carry};
+  endfunction
+
+  // a + b + first + second, b without its bit 0. Both one-bit terms arrive
+  // late, so they are added in bit 0 after the words and their carry into
+  // bit 1 is applied after the prefix tree.
+  function automatic logic [24:0] late_sum(
+    input logic [24:0] in_a,
+    input logic [24:1] in_b,
+    input logic        first,
+    input logic        second
+  );
+    logic [24:1] half;
+    logic [24:1] carry_generate;
+    logic [24:1] carry_propagate;
+    logic        carry;
+    half = in_a[24:1] ^ in_b[24:1];
+    carry_generate = in_a[24:1] & in_b[24:1];
+    carry_propagate = half;
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int position = 24; position >= span + 1; position--) begin
+        carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
+        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
+      end
+    end
+    carry = (in_a[0] & first) | (in_a[0] & second) | (first & second);
+    return {half ^ {carry_generate[23:1] | (carry_propagate[23:1] & {23{carry}}), carry}, in_a[0] ^ first ^ second};
+  endfunction
+
+  // Local step select
+  // The select bits drive every shift multiplexer, so each CORDIC keeps its
+  // own copy one edge after the reduction's event bits.
+  logic       load;
+  logic [4:0] step;
+
   // x stays below 2^25 and never negative, and y fits 25 bits from iteration 1 on
   logic [24:0]        x_rail;
   logic signed [24:0] y_rail;
 
-  // Half-plane flip and iterations 0 and 1
-  logic [24:0] x_flip;
-  logic [24:0] y_flip;
-  logic [2:0]  turns;
-  logic [15:0] z_flip;
+  // Load operands, the flip and iterations 0 and 1
+  //
+  // The flip and iteration 0 give x_1 and y_1 as one of x + y, x - y, y - x
+  // and -x - y, so each is two words and a carry (y - x = y + ~x + 1). We
+  // write -x - y as a half-adder row of ~x, ~y and 1 plus a carry, because
+  // ~x + ~y + 2 would need a second carry. Iteration 1 then runs as a step
+  // with shift 1 on these words.
+  typedef logic signed [24:0] word_t;
 
-  cpm_cordic_flip u_flip (
-    .x     (in_x),
-    .y     (in_y),
-    .x_next(x_flip),
-    .y_next(y_flip),
-    .turns (turns)
-  );
+  word_t x_input;
+  word_t y_input;
+  logic  flip;
+  logic  clockwise_0;
+  word_t negative_sum;
+  word_t negative_carry;
+  word_t x_load_first;
+  word_t x_load_second;
+  logic  x_load_carry;
+  word_t y_load_first;
+  word_t y_load_second;
+  logic  y_load_carry;
 
-  // 32768 for the flip, then -/+ atan[0] and -/+ atan[1]
+  assign x_input = 25'(signed'(in_x));
+  assign y_input = 25'(signed'(in_y));
+  assign flip = in_x[23];
+  assign clockwise_0 = flip ? (in_y[23] || in_y_zero) : !in_y[23];
+
+  assign negative_sum = x_input ^ y_input ^ 25'sd1;
+  assign negative_carry = {~x_input[23:1] & ~y_input[23:1], ~x_input[0] | ~y_input[0], 1'b0};
+
   always_comb begin
-    case (turns)
-      3'b000: z_flip = -16'd8192 - 16'd4836;
-      3'b001: z_flip = -16'd8192 + 16'd4836;
-      3'b010: z_flip = 16'd8192 - 16'd4836;
-      3'b011: z_flip = 16'd8192 + 16'd4836;
-      3'b100: z_flip = 16'd32768 - 16'd8192 - 16'd4836;
-      3'b101: z_flip = 16'd32768 - 16'd8192 + 16'd4836;
-      3'b110: z_flip = 16'd32768 + 16'd8192 - 16'd4836;
-      default: z_flip = 16'd32768 + 16'd8192 + 16'd4836;
+    case ({flip, clockwise_0})
+      2'b01: begin
+        x_load_first = x_input;
+        x_load_second = y_input;
+        x_load_carry = 1'b0;
+        y_load_first = y_input;
+        y_load_second = ~x_input;
+        y_load_carry = 1'b1;
+      end
+      2'b00: begin
+        x_load_first = x_input;
+        x_load_second = ~y_input;
+        x_load_carry = 1'b1;
+        y_load_first = y_input;
+        y_load_second = x_input;
+        y_load_carry = 1'b0;
+      end
+      2'b11: begin
+        x_load_first = negative_sum;
+        x_load_second = negative_carry;
+        x_load_carry = 1'b1;
+        y_load_first = x_input;
+        y_load_second = ~y_input;
+        y_load_carry = 1'b1;
+      end
+      default: begin
+        x_load_first = y_input;
+        x_load_second = ~x_input;
+        x_load_carry = 1'b1;
+        y_load_first = negative_sum;
+        y_load_second = negative_carry;
+        y_load_carry = 1'b1;
+      end
     endcase
   end
 
-  // First iteration of the step, shift 2 to 10
-  //
-  // Each shifted word and its rounding bit are ANDed with their step bit, so
-  // with no bit set both rails add zero in either direction (x + ~0 + 1 = x).
-  logic              clockwise_first;
-  logic [24:0]       x_shifted_first;
-  logic [24:0]       y_shifted_first;
-  logic              x_round_first;
-  logic              y_round_first;
-  logic [24:0]       x_middle;
-  logic signed [24:0] y_middle;
+  // 32768 for the flip, then -/+ atan[0]
+  logic [15:0] z_load;
 
   always_comb begin
-    x_shifted_first = 25'd0;
-    y_shifted_first = 25'd0;
-    x_round_first = 1'b0;
-    y_round_first = 1'b0;
+    case ({flip, clockwise_0})
+      2'b00: z_load = -16'd8192;
+      2'b01: z_load = 16'd8192;
+      2'b10: z_load = 16'd32768 - 16'd8192;
+      default: z_load = 16'd32768 + 16'd8192;
+    endcase
+  end
+
+  // Shifted rails
+  // The first iteration shifts by i (2 to 10), the second by j = i + 1, and
+  // the second's rounded shift of the first's own shifted word needs i + j.
+  // At load the words come from the inputs and the second shift is 1.
+  logic [24:0] x_first;
+  logic [24:0] x_second;
+  logic [24:0] x_both;
+  logic [24:0] y_first;
+  logic [24:0] y_second;
+  logic [24:0] y_both;
+  logic        x_round;
+  logic        y_round;
+
+  always_comb begin
+    x_first = 25'd0;
+    x_second = 25'(x_load_first >>> 1) & {25{load}};
+    x_both = 25'd0;
+    y_first = 25'd0;
+    y_second = 25'(y_load_first >>> 1) & {25{load}};
+    y_both = 25'd0;
+    x_round = 1'b0;
+    y_round = 1'b0;
     for (int k = 0; k < 5; k++) begin
-      x_shifted_first = x_shifted_first | ((x_rail >> (2 * k + 2)) & {25{step[k]}});
-      y_shifted_first = y_shifted_first | (shift_signed(y_rail, 2 * k + 2) & {25{step[k]}});
-      x_round_first = x_round_first | (x_rail[2*k+1] & step[k]);
-      y_round_first = y_round_first | (y_rail[2*k+1] & step[k]);
+      x_first = x_first | ((x_rail >> (2 * k + 2)) & {25{step[k]}});
+      x_second = x_second | ((x_rail >> (2 * k + 3)) & {25{step[k]}});
+      x_both = x_both | ((x_rail >> (4 * k + 5)) & {25{step[k]}});
+      y_first = y_first | (shift_signed(y_rail, 2 * k + 2) & {25{step[k]}});
+      y_second = y_second | (shift_signed(y_rail, 2 * k + 3) & {25{step[k]}});
+      y_both = y_both | (shift_signed(y_rail, 4 * k + 5) & {25{step[k]}});
+      x_round = x_round | (x_rail[2*k+1] & step[k]);
+      y_round = y_round | (y_rail[2*k+1] & step[k]);
     end
   end
 
-  assign clockwise_first = !y_rail[24];
+  // First iteration as operands
+  // Without a select bit x and y drift, which is harmless because the next
+  // load replaces them, but the angle adds zero and z holds the phase.
+  logic        clockwise;
+  logic        counter;
+  logic [24:0] x_base;
+  logic [24:0] x_term;
+  logic        x_carry;
+  logic [24:0] y_base;
+  logic [24:0] y_term;
+  logic        y_carry;
+
+  assign clockwise = !y_rail[24];
+  assign counter = y_rail[24];
+
+  assign x_base = load ? x_load_first : x_rail;
+  assign x_term = load ? x_load_second : y_first ^ {25{counter}};
+  assign x_carry = load ? x_load_carry : y_round ^ counter;
+  assign y_base = load ? y_load_first : y_rail;
+  assign y_term = load ? y_load_second : x_first ^ {25{clockwise}};
+  assign y_carry = load ? y_load_carry : x_round ^ clockwise;
+
+  // Sign of y after the first iteration, and the low sums
+  logic [24:0] x_middle;
+  logic [24:0] y_middle;
+  logic        clockwise_second;
 
   cpm_prefix_adder #(
     .WIDTH(25)
-  ) u_x_first (
-    .in_a    (x_rail),
-    .in_b    (y_shifted_first ^ {25{!clockwise_first}}),
-    .carry_in(y_round_first ^ !clockwise_first),
+  ) u_x_middle (
+    .in_a    (x_base),
+    .in_b    (x_term),
+    .carry_in(x_carry),
     .sum     (x_middle)
   );
 
   cpm_prefix_adder #(
     .WIDTH(25)
-  ) u_y_first (
-    .in_a    (y_rail),
-    .in_b    (x_shifted_first ^ {25{clockwise_first}}),
-    .carry_in(x_round_first ^ clockwise_first),
+  ) u_y_middle (
+    .in_a    (y_base),
+    .in_b    (y_term),
+    .carry_in(y_carry),
     .sum     (y_middle)
   );
 
-  // Second iteration of the step, shift 3 to 11
-  logic              clockwise_second;
-  logic [24:0]       x_shifted_second;
-  logic [24:0]       y_shifted_second;
-  logic              x_round_second;
-  logic              y_round_second;
-  logic [24:0]       x_next;
-  logic [24:0]       y_next;
+  assign clockwise_second = !y_middle[24];
+
+  // Rounding corrections
+  // rhu(a + b + c, j) is (a >>> j) + (b >>> j) plus the carry out of the low
+  // j bits and bit j - 1 of their sum, so 0 to 2. Only the low 12 bits of the
+  // middle sums are used.
+  logic [1:0] x_correction;
+  logic [1:0] y_correction;
 
   always_comb begin
-    x_shifted_second = 25'd0;
-    y_shifted_second = 25'd0;
-    x_round_second = 1'b0;
-    y_round_second = 1'b0;
+    x_correction = {x_middle[1] ^ x_base[1] ^ x_term[1], x_middle[0]} & {2{load}};
+    y_correction = {y_middle[1] ^ y_base[1] ^ y_term[1], y_middle[0]} & {2{load}};
     for (int k = 0; k < 5; k++) begin
-      x_shifted_second = x_shifted_second | ((x_middle >> (2 * k + 3)) & {25{step[k]}});
-      y_shifted_second = y_shifted_second | (shift_signed(y_middle, 2 * k + 3) & {25{step[k]}});
-      x_round_second = x_round_second | (x_middle[2*k+2] & step[k]);
-      y_round_second = y_round_second | (y_middle[2*k+2] & step[k]);
+      x_correction = x_correction | ({x_middle[2*k+3] ^ x_base[2*k+3] ^ x_term[2*k+3], x_middle[2*k+2]} & {2{step[k]}});
+      y_correction = y_correction | ({y_middle[2*k+3] ^ y_base[2*k+3] ^ y_term[2*k+3], y_middle[2*k+2]} & {2{step[k]}});
     end
   end
 
-  assign clockwise_second = !y_middle[24];
+  // Second iteration's shifted operands, (x_term >>> j) and (y_term >>> j)
+  logic [24:0] x_term_shifted;
+  logic [24:0] y_term_shifted;
 
-  cpm_prefix_adder #(
-    .WIDTH(25)
-  ) u_x_second (
-    .in_a    (x_middle),
-    .in_b    (y_shifted_second ^ {25{!clockwise_second}}),
-    .carry_in(y_round_second ^ !clockwise_second),
-    .sum     (x_next)
-  );
+  assign x_term_shifted = load ? 25'(x_load_second >>> 1) : y_both ^ {25{counter}};
+  assign y_term_shifted = load ? 25'(y_load_second >>> 1) : x_both ^ {25{clockwise}};
 
-  cpm_prefix_adder #(
-    .WIDTH(25)
-  ) u_y_second (
-    .in_a    (y_middle),
-    .in_b    (x_shifted_second ^ {25{clockwise_second}}),
-    .carry_in(x_round_second ^ clockwise_second),
-    .sum     (y_next)
-  );
+  // x rail, both directions of the second iteration
+  //
+  // x + x_term + x_carry + rhu(y_middle, j) when y_middle >= 0, and the
+  // subtraction otherwise, as complements with 2 - correction.
+  logic [48:0] x_clockwise_rows;
+  logic [48:0] x_counter_rows;
+  logic [24:0] x_clockwise;
+  logic [24:0] x_counter;
 
-  // Angle, the four signed sums of the step's two angles
-  logic [15:0] z_turn;
+  assign x_clockwise_rows = carry_save(x_base, x_term, y_second, y_term_shifted, x_carry);
+  assign x_counter_rows = carry_save(x_base, x_term, ~y_second, ~y_term_shifted, x_carry);
+
+  assign x_clockwise = late_sum(x_clockwise_rows[48:24], x_clockwise_rows[23:0], y_correction[0], y_correction[1]);
+  assign x_counter = late_sum(x_counter_rows[48:24], x_counter_rows[23:0], !y_correction[0], !y_correction[1]);
+
+  // y rail, both directions of the second iteration
+  logic [48:0] y_clockwise_rows;
+  logic [48:0] y_counter_rows;
+  logic [24:0] y_clockwise;
+  logic [24:0] y_counter;
+
+  assign y_clockwise_rows = carry_save(y_base, y_term, ~x_second, ~x_term_shifted, y_carry);
+  assign y_counter_rows = carry_save(y_base, y_term, x_second, x_term_shifted, y_carry);
+
+  assign y_clockwise = late_sum(y_clockwise_rows[48:24], y_clockwise_rows[23:0], !x_correction[0], !x_correction[1]);
+  assign y_counter = late_sum(y_counter_rows[48:24], y_counter_rows[23:0], x_correction[0], x_correction[1]);
+
+  // Angle, both directions of the second iteration
+  logic [15:0] z_base;
+  logic [15:0] z_clockwise_turn;
+  logic [15:0] z_counter_turn;
+  logic [15:0] z_clockwise;
+  logic [15:0] z_counter;
   logic [15:0] z_next;
 
+  assign z_base = phase & {16{!load}};
+
   always_comb begin
-    z_turn = 16'd0;
+    z_clockwise_turn = (z_load + 16'd4836) & {16{load}};
+    z_counter_turn = (z_load - 16'd4836) & {16{load}};
     for (int k = 0; k < 5; k++) begin
-      case ({clockwise_first, clockwise_second})
-        2'b11: z_turn = z_turn | ((angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step[k]}});
-        2'b10: z_turn = z_turn | ((angle_step(2 * k + 2) - angle_step(2 * k + 3)) & {16{step[k]}});
-        2'b01: z_turn = z_turn | ((angle_step(2 * k + 3) - angle_step(2 * k + 2)) & {16{step[k]}});
-        default: z_turn = z_turn | (-(angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step[k]}});
-      endcase
+      if (y_rail[24]) begin
+        z_clockwise_turn = z_clockwise_turn | ((angle_step(2 * k + 3) - angle_step(2 * k + 2)) & {16{step[k]}});
+        z_counter_turn = z_counter_turn | (-(angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step[k]}});
+      end else begin
+        z_clockwise_turn = z_clockwise_turn | ((angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step[k]}});
+        z_counter_turn = z_counter_turn | ((angle_step(2 * k + 2) - angle_step(2 * k + 3)) & {16{step[k]}});
+      end
     end
   end
 
   cpm_prefix_adder #(
     .WIDTH(16)
-  ) u_z (
-    .in_a    (phase),
-    .in_b    (z_turn),
+  ) u_z_clockwise (
+    .in_a    (z_base),
+    .in_b    (z_clockwise_turn),
     .carry_in(1'b0),
-    .sum     (z_next)
+    .sum     (z_clockwise)
   );
 
+  cpm_prefix_adder #(
+    .WIDTH(16)
+  ) u_z_counter (
+    .in_a    (z_base),
+    .in_b    (z_counter_turn),
+    .carry_in(1'b0),
+    .sum     (z_counter)
+  );
+
+  assign z_next = clockwise_second ? z_clockwise : z_counter;
+
+  logic [24:0] x_next;
+  logic [24:0] y_next;
+
+  assign x_next = clockwise_second ? x_clockwise : x_counter;
+  assign y_next = clockwise_second ? y_clockwise : y_counter;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      x_rail <= x_flip;
-      y_rail <= y_flip;
-      phase <= z_flip;
-    end else begin
-      x_rail <= x_next;
-      y_rail <= y_next;
-      phase <= z_next;
-    end
+    load <= load_next;
+    step <= step_next;
+    x_rail <= x_next;
+    y_rail <= y_next;
+    phase <= z_next;
   end
 
 endmodule

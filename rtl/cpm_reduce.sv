@@ -240,6 +240,10 @@ module cpm_reduce #(
   logic [23:0] select_a_q;
   logic [23:0] select_b_i;
   logic [23:0] select_b_q;
+  logic        next_a_zero;
+  logic        next_b_zero;
+  logic        select_a_zero;
+  logic        select_b_zero;
   logic [15:0] select_offset;
   logic [25:0] select_score;
   logic [2:0]  select_winner;
@@ -249,6 +253,8 @@ module cpm_reduce #(
     next_a_q = 24'd0;
     next_b_i = 24'd0;
     next_b_q = 24'd0;
+    next_a_zero = 1'b0;
+    next_b_zero = 1'b0;
     next_offset = 16'd0;
     next_score = 26'd0;
     next_winner = 3'd0;
@@ -257,6 +263,8 @@ module cpm_reduce #(
       next_a_q = next_a_q | (transport_a_q[lane] & {24{beats_all[lane]}});
       next_b_i = next_b_i | (transport_b_i[lane] & {24{beats_all[lane]}});
       next_b_q = next_b_q | (transport_b_q[lane] & {24{beats_all[lane]}});
+      next_a_zero = next_a_zero | (transport_a_q[lane] == 24'd0 && beats_all[lane]);
+      next_b_zero = next_b_zero | (transport_b_q[lane] == 24'd0 && beats_all[lane]);
       next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
       next_score = next_score | (score_full[lane] & {26{beats_all[lane]}});
       next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
@@ -285,6 +293,8 @@ module cpm_reduce #(
     select_a_q <= next_a_q;
     select_b_i <= next_b_i;
     select_b_q <= next_b_q;
+    select_a_zero <= next_a_zero;
+    select_b_zero <= next_b_zero;
     select_offset <= next_offset;
     select_score <= next_score;
     select_winner <= next_winner;
@@ -357,24 +367,29 @@ module cpm_reduce #(
   end
 
   // E22 to E27 phases
-  // Each CORDIC loads its flip at E22 and steps from E23 to E27, so the two
-  // phases are ready for E28.
+  // Each CORDIC runs the flip and iterations 0 and 1 at E22 and two more
+  // iterations at every edge from E23 to E27, so the two phases are ready for
+  // E28. The CORDICs register the event bits themselves, one edge later. The
+  // zero flags of the winner's q parts are selected along with them, which
+  // keeps a 24-bit compare off the CORDIC's load path.
   cpm_cordic u_cordic_a (
-    .clk  (clk),
-    .load (event_valid[2]),
-    .step (event_valid[7:3]),
-    .in_x (select_a_i),
-    .in_y (select_a_q),
-    .phase(phase_a)
+    .clk      (clk),
+    .load_next(event_valid[1]),
+    .step_next(event_valid[6:2]),
+    .in_x     (select_a_i),
+    .in_y     (select_a_q),
+    .in_y_zero(select_a_zero),
+    .phase    (phase_a)
   );
 
   cpm_cordic u_cordic_b (
-    .clk  (clk),
-    .load (event_valid[2]),
-    .step (event_valid[7:3]),
-    .in_x (select_b_i),
-    .in_y (select_b_q),
-    .phase(phase_b)
+    .clk      (clk),
+    .load_next(event_valid[1]),
+    .step_next(event_valid[6:2]),
+    .in_x     (select_b_i),
+    .in_y     (select_b_q),
+    .in_y_zero(select_b_zero),
+    .phase    (phase_b)
   );
 
   // E28 errors, decision and lock
