@@ -339,3 +339,25 @@ wiring-causes: $(CAUSES_OUT)/wiring_ratio.txt
 
 wiring-causes-faults: $(CAUSES_OUT)/wiring_ratio.txt
 	tests/faults/causes_faults.sh $(CAUSES_PLACED) $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/faults
+
+# CORDIC unit bench
+# Edge pairs and 30,000 random vectors against the model's phases, cycle ends seven or more
+# edges apart and junk on the inputs between loads. The second target must fail, because one
+# expected phase in its copy of the vectors is off by one.
+CORDIC_OUT = build/cordic
+CORDIC_BENCH = verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module cpm_cordic_tb -o tb \
+	rtl/cpm_prefix_adder.sv rtl/cpm_cordic.sv tb/cpm_cordic_tb.sv
+
+cordic-unit:
+	mkdir -p $(CORDIC_OUT)
+	python3 model/cordic_vectors.py --out $(CORDIC_OUT)/vectors.txt
+	$(CORDIC_BENCH) -Mdir $(CORDIC_OUT)/bench > $(CORDIC_OUT)/build.log 2>&1
+	$(CORDIC_OUT)/bench/tb +vectors=$(CORDIC_OUT)/vectors.txt > $(CORDIC_OUT)/unit.log 2>&1; \
+		grep -E '^(PASS|FAIL|MISMATCH)' $(CORDIC_OUT)/unit.log; grep -q '^PASS' $(CORDIC_OUT)/unit.log
+
+cordic-unit-fails: cordic-unit
+	awk 'NR == 9000 { $$3 = ($$3 == "0000") ? "0001" : "0000" } { print }' $(CORDIC_OUT)/vectors.txt > $(CORDIC_OUT)/damaged.txt
+	! $(CORDIC_OUT)/bench/tb +vectors=$(CORDIC_OUT)/damaged.txt > $(CORDIC_OUT)/damaged.log 2>&1 || ! grep -q '^PASS' $(CORDIC_OUT)/damaged.log
+	grep -E '^FAIL' $(CORDIC_OUT)/damaged.log
+
+.PHONY: cordic-unit cordic-unit-fails
