@@ -13,7 +13,7 @@ module cpm_cordic (
   input  logic [4:0]  step_next,
   input  logic [23:0] in_x,
   input  logic [23:0] in_y,
-  input  logic        in_y_zero,
+  input  logic        in_clockwise,
   output logic [15:0] phase
 );
 
@@ -85,11 +85,15 @@ module cpm_cordic (
     return {half ^ {carry_generate[23:1] | (carry_propagate[23:1] & {23{carry}}), carry}, in_a[0] ^ first ^ second};
   endfunction
 
-  // Local step select
+  // Local step select and directions
   // The select bits drive every shift multiplexer, so each CORDIC keeps its
-  // own copy one edge after the reduction's event bits.
+  // own copy one edge after the reduction's event bits. The first direction
+  // is registered as well, off at load, so that it drives the operands
+  // straight from a flop.
   logic       load;
   logic [4:0] step;
+  logic       clockwise;
+  logic       counter;
 
   // x stays below 2^25 and never negative, and y fits 25 bits from iteration 1 on
   logic [24:0]        x_rail;
@@ -120,47 +124,25 @@ module cpm_cordic (
   assign x_input = 25'(signed'(in_x));
   assign y_input = 25'(signed'(in_y));
   assign flip = in_x[23];
-  assign clockwise_0 = flip ? (in_y[23] || in_y_zero) : !in_y[23];
+  assign clockwise_0 = in_clockwise;
 
   assign negative_sum = x_input ^ y_input ^ 25'sd1;
   assign negative_carry = {~x_input[23:1] & ~y_input[23:1], ~x_input[0] | ~y_input[0], 1'b0};
 
-  always_comb begin
-    case ({flip, clockwise_0})
-      2'b01: begin
-        x_load_first = x_input;
-        x_load_second = y_input;
-        x_load_carry = 1'b0;
-        y_load_first = y_input;
-        y_load_second = ~x_input;
-        y_load_carry = 1'b1;
-      end
-      2'b00: begin
-        x_load_first = x_input;
-        x_load_second = ~y_input;
-        x_load_carry = 1'b1;
-        y_load_first = y_input;
-        y_load_second = x_input;
-        y_load_carry = 1'b0;
-      end
-      2'b11: begin
-        x_load_first = negative_sum;
-        x_load_second = negative_carry;
-        x_load_carry = 1'b1;
-        y_load_first = x_input;
-        y_load_second = ~y_input;
-        y_load_carry = 1'b1;
-      end
-      default: begin
-        x_load_first = y_input;
-        x_load_second = ~x_input;
-        x_load_carry = 1'b1;
-        y_load_first = negative_sum;
-        y_load_second = negative_carry;
-        y_load_carry = 1'b1;
-      end
-    endcase
-  end
+  // x_1 is x + (y or ~y) unless flipped, then ~x + y + 1 or -x - y, and y_1
+  // is y + (~x or x) unless flipped, then ~y + x + 1 or -x - y.
+  logic x_negative_sum;
+  logic y_negative_sum;
+
+  assign x_negative_sum = flip && clockwise_0;
+  assign y_negative_sum = flip && !clockwise_0;
+
+  assign x_load_first = x_negative_sum ? negative_sum : x_input ^ {25{flip}};
+  assign x_load_second = x_negative_sum ? negative_carry : y_input ^ {25{flip ^ !clockwise_0}};
+  assign x_load_carry = flip || !clockwise_0;
+  assign y_load_first = y_negative_sum ? negative_sum : y_input ^ {25{flip}};
+  assign y_load_second = y_negative_sum ? negative_carry : x_input ^ {25{clockwise_0 && !flip}};
+  assign y_load_carry = flip || clockwise_0;
 
   // 32768 for the flip, then -/+ atan[0]
   logic [15:0] z_load;
@@ -177,7 +159,8 @@ module cpm_cordic (
   // Shifted rails
   // The first iteration shifts by i (2 to 10), the second by j = i + 1, and
   // the second's rounded shift of the first's own shifted word needs i + j.
-  // At load the words come from the inputs and the second shift is 1.
+  // At load the same multiplexers take the input words, whose second shift
+  // is 1, and the directions are off.
   logic [24:0] x_first;
   logic [24:0] x_second;
   logic [24:0] x_both;
@@ -188,14 +171,14 @@ module cpm_cordic (
   logic        y_round;
 
   always_comb begin
-    x_first = 25'd0;
+    x_first = y_load_second & {25{load}};
     x_second = 25'(x_load_first >>> 1) & {25{load}};
-    x_both = 25'd0;
-    y_first = 25'd0;
+    x_both = 25'(y_load_second >>> 1) & {25{load}};
+    y_first = x_load_second & {25{load}};
     y_second = 25'(y_load_first >>> 1) & {25{load}};
-    y_both = 25'd0;
-    x_round = 1'b0;
-    y_round = 1'b0;
+    y_both = 25'(x_load_second >>> 1) & {25{load}};
+    x_round = y_load_carry & load;
+    y_round = x_load_carry & load;
     for (int k = 0; k < 5; k++) begin
       x_first = x_first | ((x_rail >> (2 * k + 2)) & {25{step[k]}});
       x_second = x_second | ((x_rail >> (2 * k + 3)) & {25{step[k]}});
@@ -211,8 +194,6 @@ module cpm_cordic (
   // First iteration as operands
   // Without a select bit x and y drift, which is harmless because the next
   // load replaces them, but the angle adds zero and z holds the phase.
-  logic        clockwise;
-  logic        counter;
   logic [24:0] x_base;
   logic [24:0] x_term;
   logic        x_carry;
@@ -220,15 +201,12 @@ module cpm_cordic (
   logic [24:0] y_term;
   logic        y_carry;
 
-  assign clockwise = !y_rail[24];
-  assign counter = y_rail[24];
-
   assign x_base = load ? x_load_first : x_rail;
-  assign x_term = load ? x_load_second : y_first ^ {25{counter}};
-  assign x_carry = load ? x_load_carry : y_round ^ counter;
+  assign x_term = y_first ^ {25{counter}};
+  assign x_carry = y_round ^ counter;
   assign y_base = load ? y_load_first : y_rail;
-  assign y_term = load ? y_load_second : x_first ^ {25{clockwise}};
-  assign y_carry = load ? y_load_carry : x_round ^ clockwise;
+  assign y_term = x_first ^ {25{clockwise}};
+  assign y_carry = x_round ^ clockwise;
 
   // Sign of y after the first iteration, and the low sums
   logic [24:0] x_middle;
@@ -275,8 +253,8 @@ module cpm_cordic (
   logic [24:0] x_term_shifted;
   logic [24:0] y_term_shifted;
 
-  assign x_term_shifted = load ? 25'(x_load_second >>> 1) : y_both ^ {25{counter}};
-  assign y_term_shifted = load ? 25'(y_load_second >>> 1) : x_both ^ {25{clockwise}};
+  assign x_term_shifted = y_both ^ {25{counter}};
+  assign y_term_shifted = x_both ^ {25{clockwise}};
 
   // x rail, both directions of the second iteration
   //
@@ -358,6 +336,8 @@ module cpm_cordic (
   always_ff @(posedge clk) begin
     load <= load_next;
     step <= step_next;
+    clockwise <= !y_next[24] && !load_next;
+    counter <= y_next[24] && !load_next;
     x_rail <= x_next;
     y_rail <= y_next;
     phase <= z_next;

@@ -240,21 +240,26 @@ module cpm_reduce #(
   logic [23:0] select_a_q;
   logic [23:0] select_b_i;
   logic [23:0] select_b_q;
-  logic        next_a_zero;
-  logic        next_b_zero;
-  logic        select_a_zero;
-  logic        select_b_zero;
+  logic        next_a_clockwise;
+  logic        next_b_clockwise;
+  logic        select_a_clockwise;
+  logic        select_b_clockwise;
   logic [15:0] select_offset;
   logic [25:0] select_score;
   logic [2:0]  select_winner;
+
+  // Direction of CORDIC iteration 0, y >= 0 after the half-plane flip
+  function automatic logic first_clockwise(logic [23:0] x, logic [23:0] y);
+    return x[23] ? (y[23] || y == 24'd0) : !y[23];
+  endfunction
 
   always_comb begin
     next_a_i = 24'd0;
     next_a_q = 24'd0;
     next_b_i = 24'd0;
     next_b_q = 24'd0;
-    next_a_zero = 1'b0;
-    next_b_zero = 1'b0;
+    next_a_clockwise = 1'b0;
+    next_b_clockwise = 1'b0;
     next_offset = 16'd0;
     next_score = 26'd0;
     next_winner = 3'd0;
@@ -263,8 +268,8 @@ module cpm_reduce #(
       next_a_q = next_a_q | (transport_a_q[lane] & {24{beats_all[lane]}});
       next_b_i = next_b_i | (transport_b_i[lane] & {24{beats_all[lane]}});
       next_b_q = next_b_q | (transport_b_q[lane] & {24{beats_all[lane]}});
-      next_a_zero = next_a_zero | (transport_a_q[lane] == 24'd0 && beats_all[lane]);
-      next_b_zero = next_b_zero | (transport_b_q[lane] == 24'd0 && beats_all[lane]);
+      next_a_clockwise = next_a_clockwise | (first_clockwise(transport_a_i[lane], transport_a_q[lane]) && beats_all[lane]);
+      next_b_clockwise = next_b_clockwise | (first_clockwise(transport_b_i[lane], transport_b_q[lane]) && beats_all[lane]);
       next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
       next_score = next_score | (score_full[lane] & {26{beats_all[lane]}});
       next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
@@ -293,8 +298,8 @@ module cpm_reduce #(
     select_a_q <= next_a_q;
     select_b_i <= next_b_i;
     select_b_q <= next_b_q;
-    select_a_zero <= next_a_zero;
-    select_b_zero <= next_b_zero;
+    select_a_clockwise <= next_a_clockwise;
+    select_b_clockwise <= next_b_clockwise;
     select_offset <= next_offset;
     select_score <= next_score;
     select_winner <= next_winner;
@@ -370,15 +375,15 @@ module cpm_reduce #(
   // Each CORDIC runs the flip and iterations 0 and 1 at E22 and two more
   // iterations at every edge from E23 to E27, so the two phases are ready for
   // E28. The CORDICs register the event bits themselves, one edge later. The
-  // zero flags of the winner's q parts are selected along with them, which
-  // keeps a 24-bit compare off the CORDIC's load path.
+  // direction of iteration 0 of each winner's vector is selected along with
+  // it, which keeps its 24-bit zero compare off the CORDIC's load path.
   cpm_cordic u_cordic_a (
     .clk      (clk),
     .load_next(event_valid[1]),
     .step_next(event_valid[6:2]),
     .in_x     (select_a_i),
     .in_y     (select_a_q),
-    .in_y_zero(select_a_zero),
+    .in_clockwise(select_a_clockwise),
     .phase    (phase_a)
   );
 
@@ -388,7 +393,7 @@ module cpm_reduce #(
     .step_next(event_valid[6:2]),
     .in_x     (select_b_i),
     .in_y     (select_b_q),
-    .in_y_zero(select_b_zero),
+    .in_clockwise(select_b_clockwise),
     .phase    (phase_b)
   );
 

@@ -17,7 +17,7 @@ module cpm_cordic_tb;
     .step_next(event_valid[6:2]),
     .in_x     (in_x),
     .in_y     (in_y),
-    .in_y_zero(in_y == 24'd0),
+    .in_clockwise(in_x[23] ? (in_y[23] || in_y == 24'd0) : !in_y[23]),
     .phase    (phase)
   );
 
