@@ -141,7 +141,8 @@ in the table below, so the model can place every write exactly.
      - magnitudes, spread update
    * - E21
      - ``cpm_reduce``
-     - winner compare with the hold, select, spread transport register
+     - winner compare with the hold, select with the CORDIC's first
+       direction, spread transport register
    * - E22 to E27
      - ``cpm_reduce``
      - two iterated CORDICs, the flip and iterations 0 and 1 at E22, then two
@@ -444,15 +445,47 @@ with x as it enters the iteration, which is below 2^(25 - i). The hardware
 therefore keeps x in 25 bits unsigned and y in 25 bits signed from iteration
 1 on, and its results are those of unbounded integers.
 
-Each CORDIC is iterated and has one register set (x, y and z). At E22 it
-loads the flip and iterations 0 and 1, which are formed from the four sums
-x + y, x - y, y - x and -x - y. At every edge from E23 to E27 one shared step
-applies the next two iterations, 2 and 3 first and 10 and 11 last. The event
-valid bits of the reduction select the step's shifts and angles, so the
-CORDIC needs no reset of its own. Each iteration is one adder per rail, with
-the direction from the sign of y inverting the shifted operand and its
-rounding bit. The z register holds the phase from E27 until the next
-cycle end's E22, since the step adds zero while no select bit is set.
+Each CORDIC is iterated and has one register set (x, y and z) and one step
+that applies two iterations per edge, the flip and iterations 0 and 1 at E22,
+then 2 and 3 at E23 up to 10 and 11 at E27, with no two adders in series.
+For the pair of iterations i and j = i + 1, with ``d = 1`` for the first
+direction when y >= 0, the first iteration is left as its operands:
+
+.. code-block:: text
+
+   W = d ? ~(x >> i) : (x >> i)       e = d ? 1 - x[i-1] : x[i-1]
+   U = d ? (y >>> i) : ~(y >>> i)     f = d ? y[i-1] : 1 - y[i-1]
+   y1 = y + W + e                     x1 = x + U + f
+
+Then ``rhu(y1, j) = (y >>> j) + (W >>> j) + c``, where c (0 to 2) is the carry
+out of the low j bits of ``y + W + e`` plus bit j - 1 of that sum, and
+``W >>> j`` is x shifted by i + j and inverted by d. ``rhu(x1, j)`` follows in the
+same way from x and U. So each rail and each second direction is four words in
+one row of 4:2 compressors and one adder, a subtraction taking both shifted
+words inverted and 2 - c. The sign of y1 from its own carry tree selects the
+result, and also one of the two angle sums ``z +/- atan[i] +/- atan[j]``, both
+formed in parallel. Because c comes from a carry tree of its own, it is added
+in bit 0 after the words, and its carry into bit 1 joins after the prefix
+tree.
+
+At E22 the step takes its words from the inputs. The flip and iteration 0
+give x1 and y1 as one of x + y, x - y, y - x and -x - y, each two words and a
+carry (``y - x = y + ~x + 1``). The sum -x - y is taken as a half-adder row of
+~x, ~y and 1 plus a carry, because ~x + ~y + 2 would need two carries.
+Iteration 1 is then the step's second iteration with shift 1, so the angle
+starts at 32,768 for a flip plus or minus atan[0] and atan[1]. After a flip
+the direction of iteration 0 depends on whether y is zero, so the reduction
+forms it for every lane and registers the winner's along with WA and WB at
+E21, which keeps the 24-bit compare off the load path.
+
+Each CORDIC registers the reduction's event valid bits itself, one edge later,
+and they select the step's shifts and angles, so the CORDIC needs no reset of
+its own. The first direction of the next step is registered too, off at E22,
+so the bits that steer most operands come straight from flops. While no select
+bit is set, x and y drift but z adds zero, so z holds the phase from E27 until
+the next cycle end's E22. A unit testbench compares the CORDIC with the
+model's phases on every pair of edge values, axes, diagonals and 30,000 random
+vectors, with idle gaps and changing inputs between loads.
 
 The CORDICs and the winner's registers hold one cycle end's values from E21
 to E28, so cycle ends must be at least seven edges apart. An index cycle has
@@ -693,14 +726,14 @@ Timing budget
 At the slow corner (1.08 V, 125 C) with 5% on-chip variation the period of
 7.142 ns leaves about 5.9 ns of logic per stage once clock-to-output
 (0.45 ns), setup with the scan multiplexer (0.35 ns), the setup uncertainty
-(0.21 ns) and the derate are taken off. In the synthesized netlist the
-deepest stage is the CORDIC's step, whose two iterations are two carry chains
-in series. Its path from the step select to y arrives at 6.47 ns with an
-ideal clock and no wires, which misses that budget. The next are the timing
-loop filter's integrator and interval update at E30 (about 5.0 ns), the
-squaring's first stage (pre-adder, radix-4 Booth partial products and two
-levels of 4:2 compressors, about 4.9 ns), and the lanes' products (4.3 to
-4.6 ns). The loop filters' gain products take about 4.1 ns.
+(0.21 ns) and the derate are taken off. In the synthesized netlist the deepest stage
+is still the CORDIC's step (section "CORDIC"), whose load path from the
+winner's first direction to x arrives at 5.41 ns with an ideal clock and no
+wires. Placed, it stays the worst path of the design, and placement repair
+leaves it 0.09 ns short of the clock. The next are the timing loop filter's
+state at E30 and the squaring's first stage (pre-adder, radix-4 Booth partial
+products and two levels of 4:2 compressors), both about 4.8 ns, and the lanes'
+products (4.3 to 4.7 ns). The loop filters' gain products take about 4.1 ns.
 
 Every input except ``det_tready`` goes straight into a register at the pin and
 every output comes straight from a register at the pin. The west budget of
@@ -761,8 +794,8 @@ lock average of release 2.0 add about 117,500 um2 of cells in synthesis
 (about 106,560 cells in sign-off's count), and the frozen core then starts
 at 50.43% with ties, which misses the 47% target. The pipelined CORDICs
 were 8,394 cells and 87,269 um2 each. The iterated ones (section "CORDIC")
-are about 3,390 cells and 33,200 um2 each after scan replacement, flip
-included, and the core now starts at 47.33% with ties.
+with the carry-save step are about 3,320 cells and 33,100 um2 each after
+scan replacement, and the core now starts at 47.39% with ties.
 
 With three lanes the acquisition range is three lane steps of 32 (about 1.5e-3
 cycle per sample at the 16th power, about +-4.6e-5 cycle per sample at the
