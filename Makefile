@@ -203,10 +203,12 @@ place-gp: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/legalize_gp.tcl RUN_LOG_NAME_STEM=3_3_legalize_gp
 
-# Every check runs even when an earlier one fails, and the target fails if any did. The early
-# sign-off needs the placed database, so it runs only when placement did.
+# Every check runs even when an earlier one fails, and the target fails if any did. The CORDIC
+# unit bench runs with its damaged copy. The early sign-off needs the placed database, so it
+# runs only when placement did.
 ci:
 	status=0; \
+	$(MAKE) --no-print-directory cordic-unit-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function || status=1; \
 	if $(MAKE) --no-print-directory place-gp; then \
 		$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_GP) || status=1; \
