@@ -20,9 +20,3 @@ setattr -mod -set keep_hierarchy 1 cpm_rx_port* cpm_config* cpm_farrow* cpm_powe
 yosys proc
 memory_collect
 memory_map t:\$mem_v2 n:\$* %d
-
-# CORDIC select copies
-# Each CORDIC registers its load and step bits once per operand group to keep the fan-out of
-# each copy near 30. The copies have equal inputs, so they are marked to keep, or the merge passes
-# fold them back into one register per bit.
-setattr -set keep 1 cpm_cordic*/w:load_* cpm_cordic*/w:step_* %u %ci1 t:\$dff %i

@@ -87,18 +87,11 @@ module cpm_cordic (
 
   // Local step select and directions
   // The select bits drive every shift multiplexer, so each CORDIC keeps its
-  // own copies one edge after the reduction's event bits. There is a copy
-  // for each operand group (x shifts, y shifts, each base, the angle), which
-  // keeps the buffer trees short after placement. The copies are equal, so
-  // synthesis keeps the load_ and step_ registers by name. The first
-  // direction is registered as well, off at load, so that it drives the
-  // operands straight from a flop.
-  logic       load_shift;
-  logic       load_x_base;
-  logic       load_y_base;
-  logic       load_z;
-  logic [4:0] step_x;
-  logic [4:0] step_y;
+  // own copy one edge after the reduction's event bits. The first direction
+  // is registered as well, off at load, so that it drives the operands
+  // straight from a flop.
+  logic       load;
+  logic [4:0] step;
   logic       clockwise;
   logic       counter;
 
@@ -144,13 +137,11 @@ module cpm_cordic (
   assign x_negative_sum = flip && clockwise_0;
   assign y_negative_sum = flip && !clockwise_0;
 
-  // The second words take the direction as their last select, which keeps
-  // it off the flip's gates on the load path.
   assign x_load_first = x_negative_sum ? negative_sum : x_input ^ {25{flip}};
-  assign x_load_second = clockwise_0 ? (flip ? negative_carry : y_input) : y_input ^ {25{!flip}};
+  assign x_load_second = x_negative_sum ? negative_carry : y_input ^ {25{flip ^ !clockwise_0}};
   assign x_load_carry = flip || !clockwise_0;
   assign y_load_first = y_negative_sum ? negative_sum : y_input ^ {25{flip}};
-  assign y_load_second = clockwise_0 ? x_input ^ {25{!flip}} : (flip ? negative_carry : x_input);
+  assign y_load_second = y_negative_sum ? negative_carry : x_input ^ {25{clockwise_0 && !flip}};
   assign y_load_carry = flip || clockwise_0;
 
   // 32768 for the flip, then -/+ atan[0]
@@ -180,23 +171,23 @@ module cpm_cordic (
   logic        y_round;
 
   always_comb begin
-    x_first = y_load_second & {25{load_shift}};
-    x_second = 25'(x_load_first >>> 1) & {25{load_shift}};
-    x_both = 25'(y_load_second >>> 1) & {25{load_shift}};
-    y_first = x_load_second & {25{load_shift}};
-    y_second = 25'(y_load_first >>> 1) & {25{load_shift}};
-    y_both = 25'(x_load_second >>> 1) & {25{load_shift}};
-    x_round = y_load_carry & load_shift;
-    y_round = x_load_carry & load_shift;
+    x_first = y_load_second & {25{load}};
+    x_second = 25'(x_load_first >>> 1) & {25{load}};
+    x_both = 25'(y_load_second >>> 1) & {25{load}};
+    y_first = x_load_second & {25{load}};
+    y_second = 25'(y_load_first >>> 1) & {25{load}};
+    y_both = 25'(x_load_second >>> 1) & {25{load}};
+    x_round = y_load_carry & load;
+    y_round = x_load_carry & load;
     for (int k = 0; k < 5; k++) begin
-      x_first = x_first | ((x_rail >> (2 * k + 2)) & {25{step_x[k]}});
-      x_second = x_second | ((x_rail >> (2 * k + 3)) & {25{step_x[k]}});
-      x_both = x_both | ((x_rail >> (4 * k + 5)) & {25{step_x[k]}});
-      y_first = y_first | (shift_signed(y_rail, 2 * k + 2) & {25{step_y[k]}});
-      y_second = y_second | (shift_signed(y_rail, 2 * k + 3) & {25{step_y[k]}});
-      y_both = y_both | (shift_signed(y_rail, 4 * k + 5) & {25{step_y[k]}});
-      x_round = x_round | (x_rail[2*k+1] & step_x[k]);
-      y_round = y_round | (y_rail[2*k+1] & step_y[k]);
+      x_first = x_first | ((x_rail >> (2 * k + 2)) & {25{step[k]}});
+      x_second = x_second | ((x_rail >> (2 * k + 3)) & {25{step[k]}});
+      x_both = x_both | ((x_rail >> (4 * k + 5)) & {25{step[k]}});
+      y_first = y_first | (shift_signed(y_rail, 2 * k + 2) & {25{step[k]}});
+      y_second = y_second | (shift_signed(y_rail, 2 * k + 3) & {25{step[k]}});
+      y_both = y_both | (shift_signed(y_rail, 4 * k + 5) & {25{step[k]}});
+      x_round = x_round | (x_rail[2*k+1] & step[k]);
+      y_round = y_round | (y_rail[2*k+1] & step[k]);
     end
   end
 
@@ -210,10 +201,10 @@ module cpm_cordic (
   logic [24:0] y_term;
   logic        y_carry;
 
-  assign x_base = load_x_base ? x_load_first : x_rail;
+  assign x_base = load ? x_load_first : x_rail;
   assign x_term = y_first ^ {25{counter}};
   assign x_carry = y_round ^ counter;
-  assign y_base = load_y_base ? y_load_first : y_rail;
+  assign y_base = load ? y_load_first : y_rail;
   assign y_term = x_first ^ {25{clockwise}};
   assign y_carry = x_round ^ clockwise;
 
@@ -250,11 +241,11 @@ module cpm_cordic (
   logic [1:0] y_correction;
 
   always_comb begin
-    x_correction = {x_middle[1] ^ x_base[1] ^ x_term[1], x_middle[0]} & {2{load_shift}};
-    y_correction = {y_middle[1] ^ y_base[1] ^ y_term[1], y_middle[0]} & {2{load_shift}};
+    x_correction = {x_middle[1] ^ x_base[1] ^ x_term[1], x_middle[0]} & {2{load}};
+    y_correction = {y_middle[1] ^ y_base[1] ^ y_term[1], y_middle[0]} & {2{load}};
     for (int k = 0; k < 5; k++) begin
-      x_correction = x_correction | ({x_middle[2*k+3] ^ x_base[2*k+3] ^ x_term[2*k+3], x_middle[2*k+2]} & {2{step_x[k]}});
-      y_correction = y_correction | ({y_middle[2*k+3] ^ y_base[2*k+3] ^ y_term[2*k+3], y_middle[2*k+2]} & {2{step_x[k]}});
+      x_correction = x_correction | ({x_middle[2*k+3] ^ x_base[2*k+3] ^ x_term[2*k+3], x_middle[2*k+2]} & {2{step[k]}});
+      y_correction = y_correction | ({y_middle[2*k+3] ^ y_base[2*k+3] ^ y_term[2*k+3], y_middle[2*k+2]} & {2{step[k]}});
     end
   end
 
@@ -300,18 +291,18 @@ module cpm_cordic (
   logic [15:0] z_counter;
   logic [15:0] z_next;
 
-  assign z_base = phase & {16{!load_z}};
+  assign z_base = phase & {16{!load}};
 
   always_comb begin
-    z_clockwise_turn = (z_load + 16'd4836) & {16{load_z}};
-    z_counter_turn = (z_load - 16'd4836) & {16{load_z}};
+    z_clockwise_turn = (z_load + 16'd4836) & {16{load}};
+    z_counter_turn = (z_load - 16'd4836) & {16{load}};
     for (int k = 0; k < 5; k++) begin
       if (y_rail[24]) begin
-        z_clockwise_turn = z_clockwise_turn | ((angle_step(2 * k + 3) - angle_step(2 * k + 2)) & {16{step_x[k]}});
-        z_counter_turn = z_counter_turn | (-(angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step_x[k]}});
+        z_clockwise_turn = z_clockwise_turn | ((angle_step(2 * k + 3) - angle_step(2 * k + 2)) & {16{step[k]}});
+        z_counter_turn = z_counter_turn | (-(angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step[k]}});
       end else begin
-        z_clockwise_turn = z_clockwise_turn | ((angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step_x[k]}});
-        z_counter_turn = z_counter_turn | ((angle_step(2 * k + 2) - angle_step(2 * k + 3)) & {16{step_x[k]}});
+        z_clockwise_turn = z_clockwise_turn | ((angle_step(2 * k + 2) + angle_step(2 * k + 3)) & {16{step[k]}});
+        z_counter_turn = z_counter_turn | ((angle_step(2 * k + 2) - angle_step(2 * k + 3)) & {16{step[k]}});
       end
     end
   end
@@ -343,12 +334,8 @@ module cpm_cordic (
   assign y_next = clockwise_second ? y_clockwise : y_counter;
 
   always_ff @(posedge clk) begin
-    load_shift <= load_next;
-    load_x_base <= load_next;
-    load_y_base <= load_next;
-    load_z <= load_next;
-    step_x <= step_next;
-    step_y <= step_next;
+    load <= load_next;
+    step <= step_next;
     clockwise <= !y_next[24] && !load_next;
     counter <= y_next[24] && !load_next;
     x_rail <= x_next;
