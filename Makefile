@@ -203,14 +203,17 @@ place-gp: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/legalize_gp.tcl RUN_LOG_NAME_STEM=3_3_legalize_gp
 
-# Every check runs even when an earlier one fails, and the target fails if any did. The early
-# sign-off needs the placed database, so it runs only when placement did.
+# Every check runs even when an earlier one fails, and the target fails if any did. The CORDIC
+# unit bench runs with its damaged copy. The early sign-off needs the placed database, so it
+# runs only when placement did.
 # A floorplan item that fails is let through only as a listed miss: named here with its row
 # in signoff/pending (scripts/listed_misses.py). The gate's own fault cases run beside it.
-CI_LISTED_MISSES = utilization=floorplan_utilization
+# No floorplan item is a listed miss now.
+CI_LISTED_MISSES =
 
 ci:
 	status=0; \
+	$(MAKE) --no-print-directory cordic-unit-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function || status=1; \
 	if $(MAKE) --no-print-directory place-gp; then \
 		$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_GP); \
@@ -346,3 +349,25 @@ wiring-causes: $(CAUSES_OUT)/wiring_ratio.txt
 
 wiring-causes-faults: $(CAUSES_OUT)/wiring_ratio.txt
 	tests/faults/causes_faults.sh $(CAUSES_PLACED) $(CAUSES_ODB) $< $(CAUSES_GUIDES) $(CAUSES_OUT)/faults
+
+# CORDIC unit bench
+# Edge pairs and 30,000 random vectors against the model's phases, cycle ends seven or more
+# edges apart and junk on the inputs between loads. The second target must fail, because one
+# expected phase in its copy of the vectors is off by one.
+CORDIC_OUT = build/cordic
+CORDIC_BENCH = verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module cpm_cordic_tb -o tb \
+	rtl/cpm_prefix_adder.sv rtl/cpm_cordic.sv tb/cpm_cordic_tb.sv
+
+cordic-unit:
+	mkdir -p $(CORDIC_OUT)
+	python3 model/cordic_vectors.py --out $(CORDIC_OUT)/vectors.txt
+	$(CORDIC_BENCH) -Mdir $(CORDIC_OUT)/bench > $(CORDIC_OUT)/build.log 2>&1
+	$(CORDIC_OUT)/bench/tb +vectors=$(CORDIC_OUT)/vectors.txt > $(CORDIC_OUT)/unit.log 2>&1; \
+		grep -E '^(PASS|FAIL|MISMATCH)' $(CORDIC_OUT)/unit.log; grep -q '^PASS' $(CORDIC_OUT)/unit.log
+
+cordic-unit-fails: cordic-unit
+	awk 'NR == 9000 { $$3 = ($$3 == "0000") ? "0001" : "0000" } { print }' $(CORDIC_OUT)/vectors.txt > $(CORDIC_OUT)/damaged.txt
+	! $(CORDIC_OUT)/bench/tb +vectors=$(CORDIC_OUT)/damaged.txt > $(CORDIC_OUT)/damaged.log 2>&1 || ! grep -q '^PASS' $(CORDIC_OUT)/damaged.log
+	grep -E '^FAIL' $(CORDIC_OUT)/damaged.log
+
+.PHONY: cordic-unit cordic-unit-fails
