@@ -364,7 +364,7 @@ the LEF.
 
 The final models of release 2.0 read as follows (``scripts/lib_table.py`` on
 ``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib`` of the run in
-``runs/release_2.rst``; clock-to-output at 20 fF).
+``runs/release_2.rst``; clock-to-output at 20 fF of chip load).
 They carry the tree's insertion delay: clock-to-output grows by it, input
 setup shrinks by it and can be negative, and input hold grows by it.
 
@@ -390,24 +390,33 @@ setup shrinks by it and can be negative, and input hold grows by it.
      - -1.13 ns
      - -0.62 ns
    * - ``clk`` to ``det_*``
-     - 3.05 to 3.81 ns
-     - 1.32 to 1.59 ns
+     - 3.06 to 3.82 ns
+     - 1.33 to 1.60 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.56 to 3.02 ns
-     - 1.12 to 1.31 ns
+     - 2.57 to 3.03 ns
+     - 1.13 to 1.32 ns
    * - ``clk`` to ``scan_out``
-     - 2.54 to 3.82 ns
-     - 1.15 to 1.61 ns
+     - 2.55 to 3.83 ns
+     - 1.16 to 1.61 ns
 
 What the chip must meet, from these arcs: in ``func`` an input must arrive at
 the pin no later than 7.142 ns less its setup arc and the clock uncertainty
 after the ``clk`` edge at the pin, and stay until its hold arc after that
 edge; an output is valid its clock-to-output arc after the edge at the pin.
 In ``shift`` the same arcs hold against the 40 ns period, which leaves every
-scan port more than 15 ns of margin. ``make handoff-check``
-compared every arc with flat timing of the final database under the same
-constraints (release 2.0: at the fast corner every arc within 9 ps; at the slow corner every input arc exact and three ``det_tdata`` clock-to-output arcs up to 26 ps short, which is the wire from the output buffer to its pin that the model counts as external load), and with sign-off's slack of the same ports, which
-is lower by the derates (``runs/handoff.rst``).
+scan port more than 15 ns of margin.
+
+Each output pin of a model carries the capacitance of its own net inside the
+macro (``det_tdata[7]``: 4.9 fF slow, 3.8 fF fast), and the clock-to-output
+tables are indexed by the whole load on that net. OpenSTA adds the pin's
+capacitance to the chip's load on the net, and a chip flow in another tool
+must do the same. With 20 fF of chip load, ``det_tdata[7]`` is read at
+24.9 fF and gives 3.698 ns at the slow corner; read at 20 fF alone it would
+give 3.673 ns, 26 ps short. ``make handoff-check`` compares every arc, read
+this way, with flat timing of the final database under the same constraints
+(release 2.0's views: every arc within 1 ps at both corners), and with
+sign-off's slack of the same ports, which is lower by the derates
+(``runs/handoff.rst``).
 
 The ``det_tready`` path
 -----------------------
@@ -487,10 +496,6 @@ Open misses and what they mean for the chip
   of 29,153 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
-- At the slow corner three ``det_tdata`` clock-to-output arcs of the model
-  read up to 26 ps short of flat timing. A chip flow that times with the
-  Liberty views should keep 30 ps on the ``det_`` outputs at the slow corner,
-  or time flat with the netlist and SPEF.
 - Setup inside the macro closes with 51 ps to spare at the slow corner and
   hold with 46 ps at the fast corner (release 2.0's sign-off, derates 0.95 /
   1.05). The chip

@@ -1,6 +1,113 @@
 Hand-off views
 ==============
 
+Liberty check at the output pin's own capacitance (after release 2.0)
+----------------------------------------------------------------------
+
+Release 2.0's ``make handoff-check`` failed the Liberty item at the slow
+corner on three ``det_tdata`` clock-to-output arcs (worst ``det_tdata[7]``,
++0.026 ns, then ``det_tdata[17]`` +0.024 and ``det_tdata[30]`` +0.021). The
+view was right and the check read it at the wrong load.
+
+``write_timing_model`` sets the port loads aside while it writes the model.
+It gives each output pin the capacitance of the port's own net inside the
+macro, and it builds the clock-to-output table from the output buffer's
+Liberty table along the buffer's load index, shifted so that the table gives
+the flat arrival at exactly that capacitance. The table's index is therefore
+the whole load on the net, inside and outside. OpenSTA adds the output pin's
+capacitance to the chip's load, so a chip that puts 20 fF on ``det_tdata[7]``
+reads the table at 24.9 fF. The check read it at the SDC's 20 fF alone.
+
+Flat timing of ``fix/6_final.odb`` with the slow hand-off SPEF and the check's
+``port_timing.sdc`` (``report_checks -to det_tdata[7]``)::
+
+   0.2185    1.3759    1.1997    3.1495 ^ u_tx_port/det_tdata[7]$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+             1.3818    0.0741    3.2236 ^ output60/A (sg13g2_buf_1)
+   0.0249    0.1800    0.4736    3.6972 ^ output60/X (sg13g2_buf_1)
+             0.1800    0.0013    3.6985 ^ det_tdata[7] (out)
+                                 0.0335   slack (MET)
+
+The slow model has ``capacitance : 0.0049`` on ``det_tdata[7]`` and
+``cell_rise`` 3.56458, 3.69184 and 3.75945 ns at 1.0, 23.4 and 39.0 fF. At
+20 fF the table gives 3.6725 ns, at 24.9 fF 3.6983 ns. OpenSTA on a wrapper
+netlist with the slow model alone, the same clock, output delay and 20 fF::
+
+   0.0249    0.1857    3.6983    3.6983 ^ u_macro/det_tdata[7] (cpm_sync)
+                                 0.0337   slack (MET)
+
+   Net det_tdata[7]
+    Total capacitance: 0.02490
+   Driver pins
+    u_macro/det_tdata[7] output (cpm_sync) 0.00490
+
+Over all 77 outputs the wrapper's slack is within 0.6 ps of flat timing at
+both corners. What the check missed is the pin capacitance times the rise
+of the table below 23.4 fF: 4.9, 4.4 and 4.0 fF at 5.7, 5.6 and 5.4 ps a fF
+on the three arcs over the tolerance. ``scan_out[0]`` has 4.5 fF, but its
+table rises by 2.8 ps a fF, so it read 13 ps short.
+
+``scripts/handoff_check.py`` now reads an output's table at the SDC's load
+plus the pin's capacitance, and fails an output pin that gives no
+capacitance. ``scripts/lib_table.py`` reads the tables of the integration
+notes the same way, which moves the clock-to-output rows up by at most 0.01 ns.
+The tolerance stays at 20 ps. The check was run with the arguments that
+``make handoff-check`` passes, on release 2.0's views, final database and
+sign-off timing (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow, before
+     - slow, after
+     - fast, before
+     - fast, after
+   * - ``det_tdata[7]`` clock-to-output
+     - +0.026
+     - +0.000
+     - +0.009
+     - +0.000
+   * - ``det_tdata[17]`` clock-to-output
+     - +0.024
+     - +0.000
+     - +0.008
+     - +0.000
+   * - ``det_tdata[30]`` clock-to-output
+     - +0.021
+     - +0.000
+     - +0.007
+     - +0.000
+   * - worst of 151 arcs
+     - +0.026, 3 over
+     - +0.001, 0 over
+     - +0.009, 0 over
+     - +0.001, 0 over
+
+::
+
+   PASS  liberty  slow: 151 port arcs against flat timing, worst difference +0.001 ns (scan_out[1] clk-to-out), 0 over 0.02 ns; 0 arcs short of the budgets; no arc or no timed path for scan_en
+   PASS  liberty  fast: 151 port arcs against flat timing, worst difference +0.001 ns (scan_out[6] clk-to-out), 0 over 0.02 ns; 0 arcs short of the budgets; no arc or no timed path for scan_en
+   PASS hand-off views
+
+Every other item gave the release run's lines. Two damaged copies of the
+views fail as they should. With every ``det_tdata[7]`` delay of the slow model
+0.05 ns longer::
+
+   FAIL  liberty  slow: 151 port arcs against flat timing, worst difference -0.050 ns (det_tdata[7] clk-to-out), 1 over 0.02 ns; ...
+
+With ``det_tdata[17]``'s capacitance set to 0 in the slow model and
+``det_tdata[7]``'s removed from the fast one::
+
+   FAIL  liberty  slow: 151 port arcs against flat timing, worst difference +0.024 ns (det_tdata[17] clk-to-out), 1 over 0.02 ns; ...
+   FAIL  liberty  fast: 150 port arcs against flat timing, worst difference +0.001 ns (scan_out[6] clk-to-out), 0 over 0.02 ns; 0 arcs short of the budgets; no pin capacitance for 1 outputs (det_tdata[7]); ...
+
+The views were not rebuilt, since neither ``flow/handoff_liberty.tcl`` nor
+the model's SDC changed, and no whole ``make signoff`` has run with the new
+check. The damaged copies are not a case of ``make handoff-check-fails``.
+The register of ``det_tdata[7]`` still drives 0.22 pF of wire to its buffer
+at the pin (1.38 ns of slew at ``output60/A``), within the cell's limits of
+0.3 pF and 2.51 ns.
+
 Hand-off SDCs with the reference written in (after release 1.0)
 ----------------------------------------------------------------
 

@@ -28,10 +28,11 @@ Checks, each printed as PASS or FAIL with its figures:
             model's constraints equals, within TOLERANCE_NS, the slack of flat timing of the
             final database with the hand-off SPEF of that corner and the same constraints
             (scripts/port_slack.tcl): port delays from the clk pin and no derates, as the
-            model is written. Sign-off's slack of the same ports, under the functional SDC
-            with its budgets from the registers' mean clock arrival and its derates, is
-            printed beside them with the model's slack under those budgets; that difference
-            is the derates' and is not judged.
+            model is written. An output's table is read at the SDC's load plus the pin's
+            own capacitance, the net load that STA gives the model. Sign-off's slack of the
+            same ports, under the functional SDC with its budgets from the registers' mean
+            clock arrival and its derates, is printed beside them with the model's slack
+            under those budgets; that difference is the derates' and is not judged.
   sdc       for each mode and corner, OpenSTA reads the logic netlist, the corner's SPEF and
             Liberty and the hand-off SDC of that mode and corner, and nothing else
             (scripts/handoff_sdc_slack.tcl). Sign-off lists each endpoint's worst path; every
@@ -313,16 +314,32 @@ def liberty_blocks(text):
             yield [h for h, _ in stack], header, text[body_start:match.start()]
 
 
+def own_attributes(body):
+    """A group's body without its nested groups."""
+    while True:
+        plain = re.sub(r"[^;{}]*\{[^{}]*\}", "", body)
+        if plain == body:
+            return plain
+        body = plain
+
+
 def read_liberty(path):
-    """Port -> list of (timing_type, kind, index, values) for arcs related to clk."""
+    """Port -> list of (timing_type, kind, index, values) for arcs related to clk, each pin's
+    direction and each pin's capacitance (pF, None if not given)."""
     text = open(path).read()
     pins = {}
     directions = {}
+    capacitances = {}
     for parents, header, body in liberty_blocks(text):
         if header.startswith("pin("):
             name = header[4:-1].strip('"')
             match = re.search(r"direction\s*:\s*(\w+)", body)
             directions[name] = match.group(1) if match else None
+            match = re.search(r"(?<!\w)capacitance\s*:\s*([^;\s]+)\s*;", own_attributes(body))
+            try:
+                capacitances[name] = float(match.group(1)) if match else None
+            except ValueError:
+                raise SystemExit(f"FAIL  {path}: capacitance of {name} not understood: {match.group(1)}")
         if not header.startswith("timing("):
             continue
         pin_header = [h for h in parents if h.startswith("pin(")]
@@ -343,7 +360,7 @@ def read_liberty(path):
                          [float(v) for v in index.group(1).split(",")] if index else None,
                          [float(v) for v in values.group(1).split(",")],
                          related.group(1) if related else None))
-    return pins, directions
+    return pins, directions, capacitances
 
 
 def at_load(index, values, load):
@@ -435,11 +452,12 @@ def arc_value(arcs, kind, load=None):
 
 
 def liberty_check(report, corner, lib_path, facts, flat, model_sdc_facts):
-    pins, directions = read_liberty(lib_path)
+    pins, directions, capacitances = read_liberty(lib_path)
     period = facts["period"]
     reference = facts["reference"]
     rows = []
     missing = []
+    no_capacitance = []
     for port, arcs in sorted(pins.items()):
         if port == "clk":
             continue
@@ -465,14 +483,20 @@ def liberty_check(report, corner, lib_path, facts, flat, model_sdc_facts):
                     signed = facts["hold_from"].get(port)
                 rows.append((port, kind, value, model, flat_slack, budget, signed))
         elif direction == "output" and port in facts["out_max"]:
-            value = arc_value(arcs, "rising_edge", facts["load"].get(port, 0.0))
+            # STA puts the output pin's own capacitance on the net beside the port load, and
+            # write_timing_model indexes the table by that total, so read it there.
+            if capacitances.get(port) is None:
+                no_capacitance.append(port)
+                continue
+            value = arc_value(arcs, "rising_edge", facts["load"].get(port, 0.0) + capacitances[port])
             if value is None or flat_row[1] is None:
                 continue
             model = period - facts["unc_setup"] - facts["out_max"][port] - value
             rows.append((port, "clk-to-out", value, model, flat_row[1], model + reference,
                          facts["setup_to"].get(port)))
     judged = {row[0] for row in rows}
-    unjudged = sorted(p for p in pins if p != "clk" and p not in judged and p not in missing)
+    unjudged = sorted(p for p in pins if p != "clk" and p not in judged and p not in missing
+                      and p not in no_capacitance)
     over = [row for row in rows if abs(row[3] - row[4]) > TOLERANCE_NS]
     worst = max(rows, key=lambda row: abs(row[3] - row[4]), default=None)
     report.say(f"  {corner}: {lib_path}; period {period:.3f} ns, sign-off's reference latency {reference:.3f} ns")
@@ -491,9 +515,11 @@ def liberty_check(report, corner, lib_path, facts, flat, model_sdc_facts):
             f"{len(negative)} arcs short of the budgets")
     if missing:
         text += f"; no flat timing for {', '.join(missing[:5])}"
+    if no_capacitance:
+        text += f"; no pin capacitance for {len(no_capacitance)} outputs ({', '.join(no_capacitance[:5])})"
     if unjudged:
         text += f"; no arc or no timed path for {', '.join(unjudged[:5])}"
-    report.result("liberty", bool(rows) and not over and not missing and not negative, text)
+    report.result("liberty", bool(rows) and not over and not missing and not no_capacitance and not negative, text)
 
 
 def read_port_paths(path):

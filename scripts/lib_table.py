@@ -5,8 +5,9 @@ integration notes (section "Constraints and timing models").
     scripts/lib_table.py SLOW.lib FAST.lib [LOAD_PF]
 
 Setup and hold: the larger of the rise and fall constraint, worst bit of each group.
-Clock to output: the larger of cell_rise and cell_fall at LOAD_PF (default 0.020 pF),
-interpolated on the model's load index, as a range over the group's bits.
+Clock to output: the larger of cell_rise and cell_fall at LOAD_PF (default 0.020 pF) plus
+the pin's own capacitance, which STA adds to the net, interpolated on the model's load
+index, as a range over the group's bits.
 """
 
 import re
@@ -14,7 +15,7 @@ import sys
 
 
 def parse(path):
-    """pin name -> list of (related_pin, timing_type, {table name: (index, values)})"""
+    """pin name -> (capacitance, list of (related_pin, timing_type, {table name: (index, values)}))"""
     text = open(path).read()
     pins = {}
     for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
@@ -24,6 +25,7 @@ def parse(path):
             depth += {"{": 1, "}": -1}.get(text[i], 0)
             i += 1
         body = text[match.end():i]
+        capacitance = re.match(r'[^{]*?(?<!\w)capacitance\s*:\s*([\d.eE+-]+)\s*;', body)
         arcs = []
         for timing in re.finditer(r"timing\(\)\s*\{", body):
             depth, j = 1, timing.end()
@@ -44,7 +46,7 @@ def parse(path):
                     [float(v) for v in values.group(1).split(",")],
                 )
             arcs.append((related.group(1) if related else None, kind.group(1) if kind else None, tables))
-        pins[name] = arcs
+        pins[name] = (float(capacitance.group(1)) if capacitance else None, arcs)
     if not pins:
         sys.exit(f"{path}: no pins read")
     return pins
@@ -74,14 +76,21 @@ def figures(pins, load):
     result = {}
     for label, (select, kind, reduce) in groups.items():
         found = []
-        for pin, arcs in pins.items():
+        for pin, (capacitance, arcs) in pins.items():
             if not select(pin):
                 continue
             for related, timing_type, tables in arcs:
                 if related != "clk" or timing_type != kind:
                     continue
-                names = ("cell_rise", "cell_fall") if kind == "rising_edge" else ("rise_constraint", "fall_constraint")
-                found.append(max(at(*tables[n], load) for n in names if n in tables))
+                if kind == "rising_edge":
+                    if capacitance is None:
+                        sys.exit(f"output {pin} has no capacitance")
+                    names = ("cell_rise", "cell_fall")
+                    net_load = load + capacitance
+                else:
+                    names = ("rise_constraint", "fall_constraint")
+                    net_load = load
+                found.append(max(at(*tables[n], net_load) for n in names if n in tables))
         if not found:
             sys.exit(f"no {kind} arc for '{label}'")
         result[label] = f"{max(found):.2f} ns" if reduce else f"{min(found):.2f} to {max(found):.2f} ns"

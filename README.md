@@ -91,7 +91,7 @@ says otherwise:
 | final netlist against the RTL | proved or matched | pass (7 of 23,716 compare points on 20,000 random cycles) | same |
 | network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **4,449 of 29,153** nets over 1.3 (worst short net 234.5); of the 2,302 nets of 100 um or more, 7 over, worst 2.197 | `make wiring-causes` at 083dc54 on the final database |
 | scan shift, four-state reset | pass | pass (8 chains of 919 or 920 flops, 3,744 shift cycles), pass (4,000 cycles) | own scripts, f9f2dde |
-| hand-off views against each other and sign-off | agree | outline, pins, supply, cells, antenna, SDCs (4 files, every port path within 0.1 ps of sign-off) pass; Liberty: fast corner pass, slow corner **miss** (3 of 151 arcs up to 26 ps from flat timing, tolerance 20 ps) | `make handoff-check`, f9f2dde |
+| hand-off views against each other and sign-off | agree | outline, pins, supply, cells, antenna, SDCs (4 files, every port path within 0.1 ps of sign-off) pass; Liberty: every arc within 1 ps of flat timing at both corners once the check reads each output at the chip load plus the pin's own capacitance (the release run's check read 20 fF alone: slow corner 3 of 151 arcs up to 26 ps, tolerance 20 ps) | `make handoff-check`, f9f2dde; Liberty item again after the tag on the same views (`runs/handoff.rst`) |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, f9f2dde |
 
 Open misses stand in `signoff/pending`.
@@ -173,11 +173,6 @@ means for the chip.
   7 of the 2,302 nets of 100 um or more are over, worst 2.197. Against the
   final database's own pins, the measure used until release 1.1, 1,492 are
   over (`runs/wiring_ratio.rst`).
-- Hand-off check (`handoff_check`): at the slow corner 3 of 151 Liberty arcs
-  (`det_tdata` clock-to-output, worst `det_tdata[7]`) read up to 26 ps shorter
-  than flat timing of the final database, against the check's 20 ps
-  tolerance (21 ps on release 1.0); what is left is the short wire from buffer
-  to pin, which the model counts as external load (`runs/handoff.rst`).
 - The fix stage's later clocks (15 registers) and sizing were chosen on the
   routed extraction of this run; the ECO rounds still time the nets that they
   change on placement estimates, which read long wires short.
