@@ -17,7 +17,7 @@ from cpm_model import CpmSync, LANES, ADDRESS_STATUS, ADDRESS_SHIFT, ADDRESS_KP_
     ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET, \
     COHERENCE_NUMERATOR, COHERENCE_SHIFT, COHERENCE_SMOOTHING, DELAY, LOCK_COUNT_DEFAULT, \
     LOCK_COUNT_UNIT, STEP_LIMIT, WINDOW_CYCLES, cordic_phase, rhu, sat, signed
-from cpm_source import CpmSource, NoiseSource, sample_word
+from cpm_source import CpmSource, NoiseSource, quantize, sample_word
 from acquisition import TIMING_ALIGNED
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -383,6 +383,43 @@ def case_slips():
                 10900, stimulus)
 
 
+# Full-scale tones
+# A tone of 1/256 cycle per sample puts its 16th power on line A alone, and the window sums reach
+# about 2^21.7, where the signal stays near 2^18. Only from 2^21 on do the CORDIC rows get operand
+# bits above bit 20 that differ from the sign. The tone sits 0.3 lane steps above lane 2's center,
+# so the window turns through more than a quarter turn while its rails stay that large.
+TONE_FREQUENCY = 1.0 / 256
+TONE_CARRIER = 1.3 * LANE_STEP
+TONE_SAMPLES = 3600
+TONE_WIDE_CYCLES = 250
+TONE_TURN = 90.0
+WIDE_RAIL = 1 << 21
+
+
+def tone_samples(frequency, count):
+    return [(quantize(2047 * math.cos(2.0 * math.pi * frequency * n)),
+             quantize(2047 * math.sin(2.0 * math.pi * frequency * n))) for n in range(count)]
+
+
+def wide_angles(cycles, line):
+    """Angles in degrees of the winner's window sums on one line with a rail of WIDE_RAIL or more."""
+    angles = []
+    for cycle in cycles:
+        real, imag = cycle.windows[cycle.winner][2 * line:2 * line + 2]
+        if max(abs(real), abs(imag)) >= WIDE_RAIL:
+            angles.append(math.degrees(math.atan2(imag, real)) % 360.0)
+    return angles
+
+
+def angle_span(angles):
+    """Smallest arc that holds every angle."""
+    if not angles:
+        return 0.0
+    ordered = sorted(angles)
+    gaps = [b - a for a, b in zip(ordered, ordered[1:])] + [ordered[0] + 360.0 - ordered[-1]]
+    return 360.0 - max(gaps)
+
+
 def case_levels():
     low = CpmSource(808, level=1650, carrier=0.8 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
     high = CpmSource(809, level=1870, carrier=0.8 * LANE_STEP, phase=0.7, timing=0.0, noise=4)
@@ -400,8 +437,23 @@ def case_levels():
     # Just above the window the fourth squaring saturates
     stimulus.packet([(ADDRESS_SHIFT, 0xBABB)])
     stimulus.samples(over.samples(800, 4700))
-    return Case("levels", "Edges of the default level window, full-scale rails and SHIFT writes.",
-                5700, stimulus)
+
+    # Full-scale tones on line A, then line B
+    starts = []
+    for frequency in (TONE_FREQUENCY, -TONE_FREQUENCY):
+        starts.append(stimulus.sample_count)
+        stimulus.samples(tone_samples(frequency + TONE_CARRIER, TONE_SAMPLES))
+    case = Case("levels", "Edges of the default level window, full-scale rails, SHIFT writes and full-scale tones.",
+                stimulus.last_edge() + 200, stimulus)
+
+    cycles = case.simulate().cycle_ends
+    for line, start in enumerate(starts):
+        part = [cycle for cycle in cycles if start <= cycle.sample < start + TONE_SAMPLES]
+        angles = wide_angles(part, line)
+        assert len(angles) >= TONE_WIDE_CYCLES and angle_span(angles) >= TONE_TURN, \
+            f"line {'AB'[line]}'s tone gives {len(angles)} cycle ends with a window rail of 2^21 or more " \
+            f"over {angle_span(angles):.0f} degrees"
+    return case
 
 
 def case_config():
