@@ -12,6 +12,10 @@ export ECO_FIX_MACRO_LOAD_PF = 0.0608
 # Setup paths on the routed extraction: cells on paths with less slack than this try the next
 # larger size, in up to this many passes
 export ECO_FIX_SETUP_MARGIN = 0.05
+# A cell on such a path with no larger size that drives more than this on the routed extraction
+# gets a buffer of this type next to it
+export ECO_FIX_DRIVE_LOAD_PF = 0.05
+export ECO_FIX_DRIVE_BUFFER = sg13g2_buf_4
 export ECO_FIX_SIZING_PASSES = 8
 # A register still short of setup after the sizing takes a clock buffer of its own, if its
 # outputs keep this much setup slack and its inputs this much hold slack

@@ -14,6 +14,8 @@
 #  - an SRAM output whose load exceeds ECO_FIX_MACRO_LOAD_PF gets a buffer just
 #    outside the macro (as in the ECO rounds, with a margin, since the rounds' own extraction
 #    read that pin under its limit);
+#  - a cell on a setup path short of ECO_FIX_SETUP_MARGIN on the routed extraction that has no
+#    larger size and drives more than ECO_FIX_DRIVE_LOAD_PF gets a buffer next to it;
 #  - each cell on a setup path short of ECO_FIX_SETUP_MARGIN on the routed extraction tries
 #    the next larger size, which stays where it helps;
 #  - a register still short of that margin after the sizing, whose outputs and hold have margin,
@@ -164,6 +166,75 @@ foreach pin [macro_load_pins] {
 }
 puts "ECO fix: $load_buffers buffers put at SRAM outputs near their load limit"
 
+# Next larger drive strength of a cell, or "" if it has none
+proc larger_master {master} {
+    set name [$master getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family size]
+        || [regexp {(fill|decap|tie|antenna|lgcp|ebufn|einvn)} $family]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size} {
+            set larger [[ord::get_db] findMaster ${family}_$next]
+            if {$larger ne "NULL"} {
+                return $larger
+            }
+        }
+    }
+    return ""
+}
+
+# Weak drivers of long routed wires
+# A round times the nets that it buffers on placement estimates and then takes its buffer
+# chains out again, so a wire that the router detours reads short in the round and comes back
+# long after it. On the carry-save CORDIC layout u_delay_line/_4797_, an o21ai_1 with no larger
+# size, drove 0.112 pF of routed wire at the start of the second and the third round (-0.657
+# ns both times). A cell on a setup path short of ECO_FIX_SETUP_MARGIN that has no larger size
+# and drives more than ECO_FIX_DRIVE_LOAD_PF on the routed extraction gets a buffer next to it
+# that takes its loads, if the cell is weaker than the buffer. The paths are read out before
+# any edit.
+set drive_candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_FIX_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+            lappend drive_candidates [get_full_name $pin]
+        }
+    }
+}
+# Only cells weaker than the buffer
+regexp {_([0-9]+)$} $::env(ECO_FIX_DRIVE_BUFFER) -> drive_buffer_size
+set drive_pins {}
+foreach name [lsort -unique $drive_candidates] {
+    set pin [get_pins $name]
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [larger_master $master] ne ""
+        || ![regexp {_([0-9]+)$} [$master getName] -> size] || $size >= $drive_buffer_size} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+        continue
+    }
+    set load [net_load [get_full_name $net]]
+    if {$load > $::env(ECO_FIX_DRIVE_LOAD_PF)} {
+        puts "ECO fix: $name ([$master getName]) drives [format %.5f $load] pF on a short setup path"
+        lappend drive_pins $name
+    }
+}
+set drive_buffers 0
+foreach name $drive_pins {
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_FIX_DRIVE_BUFFER) -net [get_nets -of_objects $pin] \
+        -location [list $x $y] -buffer_name eco_fix_drive_buffer_$drive_buffers -net_name eco_fix_drive_net_$drive_buffers
+    incr drive_buffers
+}
+puts "ECO fix: $drive_buffers buffers put after weak drivers of long wires"
+
 
 
 # Clock drivers over their fanout limit
@@ -255,22 +326,6 @@ puts "ECO fix: $clock_buffers register clock pins given a buffer of their own"
 # short of ECO_FIX_SETUP_MARGIN, flip-flops included, tries the next larger size, timed on the
 # routed extraction, whose wires a new size leaves as they are. The paths are found again after
 # each pass, up to ECO_FIX_SIZING_PASSES times.
-proc larger_master {master} {
-    set name [$master getName]
-    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family size]
-        || [regexp {(fill|decap|tie|antenna|lgcp|ebufn|einvn)} $family]} {
-        return ""
-    }
-    foreach next {2 4 8 16} {
-        if {$next > $size} {
-            set larger [[ord::get_db] findMaster ${family}_$next]
-            if {$larger ne "NULL"} {
-                return $larger
-            }
-        }
-    }
-    return ""
-}
 
 # A new size stays only where it raises the worst slack, or the total negative slack without
 # lowering the worst, since a larger cell also loads its own driver more.
