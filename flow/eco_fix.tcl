@@ -7,8 +7,9 @@
 # corner against 150), and an SRAM output 0.92 fF over its load limit after the third round's
 # resizing (u_sram_even A_DOUT[26], 64.92 fF against 64). This session, the variant "fix",
 # makes only these kinds of edits, each found by rule:
-#  - a clock net whose driver has more loads than ECO_FIX_CLOCK_FANOUT is split: a copy of the
-#    driver takes the half of the loads that lie east of the median, at their centroid;
+#  - a clock net whose driver, or a data net whose buffer, has more loads than
+#    ECO_FIX_CLOCK_FANOUT is split: a copy of the driver takes the half of the loads that lie
+#    east of the median, at their centroid;
 #  - a register clock pin whose slew at the slow corner exceeds ECO_FIX_CLOCK_SLEW gets a clock
 #    buffer of its own next to the pin;
 #  - an SRAM output whose load exceeds ECO_FIX_MACRO_LOAD_PF gets a buffer just
@@ -237,12 +238,15 @@ puts "ECO fix: $drive_buffers buffers put after weak drivers of long wires"
 
 
 
-# Clock drivers over their fanout limit
-proc split_clock_drivers {limit} {
+# Drivers over their fanout limit
+# The kind is CLOCK for every clock driver, or SIGNAL for buffers on data nets, which the
+# antenna repair at the end of a round can take over the limit with its diodes (release 2.1:
+# fanout33361 with 10 loads after the third round).
+proc split_drivers {limit kind} {
     set block [ord::get_db_block]
     set split 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne $kind || [llength [$net getBTerms]] > 0} {
             continue
         }
         set driver NULL
@@ -260,6 +264,9 @@ proc split_clock_drivers {limit} {
         }
         set inst [$driver getInst]
         set master [$inst getMaster]
+        if {$kind eq "SIGNAL" && ![string match sg13g2_buf_* [$master getName]]} {
+            continue
+        }
         set input [$inst findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             continue
@@ -269,7 +276,7 @@ proc split_clock_drivers {limit} {
         set copy_name "[$inst getName]_split"
         set copy [odb::dbInst_create $block $master $copy_name]
         set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-        $copy_net setSigType CLOCK
+        $copy_net setSigType $kind
         [$copy findITerm A] connect [$input getNet]
         [$copy findITerm X] connect $copy_net
         set sum_x 0
@@ -283,12 +290,13 @@ proc split_clock_drivers {limit} {
         }
         $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
         $copy setPlacementStatus PLACED
-        puts "ECO fix: [$inst getName] drove [llength $loads] clock loads; $copy_name takes [llength $moved]"
+        puts "ECO fix: [$inst getName] drove [llength $loads] [string tolower $kind] loads; $copy_name takes [llength $moved]"
         incr split
     }
     return $split
 }
-puts "ECO fix: [split_clock_drivers $::env(ECO_FIX_CLOCK_FANOUT)] clock drivers split"
+puts "ECO fix: [split_drivers $::env(ECO_FIX_CLOCK_FANOUT) CLOCK] clock drivers split"
+puts "ECO fix: [split_drivers $::env(ECO_FIX_CLOCK_FANOUT) SIGNAL] data buffers split"
 
 # Register clock pins with a slow edge
 set clock_buffers 0
