@@ -10,8 +10,10 @@ export ECO_FIX_CLOCK_BUFFER = sg13g2_buf_4
 # offending pin under the limit that sign-off found it 0.92 fF over.
 export ECO_FIX_MACRO_LOAD_PF = 0.0608
 # Setup paths on the routed extraction: cells on paths with less slack than this try the next
-# larger size, in up to this many passes
-export ECO_FIX_SETUP_MARGIN = 0.05
+# larger size, in up to this many passes. The stage times its new nets on placement estimates,
+# which read the carry-save CORDIC layout's worst path 0.05 ns better than the final
+# extraction (-0.016 against -0.066 ns), so the margin is twice that.
+export ECO_FIX_SETUP_MARGIN = 0.1
 # A cell on such a path with no larger size that drives more than this on the routed extraction
 # gets a buffer of this type next to it
 export ECO_FIX_DRIVE_LOAD_PF = 0.05

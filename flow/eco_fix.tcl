@@ -21,6 +21,8 @@
 #    the next larger size, which stays where it helps;
 #  - a register still short of that margin after the sizing, whose outputs and hold have margin,
 #    gets a clock buffer of its own;
+#  - a register that launches a path still short, whose input and hold have margin, takes its
+#    clock from the input of its clock buffer;
 #  - a driver over its capacitance limit on the routed extraction takes the next larger size;
 # then hold repair, and the ECO rounds' legalisation, rerouting, antenna and fill steps.
 #
@@ -438,6 +440,77 @@ foreach name $skew_targets {
     incr skew_buffers
 }
 puts "ECO fix: $skew_buffers registers short of setup given a later clock"
+
+# Registers that launch the paths still short take their clock earlier
+# On the carry-save CORDIC layout the first-direction select registers launch the CORDICs'
+# worst paths, and the registers at their ends have no output slack for a later clock. A
+# launching register whose clock comes from a buffer on a clock net moves its clock pin to that
+# buffer's input net, which launches it earlier by the buffer's delay. It moves only if its
+# input keeps ECO_FIX_SETUP_MARGIN of setup slack and its outputs ECO_FIX_SKEW_HOLD_SLACK of
+# hold slack after the shift, if the buffer's input net stays within ECO_FIX_CLOCK_FANOUT
+# loads, and if the move raises the worst setup slack or the total without lowering the worst.
+set launch_registers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+        lappend launch_registers [get_full_name [$start instance]]
+    }
+}
+set early_clocks 0
+foreach name [lsort -unique $launch_registers] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    set data_pin [get_pins -quiet $name/D]
+    set output_pin [get_pins -quiet $name/Q]
+    if {[llength $clock_pin] != 1 || [llength $data_pin] != 1 || [llength $output_pin] != 1 || $name in $skew_targets} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        continue
+    }
+    set parent_loads 0
+    foreach other [$parent getITerms] {
+        if {[$other isInputSignal]} {
+            incr parent_loads
+        }
+    }
+    set buffer_input [get_pins [[$driver getInst] getName]/A]
+    set shift_max [expr {[get_property $clock_pin arrival_max_rise] - [get_property $buffer_input arrival_max_rise]}]
+    set shift_min [expr {[get_property $clock_pin arrival_min_rise] - [get_property $buffer_input arrival_min_rise]}]
+    set setup_left [expr {[get_property $data_pin slack_max] - $shift_max}]
+    set hold_left [expr {[get_property $output_pin slack_min] - $shift_min}]
+    if {$parent_loads >= $::env(ECO_FIX_CLOCK_FANOUT) || $setup_left < $setup_margin
+        || $hold_left < $::env(ECO_FIX_SKEW_HOLD_SLACK)} {
+        continue
+    }
+    set slack [worst_setup_slack]
+    set total [total_setup_slack]
+    $iterm disconnect
+    $iterm connect $parent
+    set new_slack [worst_setup_slack]
+    if {$new_slack > $slack + 0.001 || ($new_slack >= $slack && [total_setup_slack] > $total + 0.001)} {
+        puts "ECO fix: $name launches short paths; its clock pin moves to [$parent getName], [format %.3f $shift_max] ns earlier, worst [format %.3f $slack] -> [format %.3f $new_slack]"
+        incr early_clocks
+    } else {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "ECO fix: $early_clocks registers launching short paths given an earlier clock"
 
 # Drivers over their capacitance limit
 # A round judges capacitance with its margin on its own estimates and can leave a driver a
