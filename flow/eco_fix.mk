@@ -23,3 +23,5 @@ export ECO_FIX_SIZING_PASSES = 8
 # outputs keep this much setup slack and its inputs this much hold slack
 export ECO_FIX_SKEW_OUTPUT_SLACK = 0.3
 export ECO_FIX_SKEW_HOLD_SLACK = 0.1
+# Passes of the later clocks, each adding at most one buffer to a register
+export ECO_FIX_SKEW_PASSES = 3

@@ -402,44 +402,54 @@ eco_report "after setup path sizing"
 # have ECO_FIX_SKEW_OUTPUT_SLACK of setup slack and whose inputs have ECO_FIX_SKEW_HOLD_SLACK
 # of hold slack are moved, so that the later edge costs no other path its margin.
 # The endpoints are read out before any slack query, which frees what the paths point to
-set skew_endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
-    lappend skew_endpoints [get_full_name [get_property $path endpoint]]
-}
+# A register still short after a pass can take a further buffer in the next, up to
+# ECO_FIX_SKEW_PASSES buffers, each pass judged again on the edges that the last one moved.
 set skew_targets {}
-foreach endpoint $skew_endpoints {
-    set pin [get_pins $endpoint]
-    set name [get_full_name [$pin instance]]
-    set clock_pin [get_pins -quiet $name/CLK]
-    set output_pin [get_pins -quiet $name/Q]
-    if {[llength $clock_pin] != 1 || [llength $output_pin] != 1 || $name in $skew_targets} {
-        continue
-    }
-    set output_slack [get_property $output_pin slack_max]
-    set hold_slack [get_property $pin slack_min]
-    if {$output_slack ne "" && $output_slack > $::env(ECO_FIX_SKEW_OUTPUT_SLACK)
-        && $hold_slack ne "" && $hold_slack > $::env(ECO_FIX_SKEW_HOLD_SLACK)} {
-        lappend skew_targets $name
-    }
-}
 set skew_buffers 0
-foreach name $skew_targets {
-    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block $clock_master eco_fix_skew_buffer_$skew_buffers]
-    set buffer_net [odb::dbNet_create $block eco_fix_skew_net_$skew_buffers]
-    $buffer_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    $iterm connect $buffer_net
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    puts "ECO fix: $name short of setup; eco_fix_skew_buffer_$skew_buffers drives its clock pin"
-    incr skew_buffers
+for {set pass 1} {$pass <= $::env(ECO_FIX_SKEW_PASSES)} {incr pass} {
+    set skew_endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+        lappend skew_endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set pass_targets {}
+    foreach endpoint $skew_endpoints {
+        set pin [get_pins $endpoint]
+        set name [get_full_name [$pin instance]]
+        set clock_pin [get_pins -quiet $name/CLK]
+        set output_pin [get_pins -quiet $name/Q]
+        if {[llength $clock_pin] != 1 || [llength $output_pin] != 1 || $name in $pass_targets} {
+            continue
+        }
+        set output_slack [get_property $output_pin slack_max]
+        set hold_slack [get_property $pin slack_min]
+        if {$output_slack ne "" && $output_slack > $::env(ECO_FIX_SKEW_OUTPUT_SLACK)
+            && $hold_slack ne "" && $hold_slack > $::env(ECO_FIX_SKEW_HOLD_SLACK)} {
+            lappend pass_targets $name
+        }
+    }
+    if {[llength $pass_targets] == 0} {
+        break
+    }
+    foreach name $pass_targets {
+        set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set buffer [odb::dbInst_create $block $clock_master eco_fix_skew_buffer_$skew_buffers]
+        set buffer_net [odb::dbNet_create $block eco_fix_skew_net_$skew_buffers]
+        $buffer_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm connect $buffer_net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts "ECO fix: $name short of setup; eco_fix_skew_buffer_$skew_buffers drives its clock pin (pass $pass)"
+        incr skew_buffers
+    }
+    lappend skew_targets {*}$pass_targets
 }
-puts "ECO fix: $skew_buffers registers short of setup given a later clock"
+set skew_targets [lsort -unique $skew_targets]
+puts "ECO fix: [llength $skew_targets] registers short of setup given a later clock, $skew_buffers buffers"
 
 # Registers that launch the paths still short take their clock earlier
 # On the carry-save CORDIC layout the first-direction select registers launch the CORDICs'
