@@ -18,12 +18,12 @@ views or on models that exist at one corner only are marked as estimates.
 
 Release 2.0 changes the behaviour at the ports in three places (a strobe on
 the first output of a seven-output index cycle, ``rx_tready`` low from edge
-r+1 of a reset, and the lock rule) and is laid out again from its RTL. The
-sections "Clock" and "Port timing" give release 2.0's figures, from its
-release run (``make signoff`` from a clean checkout of commit f9f2dde, tag
-``v2.0``, whose databases equal those of the run in ``runs/release_2.rst``);
-the other layout figures below are release 1.0's until they are measured
-again.
+r+1 of a reset, and the lock rule). Release 2.1 keeps that behaviour and is
+laid out again with a smaller CORDIC. The sections "Clock" and "Port timing"
+give release 2.1's figures, from the run in ``runs/release_2_1.rst`` (its
+final database ``fix/6_final.odb`` and the views that ``make signoff`` built
+from it at commit 6436ba3); the other layout figures below are release 1.0's
+until they are measured again.
 
 Hand-off views
 --------------
@@ -198,7 +198,7 @@ Clock
 ``clk`` enters at the south pin and is buffered inside the macro. The timing
 models give the insertion delay from the pin to the registers as clock tree
 paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
-2.0, the run in ``runs/release_2.rst``):
+2.1, the run in ``runs/release_2_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -210,11 +210,11 @@ paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
      - 1.67 to 2.24 ns
      - 0.78 to 1.09 ns
    * - registers' arrival, min / mean / max
-     - 1.790 / 2.040 / 2.356 ns
-     - 0.809 / 0.933 / 1.125 ns
+     - 1.717 / 2.021 / 2.444 ns
+     - 0.782 / 0.920 / 1.110 ns
    * - skew at the 115 port registers
-     - 0.280 ns (0.159 ns from the mean)
-     - 0.137 ns (0.075 ns from the mean)
+     - 0.223 ns (0.130 ns from the mean)
+     - 0.137 ns (0.079 ns from the mean)
    * - ``clk`` pin capacitance in the model
      - 162 fF
      - 139 fF
@@ -224,7 +224,7 @@ assume, and must deliver the edge to its own registers that talk to the macro
 about as late as the macro's mean register arrival, since the port budgets
 below count from there. With a different latency the budgets shift by the
 difference. Sign-off's clock checks on the macro alone pass (port skew limit 0.5 ns, clock slew
-limit 150 ps), with 7,362 clock pins on the tree.
+limit 150 ps), with 6,906 clock pins on the tree.
 
 Reset
 -----
@@ -362,9 +362,9 @@ per corner serves both modes, and the chip sets ``scan_en`` by its own case
 analysis. The models' area is the sum of the cell areas, not the die area of
 the LEF.
 
-The final models of release 2.0 read as follows (``scripts/lib_table.py`` on
+The final models of release 2.1 read as follows (``scripts/lib_table.py`` on
 ``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib`` of the run in
-``runs/release_2.rst``; clock-to-output at 20 fF of chip load).
+``runs/release_2_1.rst``; clock-to-output at 20 fF of chip load).
 They carry the tree's insertion delay: clock-to-output grows by it, input
 setup shrinks by it and can be negative, and input hold grows by it.
 
@@ -375,29 +375,29 @@ setup shrinks by it and can be negative, and input hold grows by it.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - -0.55 ns
-     - -0.38 ns
+     - -0.72 ns
+     - -0.45 ns
    * - ``rx_*`` hold, worst bit
-     - 1.20 ns
-     - 0.66 ns
+     - 1.11 ns
+     - 0.62 ns
    * - ``det_tready`` setup
      - 1.21 ns
-     - 0.20 ns
+     - 0.28 ns
    * - ``det_tready`` hold
-     - 0.95 ns
-     - 0.54 ns
+     - 0.92 ns
+     - 0.51 ns
    * - ``rst_n`` setup
-     - -1.13 ns
-     - -0.62 ns
+     - -0.96 ns
+     - -0.57 ns
    * - ``clk`` to ``det_*``
-     - 3.06 to 3.82 ns
-     - 1.33 to 1.60 ns
+     - 3.11 to 4.11 ns
+     - 1.33 to 1.67 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.57 to 3.03 ns
-     - 1.13 to 1.32 ns
+     - 2.59 to 3.46 ns
+     - 1.14 to 1.40 ns
    * - ``clk`` to ``scan_out``
-     - 2.55 to 3.83 ns
-     - 1.16 to 1.61 ns
+     - 2.67 to 3.52 ns
+     - 1.19 to 1.50 ns
 
 What the chip must meet, from these arcs: in ``func`` an input must arrive at
 the pin no later than 7.142 ns less its setup arc and the clock uncertainty
@@ -407,7 +407,7 @@ In ``shift`` the same arcs hold against the 40 ns period, which leaves every
 scan port more than 15 ns of margin.
 
 Each output pin of a model carries the capacitance of its own net inside the
-macro (``det_tdata[7]``: 4.9 fF slow, 3.8 fF fast), and the clock-to-output
+macro (``det_tdata[7]`` of release 2.0: 4.9 fF slow, 3.8 fF fast), and the clock-to-output
 tables are indexed by the whole load on that net. OpenSTA adds the pin's
 capacitance to the chip's load on the net, and a chip flow in another tool
 must do the same. With 20 fF of chip load, ``det_tdata[7]`` is read at
@@ -492,12 +492,12 @@ Open misses and what they mean for the chip
   the model, 1 of 80 noise-free runs at a lane's center from the true
   alignment (``make lock-runs``). The detector should confirm the index
   position from its own metrics before it trusts the tag.
-- The network wiring ratio (requirement 6) is not met: on release 2.0, 4,449
-  of 29,153 nets route longer than 1.3 times their Steiner tree at placement.
+- The network wiring ratio (requirement 6) is not met: on release 2.1, 3,361
+  of 20,363 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
-- Setup inside the macro closes with 51 ps to spare at the slow corner and
-  hold with 46 ps at the fast corner (release 2.0's sign-off, derates 0.95 /
+- Setup inside the macro closes with 31 ps to spare at the slow corner and
+  hold with 51 ps at the fast corner (release 2.1's sign-off, derates 0.95 /
   1.05). The chip
   sees neither figure directly, but a supply drop larger than sign-off's
   ideal-supply assumption eats into them.

@@ -461,3 +461,33 @@ run did not reach the figure.
      - 0 (deck)
      - 1,483,400
      - ``release_2.rst``
+   * - release 2.1, carry-save CORDIC, ``make signoff`` from a clean clone of 3f4bec3, fix stage at 62cb2a1, stopped after the final stage
+     - 3
+     - GDS
+     - -0.066 (extraction of the fix stage's result)
+     - -0.116
+     - -
+     - 0
+     - -
+     - -
+     - ``release_2_1.rst``
+   * - release 2.1, fix stage at a6011bb, same folder, stopped after the final stage
+     - 3
+     - GDS
+     - -0.027 (same)
+     - -0.027
+     - +0.050
+     - 0
+     - -
+     - -
+     - ``release_2_1.rst``
+   * - release 2.1, fix stage at 6436ba3, ``make signoff`` in the same folder
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.031 (sign-off)
+     - 0.0
+     - +0.051
+     - 0
+     - 0 (deck)
+     - 1,385,100
+     - ``release_2_1.rst``

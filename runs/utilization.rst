@@ -108,12 +108,21 @@ taken through the clock tree and global route (``make grt``, 23:20 to 23:34 on
 0.1 ns margin, worst ``u_cordic_b/y_rail[23]``), against +0.089 ns for release
 2.0, and global route had no overflow and read the clock at -1.110 ns
 (``FLW-0009``), against -1.154 ns for release 2.0 at the same stage, which
-closed at +0.051 ns after routing, the ECO rounds and the fix stage. The
-branch was not routed further and is not on ``main``.
+closed at +0.051 ns after routing, the ECO rounds and the fix stage.
 
-One mutant of the new step (an inverted bit 21 of a shifted x term) survives
-the system bench, because no generated case drives a CORDIC input above about
-2^17.8 and the fault shows only from 2^21. The unit bench kills it.
+One mutant of the new step (an inverted bit 21 of a shifted x term) survived
+the system bench, because no generated case drove a CORDIC input above about
+2^17.8 and the fault shows only from 2^21. The ``levels`` case now ends with
+two full-scale tones that take the winner's window sums to about 2^21.75, and
+the system bench catches it (``runs/mutants.rst``).
+
+The branch was merged into ``main`` (3f4bec3) and laid out as release 2.1
+(``runs/release_2_1.rst``). With the utilization inside its target,
+``CI_LISTED_MISSES`` is empty and the floorplan row left ``signoff/pending``;
+``make ci`` at 3f4bec3 read::
+
+   PASS utilization: 47.39% of a 2268.48 x 1515.78 um core, 983 tie cells
+   PASS gate: 14 items pass, 0 fail, 0 of them listed misses
 
 Listed misses in CI
 -------------------

@@ -16,39 +16,44 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of release 2.0 (`make picture` rendered from `fix/6_final.gds`
-of the run in `runs/release_2.rst`, with the kit's layer colours). Release
-1.0's picture is in the history at 5c2d944.
+The routed GDS of release 2.1 (`scripts/gds_picture.py`, the script of `make
+picture`, rendered from `fix/6_final.gds` of the run in `runs/release_2_1.rst`,
+with the kit's layer colours). The pictures of releases 1.0 and 2.0 are in the
+history at 5c2d944 and 78517b8.
 
 ## Status
 
-Release 2.0 mends four faults that runs at the ports found in release 1.0
-(`runs/function_faults.rst`): a seven-output index cycle now strobes its first
-output, so every symbol carries one strobe; `rx_tready` falls one edge earlier
-at a reset, so no beat is taken at the edge where the units are reset; lock
-weighs the winner's score against the window's spread of partial-sum
-magnitudes, so noise alone no longer sets it; and the last winner holds
-unless a lane beats it by half its score, so the winner stays on a lane's
-center. The design is laid out again from this RTL (`runs/release_2.rst`).
-Its release run, one uninterrupted `make signoff` from a clean clone of
-f9f2dde with an empty build folder, ended in **SIGNOFF PASS** (29 checks
-passed; frozen, rebuilt, levels, faults and record not applicable), setup
-+0.051 ns at the slow corner and hold +0.046 ns at the fast corner. Every
-stage's database equals that of the earlier, stopped-and-resumed run at
-302dd8b. `signoff run --release -j 8` on the same build then passed the
-release bars: SIGNOFF PASS, 30 checks passed (record included), in 29
-minutes. The release is tagged `v2.0`; between f9f2dde and the tag only the
-CI's listed-miss gate, `runs/`, `doc/`, this README and `signoff/pending`
-changed.
+Release 2.1 is release 2.0's function with a smaller CORDIC, laid out again
+(`runs/release_2_1.rst`). Each of the two CORDICs now holds one vector and
+turns it with a carry-save step, two iterations an edge, in place of a
+six-stage pipeline, which takes about 108,000 um2 of cells out and starts the
+frozen core at 47.39% against the requirements' 47% +- 0.5 (50.43% on release
+2.0; `runs/utilization.rst`). `make signoff` started from a clean clone of
+3f4bec3 with an empty build folder; the fix stage was changed three times after
+reading its routed result and run again in the same folder, and the run at
+6436ba3, which kept every stage up to the third ECO round by its content key,
+ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), setup +0.031 ns at the slow corner and
+hold +0.051 ns at the fast corner. It is not one uninterrupted run from a clean
+checkout, and `signoff run --release` was not run on it; release 2.1 is not
+tagged.
 
-Two of the customer's requirements miss on release 2.0, as on release 1.0:
-blind acquisition (requirement 1) and the network wiring ratio (requirement
-6), now measured against the Steiner tree at placement as the requirement
-names it. Two more miss since the mends: the starting utilization (50.43%
-against 47%, inside the outline frozen at RTL freeze) and lock at a lane's
-center in 2 of 80 model runs. Each stands in `signoff/pending` with its
-figures. `make ci` reports the floorplan check's utilization as a listed
-miss (`scripts/listed_misses.py`) and fails on any other failed item.
+Release 2.0 (tag `v2.0`) mended four faults that runs at the ports found in
+release 1.0 (`runs/function_faults.rst`): a seven-output index cycle strobes
+its first output, `rx_tready` falls one edge earlier at a reset, lock weighs
+the winner's score against the window's spread, and the last winner holds
+unless a lane beats it by half its score. Its release run, one uninterrupted
+`make signoff` from a clean clone of f9f2dde, ended in SIGNOFF PASS (setup
++0.051 ns, hold +0.046 ns), and `signoff run --release -j 8` on the same build
+passed the release bars (`runs/release_2.rst`).
+
+Two of the customer's requirements miss on release 2.1, as on releases 1.0
+and 2.0: blind acquisition (requirement 1) and the network wiring ratio
+(requirement 6), measured against the Steiner tree at placement as the
+requirement names it. Lock at a lane's center fails in 2 of 80 model runs
+since release 2.0. Each stands in `signoff/pending` with its figures. `make
+ci` fails on any failed floorplan item unless the Makefile lists it as a miss
+with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
+now.
 
 Release 1.0 (tag `v1.0`, commit 4a24861, design files of 5c2d944) is signed
 off: one uninterrupted `make signoff` from a clean clone of the tag ended in
@@ -61,38 +66,40 @@ now `eco/cpm_sync_eco.toml`; `runs/eco_metal.rst`).
 RTL freeze was declared at commit 6984bc8. Each RTL change since names its
 reason from a report: fa783d6, 8e14c3c, ab318f5, 1204d95, 541e46e and 0338669
 (timing; `runs/rtl_timing.rst`), and 68560bf, 3b8cb4a, 37df41c and aead62d
-(the four function mends; `runs/function_faults.rst`). The outline is frozen
+(the four function mends; `runs/function_faults.rst`), and 198b6b2 and 014aa72,
+merged at 3f4bec3 (the carry-save CORDIC for the starting utilization;
+`runs/utilization.rst`). The outline is frozen
 (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x 1,538.46 um.
 
-Release 2.0's figures, all from its release run (`runs/release_2.rst`,
-`make signoff` from a clean clone of f9f2dde, RTL of aead62d) unless the row
-says otherwise:
+Release 2.1's figures, all from the run in `runs/release_2_1.rst` (`make
+signoff` at 6436ba3 on the build begun from a clean clone of 3f4bec3, RTL of
+014aa72 merged at 3f4bec3) unless the row says otherwise:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, f9f2dde |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 6436ba3 |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
 | mutants caught | 85% / 70% | 28 of 30 / 19 of 20 | same |
-| coverage | 90% lines and branches | pass; 100% / 99.48% (`--only coverage` on the same RTL and cases, `runs/mutants.rst`) | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), f9f2dde |
-| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), f9f2dde |
-| cells | ceiling 200,000 | about 106,560 synthesized (sign-off's synth_cells 1.0656e+05) | `signoff run`, f9f2dde |
-| starting utilization | 47% | **50.43%** (55.39% final) | `scripts/clock_report.tcl` in `make signoff`, f9f2dde |
-| setup, func, slow / typical / fast | 0 | +0.051 / +1.312 / +1.658 ns | `signoff run`, f9f2dde |
-| setup, shift, slow / typical / fast | 0 | +16.299 / +17.739 / +18.544 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.261 / +0.130 / +0.046 ns | same |
+| coverage | 90% lines and branches | 100% / 99.46% | same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), f9f2dde; the model is unchanged since |
+| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), f9f2dde; same |
+| cells | ceiling 200,000 | 96,959 synthesized (sign-off's synth_cells) | `signoff run`, 6436ba3 |
+| starting utilization | 47% +- 0.5 | 47.39% (52.53% final) | `scripts/clock_report.tcl` in `make signoff`, 6436ba3; floorplan check in `make ci`, 3f4bec3 |
+| setup, func, slow / typical / fast | 0 | +0.031 / +1.443 / +1.751 ns | `signoff run`, 6436ba3 |
+| setup, shift, slow / typical / fast | 0 | +16.329 / +17.726 / +18.481 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.168 / +0.109 / +0.051 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (drc 3 of 3, 3,343 s; no metal fill) | same |
+| DRC | clean | 0 markers (drc 3 of 3, 3,553 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
-| static IR drop | at most 3% per rail | 2.09 mV (0.17%) on VDD, 2.39 mV (0.20%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.280 ns (0.159 ns from the mean), mean insertion 2.040 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, f9f2dde |
-| power |  | 110.9 mW on the workload (typical corner) | `signoff run`, f9f2dde |
-| final netlist against the RTL | proved or matched | pass (7 of 23,716 compare points on 20,000 random cycles) | same |
-| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **4,449 of 29,153** nets over 1.3 (worst short net 234.5); of the 2,302 nets of 100 um or more, 7 over, worst 2.197 | `make wiring-causes` at 083dc54 on the final database |
-| scan shift, four-state reset | pass | pass (8 chains of 919 or 920 flops, 3,744 shift cycles), pass (4,000 cycles) | own scripts, f9f2dde |
-| hand-off views against each other and sign-off | agree | outline, pins, supply, cells, antenna, SDCs (4 files, every port path within 0.1 ps of sign-off) pass; Liberty: every arc within 1 ps of flat timing at both corners once the check reads each output at the chip load plus the pin's own capacitance (the release run's check read 20 fF alone: slow corner 3 of 151 arcs up to 26 ps, tolerance 20 ps) | `make handoff-check`, f9f2dde; Liberty item again after the tag on the same views (`runs/handoff.rst`) |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, f9f2dde |
+| static IR drop | at most 3% per rail | 1.87 mV (0.156%) on VDD, 3.65 mV (0.305%) on VSS, TopMetal1 pins as sources | same |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.223 ns (0.130 ns from the mean), mean insertion 2.021 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, 6436ba3 |
+| power |  | 110.7 mW on the workload (typical corner) | `signoff run`, 6436ba3 |
+| final netlist against the RTL | proved or matched | pass (6,960 of 6,967 registers' next states proved, every output proved) | same |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,361 of 20,363** nets over 1.3 (worst 45.4, a clock gate's enable); of the 2,075 nets of 100 um or more, 25 over, worst 3.121 | `scripts/wiring_ratio.sh` in `make signoff`, 6436ba3 |
+| scan shift, four-state reset | pass | pass (8 chains of 862 or 863 flops, 3,516 shift cycles), pass (4,000 cycles) | own scripts, 6436ba3 |
+| hand-off views against each other and sign-off | agree | «HANDOFF» | `make handoff-check`, 6436ba3 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, 6436ba3 |
 
 Open misses stand in `signoff/pending`.
 
@@ -157,27 +164,24 @@ means for the chip.
   alignment (median 756, model), about five times later than before, is set
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
   margin over the noise seen in the model (`runs/function_faults.rst`).
-- Starting utilization (`floorplan_utilization`): 50.43% against 47%, since the
-  mends add about 117,500 um2 of cells inside the frozen outline. An iterated
-  CORDIC started the core at 47.33% but missed placement timing by 1.75 ns,
-  because its step keeps two adders in series. A carry-save step with one
-  adder per rail (branch `cordic-carry-save`) starts it at 47.39%, ends
-  placement repair 0.052 ns short and reads -1.110 ns at global route
-  against release 2.0's -1.154 ns there; it is not routed and not on `main`
-  (`runs/utilization.rst`). `make ci` lets this one item through as a
-  listed miss.
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
-  as the requirement names it: 4,449 of 29,153 nets over 1.3 on release 2.0,
-  most of them short nets whose cells the clock tree, repair and the ECO
-  rounds moved or added after placement (worst 234.5, a clock gate's enable);
-  7 of the 2,302 nets of 100 um or more are over, worst 2.197. Against the
-  final database's own pins, the measure used until release 1.1, 1,492 are
-  over (`runs/wiring_ratio.rst`).
+  as the requirement names it: 3,361 of 20,363 nets over 1.3 on release 2.1
+  (4,449 of 29,153 on release 2.0), most of them short nets whose cells the
+  clock tree, repair and the ECO rounds moved or added after placement (worst
+  45.4, a clock gate's enable); 25 of the 2,075 nets of 100 um or more are
+  over, worst 3.121. Against the final database's own pins alone, 1,088 are
+  over (`runs/wiring_ratio.rst`, `runs/release_2_1.rst`).
 - The fix stage's later clocks (15 registers) and sizing were chosen on the
   routed extraction of this run; the ECO rounds still time the nets that they
   change on placement estimates, which read long wires short.
 - Two mutants survive in the general draw and one in control logic, within
-  the bars (`runs/mutants.rst`, on the cases of 5596f88).
+  the bars (`runs/mutants.rst`). The carry-save CORDIC's own survivor is caught
+  since the `levels` case drives the CORDICs past 2^21.
+- The fix stage of release 2.1 gives 38 registers a later clock (48 buffers,
+  up to three on one register) and one select register an earlier one. These
+  were chosen on the stage's own timing, which reads new nets on placement
+  estimates; the final extraction read the stage's result 0.02 to 0.05 ns
+  worse on the trials (`runs/release_2_1.rst`).
 - The carrier loop gains are not tuned, because the loop closes through the
   down-converter, which the model does not contain.
 - The design has about 3 times the planned cells (`runs/synthesis_lanes.rst`).
