@@ -228,6 +228,29 @@ The CORDICs' x and y rails keep toggling between cycle ends (only z holds).
 The power figure above includes that on the workload case, and is 0.2 mW
 below release 2.0's.
 
+Own scripts and hand-off
+------------------------
+
+In the same ``make signoff``: scan shift PASS (8 chains of 862 or 863 flops,
+3,516 shift cycles), four-state reset PASS (4,000 cycles), clock report
+complete at both corners (port registers' skew 0.223 ns slow, 0.137 ns fast),
+network wiring ratio FAIL (3,361 of 20,363 nets over 1.3 against the Steiner
+tree at placement, worst 45.426 on ``u_reduce/u_error_gate.enable``; 25 of the
+2,075 nets of 100 um or more, worst 3.121), blind acquisition FAIL (23 of 320),
+lock runs FAIL (122 of 124, seeds 23 and 40 as on release 2.0). The hand-off
+check::
+
+   PASS  outline, pins, supply, cells, antenna
+   PASS  liberty  slow: 151 port arcs against flat timing, worst difference +0.001 ns (scan_out[1] clk-to-out), 0 over 0.02 ns
+   PASS  liberty  fast: 151 port arcs against flat timing, worst difference +0.001 ns (scan_out[6] clk-to-out), 0 over 0.02 ns
+   FAIL  sdc      func slow: ... 284 port paths of 114 ports against sign-off, worst difference -0.0001 ns, 0 over 0.02 ns; ... 1 problems: rx_tvalid hold: no port slack in sign-off or here
+
+The same problem stands in all four files (func and shift, slow and fast). The
+Liberty table of the same run shows sign-off's slack for ``rx_tvalid`` hold
+(1.051 ns) and none for the model under the budgets, so the path was not found
+on the hand-off side. It was not read further. ``make signoff`` therefore
+exits with 2. ``signoff run --release`` was not run on this build.
+
 Stage outputs
 -------------
 

@@ -82,8 +82,8 @@ signoff` at 6436ba3 on the build begun from a clean clone of 3f4bec3, RTL of
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
 | mutants caught | 85% / 70% | 28 of 30 / 19 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.46% | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), f9f2dde; the model is unchanged since |
-| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), f9f2dde; same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 6436ba3 |
+| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), 6436ba3 |
 | cells | ceiling 200,000 | 96,959 synthesized (sign-off's synth_cells) | `signoff run`, 6436ba3 |
 | starting utilization | 47% +- 0.5 | 47.39% (52.53% final) | `scripts/clock_report.tcl` in `make signoff`, 6436ba3; floorplan check in `make ci`, 3f4bec3 |
 | setup, func, slow / typical / fast | 0 | +0.031 / +1.443 / +1.751 ns | `signoff run`, 6436ba3 |
@@ -98,7 +98,7 @@ signoff` at 6436ba3 on the build begun from a clean clone of 3f4bec3, RTL of
 | final netlist against the RTL | proved or matched | pass (6,960 of 6,967 registers' next states proved, every output proved) | same |
 | network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,361 of 20,363** nets over 1.3 (worst 45.4, a clock gate's enable); of the 2,075 nets of 100 um or more, 25 over, worst 3.121 | `scripts/wiring_ratio.sh` in `make signoff`, 6436ba3 |
 | scan shift, four-state reset | pass | pass (8 chains of 862 or 863 flops, 3,516 shift cycles), pass (4,000 cycles) | own scripts, 6436ba3 |
-| hand-off views against each other and sign-off | agree | «HANDOFF» | `make handoff-check`, 6436ba3 |
+| hand-off views against each other and sign-off | agree | **sdc fails** for `rx_tvalid` hold, which has no port slack on the hand-off side, in all four files; every compared port path (284 or 285 per file) within 0.1 ps of sign-off; outline, pins, supply, cells, antenna and Liberty (every arc within 1 ps of flat timing at both corners) pass | `make handoff-check`, 6436ba3 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, 6436ba3 |
 
 Open misses stand in `signoff/pending`.
@@ -177,6 +177,10 @@ means for the chip.
 - Two mutants survive in the general draw and one in control logic, within
   the bars (`runs/mutants.rst`). The carry-save CORDIC's own survivor is caught
   since the `levels` case drives the CORDICs past 2^21.
+- Hand-off check (`handoff_check`): the SDC item fails for `rx_tvalid` hold,
+  for which the check finds no port slack on the hand-off side in any of the
+  four files; not read further. The hand-off SDCs were not changed since
+  release 2.0, where the item passed.
 - The fix stage of release 2.1 gives 38 registers a later clock (48 buffers,
   up to three on one register) and one select register an earlier one. These
   were chosen on the stage's own timing, which reads new nets on placement
