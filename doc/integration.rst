@@ -19,11 +19,13 @@ views or on models that exist at one corner only are marked as estimates.
 Release 2.0 changes the behaviour at the ports in three places (a strobe on
 the first output of a seven-output index cycle, ``rx_tready`` low from edge
 r+1 of a reset, and the lock rule). Release 2.1 keeps that behaviour and is
-laid out again with a smaller CORDIC. The sections "Clock" and "Port timing"
-give release 2.1's figures, from the run in ``runs/release_2_1.rst`` (its
-final database ``fix/6_final.odb`` and the views that ``make signoff`` built
-from it at commit 6436ba3); the other layout figures below are release 1.0's
-until they are measured again.
+laid out again with a smaller CORDIC. The sections "Clock" and "Scan" and the
+timing models' table in "Port timing" give release 2.1's figures, from the run
+in ``runs/release_2_1.rst`` (its final database ``fix/6_final.odb`` and the
+views that ``make signoff`` built from it at commit 6436ba3). The figures in
+"Pins", "Supply" and "Power" and the hand-off SDCs' reference registers in
+"Port timing" are release 1.0's, and the pin capacitance example in "Port
+timing" is release 2.0's.
 
 Hand-off views
 --------------
@@ -255,9 +257,9 @@ at 1, and holds ``scan_en`` at 0 in functional operation.
    * - chain
      - flip-flops
    * - 0, 2, 5
-     - 919
+     - 862
    * - 1, 3, 4, 6, 7
-     - 920
+     - 863
 
 The chains are stitched by location in the placement stage
 (``flow/scan_stitch.tcl``), so the order of flip-flops follows placement and
