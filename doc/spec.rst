@@ -511,9 +511,10 @@ At the gain control's level, noise scores as high as the signal, but its
 score is a smaller share of the spread (about 0.08 of the winner's spread
 against 0.19 on the signal in the model). Lock therefore weighs the score
 against 19/128 of the spread and averages that margin over about 256 cycle
-ends. The average C (34 bits signed), the lock counter (8 bits) and the
-previous winner and decision are 0 after reset. At each cycle end k (counted
-from 0), with ``score`` and ``S`` the winner's score and spread:
+ends. The average C (34 bits signed), the lock counter (8 bits), the held
+flag, the held winner and decision and the previous winner and decision are
+0 after reset. At each cycle end k (counted from 0), with ``score`` and ``S``
+the winner's score and spread:
 
 .. code-block:: text
 
@@ -521,17 +522,39 @@ from 0), with ``score`` and ``S`` the winner's score and spread:
    if k < 255:        C = 0
    else if k == 255:  C = -19 S
    else:              C = C + ((margin - C) >>> 8)
-   if score[25:10] >= LOCK_THRESHOLD and C > 0 and winner == previous winner and d == previous d:
-       count = min(count + 1, 255)
+   good = score[25:10] >= LOCK_THRESHOLD and C > 0
+   if not held:
+       if good and winner == previous winner and d == previous d:
+           count = min(count + 1, 255)
+       else:
+           count = 0
+       if count >= 16 LOCK_COUNT:
+           held = 1, held winner = winner, held d = d
+   else if winner == held winner and d == held d:
+       if good:
+           count = min(count + 1, 255)
+   else if count > 1:
+       count = count - 1
    else:
-       count = 0
-   lock = count >= 16 LOCK_COUNT
+       count = 0, held = 0
+   lock = held and winner == held winner and d == held d
+
+Lock is acquired on 16 ``LOCK_COUNT`` cycle ends in a row that are good and
+repeat the winner and decision. It is then held, because the lines fade with
+the data for up to several hundred cycle ends at a time, and during a fade the
+score and C fall below their floors and d can flip now and then while the
+loop stays at the true alignment. A held lock is shown only at cycle ends that
+agree with the held winner and decision, and each cycle end that disagrees
+counts down once, so lock falls for good after as many disagreeing cycle ends
+as the count held (at most 255). After the signal ends, that took up to 694
+cycle ends in 40 runs of the model with noise alone at the input level, against
+up to 251 for a lock that restarts at every bad cycle end.
 
 The average starts from minus the share at the first full window, because a
 single window of noise can pass it. The winner's spread is registered at E22,
 ``19 S`` at E23, the margin at E24, the step ``(margin - C) >>> 8`` at E25 and
-the next C at E26, and C, the counter and lock load at E28. Lock feeds no
-loop.
+the next C at E26, and C, the counter, the held state and lock load at E28.
+Lock feeds no loop.
 
 Loop filters
 ------------

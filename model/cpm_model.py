@@ -353,6 +353,9 @@ class Reduce:
     def reset(self):
         self.cycles = 0
         self.lock_counter = 0
+        self.held = False
+        self.held_winner = 0
+        self.held_decision = 0
         self.coherence = 0
         self.holder = 0
         self.previous_winner = 0
@@ -411,16 +414,34 @@ class Reduce:
         stable = winner == self.previous_winner and decision == self.previous_decision
         coherent = full and self.coherence > 0
 
-        # LOCK_COUNT is in steps of 16 cycle ends, and status beat 0 shows the counter over 16
-        if (cycle.score >> 10) >= config.read("lock_threshold", e0 + 28) and coherent and stable:
-            self.lock_counter = min(self.lock_counter + 1, LOCK_COUNTER_LIMIT)
+        # LOCK_COUNT is in steps of 16 cycle ends, and status beat 0 shows the counter over 16.
+        # Once held, lock rides through fades of the lines, in which the score and the average
+        # drop for hundreds of cycle ends while winner and decision stay right, and it is shown
+        # only at cycle ends that agree with the held winner and decision.
+        good = (cycle.score >> 10) >= config.read("lock_threshold", e0 + 28) and coherent
+        if not self.held:
+            if good and stable:
+                self.lock_counter = min(self.lock_counter + 1, LOCK_COUNTER_LIMIT)
+            else:
+                self.lock_counter = 0
+            if self.lock_counter >= LOCK_COUNT_UNIT * config.read("lock_count", e0 + 28):
+                self.held = True
+                self.held_winner = winner
+                self.held_decision = decision
+        elif winner == self.held_winner and decision == self.held_decision:
+            if good:
+                self.lock_counter = min(self.lock_counter + 1, LOCK_COUNTER_LIMIT)
+        elif self.lock_counter > 1:
+            self.lock_counter -= 1
         else:
             self.lock_counter = 0
+            self.held = False
+        agrees = winner == self.held_winner and decision == self.held_decision
         self.previous_winner = winner
         self.previous_decision = decision
         self.cycles += 1
         cycle.decision = decision
-        cycle.lock = int(self.lock_counter >= LOCK_COUNT_UNIT * config.read("lock_count", e0 + 28))
+        cycle.lock = int(self.held and agrees)
         cycle.lock_counter = self.lock_counter // LOCK_COUNT_UNIT
         cycle.cycles = self.cycles & 0xFFFF
         cycle.timing_error = timing_error

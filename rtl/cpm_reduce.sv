@@ -398,30 +398,47 @@ module cpm_reduce #(
   );
 
   // E28 errors, decision and lock
-  // Lock counts in steps of 16 cycle ends of LOCK_COUNT.
+  // Lock counts in steps of 16 cycle ends of LOCK_COUNT. Once the count has
+  // reached it, the winner and decision of that cycle end are held, and only a
+  // cycle end that disagrees with them counts down, because fades of the lines
+  // drop the score and the average for hundreds of cycle ends on the signal.
   logic               error_clk;
   logic [15:0]        difference;
   logic [15:0]        sum;
   logic               next_decision;
+  logic               good;
   logic               stable;
+  logic               agrees;
+  logic               held;
+  logic               next_held;
+  logic [2:0]         held_winner;
+  logic               held_decision;
   logic [7:0]         counter;
   logic [7:0]         next_counter;
+  logic [7:0]         counter_up;
 
   assign difference = phase_a - phase_b - ref_timing;
   assign sum = phase_a + phase_b - ref_carrier;
   assign next_decision = difference[15] ^ difference[14];
   assign lock_counter = counter[7:4];
 
-  assign stable = (select_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0)
-    && (select_winner == winner) && (next_decision == decision);
+  assign good = (select_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0);
+  assign stable = (select_winner == winner) && (next_decision == decision);
+  assign agrees = (select_winner == held_winner) && (next_decision == held_decision);
+  assign counter_up = (counter == 8'd255) ? 8'd255 : counter + 8'd1;
 
   always_comb begin
-    if (!stable) begin
-      next_counter = 8'd0;
-    end else if (counter == 8'd255) begin
-      next_counter = 8'd255;
+    next_held = held;
+    if (!held) begin
+      next_counter = (good && stable) ? counter_up : 8'd0;
+      next_held = next_counter >= {lock_count, 4'd0};
+    end else if (agrees) begin
+      next_counter = good ? counter_up : counter;
+    end else if (counter > 8'd1) begin
+      next_counter = counter - 8'd1;
     end else begin
-      next_counter = counter + 8'd1;
+      next_counter = 8'd0;
+      next_held = 1'b0;
     end
   end
 
@@ -442,6 +459,9 @@ module cpm_reduce #(
     if (!rst_n) begin
       decision <= 1'b0;
       lock <= 1'b0;
+      held <= 1'b0;
+      held_winner <= 3'd0;
+      held_decision <= 1'b0;
       counter <= 8'd0;
       window_full <= 1'b0;
       coherence <= 34'sd0;
@@ -449,7 +469,12 @@ module cpm_reduce #(
       cycle_count <= 16'd0;
     end else begin
       decision <= next_decision;
-      lock <= next_counter >= {lock_count, 4'd0};
+      lock <= next_held && (held ? agrees : 1'b1);
+      held <= next_held;
+      if (!held) begin
+        held_winner <= select_winner;
+        held_decision <= next_decision;
+      end
       counter <= next_counter;
       window_full <= window_full | first_full;
       coherence <= next_coherence;
