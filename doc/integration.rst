@@ -488,7 +488,9 @@ Open misses and what they mean for the chip
   true alignment at a lane's center the model first sets it after 577 to
   1,342 index cycles (median 756) without noise, and after 628 to 1,597
   (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
-  in fewer runs, and at the edges of the lanes' range hardly at all.
+  in fewer runs, and at the edges of the lanes' range hardly at all. Once set,
+  lock is held through fades of the signal, so after the signal ends it can
+  stay set for several hundred index cycles (up to 694 in the model).
 - Lock can still be set with the wrong index position when self-noise has
   moved the timing loop to the stable point about a quarter sample late: in
   the model, 1 of 80 noise-free runs at a lane's center from the true

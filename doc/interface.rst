@@ -205,12 +205,12 @@ lane's center. The carrier gains must be set for the down-converter's NCO.
      - ``LOCK_THRESHOLD``
      - 16
      - 0x0080
-     - floor for the winner's score bits [25:10] while lock counts
+     - floor for the winner's score bits [25:10] at a good cycle end
    * - 0x09
      - ``LOCK_COUNT``
      - 4
      - 8
-     - lock after 16 ``LOCK_COUNT`` index cycles of stable winner and decision with a coherent average
+     - lock after 16 ``LOCK_COUNT`` good index cycles in a row with the same winner and decision, then held while the winner and decision agree
    * - 0x10 + k
      - ``LANE_OFFSET[k]``
      - 16 signed
@@ -334,6 +334,16 @@ A tagged sample has ``det_tuser`` and ``det_tlast`` low and:
      - lock
    * - [31:27]
      - 0
+
+The index position and lock come from the decision of the index cycle that
+the sample belongs to (Kaolinite-CPMSYNC specification, section "Errors,
+index decision and lock"). Lock is acquired after 16 ``LOCK_COUNT`` good
+index cycles in a row with the same winner and decision. From then on the
+block holds that winner and decision and sets lock on every index cycle that
+agrees with them, through fades of the signal in which the score drops. An
+index cycle that disagrees is sent without lock and counts the held state
+down, and once the count runs out lock must be acquired again. The lock
+counter in status beat 0 is that count over 16.
 
 At every rising edge e out of reset, the ``det_`` registers load when
 ``det_tvalid`` is low or ``det_tready`` is high. They load, in this order of
