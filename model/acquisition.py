@@ -110,8 +110,15 @@ def run_one(job):
     if estimate is not None:
         estimate = (estimate - offset + 4) % 8 - 4
 
+    # Cycle ends with the lock flag, at a right and at a wrong alignment
+    flags = [cycle.lock for cycle in result.cycle_ends[:cycles]]
+    right_locks = sum(flag and timing and winner for flag, (timing, winner, _) in zip(flags, verdicts))
+    wrong_locks = sum(flag and not (timing and winner) for flag, (timing, winner, _) in zip(flags, verdicts))
+
     last = result.cycle_ends[cycles - 1]
     return {
+        "right_locks": right_locks,
+        "wrong_locks": wrong_locks,
         "offset": offset,
         "carrier": carrier,
         "seed": seed,
@@ -184,6 +191,10 @@ def main():
               f"{sum(locked(row, 'timing_from') for row in rows):13d}/{total:<3d} "
               f"{sum(locked(row, 'carrier_from') for row in rows):4d}/{total:<3d} "
               f"{sum(row['lock_flag'] for row in rows):6d}/{total}")
+
+    wrong = [row for row in results if row["wrong_locks"]]
+    print(f"cycle ends with the lock flag: {sum(row['right_locks'] for row in results)} at a right alignment, "
+          f"{sum(row['wrong_locks'] for row in results)} at a wrong one (in {len(wrong)} runs)")
 
     # Offsets that lock at every carrier
     everywhere = [offset for offset in offsets
