@@ -490,7 +490,8 @@ Open misses and what they mean for the chip
   (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
   in fewer runs, and at the edges of the lanes' range hardly at all. Once set,
   lock is held through fades of the signal, so after the signal ends it can
-  stay set for several hundred index cycles (up to 694 in the model).
+  stay set for several hundred index cycles (up to 695 in the model's
+  signal-loss runs of ``make lock-runs``).
 - Lock can still be set with the wrong index position when self-noise has
   moved the timing loop to the stable point about a quarter sample late: in
   the model, 1 of 80 noise-free runs at a lane's center from the true
