@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Strobes under drift, lock on noise alone and lock at a lane center, over many seeds in the reference model."""
+"""Strobes under drift, lock on noise alone, lock at a lane center and after the signal ends, over many seeds in the reference model."""
 
 import argparse
 import os
@@ -10,13 +10,19 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cpm_source import CpmSource
-from make_cases import CENTER_FROM, CENTER_LANE, NOISE_SAMPLES, TIMING_ALIGNED, Case, Stimulus, \
-    center_samples, center_source, lane_carrier, noise_source
+from make_cases import CENTER_CYCLES, CENTER_FROM, CENTER_LANE, NOISE_SAMPLES, TIMING_ALIGNED, Case, \
+    Stimulus, center_samples, center_source, lane_carrier, noise_source, unlocked_right_strobes
 
 DRIFTS = (40e-6, -40e-6)
 DRIFT_SAMPLES = 41000
 NOISE_KINDS = ("phase", "gaussian")
 OFFSETS = (0, 4)
+NOISY_RMS = 30
+
+# Signal loss: the center signal, then noise alone at the input level
+LOSS_SIGNAL_CYCLES = 1400
+LOSS_NOISE_CYCLES = 3000
+LOSS_CLEAR_CYCLES = 1000
 
 
 def strobe_gaps(words):
@@ -37,8 +43,11 @@ def run_one(job):
         noise_samples = samples or NOISE_SAMPLES
         source = noise_source(option, seed)
         stimulus.samples(source.samples(noise_samples))
+    elif kind == "loss":
+        stimulus.samples(center_source(seed, 0).samples(8 * LOSS_SIGNAL_CYCLES))
+        stimulus.samples(noise_source(option, seed).samples(samples))
     else:
-        source = center_source(seed, option)
+        source = center_source(seed, option, noise=NOISY_RMS if kind == "noisy" else 0)
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source, requests=False)
 
@@ -59,6 +68,18 @@ def run_one(job):
         cycles_locked = sum(cycle.lock for cycle in result.cycle_ends)
         row["faults"] = east_locked + cycles_locked
         row["text"] = f"east samples with lock {east_locked}, cycle ends with lock {cycles_locked}"
+    elif kind == "loss":
+        switch = 8 * LOSS_SIGNAL_CYCLES
+        before = [cycle for cycle in result.cycle_ends if cycle.sample < switch]
+        after = [cycle for cycle in result.cycle_ends if cycle.sample >= switch]
+        locked = [k for k, cycle in enumerate(after) if cycle.lock]
+        late = sum(cycle.lock for cycle in after[-LOSS_CLEAR_CYCLES:])
+        row["locked_after"] = len(locked)
+        row["last_locked"] = locked[-1] + 1 if locked else 0
+        row["faults"] = int(not before[-1].lock) + late + int(len(after) < LOSS_CLEAR_CYCLES)
+        row["text"] = (f"lock at the switch {before[-1].lock}, of {len(after)} cycle ends after it {len(locked)} "
+                       f"with lock, the last {row['last_locked']} after the switch, {late} in the last "
+                       f"{LOSS_CLEAR_CYCLES}")
     else:
         truth = {count: position for _, count, position in case.truth()}
         judged = result.cycle_ends[CENTER_FROM:]
@@ -70,9 +91,11 @@ def run_one(job):
                     missing += 1
                 elif word >> 24 & 1 != truth[count]:
                     wrong += 1
-        row["faults"] = moved + wrong + missing
+        unlocked = len(unlocked_right_strobes(words, truth))
+        row["faults"] = moved + wrong + missing + unlocked
         row["text"] = (f"cycle ends off lane {CENTER_LANE} {moved} of {len(judged)}, locked strobes at the "
-                       f"wrong index position {wrong}, away from a symbol start {missing}")
+                       f"wrong index position {wrong}, away from a symbol start {missing}, "
+                       f"right strobes without lock after the first lock {unlocked}")
     return row
 
 
@@ -82,6 +105,8 @@ def main():
     parser.add_argument("--noise-seeds", type=int, default=20)
     parser.add_argument("--noise-samples", type=int, default=24900)
     parser.add_argument("--drift-seeds", type=int, default=2)
+    parser.add_argument("--loss-seeds", type=int, default=20)
+    parser.add_argument("--loss-noise-cycles", type=int, default=LOSS_NOISE_CYCLES)
     parser.add_argument("--workers", type=int, default=2)
     parser.add_argument("--table", help="write one line per run to this file")
     arguments = parser.parse_args()
@@ -89,12 +114,19 @@ def main():
     jobs = [("drift", seed, drift, DRIFT_SAMPLES) for seed in range(1, arguments.drift_seeds + 1) for drift in DRIFTS]
     jobs += [("noise", seed, kind, arguments.noise_samples)
              for kind in NOISE_KINDS for seed in range(1, arguments.noise_seeds + 1)]
-    jobs += [("center", seed, offset, 0) for seed in range(1, arguments.center_seeds + 1) for offset in OFFSETS]
+    jobs += [(kind, seed, offset, 0) for kind in ("center", "noisy")
+             for seed in range(1, arguments.center_seeds + 1) for offset in OFFSETS]
+    jobs += [("loss", seed, kind, 8 * arguments.loss_noise_cycles)
+             for kind in NOISE_KINDS for seed in range(1, arguments.loss_seeds + 1)]
 
+    # Longest runs first, so that no worker is left with a loss run at the end
+    length = {"center": 8 * CENTER_CYCLES, "noisy": 8 * CENTER_CYCLES, "loss": 8 * LOSS_SIGNAL_CYCLES}
+    order = sorted(range(len(jobs)), key=lambda k: -(length.get(jobs[k][0], 0) + jobs[k][3]))
     start = time.time()
     try:
         with Pool(arguments.workers) as pool:
-            rows = pool.map(run_one, jobs)
+            done = pool.map(run_one, [jobs[k] for k in order], chunksize=1)
+        rows = [row for _, row in sorted(zip(order, done))]
     except Exception as error:
         print(f"FAIL lock runs: the runs did not complete ({error!r})")
         return 2
@@ -106,14 +138,23 @@ def main():
                              f"{row['text']}\n")
 
     failed = 0
+    center_label = f"winner stays on lane {CENTER_LANE}, lock only on the true index position and kept there"
     for kind, label in (("drift", "strobe gaps of 3 to 5 samples"), ("noise", "no lock on noise"),
-                        ("center", f"winner stays on lane {CENTER_LANE}, lock only on the true index position")):
+                        ("center", f"{center_label}, noise-free"),
+                        ("noisy", f"{center_label}, {NOISY_RMS} LSB rms"),
+                        ("loss", f"lock at the switch to noise, none in the last {LOSS_CLEAR_CYCLES} cycle ends")):
         group = [row for row in rows if row["kind"] == kind]
         bad = [row for row in group if row["faults"]]
         failed += len(bad)
         print(f"{kind:7s} {len(group) - len(bad):3d} of {len(group):3d} runs pass ({label})")
         for row in bad:
             print(f"        seed {row['seed']} {row['option']}: {row['text']}")
+
+    loss = [row for row in rows if row["kind"] == "loss"]
+    if loss:
+        print(f"after the signal ends, lock at up to {max(row['locked_after'] for row in loss)} cycle ends "
+              f"in {len(loss)} runs, the last of them up to {max(row['last_locked'] for row in loss)} cycle ends "
+              f"after the switch")
 
     verdict = "PASS" if failed == 0 else "FAIL"
     print(f"{verdict} lock runs: {len(rows) - failed} of {len(rows)} runs pass ({time.time() - start:.0f} s)")

@@ -667,6 +667,12 @@ CENTER_CYCLES = 2048
 CENTER_FROM = 400
 CENTER_LANE = 1
 REQUEST_CYCLES = 4
+
+# Center runs in which a lock that restarted at any bad cycle end fell for 128 cycle ends or more
+# while winner, index position and strobes stayed right (seed, offset, noise in LSB rms)
+KEPT_RUNS = ((25, 0, 0), (32, 4, 0), (22, 4, 30), (31, 0, 30))
+KEPT_CYCLES = 1024
+
 HOLD_RUN = (17, 0)
 WEAK_RUN = (12, 0)
 WEAK_LEVEL = 1500
@@ -686,10 +692,10 @@ def noise_source(kind, seed):
     return NoiseSource(seed, kind, level)
 
 
-def center_source(seed, offset, lane=CENTER_LANE, level=1760):
+def center_source(seed, offset, lane=CENTER_LANE, level=1760, noise=0):
     phase = random.Random(seed).uniform(0.0, 2.0 * math.pi)
     return CpmSource(seed, level=level, carrier=lane_carrier(lane), phase=phase,
-                     timing=TIMING_ALIGNED + offset / 4)
+                     timing=TIMING_ALIGNED + offset / 4, noise=noise)
 
 
 def center_samples(stimulus, source, requests=True, cycles=CENTER_CYCLES):
@@ -717,6 +723,23 @@ def lock_step(source):
     stimulus.samples(source.samples(CENTER_CYCLES * 8))
     cycles = Case("lock_step", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
     return next(k for k in range(len(cycles) - 1) if cycles[k].lock_counter != cycles[k + 1].lock_counter), cycles
+
+
+def unlocked_right_strobes(words, truth):
+    """East samples after the first locked one that strobe the true index position without lock."""
+    first = next((k for k, word in enumerate(words) if word >> 26 & 1), len(words))
+    return [k for k in range(first + 1, len(words))
+            if words[k] >> 25 & 1 and not words[k] >> 26 & 1 and k in truth and words[k] >> 24 & 1 == truth[k]]
+
+
+def segment_words(case, result, number):
+    """East sample words of one segment and its truth, both by east sample since the reset."""
+    resets = sorted(case.stimulus.resets)
+    start = resets[number][0]
+    end = resets[number + 1][0] if number + 1 < len(resets) else case.cycles + 1
+    words = [data for edge, user, _, data in result.transfers if start < edge < end and not user]
+    truth = {count: position for segment, count, position in case.truth() if segment == number}
+    return words, truth
 
 
 def first_coherent(cycles, error=0):
@@ -756,6 +779,12 @@ def case_acquisition():
         source = center_source(seed, offset)
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source)
+
+    kept_from = len(stimulus.segments)
+    for seed, offset, noise in KEPT_RUNS:
+        source = center_source(seed, offset, noise=noise)
+        stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        center_samples(stimulus, source, cycles=KEPT_CYCLES)
 
     # Reply held across a lock counter step
     # The request ends at E18 of cycle end k-1, so the snapshot is cycle end k, whose counter over 16
@@ -814,6 +843,18 @@ def case_acquisition():
     moved = first_coherent(cycles, -WEAK_ERROR)
     assert moved is not None and crossing - moved >= WEAK_MOVE, \
         f"a spread {WEAK_ERROR} low moves the weak run's lock by {crossing - (moved or crossing)} cycle ends only"
+
+    # Once set, lock stays on every strobe at the true index position in each center segment
+    for number, segment in enumerate(stimulus.segments):
+        if segment.kind != "center":
+            continue
+        words, truth = segment_words(case, result, number)
+        unlocked = unlocked_right_strobes(words, truth)
+        assert not unlocked, \
+            f"segment {number} sends {len(unlocked)} strobes at the true index position without lock " \
+            f"after the first lock, from east sample {unlocked[0]} on"
+        if kept_from <= number < kept_from + len(KEPT_RUNS):
+            assert any(word >> 26 & 1 for word in words), f"segment {number} does not lock"
     return case
 
 

@@ -348,6 +348,7 @@ module cpm_sync_tb;
   int         previous_slip_cycle = -100;
 
   int         east_samples = 0;
+  int         first_locked_sample = -1;
   int         previous_strobe = -1;
   int         status_beat = 0;
   int         status_cycle = 0;
@@ -411,6 +412,7 @@ module cpm_sync_tb;
     cycle_number = 0;
     previous_slip_cycle = -100;
     east_samples = 0;
+    first_locked_sample = -1;
     previous_strobe = -1;
     status_beat = 0;
     packet_start = 1'b1;
@@ -559,6 +561,15 @@ module cpm_sync_tb;
         check_error("center_index", at_edge, $sformatf("locked strobe on east sample %0d since reset gives index position %0d, the symbol's is %0d",
                                         east_samples, det_tdata[24], truth_position[truth_key(segment, east_samples)]));
     end
+
+    // Once shown, lock must stay on every strobe that gives the symbol's index position
+    if (kind_now == "center" && det_tdata[26] && first_locked_sample < 0)
+      first_locked_sample = east_samples;
+    if (kind_now == "center" && first_locked_sample >= 0 && !det_tdata[26] && det_tdata[25] &&
+        truth_position.exists(truth_key(segment, east_samples)) &&
+        det_tdata[24] == truth_position[truth_key(segment, east_samples)])
+      check_error("center_hold", at_edge, $sformatf("strobe on east sample %0d since reset gives the symbol's index position %0d without lock, first shown on east sample %0d",
+                                      east_samples, det_tdata[24], first_locked_sample));
     east_samples++;
   endfunction
 
