@@ -41,7 +41,7 @@ include flow/threads.mk
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs
+	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs bench-hold-fails
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -297,6 +297,7 @@ signoff-faults:
 	! ECO_GAP_CHECK_ONLY=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=gap_check_fault > /dev/null 2>&1
 	grep -q 'ECO gap check: [0-9]* free stretches left' $(FLOW_BUILD)/logs/ihp-sg13g2/cpm_sync/base/gap_check_fault.log
 	$(MAKE) --no-print-directory acquisition-faults
+	$(MAKE) --no-print-directory bench-hold-fails
 	$(MAKE) --no-print-directory handoff-check-fails
 
 # Blind acquisition in the reference model, from every timing offset of one index cycle
@@ -319,14 +320,25 @@ acquisition-faults:
 	grep -E '^(PASS|FAIL)' $(ACQUISITION_OUT)/faults.log
 	test $$(grep -c '^FAIL acquisition: 0 of 2 runs' $(ACQUISITION_OUT)/faults.log) -eq 2
 
-# Strobes under symbol clock drift, lock on noise alone and lock at the center lane, judged from
-# the stimulus over many seeds in the reference model (model/lock_runs.py)
+# Strobes under symbol clock drift, lock on noise alone, lock kept at the center lane with and
+# without noise, and lock after the signal ends, judged from the stimulus over many seeds in the
+# reference model (model/lock_runs.py)
 LOCK_RUNS_OUT = build/lock_runs
 
 lock-runs:
 	mkdir -p $(LOCK_RUNS_OUT)
-	python3 model/lock_runs.py --workers 2 --table $(LOCK_RUNS_OUT)/runs.txt > $(LOCK_RUNS_OUT)/lock_runs.log 2>&1; \
+	python3 model/lock_runs.py --workers 3 --table $(LOCK_RUNS_OUT)/runs.txt > $(LOCK_RUNS_OUT)/lock_runs.log 2>&1; \
 		status=$$?; cat $(LOCK_RUNS_OUT)/lock_runs.log; exit $$status
+
+# The bench's center_hold check must fail the acquisition case once a held lock restarts at a
+# bad cycle end that agrees (tests/faults/lock_restart.sed on a copy of the RTL)
+HOLD_BAD = build/hold-bad
+
+bench-hold-fails:
+	rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)/rtl && cp rtl/*.sv $(HOLD_BAD)/rtl/
+	sed -i -f tests/faults/lock_restart.sed $(HOLD_BAD)/rtl/cpm_reduce.sv
+	! cmp -s rtl/cpm_reduce.sv $(HOLD_BAD)/rtl/cpm_reduce.sv
+	tests/faults/bench_hold.sh $(HOLD_BAD)/rtl $(HOLD_BAD)
 
 # Causes of the nets over the wiring ratio limit (scripts/wiring_causes.sh), by default on the
 # shipped database against the placed one, with the guides of the base global route. Nets that
