@@ -16,7 +16,7 @@ from cpm_model import CpmSync, LANES, ADDRESS_STATUS, ADDRESS_SHIFT, ADDRESS_KP_
     ADDRESS_KI_TIMING, ADDRESS_KP_CARRIER, ADDRESS_KI_CARRIER, ADDRESS_REF_TIMING, \
     ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET, \
     COHERENCE_NUMERATOR, COHERENCE_SHIFT, COHERENCE_SMOOTHING, DELAY, LOCK_COUNT_DEFAULT, \
-    LOCK_COUNT_UNIT, STEP_LIMIT, WINDOW_CYCLES, cordic_phase, rhu, sat, signed
+    LOCK_COUNT_UNIT, REF_TIMING_DEFAULT, STEP_LIMIT, WINDOW_CYCLES, cordic_phase, rhu, sat, signed
 from cpm_source import CpmSource, NoiseSource, quantize, sample_word
 from acquisition import TIMING_ALIGNED
 
@@ -127,6 +127,17 @@ class Case:
                 return output
 
             model.farrow.push = recording_push
+
+        # Lock state of every cycle end, which the outputs show only where the cycle end agrees
+        finish = model.reduce.finish
+
+        def recording_finish(cycle, config, loop):
+            finish(cycle, config, loop)
+            reduce = model.reduce
+            cycle.held = (reduce.held, reduce.held_winner, reduce.held_decision)
+            cycle.counter = reduce.lock_counter
+
+        model.reduce.finish = recording_finish
         result = model.run(sorted(stimulus.resets), stimulus.beats, stimulus.ready, self.cycles)
         if stimulus.segments:
             assert result.accept_edges == stimulus.accept_edges(), "the west port stalled in a segmented case"
@@ -673,6 +684,12 @@ REQUEST_CYCLES = 4
 KEPT_RUNS = ((25, 0, 0), (32, 4, 0), (22, 4, 30), (31, 0, 30))
 KEPT_CYCLES = 1024
 
+# Bit 15 of REF_TIMING inverts every decision and leaves the timing error as it was
+FALL_RUN = (25, 0)
+FALL_FROM = 1000
+FALL_AFTER = 200
+REF_TIMING_INVERTED = REF_TIMING_DEFAULT ^ 0x8000
+
 HOLD_RUN = (17, 0)
 WEAK_RUN = (12, 0)
 WEAK_LEVEL = 1500
@@ -723,6 +740,18 @@ def lock_step(source):
     stimulus.samples(source.samples(CENTER_CYCLES * 8))
     cycles = Case("lock_step", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
     return next(k for k in range(len(cycles) - 1) if cycles[k].lock_counter != cycles[k + 1].lock_counter), cycles
+
+
+def fall_point(source):
+    """Cycle end at which the held lock runs out, with decisions inverted from FALL_FROM on and the source alone."""
+    values = source.samples(8 * (FALL_FROM + 300))
+    stimulus = Stimulus()
+    stimulus.segment("fall")
+    stimulus.samples(values[:8 * FALL_FROM])
+    stimulus.packet([(ADDRESS_REF_TIMING, REF_TIMING_INVERTED)])
+    stimulus.samples(values[8 * FALL_FROM:])
+    cycles = Case("fall_point", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
+    return next(k for k in range(FALL_FROM, len(cycles)) if cycles[k - 1].held[0] and not cycles[k].held[0]), cycles
 
 
 def unlocked_right_strobes(words, truth):
@@ -786,6 +815,22 @@ def case_acquisition():
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source, cycles=KEPT_CYCLES)
 
+    # Held lock running out
+    # Every cycle end disagrees while the decisions are inverted, so the count falls by one each
+    # time. REF_TIMING is written back between the reads of the cycle end at which the lock falls
+    # and the next one, which agrees again. A lock still held at a count of 0 would show there.
+    fall, alone = fall_point(center_source(*FALL_RUN))
+    values = center_source(*FALL_RUN).samples(8 * (fall + FALL_AFTER) + DELAY + 8)
+    back = alone[fall].sample + 32
+    stimulus.segment("fall")
+    fall_edge = stimulus.resets[-1][0]
+    fall_sample = stimulus.sample_count
+    stimulus.samples(values[:8 * FALL_FROM])
+    stimulus.packet([(ADDRESS_REF_TIMING, REF_TIMING_INVERTED)])
+    stimulus.samples(values[8 * FALL_FROM:back])
+    stimulus.packet([(ADDRESS_REF_TIMING, REF_TIMING_DEFAULT)])
+    stimulus.samples(values[back:])
+
     # Reply held across a lock counter step
     # The request ends at E18 of cycle end k-1, so the snapshot is cycle end k, whose counter over 16
     # differs from the next one's. det_tready then keeps beat 0 from loading until cycle end k+1 has
@@ -843,6 +888,16 @@ def case_acquisition():
     moved = first_coherent(cycles, -WEAK_ERROR)
     assert moved is not None and crossing - moved >= WEAK_MOVE, \
         f"a spread {WEAK_ERROR} low moves the weak run's lock by {crossing - (moved or crossing)} cycle ends only"
+
+    # The count runs out at the expected cycle end, the next one agrees without lock, and lock returns
+    cycles = [cycle for cycle in result.cycle_ends if fall_edge < cycle.edge0 < first_edge]
+    held, winner, decision = cycles[fall - 1].held
+    before = [cycle for cycle in cycles if cycle.sample - fall_sample < 8 * FALL_FROM - 32]
+    assert before[-1].lock and held and cycles[fall - 1].counter == 1 and not cycles[fall].held[0], \
+        "the held lock no longer runs out at the cycle end found with the source alone"
+    assert (cycles[fall + 1].winner, cycles[fall + 1].decision) == (winner, decision) and not cycles[fall + 1].lock, \
+        "the cycle end after the held lock ran out does not agree with the held winner and decision"
+    assert any(cycle.lock for cycle in cycles[fall + 1:]), "lock does not return after the held lock ran out"
 
     # Once set, lock stays on every strobe at the true index position in each center segment
     for number, segment in enumerate(stimulus.segments):

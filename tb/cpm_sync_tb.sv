@@ -254,7 +254,7 @@ module cpm_sync_tb;
       count = $fscanf(descriptor, "%s %d %d\n", kind, lane, first_cycle);
       if (count != 3) abort_run("segments.txt is not terminated by end -1 0");
       if (kind == "end") break;
-      if (kind != "drift" && kind != "noise" && kind != "center")
+      if (kind != "drift" && kind != "noise" && kind != "center" && kind != "fall")
         abort_run({"unknown segment kind ", kind, " in segments.txt"});
       if (kind == "center" && (lane < 0 || lane >= lanes))
         abort_run($sformatf("center segment on lane %0d", lane));
