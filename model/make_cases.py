@@ -809,10 +809,12 @@ def case_acquisition():
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source)
 
+    # Each kept run begins with a status request, whose snapshot is the first cycle end after the reset
     kept_from = len(stimulus.segments)
     for seed, offset, noise in KEPT_RUNS:
         source = center_source(seed, offset, noise=noise)
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        stimulus.status_request()
         center_samples(stimulus, source, cycles=KEPT_CYCLES)
 
     # Held lock running out
@@ -910,6 +912,18 @@ def case_acquisition():
             f"after the first lock, from east sample {unlocked[0]} on"
         if kept_from <= number < kept_from + len(KEPT_RUNS):
             assert any(word >> 26 & 1 for word in words), f"segment {number} does not lock"
+
+    # A held lock kept over the reset would show in the first reply of a kept run that follows a held
+    # lock, if its first cycle end agrees with the reset held winner and decision (lane 0, 0)
+    resets = sorted(stimulus.resets)
+    shown = 0
+    for number in range(kept_from, kept_from + len(KEPT_RUNS)):
+        previous = [cycle for cycle in result.cycle_ends if resets[number - 1][0] < cycle.edge0 < resets[number][0]]
+        first = next(cycle for cycle in result.cycle_ends if cycle.edge0 > resets[number][0])
+        reply = next(data for edge, user, _, data in result.transfers if user and edge > resets[number][0])
+        assert reply & 0xFFFF == 1, f"the first reply of segment {number} is not of its first cycle end"
+        shown += previous[-1].held[0] and (first.winner, first.decision) == (0, 0)
+    assert shown, "no kept run's first reply would show a held lock kept over the reset"
     return case
 
 
