@@ -823,6 +823,7 @@ def case_acquisition():
     # and the next one, which agrees again. A lock still held at a count of 0 would show there.
     fall, alone = fall_point(center_source(*FALL_RUN))
     values = center_source(*FALL_RUN).samples(8 * (fall + FALL_AFTER) + DELAY + 8)
+    # The register is read 28 edges after a cycle's last sample, and the next cycle ends 7 to 9 later
     back = alone[fall].sample + 32
     stimulus.segment("fall")
     fall_edge = stimulus.resets[-1][0]
