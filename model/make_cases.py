@@ -16,7 +16,7 @@ from cpm_model import CpmSync, LANES, ADDRESS_STATUS, ADDRESS_SHIFT, ADDRESS_KP_
     ADDRESS_KI_TIMING, ADDRESS_KP_CARRIER, ADDRESS_KI_CARRIER, ADDRESS_REF_TIMING, \
     ADDRESS_REF_CARRIER, ADDRESS_LOCK_THRESHOLD, ADDRESS_LOCK_COUNT, ADDRESS_LANE_OFFSET, \
     COHERENCE_NUMERATOR, COHERENCE_SHIFT, COHERENCE_SMOOTHING, DELAY, LOCK_COUNT_DEFAULT, \
-    LOCK_COUNT_UNIT, STEP_LIMIT, WINDOW_CYCLES, cordic_phase, rhu, sat, signed
+    LOCK_COUNT_UNIT, REF_TIMING_DEFAULT, STEP_LIMIT, WINDOW_CYCLES, cordic_phase, rhu, sat, signed
 from cpm_source import CpmSource, NoiseSource, quantize, sample_word
 from acquisition import TIMING_ALIGNED
 
@@ -127,6 +127,17 @@ class Case:
                 return output
 
             model.farrow.push = recording_push
+
+        # Lock state of every cycle end, which the outputs show only where the cycle end agrees
+        finish = model.reduce.finish
+
+        def recording_finish(cycle, config, loop):
+            finish(cycle, config, loop)
+            reduce = model.reduce
+            cycle.held = (reduce.held, reduce.held_winner, reduce.held_decision)
+            cycle.counter = reduce.lock_counter
+
+        model.reduce.finish = recording_finish
         result = model.run(sorted(stimulus.resets), stimulus.beats, stimulus.ready, self.cycles)
         if stimulus.segments:
             assert result.accept_edges == stimulus.accept_edges(), "the west port stalled in a segmented case"
@@ -667,6 +678,18 @@ CENTER_CYCLES = 2048
 CENTER_FROM = 400
 CENTER_LANE = 1
 REQUEST_CYCLES = 4
+
+# Center runs in which a lock that restarted at any bad cycle end fell for 128 cycle ends or more
+# while winner, index position and strobes stayed right (seed, offset, noise in LSB rms)
+KEPT_RUNS = ((25, 0, 0), (32, 4, 0), (22, 4, 30), (31, 0, 30))
+KEPT_CYCLES = 1024
+
+# Bit 15 of REF_TIMING inverts every decision and leaves the timing error as it was
+FALL_RUN = (25, 0)
+FALL_FROM = 1000
+FALL_AFTER = 200
+REF_TIMING_INVERTED = REF_TIMING_DEFAULT ^ 0x8000
+
 HOLD_RUN = (17, 0)
 WEAK_RUN = (12, 0)
 WEAK_LEVEL = 1500
@@ -686,10 +709,10 @@ def noise_source(kind, seed):
     return NoiseSource(seed, kind, level)
 
 
-def center_source(seed, offset, lane=CENTER_LANE, level=1760):
+def center_source(seed, offset, lane=CENTER_LANE, level=1760, noise=0):
     phase = random.Random(seed).uniform(0.0, 2.0 * math.pi)
     return CpmSource(seed, level=level, carrier=lane_carrier(lane), phase=phase,
-                     timing=TIMING_ALIGNED + offset / 4)
+                     timing=TIMING_ALIGNED + offset / 4, noise=noise)
 
 
 def center_samples(stimulus, source, requests=True, cycles=CENTER_CYCLES):
@@ -717,6 +740,35 @@ def lock_step(source):
     stimulus.samples(source.samples(CENTER_CYCLES * 8))
     cycles = Case("lock_step", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
     return next(k for k in range(len(cycles) - 1) if cycles[k].lock_counter != cycles[k + 1].lock_counter), cycles
+
+
+def fall_point(source):
+    """Cycle end at which the held lock runs out, with decisions inverted from FALL_FROM on and the source alone."""
+    values = source.samples(8 * (FALL_FROM + 300))
+    stimulus = Stimulus()
+    stimulus.segment("fall")
+    stimulus.samples(values[:8 * FALL_FROM])
+    stimulus.packet([(ADDRESS_REF_TIMING, REF_TIMING_INVERTED)])
+    stimulus.samples(values[8 * FALL_FROM:])
+    cycles = Case("fall_point", "", stimulus.last_edge() + 60, stimulus).simulate().cycle_ends
+    return next(k for k in range(FALL_FROM, len(cycles)) if cycles[k - 1].held[0] and not cycles[k].held[0]), cycles
+
+
+def unlocked_right_strobes(words, truth):
+    """East samples after the first locked one that strobe the true index position without lock."""
+    first = next((k for k, word in enumerate(words) if word >> 26 & 1), len(words))
+    return [k for k in range(first + 1, len(words))
+            if words[k] >> 25 & 1 and not words[k] >> 26 & 1 and k in truth and words[k] >> 24 & 1 == truth[k]]
+
+
+def segment_words(case, result, number):
+    """East sample words of one segment and its truth, both by east sample since the reset."""
+    resets = sorted(case.stimulus.resets)
+    start = resets[number][0]
+    end = resets[number + 1][0] if number + 1 < len(resets) else case.cycles + 1
+    words = [data for edge, user, _, data in result.transfers if start < edge < end and not user]
+    truth = {count: position for segment, count, position in case.truth() if segment == number}
+    return words, truth
 
 
 def first_coherent(cycles, error=0):
@@ -756,6 +808,31 @@ def case_acquisition():
         source = center_source(seed, offset)
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source)
+
+    # Each kept run begins with a status request, whose snapshot is the first cycle end after the reset
+    kept_from = len(stimulus.segments)
+    for seed, offset, noise in KEPT_RUNS:
+        source = center_source(seed, offset, noise=noise)
+        stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        stimulus.status_request()
+        center_samples(stimulus, source, cycles=KEPT_CYCLES)
+
+    # Held lock running out
+    # Every cycle end disagrees while the decisions are inverted, so the count falls by one each
+    # time. REF_TIMING is written back between the reads of the cycle end at which the lock falls
+    # and the next one, which agrees again. A lock still held at a count of 0 would show there.
+    fall, alone = fall_point(center_source(*FALL_RUN))
+    values = center_source(*FALL_RUN).samples(8 * (fall + FALL_AFTER) + DELAY + 8)
+    # The register is read 28 edges after a cycle's last sample, and the next cycle ends 7 to 9 later
+    back = alone[fall].sample + 32
+    stimulus.segment("fall")
+    fall_edge = stimulus.resets[-1][0]
+    fall_sample = stimulus.sample_count
+    stimulus.samples(values[:8 * FALL_FROM])
+    stimulus.packet([(ADDRESS_REF_TIMING, REF_TIMING_INVERTED)])
+    stimulus.samples(values[8 * FALL_FROM:back])
+    stimulus.packet([(ADDRESS_REF_TIMING, REF_TIMING_DEFAULT)])
+    stimulus.samples(values[back:])
 
     # Reply held across a lock counter step
     # The request ends at E18 of cycle end k-1, so the snapshot is cycle end k, whose counter over 16
@@ -814,6 +891,40 @@ def case_acquisition():
     moved = first_coherent(cycles, -WEAK_ERROR)
     assert moved is not None and crossing - moved >= WEAK_MOVE, \
         f"a spread {WEAK_ERROR} low moves the weak run's lock by {crossing - (moved or crossing)} cycle ends only"
+
+    # The count runs out at the expected cycle end, the next one agrees without lock, and lock returns
+    cycles = [cycle for cycle in result.cycle_ends if fall_edge < cycle.edge0 < first_edge]
+    held, winner, decision = cycles[fall - 1].held
+    before = [cycle for cycle in cycles if cycle.sample - fall_sample < 8 * FALL_FROM - 32]
+    assert before[-1].lock and held and cycles[fall - 1].counter == 1 and not cycles[fall].held[0], \
+        "the held lock no longer runs out at the cycle end found with the source alone"
+    assert (cycles[fall + 1].winner, cycles[fall + 1].decision) == (winner, decision) and not cycles[fall + 1].lock, \
+        "the cycle end after the held lock ran out does not agree with the held winner and decision"
+    assert any(cycle.lock for cycle in cycles[fall + 1:]), "lock does not return after the held lock ran out"
+
+    # Once set, lock stays on every strobe at the true index position in each center segment
+    for number, segment in enumerate(stimulus.segments):
+        if segment.kind != "center":
+            continue
+        words, truth = segment_words(case, result, number)
+        unlocked = unlocked_right_strobes(words, truth)
+        assert not unlocked, \
+            f"segment {number} sends {len(unlocked)} strobes at the true index position without lock " \
+            f"after the first lock, from east sample {unlocked[0]} on"
+        if kept_from <= number < kept_from + len(KEPT_RUNS):
+            assert any(word >> 26 & 1 for word in words), f"segment {number} does not lock"
+
+    # A held lock kept over the reset would show in the first reply of a kept run that follows a held
+    # lock, if its first cycle end agrees with the reset held winner and decision (lane 0, 0)
+    resets = sorted(stimulus.resets)
+    shown = 0
+    for number in range(kept_from, kept_from + len(KEPT_RUNS)):
+        previous = [cycle for cycle in result.cycle_ends if resets[number - 1][0] < cycle.edge0 < resets[number][0]]
+        first = next(cycle for cycle in result.cycle_ends if cycle.edge0 > resets[number][0])
+        reply = next(data for edge, user, _, data in result.transfers if user and edge > resets[number][0])
+        assert reply & 0xFFFF == 1, f"the first reply of segment {number} is not of its first cycle end"
+        shown += previous[-1].held[0] and (first.winner, first.decision) == (0, 0)
+    assert shown, "no kept run's first reply would show a held lock kept over the reset"
     return case
 
 
