@@ -667,9 +667,9 @@ def case_gains():
 
 # Drift, noise and lane centers
 
-# Runs that fail today: 40 ppm fast loses a strobe once in 41,000 samples, the fast loop slips
-# both ways, the noise seeds lock, and the center seeds move the winner or lock on the wrong
-# index position.
+# Runs that failed on release 1.0: 40 ppm fast lost a strobe once in 41,000 samples, the fast
+# loop slipped both ways, the noise seeds locked, and the center seeds moved the winner or locked
+# on the wrong index position.
 DRIFT_SEED = 5
 NOISE_RUNS = (("phase", 1), ("gaussian", 3))
 NOISE_SAMPLES = 8000
