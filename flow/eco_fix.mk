@@ -15,8 +15,9 @@ export ECO_FIX_MACRO_LOAD_PF = 0.0608
 # extraction (-0.016 against -0.066 ns), so the margin is twice that.
 export ECO_FIX_SETUP_MARGIN = 0.1
 # A cell on such a path with no larger size that drives more than this on the routed extraction
-# gets a buffer of this type next to it
-export ECO_FIX_DRIVE_LOAD_PF = 0.05
+# gets a buffer of this type next to it. On the held-lock layout the CORDIC step's nand3_1 cells
+# drove 0.022 to 0.030 pF with 0.35 to 0.45 ns of delay each, so the threshold is 0.02 pF.
+export ECO_FIX_DRIVE_LOAD_PF = 0.02
 export ECO_FIX_DRIVE_BUFFER = sg13g2_buf_4
 export ECO_FIX_SIZING_PASSES = 8
 # A register still short of setup after the sizing takes a clock buffer of its own, if its
