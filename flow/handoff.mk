@@ -25,7 +25,7 @@ HANDOFF_RUN = $(ORFS) run NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_LOGS) \
 handoff_session = $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) \
 	> /dev/null || { grep -m 10 -E 'ERROR|Error' $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff-check handoff-check-fails handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-scan
+.PHONY: handoff-check handoff-check-fails handoff-check-fault handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-scan
 
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-scan
 	ls -l $(HANDOFF_DIR)
@@ -115,6 +115,7 @@ $(HANDOFF_DIR)/cpm_sync_scan_chains.txt: $(RESULTS)/scan_chains.txt | $(HANDOFF_
 # The views read against each other, the final database and the sign-off run's timing
 # (scripts/handoff_check.py). Needs a whole sign-off run on the same database.
 HANDOFF_CHECK_SIGNOFF ?= build/signoff/cpm_sync
+HANDOFF_FAULT_TIMING ?= $(HANDOFF_CHECK_SIGNOFF)/timing
 HANDOFF_CHECK_DIR = $(FLOW_BUILD)/handoff_check
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_CHECK_LIBS = --slow-libs "$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(abspath $(SRAM_LIBS)))" \
@@ -150,12 +151,31 @@ handoff_fault = rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)
 	&& sed -f tests/faults/$(1).sed $(HANDOFF_DIR)/$(3) > $(HANDOFF_CHECK_DIR)/bad/$(3) \
 	&& ! cmp -s $(HANDOFF_DIR)/$(3) $(HANDOFF_CHECK_DIR)/bad/$(3) \
 	&& ! $(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_CHECK_DIR)/bad $(HANDOFF_CHECK_INPUTS) \
-		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_CHECK_SIGNOFF)/timing \
+		--odb $(HANDOFF_ODB) --signoff-timing $(HANDOFF_FAULT_TIMING) \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(HANDOFF_CHECK_LIBS) \
 		--work $(HANDOFF_CHECK_DIR)/bad_work --report $(HANDOFF_CHECK_DIR)/bad_$(1).txt \
 	&& grep -q '^FAIL  $(2) ' $(HANDOFF_CHECK_DIR)/bad_$(1).txt
+
+# An input that sign-off lists at no end on one side is judged at the end of its worst path: with
+# sign-off's rows renamed so that rx_tvalid hold is not listed (tests/faults/handoff_signoff_unlisted.sed),
+# the check must still reject a fast functional SDC that moves rx_tvalid's hold budget
+# (tests/faults/handoff_sdc_unlisted.sed)
+FAST_CORNER_DIR = func/fast_1p32V_m40C
+handoff_unlisted_fault = rm -rf $(HANDOFF_CHECK_DIR)/bad_timing && mkdir -p $(HANDOFF_CHECK_DIR)/bad_timing \
+	&& cp -rs "$$(realpath $(HANDOFF_CHECK_SIGNOFF)/timing)"/. $(HANDOFF_CHECK_DIR)/bad_timing/ \
+	&& rm $(HANDOFF_CHECK_DIR)/bad_timing/$(FAST_CORNER_DIR)/sta.tsv \
+	&& sed -f tests/faults/handoff_signoff_unlisted.sed $(HANDOFF_CHECK_SIGNOFF)/timing/$(FAST_CORNER_DIR)/sta.tsv \
+		> $(HANDOFF_CHECK_DIR)/bad_timing/$(FAST_CORNER_DIR)/sta.tsv \
+	&& ! cmp -s $(HANDOFF_CHECK_SIGNOFF)/timing/$(FAST_CORNER_DIR)/sta.tsv $(HANDOFF_CHECK_DIR)/bad_timing/$(FAST_CORNER_DIR)/sta.tsv \
+	&& $(MAKE) --no-print-directory handoff-check-fault FAULT=handoff_sdc_unlisted FAULT_CHECK=sdc \
+		FAULT_VIEW=cpm_sync_func_fast.sdc HANDOFF_FAULT_TIMING=$(HANDOFF_CHECK_DIR)/bad_timing \
+	&& grep -q 'rx_tvalid hold: .* worse than sign-off' $(HANDOFF_CHECK_DIR)/bad_handoff_sdc_unlisted.txt
+
+handoff-check-fault:
+	$(call handoff_fault,$(FAULT),$(FAULT_CHECK),$(FAULT_VIEW))
 
 handoff-check-fails: $(HANDOFF_CHECK_CELLS) $(HANDOFF_CHECK_PORTS) $(SRAM_LIBS)
 	$(call handoff_fault,handoff_pin_moved,pins,cpm_sync.lef)
 	$(call handoff_fault,handoff_antenna_dropped,antenna,cpm_sync.lef)
 	$(call handoff_fault,handoff_sdc_reference,sdc,cpm_sync_func_slow.sdc)
+	$(handoff_unlisted_fault)

@@ -6,6 +6,8 @@
 # SDC_PATHS (one path a line: max or min, the start port or "-", the end pin or port, separated
 # by tabs), SDC_OUT (table to write). Each line of the table is the path's line with the worst
 # slack (ns) of the paths from that start to that end added, or "none" where no path is timed.
+# An end of "*" asks for the worst path from the start port to any end, and its end pin is
+# added after the slack.
 
 foreach lib $::env(SDC_LIBS) {
     read_liberty $lib
@@ -31,7 +33,10 @@ set stream [open $::env(SDC_OUT) w]
 set count 0
 while {[gets $paths line] >= 0} {
     lassign [split $line "\t"] side start end
-    set through [list -to [find_end $end]]
+    set through {}
+    if {$end ne "*"} {
+        set through [list -to [find_end $end]]
+    }
     if {$start ne "-"} {
         set port [get_ports -quiet $start]
         if {[llength $port] != 1} {
@@ -41,7 +46,12 @@ while {[gets $paths line] >= 0} {
     }
     set found [find_timing_paths -path_delay $side -group_path_count 1 {*}$through]
     set slack [expr {[llength $found] ? [format %.4f [get_property [lindex $found 0] slack]] : "none"}]
-    puts $stream "$line\t$slack"
+    if {$end eq "*"} {
+        set reached [expr {[llength $found] ? [get_full_name [get_property [lindex $found 0] endpoint]] : "none"}]
+        puts $stream "$line\t$slack\t$reached"
+    } else {
+        puts $stream "$line\t$slack"
+    }
     incr count
 }
 close $paths
