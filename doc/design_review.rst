@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below was shown with a
 failing case. R15 to R17 came later, from the reference model and the first
-synthesis, and R18 to R21 from runs of the model and the RTL at the ports
-after release 1.0. All of them changed the architecture. The table keeps the case, its severity, the fix now in the
+synthesis, R18 to R21 from runs of the model and the RTL at the ports
+after release 1.0, and R22 from such runs after release 2.1. All of them changed the architecture. The table keeps the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their case (``+case=NAME``).
 
@@ -190,6 +190,19 @@ named by their case (``+case=NAME``).
        listed as open.
      - the bench's center_lane and center_index checks in ``acquisition``,
        ``make lock-runs``
+   * - R22
+     - At a lane's center from the true alignment, once lock is set, the lines
+       fade with the data for up to several hundred cycle ends. The score and
+       the coherence average then fall below their floors and d flips now and
+       then, and lock restarts its count of 128 although winner, index
+       position and strobes are right, so the receiver loses lock on good
+       data in about a third of the runs.
+     - high
+     - Lock, once acquired, holds its winner and decision, is shown at every
+       cycle end that agrees with them, and falls when the cycle ends that
+       disagree have used up its count.
+     - the bench's center_hold check in ``acquisition``, ``make lock-runs``
+       (center runs at 0 and 30 LSB rms, signal loss), ``make bench-hold-fails``
 
 Checked and found sound
 -----------------------
