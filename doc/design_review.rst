@@ -196,7 +196,7 @@ named by their case (``+case=NAME``).
        the coherence average then fall below their floors and d flips now and
        then, and lock restarts its count of 128 although winner, index
        position and strobes are right, so the receiver loses lock on good
-       data in about a third of the runs.
+       data (28 of 80 noise-free model runs and 35 of 80 at 30 LSB rms).
      - high
      - Lock, once acquired, holds its winner and decision, is shown at every
        cycle end that agrees with them, and falls when the cycle ends that
