@@ -37,7 +37,7 @@ include flow/eco.mk
 include flow/eco_fix.mk
 include flow/threads.mk
 
-# The shipped design, release 2.1
+# The shipped design
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \

@@ -25,7 +25,11 @@ in ``runs/release_2_1.rst`` (its final database ``fix/6_final.odb`` and the
 views that ``make signoff`` built from it at commit 6436ba3). The figures in
 "Pins", "Supply" and "Power" and the hand-off SDCs' reference registers in
 "Port timing" are release 1.0's, and the pin capacitance example in "Port
-timing" is release 2.0's.
+timing" is release 2.0's. Release 2.2 holds lock once it is acquired
+(interface specification, section "East port"). It is laid out, but its
+layout misses setup at the slow corner and is not signed off
+(``runs/release_2_2.rst``), so the views and figures here remain release
+2.1's.
 
 Hand-off views
 --------------
@@ -488,10 +492,12 @@ Open misses and what they mean for the chip
   true alignment at a lane's center the model first sets it after 577 to
   1,342 index cycles (median 756) without noise, and after 628 to 1,597
   (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
-  in fewer runs, and at the edges of the lanes' range hardly at all. Once set,
-  lock is held through fades of the signal, so after the signal ends it can
-  stay set for several hundred index cycles (up to 695 in the model's
-  signal-loss runs of ``make lock-runs``).
+  in fewer runs, and at the edges of the lanes' range hardly at all. Release
+  2.1 drops lock during fades of the signal while winner, index position and
+  strobes stay right (in 28 of 80 noise-free model runs at a lane's center,
+  ``runs/lock_hold.rst``). Release 2.2 holds it through them, and after the
+  signal ends keeps it for up to several hundred index cycles (up to 695 in
+  the model's signal-loss runs of ``make lock-runs``).
 - Lock can still be set with the wrong index position when self-noise has
   moved the timing loop to the stable point about a quarter sample late: in
   the model, 1 of 80 noise-free runs at a lane's center from the true

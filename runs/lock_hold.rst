@@ -102,3 +102,6 @@ Weaknesses
   disagreeing cycle ends count the held state down.
 - The winner leaving the center lane and lock at the wrong stable point
   (``signoff/pending``, ``lock_runs``) are not mended.
+
+The layout of the held lock is recorded in ``runs/release_2_2.rst``. It
+misses setup by 0.057 ns and is not signed off.

@@ -491,3 +491,13 @@ run did not reach the figure.
      - 0 (deck)
      - 1,385,100
      - ``release_2_1.rst``
+   * - release 2.2, held lock (RTL of 058fbfa), ``make final handoff`` from a clean clone of f4206eb, fix stage at 4481f9c, ``make signoff`` at a7c1a72 in the same folder
+     - 3
+     - GDS, sign-off, SIGNOFF FAIL (slack)
+     - -0.057 (sign-off)
+     - -0.070
+     - +0.040
+     - 0
+     - 0 (deck)
+     - 1,385,071
+     - ``release_2_2.rst``

@@ -1,0 +1,213 @@
+Release 2.2 layout run
+======================
+
+Release 2.2 lays out the held lock (``runs/lock_hold.rst``, RTL of 058fbfa)
+with the flow of release 2.1 and one changed fix-stage setting. The RTL change
+adds five registers and their next-state logic to ``cpm_reduce``, and nothing
+else changes at the ports but the lock bit, the lock counter and the lock rule.
+
+How it ran
+----------
+
+``make final handoff`` started from a clean clone of f4206eb with an empty
+build folder at 07:06:50 and ran synthesis through the third ECO round. After
+reading the paths that the second round left, the fix stage's drive-buffer
+threshold was lowered from 0.05 to 0.02 pF (4481f9c, below). The running make
+had read the old setting, so it was stopped as the fix stage began and started
+again in the same folder, which kept every stage to the third round by its
+content key (``stage eco3: inputs unchanged (84628d16b781), kept``) and ran
+the fix stage with the new setting. ``make signoff`` at a7c1a72 then kept every
+stage and ran the sign-off command, the own scripts and the hand-off check.
+Between f4206eb and a7c1a72 no RTL, constraint or stage input before the fix
+stage changed. It is not one uninterrupted ``make signoff`` from a clean
+checkout.
+
+.. list-table:: Stage times
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+     - minutes
+   * - synthesis (started 07:06:50)
+     - 07:09:22
+     - 2.5
+   * - floorplan, power grid, scan
+     - 07:09:38
+     - 0.3
+   * - placement
+     - 07:23:53
+     - 14.3
+   * - clock tree
+     - 07:28:27
+     - 4.6
+   * - global route
+     - 07:33:14
+     - 4.8
+   * - detailed route
+     - 08:18:35
+     - 45.4
+   * - ECO round 1
+     - 08:45:08
+     - 26.5
+   * - ECO round 2
+     - 09:09:17
+     - 24.2
+   * - ECO round 3
+     - 09:37:25
+     - 28.1
+   * - fix stage (started 09:37:35)
+     - 10:05:20
+     - 27.8
+   * - final reports and GDS
+     - 10:11:58
+     - 6.6
+
+Placement took longer than on release 2.1 (9.5 minutes) because model and
+bench runs shared the machine during it.
+
+Placement and global route
+--------------------------
+
+The floorplan check of ``make ci`` on this RTL passes with 47.33% starting
+utilization (983 tie cells) and 8 chains of 863 or 864 flip-flops (6,905 scan
+flops). Placement repair ended at -0.155 ns (-0.310 ns after the chained
+buffers were removed), against -0.052 and -0.092 ns on release 2.1, and global
+route had no overflow with the clock at -1.516 ns (``FLW-0009``; -1.110 ns on
+release 2.1). The worst endpoints at global route (``make slack-grt``) were
+the rails of ``u_cordic_b``, from -1.52 ns, then ``u_delay_line/held_lock``
+and ``out_data[26]`` at -1.18 and -1.16 ns.
+
+ECO rounds
+----------
+
+::
+
+   round  before repair (extracted)   after repair (estimates)
+   eco    setup -1.377, hold -0.010   setup -0.313, hold +0.050   133 new cells, 127 resized, 202 chained buffers out
+   eco2   setup -0.616, hold +0.050   setup -0.332, hold +0.050    19 new cells,  21 resized, 139 chained buffers out
+   eco3   setup -0.600, hold +0.050   setup -0.333, hold +0.051     7 new cells,  10 resized, 188 chained buffers out
+   fix    setup -0.598, hold +0.052   setup +0.024, hold +0.051
+
+The first round mended the delay line's ``held_lock`` path (-1.38 ns). Every
+later round started with the CORDIC step paths from
+``u_reduce/select_b_clockwise`` into the rails of ``u_cordic_b``, which the
+rounds' placement estimates read 0.3 ns better than the extraction. Along the
+worst of them, at the start of the third round::
+
+   cap (pF)  slew   delay   arrival
+   0.022     0.346  0.352   4.008 v u_reduce/u_cordic_b/_3484_/Y (sg13g2_nand3_1)
+   0.024     0.179  0.238   5.891 ^ u_reduce/u_cordic_b/_4679_/Y (sg13g2_nand3_1)
+   0.030     0.426  0.447   7.075 v u_reduce/u_cordic_b/_5544_/Y (sg13g2_nand3_1)
+                           -0.616   slack (VIOLATED)   x_rail[22], second round
+
+``nand3_1`` has no larger size in the kit, so sizing can't help, and these
+loads lie under the 0.05 pF at which the fix stage's drive-buffer rule set in.
+
+Fix stage
+---------
+
+The drive-buffer threshold is 0.02 pF from 4481f9c. On the second round's
+result, in a scratch folder at 4 threads, the fix stage read -0.164 ns with
+0.05 pF and -0.009 ns with 0.02 pF on its own timing. The stage on the third
+round's result reads::
+
+   ECO fix: 3 buffers put at SRAM outputs near their load limit
+   ECO fix: 55 buffers put after weak drivers of long wires
+   ECO fix: 1 clock drivers split
+   ECO fix: 1 data buffers split
+   ECO fix: sizing pass 1, 40 endpoints short of 0.1 ns, worst -0.480 -> -0.296, 31 of 183 cells made larger
+   ECO fix: 41 cells made larger on short setup paths
+   ECO fix: 29 registers short of setup given a later clock, 55 buffers
+   ECO fix: u_reduce/select_b_clockwise$_DFF_P_ launches short paths; its clock pin moves to clknet_4_4_0_u_reduce\/select_clk, 0.108 ns earlier, worst -0.003 -> 0.010
+   ECO fix: 1 drivers over their capacitance limit made larger
+
+The stage's own timing reads the new buffers' nets on placement estimates.
+It read the result at +0.024 ns, and sign-off's extraction at -0.057 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/cpm_sync.toml -j 8 --record`` inside ``make signoff``
+at a7c1a72 (the ``--record`` figures were not committed, so
+``runs/signoff.csv`` keeps release 2.1's)::
+
+   FAIL  slack        29 of 30 items passed, 224 s
+           fail setup/func/slow_1p08V_125C: -0.056604 ns (at least 0), u_reduce/select_b_i[23]$_DFF_P_/Q to u_reduce/u_cordic_b/clockwise$_DFF_P_/D; 2 of 14182 endpoints miss, by 0.07021 ns in all
+   PASS  drc          3 of 3 items passed, 2885 s
+   SIGNOFF FAIL cpm_sync (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: setup +1.407 and +1.727 ns at the typical and fast
+corners, shift +16.297 ns at the slow corner, hold +0.229, +0.126 and
++0.040 ns, DRC 0 markers, LVS, routing and antenna, IR 1.71 mV (0.143%) on
+VDD and 2.26 mV (0.188%) on VSS, 110.0 mW on the workload, 96,865 synthesized
+cells, 6,905 registers, 6,910 clock pins, port registers' skew 0.166 ns at the
+slow corner, mutants 28 of 30 and 20 of 20, coverage 100% and 99.47%, and the
+final netlist against the RTL with 7 of 22,157 compare points on 20,000
+random cycles. The second endpoint is ``u_cordic_b/x_rail[19]`` at
+-0.014 ns, from the same start. The worst path::
+
+   cap (fF)  slew   delay   arrival
+                            2.0082 ^ u_reduce/select_b_i[23]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+   47.59     0.636  0.537   4.0827 ^ u_reduce/u_cordic_b/_4517_/Y (sg13g2_xnor2_1)
+   12.99     0.062  0.312   4.3945 ^ u_reduce/u_cordic_b/place23526/X (sg13g2_buf_8)
+                            8.6638 v u_reduce/u_cordic_b/clockwise$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                           -0.0566   slack (VIOLATED)
+
+``_4517_`` drives 48 fF but was not on a path short of the margin when the
+stage's weak-driver rule looked. A second pass of that rule after the clock
+edits was tried on the third round's result in a scratch folder at 6 threads
+(not in the tree): it buffered ``_4517_`` and two other cells and read
++0.046 ns on its own timing, but the extraction of its routed result read
+-0.078 ns on ``x_rail[19]`` and -0.020 ns on ``clockwise``, so it was not
+kept. The stage's estimates of its own nets, not one cell, are what the next
+run must mend.
+
+Own scripts and hand-off
+------------------------
+
+In the same ``make signoff``: scan shift PASS (8 chains of 863 or 864 flops,
+3,520 shift cycles), four-state reset PASS (4,000 cycles), wiring ratio FAIL
+(3,473 of 20,685 over, worst 72.990 on ``u_reduce/u_magnitude_gate.enable``;
+20 of the 2,101 nets of 100 um or more, worst 3.469), acquisition FAIL (23 of
+320), lock runs FAIL (238 of 244), clock report complete::
+
+   group             sinks      min      max     mean     skew  from_mean
+   all registers      6910    1.805    2.440    2.066    0.635      0.373
+   port registers      115    1.927    2.232    2.091    0.305      0.164
+
+The hand-off check passed every item: outline, pins, supply, cells, antenna,
+Liberty at both corners (151 arcs, worst +0.001 ns against flat timing) and
+the four SDCs (283 port paths per file within 0.0001 ns of sign-off). In this
+layout every input has a path that sign-off lists, so the new judgment of an
+unlisted input at its end (a7c1a72) did not come into play. Run by hand on
+sign-off's timing of this run with the hold rows from ``rx_tvalid`` renamed,
+it passed (``rx_tvalid hold 0.177 to u_rx_port/pin_valid$_SDFF_PN0_/D,
+sign-off 0.177 there``), and with ``rx_tvalid``'s hold budget moved by 3 ns as
+well it failed (``rx_tvalid hold: -3.728 to u_rx_port/pin_valid$_SDFF_PN0_/D,
+worse than sign-off's 0.177 at that end``), the case that ``make
+handoff-check-fails`` now runs. ``make signoff`` exited 2.
+
+Not run: ``signoff run --release``, ``make antenna-strict`` and ``make
+wiring-causes``.
+
+Checksums
+---------
+
+``make checksums`` on this build::
+
+   synth  5f97056e6bd4d52c7531b3be1eaca0961ce027b34b0ca0dc590ab5bbcb31af34  results/ihp-sg13g2/cpm_sync/base/1_synth.odb
+   floorplan  ff2c65d764a94f7f3c4d54cf915e194964d76a9c07ad4318f317eabb8ec5efe9  results/ihp-sg13g2/cpm_sync/base/2_floorplan.odb
+   place  ae9740244046850e32752c737b1c69e622c344f16e0028768b7972d7c2662275  results/ihp-sg13g2/cpm_sync/base/3_place.odb
+   cts  54731c84562147191cb21b5584e0fbaf5562ae5e0eb5923a262709d858d35b0f  results/ihp-sg13g2/cpm_sync/base/4_cts.odb
+   grt  ff312f39196febfb41c736b3196dec9dbb9b75711a14e31ccd8e2752f34651b7  results/ihp-sg13g2/cpm_sync/base/5_1_grt.odb
+   route  a9cd69270f088151f944ba370619272277584c20e42f8bf82ea0390cdf9d5e2c  results/ihp-sg13g2/cpm_sync/base/5_route.odb
+   eco  3f194bc7a644cc27821beb2b5011c4040559de3b81ce595e01a274edc20d2ffe  results/ihp-sg13g2/cpm_sync/eco/5_route.odb
+   eco2  6969468a52016af33bc1012d10eb01f4904243cd24e0e791a4bb2a7e10048a03  results/ihp-sg13g2/cpm_sync/eco2/5_route.odb
+   eco3  240c617be65f87c0ab418dc91a08c16bdd9649211764311950c23ce4d6efc6cb  results/ihp-sg13g2/cpm_sync/eco3/5_route.odb
+   fix  cf33c68c0d0d29ccd41fccff53a049aec5467490d45d8b07c8f261acc0383fde  results/ihp-sg13g2/cpm_sync/fix/5_route.odb
+   final  cf33c68c0d0d29ccd41fccff53a049aec5467490d45d8b07c8f261acc0383fde  results/ihp-sg13g2/cpm_sync/fix/6_final.odb
+   final  97a29b44cbc7e1b49aa1bacbb520beaa0ef1d0fbacce83984a9634cfbf398d6c  results/ihp-sg13g2/cpm_sync/fix/6_final.gds
+
+The rebuild of release 2.1's design at 2e2206e on this machine, started the
+same morning from a clean clone and stopped in detailed routing for this run,
+gave release 2.1's checksums for synthesis, floorplan and placement.

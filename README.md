@@ -16,26 +16,37 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of release 2.1 (`scripts/gds_picture.py`, the script of `make
-picture`, rendered from `fix/6_final.gds` of the run in `runs/release_2_1.rst`,
-with the kit's layer colours). The pictures of releases 1.0 and 2.0 are in the
-history at 5c2d944 and 78517b8.
+The routed GDS of release 2.2 (`scripts/gds_picture.py`, the script of `make
+picture`, rendered from `fix/6_final.gds` of the run in `runs/release_2_2.rst`,
+with the kit's layer colours). The pictures of releases 1.0, 2.0 and 2.1 are in
+the history at 5c2d944, 78517b8 and 2e2206e.
 
 ## Status
 
-Release 2.1 is release 2.0's function with a smaller CORDIC, laid out again
-(`runs/release_2_1.rst`). Each of the two CORDICs now holds one vector and
-turns it with a carry-save step, two iterations an edge, in place of a
-six-stage pipeline, which takes about 108,000 um2 of cells out and starts the
-frozen core at 47.39% against the requirements' 47% +- 0.5 (50.43% on release
-2.0; `runs/utilization.rst`). `make signoff` started from a clean clone of
-3f4bec3 with an empty build folder; the fix stage was changed three times after
-reading its routed result and run again in the same folder, and the run at
-6436ba3, which kept every stage up to the third ECO round by its content key,
-ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), setup +0.031 ns at the slow corner and
-hold +0.051 ns at the fast corner. It is not one uninterrupted run from a clean
-checkout, and `signoff run --release` was not run on it; release 2.1 is not
-tagged.
+Release 2.2 holds lock once it is acquired (`runs/lock_hold.rst`, RTL of
+058fbfa). Release 2.1's rule restarted its count at any cycle end whose score
+or coherence average fell below its floor, so at a lane's center lock fell for
+128 index cycles or more during fades of the signal while winner, index
+position and strobes stayed right. Now lock is shown at every cycle end that
+agrees with the held winner and decision, and falls once the cycle ends that
+disagree have used up its count. In the model's center runs from the true
+alignment, runs with a right strobe sent without lock fell from 28 to 1 of 80
+noise-free and from 35 to 1 of 80 at 30 LSB rms.
+
+Release 2.2 is laid out and **not signed off**. `make final handoff` started
+from a clean clone of f4206eb with an empty build folder, the fix stage's
+drive-buffer threshold was lowered to 0.02 pF (4481f9c) before that stage ran,
+and `make signoff` at a7c1a72, which kept every stage by its content key,
+ended in **SIGNOFF FAIL**: setup at the slow corner misses by 0.057 ns on 2 of
+14,182 endpoints, both in the CORDIC of line B, from
+`u_reduce/select_b_i[23]` (`runs/release_2_2.rst`). Every other check of the
+command passes. The fix stage had read its own result at +0.024 ns.
+
+Release 2.1 (6436ba3) is therefore the last signed-off layout and the one
+that the integration notes hand off: `make signoff` at 6436ba3, on a build
+begun from a clean clone of 3f4bec3, ended in SIGNOFF PASS (setup +0.031 ns,
+hold +0.051 ns; `runs/release_2_1.rst`). It is not tagged, and `signoff run
+--release` was not run on it.
 
 Release 2.0 (tag `v2.0`) mended four faults that runs at the ports found in
 release 1.0 (`runs/function_faults.rst`): a seven-output index cycle strobes
@@ -46,12 +57,12 @@ unless a lane beats it by half its score. Its release run, one uninterrupted
 +0.051 ns, hold +0.046 ns), and `signoff run --release -j 8` on the same build
 passed the release bars (`runs/release_2.rst`).
 
-Two of the customer's requirements miss on release 2.1, as on releases 1.0
-and 2.0: blind acquisition (requirement 1) and the network wiring ratio
-(requirement 6), measured against the Steiner tree at placement as the
-requirement names it. Lock at a lane's center fails in 2 of 80 model runs
-since release 2.0. Each stands in `signoff/pending` with its figures. `make
-ci` fails on any failed floorplan item unless the Makefile lists it as a miss
+Two of the customer's requirements miss on every release: blind acquisition
+(requirement 1) and the network wiring ratio (requirement 6), measured
+against the Steiner tree at placement as the requirement names it. Lock at a
+lane's center fails in 6 of 160 model runs (2 of 80 noise-free, 4 of 80 at
+30 LSB rms). Each stands in `signoff/pending` with its figures. `make ci`
+fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
 now.
 
@@ -65,41 +76,42 @@ now `eco/cpm_sync_eco.toml`; `runs/eco_metal.rst`).
 
 RTL freeze was declared at commit 6984bc8. Each RTL change since names its
 reason from a report: fa783d6, 8e14c3c, ab318f5, 1204d95, 541e46e and 0338669
-(timing; `runs/rtl_timing.rst`), and 68560bf, 3b8cb4a, 37df41c and aead62d
-(the four function mends; `runs/function_faults.rst`), and 198b6b2 and 014aa72,
+(timing; `runs/rtl_timing.rst`), 68560bf, 3b8cb4a, 37df41c and aead62d
+(the four function mends; `runs/function_faults.rst`), 198b6b2 and 014aa72,
 merged at 3f4bec3 (the carry-save CORDIC for the starting utilization;
-`runs/utilization.rst`). The outline is frozen
-(49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x 1,538.46 um.
+`runs/utilization.rst`), and 058fbfa (the held lock; `runs/lock_hold.rst`).
+The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
+1,538.46 um.
 
-Release 2.1's figures, all from the run in `runs/release_2_1.rst` (`make
-signoff` at 6436ba3 on the build begun from a clean clone of 3f4bec3, RTL of
-014aa72 merged at 3f4bec3) unless the row says otherwise:
+Release 2.2's figures, all from the run in `runs/release_2_2.rst` (`make
+signoff` at a7c1a72 on the build begun from a clean clone of f4206eb, RTL of
+058fbfa) unless the row says otherwise:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 6436ba3 |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, a7c1a72 |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
-| mutants caught | 85% / 70% | 28 of 30 / 19 of 20 | same |
-| coverage | 90% lines and branches | 100% / 99.46% | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 6436ba3 |
-| lock at a lane's center, on noise, under drift | no false lock, one strobe per symbol | **122 of 124** model runs pass (center 78 of 80) | `make lock-runs` (own scripts), 6436ba3 |
-| cells | ceiling 200,000 | 96,959 synthesized (sign-off's synth_cells) | `signoff run`, 6436ba3 |
-| starting utilization | 47% +- 0.5 | 47.39% (52.53% final) | `scripts/clock_report.tcl` in `make signoff`, 6436ba3; floorplan check in `make ci`, 3f4bec3 |
-| setup, func, slow / typical / fast | 0 | +0.031 / +1.443 / +1.751 ns | `signoff run`, 6436ba3 |
-| setup, shift, slow / typical / fast | 0 | +16.329 / +17.726 / +18.481 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.168 / +0.109 / +0.051 ns | same |
+| mutants caught | 85% / 70% | 28 of 30 / 20 of 20 | same |
+| coverage | 90% lines and branches | 100% / 99.47% | same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), a7c1a72 |
+| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **238 of 244** model runs pass (center 78 of 80 noise-free, 76 of 80 at 30 LSB rms) | `make lock-runs` (own scripts), a7c1a72 |
+| cells | ceiling 200,000 | 96,865 synthesized (sign-off's synth_cells) | `signoff run`, a7c1a72 |
+| starting utilization | 47% +- 0.5 | 47.33% (52.53% final) | floorplan check in `make ci`, 7b0ac9f; sign-off's utilisation, a7c1a72 |
+| setup, func, slow / typical / fast | 0 | **-0.057** / +1.407 / +1.727 ns | `signoff run`, a7c1a72 |
+| setup, shift, slow / typical / fast | 0 | +16.297 / +17.749 / +18.490 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.229 / +0.126 / +0.040 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (drc 3 of 3, 3,553 s; no metal fill) | same |
+| DRC | clean | 0 markers (drc 3 of 3, 2,885 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
-| static IR drop | at most 3% per rail | 1.87 mV (0.156%) on VDD, 3.65 mV (0.305%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.223 ns (0.130 ns from the mean), mean insertion 2.021 ns (slow), clocks check pass | `scripts/clock_report.tcl` and `signoff run`, 6436ba3 |
-| power |  | 110.7 mW on the workload (typical corner) | `signoff run`, 6436ba3 |
-| final netlist against the RTL | proved or matched | pass (6,960 of 6,967 registers' next states proved, every output proved) | same |
-| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,361 of 20,363** nets over 1.3 (worst 45.4, a clock gate's enable); of the 2,075 nets of 100 um or more, 25 over, worst 3.121 | `scripts/wiring_ratio.sh` in `make signoff`, 6436ba3 |
-| scan shift, four-state reset | pass | pass (8 chains of 862 or 863 flops, 3,516 shift cycles), pass (4,000 cycles) | own scripts, 6436ba3 |
-| hand-off views against each other and sign-off | agree | **sdc fails** for `rx_tvalid` hold, which has no port slack on the hand-off side, in all four files; every compared port path (284 or 285 per file) within 0.1 ps of sign-off; outline, pins, supply, cells, antenna and Liberty (every arc within 1 ps of flat timing at both corners) pass | `make handoff-check`, 6436ba3 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `signoff run`, 6436ba3 |
+| static IR drop | at most 3% per rail | 1.71 mV (0.143%) on VDD, 2.26 mV (0.188%) on VSS, TopMetal1 pins as sources | same |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.166 ns at the slow corner, mean arrival 2.066 ns, clock slew 95.6 ps, clocks check pass | same |
+| power |  | 110.0 mW on the workload (typical corner) | same |
+| final netlist against the RTL | proved or matched | pass (7 of 22,157 compare points rest on 20,000 random cycles, every other proved) | same |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,473 of 20,685** nets over 1.3 (worst 73.0, a clock gate's enable); of the 2,101 nets of 100 um or more, 20 over, worst 3.469 | `scripts/wiring_ratio.sh` in `make signoff`, a7c1a72 |
+| scan shift, four-state reset | pass | pass (8 chains of 863 or 864 flops, 3,520 shift cycles), pass (4,000 cycles) | own scripts, a7c1a72 |
+| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (283 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, a7c1a72 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed, slack failed) | `signoff run`, a7c1a72 |
 
 Open misses stand in `signoff/pending`.
 
@@ -144,48 +156,57 @@ means for the chip.
 
 ## Open items
 
+- Release 2.2's setup at the slow corner (`runs/release_2_2.rst`): -0.057 ns
+  on `u_reduce/u_cordic_b/clockwise` and -0.014 ns on `x_rail[19]`, both from
+  `u_reduce/select_b_i[23]` through the CORDIC step of line B. The fix stage
+  times its own new nets on placement estimates and read its result at
+  +0.024 ns, 0.08 ns better than sign-off. A second pass of the weak-driver
+  rule after the clock edits, tried on the third round's result in a scratch
+  folder at 6 threads, buffered the worst path's `xnor2_1` (0.048 pF) and read
+  +0.046 ns on its own timing but -0.078 ns on the extraction of its routed
+  result, so it was not kept. The fix stage needs its result timed on an
+  extraction before it stops, as the ECO rounds are.
+- Release 2.1 is not tagged and `signoff run --release` was not run on it or
+  on release 2.2.
 - The stricter antenna deck (`make antenna-strict`) marks two gates on
   release 2.0's GDS at a cumulative ratio of 200.9 and 222.5 against 200, a
   lane's hold buffer and a gate inside the even delay-line SRAM, which the
-  kit's deck and sign-off pass; they are not read further
-  (`runs/antenna.rst`).
+  kit's deck and sign-off pass; they are not read further, and the deck was
+  not run on releases 2.1 and 2.2 (`runs/antenna.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
-  model reached at most 34 of 320 runs (`runs/acquisition.rst`). Release 2.0's
-  model locks 23 of 320 (19 on release 1.0); from the true alignment 115 of
-  160 runs over carriers up to 1.5 lane steps hold timing, index position and
-  winner (84 on release 1.0). No fix fits the specified units.
-- Lock at a lane's center (`lock_runs`): 2 of 80 noise-free model runs from
-  the true alignment still fail, one with lock on 318 strobes at the wrong
-  index position after self-noise in the center lane's own phases moved the
-  timing loop to the stable point about a quarter sample late, which the lock
-  rule cannot tell from the true one.
+  model reached at most 34 of 320 runs (`runs/acquisition.rst`). The model
+  locks 23 of 320 since release 2.0 (19 on release 1.0); from the true
+  alignment 115 of 160 runs over carriers up to 1.5 lane steps hold timing,
+  index position and winner (84 on release 1.0). No fix fits the specified
+  units.
+- Lock at a lane's center (`lock_runs`): 6 of 160 model runs from the true
+  alignment still fail, 2 of 80 noise-free and 4 of 80 at 30 LSB rms. Two lock
+  at the wrong index position after self-noise in the center lane's own phases
+  moved the timing loop to the stable point about a quarter sample late, which
+  the lock rule cannot tell from the true one, and four leave the center lane.
+- The held lock also holds a lock that was set at a wrong stable point: in the
+  blind acquisition runs the lock flag stands at a wrong alignment at 90,326
+  cycle ends against 53,789 with release 2.1's rule, in the same 106 of 320
+  runs. After the signal ends, lock stays set for up to 695 index cycles in
+  the model (252 before) (`runs/lock_hold.rst`).
 - Lock since release 2.0 comes after 577 to 1,342 index cycles from the true
   alignment (median 756, model), about five times later than before, is set
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
   margin over the noise seen in the model (`runs/function_faults.rst`).
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
-  as the requirement names it: 3,361 of 20,363 nets over 1.3 on release 2.1
-  (4,449 of 29,153 on release 2.0), most of them short nets whose cells the
+  as the requirement names it: 3,473 of 20,685 nets over 1.3 on release 2.2
+  (3,361 of 20,363 on release 2.1), most of them short nets whose cells the
   clock tree, repair and the ECO rounds moved or added after placement (worst
-  45.4, a clock gate's enable); 25 of the 2,075 nets of 100 um or more are
-  over, worst 3.121. Against the final database's own pins alone, 1,088 are
-  over (`runs/wiring_ratio.rst`, `runs/release_2_1.rst`).
-- The fix stage's later clocks (15 registers) and sizing were chosen on the
-  routed extraction of this run; the ECO rounds still time the nets that they
-  change on placement estimates, which read long wires short.
-- Two mutants survive in the general draw and one in control logic, within
-  the bars (`runs/mutants.rst`). The carry-save CORDIC's own survivor is caught
-  since the `levels` case drives the CORDICs past 2^21.
-- Hand-off check (`handoff_check`): the SDC item fails for `rx_tvalid` hold,
-  for which the check finds no port slack on the hand-off side in any of the
-  four files; not read further. The hand-off SDCs were not changed since
-  release 2.0, where the item passed.
-- The fix stage of release 2.1 gives 38 registers a later clock (48 buffers,
-  up to three on one register) and one select register an earlier one. These
-  were chosen on the stage's own timing, which reads new nets on placement
-  estimates; the final extraction read the stage's result 0.02 to 0.05 ns
-  worse on the trials (`runs/release_2_1.rst`).
+  73.0, a clock gate's enable); 20 of the 2,101 nets of 100 um or more are
+  over, worst 3.469. Against the final database's own pins alone, 1,150 are
+  over. The causes script was not run on releases 2.1 and 2.2
+  (`runs/wiring_ratio.rst`).
+- The fix stage of release 2.2 gives 29 registers a later clock (55 buffers)
+  and one select register an earlier one, and puts 55 buffers after weak
+  drivers, all chosen on the stage's own timing.
+- Two mutants survive in the general draw, within the bars
+  (`runs/mutants.rst`).
 - The carrier loop gains are not tuned, because the loop closes through the
   down-converter, which the model does not contain.
 - The design has about 3 times the planned cells (`runs/synthesis_lanes.rst`).
@@ -212,7 +233,7 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make antenna-strict` | the final GDS under a stricter copy of the kit's antenna deck (no gate counts a diode; about 26 min) |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
 | `make acquisition` | the model's blind acquisition over every timing offset of an index cycle |
-| `make lock-runs` | the model's strobes under symbol-clock drift, lock on noise alone and lock at a lane's center, over many seeds |
+| `make lock-runs` | the model's strobes under symbol-clock drift, lock on noise alone, lock at a lane's center with and without noise, and lock after the signal ends, over many seeds |
 | `make slack-place`, `make slack-grt` | setup slack of the worst 100 endpoints on placement or global-route parasitics |
 | `scripts/lib_table.py SLOW.lib FAST.lib` | the port timing table of `doc/integration.rst` from the hand-off Liberty views |
 
