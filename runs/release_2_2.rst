@@ -185,7 +185,10 @@ it passed (``rx_tvalid hold 0.177 to u_rx_port/pin_valid$_SDFF_PN0_/D,
 sign-off 0.177 there``), and with ``rx_tvalid``'s hold budget moved by 3 ns as
 well it failed (``rx_tvalid hold: -3.728 to u_rx_port/pin_valid$_SDFF_PN0_/D,
 worse than sign-off's 0.177 at that end``), the case that ``make
-handoff-check-fails`` now runs. ``make signoff`` exited 2.
+handoff-check-fails`` now runs. ``make handoff-check-fails`` on this build at
+a7c1a72 then passed, with each of its four faults (pin moved, antenna area
+dropped, SDC reference lost, unlisted ``rx_tvalid`` hold) failing the check.
+``make signoff`` exited 2.
 
 Not run: ``signoff run --release``, ``make antenna-strict`` and ``make
 wiring-causes``.
