@@ -80,3 +80,23 @@ Bad input
 
 The check is not part of ``make signoff`` (about 26 minutes); ``make
 antenna-strict`` runs it on the final GDS.
+
+Release 2.2
+-----------
+
+``make antenna-strict`` on ``fix/6_final.gds`` of the run in
+``runs/release_2_2.rst`` (a7c1a72), 31 minutes::
+
+     Ant.b_Metal4       2
+     Ant.b_Metal5       2
+     Ant.b_TopMetal1    2
+     Ant.b_TopMetal2    2
+   ANTENNA FAIL: 8 markers on 31 rules
+
+All eight markers lie on the two gate shapes of one cell at x = 344.3 um,
+y = 152.0 and 154.0 um: ``g_lane[2].u_lane/sram_hold_cts_21031639``, an
+``sg13g2_dlygate4sd3_1`` of the SRAM hold repair, whose input net
+``net27808`` reads a cumulative Metal1 to Metal4 ratio of 203.3 against 200
+with no diode counted. The kit's deck and sign-off's antenna item pass it. As
+on release 2.0, it was not read further whether the net has a diode that the
+kit's deck counts. The deck was not run on release 2.1.

@@ -190,7 +190,9 @@ a7c1a72 then passed, with each of its four faults (pin moved, antenna area
 dropped, SDC reference lost, unlisted ``rx_tvalid`` hold) failing the check.
 ``make signoff`` exited 2.
 
-Not run: ``signoff run --release``, ``make antenna-strict`` and ``make
+After ``make signoff``, ``make antenna-strict`` on this GDS gave 8 markers on
+one SRAM hold delay cell of lane 2 at a cumulative ratio of 203.3 against 200
+(``runs/antenna.rst``). Not run: ``signoff run --release`` and ``make
 wiring-causes``.
 
 Checksums

@@ -168,11 +168,11 @@ means for the chip.
   extraction before it stops, as the ECO rounds are.
 - Release 2.1 is not tagged and `signoff run --release` was not run on it or
   on release 2.2.
-- The stricter antenna deck (`make antenna-strict`) marks two gates on
-  release 2.0's GDS at a cumulative ratio of 200.9 and 222.5 against 200, a
-  lane's hold buffer and a gate inside the even delay-line SRAM, which the
-  kit's deck and sign-off pass; they are not read further, and the deck was
-  not run on releases 2.1 and 2.2 (`runs/antenna.rst`).
+- The stricter antenna deck (`make antenna-strict`) marks one gate on
+  release 2.2's GDS, an SRAM hold delay cell of lane 2 at a cumulative ratio
+  of 203.3 against 200 (8 markers), and two on release 2.0's, at 200.9 and
+  222.5, which the kit's deck and sign-off pass; they are not read further,
+  and the deck was not run on release 2.1 (`runs/antenna.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
   model reached at most 34 of 320 runs (`runs/acquisition.rst`). The model
