@@ -8,11 +8,13 @@ SIGNOFF_CONFIG ?= signoff/cpm_sync.toml
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/base
 # The ECO stage runs three times, as the flow variants "eco" (from the routed base), "eco2" and
 # "eco3" (each from the previous round's routed result); then the fix stage makes targeted edits
-# on the third round's result as the variant "fix", on which the finishing steps run
+# twice, as the variant "fix" on the third round's result and as "fix2" on the first fix
+# round's result, on which the finishing steps run
 ECO1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco
 ECO2 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco2
 ECO3 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco3
-FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix
+FIX1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix
+FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix2
 RTL_FILES = $(shell python3 flow/sources.py --relative $(DESIGN_JSON))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -40,7 +42,7 @@ include flow/threads.mk
 # The shipped design
 SHIP = $(FINAL)
 
-.PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
+.PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix fix2 final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs bench-hold-fails
 
 # SRAM views
@@ -123,25 +125,38 @@ eco3: eco2
 
 # Targeted edits on the third round's routed result (flow/eco_fix.tcl), as the variant "fix":
 # clock drivers over their fanout limit, register clock pins with a slow edge, SRAM outputs
-# near their load limit, which the rounds' repair does not judge
+# near their load limit, which the rounds' repair does not judge, and the cells of short setup
+# paths
 fix: eco3
-	$(STAGE) fix --after eco3 --inputs $(FIX_INPUTS) --outputs $(FINAL)/5_route.odb \
-		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
-			&& cp $(ECO3)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(ECO3)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+	$(STAGE) fix --after eco3 --inputs $(FIX_INPUTS) --outputs $(FIX1)/5_route.odb \
+		--command 'rm -rf $(FIX1) && mkdir -p $(FIX1) \
+			&& cp $(ECO3)/5_route.odb $(FIX1)/5_0_routed.odb && cp $(ECO3)/5_route.sdc $(FIX1)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& test -s $(FIX1)/5_0_routed_slow.spef && test -s $(FIX1)/5_0_routed_fast.spef \
 			&& $(ORFS) FLOW_VARIANT=fix NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
+			&& test -s $(FIX1)/5_route.odb && test -s $(FIX1)/5_route.sdc'
+
+# The same edits again on the first fix round's routed and extracted result, as the variant
+# "fix2". The fix stage times the nets that it changes on placement estimates: on the held-lock
+# layout it read its own result at +0.024 ns and sign-off read the same layout at -0.057 ns.
+fix2: fix
+	$(STAGE) fix2 --after fix --inputs $(FIX_INPUTS) --outputs $(FINAL)/5_route.odb \
+		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
+			&& cp $(FIX1)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(FIX1)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+			&& $(ORFS) FLOW_VARIANT=fix2 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& $(ORFS) FLOW_VARIANT=fix2 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
-# reports and the merged GDS of the fix variant
-final: fix
-	$(STAGE) final --after fix --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
-		--command '$(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
-			&& $(ORFS) FLOW_VARIANT=fix do-finish && $(ORFS) FLOW_VARIANT=fix do-gds'
+# reports and the merged GDS of the fix2 variant
+final: fix2
+	$(STAGE) final --after fix2 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
+		--command '$(ORFS) FLOW_VARIANT=fix2 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+			&& $(ORFS) FLOW_VARIANT=fix2 do-finish && $(ORFS) FLOW_VARIANT=fix2 do-gds'
 
 # Checksums of each stage's outputs in this build, in flow order (recorded by flow/stage.py)
-CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix final
+CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix fix2 final
 checksums:
 	@for stage in $(CHECKSUM_STAGES); do \
 		test -s $(FLOW_BUILD)/stamps/$$stage.outputs || { echo "no output checksums of stage $$stage" >&2; exit 1; }; \

@@ -5,8 +5,9 @@
 # (clkbuf_0_u_timing_filter/product_clk, 16 loads against 8), a register clock pin hanging off a
 # trunk net 180 um from its driver (u_delay_line/chain[1][20], 221 ps of slew at the slow
 # corner against 150), and an SRAM output 0.92 fF over its load limit after the third round's
-# resizing (u_sram_even A_DOUT[26], 64.92 fF against 64). This session, the variant "fix",
-# makes only these kinds of edits, each found by rule:
+# resizing (u_sram_even A_DOUT[26], 64.92 fF against 64). This session, run as the variant
+# "fix" and again as "fix2" on the first run's routed result, makes only these kinds of edits,
+# each found by rule:
 #  - a clock net whose driver, or a data net whose buffer, has more loads than
 #    ECO_FIX_CLOCK_FANOUT is split: a copy of the driver takes the half of the loads that lie
 #    east of the median, at their centroid;
@@ -32,6 +33,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CPM_FLOW_DIR)/row_fill.tcl
 load_design 5_0_routed.odb 5_0_routed.sdc
 set block [ord::get_db_block]
+
+# New cells and nets are named after the variant ("eco_fix_*" and "*_split" in the first fix
+# round, "eco_fix2_*" and "*_split2" in the second), so that a round adds no name that an
+# earlier round used
+set ::fix_prefix eco_$::env(FLOW_VARIANT)
+set ::split_suffix [string map {eco_fix _split} $::fix_prefix]
 
 set ::clock_tree_built 1
 source $::env(CPM_SDC_FILE)
@@ -164,7 +171,7 @@ foreach pin [macro_load_pins] {
         set y [expr {[$inst_box yMax] / double($dbu) + 6.0}]
     }
     insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [get_nets -of_objects $pin] \
-        -location [list $x $y] -buffer_name eco_fix_macro_output_buffer_$load_buffers -net_name eco_fix_macro_output_net_$load_buffers
+        -location [list $x $y] -buffer_name ${::fix_prefix}_macro_output_buffer_$load_buffers -net_name ${::fix_prefix}_macro_output_net_$load_buffers
     incr load_buffers
 }
 puts "ECO fix: $load_buffers buffers put at SRAM outputs near their load limit"
@@ -233,7 +240,7 @@ foreach name $drive_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $::env(ECO_FIX_DRIVE_BUFFER) -net [get_nets -of_objects $pin] \
-        -location [list $x $y] -buffer_name eco_fix_drive_buffer_$drive_buffers -net_name eco_fix_drive_net_$drive_buffers
+        -location [list $x $y] -buffer_name ${::fix_prefix}_drive_buffer_$drive_buffers -net_name ${::fix_prefix}_drive_net_$drive_buffers
     incr drive_buffers
 }
 puts "ECO fix: $drive_buffers buffers put after weak drivers of long wires"
@@ -275,9 +282,9 @@ proc split_drivers {limit kind} {
         }
         set loads [lsort -integer -index 0 $loads]
         set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-        set copy_name "[$inst getName]_split"
+        set copy_name "[$inst getName]$::split_suffix"
         set copy [odb::dbInst_create $block $master $copy_name]
-        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        set copy_net [odb::dbNet_create $block "[$net getName]$::split_suffix"]
         $copy_net setSigType $kind
         [$copy findITerm A] connect [$input getNet]
         [$copy findITerm X] connect $copy_net
@@ -315,8 +322,8 @@ foreach entry $slow_pins {
     lassign $entry iterm pin_name slew
     set net [$iterm getNet]
     set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block $clock_master eco_fix_clock_buffer_$clock_buffers]
-    set buffer_net [odb::dbNet_create $block eco_fix_clock_net_$clock_buffers]
+    set buffer [odb::dbInst_create $block $clock_master ${::fix_prefix}_clock_buffer_$clock_buffers]
+    set buffer_net [odb::dbNet_create $block ${::fix_prefix}_clock_net_$clock_buffers]
     $buffer_net setSigType CLOCK
     $iterm disconnect
     [$buffer findITerm A] connect $net
@@ -324,7 +331,7 @@ foreach entry $slow_pins {
     $iterm connect $buffer_net
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    puts "ECO fix: $pin_name had [format %.3f $slew] ns of slew; eco_fix_clock_buffer_$clock_buffers drives it"
+    puts "ECO fix: $pin_name had [format %.3f $slew] ns of slew; ${::fix_prefix}_clock_buffer_$clock_buffers drives it"
     incr clock_buffers
 }
 puts "ECO fix: $clock_buffers register clock pins given a buffer of their own"
@@ -434,8 +441,8 @@ for {set pass 1} {$pass <= $::env(ECO_FIX_SKEW_PASSES)} {incr pass} {
         set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
         set net [$iterm getNet]
         set box [$iterm getBBox]
-        set buffer [odb::dbInst_create $block $clock_master eco_fix_skew_buffer_$skew_buffers]
-        set buffer_net [odb::dbNet_create $block eco_fix_skew_net_$skew_buffers]
+        set buffer [odb::dbInst_create $block $clock_master ${::fix_prefix}_skew_buffer_$skew_buffers]
+        set buffer_net [odb::dbNet_create $block ${::fix_prefix}_skew_net_$skew_buffers]
         $buffer_net setSigType CLOCK
         $iterm disconnect
         [$buffer findITerm A] connect $net
@@ -443,7 +450,7 @@ for {set pass 1} {$pass <= $::env(ECO_FIX_SKEW_PASSES)} {incr pass} {
         $iterm connect $buffer_net
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        puts "ECO fix: $name short of setup; eco_fix_skew_buffer_$skew_buffers drives its clock pin (pass $pass)"
+        puts "ECO fix: $name short of setup; ${::fix_prefix}_skew_buffer_$skew_buffers drives its clock pin (pass $pass)"
         incr skew_buffers
     }
     lappend skew_targets {*}$pass_targets
