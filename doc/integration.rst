@@ -19,17 +19,14 @@ views or on models that exist at one corner only are marked as estimates.
 Release 2.0 changes the behaviour at the ports in three places (a strobe on
 the first output of a seven-output index cycle, ``rx_tready`` low from edge
 r+1 of a reset, and the lock rule). Release 2.1 keeps that behaviour and is
-laid out again with a smaller CORDIC. The sections "Clock" and "Scan" and the
-timing models' table in "Port timing" give release 2.1's figures, from the run
-in ``runs/release_2_1.rst`` (its final database ``fix/6_final.odb`` and the
-views that ``make signoff`` built from it at commit 6436ba3). The figures in
-"Pins", "Supply" and "Power" and the hand-off SDCs' reference registers in
-"Port timing" are release 1.0's, and the pin capacitance example in "Port
-timing" is release 2.0's. Release 2.2 holds lock once it is acquired
-(interface specification, section "East port"). It is laid out, but its
-layout misses setup at the slow corner and is not signed off
-(``runs/release_2_2.rst``), so the views and figures here remain release
-2.1's.
+laid out again with a smaller CORDIC. Release 2.2 holds lock once it is
+acquired (interface specification, section "East port") and is the release
+that these notes hand off. The sections "Clock" and "Scan", the timing models'
+table and the hand-off SDCs' reference registers in "Port timing" give release
+2.2's figures, from the run in ``runs/release_2_2.rst`` (its final database
+``fix2/6_final.odb`` and the views that ``make signoff`` built from it at
+commit 0ec2d71). The figures in "Pins", "Supply" and "Power" are release
+1.0's, and the pin capacitance example in "Port timing" is release 2.0's.
 
 Hand-off views
 --------------
@@ -204,7 +201,7 @@ Clock
 ``clk`` enters at the south pin and is buffered inside the macro. The timing
 models give the insertion delay from the pin to the registers as clock tree
 paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
-2.1, the run in ``runs/release_2_1.rst``):
+2.2, the run in ``runs/release_2_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -213,24 +210,24 @@ paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
      - slow (1.08 V, 125 C)
      - fast (1.32 V, -40 C)
    * - insertion delay, models' clock tree path, min to max
-     - 1.67 to 2.24 ns
-     - 0.78 to 1.09 ns
+     - 1.70 to 2.58 ns
+     - 0.80 to 1.18 ns
    * - registers' arrival, min / mean / max
-     - 1.717 / 2.021 / 2.444 ns
-     - 0.782 / 0.920 / 1.110 ns
+     - 1.804 / 2.067 / 2.685 ns
+     - 0.831 / 0.952 / 1.212 ns
    * - skew at the 115 port registers
-     - 0.223 ns (0.130 ns from the mean)
-     - 0.137 ns (0.079 ns from the mean)
+     - 0.305 ns (0.164 ns from the mean)
+     - 0.156 ns (0.082 ns from the mean)
    * - ``clk`` pin capacitance in the model
-     - 162 fF
-     - 139 fF
+     - 152 fF
+     - 131 fF
 
 The chip drives ``clk`` with an ``sg13g2_buf_8`` or stronger, as the SDCs
 assume, and must deliver the edge to its own registers that talk to the macro
 about as late as the macro's mean register arrival, since the port budgets
 below count from there. With a different latency the budgets shift by the
 difference. Sign-off's clock checks on the macro alone pass (port skew limit 0.5 ns, clock slew
-limit 150 ps), with 6,906 clock pins on the tree.
+limit 150 ps), with 6,910 clock pins on the tree.
 
 Reset
 -----
@@ -260,10 +257,10 @@ at 1, and holds ``scan_en`` at 0 in functional operation.
 
    * - chain
      - flip-flops
-   * - 0, 2, 5
-     - 862
-   * - 1, 3, 4, 6, 7
+   * - 0 to 6
      - 863
+   * - 7
+     - 864
 
 The chains are stitched by location in the placement stage
 (``flow/scan_stitch.tcl``), so the order of flip-flops follows placement and
@@ -326,15 +323,15 @@ by corner and the reference register is picked in each mode:
      - early arrival
      - registers' mean
    * - ``cpm_sync_func_slow.sdc``, ``cpm_sync_shift_slow.sdc``
-     - ``u_power_chain/g_square[0].u_square.r_sum_stage[2]$_DFF_P_/CLK``
-     - 2.1086 ns
-     - 1.9078 ns
-     - 2.0082 ns
+     - ``u_tx_port/skid_data[6][17]$_DFFE_PP_/CLK``
+     - 2.1700 ns
+     - 1.9634 ns
+     - 2.0667 ns
    * - ``cpm_sync_func_fast.sdc``, ``cpm_sync_shift_fast.sdc``
-     - ``g_lane[0].u_lane/zq_sin[17]$_DFF_P_/CLK``
-     - 0.9554 ns
-     - 0.8644 ns
-     - 0.9099 ns
+     - ``u_tx_port/skid_data[7][3]$_DFFE_PP_/CLK``
+     - 1.0001 ns
+     - 0.9049 ns
+     - 0.9525 ns
 
 With a propagated clock, OpenSTA counts a port delay that has a reference pin
 from the clock's arrival at that pin, the late arrival for ``-max`` and the
@@ -342,7 +339,7 @@ early one for ``-min``, at inputs and outputs alike. A delay against the clock
 alone counts from the clock edge at the ``clk`` pin. Each hand-off file
 therefore adds the late arrival to the ``-max`` input delays and the early
 arrival to the ``-min`` ones, and subtracts them from the output delays (the
-west inputs at the slow corner become 6.7486 ns ``-max`` and 1.9078 ns
+west inputs at the slow corner become 6.8100 ns ``-max`` and 1.9634 ns
 ``-min``). The arrivals include the derates of the SDC (0.95 early, 1.05 late)
 and hold only with the clock tree propagated, which the files set. Clocks,
 uncertainty, derates, case analysis, drivers, loads and fanout are those of
@@ -352,9 +349,8 @@ mode and corner, ``cpm_sync.v`` and that corner's SPEF and Liberty;
 within 0.1 ps on every port path of both modes at both corners
 (``runs/handoff.rst``).
 
-The figures above come from ``make handoff`` on ``fix/6_final.odb`` of a full
-rebuild of commit d8a7ce5 (the release design), written by
-``flow/handoff_sdc.tcl`` as of commit f321e8e. They change with the database,
+The figures above come from ``make handoff`` on ``fix2/6_final.odb`` of
+release 2.2 (``runs/release_2_2.rst``). They change with the database,
 so the files of the database that is handed off must be used, never these
 numbers typed into an SDC.
 
@@ -368,9 +364,9 @@ per corner serves both modes, and the chip sets ``scan_en`` by its own case
 analysis. The models' area is the sum of the cell areas, not the die area of
 the LEF.
 
-The final models of release 2.1 read as follows (``scripts/lib_table.py`` on
+The final models of release 2.2 read as follows (``scripts/lib_table.py`` on
 ``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib`` of the run in
-``runs/release_2_1.rst``; clock-to-output at 20 fF of chip load).
+``runs/release_2_2.rst``; clock-to-output at 20 fF of chip load).
 They carry the tree's insertion delay: clock-to-output grows by it, input
 setup shrinks by it and can be negative, and input hold grows by it.
 
@@ -381,29 +377,29 @@ setup shrinks by it and can be negative, and input hold grows by it.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - -0.72 ns
-     - -0.45 ns
+     - -0.80 ns
+     - -0.47 ns
    * - ``rx_*`` hold, worst bit
-     - 1.11 ns
-     - 0.62 ns
+     - 1.19 ns
+     - 0.65 ns
    * - ``det_tready`` setup
-     - 1.21 ns
-     - 0.28 ns
+     - 1.17 ns
+     - 0.23 ns
    * - ``det_tready`` hold
-     - 0.92 ns
-     - 0.51 ns
+     - 0.99 ns
+     - 0.55 ns
    * - ``rst_n`` setup
-     - -0.96 ns
-     - -0.57 ns
+     - -1.16 ns
+     - -0.65 ns
    * - ``clk`` to ``det_*``
-     - 3.11 to 4.11 ns
-     - 1.33 to 1.67 ns
+     - 3.16 to 4.14 ns
+     - 1.38 to 1.70 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.59 to 3.46 ns
-     - 1.14 to 1.40 ns
+     - 2.53 to 3.40 ns
+     - 1.14 to 1.41 ns
    * - ``clk`` to ``scan_out``
-     - 2.67 to 3.52 ns
-     - 1.19 to 1.50 ns
+     - 2.81 to 3.74 ns
+     - 1.26 to 1.60 ns
 
 What the chip must meet, from these arcs: in ``func`` an input must arrive at
 the pin no later than 7.142 ns less its setup arc and the clock uncertainty
@@ -492,23 +488,23 @@ Open misses and what they mean for the chip
   true alignment at a lane's center the model first sets it after 577 to
   1,342 index cycles (median 756) without noise, and after 628 to 1,597
   (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
-  in fewer runs, and at the edges of the lanes' range hardly at all. Release
-  2.1 drops lock during fades of the signal while winner, index position and
-  strobes stay right (in 28 of 80 noise-free model runs at a lane's center,
-  ``runs/lock_hold.rst``). Release 2.2 holds it through them, and after the
-  signal ends keeps it for up to several hundred index cycles (up to 695 in
-  the model's signal-loss runs of ``make lock-runs``).
+  in fewer runs, and at the edges of the lanes' range hardly at all. Once
+  set, lock holds through fades of the signal while winner, index position
+  and strobes stay right, and after the signal ends it stays set for up to
+  several hundred index cycles (up to 695 in the model's signal-loss runs of
+  ``make lock-runs``, ``runs/lock_hold.rst``).
 - Lock can still be set with the wrong index position when self-noise has
   moved the timing loop to the stable point about a quarter sample late: in
-  the model, 1 of 80 noise-free runs at a lane's center from the true
-  alignment (``make lock-runs``). The detector should confirm the index
+  the model, 1 of 80 noise-free runs and 1 of 80 at 30 LSB rms at a lane's
+  center from the true alignment (``make lock-runs``). Because lock is held,
+  such a lock lasts until the disagreeing cycle ends have used up its count. The detector should confirm the index
   position from its own metrics before it trusts the tag.
-- The network wiring ratio (requirement 6) is not met: on release 2.1, 3,361
-  of 20,363 nets route longer than 1.3 times their Steiner tree at placement.
+- The network wiring ratio (requirement 6) is not met: on release 2.2, 3,477
+  of 20,685 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
-- Setup inside the macro closes with 31 ps to spare at the slow corner and
-  hold with 51 ps at the fast corner (release 2.1's sign-off, derates 0.95 /
+- Setup inside the macro closes with 90 ps to spare at the slow corner and
+  hold with 50 ps at the fast corner (release 2.2's sign-off, derates 0.95 /
   1.05). The chip
   sees neither figure directly, but a supply drop larger than sign-off's
   ideal-supply assumption eats into them.
