@@ -1,0 +1,167 @@
+Loop and winner trials for lock at a lane's center
+==================================================
+
+Six of the 160 center runs of ``make lock-runs`` still fail on the model of
+058fbfa (``runs/lock_hold.rst``): seeds 40/4 (noise-free) and 12/0 (30 LSB
+rms) lock at the wrong index position, and seeds 23/0, 32/4, 34/4 and 37/0
+lose the center lane. We traced those runs cycle end by cycle end and tried
+ten changes to the timing loop, the winner hold and the lock rule in the
+model. None keeps every listed figure, so the design is unchanged and the
+fault stays open (``signoff/pending``, ``lock_runs``).
+
+What the traces show
+--------------------
+
+The timing step is the error times ``KP_TIMING`` / 2^16 (-eT/256 at the
+defaults), a first-order loop of about 0.0076 per cycle end, behind a window
+of 256 cycle ends. A bias of the error that lasts longer than the window is
+followed in full, so the gain sets the speed of an excursion, not its size.
+With the loop open, phiA - phiB turns 720 to 750 degrees per sample, and d
+flips at +0.24 to +0.30 and -0.20 to -0.25 sample.
+
+- Seed 40/4: lock is set near cycle end 880 at the true alignment. Line B then
+  fades (magnitude 46 to 19 against line A's 218 to 162), and its phase,
+  carried by the data's self-noise, holds the error at -6,500 to -12,400
+  (about 0.1 sample of bias). mu walks 0.28 sample in about 800 cycle ends, d
+  flips near 1,050, the held lock runs down by about 1,550 and is set again
+  near 1,700 at the late stable point.
+- Seed 12/0 at 30 LSB rms: the same walk happens before the first lock (cycle
+  ends 400 to 1,300, line B 45 to 60 against line A 130 to 170), and lock is
+  then set at +0.29 sample with C about +2.1e6.
+- Winner changes: in seeds 23 and 32 the held lane fades while a neighbor
+  stands at its old score (lane 0 at 136 against 83; lane 2 at 154 against
+  lane 1 at 87). In seed 37, before lock, lane 2's self-noise beats 1.5 times
+  lane 1's score and its phases pull the strobes to -0.10 sample. In seed 34
+  lane 0, the holder from reset, wins while the windows fill and walks the
+  loop to +0.14 and then +0.48 sample.
+- With the timing held fixed (20 noise-free seeds), the winner's score over
+  its spread is 0.204 at the true point and 0.123 at +0.28 sample, and C is
+  above 0 at 53% of cycle ends against 3%. The runs that walked there in
+  closed loop still had C above 0, so a lock test on C does not catch them.
+
+Trials
+------
+
+Each trial is a patch of ``model/cpm_model.py`` in ``runs/lock_trials/``,
+which applies to the model of 3db2141 (unchanged since 058fbfa). Columns are
+the passing runs of ``make lock-runs`` (drift, noise, center noise-free,
+center at 30 LSB rms, signal loss; 4, 40, 80, 80 and 40 runs), the last
+locked cycle end after the signal ends, ``make acquisition`` (runs locked of
+320), the runs of 160 from the true alignment that hold timing, index
+position and winner (``model/acquisition.py --offsets`` with the pair 0,4
+given 16 times), and the locked cycle ends at a wrong timing or index position
+in the four drift runs (``runs/lock_trials/drift_wrong_lock.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - lock runs
+     - last lock
+     - acquisition
+     - true alignment
+     - drift, wrong lock
+   * - design (058fbfa)
+     - 4 / 40 / 78 / 76 / 40
+     - 695
+     - 23
+     - 115
+     - 355
+   * - ``held_gain``: timing step / 4 while lock is held
+     - 4 / 40 / 80 / 76 / 40
+     - 735
+     - 24
+     - 120
+     - 3,978
+   * - ``hold_locked``: the winner is kept while lock is held
+     - 4 / 40 / 79 / 77 / 40
+     - 1,909
+     - 23
+     - 118
+     - 327
+   * - ``hold_strong``: as above, and the holder counts double from the first full window
+     - 4 / 40 / 79 / 78 / 40
+     - 1,909
+     - 22
+     - 120
+     - 327
+   * - ``lock_share``: lock is acquired only while C exceeds twice the spread term
+     - 4 / 40 / 78 / 77 / 40
+     - 695
+     - 23
+     - 115
+     - 355
+   * - ``settle``: no timing error before the first full window
+     - 4 / 40 / 78 / 77 / 40
+     - 695
+     - 18
+     - 117
+     - 354
+   * - ``balance``: no timing error while one of the winner's lines is under half the other
+     - 4 / 40 / 80 / 77 / 40
+     - 930
+     - 20
+     - 121
+     - 1,630
+   * - ``integrator``: ``KI_TIMING`` -1, integrator shifted down by 2
+     - 4 / 40 / 78 / 78 / 40
+     - 713
+     - 25
+     - 103
+     - 0
+   * - ``settle_balance_strong``
+     - 4 / 40 / 80 / 80 / 40
+     - 1,305
+     - 18
+     - 131
+     - 1,295
+   * - ``integrator_balance_strong``
+     - 4 / 40 / 80 / 79 / 40
+     - 1,909
+     - 22
+     - 116
+     - 0
+   * - ``integrator_settle_balance_strong``
+     - 4 / 40 / 80 / 80 / 40
+     - 1,317
+     - 19
+     - 120
+     - 0
+
+Every trial kept lock off on noise alone (40 of 40). The last trial passes all
+244 lock runs, but blind acquisition falls from 23 to 19 of 320 (9 of the
+design's locked runs lost and 5 gained, all near the edge of the pull-in
+range) and lock stays up to 1,317 cycle ends after the signal ends. It would
+also change the default of ``KI_TIMING``. Gating the error alone (``settle``,
+``balance``) stops the walk but leaves the loop unable to follow drift, which
+the integrator of ``integrator`` carries. ``lock_share`` removes only seed
+12's wrong lock and halves the locked cycle ends in ``make acquisition``
+(22,591 to 12,763).
+
+Not tried: a carrier-phase test on phiA + phiB (the carrier loop does not
+close in the model, so it can't be judged there), a sweep of ``KI_TIMING``
+together with the integrator shift, and ``lock_share`` combined with the loop
+changes. No RTL, testbench or document was changed, and nothing was
+synthesized.
+
+How the figures were made
+-------------------------
+
+The single trials' figures come from runs of a scratch copy of the model with
+each change behind a switch. Each clean patch gave the same results as its
+switch on the 160 center runs, but its other figures were not run again from
+the patch. Only ``integrator_settle_balance_strong`` was run again in full
+from a clone with the patch committed (``make lock-runs``, ``make
+acquisition``, the true-alignment runs and the drift script).
+
+Drift runs
+----------
+
+``make lock-runs`` judges the drift runs by their strobe count only. The drift
+script also checks each strobe against the transmitter's symbol timing. On
+the design's model, in seed 1 at -40 ppm, 327 locked cycle ends have a strobe
+more than 1/8 sample from the symbol start or a wrong index position (worst
+strobe 0.173 sample), and 28 at +40 ppm; seed 2 has none (``python3
+runs/lock_trials/drift_wrong_lock.py``, 5 s, on 3db2141). With ``KI_TIMING``
+at 0 the loop is of first order and lags a drifting symbol clock. This is
+listed with ``lock_runs`` in ``signoff/pending``.
