@@ -160,8 +160,9 @@ Drift runs
 ``make lock-runs`` judges the drift runs by their strobe count only. The drift
 script also checks each strobe against the transmitter's symbol timing. On
 the design's model, in seed 1 at -40 ppm, 327 locked cycle ends have a strobe
-more than 1/8 sample from the symbol start or a wrong index position (worst
-strobe 0.173 sample), and 28 at +40 ppm; seed 2 has none (``python3
-runs/lock_trials/drift_wrong_lock.py``, 5 s, on 3db2141). With ``KI_TIMING``
-at 0 the loop is of first order and lags a drifting symbol clock. This is
-listed with ``lock_runs`` in ``signoff/pending``.
+more than 1/8 sample from the symbol start (worst 0.173 sample), and 28 at
++40 ppm; seed 2 has none (``python3 runs/lock_trials/drift_wrong_lock.py``,
+5 s, on 3db2141). A scratch copy of the script that tests the index position
+alone finds it right at every locked cycle end. With ``KI_TIMING`` at 0 the
+loop is of first order and lags a drifting symbol clock. This is listed with
+``lock_runs`` in ``signoff/pending``.
