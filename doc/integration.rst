@@ -149,9 +149,11 @@ values: a long chip-level wire into an input needs the chip's own diode, as on
 any gate of that area. The release 1.0 views were built before these values
 were added; ``make handoff`` from a later commit gives them (``runs/handoff.rst``).
 
-Inside the macro, the release GDS has no antenna marker under a stricter copy
-of the kit's antenna deck in which no gate counts a protection diode
-(``make antenna-strict``, ``runs/antenna.rst``).
+Inside the macro, a stricter copy of the kit's antenna deck in which no gate
+counts a protection diode (``make antenna-strict``, ``runs/antenna.rst``)
+marks one gate on release 2.2's GDS: an SRAM hold delay cell of lane 2 on an
+internal net, at a cumulative ratio of 203.3 against 200, which the kit's deck
+and sign-off pass. Release 1.0's GDS had no marker.
 
 Supply
 ------

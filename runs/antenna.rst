@@ -100,3 +100,9 @@ y = 152.0 and 154.0 um: ``g_lane[2].u_lane/sram_hold_cts_21031639``, an
 with no diode counted. The kit's deck and sign-off's antenna item pass it. As
 on release 2.0, it was not read further whether the net has a diode that the
 kit's deck counts. The deck was not run on release 2.1.
+
+``make antenna-strict`` on ``fix2/6_final.gds``, the signed-off layout of
+release 2.2 (0ec2d71, after the second fix round), 31 minutes, gave the same
+result: 8 markers on the same two gate shapes at x = 344.3 um, y = 152.0 and
+154.0 um, at a cumulative ratio of 203.3 (``sum_m1_m4``, ``has_diode`` 0 in
+the report database).
