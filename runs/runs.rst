@@ -501,3 +501,13 @@ run did not reach the figure.
      - 0 (deck)
      - 1,385,071
      - ``release_2_2.rst``
+   * - release 2.2, second fix round (``fix2``, a9ccd63), ``make signoff`` at 0ec2d71 in the same folder
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.090 (sign-off)
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (deck)
+     - 1,385,617
+     - ``release_2_2.rst``
