@@ -17,7 +17,7 @@ and the plan's review in `doc/design_review.rst`.
 ![Routed layout](runs/routed_layout.png)
 
 The routed GDS of release 2.2 (`scripts/gds_picture.py`, the script of `make
-picture`, rendered from `fix/6_final.gds` of the run in `runs/release_2_2.rst`,
+picture`, rendered from `fix2/6_final.gds` of the run in `runs/release_2_2.rst`,
 with the kit's layer colours). The pictures of releases 1.0, 2.0 and 2.1 are in
 the history at 5c2d944, 78517b8 and 2e2206e.
 
@@ -33,20 +33,23 @@ disagree have used up its count. In the model's center runs from the true
 alignment, runs with a right strobe sent without lock fell from 28 to 1 of 80
 noise-free and from 35 to 1 of 80 at 30 LSB rms.
 
-Release 2.2 is laid out and **not signed off**. `make final handoff` started
-from a clean clone of f4206eb with an empty build folder, the fix stage's
-drive-buffer threshold was lowered to 0.02 pF (4481f9c) before that stage ran,
-and `make signoff` at a7c1a72, which kept every stage by its content key,
-ended in **SIGNOFF FAIL**: setup at the slow corner misses by 0.057 ns on 2 of
-14,182 endpoints, both in the CORDIC of line B, from
-`u_reduce/select_b_i[23]` (`runs/release_2_2.rst`). Every other check of the
-command passes. The fix stage had read its own result at +0.024 ns.
+Release 2.2 is signed off: `make signoff` at 0ec2d71 ended in **SIGNOFF
+PASS** (setup +0.090 ns, hold +0.050 ns; `runs/release_2_2.rst`). Its build
+began with `make final handoff` from a clean clone of f4206eb with an empty
+build folder, and later runs in the same folder kept each stage whose inputs'
+content had not changed, so it is not one uninterrupted run from a clean
+checkout. The first sign-off of this layout missed setup at the slow corner by
+0.057 ns, because the fix stage times the nets that it changes on placement
+estimates. The fix stage therefore runs a second round (`fix2`) on the
+extraction of its first round's routed result (a9ccd63). `signoff run
+--release -j 8` on the same build, with the record committed (3db2141),
+passed the release bars (SIGNOFF PASS, 30 checks passed, record included, in
+26 min). Release 2.2 is tagged `v2.2`, and the integration notes hand it off.
 
-Release 2.1 (6436ba3) is therefore the last signed-off layout and the one
-that the integration notes hand off: `make signoff` at 6436ba3, on a build
-begun from a clean clone of 3f4bec3, ended in SIGNOFF PASS (setup +0.031 ns,
-hold +0.051 ns; `runs/release_2_1.rst`). It is not tagged, and `signoff run
---release` was not run on it.
+Release 2.1 (6436ba3), the layout before the held lock, was signed off with
+`make signoff` at 6436ba3 on a build begun from a clean clone of 3f4bec3
+(SIGNOFF PASS, setup +0.031 ns, hold +0.051 ns; `runs/release_2_1.rst`). It
+is not tagged, and `signoff run --release` was not run on it.
 
 Release 2.0 (tag `v2.0`) mended four faults that runs at the ports found in
 release 1.0 (`runs/function_faults.rst`): a seven-output index cycle strobes
@@ -61,7 +64,9 @@ Two of the customer's requirements miss on every release: blind acquisition
 (requirement 1) and the network wiring ratio (requirement 6), measured
 against the Steiner tree at placement as the requirement names it. Lock at a
 lane's center fails in 6 of 160 model runs (2 of 80 noise-free, 4 of 80 at
-30 LSB rms). Each stands in `signoff/pending` with its figures. `make ci`
+30 LSB rms), and ten changes to the loop, the winner hold and the lock rule
+tried in the model mended it only by making blind acquisition worse
+(`runs/lock_trials.rst`). Each stands in `signoff/pending` with its figures. `make ci`
 fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
 now.
@@ -84,34 +89,34 @@ The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
 1,538.46 um.
 
 Release 2.2's figures, all from the run in `runs/release_2_2.rst` (`make
-signoff` at a7c1a72 on the build begun from a clean clone of f4206eb, RTL of
+signoff` at 0ec2d71 on the build begun from a clean clone of f4206eb, RTL of
 058fbfa) unless the row says otherwise:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, a7c1a72 |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 0ec2d71 |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
 | mutants caught | 85% / 70% | 28 of 30 / 20 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.47% | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), a7c1a72 |
-| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **238 of 244** model runs pass (center 78 of 80 noise-free, 76 of 80 at 30 LSB rms) | `make lock-runs` (own scripts), a7c1a72 |
-| cells | ceiling 200,000 | 96,865 synthesized (sign-off's synth_cells) | `signoff run`, a7c1a72 |
-| starting utilization | 47% +- 0.5 | 47.33% (52.53% final) | floorplan check in `make ci`, 7b0ac9f; sign-off's utilisation, a7c1a72 |
-| setup, func, slow / typical / fast | 0 | **-0.057** / +1.407 / +1.727 ns | `signoff run`, a7c1a72 |
-| setup, shift, slow / typical / fast | 0 | +16.297 / +17.749 / +18.490 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.229 / +0.126 / +0.040 ns | same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 0ec2d71 |
+| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **238 of 244** model runs pass (center 78 of 80 noise-free, 76 of 80 at 30 LSB rms) | `make lock-runs` (own scripts), 0ec2d71 |
+| cells | ceiling 200,000 | 96,865 synthesized (sign-off's synth_cells) | `signoff run`, 0ec2d71 |
+| starting utilization | 47% +- 0.5 | 47.33% (52.55% final) | floorplan check in `make ci`, 7b0ac9f; sign-off's utilisation, 0ec2d71 |
+| setup, func, slow / typical / fast | 0 | +0.090 / +1.407 / +1.726 ns | `signoff run`, 0ec2d71 |
+| setup, shift, slow / typical / fast | 0 | +16.296 / +17.749 / +18.490 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.218 / +0.117 / +0.050 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (drc 3 of 3, 2,885 s; no metal fill) | same |
+| DRC | clean | 0 markers (drc 3 of 3, 2,930 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
 | static IR drop | at most 3% per rail | 1.71 mV (0.143%) on VDD, 2.26 mV (0.188%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.166 ns at the slow corner, mean arrival 2.066 ns, clock slew 95.6 ps, clocks check pass | same |
-| power |  | 110.0 mW on the workload (typical corner) | same |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.166 ns at the slow corner, mean arrival 2.067 ns, clock slew 95.6 ps, clocks check pass | same |
+| power |  | 110.2 mW on the workload (typical corner) | same |
 | final netlist against the RTL | proved or matched | pass (7 of 22,157 compare points rest on 20,000 random cycles, every other proved) | same |
-| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,473 of 20,685** nets over 1.3 (worst 73.0, a clock gate's enable); of the 2,101 nets of 100 um or more, 20 over, worst 3.469 | `scripts/wiring_ratio.sh` in `make signoff`, a7c1a72 |
-| scan shift, four-state reset | pass | pass (8 chains of 863 or 864 flops, 3,520 shift cycles), pass (4,000 cycles) | own scripts, a7c1a72 |
-| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (283 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, a7c1a72 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed, slack failed) | `signoff run`, a7c1a72 |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,477 of 20,685** nets over 1.3 (worst 73.0, a clock gate's enable); of the 2,101 nets of 100 um or more, 20 over, worst 3.469 | `scripts/wiring_ratio.sh` in `make signoff`, 0ec2d71 |
+| scan shift, four-state reset | pass | pass (chains 0 to 6 of 863 flops, chain 7 of 864, 3,520 shift cycles), pass (4,000 cycles) | own scripts, 0ec2d71 |
+| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (283 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, 0ec2d71 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, 0ec2d71 |
 
 Open misses stand in `signoff/pending`.
 
@@ -156,21 +161,13 @@ means for the chip.
 
 ## Open items
 
-- Release 2.2's setup at the slow corner (`runs/release_2_2.rst`): -0.057 ns
-  on `u_reduce/u_cordic_b/clockwise` and -0.014 ns on `x_rail[19]`, both from
-  `u_reduce/select_b_i[23]` through the CORDIC step of line B. The fix stage
-  times its own new nets on placement estimates and read its result at
-  +0.024 ns, 0.08 ns better than sign-off. A second pass of the weak-driver
-  rule after the clock edits, tried on the third round's result in a scratch
-  folder at 6 threads, buffered the worst path's `xnor2_1` (0.048 pF) and read
-  +0.046 ns on its own timing but -0.078 ns on the extraction of its routed
-  result, so it was not kept. The fix stage needs its result timed on an
-  extraction before it stops, as the ECO rounds are.
-- Release 2.1 is not tagged and `signoff run --release` was not run on it or
-  on release 2.2.
+- Release 2.1 is not tagged, and `signoff run --release` was not run on it.
+- Release 2.2's build is not one uninterrupted `make signoff` from a clean
+  checkout: stages kept by their content key span three runs in one build
+  folder (`runs/release_2_2.rst`).
 - The stricter antenna deck (`make antenna-strict`) marks one gate on
   release 2.2's GDS, an SRAM hold delay cell of lane 2 at a cumulative ratio
-  of 203.3 against 200 (8 markers), and two on release 2.0's, at 200.9 and
+  of 203.3 against 200 (8 markers, before and after the second fix round), and two on release 2.0's, at 200.9 and
   222.5, which the kit's deck and sign-off pass; they are not read further,
   and the deck was not run on release 2.1 (`runs/antenna.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
@@ -185,6 +182,18 @@ means for the chip.
   at the wrong index position after self-noise in the center lane's own phases
   moved the timing loop to the stable point about a quarter sample late, which
   the lock rule cannot tell from the true one, and four leave the center lane.
+  The traces show a faded line whose phase, carried by the data's self-noise,
+  biases the timing error for hundreds of cycle ends. Of ten changes to the
+  timing loop, the winner hold and the lock rule tried in the model, one
+  passes all 244 lock runs, but it locks 19 of 320 acquisition runs against 23
+  and keeps lock up to 1,317 cycle ends after the signal ends, so it was not
+  taken (`runs/lock_trials.rst`).
+- Under a 40 ppm symbol clock drift at a lane's center, lock stays set while
+  the first-order timing loop lags the drift: in one of the model's two drift
+  seeds 355 locked cycle ends have a strobe more than 1/8 sample from the
+  symbol start (worst 0.173 sample), with the index position right. `make
+  lock-runs` judges the drift runs by their strobe count only, so it does not
+  see this (`runs/lock_trials.rst`, `runs/lock_trials/drift_wrong_lock.py`).
 - The held lock also holds a lock that was set at a wrong stable point: in the
   blind acquisition runs the lock flag stands at a wrong alignment at 90,326
   cycle ends against 53,789 with release 2.1's rule, in the same 106 of 320
@@ -195,16 +204,17 @@ means for the chip.
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
   margin over the noise seen in the model (`runs/function_faults.rst`).
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
-  as the requirement names it: 3,473 of 20,685 nets over 1.3 on release 2.2
+  as the requirement names it: 3,477 of 20,685 nets over 1.3 on release 2.2
   (3,361 of 20,363 on release 2.1), most of them short nets whose cells the
   clock tree, repair and the ECO rounds moved or added after placement (worst
   73.0, a clock gate's enable); 20 of the 2,101 nets of 100 um or more are
-  over, worst 3.469. Against the final database's own pins alone, 1,150 are
+  over, worst 3.469. Against the final database's own pins alone, 1,151 are
   over. The causes script was not run on releases 2.1 and 2.2
   (`runs/wiring_ratio.rst`).
-- The fix stage of release 2.2 gives 29 registers a later clock (55 buffers)
-  and one select register an earlier one, and puts 55 buffers after weak
-  drivers, all chosen on the stage's own timing.
+- The two fix rounds of release 2.2 give 33 registers a later clock (75
+  buffers, up to three on one register; the latest register clock arrives at 2.685 ns at the slow corner,
+  against a mean of 2.067 ns) and one select register an earlier one, and put
+  64 buffers after weak drivers, all chosen on the stages' own timing.
 - Two mutants survive in the general draw, within the bars
   (`runs/mutants.rst`).
 - The carrier loop gains are not tuned, because the loop closes through the
