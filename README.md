@@ -44,14 +44,16 @@ estimates. The fix stage therefore runs a second round (`fix2`) on the
 extraction of its first round's routed result (a9ccd63). `signoff run
 --release -j 8` on the same build, with the record committed (3db2141),
 passed the release bars (SIGNOFF PASS, 30 checks passed, record included, in
-26 min). Release 2.2 is tagged `v2.2`, and the integration notes hand it off.
+26 min). Release 2.2 is tagged `v2.2` (commit fefbd79; between 0ec2d71 and
+the tag only `runs/`, `doc/`, this README and `signoff/pending` changed), and
+the integration notes hand it off.
 
 Release 2.1 (6436ba3), the layout before the held lock, was signed off with
 `make signoff` at 6436ba3 on a build begun from a clean clone of 3f4bec3
 (SIGNOFF PASS, setup +0.031 ns, hold +0.051 ns; `runs/release_2_1.rst`). It
 is not tagged, and `signoff run --release` was not run on it.
 
-Release 2.0 (tag `v2.0`) mended four faults that runs at the ports found in
+Release 2.0 (tag `v2.0`, commit 78517b8) mended four faults that runs at the ports found in
 release 1.0 (`runs/function_faults.rst`): a seven-output index cycle strobes
 its first output, `rx_tready` falls one edge earlier at a reset, lock weighs
 the winner's score against the window's spread, and the last winner holds
