@@ -255,7 +255,8 @@ record committed, passed the release bars in 26 minutes::
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS cpm_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Not run: ``make wiring-causes``.
+``make wiring-causes`` at 3e98db3 classified the 3,477 nets over the wiring
+ratio (``runs/wiring_ratio.rst``).
 
 Checksums
 ---------

@@ -66,6 +66,25 @@ and ``net30383`` at 2.012 and 1.551), and four lie between 1.306 and 1.402: a
 second shared tie net, two nets that repair split (``net29433``,
 ``winner_offset[12]``) and the repair net ``net29206``.
 
+Release 2.2
+-----------
+
+On release 2.2's signed-off database (``fix2/6_final.odb`` of the run in
+``runs/release_2_2.rst``) against its ``base/3_place.odb``, ``make
+wiring-causes`` at commit 3e98db3 gave the figures of the sign-off run (3,477
+of 20,685 over, 1,151 on the database's own pins) and these causes::
+
+   class        nets  excess_um
+   pin_access   1906     5055.5
+   macro          14     4698.9
+   congestion    588    10329.4
+   other         969     5698.1
+
+The classes hold about the same shares of the nets over as on release 2.0
+(20,685 nets measured against 29,153). The largest ratio is again a clock
+gate's enable (``u_reduce/u_magnitude_gate.enable``, 4.50 um at placement and
+328.38 um routed). The script was not run on release 2.1.
+
 No routed database of ``cpm_sync`` exists yet, so the selection and the Steiner
 lengths were run on the placed design, and the routed half on the gcd example
 of OpenROAD-flow-scripts, built on ihp-sg13g2 under ``build/reports/``.

@@ -211,8 +211,9 @@ means for the chip.
   clock tree, repair and the ECO rounds moved or added after placement (worst
   73.0, a clock gate's enable); 20 of the 2,101 nets of 100 um or more are
   over, worst 3.469. Against the final database's own pins alone, 1,151 are
-  over. The causes script was not run on releases 2.1 and 2.2
-  (`runs/wiring_ratio.rst`).
+  over. By cause (`make wiring-causes` on release 2.2) 1,906 are pin-access
+  stubs, 588 detours through congestion, 14 go round an SRAM and 969 fall in
+  no class; the script was not run on release 2.1 (`runs/wiring_ratio.rst`).
 - The two fix rounds of release 2.2 give 33 registers a later clock (75
   buffers, up to three on one register; the latest register clock arrives at 2.685 ns at the slow corner,
   against a mean of 2.067 ns) and one select register an earlier one, and put
