@@ -5,8 +5,10 @@ Six of the 160 center runs of ``make lock-runs`` still fail on the model of
 058fbfa (``runs/lock_hold.rst``): seeds 40/4 (noise-free) and 12/0 (30 LSB
 rms) lock at the wrong index position, and seeds 23/0, 32/4, 34/4 and 37/0
 lose the center lane. We traced those runs cycle end by cycle end and tried
-ten changes to the timing loop, the winner hold and the lock rule in the
-model. None keeps every listed figure, so the design is unchanged and the
+changes to the timing loop, the winner hold and the lock rule in the model,
+in two rounds. In the first none kept every listed figure. In the second one
+candidate passes every lock run with no worse listed figure, at the cost of a
+later lock. It is a model change only, so the design is unchanged and the
 fault stays open (``signoff/pending``, ``lock_runs``).
 
 What the traces show
@@ -39,8 +41,8 @@ flips at +0.24 to +0.30 and -0.20 to -0.25 sample.
   above 0 at 53% of cycle ends against 3%. The runs that walked there in
   closed loop still had C above 0, so a lock test on C does not catch them.
 
-Trials
-------
+First round
+-----------
 
 Each trial is a patch of ``model/cpm_model.py`` in ``runs/lock_trials/``,
 which applies to the model of 3db2141 (unchanged since 058fbfa). Columns are
@@ -144,6 +146,116 @@ together with the integrator shift, and ``lock_share`` combined with the loop
 changes. No RTL, testbench or document was changed, and nothing was
 synthesized.
 
+Second round
+------------
+
+The second round kept each change that acts on the loop or the winner to the
+time while lock is held, so that pull-in before the first lock is untouched,
+and added the stricter acquisition test against the wrong lock that forms
+before it (seed 12). The patches are in ``runs/lock_trials/round2/`` and apply
+to the model of 3e98db3. Columns as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - lock runs
+     - last lock
+     - acquisition
+     - true alignment
+     - drift, wrong lock
+   * - design (058fbfa)
+     - 4 / 40 / 78 / 76 / 40
+     - 695
+     - 23
+     - 115
+     - 355
+   * - ``balance_held``: error gated on unbalanced lines only while held
+     - 4 / 40 / 80 / 76 / 40
+     - 919
+     - 23
+     - 118
+     - 783
+   * - ``balance_held_hold_locked``: and the winner kept while held
+     - 4 / 40 / 80 / 77 / 40
+     - 1,304
+     - 23
+     - 120
+     - 1,294
+   * - ``share_balance_held_hold_locked``: and ``lock_share``
+     - 4 / 40 / 80 / 78 / 40
+     - 1,304
+     - 23
+     - 118
+     - 851
+   * - ``integrator_held``: integrator only while held
+     - 4 / 40 / 78 / 77 / 40
+     - 722
+     - 23
+     - 112
+     - 135
+   * - ``integrator_shift3``: integrator always on, shifted down by 3
+     - 4 / 40 / 78 / 76 / 40
+     - 722
+     - 23
+     - 107
+     - 137
+   * - ``share_integrator_held_balance_held_hold_strong``
+     - 4 / 40 / 80 / 80 / 40
+     - 1,316
+     - 22
+     - 119
+     - 115
+   * - ``share_integrator_held_balance_held_hold_coherent_double``
+     - 4 / 40 / 80 / 80 / 40
+     - 771
+     - 22
+     - 118
+     - 115
+   * - ``share_integrator_held_balance_held_hold_stronger_line``
+     - 4 / 40 / 80 / 79 / 40
+     - 1,316
+     - 23
+     - 117
+     - 115
+   * - ``share_integrator_held_balance_held_hold_graded``
+     - 4 / 40 / 80 / 80 / 40
+     - 771
+     - 23
+     - 118
+     - 115
+
+The last trial is the first that passes all 244 lock runs without a worse
+figure in the list. It makes four changes to the model:
+
+- lock is acquired only while C exceeds twice the spread term;
+- while lock is held and C is above 0, the winner stays;
+- from the first full window the holder scores its score plus its stronger
+  line plus half its weaker line, and twice its score while C is above -8
+  times its spread;
+- while lock is held, the timing error is zeroed when one of the winner's
+  lines is under half the other, and the timing integrator runs
+  (``KI_TIMING`` default -1, integrator shifted down by 2).
+
+Its costs: lock comes later (first lock at a median cycle end of 861 against
+756 noise-free and 1,012 against 840 at 30 LSB rms), three noisy center runs
+never lock (one in the design), and two of them, 12/0 and 34/4, pass because
+they stay unlocked, 34/4 at the stable point about +0.29 sample off. ``make
+lock-runs`` does not require a center run to lock at all, so it counts such a
+run as passed. In
+``make acquisition`` the cycle ends with lock at the right alignment fall from
+22,591 to 12,764. The drift runs still have 115 locked cycle ends with a
+strobe more than 1/8 sample off. In the RTL it needs no multiplier and keeps
+the loop latency: two magnitude compares and the held flag on the timing
+error, a 34-bit compare for the acquisition test, a clock enable on the
+timing integrator and its default, and for the graded holder a max and min,
+a compare of C against the shifted spread and a wider select in the winner
+path at E21, which carries release 2.2's worst setup paths and was not
+synthesized. The specification, the interface's ``KI_TIMING`` default, the
+timing filter replay in ``model/make_cases.py``, the generated cases, the RTL,
+the testbench and a new layout would all have to follow. None of that was done,
+so the design keeps the rule of 058fbfa.
+
 How the figures were made
 -------------------------
 
@@ -152,7 +264,11 @@ each change behind a switch. Each clean patch gave the same results as its
 switch on the 160 center runs, but its other figures were not run again from
 the patch. Only ``integrator_settle_balance_strong`` was run again in full
 from a clone with the patch committed (``make lock-runs``, ``make
-acquisition``, the true-alignment runs and the drift script).
+acquisition``, the true-alignment runs and the drift script). The same holds
+for the second round and ``share_integrator_held_balance_held_hold_graded``,
+which was also applied to a clean clone of 5a06d2e, where ``make lock-runs``
+gave 244 of 244 (last lock 771 cycle ends after the switch) and ``make
+acquisition`` 23 of 320.
 
 Drift runs
 ----------

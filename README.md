@@ -66,8 +66,8 @@ Two of the customer's requirements miss on every release: blind acquisition
 (requirement 1) and the network wiring ratio (requirement 6), measured
 against the Steiner tree at placement as the requirement names it. Lock at a
 lane's center fails in 6 of 160 model runs (2 of 80 noise-free, 4 of 80 at
-30 LSB rms), and ten changes to the loop, the winner hold and the lock rule
-tried in the model mended it only by making blind acquisition worse
+30 LSB rms); a candidate change of the lock rule, the winner hold and the
+timing loop passes them all in the model, but not yet in the RTL
 (`runs/lock_trials.rst`). Each stands in `signoff/pending` with its figures. `make ci`
 fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
@@ -185,11 +185,18 @@ means for the chip.
   moved the timing loop to the stable point about a quarter sample late, which
   the lock rule cannot tell from the true one, and four leave the center lane.
   The traces show a faded line whose phase, carried by the data's self-noise,
-  biases the timing error for hundreds of cycle ends. Of ten changes to the
-  timing loop, the winner hold and the lock rule tried in the model, one
-  passes all 244 lock runs, but it locks 19 of 320 acquisition runs against 23
-  and keeps lock up to 1,317 cycle ends after the signal ends, so it was not
-  taken (`runs/lock_trials.rst`).
+  biases the timing error for hundreds of cycle ends. In a second round of
+  model trials one candidate passes all 244 lock runs with 23 of 320
+  acquisition runs and 118 of 160 from the true alignment: lock only while C
+  exceeds twice the spread term, a stronger holder from the first full
+  window, and while lock is held the winner kept, the error gated on
+  unbalanced lines and a timing integrator. It sets lock later (median first
+  lock 861 against 756 cycle ends), leaves 3 of 80 noisy center runs unlocked
+  and changes the `KI_TIMING` default. It is in the model's trial patches only
+  (`runs/lock_trials.rst`); the specification, RTL, testbench and a new layout
+  would have to follow.
+- `make lock-runs` does not require a center run to lock, so a run that never
+  locks passes its center check.
 - Under a 40 ppm symbol clock drift at a lane's center, lock stays set while
   the first-order timing loop lags the drift: in one of the model's two drift
   seeds 355 locked cycle ends have a strobe more than 1/8 sample from the
