@@ -277,7 +277,16 @@ Checksums
    final  938e51ebbb2f0930f8e80446619e95c644bd4319d1fca5c06a8dc1427d6e1b0f  results/ihp-sg13g2/cpm_sync/fix2/6_final.odb
    final  d23b3ba42505b4b97f7ffece180d5d076a36e73c3a200c9afacf351fef6ddd60  results/ihp-sg13g2/cpm_sync/fix2/6_final.gds
 
-The first run's final GDS was ``97a29b44...`` (``fix/6_final.gds``). The
+The first run's final GDS was ``97a29b44...`` (``fix/6_final.gds``).
+
+``make final`` from a clean clone of 5a06d2e with an empty build folder,
+started at 15:27 on the same machine, gave the same stage keys and the same
+checksums for synthesis, floorplan, placement, clock tree, detailed route and
+the first ECO round (``3f194bc7...``, at 17:20). Its global route database
+differs from this build's in 683 bytes, while the stage's log (timing,
+overflow, repairs), its guides and its SDC are the same, and the routed
+database that follows is equal again. The rebuild was stopped at 17:47 in the
+second ECO round, for time, so the later stages were not compared. The
 rebuild of release 2.1's design at 2e2206e on this machine, started the
 same morning as the first run from a clean clone and stopped in detailed
 routing for it, gave release 2.1's checksums for synthesis, floorplan and

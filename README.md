@@ -166,7 +166,9 @@ means for the chip.
 - Release 2.1 is not tagged, and `signoff run --release` was not run on it.
 - Release 2.2's build is not one uninterrupted `make signoff` from a clean
   checkout: stages kept by their content key span three runs in one build
-  folder (`runs/release_2_2.rst`).
+  folder. A `make final` from a clean clone of 5a06d2e gave the same
+  checksums for every stage through the first ECO round, and was stopped in
+  the second for time (`runs/release_2_2.rst`).
 - The stricter antenna deck (`make antenna-strict`) marks one gate on
   release 2.2's GDS, an SRAM hold delay cell of lane 2 at a cumulative ratio
   of 203.3 against 200 (8 markers, before and after the second fix round), and two on release 2.0's, at 200.9 and
