@@ -43,7 +43,7 @@ include flow/threads.mk
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix fix2 final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs bench-hold-fails
+	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs lock-loss bench-hold-fails
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -247,7 +247,7 @@ include flow/handoff.mk
 # Sign-off
 # The command judges the final database. The project's own scripts cover scan shift, the
 # four-state reset, the network wiring ratio, blind acquisition and the lock runs in the
-# model, and the clock tree figures, and the hand-off
+# model, the signal-loss runs of the RTL, and the clock tree figures, and the hand-off
 # check reads the views against the database and the command's timing. Every script runs
 # even when an earlier one fails, and the target fails if any did.
 SHIP_CONFIG = $(SIGNOFF_CONFIG)
@@ -276,6 +276,7 @@ signoff-scripts:
 	scripts/wiring_ratio.sh $(RESULTS)/3_place.odb $(SHIP)/6_final.odb $(OWN_OUT)/wiring_ratio.txt || status=1; \
 	$(MAKE) --no-print-directory acquisition || status=1; \
 	$(MAKE) --no-print-directory lock-runs || status=1; \
+	$(MAKE) --no-print-directory lock-loss || status=1; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(SHIP)/6_final.odb CLOCK_SDC=$(SHIP)/6_final.sdc CLOCK_CORNER=$$corner \
 		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \
@@ -344,6 +345,16 @@ lock-runs:
 	mkdir -p $(LOCK_RUNS_OUT)
 	python3 model/lock_runs.py --workers 3 --table $(LOCK_RUNS_OUT)/runs.txt > $(LOCK_RUNS_OUT)/lock_runs.log 2>&1; \
 		status=$$?; cat $(LOCK_RUNS_OUT)/lock_runs.log; exit $$status
+
+# Signal-loss runs of the RTL at three and five lanes (scripts/lock_loss.sh), written at run time
+# from the reference model: the bench's loss check fails on an east sample or status reply with
+# lock that is tagged from a window of noise alone
+LOCK_LOSS_OUT = build/lock_loss
+
+lock-loss:
+	mkdir -p build
+	scripts/lock_loss.sh rtl $(LOCK_LOSS_OUT) > $(LOCK_LOSS_OUT).log 2>&1; \
+		status=$$?; cat $(LOCK_LOSS_OUT).log; exit $$status
 
 # The bench's center_hold check must fail the acquisition case once a held lock restarts at a
 # bad cycle end that agrees (tests/faults/lock_restart.sed on a copy of the RTL)

@@ -9,6 +9,7 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from cpm_model import LANES, WINDOW_CYCLES
 from cpm_source import CpmSource
 from make_cases import CENTER_CYCLES, CENTER_FROM, CENTER_LANE, NOISE_SAMPLES, TIMING_ALIGNED, Case, \
     Stimulus, center_samples, center_source, lane_carrier, noise_source, unlocked_right_strobes
@@ -19,15 +20,20 @@ NOISE_KINDS = ("phase", "gaussian")
 OFFSETS = (0, 4)
 NOISY_RMS = 30
 
-# Signal loss: the center signal, then noise alone at the input level
+# Signal loss: the center signal, then noise alone at the input level, at three and five lanes
 LOSS_SIGNAL_CYCLES = 1400
 LOSS_NOISE_CYCLES = 3000
-LOSS_CLEAR_CYCLES = 1000
+LOSS_LANES = (3, 5)
 
 
 def strobe_gaps(words):
     strobes = [k for k, word in enumerate(words) if word >> 25 & 1]
     return [b - a for a, b in zip(strobes, strobes[1:])]
+
+
+def noise_alone(cycles, k, switch):
+    """The window of cycle end k holds noise alone: cycle end k-256 ended four samples or more after the switch."""
+    return k >= WINDOW_CYCLES and cycles[k - WINDOW_CYCLES].sample - 4 >= switch
 
 
 def run_one(job):
@@ -44,14 +50,17 @@ def run_one(job):
         source = noise_source(option, seed)
         stimulus.samples(source.samples(noise_samples))
     elif kind == "loss":
-        stimulus.samples(center_source(seed, 0).samples(8 * LOSS_SIGNAL_CYCLES))
-        stimulus.samples(noise_source(option, seed).samples(samples))
+        noise, lanes = option
+        lane = (lanes - 1) // 2
+        stimulus.samples(center_source(seed, 0, lane=lane, lanes=lanes).samples(8 * LOSS_SIGNAL_CYCLES))
+        stimulus.samples(noise_source(noise, seed).samples(samples))
     else:
         source = center_source(seed, option, noise=NOISY_RMS if kind == "noisy" else 0)
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source, requests=False)
 
-    case = Case(f"{kind}-{seed}", "", stimulus.last_edge() + 60, stimulus)
+    lanes = option[1] if kind == "loss" else LANES
+    case = Case(f"{kind}-{seed}", "", stimulus.last_edge() + 60, stimulus, lanes=lanes)
     result = case.simulate()
     words = [data for _, user, _, data in result.transfers if not user]
     row = {"kind": kind, "seed": seed, "option": option, "east": len(words), "faults": 0, "text": ""}
@@ -70,16 +79,17 @@ def run_one(job):
         row["text"] = f"east samples with lock {east_locked}, cycle ends with lock {cycles_locked}"
     elif kind == "loss":
         switch = 8 * LOSS_SIGNAL_CYCLES
-        before = [cycle for cycle in result.cycle_ends if cycle.sample < switch]
-        after = [cycle for cycle in result.cycle_ends if cycle.sample >= switch]
+        cycles = result.cycle_ends
+        before = [cycle for cycle in cycles if cycle.sample < switch]
+        after = [cycle for cycle in cycles if cycle.sample >= switch]
+        alone = [k for k in range(len(cycles)) if noise_alone(cycles, k, switch)]
         locked = [k for k, cycle in enumerate(after) if cycle.lock]
-        late = sum(cycle.lock for cycle in after[-LOSS_CLEAR_CYCLES:])
+        shown = [k for k in alone if cycles[k].lock]
         row["locked_after"] = len(locked)
         row["last_locked"] = locked[-1] + 1 if locked else 0
-        row["faults"] = int(not before[-1].lock) + late + int(len(after) < LOSS_CLEAR_CYCLES)
-        row["text"] = (f"lock at the switch {before[-1].lock}, of {len(after)} cycle ends after it {len(locked)} "
-                       f"with lock, the last {row['last_locked']} after the switch, {late} in the last "
-                       f"{LOSS_CLEAR_CYCLES}")
+        row["faults"] = int(not before[-1].lock) + len(shown) + int(len(alone) < LOSS_NOISE_CYCLES - 2 * WINDOW_CYCLES)
+        row["text"] = (f"lock at the switch {before[-1].lock}, of {len(alone)} cycle ends whose window holds noise "
+                       f"alone {len(shown)} with lock, the last lock {row['last_locked']} cycle ends after the switch")
     else:
         truth = {count: position for _, count, position in case.truth()}
         judged = result.cycle_ends[CENTER_FROM:]
@@ -92,10 +102,12 @@ def run_one(job):
                 elif word >> 24 & 1 != truth[count]:
                     wrong += 1
         unlocked = len(unlocked_right_strobes(words, truth))
-        row["faults"] = moved + wrong + missing + unlocked
+        never = not any(word >> 26 & 1 for word in words)
+        row["faults"] = moved + wrong + missing + unlocked + never
         row["text"] = (f"cycle ends off lane {CENTER_LANE} {moved} of {len(judged)}, locked strobes at the "
                        f"wrong index position {wrong}, away from a symbol start {missing}, "
-                       f"right strobes without lock after the first lock {unlocked}")
+                       f"right strobes without lock after the first lock {unlocked}"
+                       f"{', never locked' if never else ''}")
     return row
 
 
@@ -116,7 +128,7 @@ def main():
              for kind in NOISE_KINDS for seed in range(1, arguments.noise_seeds + 1)]
     jobs += [(kind, seed, offset, 0) for kind in ("center", "noisy")
              for seed in range(1, arguments.center_seeds + 1) for offset in OFFSETS]
-    jobs += [("loss", seed, kind, 8 * arguments.loss_noise_cycles)
+    jobs += [("loss", seed, (kind, lanes), 8 * arguments.loss_noise_cycles) for lanes in LOSS_LANES
              for kind in NOISE_KINDS for seed in range(1, arguments.loss_seeds + 1)]
 
     # Longest runs first, so that no worker is left with a loss run at the end
@@ -138,11 +150,11 @@ def main():
                              f"{row['text']}\n")
 
     failed = 0
-    center_label = f"winner stays on lane {CENTER_LANE}, lock only on the true index position and kept there"
+    center_label = f"winner stays on lane {CENTER_LANE}, lock set, only on the true index position and kept there"
     for kind, label in (("drift", "strobe gaps of 3 to 5 samples"), ("noise", "no lock on noise"),
                         ("center", f"{center_label}, noise-free"),
                         ("noisy", f"{center_label}, {NOISY_RMS} LSB rms"),
-                        ("loss", f"lock at the switch to noise, none in the last {LOSS_CLEAR_CYCLES} cycle ends")):
+                        ("loss", "lock at the switch to noise, none from a window of noise alone, three and five lanes")):
         group = [row for row in rows if row["kind"] == kind]
         bad = [row for row in group if row["faults"]]
         failed += len(bad)
@@ -154,7 +166,7 @@ def main():
     if loss:
         print(f"after the signal ends, lock at up to {max(row['locked_after'] for row in loss)} cycle ends "
               f"in {len(loss)} runs, the last of them up to {max(row['last_locked'] for row in loss)} cycle ends "
-              f"after the switch")
+              f"after the switch; lock from a window of noise alone in {sum(1 for row in loss if row['faults'])} runs")
 
     verdict = "PASS" if failed == 0 else "FAIL"
     print(f"{verdict} lock runs: {len(rows) - failed} of {len(rows)} runs pass ({time.time() - start:.0f} s)")

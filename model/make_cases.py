@@ -106,15 +106,16 @@ class Stimulus:
 
 
 class Case:
-    def __init__(self, name, title, cycles, stimulus, workload=0):
+    def __init__(self, name, title, cycles, stimulus, workload=0, lanes=LANES):
         self.name = name
         self.title = title
         self.cycles = cycles
         self.stimulus = stimulus
         self.workload = workload
+        self.lanes = lanes
 
     def simulate(self):
-        model = CpmSync()
+        model = CpmSync(self.lanes)
         stimulus = self.stimulus
         self.record = []
         if stimulus.segments:
@@ -198,7 +199,7 @@ class Case:
         with open(os.path.join(path, "run.txt"), "w") as handle:
             handle.write(f"CYCLES {self.cycles}\n")
             handle.write(f"WORKLOAD {self.workload}\n")
-            handle.write(f"LANES {LANES}\n")
+            handle.write(f"LANES {self.lanes}\n")
             if stimulus.segments:
                 handle.write(f"SEGMENTS {len(stimulus.segments)}\n")
 
@@ -699,9 +700,9 @@ WEAK_ERROR = 2000
 WEAK_MOVE = 8
 
 
-def lane_carrier(lane):
+def lane_carrier(lane, lanes=LANES):
     """Input carrier that a lane's default offset removes exactly."""
-    return (lane - (LANES - 1) / 2) * LANE_STEP
+    return (lane - (lanes - 1) / 2) * LANE_STEP
 
 
 def noise_source(kind, seed):
@@ -709,9 +710,9 @@ def noise_source(kind, seed):
     return NoiseSource(seed, kind, level)
 
 
-def center_source(seed, offset, lane=CENTER_LANE, level=1760, noise=0):
+def center_source(seed, offset, lane=CENTER_LANE, level=1760, noise=0, lanes=LANES):
     phase = random.Random(seed).uniform(0.0, 2.0 * math.pi)
-    return CpmSource(seed, level=level, carrier=lane_carrier(lane), phase=phase,
+    return CpmSource(seed, level=level, carrier=lane_carrier(lane, lanes), phase=phase,
                      timing=TIMING_ALIGNED + offset / 4, noise=noise)
 
 
@@ -928,6 +929,32 @@ def case_acquisition():
     return case
 
 
+# Signal loss
+# The signal at the middle lane's center from the true alignment, then noise alone at the input
+# level from index cycle LOSS_FROM on. These cases are written at run time by make lock-loss, for
+# three and five lanes, and are not among the committed ones.
+LOSS_FROM = 1400
+LOSS_NOISE_CYCLES = 1300
+LOSS_REQUEST_CYCLES = 32
+LOSS_RUNS = ((1, "phase"), (2, "phase"), (3, "phase"), (4, "gaussian"))
+
+
+def case_loss(lanes):
+    stimulus = Stimulus()
+    lane = (lanes - 1) // 2
+    for seed, kind in LOSS_RUNS:
+        source = center_source(seed, 0, lane=lane, lanes=lanes)
+        stimulus.segment("loss", source=source, lane=lane, first_cycle=LOSS_FROM)
+        values = source.samples(8 * LOSS_FROM)
+        values += noise_source(kind, seed).samples(8 * LOSS_NOISE_CYCLES + DELAY + 8)
+        step = 8 * LOSS_REQUEST_CYCLES
+        for start in range(0, len(values), step):
+            stimulus.samples(values[start:start + step])
+            stimulus.status_request(lanes + 4)
+    return Case(f"loss_{lanes}", f"The signal on lane {lane} of {lanes}, then noise alone, each run after its own reset.",
+                stimulus.last_edge() + 60, stimulus, lanes=lanes)
+
+
 BUILDERS = (case_workload, case_gaps, case_backpressure, case_reset_traffic, case_reset_idle,
             case_status, case_slips, case_levels, case_config, case_lane_edges, case_gains,
             case_acquisition)
@@ -979,9 +1006,16 @@ def main():
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--output", default=CASES)
+    parser.add_argument("--loss", type=int, metavar="LANES", help="write the signal-loss case for LANES lanes only")
     arguments = parser.parse_args()
     if arguments.check:
         sys.exit(0 if check() else 1)
+    if arguments.loss:
+        case = case_loss(arguments.loss)
+        result = case.write(arguments.output)
+        east = sum(1 for _, user, _, _ in result.transfers if not user)
+        print(f"{case.name}: cycles {case.cycles} east {east} status {len(result.transfers) - east}")
+        return
     write_all(arguments.output, arguments.only)
 
 

@@ -254,10 +254,12 @@ module cpm_sync_tb;
       count = $fscanf(descriptor, "%s %d %d\n", kind, lane, first_cycle);
       if (count != 3) abort_run("segments.txt is not terminated by end -1 0");
       if (kind == "end") break;
-      if (kind != "drift" && kind != "noise" && kind != "center" && kind != "fall")
+      if (kind != "drift" && kind != "noise" && kind != "center" && kind != "fall" && kind != "loss")
         abort_run({"unknown segment kind ", kind, " in segments.txt"});
-      if (kind == "center" && (lane < 0 || lane >= lanes))
-        abort_run($sformatf("center segment on lane %0d", lane));
+      if ((kind == "center" || kind == "loss") && (lane < 0 || lane >= lanes))
+        abort_run($sformatf("%s segment on lane %0d", kind, lane));
+      if (kind == "loss" && first_cycle < 256)
+        abort_run($sformatf("loss segment whose noise starts at index cycle %0d", first_cycle));
       segment_kind.push_back(kind);
       segment_lane.push_back(lane);
       segment_from.push_back(first_cycle);
@@ -295,7 +297,7 @@ module cpm_sync_tb;
     if (!$value$plusargs("case=%s", case_name)) abort_run("no +case=<name> given");
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0) abort_run("bad +period_ns");
-    case_dir = {"tests/cases/", case_name};
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/", case_name};
     load_run_file();
     load_reset_file();
     load_beats_file();
@@ -349,6 +351,14 @@ module cpm_sync_tb;
 
   int         east_samples = 0;
   int         first_locked_sample = -1;
+
+  // Last west sample since reset of every index cycle since reset, from the NCO beats
+  int         cycle_last_sample[$];
+  int         tag_cycle = -1;
+  int         loss_locked_sample = -1;
+  int         loss_judged[int];
+  int         loss_locked[int];
+  int         loss_replies[int];
   int         previous_strobe = -1;
   int         status_beat = 0;
   int         status_cycle = 0;
@@ -410,6 +420,9 @@ module cpm_sync_tb;
     nco_seen_data.delete();
     previous_cycle_sample = -1;
     cycle_number = 0;
+    cycle_last_sample.delete();
+    tag_cycle = -1;
+    loss_locked_sample = -1;
     previous_slip_cycle = -100;
     east_samples = 0;
     first_locked_sample = -1;
@@ -460,6 +473,47 @@ module cpm_sync_tb;
     beat_reference = at_edge;
   endfunction
 
+  // Signal loss
+  // In a loss segment noise alone enters from west sample 8 x first_cycle since reset. The window
+  // of index cycle k (from 0) holds the 256 cycles that end with it, and output m is interpolated
+  // from samples m to m+3, so it holds noise alone once cycle k-256 ended four samples or more
+  // after the noise began.
+  function automatic bit window_noise_alone(int cycle_index);
+    if (kind_now != "loss" || cycle_index < 256 || cycle_index >= cycle_last_sample.size())
+      return 1'b0;
+    return cycle_last_sample[cycle_index - 256] - 4 >= 8 * segment_from[segment];
+  endfunction
+
+  // A sample is tagged from the latest index cycle whose last output has a count of at most n + 1,024.
+  function automatic int tagging_cycle(int output_count);
+    while (tag_cycle + 1 < cycle_last_sample.size() &&
+           cycle_last_sample[tag_cycle + 1] - FIRST_OUTPUT_SAMPLE <= output_count + 1024)
+      tag_cycle++;
+    return tag_cycle;
+  endfunction
+
+  function automatic void check_loss_sample(int at_edge);
+    int cycle_index = tagging_cycle(east_samples);
+
+    if (!window_noise_alone(cycle_index)) begin
+      if (det_tdata[26] && east_samples + FIRST_OUTPUT_SAMPLE < 8 * segment_from[segment])
+        loss_locked_sample = east_samples;
+      return;
+    end
+
+    if (!loss_judged.exists(segment)) begin
+      loss_judged[segment] = 0;
+      if (loss_locked_sample < 0)
+        check_error("loss_lock", at_edge, $sformatf("segment %0d shows no lock on the signal before the noise", segment));
+    end
+    loss_judged[segment]++;
+    if (det_tdata[26]) begin
+      loss_locked[segment] = loss_locked.exists(segment) ? loss_locked[segment] + 1 : 1;
+      check_error("loss", at_edge, $sformatf("segment %0d: east sample %0d since reset carries lock, tagged from cycle end %0d, whose window holds noise alone",
+                                      segment, east_samples, cycle_index + 1));
+    end
+  endfunction
+
   // East transfers
   function automatic void check_status_beat(int at_edge);
     bit last_expected = status_beat == status_beats - 1;
@@ -476,6 +530,11 @@ module cpm_sync_tb;
         report_error(at_edge, "status beat 0 has bits 17:16 set");
       if (kind_now == "noise" && det_tdata[23])
         check_error("noise", at_edge, $sformatf("status reply of cycle end %0d gives lock", det_tdata[15:0]));
+      if (det_tdata[23] && window_noise_alone(int'(det_tdata[15:0]) - 1)) begin
+        loss_replies[segment] = loss_replies.exists(segment) ? loss_replies[segment] + 1 : 1;
+        check_error("loss", at_edge, $sformatf("segment %0d: status reply of cycle end %0d gives lock, and its window holds noise alone",
+                                        segment, det_tdata[15:0]));
+      end
       if (kind_now == "center" && int'(det_tdata[15:0]) > segment_from[segment] &&
           det_tdata[27:24] != 4'(segment_lane[segment]))
         check_error("center_lane", at_edge, $sformatf("status reply of cycle end %0d gives winner lane %0d, the carrier is on lane %0d",
@@ -552,6 +611,9 @@ module cpm_sync_tb;
 
     if (kind_now == "noise" && det_tdata[26])
       check_error("noise", at_edge, $sformatf("east sample %0d since reset carries lock", east_samples));
+
+    if (kind_now == "loss")
+      check_loss_sample(at_edge);
 
     if (kind_now == "center" && det_tdata[26] && det_tdata[25]) begin
       if (!truth_position.exists(truth_key(segment, east_samples)))
@@ -639,6 +701,7 @@ module cpm_sync_tb;
         previous_slip_cycle = cycle_number;
       end
       previous_cycle_sample = derived;
+      cycle_last_sample.push_back(derived - reset_base);
       cycle_number++;
     end
 
@@ -731,6 +794,13 @@ module cpm_sync_tb;
                real'(accepted_beats) / real'(last_accept - first_accept + 1));
     if (loop_latency >= 0)
       $display("FIGURE loop_latency_cycles %0d", loop_latency);
+
+    foreach (segment_kind[i])
+      if (segment_kind[i] == "loss" && !loss_judged.exists(i))
+        report_error(cycles, $sformatf("loss segment %0d sends no sample tagged from a window of noise alone", i));
+    foreach (loss_judged[i])
+      $display("loss segment %0d: %0d east samples tagged from windows of noise alone, %0d with lock, %0d status replies with lock",
+               i, loss_judged[i], loss_locked.exists(i) ? loss_locked[i] : 0, loss_replies.exists(i) ? loss_replies[i] : 0);
 
     foreach (check_errors[check])
       $display("check %s: %0d errors", check, check_errors[check]);
