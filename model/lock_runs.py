@@ -16,6 +16,7 @@ from make_cases import CENTER_CYCLES, CENTER_FROM, CENTER_LANE, NOISE_SAMPLES, T
 
 DRIFTS = (40e-6, -40e-6)
 DRIFT_SAMPLES = 41000
+DRIFT_TOLERANCE = 0.125
 NOISE_KINDS = ("phase", "gaussian")
 OFFSETS = (0, 4)
 NOISY_RMS = 30
@@ -69,9 +70,23 @@ def run_one(job):
         gaps = strobe_gaps(words)
         bad = [gap for gap in gaps if not 3 <= gap <= 5]
         lengths = [cycle.length for cycle in result.cycle_ends]
-        row["faults"] = len(bad)
+
+        # A locked strobe must lie within DRIFT_TOLERANCE sample of a symbol start and give its index position
+        record = {count: (sample, interval) for count, sample, interval in case.record}
+        off = wrong = 0
+        for count, word in enumerate(words):
+            if word >> 26 & 1 and word >> 25 & 1:
+                sample, interval = record[count]
+                position = sample - 2 + interval / 1024
+                symbol_time = source.timing + position * source.rate
+                if abs(symbol_time - round(symbol_time)) > DRIFT_TOLERANCE * source.rate:
+                    off += 1
+                elif word >> 24 & 1 != int(source.index_at(position) == 5):
+                    wrong += 1
+        row["faults"] = len(bad) + off + wrong
         row["text"] = (f"{len(gaps) + 1} strobes, gaps outside 3 to 5: {sorted(set(bad))}, "
-                       f"cycles of 7 / 9: {lengths.count(7)} / {lengths.count(9)}")
+                       f"cycles of 7 / 9: {lengths.count(7)} / {lengths.count(9)}, locked strobes over "
+                       f"{DRIFT_TOLERANCE} sample from a symbol start {off}, at the wrong index position {wrong}")
     elif kind == "noise":
         east_locked = sum(word >> 26 & 1 for word in words)
         cycles_locked = sum(cycle.lock for cycle in result.cycle_ends)
@@ -151,7 +166,8 @@ def main():
 
     failed = 0
     center_label = f"winner stays on lane {CENTER_LANE}, lock set, only on the true index position and kept there"
-    for kind, label in (("drift", "strobe gaps of 3 to 5 samples"), ("noise", "no lock on noise"),
+    for kind, label in (("drift", f"strobe gaps of 3 to 5 samples, locked strobes within {DRIFT_TOLERANCE} "
+                                  "sample of a symbol start at the right index position"), ("noise", "no lock on noise"),
                         ("center", f"{center_label}, noise-free"),
                         ("noisy", f"{center_label}, {NOISY_RMS} LSB rms"),
                         ("loss", "lock at the switch to noise, none from a window of noise alone, three and five lanes")):
