@@ -492,9 +492,20 @@ Open misses and what they mean for the chip
   (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
   in fewer runs, and at the edges of the lanes' range hardly at all. Once
   set, lock holds through fades of the signal while winner, index position
-  and strobes stay right, and after the signal ends it stays set for up to
-  several hundred index cycles (up to 695 in the model's signal-loss runs of
-  ``make lock-runs``, ``runs/lock_hold.rst``).
+  and strobes stay right.
+- After the signal ends, lock stays set for up to several hundred index
+  cycles, also on samples and status replies whose 512-symbol window holds
+  noise alone. In the model's signal-loss runs of ``make lock-runs`` this
+  happened in 36 of 80 runs at three and five lanes, with lock last set up to
+  703 index cycles after the signal ended, and the RTL's signal-loss runs of
+  ``make lock-loss`` show it at both lane counts (``runs/lock_loss.rst``). Over
+  one window the signal at a lane's center can look no more coherent than
+  noise, so the receiver should not take the lock bit as proof that a signal
+  is present within about 700 index cycles after it may have ended.
+- Under a drift of the symbol clock lock stays set while the first-order
+  timing loop lags: at 40 ppm, in 3 of the 4 drift runs of ``make lock-runs``,
+  locked strobes lie more than 1/8 sample from the symbol start (up to 632 of
+  about 10,000 strobes in one run), with the index position right.
 - Lock can still be set with the wrong index position when self-noise has
   moved the timing loop to the stable point about a quarter sample late: in
   the model, 1 of 80 noise-free runs and 1 of 80 at 30 LSB rms at a lane's

@@ -342,8 +342,10 @@ index cycles in a row with the same winner and decision. From then on the
 block holds that winner and decision and sets lock on every index cycle that
 agrees with them, through fades of the signal in which the score drops. An
 index cycle that disagrees is sent without lock and counts the held state
-down, and once the count runs out lock must be acquired again. The lock
-counter in status beat 0 is that count over 16.
+down, and once the count runs out lock must be acquired again. The hold has no
+time limit, so after the signal ends samples and status replies whose window
+holds noise alone can still carry lock (integration notes, "Open misses"). The
+lock counter in status beat 0 is that count over 16.
 
 At every rising edge e out of reset, the ``det_`` registers load when
 ``det_tvalid`` is low or ``det_tready`` is high. They load, in this order of

@@ -546,10 +546,11 @@ score and C fall below their floors and d can flip now and then while the
 loop stays at the true alignment. A held lock is shown only at cycle ends that
 agree with the held winner and decision, and each cycle end that disagrees
 counts down once, so lock falls for good after as many disagreeing cycle ends
-as the count held (at most 255). When the signal gives way to noise at the
-input level, lock was last set up to 695 cycle ends later in the 40 signal-loss
-runs of ``make lock-runs``, against 252 with release 2.1's rule, which
-restarted the count at every cycle end that was not good.
+as the count held (at most 255). Nothing else ends a held lock, so it has no
+time limit after the signal ends. On noise at the input level the holder's
+bonus keeps the held winner and d changes only as the window renews, so cycle
+ends that agree, and show lock, can follow for hundreds of cycle ends, also from
+windows that hold noise alone. The integration notes give the figures.
 
 The average starts from minus the share at the first full window, because a
 single window of noise can pass it. The winner's spread is registered at E22,

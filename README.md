@@ -33,6 +33,15 @@ disagree have used up its count. In the model's center runs from the true
 alignment, runs with a right strobe sent without lock fell from 28 to 1 of 80
 noise-free and from 35 to 1 of 80 at 30 LSB rms.
 
+The held lock has no time limit after the signal ends, and the tests now show
+what that costs (`runs/lock_loss.rst`, e23e8b2): samples and status replies
+whose 512-symbol window holds noise alone still carry lock, in 36 of 80 of the
+model's signal-loss runs at three and five lanes and in the RTL's signal-loss
+runs at both lane counts (`make lock-loss`). Replayed on the model's cycle
+ends, no rule over the winner's score, spread and coherence average keeps lock
+through every fade at a lane's center and clears it from the first window of
+noise alone, so the rule is unchanged and both misses are listed.
+
 Release 2.2 is signed off: `make signoff` at 0ec2d71 ended in **SIGNOFF
 PASS** (setup +0.090 ns, hold +0.050 ns; `runs/release_2_2.rst`). Its build
 began with `make final handoff` from a clean clone of f4206eb with an empty
@@ -68,7 +77,8 @@ against the Steiner tree at placement as the requirement names it. Lock at a
 lane's center fails in 6 of 160 model runs (2 of 80 noise-free, 4 of 80 at
 30 LSB rms); a candidate change of the lock rule, the winner hold and the
 timing loop passes them all in the model, but not yet in the RTL
-(`runs/lock_trials.rst`). Each stands in `signoff/pending` with its figures. `make ci`
+(`runs/lock_trials.rst`). Lock after the signal ends is shown from windows of
+noise alone (`runs/lock_loss.rst`). Each stands in `signoff/pending` with its figures. `make ci`
 fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
 now.
@@ -102,7 +112,8 @@ signoff` at 0ec2d71 on the build begun from a clean clone of f4206eb, RTL of
 | mutants caught | 85% / 70% | 28 of 30 / 20 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.47% | same |
 | blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 0ec2d71 |
-| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **238 of 244** model runs pass (center 78 of 80 noise-free, 76 of 80 at 30 LSB rms) | `make lock-runs` (own scripts), 0ec2d71 |
+| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **239 of 284** model runs pass (center 78 of 80 noise-free, 76 of 80 at 30 LSB rms; signal loss 44 of 80 at three and five lanes, judged at every window of noise alone; drift 1 of 4, judged by the locked strobes' timing) | `make lock-runs`, 939d8ba (release 2.2's run at 0ec2d71 judged signal loss by the last 1,000 cycle ends and drift by the strobe count only: 238 of 244) |
+| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (265 samples and replies in 3 of 4 runs) and five lanes (233 in 2 of 4) | `make lock-loss`, e23e8b2 |
 | cells | ceiling 200,000 | 96,865 synthesized (sign-off's synth_cells) | `signoff run`, 0ec2d71 |
 | starting utilization | 47% +- 0.5 | 47.33% (52.55% final) | floorplan check in `make ci`, 7b0ac9f; sign-off's utilisation, 0ec2d71 |
 | setup, func, slow / typical / fast | 0 | +0.090 / +1.407 / +1.726 ns | `signoff run`, 0ec2d71 |
@@ -197,19 +208,24 @@ means for the chip.
   and changes the `KI_TIMING` default. It is in the model's trial patches only
   (`runs/lock_trials.rst`); the specification, RTL, testbench and a new layout
   would have to follow.
-- `make lock-runs` does not require a center run to lock, so a run that never
-  locks passes its center check.
+- After the signal ends, samples and status replies whose window holds noise
+  alone carry lock (`lock_runs`, `lock_loss`): in the model in 36 of 80
+  signal-loss runs at three and five lanes, lock last set up to 703 index
+  cycles after the switch, and in the RTL's runs at both lane counts. At a
+  lane's center the line's window falls to the coherence of noise in 1% of its
+  cycle ends, so lock held through every fade and lock cleared from the first
+  window of noise alone cannot both be had with the present windows
+  (`runs/lock_loss.rst`). The check that replays other rules covers three
+  lanes only.
 - Under a 40 ppm symbol clock drift at a lane's center, lock stays set while
-  the first-order timing loop lags the drift: in one of the model's two drift
-  seeds 355 locked cycle ends have a strobe more than 1/8 sample from the
-  symbol start (worst 0.173 sample), with the index position right. `make
-  lock-runs` judges the drift runs by their strobe count only, so it does not
-  see this (`runs/lock_trials.rst`, `runs/lock_trials/drift_wrong_lock.py`).
+  the first-order timing loop lags the drift: in 3 of the 4 drift runs of
+  `make lock-runs` (939d8ba) locked strobes lie more than 1/8 sample from the
+  symbol start (94, 632 and 1 of about 10,000 strobes), with the index
+  position right (`runs/lock_trials.rst`).
 - The held lock also holds a lock that was set at a wrong stable point: in the
   blind acquisition runs the lock flag stands at a wrong alignment at 90,326
   cycle ends against 53,789 with release 2.1's rule, in the same 106 of 320
-  runs. After the signal ends, lock stays set for up to 695 index cycles in
-  the model (252 before) (`runs/lock_hold.rst`).
+  runs (`runs/lock_hold.rst`).
 - Lock since release 2.0 comes after 577 to 1,342 index cycles from the true
   alignment (median 756, model), about five times later than before, is set
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
@@ -256,6 +272,7 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
 | `make acquisition` | the model's blind acquisition over every timing offset of an index cycle |
 | `make lock-runs` | the model's strobes under symbol-clock drift, lock on noise alone, lock at a lane's center with and without noise, and lock after the signal ends, over many seeds |
+| `make lock-loss` | the RTL bench on signal-loss cases for three and five lanes, written at run time from the model |
 | `make slack-place`, `make slack-grt` | setup slack of the worst 100 endpoints on placement or global-route parasitics |
 | `scripts/lib_table.py SLOW.lib FAST.lib` | the port timing table of `doc/integration.rst` from the hand-off Liberty views |
 
