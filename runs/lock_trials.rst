@@ -273,7 +273,7 @@ acquisition`` 23 of 320.
 Drift runs
 ----------
 
-``make lock-runs`` judges the drift runs by their strobe count only. The drift
+``make lock-runs`` judged the drift runs by their strobe count only until 939d8ba. The drift
 script also checks each strobe against the transmitter's symbol timing. On
 the design's model, in seed 1 at -40 ppm, 327 locked cycle ends have a strobe
 more than 1/8 sample from the symbol start (worst 0.173 sample), and 28 at
