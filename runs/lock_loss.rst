@@ -148,26 +148,34 @@ of noise alone:
    * - within 64 cycle ends after a window at 24/128 or more
      - 152 (55,166)
      - 1 (2)
+   * - while the lag-one correlation of the last 256 west samples exceeds 0.5
+     - 2 (503)
+     - 0 (0)
 
-The script prints the whole grid. No rule of this kind keeps lock through the
-fades and clears it from the first window of noise alone; each that reduces
-one count raises the other. Of the two center runs that fail the specified
-rule, one first locks at the wrong index position (seed 40, offset 4,
-noise-free) and one never locks (seed 34, offset 4, 30 LSB rms). Over these windows, lock held through every fade
-at a lane's center and lock never shown from a window of noise alone cannot
-both be had, so the rule stays as specified and both misses stand in
+The script prints the whole grid. No rule over the line windows keeps lock
+through the fades and clears it from the first window of noise alone, and
+each that lowers one count raises the other. Of the two center runs that fail
+the specified rule, one first locks at the wrong index position (seed 40,
+offset 4, noise-free) and one never locks (seed 34, offset 4, 30 LSB rms).
+Over these windows, lock held through every fade at a lane's center and lock
+never shown from a window of noise alone cannot both be had, so the rule
+stays as specified and both misses stand in
 ``signoff/pending`` (``lock_runs``, ``lock_loss``). Meeting both would take
 evidence of the signal beyond the line windows or a longer window, which is a
-change of the architecture. For example, the lag-one correlation of the west
-samples (``runs/lock_loss/lag_one.py``) is 0.910 or more over any 256 samples
-of the signal at 30 LSB rms and at most 0.189 over 256 samples of either test
-noise. It is only as good as the noise is white, though: noise that the
-down-converter's filter has narrowed to near the signal's band correlates
-almost as strongly, and the block has no unit that forms it.
+change of the architecture. The last row of the table is such a rule: the
+lag-one correlation of the west samples (``runs/lock_loss/lag_one.py``) is
+0.910 or more over any 256 samples of the signal at 30 LSB rms and at most
+0.189 over 256 samples of either test noise, and a held lock shown only while
+it exceeds 0.5 keeps the specified rule's center figures and clears every
+window of noise alone in the replay. It is only as good as the noise is white,
+though: noise that the down-converter's filter has narrowed to near the
+signal's band correlates almost as strongly, and the block has no unit that
+forms it (a complex product per sample and two averages).
 
 Not done
 --------
 
 The replay covers three lanes only, and rules that change the winner, the
-loops or the decision cannot be replayed this way. No RTL was changed and no
-layout was run for this record.
+loops or the decision cannot be replayed this way. The lag-one rule was
+replayed on the tests' white noise only, and no unit for it was designed. No
+RTL was changed and no layout was run for this record.

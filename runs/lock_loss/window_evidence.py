@@ -16,6 +16,8 @@ import os
 import sys
 from multiprocessing import Pool
 
+import numpy
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
@@ -26,6 +28,29 @@ from make_cases import CENTER_FROM, CENTER_LANE, Case, Stimulus, center_samples,
 
 LOSS_NOISE_CYCLES = 1200
 THRESHOLD = 0x80 << 10
+
+# Lag-one correlation of the west samples over the last PRESENCE_SAMPLES before a cycle end
+PRESENCE_SAMPLES = 256
+PRESENCE_LIMIT = 0.5
+
+
+def twelve(value):
+    return value - 4096 if value & 0x800 else value
+
+
+def presence(stimulus, cycles):
+    """Lag-one correlation of the west samples over the PRESENCE_SAMPLES up to each cycle end's last sample."""
+    words = [word for _, user, _, word in stimulus.beats if not user]
+    z = numpy.array([complex(twelve(word >> 12 & 0xFFF), twelve(word & 0xFFF)) for word in words])
+    products = numpy.concatenate(([0], numpy.cumsum(z[1:] * numpy.conj(z[:-1]))))
+    powers = numpy.concatenate(([0], numpy.cumsum(numpy.abs(z[1:]) ** 2)))
+    figures = []
+    for cycle in cycles:
+        end = min(cycle.sample, len(z) - 1)
+        start = max(end - PRESENCE_SAMPLES, 0)
+        power = powers[end] - powers[start]
+        figures.append(abs(products[end] - products[start]) / power if power > 0 else 0.0)
+    return figures
 
 
 def run(job):
@@ -40,21 +65,23 @@ def run(job):
         center_samples(stimulus, source, requests=False)
     result = Case(f"{kind}-{seed}", "", stimulus.last_edge() + 60, stimulus).simulate()
     cycles = result.cycle_ends
-    rows = [(c.winner, c.decision, c.score, c.windows[c.winner][4], c.lock) for c in cycles]
+    rows = [(c.winner, c.decision, c.score, c.windows[c.winner][4], c.lock, figure)
+            for c, figure in zip(cycles, presence(stimulus, cycles))]
     alone = [noise_alone(cycles, k, 8 * LOSS_SIGNAL_CYCLES) for k in range(len(cycles))] if kind == "loss" else None
     return job, rows, alone
 
 
-def replay(rows, share=COHERENCE_NUMERATOR, smoothing=COHERENCE_SMOOTHING, refresh=None):
+def replay(rows, share=COHERENCE_NUMERATOR, smoothing=COHERENCE_SMOOTHING, refresh=None, present=False):
     """Lock at each cycle end. share and smoothing set the average that a held lock must keep above
     zero to be shown (None: the specified rule); refresh = (share of 128, M) shows a held lock only
-    within M cycle ends after a window whose score reached that share of its spread."""
+    within M cycle ends after a window whose score reached that share of its spread; present shows
+    it only while the lag-one correlation of the last west samples exceeds PRESENCE_LIMIT."""
     average = fast = count = 0
     held = False
     held_winner = held_decision = previous_winner = previous_decision = 0
     last_strong = -10 ** 9
     locks = []
-    for k, (winner, decision, score, spread, _) in enumerate(rows):
+    for k, (winner, decision, score, spread, _, correlation) in enumerate(rows):
         margin = (score << COHERENCE_SHIFT) - COHERENCE_NUMERATOR * spread
         fast_margin = (score << COHERENCE_SHIFT) - share * spread
         if k < WINDOW_CYCLES - 1:
@@ -84,6 +111,8 @@ def replay(rows, share=COHERENCE_NUMERATOR, smoothing=COHERENCE_SMOOTHING, refre
             shown = shown and k - last_strong <= refresh[1]
         elif (share, smoothing) != (COHERENCE_NUMERATOR, COHERENCE_SMOOTHING):
             shown = shown and fast > 0
+        if present:
+            shown = shown and correlation > PRESENCE_LIMIT
         locks.append(int(shown))
         previous_winner, previous_decision = winner, decision
     return locks
@@ -157,6 +186,8 @@ def main():
         for span in (64, 128, 192, 256):
             print(f"  shown only within {span} cycle ends after a window at {share}/128 or more: "
                   "%d %d %d %d" % judge(runs, refresh=(share, span)))
+    print(f"  shown only while the lag-one correlation of the last {PRESENCE_SAMPLES} west samples exceeds "
+          f"{PRESENCE_LIMIT} (no such unit in the block): " + "%d %d %d %d" % judge(runs, present=True))
     return 0
 
 

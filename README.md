@@ -215,8 +215,10 @@ means for the chip.
   lane's center the line's window falls to the coherence of noise in 1% of its
   cycle ends, so lock held through every fade and lock cleared from the first
   window of noise alone cannot both be had with the present windows
-  (`runs/lock_loss.rst`). The check that replays other rules covers three
-  lanes only.
+  (`runs/lock_loss.rst`). Replayed on the model, a presence test outside the
+  line windows (the lag-one correlation of the west samples) meets both on
+  the tests' white noise, but the block has no such unit and band-limited
+  noise would pass it. The replays cover three lanes only.
 - Under a 40 ppm symbol clock drift at a lane's center, lock stays set while
   the first-order timing loop lags the drift: in 3 of the 4 drift runs of
   `make lock-runs` (939d8ba) locked strobes lie more than 1/8 sample from the
