@@ -256,6 +256,133 @@ timing filter replay in ``model/make_cases.py``, the generated cases, the RTL,
 the testbench and a new layout would all have to follow. None of that was done,
 so the design keeps the rule of 058fbfa.
 
+Third round
+-----------
+
+The third round judged the trials by ``make lock-runs`` of 939d8ba, which
+also fails a center run that never locks, a drift run with a locked strobe
+more than 1/8 sample from a symbol start, and a signal-loss run with lock from
+a window of noise alone, now at three and five lanes. By that measure the
+second round's candidate fails three noisy center runs that never lock (12/0,
+18/0 and 34/4) and 43 loss runs. Columns: passing runs of ``make lock-runs``
+(drift, noise, center noise-free, center at 30 LSB rms, signal loss; 4, 40,
+80, 80 and 80 runs), the locked strobes off in the three failing drift runs,
+``make acquisition``, the 160 runs from the true alignment, the median first
+lock in the center runs (noise-free and 30 LSB rms) and
+the cycle ends of ``make acquisition`` with the lock flag at a right and a
+wrong alignment. The trials are switches on the second round's candidate; a
+dash is a figure that was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - lock runs
+     - drift strobes off
+     - acquisition
+     - true alignment
+     - first lock
+     - lock flag right / wrong
+   * - design (058fbfa)
+     - 1 / 40 / 78 / 76 / 44
+     - 94 / 632 / 1
+     - 23
+     - 115
+     - 756 / 840
+     - 22,591 / 90,326
+   * - second round's candidate
+     - 1 / 40 / 80 / 77 / 37
+     - 1 / 230 / 1
+     - 23
+     - 118
+     - 861 / 1,012
+     - 12,764 / -
+   * - without its stricter acquisition test
+     - 1 / 40 / 80 / 77 / 37
+     - 1 / 210 / 1
+     - -
+     - -
+     - -
+     - -
+   * - and the error gated on unbalanced lines before lock too
+     - 1 / 40 / 80 / 78 / 36
+     - 1 / 212 / 1
+     - 23
+     - 128
+     - -
+     - 21,321 / 91,116
+   * - and the winner no longer kept while held
+     - 1 / 40 / 80 / 78 / 39
+     - 1 / 212 / 1
+     - 23
+     - 128
+     - 756 / 836
+     - 21,321 / 91,116
+   * - as above without the graded holder
+     - 1 / 40 / 80 / 76 / 42
+     - 1 / 212 / 1
+     - -
+     - -
+     - -
+     - -
+   * - as above with the graded holder, without the integrator
+     - 1 / 40 / 80 / 78 / 41
+     - 995 / 1,304 / 1
+     - 23
+     - 129
+     - 756 / 836
+     - 21,334 / 93,800
+   * - graded holder, integrator shifted down by 3
+     - 1 / 40 / 80 / 79 / 40
+     - 1 / 406 / 1
+     - -
+     - -
+     - -
+     - -
+   * - ``balance_graded_integrator4``: shifted down by 4
+     - 1 / 40 / 80 / 79 / 42
+     - 1 / 503 / 1
+     - 23
+     - 129
+     - 756 / 836
+     - 21,334 / 94,138
+
+``runs/lock_trials/round3/balance_graded_integrator4.diff`` applies to the
+model of 3bedf42 and makes three changes:
+
+- the timing error is zeroed at every cycle end at which one of the winner's
+  lines is under half the other, before lock as well as while it is held;
+- the graded holder of the second round, from the first full window;
+- while lock is held the timing integrator runs (``KI_TIMING`` default -1),
+  and it enters the sum shifted down by 4.
+
+It keeps the stricter acquisition test and the kept winner of the second round
+out. Every center run passes but 34/4 at 30 LSB rms, which never locks and
+leaves the center lane in the design too: lane 0, the holder from reset, wins
+while the windows fill and walks the loop about 0.14 sample, after which C
+stays below 0. First lock comes as early as in the design, acquisition stays
+at 23 of 320 and 129 of 160 from the true alignment lock (115 in the design).
+Its costs are two more failing loss runs (38 of 80 against 36), more cycle
+ends with the lock flag at a wrong alignment in ``make acquisition`` (94,138
+against 90,326) and fewer at a right one (21,334 against 22,591), and a drift
+run that still has 503 locked strobes off. With the integrator at a shift of
+2 a held lock walks seed 32/0 at 30 LSB rms by 0.22 sample, because the
+integrator keeps a bias of the error that the gating does not catch; without
+the integrator the gating leaves the loop behind the drift. In the RTL it
+needs two magnitude compares on the timing error, the graded holder's max,
+min and compare of C in the winner path at E21, and the held flag and a clock
+enable on the timing integrator. It is a model patch only. The specification,
+the interface's ``KI_TIMING`` default, the timing filter replay in
+``model/make_cases.py``, the cases, the RTL and the testbench would follow,
+with a new layout.
+
+The figures of the lines with a dash were not run. The candidate's patch was
+applied to a clean copy of the model of 3bedf42 and gave the switch version's
+``make lock-runs`` output line for line, 23 of 320 in ``make acquisition``
+and 129 of 160 from the true alignment. The first lock figures come from a
+scratch script that runs the 160 center runs and takes the first cycle end
+with lock.
+
 How the figures were made
 -------------------------
 

@@ -205,7 +205,13 @@ means for the chip.
   window, and while lock is held the winner kept, the error gated on
   unbalanced lines and a timing integrator. It sets lock later (median first
   lock 861 against 756 cycle ends), leaves 3 of 80 noisy center runs unlocked
-  and changes the `KI_TIMING` default. It is in the model's trial patches only
+  and changes the `KI_TIMING` default. A third round (judged by the stricter
+  `make lock-runs` of 939d8ba) found a smaller one: the timing error gated on
+  unbalanced lines at every cycle end, the graded holder, and a timing
+  integrator shifted down by 4 while lock is held. It passes 159 of 160 center
+  runs (the one left never locks, as in the design), keeps first lock and 23 of
+  320 acquisition runs, locks 129 of 160 from the true alignment, and fails two
+  more loss runs (38 of 80). Both are in the model's trial patches only
   (`runs/lock_trials.rst`); the specification, RTL, testbench and a new layout
   would have to follow.
 - After the signal ends, samples and status replies whose window holds noise
