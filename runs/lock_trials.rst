@@ -360,7 +360,11 @@ It keeps the stricter acquisition test and the kept winner of the second round
 out. Every center run passes but 34/4 at 30 LSB rms, which never locks and
 leaves the center lane in the design too: lane 0, the holder from reset, wins
 while the windows fill and walks the loop about 0.14 sample, after which C
-stays below 0. First lock comes as early as in the design, acquisition stays
+stays below 0. Holding the timing error at zero for the first 128 cycle ends
+on top of the candidate passes that run too (160 of 160 center runs), but
+``make acquisition`` then locks 20 of 320 (22 with the error halved instead of
+zeroed, 21 with zero for 64 cycle ends, which leaves 34/4 unlocked), so
+pull-in needs those cycle ends. First lock comes as early as in the design, acquisition stays
 at 23 of 320 and 129 of 160 from the true alignment lock (115 in the design).
 Its costs are two more failing loss runs (38 of 80 against 36), more cycle
 ends with the lock flag at a wrong alignment in ``make acquisition`` (94,138
