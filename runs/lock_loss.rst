@@ -61,7 +61,11 @@ Results at e23e8b2 (model and RTL of 058fbfa, unchanged since release 2.2):
    FAIL lock_loss_5: BENCH FAIL edge 37320: loss: segment 1: east sample 12287 since reset carries lock, tagged from cycle end 1664, whose window holds noise alone (233 errors)
 
 Every other bench check passed in both runs, so the RTL matched the model beat
-for beat, and ``loss_lock`` passed in all eight runs. Both new checks fail on
+for beat, and ``loss_lock`` passed in all eight runs. The bench's count agrees
+with the model's for the same seeds in ``make lock-runs``, which judges cycle
+ends instead of samples: seeds 1, 2 and 4 at three lanes show lock at 3, 2 and
+28 cycle ends from windows of noise alone there (24, 16 and 224 samples of
+eight), and seeds 2 and 4 at five lanes at 2 and 27 (16 and 216). Both new checks fail on
 the present design, which is how they were first seen to fail. Neither has
 been seen to pass on a run that shows lock from a window of noise alone,
 because no RTL or model rule here meets it. In the model's 40 three-lane loss
