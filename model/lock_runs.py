@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cpm_model import LANES, WINDOW_CYCLES
 from cpm_source import CpmSource
-from make_cases import CENTER_CYCLES, CENTER_FROM, CENTER_LANE, NOISE_SAMPLES, TIMING_ALIGNED, Case, \
+from make_cases import CENTER_CYCLES, CENTER_FROM, NOISE_SAMPLES, TIMING_ALIGNED, Case, \
     Stimulus, center_samples, center_source, lane_carrier, noise_source, unlocked_right_strobes
 
 DRIFTS = (40e-6, -40e-6)
@@ -19,6 +19,7 @@ DRIFT_SAMPLES = 41000
 DRIFT_TOLERANCE = 0.125
 NOISE_KINDS = ("phase", "gaussian")
 OFFSETS = (0, 4)
+CENTER_LANES = (3, 5)
 NOISY_RMS = 30
 
 # Signal loss: the center signal, then noise alone at the input level, at three and five lanes
@@ -56,11 +57,13 @@ def run_one(job):
         stimulus.samples(center_source(seed, 0, lane=lane, lanes=lanes).samples(8 * LOSS_SIGNAL_CYCLES))
         stimulus.samples(noise_source(noise, seed).samples(samples))
     else:
-        source = center_source(seed, option, noise=NOISY_RMS if kind == "noisy" else 0)
-        stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        offset, lanes = option
+        lane = (lanes - 1) // 2
+        source = center_source(seed, offset, lane=lane, noise=NOISY_RMS if kind == "noisy" else 0, lanes=lanes)
+        stimulus.segment("center", source=source, lane=lane, first_cycle=CENTER_FROM)
         center_samples(stimulus, source, requests=False)
 
-    lanes = option[1] if kind == "loss" else LANES
+    lanes = option[1] if kind in ("loss", "center", "noisy") else LANES
     case = Case(f"{kind}-{seed}", "", stimulus.last_edge() + 60, stimulus, lanes=lanes)
     result = case.simulate()
     words = [data for _, user, _, data in result.transfers if not user]
@@ -108,7 +111,7 @@ def run_one(job):
     else:
         truth = {count: position for _, count, position in case.truth()}
         judged = result.cycle_ends[CENTER_FROM:]
-        moved = sum(cycle.winner != CENTER_LANE for cycle in judged)
+        moved = sum(cycle.winner != lane for cycle in judged)
         wrong = missing = 0
         for count, word in enumerate(words):
             if word >> 26 & 1 and word >> 25 & 1:
@@ -119,7 +122,7 @@ def run_one(job):
         unlocked = len(unlocked_right_strobes(words, truth))
         never = not any(word >> 26 & 1 for word in words)
         row["faults"] = moved + wrong + missing + unlocked + never
-        row["text"] = (f"cycle ends off lane {CENTER_LANE} {moved} of {len(judged)}, locked strobes at the "
+        row["text"] = (f"cycle ends off lane {lane} {moved} of {len(judged)}, locked strobes at the "
                        f"wrong index position {wrong}, away from a symbol start {missing}, "
                        f"right strobes without lock after the first lock {unlocked}"
                        f"{', never locked' if never else ''}")
@@ -141,7 +144,7 @@ def main():
     jobs = [("drift", seed, drift, DRIFT_SAMPLES) for seed in range(1, arguments.drift_seeds + 1) for drift in DRIFTS]
     jobs += [("noise", seed, kind, arguments.noise_samples)
              for kind in NOISE_KINDS for seed in range(1, arguments.noise_seeds + 1)]
-    jobs += [(kind, seed, offset, 0) for kind in ("center", "noisy")
+    jobs += [(kind, seed, (offset, lanes), 0) for lanes in CENTER_LANES for kind in ("center", "noisy")
              for seed in range(1, arguments.center_seeds + 1) for offset in OFFSETS]
     jobs += [("loss", seed, (kind, lanes), 8 * arguments.loss_noise_cycles) for lanes in LOSS_LANES
              for kind in NOISE_KINDS for seed in range(1, arguments.loss_seeds + 1)]
@@ -165,13 +168,16 @@ def main():
                              f"{row['text']}\n")
 
     failed = 0
-    center_label = f"winner stays on lane {CENTER_LANE}, lock set, only on the true index position and kept there"
-    for kind, label in (("drift", f"strobe gaps of 3 to 5 samples, locked strobes within {DRIFT_TOLERANCE} "
-                                  "sample of a symbol start at the right index position"), ("noise", "no lock on noise"),
-                        ("center", f"{center_label}, noise-free"),
-                        ("noisy", f"{center_label}, {NOISY_RMS} LSB rms"),
-                        ("loss", "lock at the switch to noise, none from a window of noise alone, three and five lanes")):
-        group = [row for row in rows if row["kind"] == kind]
+    groups = [("drift", None, f"strobe gaps of 3 to 5 samples, locked strobes within {DRIFT_TOLERANCE} "
+                               "sample of a symbol start at the right index position"),
+              ("noise", None, "no lock on noise")]
+    for lanes in CENTER_LANES:
+        center_label = (f"{lanes} lanes, winner stays on lane {(lanes - 1) // 2}, lock set, only on the true index "
+                        "position and kept there")
+        groups += [("center", lanes, f"{center_label}, noise-free"), ("noisy", lanes, f"{center_label}, {NOISY_RMS} LSB rms")]
+    groups.append(("loss", None, "lock at the switch to noise, none from a window of noise alone, three and five lanes"))
+    for kind, lanes, label in groups:
+        group = [row for row in rows if row["kind"] == kind and (lanes is None or row["option"][1] == lanes)]
         bad = [row for row in group if row["faults"]]
         failed += len(bad)
         print(f"{kind:7s} {len(group) - len(bad):3d} of {len(group):3d} runs pass ({label})")
