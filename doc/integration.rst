@@ -508,10 +508,14 @@ Open misses and what they mean for the chip
   about 10,000 strobes in one run), with the index position right.
 - Lock can still be set with the wrong index position when self-noise has
   moved the timing loop to the stable point about a quarter sample late: in
-  the model, 1 of 80 noise-free runs and 1 of 80 at 30 LSB rms at a lane's
-  center from the true alignment (``make lock-runs``). Because lock is held,
-  such a lock lasts until the disagreeing cycle ends have used up its count. The detector should confirm the index
-  position from its own metrics before it trusts the tag.
+  the model at a lane's center from the true alignment, 1 of 80 noise-free
+  runs and 1 of 80 at 30 LSB rms with three lanes, and 1 of 80 at 30 LSB rms
+  with five (``make lock-runs``). Because lock is held, such a lock lasts
+  until the disagreeing cycle ends have used up its count. The detector should
+  confirm the index position from its own metrics before it trusts the tag. In
+  4 of 160 such runs with three lanes and 6 of 160 with five the winner leaves
+  the center lane for 90 to 380 index cycles, and the lane bits of
+  status beat 0 show it.
 - The network wiring ratio (requirement 6) is not met: on release 2.2, 3,477
   of 20,685 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing

@@ -380,6 +380,10 @@ the interface's ``KI_TIMING`` default, the timing filter replay in
 ``model/make_cases.py``, the cases, the RTL and the testbench would follow,
 with a new layout.
 
+With the center runs of ``make lock-runs`` at five lanes too (c4bc1b9), the
+candidate passes 159 of 160 there as well, failing only 34/4 at 30 LSB rms
+again, against 153 of 160 in the design.
+
 The figures of the lines with a dash were not run. The candidate's patch was
 applied to a clean copy of the model of 3bedf42 and gave the switch version's
 ``make lock-runs`` output line for line, 23 of 320 in ``make acquisition``

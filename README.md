@@ -112,7 +112,7 @@ signoff` at 0ec2d71 on the build begun from a clean clone of f4206eb, RTL of
 | mutants caught | 85% / 70% | 28 of 30 / 20 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.47% | same |
 | blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 0ec2d71 |
-| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **239 of 284** model runs pass (center 78 of 80 noise-free, 76 of 80 at 30 LSB rms; signal loss 44 of 80 at three and five lanes, judged at every window of noise alone; drift 1 of 4, judged by the locked strobes' timing) | `make lock-runs`, 939d8ba (release 2.2's run at 0ec2d71 judged signal loss by the last 1,000 cycle ends and drift by the strobe count only: 238 of 244) |
+| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **392 of 444** model runs pass (center with three lanes 78 of 80 noise-free, 76 of 80 at 30 LSB rms, with five lanes 77 and 76 of 80; signal loss 44 of 80 at three and five lanes, judged at every window of noise alone; drift 1 of 4, judged by the locked strobes' timing) | `make lock-runs`, c4bc1b9 (release 2.2's run at 0ec2d71 had center runs at three lanes only and judged signal loss by the last 1,000 cycle ends and drift by the strobe count only: 238 of 244) |
 | lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (265 samples and replies in 3 of 4 runs) and five lanes (233 in 2 of 4) | `make lock-loss`, e23e8b2 |
 | cells | ceiling 200,000 | 96,865 synthesized (sign-off's synth_cells) | `signoff run`, 0ec2d71 |
 | starting utilization | 47% +- 0.5 | 47.33% (52.55% final) | floorplan check in `make ci`, 7b0ac9f; sign-off's utilisation, 0ec2d71 |
@@ -193,7 +193,8 @@ means for the chip.
   index position and winner (84 on release 1.0). No fix fits the specified
   units.
 - Lock at a lane's center (`lock_runs`): 6 of 160 model runs from the true
-  alignment still fail, 2 of 80 noise-free and 4 of 80 at 30 LSB rms. Two lock
+  alignment still fail with three lanes, 2 of 80 noise-free and 4 of 80 at 30
+  LSB rms, and 7 of 160 with five (c4bc1b9). Two of the three-lane runs lock
   at the wrong index position after self-noise in the center lane's own phases
   moved the timing loop to the stable point about a quarter sample late, which
   the lock rule cannot tell from the true one, and four leave the center lane.
@@ -211,7 +212,8 @@ means for the chip.
   integrator shifted down by 4 while lock is held. It passes 159 of 160 center
   runs (the one left never locks, as in the design), keeps first lock and 23 of
   320 acquisition runs, locks 129 of 160 from the true alignment, and fails two
-  more loss runs (38 of 80). Both are in the model's trial patches only
+  more loss runs (38 of 80); with five lanes it passes 159 of 160 center runs
+  too. Both are in the model's trial patches only
   (`runs/lock_trials.rst`); the specification, RTL, testbench and a new layout
   would have to follow.
 - After the signal ends, samples and status replies whose window holds noise
