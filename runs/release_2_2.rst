@@ -291,3 +291,22 @@ rebuild of release 2.1's design at 2e2206e on this machine, started the
 same morning as the first run from a clean clone and stopped in detailed
 routing for it, gave release 2.1's checksums for synthesis, floorplan and
 placement.
+
+Clean rebuild at 3bedf42
+------------------------
+
+``make signoff`` ran once more from a clean clone of 3bedf42 with an empty
+build folder, started at 19:20 on 26 Dec 2026 on the same machine. Between
+0ec2d71 and 3bedf42 the RTL, constraints, flow and sign-off configuration did
+not change; the testbench gained the signal-loss checks, ``make lock-runs``
+its stricter criteria and ``make signoff`` the script ``make lock-loss``. The
+rebuild gave this build's checksum for every stage output above except the
+global route database (``b90b0b53...``, which differed in the earlier rebuild
+too) and the GDS: synthesis at 19:58, detailed route at 20:50, the three ECO
+rounds, ``fix`` (``cf33c68c...``) and ``fix2`` and the final database
+(``938e51eb...``) at 23:14. The final GDS (``38dc9a9e...``) has the same size
+as this build's, and ``runs/rebuild/gds_without_dates.py``, which hashes a GDS
+with the dates of its 270 library and structure headers zeroed, gives both the
+same digest (``367c50d8...``); a copy with one coordinate bit flipped gives
+another. So the clean rebuild reproduces the signed-off layout exactly.
+
