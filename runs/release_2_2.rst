@@ -302,9 +302,10 @@ not change; the testbench gained the signal-loss checks, ``make lock-runs``
 its stricter criteria and ``make signoff`` the script ``make lock-loss``. The
 rebuild gave this build's checksum for every stage output above except the
 global route database (``b90b0b53...``, which differed in the earlier rebuild
-too) and the GDS: synthesis at 19:58, detailed route at 20:50, the three ECO
-rounds, ``fix`` (``cf33c68c...``) and ``fix2`` and the final database
-(``938e51eb...``) at 23:14. The final GDS (``38dc9a9e...``) has the same size
+too) and the GDS: synthesis at 19:23, placement at 19:42, detailed route at
+20:45, the first ECO round at 21:19 and the third at 22:15, ``fix``
+(``cf33c68c...``) at 22:46 and ``fix2`` with the final database
+(``938e51eb...``) at 23:05, and the GDS at 23:14. The final GDS (``38dc9a9e...``) has the same size
 as this build's, and ``runs/rebuild/gds_without_dates.py``, which hashes a GDS
 with the dates of its 270 library and structure headers zeroed, gives both the
 same digest (``367c50d8...``); a copy with one coordinate bit flipped gives
