@@ -175,11 +175,14 @@ means for the chip.
 ## Open items
 
 - Release 2.1 is not tagged, and `signoff run --release` was not run on it.
-- Release 2.2's build is not one uninterrupted `make signoff` from a clean
-  checkout: stages kept by their content key span three runs in one build
-  folder. A `make final` from a clean clone of 5a06d2e gave the same
-  checksums for every stage through the first ECO round, and was stopped in
-  the second for time (`runs/release_2_2.rst`).
+- Release 2.2's signed-off build is not one uninterrupted `make signoff` from
+  a clean checkout: stages kept by their content key span three runs in one
+  build folder. One uninterrupted `make signoff` from a clean clone of 3bedf42
+  (same RTL, constraints, flow and sign-off configuration) reproduced every
+  stage checksum through the final database, and the GDS apart from the dates
+  in its headers (`runs/release_2_2.rst`), but its sign-off command, own
+  scripts and hand-off check had not finished when this README was last
+  changed, so their results are not recorded.
 - The stricter antenna deck (`make antenna-strict`) marks one gate on
   release 2.2's GDS, an SRAM hold delay cell of lane 2 at a cumulative ratio
   of 203.3 against 200 (8 markers, before and after the second fix round), and two on release 2.0's, at 200.9 and
