@@ -180,7 +180,7 @@ lane's center. The carrier gains must be set for the down-converter's NCO.
      - ``KI_TIMING``
      - 16 signed
      - see below
-     - timing integral gain
+     - timing integral gain, used while lock is held
    * - 0x04
      - ``KP_CARRIER``
      - 16 signed
@@ -234,7 +234,7 @@ of the gains and references are those of the reference model's package
    * - ``KP_TIMING``
      - -256
    * - ``KI_TIMING``
-     - 0
+     - -1
    * - ``KP_CARRIER``
      - 4096
    * - ``KI_CARRIER``
@@ -346,6 +346,16 @@ down, and once the count runs out lock must be acquired again. The hold has no
 time limit, so after the signal ends samples and status replies whose window
 holds noise alone can still carry lock (integration notes, "Open misses"). The
 lock counter in status beat 0 is that count over 16.
+
+The timing loop is of first order until lock is held. While lock is held its
+integrator runs with ``KI_TIMING`` and enters each step shifted down by 4, so
+the loop follows a drift of the symbol clock, and it is cleared when the held
+state ends. The timing loop takes no error from an index cycle in which one
+of the winner's two lines is under half the other. The last winner keeps the
+win unless a lane beats it by half its score up to the first full window (256
+index cycles after reset), and after it by its whole score while its average
+coherence is above noise, or else by its stronger line and half its weaker
+one. The specification, section "Reduction", gives the exact rules.
 
 At every rising edge e out of reset, the ``det_`` registers load when
 ``det_tvalid`` is low or ``det_tready`` is high. They load, in this order of

@@ -412,11 +412,29 @@ Magnitudes and winner
 
 For each lane and line, ``mag = max(|I|, |Q|) + rhu(min(|I|, |Q|), 1)`` (25
 bits unsigned) and the lane score is ``magA + magB`` (26 bits). The holder is
-the winner of the previous cycle end, lane 0 after reset, and its held score
-is ``magA + magB + (magA >> 1) + (magB >> 1)``. Every other lane's held score
-is its score. The winner is the lane with the largest held score, the lowest
-index on a tie (E21), so a lane must beat the holder by half the holder's
-score to take over. The winner's unheld score is the one that lock reads.
+the winner of the previous cycle end, lane 0 after reset. Its held score is:
+
+.. code-block:: text
+
+   k < 255:                  magA + magB + (magA >> 1) + (magB >> 1)
+   k >= 255, flag set:       2 (magA + magB)
+   k >= 255, flag clear:     magA + magB + max(magA, magB) + (min(magA, magB) >> 1)
+
+with k the cycle end (counted from 0, so k = 255 is the first full window,
+see below). Every other lane's held score is its score. The winner is the
+lane with the largest held score, the lowest index on a tie (E21). At a
+lane's center a neighbor whose line is nulled can outscore the center lane's
+lines on self-noise alone while they fade, and its phases would then pull the
+timing loop, so a lane must beat the holder by half the holder's score before
+the first full window, and after it by the holder's stronger line and half
+its weaker one, so that a fade of one line costs the holder less, or by its
+whole score while the holder's coherence flag is set. The flag is set at each
+E28 for the next cycle end when the average C after that cycle end's update
+is above ``-8 S``, with S the winner's spread (see below), that is while the
+winner's average score is above 11/128 of its spread, just above noise; it is
+set after reset. Which of the holder's lines is the stronger is registered
+at E20, from the magnitudes as they are formed. The winner's unheld score is
+the one that lock reads.
 
 CORDIC
 ~~~~~~
@@ -501,11 +519,17 @@ At E28, modulo 2^16:
    D     = phiA - phiB - REF_TIMING
    d     = D[15] xor D[14]                 index decision
    eT    = signed(D[14:0])                 timing error, -16384 to 16383
+           0 if 2 min(magA, magB) < max(magA, magB) of the winner
    eC    = phiA + phiB - REF_CARRIER       carrier error, signed 16 bits
 
 D covers tau from -4 to +4 samples. The decision d says that the first symbol
 of the index cycle in the block's grid is the h = 5/16 symbol, and eT is the
-remaining timing error of -2 to +2 samples (8,192 per sample).
+remaining timing error of -2 to +2 samples (8,192 per sample). While one of
+the winner's lines is under half the other, the weak line's phase carries the
+data's self-noise, which can hold eT off zero for hundreds of cycle ends and
+walk mu to the stable point a quarter sample away, where d is wrong, so eT is
+zero then. The reduction forms this flag from the winner's magnitudes at
+E22.
 
 At the gain control's level, noise scores as high as the signal, but its
 score is a smaller share of the spread (about 0.08 of the winner's spread
@@ -553,7 +577,8 @@ ends that agree, and show lock, can follow for hundreds of cycle ends, also from
 windows that hold noise alone. The integration notes give the figures.
 
 The average starts from minus the share at the first full window, because a
-single window of noise can pass it. The winner's spread is registered at E22,
+single window of noise can pass it. The winner's score and spread are registered at E22 (the score from the
+winner's magnitudes, which stay until the next cycle end's E20),
 ``19 S`` at E23, the margin at E24, the step ``(margin - C) >>> 8`` at E25 and
 the next C at E26, and C, the counter, the held state and lock load at E28.
 Lock feeds no loop.
@@ -574,8 +599,7 @@ Carrier:
    IC        = sat32(IC + eC KI_CARRIER)
    nco_tdata = sat32(eC KP_CARRIER + IC + LANE_OFFSET[winner] * 2^12)
 
-Both ``nco_tdata`` here and ``step`` below take the integrator after this
-cycle's update.
+``nco_tdata`` takes the integrator after this cycle's update.
 
 ``nco_tdata`` is the estimated input carrier offset in units of 2^-32 cycle
 per sample, the winner's offset scaled down by 16 plus the filter's
@@ -585,11 +609,18 @@ Timing:
 
 .. code-block:: text
 
-   IT   = sat32(IT + eT KI_TIMING)
-   step = clamp(rhu(eT KP_TIMING + IT, 16), -1024, +1024)
+   step = clamp(rhu(eT KP_TIMING + (IT >>> 4), 16), -1024, +1024)
+   IT   = held ? sat32(IT + eT KI_TIMING) : 0
    mu'  = mu + step
    if mu' >= 73728:   mu' = mu' - 65536, slip = +1
    if mu' < -8192:    mu' = mu' + 65536, slip = -1
+
+``step`` takes the integrator before this cycle's update, shifted down by 4.
+``held`` is the lock state loaded at this cycle end's E28, so the timing
+integrator runs only while lock is held and is cleared otherwise: the loop
+is of first order until lock, as acquisition needs, and while lock is held
+the integrator carries a drift of the symbol clock through the cycle ends
+whose eT is zero. The product eT KI_TIMING is still formed at E29.
 
 mu is 32,768 after reset and is the pending interval, not the one in use.
 The result is the new pending interval, loaded at E30 of the cycle end, with

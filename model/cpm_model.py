@@ -7,7 +7,7 @@ from collections import deque
 LANES = 3
 SHIFT_DEFAULT = 0xBABB
 KP_TIMING_DEFAULT = -256
-KI_TIMING_DEFAULT = 0
+KI_TIMING_DEFAULT = -1
 KP_CARRIER_DEFAULT = 4096
 KI_CARRIER_DEFAULT = 64
 REF_TIMING_DEFAULT = 16000
@@ -360,14 +360,24 @@ class Reduce:
         self.holder = 0
         self.previous_winner = 0
         self.previous_decision = 0
+        self.holder_coherent = True
 
     def select(self, magnitude_a, magnitude_b, scores):
         # The holder is the winner chosen at the last E21, not the copy loaded at E28, because
         # cycle ends can be seven edges apart. A lane must beat the holder by half the holder's
         # score to take over, since at a lane's center the self-noise of a neighbor whose line is
-        # nulled can outscore the line, and its phases then pull the timing loop.
-        held = [score + (a >> 1) + (b >> 1) if k == self.holder else score
-                for k, (a, b, score) in enumerate(zip(magnitude_a, magnitude_b, scores))]
+        # nulled can outscore the line, and its phases then pull the timing loop. From the first
+        # full window on, the holder adds its stronger line and half its weaker one, so that a
+        # fade of one line costs it less, and its whole score while its coherence flag, set at
+        # the last cycle end, is up.
+        held = list(scores)
+        a, b, score = magnitude_a[self.holder], magnitude_b[self.holder], scores[self.holder]
+        if self.cycles < WINDOW_CYCLES - 1:
+            held[self.holder] = score + (a >> 1) + (b >> 1)
+        elif self.holder_coherent:
+            held[self.holder] = score + a + b
+        else:
+            held[self.holder] = score + max(a, b) + (min(a, b) >> 1)
         return max(range(self.lanes), key=lambda k: (held[k], -k))
 
     def finish(self, cycle, config, loop):
@@ -405,11 +415,21 @@ class Reduce:
             self.coherence += (margin - self.coherence) >> COHERENCE_SMOOTHING
         assert -(1 << 33) <= self.coherence < (1 << 33)
         cycle.coherence = self.coherence
+        # The winner is the next holder. Its flag is up while C is above minus 8 times its spread,
+        # that is while its average score is above 11/128 of the spread, just above noise.
+        self.holder_coherent = self.coherence > -(spread << 3)
 
         # Errors, decision and lock
         difference = (cycle.phase_a - cycle.phase_b - config.read("ref_timing", e0 + 28)) & 0xFFFF
         decision = ((difference >> 15) ^ (difference >> 14)) & 1
-        timing_error = signed(difference, 15)
+        # No timing error leaves while one of the winner's lines is under half the other. The weak
+        # line's phase then carries the data's self-noise, which can hold the error off zero for
+        # hundreds of cycle ends and walk mu to the stable point a quarter sample away, where d
+        # is wrong.
+        line_a = cycle.magnitude_a[winner]
+        line_b = cycle.magnitude_b[winner]
+        unbalanced = 2 * min(line_a, line_b) < max(line_a, line_b)
+        timing_error = 0 if unbalanced else signed(difference, 15)
         carrier_error = signed(cycle.phase_a + cycle.phase_b - config.read("ref_carrier", e0 + 28), 16)
         stable = winner == self.previous_winner and decision == self.previous_decision
         coherent = full and self.coherence > 0
@@ -442,6 +462,7 @@ class Reduce:
         self.cycles += 1
         cycle.decision = decision
         cycle.lock = int(self.held and agrees)
+        cycle.held = int(self.held)
         cycle.lock_counter = self.lock_counter // LOCK_COUNT_UNIT
         cycle.cycles = self.cycles & 0xFFFF
         cycle.timing_error = timing_error
@@ -456,8 +477,15 @@ class Reduce:
         # Timing filter
         kp = config.read("kp_timing", e0 + 29)
         ki = config.read("ki_timing", e0 + 29)
-        loop.timing_integrator = sat(loop.timing_integrator + timing_error * ki, 32)
-        step = rhu(timing_error * kp + loop.timing_integrator, 16)
+        # The step takes the integrator before this cycle end's update, shifted down by 4. The
+        # integrator runs only while lock is held and is cleared otherwise, so the loop is of
+        # first order until lock, as acquisition was tuned, and while held it carries symbol
+        # clock drift through the cycle ends whose error is zero.
+        step = rhu(timing_error * kp + (loop.timing_integrator >> 4), 16)
+        if self.held:
+            loop.timing_integrator = sat(loop.timing_integrator + timing_error * ki, 32)
+        else:
+            loop.timing_integrator = 0
         step = max(-STEP_LIMIT, min(STEP_LIMIT, step))
         mu = loop.mu + step
         if mu >= MU_HIGH:

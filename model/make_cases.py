@@ -579,6 +579,8 @@ def gain_misses(stimulus, cycles):
     carrier_integrator = 0
     timing_integrator = 0
 
+    # The timing step shows the integral product of a held cycle end at the next cycle end
+    timing_shown = []
     for index, cycle in enumerate(result.cycle_ends):
         assert cycle.phase_a == cycle.phase_b == zero_phase, "a line phase left the zero vector's angle"
         e0 = cycle.edge0
@@ -594,18 +596,26 @@ def gain_misses(stimulus, cycles):
         carrier_visible = integral == carrier_integrator and total == sat(total, 32) \
             and e0 + 31 <= cycles
 
-        # Timing filter, seen in the interval unless the step is capped
+        # Timing filter, seen in the interval unless the step is capped. The step takes the
+        # integrator before this cycle end's update, shifted down by 4, and the integrator runs
+        # only while lock is held.
         timing_error = cycle.timing_error
-        integral = timing_integrator + timing_error * gains["ki_timing"]
-        timing_integrator = sat(integral, 32)
-        step = rhu(timing_error * gains["kp_timing"] + timing_integrator, 16)
+        step = rhu(timing_error * gains["kp_timing"] + (timing_integrator >> 4), 16)
         assert max(-STEP_LIMIT, min(STEP_LIMIT, step)) == cycle.step, \
             "replayed timing filter differs from the model"
-        timing_visible = integral == timing_integrator and abs(step) <= STEP_LIMIT \
-            and index < snapshot_cycles
+        integral = timing_integrator + timing_error * gains["ki_timing"]
+        timing_integrator = sat(integral, 32) if cycle.held else 0
+        timing_visible = abs(step) <= STEP_LIMIT and index < snapshot_cycles
+        timing_shown.append((timing_error, gains["ki_timing"],
+                             cycle.held and integral == timing_integrator))
+        # The integral product of the last cycle end is seen in this step
+        if index and timing_visible and timing_shown[index - 1][2]:
+            seen_error, seen_gain, _ = timing_shown[index - 1]
+            if seen_error:
+                for digit, window in enumerate(booth_windows(seen_gain)):
+                    seen.add(("ki_timing", digit, window, seen_error > 0))
 
         for name, error, visible in (("kp_timing", timing_error, timing_visible),
-                                     ("ki_timing", timing_error, timing_visible),
                                      ("kp_carrier", carrier_error, carrier_visible),
                                      ("ki_carrier", carrier_error, carrier_visible)):
             if visible and error:
@@ -630,7 +640,9 @@ def case_gains():
     # A shift of 15 in every squaring leaves zero after the third for any input. Both line
     # phases then stay at the CORDIC angle of a zero vector, so the references alone set the
     # errors, while the interpolated samples still carry the interval east.
-    stimulus.packet([(ADDRESS_SHIFT, 0xFFFF)])
+    # A LOCK_COUNT of 0 holds lock from the first cycle end on, since the winner stays lane 0 and
+    # every error below keeps d at 0, so the timing integrator runs.
+    stimulus.packet([(ADDRESS_SHIFT, 0xFFFF), (ADDRESS_LOCK_COUNT, 0)])
 
     # Gain settings, four index cycles each
     # Every eight samples follow the same six writes, so each cycle end reads one packet. The
@@ -679,6 +691,11 @@ CENTER_CYCLES = 2048
 CENTER_FROM = 400
 CENTER_LANE = 1
 REQUEST_CYCLES = 4
+
+# Center runs in which the rule of release 2.2 locked on the wrong index position (40 and 12) or
+# moved the winner off the center lane (23) after the timing loop walked to the stable point a
+# quarter sample away (seed, offset, noise in LSB rms)
+WALK_RUNS = ((40, 4, 0), (23, 0, 0), (12, 0, 30))
 
 # Center runs in which a lock that restarted at any bad cycle end fell for 128 cycle ends or more
 # while winner, index position and strobes stayed right (seed, offset, noise in LSB rms)
@@ -807,6 +824,11 @@ def case_acquisition():
 
     for seed, offset in CENTER_RUNS:
         source = center_source(seed, offset)
+        stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
+        center_samples(stimulus, source)
+
+    for seed, offset, noise in WALK_RUNS:
+        source = center_source(seed, offset, noise=noise)
         stimulus.segment("center", source=source, lane=CENTER_LANE, first_cycle=CENTER_FROM)
         center_samples(stimulus, source)
 

@@ -1,11 +1,14 @@
 // Proportional-integral loop filter, carrier (TIMING = 0) or timing (TIMING = 1)
 //
 // Once per index cycle we form the two gain products from the error (E29),
-// then add the integral product into the 32-bit integrator and the proportional
-// product on top of it (E30). The carrier filter sends the sum out as the NCO
-// correction. The timing filter rounds it to a capped step of the interval mu,
-// wraps mu with a quarter-sample hysteresis and leaves the slip pending until
-// the interpolator takes it.
+// then add the integral product into the 32-bit integrator (E30). The carrier
+// filter adds the proportional product on top of the new integrator and sends
+// the sum out as the NCO correction. The timing filter adds the integrator as
+// it stood before this update, shifted down by 4, to the proportional
+// product, rounds the sum to a capped step of the interval mu, wraps mu with a
+// quarter-sample hysteresis and leaves the slip pending until the
+// interpolator takes it. Its integrator runs only while lock is held and is
+// cleared otherwise, so the loop is of first order until lock.
 module cpm_loop_filter #(
   parameter int TIMING = 0
 ) (
@@ -17,8 +20,9 @@ module cpm_loop_filter #(
   input  logic [15:0] error,
   input  logic [15:0] kp,
   input  logic [15:0] ki,
-  // Each variant leaves one of these two unread
+  // Each variant leaves one or two of these three unread
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        held,
   input  logic [15:0] offset,
   input  logic        slip_taken,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -110,7 +114,7 @@ module cpm_loop_filter #(
   );
 
   always_ff @(posedge state_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || (TIMING != 0 && !held)) begin
       integrator <= 32'sd0;
     end else if (integral_high) begin
       integrator <= LARGEST;
@@ -183,16 +187,16 @@ module cpm_loop_filter #(
 
     // E30 step, rhu(total, 16) capped at 1/64 sample
     //
-    // A saturated integrator always drives the step to its cap, because the
-    // proportional product stays within 2^30. The interval is added into a
-    // second copy of the sum at bit 16, so mu + step needs no adder of its
+    // The proportional product stays within 2^30 and the shifted integrator
+    // within 2^27, so the sum needs no saturation. The interval is added into
+    // a second copy of the sum at bit 16, so mu + step needs no adder of its
     // own, and each step case is wrapped before the selection.
-    assign total = 34'(proportional) + 34'(integrator) + 34'(integral) + 34'sd32768;
+    assign total = 34'(proportional) + 34'(integrator >>> 4) + 34'sd32768;
     assign moved_total = total + 34'({mu_pending, 16'd0});
     assign rounded = 18'(total >>> 16);
     assign moved = 18'(moved_total >>> 16);
-    assign step_up = integral_high || (!integral_low && rounded > STEP_LIMIT);
-    assign step_down = integral_low || (!integral_high && rounded < -STEP_LIMIT);
+    assign step_up = rounded > STEP_LIMIT;
+    assign step_down = rounded < -STEP_LIMIT;
 
     assign wrap_up = wrap(mu_pending + STEP_LIMIT);
     assign wrap_down = wrap(mu_pending - STEP_LIMIT);

@@ -4,7 +4,7 @@ package cpm_pkg;
   // Configuration defaults
   localparam logic [15:0] SHIFT_DEFAULT = 16'hBABB;
   localparam logic signed [15:0] KP_TIMING_DEFAULT = -16'sd256;
-  localparam logic signed [15:0] KI_TIMING_DEFAULT = 16'sd0;
+  localparam logic signed [15:0] KI_TIMING_DEFAULT = -16'sd1;
   localparam logic signed [15:0] KP_CARRIER_DEFAULT = 16'sd4096;
   localparam logic signed [15:0] KI_CARRIER_DEFAULT = 16'sd64;
   localparam logic [15:0] REF_TIMING_DEFAULT = 16'd16000;

@@ -41,6 +41,7 @@ module cpm_reduce #(
   output logic [15:0]            carrier_error,
   output logic                   decision,
   output logic                   lock,
+  output logic                   held,
   output logic [3:0]             lock_counter,
   output logic [2:0]             winner,
   output logic [15:0]            winner_offset,
@@ -128,11 +129,36 @@ module cpm_reduce #(
     .gated_clk  (magnitude_clk)
   );
 
+  logic [LANES-1:0][24:0] next_magnitude_a;
+  logic [LANES-1:0][24:0] next_magnitude_b;
+  logic [24:0]            holder_next_a;
+  logic [24:0]            holder_next_b;
+  logic                   holder_a_larger;
+  logic [2:0]             holder;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
+    assign next_magnitude_a[lane] = magnitude(transport_a_i[lane], transport_a_q[lane]);
+    assign next_magnitude_b[lane] = magnitude(transport_b_i[lane], transport_b_q[lane]);
+
     always_ff @(posedge magnitude_clk) begin
-      magnitude_a[lane] <= magnitude(transport_a_i[lane], transport_a_q[lane]);
-      magnitude_b[lane] <= magnitude(transport_b_i[lane], transport_b_q[lane]);
+      magnitude_a[lane] <= next_magnitude_a[lane];
+      magnitude_b[lane] <= next_magnitude_b[lane];
     end
+  end
+
+  // Which of the holder's lines is the stronger, for its held score at E21.
+  // The holder was chosen at the last E21, at least seven edges ago.
+  always_comb begin
+    holder_next_a = 25'd0;
+    holder_next_b = 25'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      holder_next_a = holder_next_a | (next_magnitude_a[lane] & {25{holder == 3'(lane)}});
+      holder_next_b = holder_next_b | (next_magnitude_b[lane] & {25{holder == 3'(lane)}});
+    end
+  end
+
+  always_ff @(posedge magnitude_clk) begin
+    holder_a_larger <= holder_next_a >= holder_next_b;
   end
 
   // Kogge-Stone carries
@@ -160,19 +186,50 @@ module cpm_reduce #(
   // last winner (the holder) adds half of each of its magnitudes, so a lane
   // must beat it by half its score to take over. At a lane's center a
   // neighbor whose line is nulled can outscore the line on self-noise alone,
-  // and its phases would then pull the timing loop. The six terms are
-  // compressed to two and only the sign is resolved. The carry words take the
-  // +1 of each inverted term in their free low bit. The lower lane keeps the
-  // win on a tie.
+  // and its phases would then pull the timing loop. From the first full
+  // window on, the holder adds its stronger line and half its weaker one
+  // instead, so a fade of one line costs it less against a neighbor's
+  // self-noise, and its whole score while its coherence flag (set at the last
+  // E28) is up. The six terms are compressed to two and only the sign is
+  // resolved. The carry words take the +1 of each inverted term in their free
+  // low bit. The lower lane keeps the win on a tie. Magnitudes stay below
+  // 1.5 * 2^23, so the margin fits 27 bits.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
-  logic [LANES-1:0][25:0]      score_full;
-  logic [2:0]                  holder;
+  logic                        holder_coherent;
+  logic                        window_full;
+  logic                        first_full;
+  logic                        graded;
+  logic                        whole_a;
+  logic                        whole_b;
+
+  logic [24:0]                 holder_a;
+  logic [24:0]                 holder_b;
+  logic [26:0]                 holder_term_a;
+  logic [26:0]                 holder_term_b;
+
+  assign first_full = !window_full && cycle_count == 16'd255;
+  assign graded = window_full || first_full;
+  assign whole_a = graded && (holder_coherent || holder_a_larger);
+  assign whole_b = graded && (holder_coherent || !holder_a_larger);
+
+  // The holder's magnitudes. From E21 to the next E20 the holder is this cycle
+  // end's winner, whose line balance the coherence chain registers.
+  always_comb begin
+    holder_a = 25'd0;
+    holder_b = 25'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      holder_a = holder_a | (magnitude_a[lane] & {25{holder == 3'(lane)}});
+      holder_b = holder_b | (magnitude_b[lane] & {25{holder == 3'(lane)}});
+    end
+  end
+
+  assign holder_term_a = whole_a ? 27'(holder_a) : 27'(holder_a >> 1);
+  assign holder_term_b = whole_b ? 27'(holder_b) : 27'(holder_b >> 1);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
     logic [26:0] own_a;
     logic [26:0] own_b;
-    logic [26:0] score;
 
     assign own_a = 27'(magnitude_a[lane]);
     assign own_b = 27'(magnitude_b[lane]);
@@ -203,8 +260,8 @@ module cpm_reduce #(
         assign second_carry = {(first_sum[25:0] & first_carry[25:0]) | (first_sum[25:0] & less_b[25:0]) | (first_carry[25:0] & less_b[25:0]), 1'b1};
         assign own_holds = holder == 3'(lane);
         assign other_holds = holder == 3'(other);
-        assign hold_a = own_holds ? (own_a >> 1) : (other_holds ? ~(27'(magnitude_a[other]) >> 1) : 27'd0);
-        assign hold_b = own_holds ? (own_b >> 1) : (other_holds ? ~(27'(magnitude_b[other]) >> 1) : 27'd0);
+        assign hold_a = own_holds ? holder_term_a : (other_holds ? ~holder_term_a : 27'd0);
+        assign hold_b = own_holds ? holder_term_b : (other_holds ? ~holder_term_b : 27'd0);
         assign third_sum = second_sum ^ second_carry ^ hold_a;
         assign third_carry = {(second_sum[25:0] & second_carry[25:0]) | (second_sum[25:0] & hold_a[25:0]) | (second_carry[25:0] & hold_a[25:0]), other_holds};
         assign fourth_sum = third_sum ^ third_carry ^ hold_b;
@@ -219,13 +276,11 @@ module cpm_reduce #(
     end
 
     assign beats_all[lane] = &wins[lane];
-    assign score = own_a ^ own_b ^ prefix_carries(own_a, own_b);
-    assign score_full[lane] = score[25:0];
   end
 
   // E21 winner select
   //
-  // The winner, its offset and its score are only read again at E28. Events
+  // The winner and its offset are only read again at E28. Events
   // are at least seven edges apart (an index cycle has at least seven
   // outputs), so this bank still holds them then and they are not piped.
   logic        select_clk;
@@ -234,7 +289,6 @@ module cpm_reduce #(
   logic [23:0] next_b_i;
   logic [23:0] next_b_q;
   logic [15:0] next_offset;
-  logic [25:0] next_score;
   logic [2:0]  next_winner;
   logic [23:0] select_a_i;
   logic [23:0] select_a_q;
@@ -245,7 +299,6 @@ module cpm_reduce #(
   logic        select_a_clockwise;
   logic        select_b_clockwise;
   logic [15:0] select_offset;
-  logic [25:0] select_score;
   logic [2:0]  select_winner;
 
   // Direction of CORDIC iteration 0, y >= 0 after the half-plane flip
@@ -261,7 +314,6 @@ module cpm_reduce #(
     next_a_clockwise = 1'b0;
     next_b_clockwise = 1'b0;
     next_offset = 16'd0;
-    next_score = 26'd0;
     next_winner = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       next_a_i = next_a_i | (transport_a_i[lane] & {24{beats_all[lane]}});
@@ -271,7 +323,6 @@ module cpm_reduce #(
       next_a_clockwise = next_a_clockwise | (first_clockwise(transport_a_i[lane], transport_a_q[lane]) && beats_all[lane]);
       next_b_clockwise = next_b_clockwise | (first_clockwise(transport_b_i[lane], transport_b_q[lane]) && beats_all[lane]);
       next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
-      next_score = next_score | (score_full[lane] & {26{beats_all[lane]}});
       next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
     end
   end
@@ -301,7 +352,6 @@ module cpm_reduce #(
     select_a_clockwise <= next_a_clockwise;
     select_b_clockwise <= next_b_clockwise;
     select_offset <= next_offset;
-    select_score <= next_score;
     select_winner <= next_winner;
   end
 
@@ -317,6 +367,8 @@ module cpm_reduce #(
   // Each register of this chain reloads at every edge from E22 to E26 with
   // inputs that no longer change, since cycle ends are at least seven edges
   // apart and the average and fill flag last changed at the previous E28.
+  // The same holds for the winner's magnitudes, which the next cycle end's
+  // E20 replaces at E27 at the earliest.
   logic                   spread_clk;
   logic                   coherence_clk;
   logic [LANES-1:0][24:0] transport_spread;
@@ -326,9 +378,9 @@ module cpm_reduce #(
   logic signed [34:0]     coherence_step;
   logic signed [33:0]     next_coherence;
   logic signed [33:0]     coherence;
-  logic                   window_full;
-  logic                   first_full;
   logic [24:0]            winner_spread;
+  logic [25:0]            winner_score;
+  logic                   select_unbalanced;
 
   cpm_clock_gate u_spread_gate (
     .clk        (clk),
@@ -351,16 +403,21 @@ module cpm_reduce #(
   always_comb begin
     winner_spread = 25'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      winner_spread = winner_spread | (transport_spread[lane] & {25{beats_all[lane]}});
+      winner_spread = winner_spread | (transport_spread[lane] & {25{holder == 3'(lane)}});
     end
   end
 
-  assign first_full = !window_full && cycle_count == 16'd255;
+  // The winner's score for the margin and lock, and one of its lines under
+  // half the other for the timing error at E28
+  always_ff @(posedge coherence_clk) begin
+    winner_score <= 26'(holder_a) + 26'(holder_b);
+    select_unbalanced <= ({holder_a, 1'b0} < 26'(holder_b)) || ({holder_b, 1'b0} < 26'(holder_a));
+  end
 
   always_ff @(posedge coherence_clk) begin
     select_spread <= winner_spread;
     spread_share <= 30'({select_spread, 4'd0}) + 30'({select_spread, 1'b0}) + 30'(select_spread);
-    margin <= $signed(34'({select_score, 7'd0})) - $signed(34'(spread_share));
+    margin <= $signed(34'({winner_score, 7'd0})) - $signed(34'(spread_share));
     coherence_step <= (35'(margin) - 35'(coherence)) >>> 8;
     if (first_full) begin
       next_coherence <= -$signed(34'(spread_share));
@@ -402,6 +459,10 @@ module cpm_reduce #(
   // reached it, the winner and decision of that cycle end are held, and only a
   // cycle end that disagrees with them counts down, because fades of the lines
   // drop the score and the average for hundreds of cycle ends on the signal.
+  // The timing error is zero while one of the winner's lines is under half the
+  // other, since the weak line's phase then carries the data's self-noise,
+  // which can hold the error off zero for hundreds of cycle ends and walk mu to
+  // the stable point a quarter sample away, where d is wrong.
   logic               error_clk;
   logic [15:0]        difference;
   logic [15:0]        sum;
@@ -409,8 +470,8 @@ module cpm_reduce #(
   logic               good;
   logic               stable;
   logic               agrees;
-  logic               held;
   logic               next_held;
+  logic               next_coherent;
   logic [2:0]         held_winner;
   logic               held_decision;
   logic [7:0]         counter;
@@ -422,9 +483,13 @@ module cpm_reduce #(
   assign next_decision = difference[15] ^ difference[14];
   assign lock_counter = counter[7:4];
 
-  assign good = (select_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0);
+  assign good = (winner_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0);
   assign stable = (select_winner == winner) && (next_decision == decision);
   assign agrees = (select_winner == held_winner) && (next_decision == held_decision);
+  // The holder's coherence flag for the next E21: C above minus 8 times the
+  // winner's spread, that is an average score above 11/128 of the spread,
+  // just above noise
+  assign next_coherent = $signed(35'(next_coherence) + 35'({select_spread, 3'd0})) > 35'sd0;
   assign counter_up = (counter == 8'd255) ? 8'd255 : counter + 8'd1;
 
   always_comb begin
@@ -450,7 +515,7 @@ module cpm_reduce #(
   );
 
   always_ff @(posedge error_clk) begin
-    timing_error <= {difference[14], difference[14:0]};
+    timing_error <= select_unbalanced ? 16'd0 : {difference[14], difference[14:0]};
     carrier_error <= sum;
     winner_offset <= select_offset;
   end
@@ -465,6 +530,7 @@ module cpm_reduce #(
       counter <= 8'd0;
       window_full <= 1'b0;
       coherence <= 34'sd0;
+      holder_coherent <= 1'b1;
       winner <= 3'd0;
       cycle_count <= 16'd0;
     end else begin
@@ -478,6 +544,7 @@ module cpm_reduce #(
       counter <= next_counter;
       window_full <= window_full | first_full;
       coherence <= next_coherence;
+      holder_coherent <= next_coherent;
       winner <= select_winner;
       cycle_count <= cycle_count + 16'd1;
     end

@@ -241,6 +241,7 @@ module cpm_sync #(
   logic [15:0]            carrier_error;
   logic                   decision;
   logic                   lock;
+  logic                   held;
   logic [3:0]             lock_counter;
   logic [2:0]             winner;
   logic [15:0]            winner_offset;
@@ -276,6 +277,7 @@ module cpm_sync #(
     .carrier_error (carrier_error),
     .decision      (decision),
     .lock          (lock),
+    .held          (held),
     .lock_counter  (lock_counter),
     .winner        (winner),
     .winner_offset (winner_offset),
@@ -300,6 +302,7 @@ module cpm_sync #(
     .error        (carrier_error),
     .kp           (kp_carrier),
     .ki           (ki_carrier),
+    .held         (1'b1),
     .offset       (winner_offset),
     .slip_taken   (1'b0),
     .nco_tdata    (nco_tdata),
@@ -319,6 +322,7 @@ module cpm_sync #(
     .error        (timing_error),
     .kp           (kp_timing),
     .ki           (ki_timing),
+    .held         (held),
     .offset       (16'd0),
     .slip_taken   (slip_taken),
     .nco_tdata    (unused_timing_nco),
