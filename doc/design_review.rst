@@ -184,12 +184,16 @@ named by their case (``+case=NAME``).
        about one run in four; its phases then pull the timing loop to another
        stable point and lock is set with the wrong index position.
      - high
-     - The last winner holds unless a lane beats it by half its score.
-       Self-noise in the center lane's own phases can still move the loop,
-       which the lock rule cannot tell from the true alignment; that rest is
-       listed as open.
-     - the bench's center_lane and center_index checks in ``acquisition``,
-       ``make lock-runs``
+     - The last winner holds unless a lane beats it by half its score, and
+       from the first full window by its stronger line and half its weaker
+       one, or by its whole score while its coherence average is above noise.
+       The timing error is zero while one of the winner's lines is under half
+       the other, whose phase then carries self-noise, and the timing
+       integrator runs only while lock is held. One noisy center run per lane
+       count still never locks and leaves the center lane; it is listed as
+       open.
+     - the bench's center_lane and center_index checks in ``acquisition``
+       (with three runs that walked on the earlier rule), ``make lock-runs``
    * - R22
      - At a lane's center from the true alignment, once lock is set, the lines
        fade with the data for up to several hundred cycle ends. The score and

@@ -487,35 +487,36 @@ Open misses and what they mean for the chip
   expect long or failed acquisition from a blind start.
 - Lock is not set on noise at the nominal level, but it waits for a full
   window, a positive coherence average and 128 stable cycle ends: from the
-  true alignment at a lane's center the model first sets it after 577 to
-  1,342 index cycles (median 756) without noise, and after 628 to 1,597
-  (median 840) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
+  true alignment at a lane's center the model first sets it after 576 to
+  1,342 index cycles (median 756.5) without noise, and after 624 to 1,443
+  (median 836) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
   in fewer runs, and at the edges of the lanes' range hardly at all. Once
   set, lock holds through fades of the signal while winner, index position
   and strobes stay right.
 - After the signal ends, lock stays set for up to several hundred index
   cycles, also on samples and status replies whose 512-symbol window holds
   noise alone. In the model's signal-loss runs of ``make lock-runs`` this
-  happened in 36 of 80 runs at three and five lanes, with lock last set up to
-  703 index cycles after the signal ended, and the RTL's signal-loss runs of
+  happened in 38 of 80 runs at three and five lanes, with lock last set up to
+  756 index cycles after the signal ended, and the RTL's signal-loss runs of
   ``make lock-loss`` show it at both lane counts (``runs/lock_loss.rst``). Over
   one window the signal at a lane's center can look no more coherent than
   noise, so the receiver should not take the lock bit as proof that a signal
-  is present within about 700 index cycles after it may have ended.
-- Under a drift of the symbol clock lock stays set while the first-order
-  timing loop lags: at 40 ppm, in 3 of the 4 drift runs of ``make lock-runs``,
-  locked strobes lie more than 1/8 sample from the symbol start (up to 632 of
-  about 10,000 strobes in one run), with the index position right.
-- Lock can still be set with the wrong index position when self-noise has
-  moved the timing loop to the stable point about a quarter sample late: in
-  the model at a lane's center from the true alignment, 1 of 80 noise-free
-  runs and 1 of 80 at 30 LSB rms with three lanes, and 1 of 80 at 30 LSB rms
-  with five (``make lock-runs``). Because lock is held, such a lock lasts
-  until the disagreeing cycle ends have used up its count. The detector should
-  confirm the index position from its own metrics before it trusts the tag. In
-  4 of 160 such runs with three lanes and 6 of 160 with five the winner leaves
-  the center lane for 90 to 380 index cycles, and the lane bits of
-  status beat 0 show it.
+  is present within about 760 index cycles after it may have ended.
+- Under a drift of the symbol clock lock stays set while the timing loop
+  lags: at 40 ppm, in 3 of the 4 drift runs of ``make lock-runs``, locked
+  strobes lie more than 1/8 sample from the symbol start (501 of about 10,000
+  strobes in one run at -40 ppm, one in each of the other two), with the index
+  position right. The timing integrator runs only while lock is held.
+- At a lane's center from the true alignment the model's center runs of
+  ``make lock-runs`` keep the winner on the center lane and lock only on the
+  right index position, except one run at 30 LSB rms at each lane count,
+  which never locks and whose winner leaves the center lane for 756 of 1,779
+  index cycles (the lane bits of status beat 0 show it). Away from the true
+  alignment, in the blind starts of ``make acquisition``, the lock flag
+  stands at a wrong alignment at 94,150 cycle ends against 21,334 at a right
+  one, so the detector should confirm the index position from its own
+  metrics before it trusts the tag; a held lock lasts until the disagreeing
+  cycle ends have used up its count.
 - The network wiring ratio (requirement 6) is not met: on release 2.2, 3,477
   of 20,685 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing

@@ -183,3 +183,17 @@ The replay covers three lanes only, and rules that change the winner, the
 loops or the decision cannot be replayed this way. The lag-one rule was
 replayed on the tests' white noise only, and no unit for it was designed. No
 RTL was changed and no layout was run for this record.
+
+After the timing walk mend
+--------------------------
+
+The mend of the timing walk at a lane's center (2736773, ``runs/lock_walk.rst``)
+leaves the lock rule alone but changes the winner hold and the timing loop, so
+the signal-loss figures move. In the model's ``make lock-runs`` 38 of 80
+signal-loss runs show lock from a window of noise alone (36 before), the last
+lock up to 756 cycle ends after the switch (703). ``make lock-loss`` on the RTL
+of 2736773 gives 376 east samples and 1 status reply with lock tagged from
+windows of noise alone in 3 of 4 runs at three lanes (segments 0, 1 and 3: 80,
+16 and 280 samples) and 376 samples and 1 reply in 3 of 4 runs at five lanes
+(88, 16 and 272), against 264 and 232 samples on the RTL of 058fbfa. The
+tables above were not run again on the new model.

@@ -384,6 +384,11 @@ With the center runs of ``make lock-runs`` at five lanes too (c4bc1b9), the
 candidate passes 159 of 160 there as well, failing only 34/4 at 30 LSB rms
 again, against 153 of 160 in the design.
 
+The candidate was adopted at 2736773, with the holder's coherence flag taken
+from the previous cycle end, the step taking the integrator before its update
+and the integrator cleared when the held state ends; ``runs/lock_walk.rst``
+gives its figures.
+
 The figures of the lines with a dash were not run. The candidate's patch was
 applied to a clean copy of the model of 3bedf42 and gave the switch version's
 ``make lock-runs`` output line for line, 23 of 320 in ``make acquisition``

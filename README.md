@@ -23,6 +23,21 @@ the history at 5c2d944, 78517b8 and 2e2206e.
 
 ## Status
 
+At 2736773 the RTL, the reference model and the specification mend the
+timing walk at a lane's center (`runs/lock_walk.rst`): the timing error is
+zero while one of the winner's lines is under half the other, the winner
+hold grows from the first full window, and a timing integrator runs while
+lock is held (`KI_TIMING` default -1). In the model every center run from the
+true alignment at three and five lanes keeps the center lane and locks only
+on the right index position, except one run at 30 LSB rms at each lane count
+that never locks (`make lock-runs`: 401 of 444, against 392), acquisition
+stays at 23 of 320 and 129 of 160 runs lock from the true alignment (115).
+The bench's acquisition case gains three center runs that fail on release
+2.2's RTL and pass on this one. The layout of this RTL (release 2.3) is
+being built from a clean clone of 2736773 and is not signed off; release 2.2
+below remains the signed-off layout, and its figures are of the RTL of
+058fbfa.
+
 Release 2.2 holds lock once it is acquired (`runs/lock_hold.rst`, RTL of
 058fbfa). Release 2.1's rule restarted its count at any cycle end whose score
 or coherence average fell below its floor, so at a lane's center lock fell for
@@ -74,10 +89,9 @@ passed the release bars (`runs/release_2.rst`).
 Two of the customer's requirements miss on every release: blind acquisition
 (requirement 1) and the network wiring ratio (requirement 6), measured
 against the Steiner tree at placement as the requirement names it. Lock at a
-lane's center fails in 6 of 160 model runs (2 of 80 noise-free, 4 of 80 at
-30 LSB rms); a candidate change of the lock rule, the winner hold and the
-timing loop passes them all in the model, but not yet in the RTL
-(`runs/lock_trials.rst`). Lock after the signal ends is shown from windows of
+lane's center fails in 2 of 320 model runs at 2736773 (one noisy seed that
+never locks, at three and five lanes; 13 of 320 on release 2.2's RTL).
+Lock after the signal ends is shown from windows of
 noise alone (`runs/lock_loss.rst`). Each stands in `signoff/pending` with its figures. `make ci`
 fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
@@ -192,37 +206,24 @@ means for the chip.
   only from within about 1/8 sample, and three acquisition rules tried in the
   model reached at most 34 of 320 runs (`runs/acquisition.rst`). The model
   locks 23 of 320 since release 2.0 (19 on release 1.0); from the true
-  alignment 115 of 160 runs over carriers up to 1.5 lane steps hold timing,
-  index position and winner (84 on release 1.0). No fix fits the specified
-  units.
-- Lock at a lane's center (`lock_runs`): 6 of 160 model runs from the true
-  alignment still fail with three lanes, 2 of 80 noise-free and 4 of 80 at 30
-  LSB rms, and 7 of 160 with five (c4bc1b9). Two of the three-lane runs lock
-  at the wrong index position after self-noise in the center lane's own phases
-  moved the timing loop to the stable point about a quarter sample late, which
-  the lock rule cannot tell from the true one, and four leave the center lane.
-  The traces show a faded line whose phase, carried by the data's self-noise,
-  biases the timing error for hundreds of cycle ends. In a second round of
-  model trials one candidate passes all 244 lock runs with 23 of 320
-  acquisition runs and 118 of 160 from the true alignment: lock only while C
-  exceeds twice the spread term, a stronger holder from the first full
-  window, and while lock is held the winner kept, the error gated on
-  unbalanced lines and a timing integrator. It sets lock later (median first
-  lock 861 against 756 cycle ends), leaves 3 of 80 noisy center runs unlocked
-  and changes the `KI_TIMING` default. A third round (judged by the stricter
-  `make lock-runs` of 939d8ba) found a smaller one: the timing error gated on
-  unbalanced lines at every cycle end, the graded holder, and a timing
-  integrator shifted down by 4 while lock is held. It passes 159 of 160 center
-  runs (the one left never locks, as in the design), keeps first lock and 23 of
-  320 acquisition runs, locks 129 of 160 from the true alignment, and fails two
-  more loss runs (38 of 80); with five lanes it passes 159 of 160 center runs
-  too. Both are in the model's trial patches only
-  (`runs/lock_trials.rst`); the specification, RTL, testbench and a new layout
-  would have to follow.
+  alignment 129 of 160 runs over carriers up to 1.5 lane steps hold timing,
+  index position and winner at 2736773 (115 on release 2.2, 84 on release
+  1.0). No fix fits the specified units.
+- The layout of the RTL of 2736773 (release 2.3) is not yet signed off; until
+  it is, the signed-off layout (release 2.2) has the timing walk below.
+- Lock at a lane's center (`lock_runs`): at 2736773, 2 of 320 model runs from
+  the true alignment fail, one seed at 30 LSB rms that never locks and whose
+  winner leaves the center lane, at three and five lanes (it fails on release
+  2.2 too). Release 2.2's RTL (058fbfa) failed 13 of 320 (c4bc1b9): self-noise
+  in a faded line's phase walked the timing loop to the stable point about a
+  quarter sample away, where lock was set and held at the wrong index
+  position, or the winner left the center lane (`runs/lock_walk.rst`,
+  `runs/lock_trials.rst`).
 - After the signal ends, samples and status replies whose window holds noise
-  alone carry lock (`lock_runs`, `lock_loss`): in the model in 36 of 80
-  signal-loss runs at three and five lanes, lock last set up to 703 index
-  cycles after the switch, and in the RTL's runs at both lane counts. At a
+  alone carry lock (`lock_runs`, `lock_loss`): in the model of 2736773 in 38
+  of 80 signal-loss runs at three and five lanes (36 on release 2.2), lock
+  last set up to 756 index cycles after the switch, and in the RTL's runs at
+  both lane counts (376 samples and 1 reply in 3 of 4 runs at each). At a
   lane's center the line's window falls to the coherence of noise in 1% of its
   cycle ends, so lock held through every fade and lock cleared from the first
   window of noise alone cannot both be had with the present windows
@@ -231,16 +232,17 @@ means for the chip.
   the tests' white noise, but the block has no such unit and band-limited
   noise would pass it. The replays cover three lanes only.
 - Under a 40 ppm symbol clock drift at a lane's center, lock stays set while
-  the first-order timing loop lags the drift: in 3 of the 4 drift runs of
-  `make lock-runs` (939d8ba) locked strobes lie more than 1/8 sample from the
-  symbol start (94, 632 and 1 of about 10,000 strobes), with the index
-  position right (`runs/lock_trials.rst`).
+  the timing loop lags the drift: in 3 of the 4 drift runs of `make
+  lock-runs` at 2736773 locked strobes lie more than 1/8 sample from the
+  symbol start (1, 501 and 1 of about 10,000 strobes; 94, 632 and 1 on
+  release 2.2), with the index position right (`runs/lock_walk.rst`).
 - The held lock also holds a lock that was set at a wrong stable point: in the
-  blind acquisition runs the lock flag stands at a wrong alignment at 90,326
-  cycle ends against 53,789 with release 2.1's rule, in the same 106 of 320
-  runs (`runs/lock_hold.rst`).
-- Lock since release 2.0 comes after 577 to 1,342 index cycles from the true
-  alignment (median 756, model), about five times later than before, is set
+  blind acquisition runs the lock flag stands at a wrong alignment at 94,150
+  cycle ends at 2736773 (90,326 on release 2.2, 53,789 with release 2.1's
+  rule) against 21,334 at a right one (`runs/lock_hold.rst`,
+  `runs/lock_walk.rst`).
+- Lock since release 2.0 comes after 576 to 1,342 index cycles from the true
+  alignment (median 756.5 at 2736773, model), about five times later than before, is set
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
   margin over the noise seen in the model (`runs/function_faults.rst`).
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
