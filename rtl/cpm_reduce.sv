@@ -131,34 +131,19 @@ module cpm_reduce #(
 
   logic [LANES-1:0][24:0] next_magnitude_a;
   logic [LANES-1:0][24:0] next_magnitude_b;
-  logic [24:0]            holder_next_a;
-  logic [24:0]            holder_next_b;
-  logic                   holder_a_larger;
+  logic [LANES-1:0]       a_larger;
   logic [2:0]             holder;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
     assign next_magnitude_a[lane] = magnitude(transport_a_i[lane], transport_a_q[lane]);
     assign next_magnitude_b[lane] = magnitude(transport_b_i[lane], transport_b_q[lane]);
 
+    // Which line is the stronger, for the holder's held score at E21
     always_ff @(posedge magnitude_clk) begin
       magnitude_a[lane] <= next_magnitude_a[lane];
       magnitude_b[lane] <= next_magnitude_b[lane];
+      a_larger[lane] <= next_magnitude_a[lane] >= next_magnitude_b[lane];
     end
-  end
-
-  // Which of the holder's lines is the stronger, for its held score at E21.
-  // The holder was chosen at the last E21, at least seven edges ago.
-  always_comb begin
-    holder_next_a = 25'd0;
-    holder_next_b = 25'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      holder_next_a = holder_next_a | (next_magnitude_a[lane] & {25{holder == 3'(lane)}});
-      holder_next_b = holder_next_b | (next_magnitude_b[lane] & {25{holder == 3'(lane)}});
-    end
-  end
-
-  always_ff @(posedge magnitude_clk) begin
-    holder_a_larger <= holder_next_a >= holder_next_b;
   end
 
   // Kogge-Stone carries
@@ -190,31 +175,37 @@ module cpm_reduce #(
   // window on, the holder adds its stronger line and half its weaker one
   // instead, so a fade of one line costs it less against a neighbor's
   // self-noise, and its whole score while its coherence flag (set at the last
-  // E28) is up. The six terms are compressed to two and only the sign is
-  // resolved. The carry words take the +1 of each inverted term in their free
-  // low bit. The lower lane keeps the win on a tie. Magnitudes stay below
-  // 1.5 * 2^23, so the margin fits 27 bits.
+  // E28) is up. Every lane forms the terms that it would add as the holder
+  // from its own registers, so the holder's select only gates them, while the
+  // first two rows of the compare run. The six terms are compressed to two and
+  // only the sign is resolved. The carry words take the +1 of each inverted
+  // term in their free low bit. The lower lane keeps the win on a tie.
+  // Magnitudes stay below 1.5 * 2^23, so the margin fits 27 bits.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
   logic                        holder_coherent;
   logic                        window_full;
   logic                        first_full;
   logic                        graded;
-  logic                        whole_a;
-  logic                        whole_b;
-
+  logic [LANES-1:0][26:0]      term_a;
+  logic [LANES-1:0][26:0]      term_b;
   logic [24:0]                 holder_a;
   logic [24:0]                 holder_b;
-  logic [26:0]                 holder_term_a;
-  logic [26:0]                 holder_term_b;
 
   assign first_full = !window_full && cycle_count == 16'd255;
   assign graded = window_full || first_full;
-  assign whole_a = graded && (holder_coherent || holder_a_larger);
-  assign whole_b = graded && (holder_coherent || !holder_a_larger);
 
-  // The holder's magnitudes. From E21 to the next E20 the holder is this cycle
-  // end's winner, whose line balance the coherence chain registers.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_term
+    logic whole_a;
+    logic whole_b;
+    assign whole_a = graded && (holder_coherent || a_larger[lane]);
+    assign whole_b = graded && (holder_coherent || !a_larger[lane]);
+    assign term_a[lane] = whole_a ? 27'(magnitude_a[lane]) : 27'(magnitude_a[lane] >> 1);
+    assign term_b[lane] = whole_b ? 27'(magnitude_b[lane]) : 27'(magnitude_b[lane] >> 1);
+  end
+
+  // The winner's magnitudes for the coherence chain. From E21 to the next E20
+  // the holder is this cycle end's winner.
   always_comb begin
     holder_a = 25'd0;
     holder_b = 25'd0;
@@ -223,9 +214,6 @@ module cpm_reduce #(
       holder_b = holder_b | (magnitude_b[lane] & {25{holder == 3'(lane)}});
     end
   end
-
-  assign holder_term_a = whole_a ? 27'(holder_a) : 27'(holder_a >> 1);
-  assign holder_term_b = whole_b ? 27'(holder_b) : 27'(holder_b >> 1);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
     logic [26:0] own_a;
@@ -260,8 +248,8 @@ module cpm_reduce #(
         assign second_carry = {(first_sum[25:0] & first_carry[25:0]) | (first_sum[25:0] & less_b[25:0]) | (first_carry[25:0] & less_b[25:0]), 1'b1};
         assign own_holds = holder == 3'(lane);
         assign other_holds = holder == 3'(other);
-        assign hold_a = own_holds ? holder_term_a : (other_holds ? ~holder_term_a : 27'd0);
-        assign hold_b = own_holds ? holder_term_b : (other_holds ? ~holder_term_b : 27'd0);
+        assign hold_a = own_holds ? term_a[lane] : (other_holds ? ~term_a[other] : 27'd0);
+        assign hold_b = own_holds ? term_b[lane] : (other_holds ? ~term_b[other] : 27'd0);
         assign third_sum = second_sum ^ second_carry ^ hold_a;
         assign third_carry = {(second_sum[25:0] & second_carry[25:0]) | (second_sum[25:0] & hold_a[25:0]) | (second_carry[25:0] & hold_a[25:0]), other_holds};
         assign fourth_sum = third_sum ^ third_carry ^ hold_b;

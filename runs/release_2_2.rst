@@ -311,9 +311,9 @@ with the dates of its 270 library and structure headers zeroed, gives both the
 same digest (``367c50d8...``); a copy with one coordinate bit flipped gives
 another. So the clean rebuild reproduces the signed-off layout exactly.
 
-The rebuild's ``signoff run`` (started at 23:20) had passed 15 checks when
-the session that ran it ended, among them lvs, routing, gatesim, slack,
-corners, power, ir and rtl (``build/signoff/cpm_sync.log`` of the rebuild,
+The rebuild's ``signoff run`` (started at 23:20) had passed 27 checks, none
+failed, when the session that ran it ended, among them lvs, routing, gatesim,
+slack, corners, power, ir, rtl and mutants (``build/signoff/cpm_sync.log`` of the rebuild,
 last written at 23:53); drc was still running and was ended with the session,
 and the own scripts and the hand-off check never started. So the rebuild is
 not a completed ``make signoff``, and its sign-off result is not recorded.
