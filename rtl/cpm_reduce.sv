@@ -192,8 +192,9 @@ module cpm_reduce #(
   logic [24:0]                 holder_a;
   logic [24:0]                 holder_b;
 
+  // graded is registered at E28 for the next cycle end (k >= 255), since the
+  // count's compare would come late to the terms' selects
   assign first_full = !window_full && cycle_count == 16'd255;
-  assign graded = window_full || first_full;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_term
     logic whole_a;
@@ -517,6 +518,7 @@ module cpm_reduce #(
       held_decision <= 1'b0;
       counter <= 8'd0;
       window_full <= 1'b0;
+      graded <= 1'b0;
       coherence <= 34'sd0;
       holder_coherent <= 1'b1;
       winner <= 3'd0;
@@ -531,6 +533,7 @@ module cpm_reduce #(
       end
       counter <= next_counter;
       window_full <= window_full | first_full;
+      graded <= graded | (cycle_count == 16'd254);
       coherence <= next_coherence;
       holder_coherent <= next_coherent;
       winner <= select_winner;
