@@ -189,8 +189,6 @@ module cpm_reduce #(
   logic                        graded;
   logic [LANES-1:0][26:0]      term_a;
   logic [LANES-1:0][26:0]      term_b;
-  logic [24:0]                 holder_a;
-  logic [24:0]                 holder_b;
 
   // graded is registered at E28 for the next cycle end (k >= 255), since the
   // count's compare would come late to the terms' selects
@@ -205,16 +203,6 @@ module cpm_reduce #(
     assign term_b[lane] = whole_b ? 27'(magnitude_b[lane]) : 27'(magnitude_b[lane] >> 1);
   end
 
-  // The winner's magnitudes for the coherence chain. From E21 to the next E20
-  // the holder is this cycle end's winner.
-  always_comb begin
-    holder_a = 25'd0;
-    holder_b = 25'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      holder_a = holder_a | (magnitude_a[lane] & {25{holder == 3'(lane)}});
-      holder_b = holder_b | (magnitude_b[lane] & {25{holder == 3'(lane)}});
-    end
-  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
     logic [26:0] own_a;
@@ -368,6 +356,8 @@ module cpm_reduce #(
   logic signed [33:0]     next_coherence;
   logic signed [33:0]     coherence;
   logic [24:0]            winner_spread;
+  logic [24:0]            winner_a;
+  logic [24:0]            winner_b;
   logic [25:0]            winner_score;
   logic                   select_unbalanced;
 
@@ -389,18 +379,25 @@ module cpm_reduce #(
     .gated_clk  (coherence_clk)
   );
 
+  // The winner's spread and magnitudes, selected by the select bank's copy of
+  // the winner, which holds from E21 to the next E21; the magnitudes stay until
+  // the next cycle end's E20, at E27 at the earliest
   always_comb begin
     winner_spread = 25'd0;
+    winner_a = 25'd0;
+    winner_b = 25'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      winner_spread = winner_spread | (transport_spread[lane] & {25{holder == 3'(lane)}});
+      winner_spread = winner_spread | (transport_spread[lane] & {25{select_winner == 3'(lane)}});
+      winner_a = winner_a | (magnitude_a[lane] & {25{select_winner == 3'(lane)}});
+      winner_b = winner_b | (magnitude_b[lane] & {25{select_winner == 3'(lane)}});
     end
   end
 
   // The winner's score for the margin and lock, and one of its lines under
   // half the other for the timing error at E28
   always_ff @(posedge coherence_clk) begin
-    winner_score <= 26'(holder_a) + 26'(holder_b);
-    select_unbalanced <= ({holder_a, 1'b0} < 26'(holder_b)) || ({holder_b, 1'b0} < 26'(holder_a));
+    winner_score <= 26'(winner_a) + 26'(winner_b);
+    select_unbalanced <= ({winner_a, 1'b0} < 26'(winner_b)) || ({winner_b, 1'b0} < 26'(winner_a));
   end
 
   always_ff @(posedge coherence_clk) begin
