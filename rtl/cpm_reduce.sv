@@ -131,18 +131,26 @@ module cpm_reduce #(
 
   logic [LANES-1:0][24:0] next_magnitude_a;
   logic [LANES-1:0][24:0] next_magnitude_b;
-  logic [LANES-1:0]       a_larger;
-  logic [2:0]             holder;
+  logic [LANES-1:0]       whole_a;
+  logic [LANES-1:0]       whole_b;
+  logic [LANES-1:0]       holder;
+  logic                   holder_coherent;
+  logic                   window_full;
+  logic                   graded;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
     assign next_magnitude_a[lane] = magnitude(transport_a_i[lane], transport_a_q[lane]);
     assign next_magnitude_b[lane] = magnitude(transport_b_i[lane], transport_b_q[lane]);
 
-    // Which line is the stronger, for the holder's held score at E21
+    // Which of the lane's lines would enter the held score at E21 whole if the
+    // lane held: both while the holder's coherence flag is up, else the
+    // stronger, and from the first full window only. The flags that steer it
+    // last loaded at the previous cycle end's E28.
     always_ff @(posedge magnitude_clk) begin
       magnitude_a[lane] <= next_magnitude_a[lane];
       magnitude_b[lane] <= next_magnitude_b[lane];
-      a_larger[lane] <= next_magnitude_a[lane] >= next_magnitude_b[lane];
+      whole_a[lane] <= graded && (holder_coherent || next_magnitude_a[lane] >= next_magnitude_b[lane]);
+      whole_b[lane] <= graded && (holder_coherent || next_magnitude_a[lane] < next_magnitude_b[lane]);
     end
   end
 
@@ -183,10 +191,7 @@ module cpm_reduce #(
   // Magnitudes stay below 1.5 * 2^23, so the margin fits 27 bits.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
-  logic                        holder_coherent;
-  logic                        window_full;
   logic                        first_full;
-  logic                        graded;
   logic [LANES-1:0][26:0]      term_a;
   logic [LANES-1:0][26:0]      term_b;
 
@@ -195,12 +200,8 @@ module cpm_reduce #(
   assign first_full = !window_full && cycle_count == 16'd255;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_term
-    logic whole_a;
-    logic whole_b;
-    assign whole_a = graded && (holder_coherent || a_larger[lane]);
-    assign whole_b = graded && (holder_coherent || !a_larger[lane]);
-    assign term_a[lane] = whole_a ? 27'(magnitude_a[lane]) : 27'(magnitude_a[lane] >> 1);
-    assign term_b[lane] = whole_b ? 27'(magnitude_b[lane]) : 27'(magnitude_b[lane] >> 1);
+    assign term_a[lane] = whole_a[lane] ? 27'(magnitude_a[lane]) : 27'(magnitude_a[lane] >> 1);
+    assign term_b[lane] = whole_b[lane] ? 27'(magnitude_b[lane]) : 27'(magnitude_b[lane] >> 1);
   end
 
 
@@ -235,8 +236,8 @@ module cpm_reduce #(
         assign first_carry = {(own_a[25:0] & own_b[25:0]) | (own_a[25:0] & less_a[25:0]) | (own_b[25:0] & less_a[25:0]), 1'b1};
         assign second_sum = first_sum ^ first_carry ^ less_b;
         assign second_carry = {(first_sum[25:0] & first_carry[25:0]) | (first_sum[25:0] & less_b[25:0]) | (first_carry[25:0] & less_b[25:0]), 1'b1};
-        assign own_holds = holder == 3'(lane);
-        assign other_holds = holder == 3'(other);
+        assign own_holds = holder[lane];
+        assign other_holds = holder[other];
         assign hold_a = own_holds ? term_a[lane] : (other_holds ? ~term_a[other] : 27'd0);
         assign hold_b = own_holds ? term_b[lane] : (other_holds ? ~term_b[other] : 27'd0);
         assign third_sum = second_sum ^ second_carry ^ hold_a;
@@ -312,12 +313,13 @@ module cpm_reduce #(
   );
 
   // The holder is the winner chosen here at the last cycle end, not the copy
-  // loaded at E28, which at seven edges apart loads at this same edge.
+  // loaded at E28, which at seven edges apart loads at this same edge. It is
+  // kept one-hot, so that the compare's gates take it without a decode.
   always_ff @(posedge select_clk) begin
     if (!rst_n) begin
-      holder <= 3'd0;
+      holder <= LANES'(1);
     end else begin
-      holder <= next_winner;
+      holder <= beats_all;
     end
   end
 
