@@ -14,7 +14,8 @@ self-noise, which can hold the timing error off zero for hundreds of cycle
 ends, and while the holder's lines fade a neighbor's self-noise can take the
 win and pull the loop with its phases.
 
-The mend (2736773) is the third round's candidate of ``runs/lock_trials.rst``
+The mend (2736773, with the RTL restructured for timing up to afeb771 below)
+is the third round's candidate of ``runs/lock_trials.rst``
 (``runs/lock_trials/round3/balance_graded_integrator4.diff``), with three
 changes that let the RTL form it without a new pipeline stage:
 
@@ -103,7 +104,7 @@ The bench's ``acquisition`` case gains three center runs of 2,048 index cycles
 on lane 1 (``WALK_RUNS`` in ``model/make_cases.py``: seed 40 noise-free at
 offset 4, seed 23 noise-free at offset 0, seed 12 at 30 LSB rms at offset 0),
 judged by the checks ``center_lane``, ``center_index`` and ``center_hold``
-that the case already had. The RTL of 2736773 passes every bench item
+that the case already had. The RTL of 2736773 and of every later commit up to afeb771 passes every bench item
 (``signoff run --only lock,design,bench``). ``runs/lock_walk/old_rtl_bench.sh
 058fbfa OUT`` runs the same cases on release 2.2's RTL::
 
@@ -121,16 +122,59 @@ replay of the timing filter takes the integrator before the update, shifted
 down by 4, and marks each of ``KI_TIMING``'s Booth windows seen at the next
 cycle end's step.
 
-Area
-----
+Area and timing
+---------------
 
 The first RTL of the mend registered a line-balance flag for every lane at
 E21 and selected the holder's terms in every lane pair, and the starting
 utilization after ``make floorplan`` came to 47.51% (a script summing the
 floorplan database's cell and SRAM area over the core, ties included, taps
 left out, as ``scripts/check_floorplan.tcl`` does), over the requirements'
-47% +- 0.5. The reduction now selects the holder's magnitudes once, forms the
-holder's terms, the line-balance flag and the winner's score from them, and
-registers the score at E22 instead of forming a score for every lane at E21.
-The floorplan database then came to 47.39% (synthesized reduction 143,760
-um2 against 140,500 in release 2.2).
+47% +- 0.5. 2736773 selects the holder's magnitudes once, forms the holder's
+terms, the line-balance flag and the winner's score from them, and registers
+the score at E22 instead of forming a score for every lane at E21: 47.39%.
+
+Its layout (``make signoff`` from a clean clone, stopped in placement repair)
+placed the E21 winner compare at -1.61 ns before repair and -0.99 ns after 60
+repair iterations (endpoints ``u_reduce/select_a_i`` and ``select_b_i``;
+release 2.2: -0.82 ns before repair, -0.155 ns at its end), because the
+holder's magnitudes were selected and shifted before they entered the
+compare's third row. Three changes followed, each read on the synthesized
+netlist with OpenSTA at the slow corner without wires (worst slack into the
+select bank; release 2.2's netlist: 2.59 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - slack (ns)
+     - worst path starts at
+   * - 23b3c41
+     - every lane forms its own holder terms; the holder's decode only gates them
+     - 1.28 (layout: -1.71 ns before placement repair, stopped)
+     - ``cycle_count[0]``: the compare with 255 was mapped onto the count's increment chain
+   * - f2aaed4
+     - the graded flag is a register loaded at E28
+     - 2.17
+     - ``holder[1]``, whose decode also drove the E22 selects
+   * - 03a5bc1
+     - the E22 selects take ``select_winner``
+     - 2.13
+     - ``holder_coherent``, through three buffers to the 162 term selects
+   * - afeb771
+     - each lane registers its whole-line flags at E20; the holder is one-hot
+     - 2.23
+     - ``holder[0]``
+
+The floorplan database of afeb771 comes to 47.46% starting utilization
+(synthesized reduction 147,433 um2 against 140,500 in release 2.2). The
+layout of afeb771 is the release 2.3 run (``runs/release_2_3.rst``).
+
+The E20 path of the whole-line flags is the worst endpoint of the layout's
+placement (``runs/release_2_3.rst``). A model variant that takes the holder's
+line order from the previous cycle end's magnitudes, which the reduction
+could compare at leisure between E21 and E27, gave the same ``make
+lock-runs`` summary (401 of 444, the same two failing runs) and 23 of 320 in
+``make acquisition`` on a scratch copy of the model of afeb771; the runs from
+the true alignment were not made. It is not in the specification or the RTL.
