@@ -354,8 +354,8 @@ state ends. The timing loop takes no error from an index cycle in which one
 of the winner's two lines is under half the other. The last winner keeps the
 win unless a lane beats it by half its score up to the first full window (256
 index cycles after reset), and after it by its whole score while its average
-coherence is above noise, or else by its stronger line and half its weaker
-one. The specification, section "Reduction", gives the exact rules.
+coherence is above noise, or else by its line that was the stronger at the
+previous index cycle and half the other. The specification, section "Reduction", gives the exact rules.
 
 At every rising edge e out of reset, the ``det_`` registers load when
 ``det_tvalid`` is low or ``det_tready`` is high. They load, in this order of

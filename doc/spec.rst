@@ -418,23 +418,27 @@ the winner of the previous cycle end, lane 0 after reset. Its held score is:
 
    k < 255:                  magA + magB + (magA >> 1) + (magB >> 1)
    k >= 255, flag set:       2 (magA + magB)
-   k >= 255, flag clear:     magA + magB + max(magA, magB) + (min(magA, magB) >> 1)
+   k >= 255, flag clear:     magA + magB + magX + (magY >> 1)
 
 with k the cycle end (counted from 0, so k = 255 is the first full window,
-see below). Every other lane's held score is its score. The winner is the
+see below), X the holder's line that was the stronger at the previous cycle
+end (A on a tie) and Y the other. Every other lane's held score is its score. The winner is the
 lane with the largest held score, the lowest index on a tie (E21). At a
 lane's center a neighbor whose line is nulled can outscore the center lane's
 lines on self-noise alone while they fade, and its phases would then pull the
 timing loop, so a lane must beat the holder by half the holder's score before
-the first full window, and after it by the holder's stronger line and half
-its weaker one, so that a fade of one line costs the holder less, or by its
-whole score while the holder's coherence flag is set. The flag is set at each
+the first full window, and after it by the holder's line that was the
+stronger at the previous cycle end and half the other, so that a fade of one
+line costs the holder less, or by its whole score while the holder's
+coherence flag is set. The flag is set at each
 E28 for the next cycle end when the average C after that cycle end's update
 is above ``-8 S``, with S the winner's spread (see below), that is while the
 winner's average score is above 11/128 of its spread, just above noise; it is
-set after reset. Which of the holder's lines is the stronger is registered
-at E20, from the magnitudes as they are formed. The winner's unheld score is
-the one that lock reads.
+set after reset. Each lane registers which of its lines is the stronger
+between E22 and E26, and at E28 every lane loads, for the next cycle end,
+whether each of its lines enters its held score whole, from that order, the
+coherence flag and the cycle count, so the compare's terms are selected by
+registers. The winner's unheld score is the one that lock reads.
 
 CORDIC
 ~~~~~~

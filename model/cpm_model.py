@@ -361,23 +361,26 @@ class Reduce:
         self.previous_winner = 0
         self.previous_decision = 0
         self.holder_coherent = True
+        self.a_stronger = [True] * self.lanes
 
     def select(self, magnitude_a, magnitude_b, scores):
         # The holder is the winner chosen at the last E21, not the copy loaded at E28, because
         # cycle ends can be seven edges apart. A lane must beat the holder by half the holder's
         # score to take over, since at a lane's center the self-noise of a neighbor whose line is
         # nulled can outscore the line, and its phases then pull the timing loop. From the first
-        # full window on, the holder adds its stronger line and half its weaker one, so that a
-        # fade of one line costs it less, and its whole score while its coherence flag, set at
-        # the last cycle end, is up.
+        # full window on, the holder adds the line that was its stronger at the last cycle end
+        # and half the other, so that a fade of one line costs it less, and its whole score while
+        # its coherence flag, set at the last cycle end, is up.
         held = list(scores)
         a, b, score = magnitude_a[self.holder], magnitude_b[self.holder], scores[self.holder]
         if self.cycles < WINDOW_CYCLES - 1:
             held[self.holder] = score + (a >> 1) + (b >> 1)
         elif self.holder_coherent:
             held[self.holder] = score + a + b
+        elif self.a_stronger[self.holder]:
+            held[self.holder] = score + a + (b >> 1)
         else:
-            held[self.holder] = score + max(a, b) + (min(a, b) >> 1)
+            held[self.holder] = score + (a >> 1) + b
         return max(range(self.lanes), key=lambda k: (held[k], -k))
 
     def finish(self, cycle, config, loop):
@@ -389,6 +392,7 @@ class Reduce:
         cycle.magnitude_b = [magnitude(w[2], w[3]) for w in cycle.windows]
         scores = [a + b for a, b in zip(cycle.magnitude_a, cycle.magnitude_b)]
         winner = self.select(cycle.magnitude_a, cycle.magnitude_b, scores)
+        self.a_stronger = [a >= b for a, b in zip(cycle.magnitude_a, cycle.magnitude_b)]
         self.holder = winner
         cycle.winner = winner
         cycle.score = scores[winner]

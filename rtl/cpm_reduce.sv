@@ -134,7 +134,6 @@ module cpm_reduce #(
   logic [LANES-1:0]       whole_a;
   logic [LANES-1:0]       whole_b;
   logic [LANES-1:0]       holder;
-  logic                   holder_coherent;
   logic                   window_full;
   logic                   graded;
 
@@ -142,15 +141,9 @@ module cpm_reduce #(
     assign next_magnitude_a[lane] = magnitude(transport_a_i[lane], transport_a_q[lane]);
     assign next_magnitude_b[lane] = magnitude(transport_b_i[lane], transport_b_q[lane]);
 
-    // Which of the lane's lines would enter the held score at E21 whole if the
-    // lane held: both while the holder's coherence flag is up, else the
-    // stronger, and from the first full window only. The flags that steer it
-    // last loaded at the previous cycle end's E28.
     always_ff @(posedge magnitude_clk) begin
       magnitude_a[lane] <= next_magnitude_a[lane];
       magnitude_b[lane] <= next_magnitude_b[lane];
-      whole_a[lane] <= graded && (holder_coherent || next_magnitude_a[lane] >= next_magnitude_b[lane]);
-      whole_b[lane] <= graded && (holder_coherent || next_magnitude_a[lane] < next_magnitude_b[lane]);
     end
   end
 
@@ -180,12 +173,13 @@ module cpm_reduce #(
   // must beat it by half its score to take over. At a lane's center a
   // neighbor whose line is nulled can outscore the line on self-noise alone,
   // and its phases would then pull the timing loop. From the first full
-  // window on, the holder adds its stronger line and half its weaker one
-  // instead, so a fade of one line costs it less against a neighbor's
-  // self-noise, and its whole score while its coherence flag (set at the last
-  // E28) is up. Every lane forms the terms that it would add as the holder
-  // from its own registers, so the holder's select only gates them, while the
-  // first two rows of the compare run. The six terms are compressed to two and
+  // window on, the holder adds the line that was its stronger at the last
+  // cycle end and half the other instead, so a fade of one line costs it less
+  // against a neighbor's self-noise, and its whole score while its coherence
+  // flag is up. Every lane forms the terms that it would add as the holder
+  // from its own magnitudes and two flags loaded at the last E28, so the
+  // holder's select only gates them, while the first two rows of the compare
+  // run. The six terms are compressed to two and
   // only the sign is resolved. The carry words take the +1 of each inverted
   // term in their free low bit. The lower lane keeps the win on a tie.
   // Magnitudes stay below 1.5 * 2^23, so the margin fits 27 bits.
@@ -195,8 +189,6 @@ module cpm_reduce #(
   logic [LANES-1:0][26:0]      term_a;
   logic [LANES-1:0][26:0]      term_b;
 
-  // graded is registered at E28 for the next cycle end (k >= 255), since the
-  // count's compare would come late to the terms' selects
   assign first_full = !window_full && cycle_count == 16'd255;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_term
@@ -402,6 +394,16 @@ module cpm_reduce #(
     select_unbalanced <= ({winner_a, 1'b0} < 26'(winner_b)) || ({winner_b, 1'b0} < 26'(winner_a));
   end
 
+  // Which line of each lane is the stronger at this cycle end, for the
+  // whole-line flags of the next
+  logic [LANES-1:0] a_stronger;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_order
+    always_ff @(posedge coherence_clk) begin
+      a_stronger[lane] <= magnitude_a[lane] >= magnitude_b[lane];
+    end
+  end
+
   always_ff @(posedge coherence_clk) begin
     select_spread <= winner_spread;
     spread_share <= 30'({select_spread, 4'd0}) + 30'({select_spread, 1'b0}) + 30'(select_spread);
@@ -460,6 +462,7 @@ module cpm_reduce #(
   logic               agrees;
   logic               next_held;
   logic               next_coherent;
+  logic               next_graded;
   logic [2:0]         held_winner;
   logic               held_decision;
   logic [7:0]         counter;
@@ -474,9 +477,12 @@ module cpm_reduce #(
   assign good = (winner_score[25:10] >= lock_threshold) && (next_coherence > 34'sd0);
   assign stable = (select_winner == winner) && (next_decision == decision);
   assign agrees = (select_winner == held_winner) && (next_decision == held_decision);
-  // The holder's coherence flag for the next E21: C above minus 8 times the
-  // winner's spread, that is an average score above 11/128 of the spread,
-  // just above noise
+  // The holder's coherence flag for the next cycle end: C above minus 8 times
+  // the winner's spread, that is an average score above 11/128 of the spread,
+  // just above noise. The whole-line flags of the next cycle end load here
+  // from it, the line order and the fill count (k >= 255 at the next cycle
+  // end), so that the terms' selects come from registers.
+  assign next_graded = graded || cycle_count == 16'd254;
   assign next_coherent = $signed(35'(next_coherence) + 35'({select_spread, 3'd0})) > 35'sd0;
   assign counter_up = (counter == 8'd255) ? 8'd255 : counter + 8'd1;
 
@@ -518,8 +524,9 @@ module cpm_reduce #(
       counter <= 8'd0;
       window_full <= 1'b0;
       graded <= 1'b0;
+      whole_a <= '0;
+      whole_b <= '0;
       coherence <= 34'sd0;
-      holder_coherent <= 1'b1;
       winner <= 3'd0;
       cycle_count <= 16'd0;
     end else begin
@@ -532,9 +539,12 @@ module cpm_reduce #(
       end
       counter <= next_counter;
       window_full <= window_full | first_full;
-      graded <= graded | (cycle_count == 16'd254);
+      graded <= next_graded;
+      for (int lane = 0; lane < LANES; lane++) begin
+        whole_a[lane] <= next_graded && (next_coherent || a_stronger[lane]);
+        whole_b[lane] <= next_graded && (next_coherent || !a_stronger[lane]);
+      end
       coherence <= next_coherence;
-      holder_coherent <= next_coherent;
       winner <= select_winner;
       cycle_count <= cycle_count + 16'd1;
     end
