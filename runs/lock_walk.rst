@@ -14,9 +14,9 @@ self-noise, which can hold the timing error off zero for hundreds of cycle
 ends, and while the holder's lines fade a neighbor's self-noise can take the
 win and pull the loop with its phases.
 
-The mend (2736773, with the RTL restructured for timing up to afeb771 below)
+The mend (2736773, with the RTL restructured for timing up to feba0a3 below)
 is the third round's candidate of ``runs/lock_trials.rst``
-(``runs/lock_trials/round3/balance_graded_integrator4.diff``), with three
+(``runs/lock_trials/round3/balance_graded_integrator4.diff``), with four
 changes that let the RTL form it without a new pipeline stage:
 
 - The timing error is zero at every cycle end at which one of the winner's
@@ -26,6 +26,9 @@ changes that let the RTL form it without a new pipeline stage:
   coherence flag is set. The flag is set at each E28 for the next cycle end
   while C is above minus 8 times the winner's spread. The trial took the flag
   from the current cycle end's spread, which the reduction has only at E22.
+  From feba0a3 the holder's stronger line is the one that was the stronger
+  at the previous cycle end (the trial compared the current magnitudes), so
+  that every lane's whole-line flags load at E28 from registers.
 - While lock is held the timing integrator runs (``KI_TIMING`` default -1), and
   the step takes it shifted down by 4. The step takes the integrator from
   before the update (the trial took it after), and the integrator is cleared
@@ -38,7 +41,8 @@ specification in section "East port".
 Model figures
 -------------
 
-All from the model of 2736773 (``make lock-runs``, ``make acquisition``, the
+All from the model of 2736773, and the same again, figure for figure, from
+the model of feba0a3 (``make lock-runs``, ``make acquisition``, the
 160 acquisition runs from the true alignment with ``--offsets`` 0 and 4, and a
 scratch script that takes the first cycle end with lock in the 160 center runs
 at three lanes):
@@ -48,7 +52,7 @@ at three lanes):
 
    * - figure
      - release 2.2 (model of 058fbfa, c4bc1b9)
-     - 2736773
+     - 2736773, feba0a3
    * - ``make lock-runs``
      - 392 of 444
      - 401 of 444
@@ -104,7 +108,7 @@ The bench's ``acquisition`` case gains three center runs of 2,048 index cycles
 on lane 1 (``WALK_RUNS`` in ``model/make_cases.py``: seed 40 noise-free at
 offset 4, seed 23 noise-free at offset 0, seed 12 at 30 LSB rms at offset 0),
 judged by the checks ``center_lane``, ``center_index`` and ``center_hold``
-that the case already had. The RTL of 2736773 and of every later commit up to afeb771 passes every bench item
+that the case already had. The RTL of 2736773 and of every later commit up to feba0a3 passes every bench item
 (``signoff run --only lock,design,bench``). ``runs/lock_walk/old_rtl_bench.sh
 058fbfa OUT`` runs the same cases on release 2.2's RTL::
 
@@ -164,17 +168,26 @@ select bank; release 2.2's netlist: 2.59 ns):
      - ``holder_coherent``, through three buffers to the 162 term selects
    * - afeb771
      - each lane registers its whole-line flags at E20; the holder is one-hot
-     - 2.23
+     - 2.23 (layout: -0.508 ns after placement repair, -1.926 ns at global route, stopped)
+     - ``holder[0]``
+   * - feba0a3
+     - the holder's line order from the previous cycle end; whole-line flags load at E28
+     - 2.72
      - ``holder[0]``
 
-The floorplan database of afeb771 comes to 47.46% starting utilization
-(synthesized reduction 147,433 um2 against 140,500 in release 2.2). The
-layout of afeb771 is the release 2.3 run (``runs/release_2_3.rst``).
+The floorplan database of afeb771 came to 47.46% starting utilization
+(synthesized reduction 147,433 um2 against 140,500 in release 2.2); that of
+feba0a3 is in ``runs/release_2_3.rst``.
 
-The E20 path of the whole-line flags is the worst endpoint of the layout's
-placement (``runs/release_2_3.rst``). A model variant that takes the holder's
-line order from the previous cycle end's magnitudes, which the reduction
-could compare at leisure between E21 and E27, gave the same ``make
-lock-runs`` summary (401 of 444, the same two failing runs) and 23 of 320 in
-``make acquisition`` on a scratch copy of the model of afeb771; the runs from
-the true alignment were not made. It is not in the specification or the RTL.
+The layout of afeb771 ended placement repair at -0.508 ns and global route at
+-1.926 ns, both on ``u_reduce/whole_a[2]`` and ``whole_b[2]``: the whole-line
+flags loaded at E20 through a 25-bit compare of the new magnitudes, behind the
+magnitudes' own adders (6.0 ns of arrival on the synthesized netlist). It was
+stopped in detailed routing. feba0a3 takes the holder's line order from the
+previous cycle end: each lane registers its order between E22 and E26, and
+at E28 loads its whole-line flags for the next cycle end. On the synthesized
+netlist the worst slack into the select bank is then 2.72 ns and into the
+whole-line flags 2.87 ns. ``make_cases.py`` writes every case byte for byte
+as before, since the order changes too seldom to move any case, and the
+model's figures above are unchanged. The layout of feba0a3 is the release 2.3
+run (``runs/release_2_3.rst``).

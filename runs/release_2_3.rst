@@ -12,23 +12,19 @@ specification states.
 How it ran
 ----------
 
-Three layouts were started from clean clones and stopped in placement, each
-after its placement repair showed the winner compare far short (2736773 at
--0.99 ns after 60 repair iterations, 23b3c41 at -1.71 ns before repair) or
-after its synthesized netlist showed the next cause (f2aaed4);
-``runs/lock_walk.rst`` gives the causes and the RTL changes that followed.
-``make signoff`` then started from a clean clone of afeb771 with an empty
-build folder at 02:03:49 on 27 Dec 2026.
+Four layouts were started from clean clones and stopped, each after its
+placement repair, its synthesized netlist or its global route showed the next
+cause: 2736773 at -0.99 ns after 60 placement repair iterations, 23b3c41 at
+-1.71 ns before repair, f2aaed4 on its synthesized netlist, and afeb771 at
+-0.508 ns after placement repair and -1.926 ns at global route, stopped in
+detailed routing (``runs/lock_walk.rst`` gives the causes and the RTL changes
+that followed). ``make signoff`` then started from a clean clone of feba0a3
+with an empty build folder at 03:09:48 on 27 Dec 2026.
 
 Placement
 ---------
 
-The floorplan database of afeb771 has a starting utilization of 47.46%
-(the floorplan check's sum). Placement repair began at -0.903 ns and ended at
--0.508 ns (-0.618 ns after the chained buffers were removed), against -0.155
-and -0.310 ns on release 2.2, with ``u_reduce/whole_a[2]`` the worst endpoint
-throughout: each lane's whole-line flags load at E20 from its new magnitudes
-through a 25-bit compare, after the magnitudes' own adders (6.0 ns of arrival
-on the synthesized netlist without wires, against 4.8 ns for the magnitudes
-alone). Those flags feed only the E21 compare, which has about 2 ns to spare,
-so the fix stage's later clocks can reach them.
+The floorplan database of feba0a3 has a starting utilization of 47.46% (the
+floorplan check's sum; synthesized cells 1,592,755 um2 with the SRAMs).
+Placement repair began at -0.615 ns on the rails of ``u_cordic_a``, as on
+release 2.2 (-0.820 ns there).

@@ -33,11 +33,13 @@ on the right index position, except one run at 30 LSB rms at each lane count
 that never locks (`make lock-runs`: 401 of 444, against 392), acquisition
 stays at 23 of 320 and 129 of 160 runs lock from the true alignment (115).
 The bench's acquisition case gains three center runs that fail on release
-2.2's RTL and pass on this one. Four later commits up to afeb771 restructure
-the reduction for timing without changing its function. The layout of the
-RTL of afeb771 (release 2.3) is being built from a clean clone of afeb771 and
-is not signed off (`runs/release_2_3.rst`); release 2.2 below remains the
-signed-off layout, and its figures are of the RTL of 058fbfa.
+2.2's RTL and pass on this one. Later commits up to feba0a3 restructure the
+reduction for timing; the last of them takes the holder's line order from the
+previous cycle end, which leaves every case and every model figure above as
+it was. The layout of the RTL of feba0a3 (release 2.3) is being built from a
+clean clone of feba0a3 and is not signed off (`runs/release_2_3.rst`);
+release 2.2 below remains the signed-off layout, and its figures are of the
+RTL of 058fbfa.
 
 Release 2.2 holds lock once it is acquired (`runs/lock_hold.rst`, RTL of
 058fbfa). Release 2.1's rule restarted its count at any cycle end whose score
@@ -210,7 +212,7 @@ means for the chip.
   alignment 129 of 160 runs over carriers up to 1.5 lane steps hold timing,
   index position and winner at 2736773 (115 on release 2.2, 84 on release
   1.0). No fix fits the specified units.
-- The layout of the RTL of afeb771 (release 2.3) is not yet signed off; until
+- The layout of the RTL of feba0a3 (release 2.3) is not yet signed off; until
   it is, the signed-off layout (release 2.2) has the timing walk below.
 - Lock at a lane's center (`lock_runs`): at 2736773, 2 of 320 model runs from
   the true alignment fail, one seed at 30 LSB rms that never locks and whose
