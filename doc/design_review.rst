@@ -185,8 +185,9 @@ named by their case (``+case=NAME``).
        stable point and lock is set with the wrong index position.
      - high
      - The last winner holds unless a lane beats it by half its score, and
-       from the first full window by its stronger line and half its weaker
-       one, or by its whole score while its coherence average is above noise.
+       from the first full window by the line that was its stronger at the
+       previous cycle end and half the other, or by its whole score while its
+       coherence average is above noise.
        The timing error is zero while one of the winner's lines is under half
        the other, whose phase then carries self-noise, and the timing
        integrator runs only while lock is held. One noisy center run per lane
