@@ -28,3 +28,36 @@ The floorplan database of feba0a3 has a starting utilization of 47.46% (the
 floorplan check's sum; synthesized cells 1,592,755 um2 with the SRAMs).
 Placement repair began at -0.615 ns on the rails of ``u_cordic_a``, as on
 release 2.2 (-0.820 ns there).
+Placement repair ended at -0.292 ns (-0.266 ns after the chained buffers were
+removed; release 2.2: -0.155 and -0.310 ns). Global route had no overflow
+(Metal2 47.7% and Metal3 48.4% used) with the clock at -1.752 ns
+(``FLW-0009``; release 2.2: -1.516 ns). The worst endpoints at global route,
+from ``scripts/endpoint_slack.tcl`` on a copy of ``5_1_grt.odb``, were the
+rails of ``u_cordic_a`` from -1.75 ns, then the lanes' mixer registers
+(``g_lane[1].u_lane/zi_sin``, ``sine_digits``) at -1.18 ns; no path of the
+winner compare or the whole-line flags was among the worst 40.
+
+ECO rounds
+----------
+
+::
+
+   round  before repair (extracted)   after repair (estimates)
+   eco    setup -1.143, hold -0.011   setup -0.793, hold +0.050   114 new cells, 178 resized, 329 chained buffers out
+   eco2   setup -1.133, hold +0.047   setup -0.828, hold +0.046
+
+Both rounds start and end on the CORDIC step of ``u_cordic_a``, from its own
+rail registers into ``x_rail``, ``y_rail`` and ``counter``. Read on the first
+round's routed result with its extraction (the second round's
+``5_0_routed_slow.spef``) at the slow corner, two weak drivers on long wires
+take 2.1 ns of the worst path::
+
+   fanout  cap (pF)  slew   delay   arrival
+   5       0.118     0.749  0.835   3.199 ^ u_reduce/u_cordic_a/y_rail[9]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   1       0.094     1.416  1.230   4.801 ^ u_reduce/u_cordic_a/_3944_/Y (sg13g2_o21ai_1)
+                                   10.031 v u_reduce/u_cordic_a/x_rail[23]$_DFF_P_/D
+                                   -1.133   slack (VIOLATED)
+
+The rounds' repair reads these nets on placement estimates, and the fix
+stage's rules for cells that drive long wires (a larger size, or a buffer next
+to a cell that has none, from 0.02 pF) are the ones that reach them.
