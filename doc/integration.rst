@@ -28,6 +28,18 @@ table and the hand-off SDCs' reference registers in "Port timing" give release
 commit 0ec2d71). The figures in "Pins", "Supply" and "Power" are release
 1.0's, and the pin capacitance example in "Port timing" is release 2.0's.
 
+The interface specification and the section "Open misses" below describe the
+RTL of feba0a3 (release 2.3), which mends the timing walk at a lane's center:
+the timing error is zero while one of the winner's lines is under half the
+other, the winner hold grows from the first full window, and the timing
+integrator runs while lock is held (``KI_TIMING`` default -1). Its layout is
+not yet signed off. Release 2.2's layout keeps the earlier timing loop and
+winner hold (``KI_TIMING`` default 0): in its model 13 of 320 center runs
+from the true alignment at three and five lanes lock on the wrong index
+position or leave the center lane, 36 of 80 signal-loss runs show lock from a
+window of noise alone, and 115 of 160 acquisition runs from the true
+alignment lock (``runs/lock_walk.rst`` compares the two).
+
 Hand-off views
 --------------
 
