@@ -45,6 +45,7 @@ ECO rounds
    round  before repair (extracted)   after repair (estimates)
    eco    setup -1.143, hold -0.011   setup -0.793, hold +0.050   114 new cells, 178 resized, 329 chained buffers out
    eco2   setup -1.133, hold +0.047   setup -0.828, hold +0.046
+   eco3   setup -0.908, hold +0.056   setup -0.885
 
 Both rounds start and end on the CORDIC step of ``u_cordic_a``, from its own
 rail registers into ``x_rail``, ``y_rail`` and ``counter``. Read on the first
@@ -61,3 +62,11 @@ take 2.1 ns of the worst path::
 The rounds' repair reads these nets on placement estimates, and the fix
 stage's rules for cells that drive long wires (a larger size, or a buffer next
 to a cell that has none, from 0.02 pF) are the ones that reach them.
+
+The fix stage began on the third round's result at about 06:05. Its first
+edits put buffers after the weak drivers of that path, ``_3944_`` among them
+(0.0936 pF), and after ``u_cordic_a/_3898_`` (0.1005 pF). The session that ran
+this record ended with the fix stage still running, so the fix rounds, the
+final database, the hand-off views and the sign-off of this layout are not
+recorded here; the stages up to the third ECO round are kept in the run's
+build folder by their content keys.

@@ -212,8 +212,11 @@ means for the chip.
   alignment 129 of 160 runs over carriers up to 1.5 lane steps hold timing,
   index position and winner at 2736773 (115 on release 2.2, 84 on release
   1.0). No fix fits the specified units.
-- The layout of the RTL of feba0a3 (release 2.3) is not yet signed off; until
-  it is, the signed-off layout (release 2.2) has the timing walk below.
+- The layout of the RTL of feba0a3 (release 2.3) is not yet signed off: its
+  `make signoff` from a clean clone of feba0a3 finished the third ECO round
+  at -0.885 ns of setup on the CORDIC step of `u_cordic_a` and was in the fix
+  stage when this README was last changed (`runs/release_2_3.rst`). Until it
+  signs off, the signed-off layout (release 2.2) has the timing walk below.
 - Lock at a lane's center (`lock_runs`): at 2736773, 2 of 320 model runs from
   the true alignment fail, one seed at 30 LSB rms that never locks and whose
   winner leaves the center lane, at three and five lanes (it fails on release
