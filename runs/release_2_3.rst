@@ -65,8 +65,21 @@ to a cell that has none, from 0.02 pF) are the ones that reach them.
 
 The fix stage began on the third round's result at about 06:05. Its first
 edits put buffers after the weak drivers of that path, ``_3944_`` among them
-(0.0936 pF), and after ``u_cordic_a/_3898_`` (0.1005 pF). The session that ran
-this record ended with the fix stage still running, so the fix rounds, the
-final database, the hand-off views and the sign-off of this layout are not
-recorded here; the stages up to the third ECO round are kept in the run's
-build folder by their content keys.
+(0.0936 pF), and after ``u_cordic_a/_3898_`` (0.1005 pF). On its own timing
+(placement estimates for its new nets) it then read::
+
+   ECO fix: sizing pass 1, 35 endpoints short of 0.1 ns, worst -0.959 -> -0.789, 36 of 140 cells made larger
+   ECO fix: sizing pass 5, 29 endpoints short of 0.1 ns, worst -0.722 -> -0.722, 0 of 84 cells made larger
+   ECO fix: 60 cells made larger on short setup paths
+   ECO fix: 11 registers short of setup given a later clock, 26 buffers
+   ECO fix: u_reduce/select_a_i[23]$_DFF_P_ launches short paths; its clock pin moves to clknet_4_10_0_u_reduce\/select_clk, 0.143 ns earlier, worst -0.694 -> -0.668
+
+so this layout will not close setup with the present fix rounds: about 0.67
+ns are missing on the CORDIC step of ``u_cordic_a``, against 0.598 ns that
+release 2.2's first fix round made up from a better start. The CORDIC step's
+wires of 0.09 to 0.12 pF inside one unit point at its cells being spread over
+the die at placement; that was not read further. The session that ran this
+record ended with the fix stage still running, so the fix rounds, the final
+database, the hand-off views and the sign-off of this layout are not recorded;
+the stages up to the third ECO round are kept in the run's build folder by
+their content keys.

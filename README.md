@@ -214,9 +214,11 @@ means for the chip.
   1.0). No fix fits the specified units.
 - The layout of the RTL of feba0a3 (release 2.3) is not yet signed off: its
   `make signoff` from a clean clone of feba0a3 finished the third ECO round
-  at -0.885 ns of setup on the CORDIC step of `u_cordic_a` and was in the fix
-  stage when this README was last changed (`runs/release_2_3.rst`). Until it
-  signs off, the signed-off layout (release 2.2) has the timing walk below.
+  at -0.885 ns of setup on the CORDIC step of `u_cordic_a`, and its first fix
+  round read -0.668 ns on its own timing while it was still running when this
+  README was last changed (`runs/release_2_3.rst`), so this layout will not
+  close with the present fix rounds. Until a layout of this RTL signs off,
+  the signed-off layout (release 2.2) has the timing walk below.
 - Lock at a lane's center (`lock_runs`): at 2736773, 2 of 320 model runs from
   the true alignment fail, one seed at 30 LSB rms that never locks and whose
   winner leaves the center lane, at three and five lanes (it fails on release
