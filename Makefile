@@ -43,7 +43,7 @@ include flow/threads.mk
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix fix2 final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs lock-loss bench-hold-fails
+	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs timing-runs lock-loss bench-hold-fails
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -345,6 +345,15 @@ lock-runs:
 	mkdir -p $(LOCK_RUNS_OUT)
 	python3 model/lock_runs.py --workers 3 --table $(LOCK_RUNS_OUT)/runs.txt > $(LOCK_RUNS_OUT)/lock_runs.log 2>&1; \
 		status=$$?; cat $(LOCK_RUNS_OUT)/lock_runs.log; exit $$status
+
+# Center runs from the true alignment, 2,000 at each lane count and noise, and drift runs of
+# 90,000 samples at 40 ppm fast and slow, in the reference model (model/timing_runs.py)
+TIMING_RUNS_OUT = build/timing_runs
+
+timing-runs:
+	mkdir -p $(TIMING_RUNS_OUT)
+	python3 model/timing_runs.py --workers 6 --table $(TIMING_RUNS_OUT)/runs.txt > $(TIMING_RUNS_OUT)/timing_runs.log 2>&1; \
+		status=$$?; cat $(TIMING_RUNS_OUT)/timing_runs.log; exit $$status
 
 # Signal-loss runs of the RTL at three and five lanes (scripts/lock_loss.sh), written at run time
 # from the reference model: the bench's loss check fails on an east sample or status reply with

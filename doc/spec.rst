@@ -430,15 +430,28 @@ timing loop, so a lane must beat the holder by half the holder's score before
 the first full window, and after it by the holder's line that was the
 stronger at the previous cycle end and half the other, so that a fade of one
 line costs the holder less, or by its whole score while the holder's
-coherence flag is set. The flag is set at each
-E28 for the next cycle end when the average C after that cycle end's update
-is above ``-8 S``, with S the winner's spread (see below), that is while the
-winner's average score is above 11/128 of its spread, just above noise; it is
-set after reset. Each lane registers which of its lines is the stronger
-between E22 and E26, and at E28 every lane loads, for the next cycle end,
-whether each of its lines enters its held score whole, from that order, the
-coherence flag and the cycle count, so the compare's terms are selected by
-registers. The winner's unheld score is the one that lock reads.
+coherence flag is set. The flag is set at each E27 for the next cycle end
+when the average C after that cycle end's update is above ``-8 S``, with S
+the winner's spread (see below), that is while the winner's average score is
+above 11/128 of its spread, just above noise; it is set after reset. Each
+lane registers which of its lines is the stronger between E22 and E26, and at
+E27 every lane loads, for the next cycle end, whether each of its lines
+enters its held score whole, from that order, the coherence flag and the
+cycle count, so the compare's terms are selected by registers. These flags
+load at E27 and not at E28, because at seven edges apart the next cycle end's
+E21 is this cycle end's E28.
+
+While lock is held and the signal is clearly coherent, the winner is pinned.
+At each E27 the pin loads for the next cycle end: it is set when the held
+state as it stands before that cycle end's update is set and the average C
+after the update is above ``2 S``. While it is set, the winner is the held
+winner whatever the scores, so that a neighbor's or the mirror lane's
+self-noise cannot take the win through a fade of the held lane. On the signal
+at a lane's center C averages about ``6 S``. After the signal ends, C falls
+below ``2 S`` within about 150 cycle ends, so the winner is free again well
+before the window holds noise alone, and a winner that changes on noise
+counts a held lock down. The winner's unheld score is the one that lock
+reads.
 
 CORDIC
 ~~~~~~
@@ -534,6 +547,13 @@ data's self-noise, which can hold eT off zero for hundreds of cycle ends and
 walk mu to the stable point a quarter sample away, where d is wrong, so eT is
 zero then. The reduction forms this flag from the winner's magnitudes at
 E22.
+
+While lock is held (the state loaded at the previous cycle end's E28), eT is
+also zero at a cycle end whose d differs from the held decision. Such a
+cycle end's D lies nearer the other stable point a quarter sample away, so
+its error would pull mu toward it. A fade that turns d therefore leaves mu
+where it is, and only cycle ends that agree with the held decision steer the
+loop.
 
 At the gain control's level, noise scores as high as the signal, but its
 score is a smaller share of the spread (about 0.08 of the winner's spread

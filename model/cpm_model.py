@@ -362,6 +362,7 @@ class Reduce:
         self.previous_decision = 0
         self.holder_coherent = True
         self.a_stronger = [True] * self.lanes
+        self.pinned = False
 
     def select(self, magnitude_a, magnitude_b, scores):
         # The holder is the winner chosen at the last E21, not the copy loaded at E28, because
@@ -370,7 +371,10 @@ class Reduce:
         # nulled can outscore the line, and its phases then pull the timing loop. From the first
         # full window on, the holder adds the line that was its stronger at the last cycle end
         # and half the other, so that a fade of one line costs it less, and its whole score while
-        # its coherence flag, set at the last cycle end, is up.
+        # its coherence flag, set at the last cycle end, is up. While the pin set at the last cycle
+        # end is up, the held winner wins whatever the scores.
+        if self.pinned:
+            return self.held_winner
         held = list(scores)
         a, b, score = magnitude_a[self.holder], magnitude_b[self.holder], scores[self.holder]
         if self.cycles < WINDOW_CYCLES - 1:
@@ -420,8 +424,13 @@ class Reduce:
         assert -(1 << 33) <= self.coherence < (1 << 33)
         cycle.coherence = self.coherence
         # The winner is the next holder. Its flag is up while C is above minus 8 times its spread,
-        # that is while its average score is above 11/128 of the spread, just above noise.
+        # that is while its average score is above 11/128 of the spread, just above noise. The
+        # next cycle end's winner is pinned to the held winner while lock is held, as it stands
+        # before this cycle end's update, and C is above twice the spread. After the signal ends C
+        # falls below that within about 150 cycle ends, so that the winner is free again long
+        # before the window holds noise alone.
         self.holder_coherent = self.coherence > -(spread << 3)
+        self.pinned = self.held and self.coherence > (spread << 1)
 
         # Errors, decision and lock
         difference = (cycle.phase_a - cycle.phase_b - config.read("ref_timing", e0 + 28)) & 0xFFFF
@@ -430,10 +439,13 @@ class Reduce:
         # line's phase then carries the data's self-noise, which can hold the error off zero for
         # hundreds of cycle ends and walk mu to the stable point a quarter sample away, where d
         # is wrong.
+        # While lock is held, no timing error leaves from a cycle end whose decision differs from the
+        # held one either, because its error points at the stable point a quarter sample away.
         line_a = cycle.magnitude_a[winner]
         line_b = cycle.magnitude_b[winner]
         unbalanced = 2 * min(line_a, line_b) < max(line_a, line_b)
-        timing_error = 0 if unbalanced else signed(difference, 15)
+        turned = self.held and decision != self.held_decision
+        timing_error = 0 if unbalanced or turned else signed(difference, 15)
         carrier_error = signed(cycle.phase_a + cycle.phase_b - config.read("ref_carrier", e0 + 28), 16)
         stable = winner == self.previous_winner and decision == self.previous_decision
         coherent = full and self.coherence > 0

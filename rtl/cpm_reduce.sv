@@ -134,6 +134,7 @@ module cpm_reduce #(
   logic [LANES-1:0]       whole_a;
   logic [LANES-1:0]       whole_b;
   logic [LANES-1:0]       holder;
+  logic [LANES-1:0]       pinned;
   logic                   window_full;
   logic                   graded;
 
@@ -177,7 +178,7 @@ module cpm_reduce #(
   // cycle end and half the other instead, so a fade of one line costs it less
   // against a neighbor's self-noise, and its whole score while its coherence
   // flag is up. Every lane forms the terms that it would add as the holder
-  // from its own magnitudes and two flags loaded at the last E28, so the
+  // from its own magnitudes and two flags loaded at the last E27, so the
   // holder's select only gates them, while the first two rows of the compare
   // run. The six terms are compressed to two and
   // only the sign is resolved. The carry words take the +1 of each inverted
@@ -253,6 +254,12 @@ module cpm_reduce #(
   // The winner and its offset are only read again at E28. Events
   // are at least seven edges apart (an index cycle has at least seven
   // outputs), so this bank still holds them then and they are not piped.
+  // While the pin is set, the held winner is chosen whatever the compare
+  // gives.
+  logic [LANES-1:0] chosen;
+
+  assign chosen = (|pinned) ? pinned : beats_all;
+
   logic        select_clk;
   logic [23:0] next_a_i;
   logic [23:0] next_a_q;
@@ -286,14 +293,14 @@ module cpm_reduce #(
     next_offset = 16'd0;
     next_winner = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      next_a_i = next_a_i | (transport_a_i[lane] & {24{beats_all[lane]}});
-      next_a_q = next_a_q | (transport_a_q[lane] & {24{beats_all[lane]}});
-      next_b_i = next_b_i | (transport_b_i[lane] & {24{beats_all[lane]}});
-      next_b_q = next_b_q | (transport_b_q[lane] & {24{beats_all[lane]}});
-      next_a_clockwise = next_a_clockwise | (first_clockwise(transport_a_i[lane], transport_a_q[lane]) && beats_all[lane]);
-      next_b_clockwise = next_b_clockwise | (first_clockwise(transport_b_i[lane], transport_b_q[lane]) && beats_all[lane]);
-      next_offset = next_offset | (lane_offset[lane] & {16{beats_all[lane]}});
-      next_winner = next_winner | (3'(lane) & {3{beats_all[lane]}});
+      next_a_i = next_a_i | (transport_a_i[lane] & {24{chosen[lane]}});
+      next_a_q = next_a_q | (transport_a_q[lane] & {24{chosen[lane]}});
+      next_b_i = next_b_i | (transport_b_i[lane] & {24{chosen[lane]}});
+      next_b_q = next_b_q | (transport_b_q[lane] & {24{chosen[lane]}});
+      next_a_clockwise = next_a_clockwise | (first_clockwise(transport_a_i[lane], transport_a_q[lane]) && chosen[lane]);
+      next_b_clockwise = next_b_clockwise | (first_clockwise(transport_b_i[lane], transport_b_q[lane]) && chosen[lane]);
+      next_offset = next_offset | (lane_offset[lane] & {16{chosen[lane]}});
+      next_winner = next_winner | (3'(lane) & {3{chosen[lane]}});
     end
   end
 
@@ -311,7 +318,7 @@ module cpm_reduce #(
     if (!rst_n) begin
       holder <= LANES'(1);
     end else begin
-      holder <= beats_all;
+      holder <= chosen;
     end
   end
 
@@ -452,8 +459,11 @@ module cpm_reduce #(
   // The timing error is zero while one of the winner's lines is under half the
   // other, since the weak line's phase then carries the data's self-noise,
   // which can hold the error off zero for hundreds of cycle ends and walk mu to
-  // the stable point a quarter sample away, where d is wrong.
+  // the stable point a quarter sample away, where d is wrong. While lock is
+  // held it is also zero at a cycle end whose decision differs from the held
+  // one, since that error points at the other stable point.
   logic               error_clk;
+  logic               flag_clk;
   logic [15:0]        difference;
   logic [15:0]        sum;
   logic               next_decision;
@@ -463,6 +473,7 @@ module cpm_reduce #(
   logic               next_held;
   logic               next_coherent;
   logic               next_graded;
+  logic               pin_coherent;
   logic [2:0]         held_winner;
   logic               held_decision;
   logic [7:0]         counter;
@@ -479,10 +490,14 @@ module cpm_reduce #(
   assign agrees = (select_winner == held_winner) && (next_decision == held_decision);
   // The holder's coherence flag for the next cycle end: C above minus 8 times
   // the winner's spread, that is an average score above 11/128 of the spread,
-  // just above noise. The whole-line flags of the next cycle end load here
+  // just above noise. The whole-line flags of the next cycle end load at E27
   // from it, the line order and the fill count (k >= 255 at the next cycle
-  // end), so that the terms' selects come from registers.
+  // end), so that the terms' selects come from registers. They load a cycle
+  // ahead of E28, which at seven edges apart is the next cycle end's E21, and
+  // so does the pin: lock held before this cycle end's update and C above
+  // twice the spread.
   assign next_graded = graded || cycle_count == 16'd254;
+  assign pin_coherent = $signed(35'(next_coherence) - 35'({select_spread, 1'b0})) > 35'sd0;
   assign next_coherent = $signed(35'(next_coherence) + 35'({select_spread, 3'd0})) > 35'sd0;
   assign counter_up = (counter == 8'd255) ? 8'd255 : counter + 8'd1;
 
@@ -501,6 +516,27 @@ module cpm_reduce #(
     end
   end
 
+  cpm_clock_gate u_flag_gate (
+    .clk        (clk),
+    .enable     (event_valid[7] | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (!rst_n) begin
+      whole_a <= '0;
+      whole_b <= '0;
+      pinned <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        whole_a[lane] <= next_graded && (next_coherent || a_stronger[lane]);
+        whole_b[lane] <= next_graded && (next_coherent || !a_stronger[lane]);
+        pinned[lane] <= held && pin_coherent && held_winner == 3'(lane);
+      end
+    end
+  end
+
   cpm_clock_gate u_error_gate (
     .clk        (clk),
     .enable     (event27_valid | !rst_n),
@@ -509,7 +545,11 @@ module cpm_reduce #(
   );
 
   always_ff @(posedge error_clk) begin
-    timing_error <= select_unbalanced ? 16'd0 : {difference[14], difference[14:0]};
+    if (select_unbalanced || (held && next_decision != held_decision)) begin
+      timing_error <= 16'd0;
+    end else begin
+      timing_error <= {difference[14], difference[14:0]};
+    end
     carrier_error <= sum;
     winner_offset <= select_offset;
   end
@@ -524,8 +564,6 @@ module cpm_reduce #(
       counter <= 8'd0;
       window_full <= 1'b0;
       graded <= 1'b0;
-      whole_a <= '0;
-      whole_b <= '0;
       coherence <= 34'sd0;
       winner <= 3'd0;
       cycle_count <= 16'd0;
@@ -540,10 +578,6 @@ module cpm_reduce #(
       counter <= next_counter;
       window_full <= window_full | first_full;
       graded <= next_graded;
-      for (int lane = 0; lane < LANES; lane++) begin
-        whole_a[lane] <= next_graded && (next_coherent || a_stronger[lane]);
-        whole_b[lane] <= next_graded && (next_coherent || !a_stronger[lane]);
-      end
       coherence <= next_coherence;
       winner <= select_winner;
       cycle_count <= cycle_count + 16'd1;
