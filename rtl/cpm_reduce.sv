@@ -347,9 +347,7 @@ module cpm_reduce #(
   // apart and the average and fill flag last changed at the previous E28.
   // The same holds for the winner's magnitudes, which the next cycle end's
   // E20 replaces at E27 at the earliest.
-  logic                   spread_clk;
   logic                   coherence_clk;
-  logic [LANES-1:0][24:0] transport_spread;
   logic [24:0]            select_spread;
   logic [29:0]            spread_share;
   logic signed [33:0]     margin;
@@ -362,17 +360,6 @@ module cpm_reduce #(
   logic [25:0]            winner_score;
   logic                   select_unbalanced;
 
-  cpm_clock_gate u_spread_gate (
-    .clk        (clk),
-    .enable     (event20_valid | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (spread_clk)
-  );
-
-  always_ff @(posedge spread_clk) begin
-    transport_spread <= window_spread;
-  end
-
   cpm_clock_gate u_coherence_gate (
     .clk        (clk),
     .enable     ((|event_valid[6:2]) | !rst_n),
@@ -381,14 +368,16 @@ module cpm_reduce #(
   );
 
   // The winner's spread and magnitudes, selected by the select bank's copy of
-  // the winner, which holds from E21 to the next E21; the magnitudes stay until
-  // the next cycle end's E20, at E27 at the earliest
+  // the winner, which holds from E21 to the next E21. The lanes' spreads load
+  // at E20 and the magnitudes here at E20, and both stay until the next cycle
+  // end's E20, at E27 at the earliest, so the spreads need no transport
+  // register.
   always_comb begin
     winner_spread = 25'd0;
     winner_a = 25'd0;
     winner_b = 25'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      winner_spread = winner_spread | (transport_spread[lane] & {25{select_winner == 3'(lane)}});
+      winner_spread = winner_spread | (window_spread[lane] & {25{select_winner == 3'(lane)}});
       winner_a = winner_a | (magnitude_a[lane] & {25{select_winner == 3'(lane)}});
       winner_b = winner_b | (magnitude_b[lane] & {25{select_winner == 3'(lane)}});
     end
