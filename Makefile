@@ -43,7 +43,7 @@ include flow/threads.mk
 SHIP = $(FINAL)
 
 .PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix fix2 final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
-	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs timing-runs lock-loss bench-hold-fails
+	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs timing-runs lock-loss timing-rtl bench-hold-fails
 
 # SRAM views
 # Run-time copies of the kit's SRAM Liberty with the A_DOUT load limit in pF, as flow/config.mk explains
@@ -364,6 +364,18 @@ lock-loss:
 	mkdir -p build
 	scripts/lock_loss.sh rtl $(LOCK_LOSS_OUT) > $(LOCK_LOSS_OUT).log 2>&1; \
 		status=$$?; cat $(LOCK_LOSS_OUT).log; exit $$status
+
+# Timing-loop runs of the RTL at three and five lanes (scripts/timing_rtl.sh), written at run time
+# from the reference model with the stimulus of model/timing_runs.py: the center checks judge the
+# center runs that failed on the model of feba0a3, and the drift_timing check every locked strobe
+# of the drift runs. TIMING_RTL names another copy of the RTL to run in the present bench.
+TIMING_RTL ?= rtl
+TIMING_RTL_OUT ?= build/timing_rtl
+
+timing-rtl:
+	mkdir -p $(dir $(TIMING_RTL_OUT))
+	scripts/timing_rtl.sh $(TIMING_RTL) $(TIMING_RTL_OUT) > $(TIMING_RTL_OUT).log 2>&1; \
+		status=$$?; cat $(TIMING_RTL_OUT).log; exit $$status
 
 # The bench's center_hold check must fail the acquisition case once a held lock restarts at a
 # bad cycle end that agrees (tests/faults/lock_restart.sed on a copy of the RTL)

@@ -28,8 +28,10 @@ STATUS_BEATS = LANES + 4
 # One lane step at the 16th power is 32 / 65536 cycle per sample, so 2 / 65536 at the input
 LANE_STEP = 2.0 / 65536
 
-# Truth is written only for outputs this close to a symbol start, in samples
+# Truth is written only for outputs this close to a symbol start, in samples: center segments, then
+# timed drift segments
 TRUTH_TOLERANCE = 0.5
+DRIFT_TRUTH_TOLERANCE = 0.125
 
 
 class Segment:
@@ -145,19 +147,32 @@ class Case:
         return result
 
     def truth(self):
-        """Index position of every output near a symbol start in a center segment, from the source."""
+        """Index position of every output near a symbol start in a center segment or a timed drift
+        segment, from the source."""
         segments = self.stimulus.segments
         lines = []
+        previous = {}
         for count, sample, interval in self.record:
             number = max(k for k, segment in enumerate(segments) if segment.first_sample <= sample)
             segment = segments[number]
-            if segment.kind != "center":
-                continue
             position = sample - segment.first_sample - 2 + interval / 1024
-            symbol_time = segment.source.timing + position * segment.source.rate
-            if abs(symbol_time - round(symbol_time)) > TRUTH_TOLERANCE * segment.source.rate:
-                continue
-            lines.append((number, count, int(segment.source.index_at(position) == 5)))
+            if segment.kind == "center":
+                symbol_time = segment.source.timing + position * segment.source.rate
+                if abs(symbol_time - round(symbol_time)) > TRUTH_TOLERANCE * segment.source.rate:
+                    continue
+                lines.append((number, count, int(segment.source.index_at(position) == 5)))
+            elif segment.kind == "drift" and segment.source is not None:
+                # The first output of a seven-output cycle strobes the symbol start skipped one
+                # sample before it (specification, section "Index-cycle grid").
+                at = position
+                last = previous.get(number)
+                if last and last[0] == count - 1 and position - last[1] > 1.5:
+                    at -= 1
+                previous[number] = (count, position)
+                symbol_time = segment.source.timing + at * segment.source.rate
+                if abs(symbol_time - round(symbol_time)) > DRIFT_TRUTH_TOLERANCE * segment.source.rate:
+                    continue
+                lines.append((number, count, int(segment.source.index(round(symbol_time)) == 5)))
         return lines
 
     def write(self, folder):
@@ -733,13 +748,13 @@ def center_source(seed, offset, lane=CENTER_LANE, level=1760, noise=0, lanes=LAN
                      timing=TIMING_ALIGNED + offset / 4, noise=noise)
 
 
-def center_samples(stimulus, source, requests=True, cycles=CENTER_CYCLES):
+def center_samples(stimulus, source, requests=True, cycles=CENTER_CYCLES, beats=STATUS_BEATS):
     """Index cycles and the delay line's length, with status requests from CENTER_FROM on."""
     values = source.samples(cycles * 8 + DELAY + 8)
     first = 8 * (CENTER_FROM - REQUEST_CYCLES) if requests else len(values)
     stimulus.samples(values[:first])
     for start in range(first, len(values), 8 * REQUEST_CYCLES):
-        stimulus.status_request()
+        stimulus.status_request(beats)
         stimulus.samples(values[start:start + 8 * REQUEST_CYCLES])
 
 
@@ -977,6 +992,86 @@ def case_loss(lanes):
                 stimulus.last_edge() + 60, stimulus, lanes=lanes)
 
 
+# Timing loop
+# Center runs that failed on the model of feba0a3 (seed, lanes, noise in LSB rms), and the drift runs
+# of model/timing_runs.py, written at run time by make timing-rtl for three and five lanes. The
+# stimulus is that of timing_runs.run_center and run_drift, so that model and RTL runs agree. A drift
+# segment names its carrier's lane, which makes it a timed one for truth.txt and the bench.
+# model/timing_runs.py imports this module, so the builders import it at run time.
+TIMING_CENTER_RUNS = ((105, 3, 0), (427, 3, 0), (111, 3, 30), (408, 3, 30), (432, 3, 30),
+                      (105, 5, 0), (239, 5, 0), (333, 5, 0), (479, 5, 0), (384, 5, 30), (432, 5, 30),
+                      (450, 5, 30))
+TIMING_DRIFT_SEEDS = range(1, 17)
+TIMING_DRIFT_GROUP = 4
+
+
+def case_timing_center(lanes):
+    from timing_runs import center_draw
+
+    stimulus = Stimulus()
+    labels = []
+    for seed, run_lanes, noise in TIMING_CENTER_RUNS:
+        if run_lanes != lanes:
+            continue
+        lane, offset, h_phase, phase = center_draw(seed, lanes)
+        source = CpmSource(seed, level=1760, carrier=lane_carrier(lane, lanes), phase=phase,
+                           timing=TIMING_ALIGNED + offset / 4, noise=noise, h_phase=h_phase)
+        stimulus.segment("center", source=source, lane=lane, first_cycle=CENTER_FROM)
+        # A request is honoured only at the design's own length of LANES + 4 beats.
+        center_samples(stimulus, source, beats=lanes + 4)
+        labels.append(f"center seed {seed} lanes {lanes} noise {noise} lane {lane} offset {offset} h_phase {h_phase}")
+    case = Case(f"timing_{lanes}_center", f"Center runs from the true alignment on {lanes} lanes, each after its own reset.",
+                stimulus.last_edge() + 60, stimulus, lanes=lanes)
+    case.labels = labels
+    return case
+
+
+def case_timing_drift(lanes, drift, seeds):
+    from timing_runs import DRIFT_SAMPLES, DRIFT_TOLERANCE
+
+    assert DRIFT_TOLERANCE == DRIFT_TRUTH_TOLERANCE, "drift truth and model/timing_runs.py judge different tolerances"
+    stimulus = Stimulus()
+    lane = (lanes - 1) // 2
+    labels = []
+    for seed in seeds:
+        source = CpmSource(seed, level=1760, carrier=lane_carrier(lane, lanes), phase=0.3 * seed,
+                           timing=TIMING_ALIGNED, drift=drift)
+        stimulus.segment("drift", source=source, lane=lane)
+        stimulus.samples(source.samples(DRIFT_SAMPLES))
+        labels.append(f"drift seed {seed} lanes {lanes} drift {drift * 1e6:+.0f} ppm")
+    direction = "fast" if drift > 0 else "slow"
+    case = Case(f"timing_{lanes}_{direction}_{seeds[0]}_{seeds[-1]}",
+                f"Symbol clock {drift * 1e6:+.0f} ppm on lane {lane} of {lanes}, each run after its own reset.",
+                stimulus.last_edge() + 60, stimulus, lanes=lanes)
+    case.labels = labels
+    return case
+
+
+def timing_cases(lanes):
+    from timing_runs import DRIFTS
+
+    seeds = list(TIMING_DRIFT_SEEDS)
+    yield case_timing_center(lanes)
+    for drift in DRIFTS:
+        for start in range(0, len(seeds), TIMING_DRIFT_GROUP):
+            yield case_timing_drift(lanes, drift, seeds[start:start + TIMING_DRIFT_GROUP])
+
+
+def write_timing(lanes, folder, only=None):
+    """Timing cases for one lane count, each with labels.txt naming the run of every segment."""
+    for case in timing_cases(lanes):
+        if only and case.name not in only:
+            continue
+        start = time.time()
+        result = case.write(folder)
+        with open(os.path.join(folder, case.name, "labels.txt"), "w") as handle:
+            for number, label in enumerate(case.labels):
+                handle.write(f"{number} {label}\n")
+        east = sum(1 for _, user, _, _ in result.transfers if not user)
+        print(f"{case.name}: cycles {case.cycles} segments {len(case.stimulus.segments)} east {east} "
+              f"status {len(result.transfers) - east} truth {len(case.truth())} ({time.time() - start:.1f} s)")
+
+
 BUILDERS = (case_workload, case_gaps, case_backpressure, case_reset_traffic, case_reset_idle,
             case_status, case_slips, case_levels, case_config, case_lane_edges, case_gains,
             case_acquisition)
@@ -1029,9 +1124,16 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--output", default=CASES)
     parser.add_argument("--loss", type=int, metavar="LANES", help="write the signal-loss case for LANES lanes only")
+    parser.add_argument("--timing", type=int, metavar="LANES",
+                        help="write the timing-loop cases for LANES lanes only (center and drift runs)")
     arguments = parser.parse_args()
     if arguments.check:
         sys.exit(0 if check() else 1)
+    if arguments.timing:
+        if os.path.abspath(arguments.output) == CASES:
+            parser.error("--timing needs --output, since its cases are not among the committed ones")
+        write_timing(arguments.timing, arguments.output, arguments.only)
+        return
     if arguments.loss:
         case = case_loss(arguments.loss)
         result = case.write(arguments.output)

@@ -83,13 +83,25 @@ module cpm_sync_tb;
   int          segment_lane[$];
   int          segment_from[$];
   bit          truth_position[int];
+  int          segment_truth[int];
 
   // Errors
   int          error_count = 0;
   string       first_error = "";
 
+  // Errors of each segment, and of each check in it, for the segment lines at the end
+  int          segment_errors[int];
+  int          segment_check_errors[string];
+
+  // Status replies judged for the lane in each center segment, and locked strobes judged in each
+  // timed drift segment
+  int          lane_replies[int];
+  int          timed_strobes[int];
+
   function automatic void report_error(int at_edge, string text);
     error_count++;
+    if (segments > 0 && segment >= 0)
+      segment_errors[segment] = segment_errors.exists(segment) ? segment_errors[segment] + 1 : 1;
     if (error_count == 1)
       first_error = $sformatf("edge %0d: %s", at_edge, text);
     if (error_count <= MAX_DETAILED)
@@ -100,8 +112,11 @@ module cpm_sync_tb;
   int          check_errors[string];
 
   function automatic void check_error(string check, int at_edge, string text);
+    string key = $sformatf("%0d %s", segment, check);
     if (check_errors.exists(check)) check_errors[check]++;
     else check_errors[check] = 1;
+    if (segment_check_errors.exists(key)) segment_check_errors[key]++;
+    else segment_check_errors[key] = 1;
     report_error(at_edge, {check, ": ", text});
   endfunction
 
@@ -258,6 +273,8 @@ module cpm_sync_tb;
         abort_run({"unknown segment kind ", kind, " in segments.txt"});
       if ((kind == "center" || kind == "loss") && (lane < 0 || lane >= lanes))
         abort_run($sformatf("%s segment on lane %0d", kind, lane));
+      if (kind == "drift" && lane >= lanes)
+        abort_run($sformatf("drift segment on lane %0d", lane));
       if (kind == "loss" && first_cycle < 256)
         abort_run($sformatf("loss segment whose noise starts at index cycle %0d", first_cycle));
       segment_kind.push_back(kind);
@@ -269,6 +286,11 @@ module cpm_sync_tb;
       abort_run($sformatf("segments.txt has %0d lines, run.txt gives %0d and reset.txt %0d resets",
                           segment_kind.size(), segments, reset_start.size()));
   endtask
+
+  // A drift segment that names its carrier's lane is judged on the timing of its locked strobes.
+  function automatic bit timed_drift(int segment);
+    return segment_kind[segment] == "drift" && segment_lane[segment] >= 0;
+  endfunction
 
   function automatic int truth_key(int segment, int output_count);
     return segment * (1 << 21) + output_count;
@@ -286,11 +308,19 @@ module cpm_sync_tb;
       count = $fscanf(descriptor, "%d %d %d\n", segment, output_count, position);
       if (count != 3) abort_run($sformatf("unparsed line %0d in truth.txt", truth_position.num() + 1));
       if (segment < 0) break;
-      if (segment >= segments || segment_kind[segment] != "center" || output_count >= (1 << 21) || position > 1)
-        abort_run($sformatf("truth.txt line %0d names no output of a center segment", truth_position.num() + 1));
+      if (segment >= segments || !(segment_kind[segment] == "center" || timed_drift(segment)) ||
+          output_count >= (1 << 21) || position > 1)
+        abort_run($sformatf("truth.txt line %0d names no output of a center segment or timed drift segment",
+                            truth_position.num() + 1));
       truth_position[truth_key(segment, output_count)] = position[0];
+      segment_truth[segment] = segment_truth.exists(segment) ? segment_truth[segment] + 1 : 1;
     end
     $fclose(descriptor);
+
+    // Without truth every locked strobe of a timed drift segment would fail, so the case is refused.
+    foreach (segment_kind[i])
+      if (timed_drift(i) && !segment_truth.exists(i))
+        abort_run($sformatf("truth.txt has no line for timed drift segment %0d", i));
   endtask
 
   task automatic load_case();
@@ -535,6 +565,8 @@ module cpm_sync_tb;
         check_error("loss", at_edge, $sformatf("segment %0d: status reply of cycle end %0d gives lock, and its window holds noise alone",
                                         segment, det_tdata[15:0]));
       end
+      if (kind_now == "center" && int'(det_tdata[15:0]) > segment_from[segment])
+        lane_replies[segment] = lane_replies.exists(segment) ? lane_replies[segment] + 1 : 1;
       if (kind_now == "center" && int'(det_tdata[15:0]) > segment_from[segment] &&
           det_tdata[27:24] != 4'(segment_lane[segment]))
         check_error("center_lane", at_edge, $sformatf("status reply of cycle end %0d gives winner lane %0d, the carrier is on lane %0d",
@@ -621,6 +653,17 @@ module cpm_sync_tb;
                                         east_samples));
       else if (det_tdata[24] != truth_position[truth_key(segment, east_samples)])
         check_error("center_index", at_edge, $sformatf("locked strobe on east sample %0d since reset gives index position %0d, the symbol's is %0d",
+                                        east_samples, det_tdata[24], truth_position[truth_key(segment, east_samples)]));
+    end
+
+    // Locked strobes within 1/8 sample of a symbol start, at the symbol's index position
+    if (kind_now == "drift" && timed_drift(segment) && det_tdata[26] && det_tdata[25]) begin
+      timed_strobes[segment] = timed_strobes.exists(segment) ? timed_strobes[segment] + 1 : 1;
+      if (!truth_position.exists(truth_key(segment, east_samples)))
+        check_error("drift_timing", at_edge, $sformatf("locked strobe on east sample %0d since reset lies over 1/8 sample from a symbol start",
+                                        east_samples));
+      else if (det_tdata[24] != truth_position[truth_key(segment, east_samples)])
+        check_error("drift_timing", at_edge, $sformatf("locked strobe on east sample %0d since reset gives index position %0d, the symbol's is %0d",
                                         east_samples, det_tdata[24], truth_position[truth_key(segment, east_samples)]));
     end
 
@@ -804,6 +847,20 @@ module cpm_sync_tb;
 
     foreach (check_errors[check])
       $display("check %s: %0d errors", check, check_errors[check]);
+    foreach (segment_kind[i]) begin
+      string line = $sformatf("segment %0d %s: %0d errors", i, segment_kind[i],
+                              segment_errors.exists(i) ? segment_errors[i] : 0);
+      foreach (check_errors[check])
+        if (segment_check_errors.exists($sformatf("%0d %s", i, check)))
+          line = {line, $sformatf(", %s %0d", check, segment_check_errors[$sformatf("%0d %s", i, check)])};
+      $display("%s", line);
+    end
+    foreach (segment_kind[i])
+      if (segment_kind[i] == "center")
+        $display("center segment %0d: %0d status replies judged for the lane", i,
+                 lane_replies.exists(i) ? lane_replies[i] : 0);
+      else if (timed_drift(i))
+        $display("drift segment %0d: %0d locked strobes judged", i, timed_strobes.exists(i) ? timed_strobes[i] : 0);
     if (error_count > MAX_DETAILED)
       $display("%0d errors in all, the first %0d shown", error_count, MAX_DETAILED);
     if (error_count == 0)
