@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below was shown with a
 failing case. R15 to R17 came later, from the reference model and the first
 synthesis, R18 to R21 from runs of the model and the RTL at the ports
-after release 1.0, and R22 from such runs after release 2.1. All of them changed the architecture. The table keeps the case, its severity, the fix now in the
+after release 1.0, R22 from such runs after release 2.1, and R23 and R24 from
+many such runs after release 2.2. All of them changed the architecture. The table keeps the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their case (``+case=NAME``).
 
@@ -208,6 +209,34 @@ named by their case (``+case=NAME``).
        disagree have used up its count.
      - the bench's center_hold check in ``acquisition``, ``make lock-runs``
        (center runs at 0 and 30 LSB rms, signal loss), ``make bench-hold-fails``
+   * - R23
+     - At a lane's center from the true alignment, in one run in a few
+       hundred, lock is held and a fade of the held lane lets a neighbor or
+       the mirror lane take the win on self-noise (which moves the lane term
+       of ``nco_tdata``), or turns d while the timing is right, and the turned
+       cycle ends' timing error walks mu to the stable point a quarter sample
+       away, where lock is acquired again on the wrong index position.
+     - high
+     - While lock is held and the coherence average is above twice the
+       spread, the held winner is pinned. While lock is held, a cycle end
+       whose decision differs from the held one gives no timing error. The
+       lanes that still win before lock, and the runs that lock on a wrong
+       stable point from there, are listed as open.
+     - ``make timing-runs`` (2,000 center runs per lane count and noise),
+       the center checks of ``make timing-rtl``
+   * - R24
+     - Under a 40 ppm drift of the symbol clock, the first-order loop lags by
+       about 0.07 sample before lock, and through the fades, whose timing
+       error is zero, the lag grows until the loop falls into the stable point
+       a quarter or half a sample away. Lock is then held there with the
+       strobes off the symbol starts.
+     - high
+     - The held lock lasts through fades that turn d (R23), so the timing
+       integrator is not cleared and carries the drift once lock is held.
+       The lag before lock is not mended, and the runs that slide before lock
+       are listed as open.
+     - ``make timing-runs`` (16 drift runs of 90,000 samples per direction
+       and lane count), the drift_timing check of ``make timing-rtl``
 
 Checked and found sound
 -----------------------

@@ -29,16 +29,19 @@ commit 0ec2d71). The figures in "Pins", "Supply" and "Power" are release
 1.0's, and the pin capacitance example in "Port timing" is release 2.0's.
 
 The interface specification and the section "Open misses" below describe the
-RTL of feba0a3 (release 2.3), which mends the timing walk at a lane's center:
-the timing error is zero while one of the winner's lines is under half the
-other, the winner hold grows from the first full window, and the timing
-integrator runs while lock is held (``KI_TIMING`` default -1). Its layout is
-not yet signed off. Release 2.2's layout keeps the earlier timing loop and
-winner hold (``KI_TIMING`` default 0): in its model 13 of 320 center runs
-from the true alignment at three and five lanes lock on the wrong index
-position or leave the center lane, 36 of 80 signal-loss runs show lock from a
-window of noise alone, and 115 of 160 acquisition runs from the true
-alignment lock (``runs/lock_walk.rst`` compares the two).
+RTL of c5e4e5a, which mends the timing walk at a lane's center: the timing
+error is zero while one of the winner's lines is under half the other, and
+while lock is held also at an index cycle whose decision differs from the
+held one; the winner hold grows from the first full window, and while lock
+is held and the coherence average is above twice the spread the held winner
+is pinned; the timing integrator runs while lock is held (``KI_TIMING``
+default -1). Its layout is not yet signed off. Release 2.2's layout keeps the
+earlier timing loop and winner hold (``KI_TIMING`` default 0): in its model
+13 of 320 center runs from the true alignment at three and five lanes lock on
+the wrong index position or leave the center lane, 36 of 80 signal-loss runs
+show lock from a window of noise alone, and 115 of 160 acquisition runs from
+the true alignment lock (``runs/lock_walk.rst`` and ``runs/timing_loop.rst``
+compare them).
 
 Hand-off views
 --------------
@@ -508,27 +511,30 @@ Open misses and what they mean for the chip
 - After the signal ends, lock stays set for up to several hundred index
   cycles, also on samples and status replies whose 512-symbol window holds
   noise alone. In the model's signal-loss runs of ``make lock-runs`` this
-  happened in 38 of 80 runs at three and five lanes, with lock last set up to
-  756 index cycles after the signal ended, and the RTL's signal-loss runs of
+  happened in 36 of 80 runs at three and five lanes, with lock last set up to
+  759 index cycles after the signal ended, and the RTL's signal-loss runs of
   ``make lock-loss`` show it at both lane counts (``runs/lock_loss.rst``). Over
   one window the signal at a lane's center can look no more coherent than
   noise, so the receiver should not take the lock bit as proof that a signal
   is present within about 760 index cycles after it may have ended.
-- Under a drift of the symbol clock lock stays set while the timing loop
-  lags: at 40 ppm, in 3 of the 4 drift runs of ``make lock-runs``, locked
-  strobes lie more than 1/8 sample from the symbol start (501 of about 10,000
-  strobes in one run at -40 ppm, one in each of the other two), with the index
-  position right. The timing integrator runs only while lock is held.
-- At a lane's center from the true alignment the model's center runs of
-  ``make lock-runs`` keep the winner on the center lane and lock only on the
-  right index position, except one run at 30 LSB rms at each lane count,
-  which never locks and whose winner leaves the center lane for 756 of 1,779
-  index cycles (the lane bits of status beat 0 show it). Away from the true
-  alignment, in the blind starts of ``make acquisition``, the lock flag
-  stands at a wrong alignment at 94,150 cycle ends against 21,334 at a right
-  one, so the detector should confirm the index position from its own
-  metrics before it trusts the tag; a held lock lasts until the disagreeing
-  cycle ends have used up its count.
+- Under a 40 ppm drift of the symbol clock, 17 of the 64 drift runs of
+  ``make timing-runs`` (90,000 samples each, at three and five lanes) have
+  locked strobes more than 1/8 sample from a symbol start. In eight of them
+  the timing loop slides to another stable point before lock, through long
+  fades of the lines, and lock is then held with most strobes a quarter,
+  half or a whole sample off (6,200 to 17,800 strobes per run); in the
+  others 94 to 964 strobes lie off. Every symbol gets one strobe. The detector should not rely on the
+  strobes' timing to better than about a quarter sample under such a drift.
+- At a lane's center from the true alignment, 53 of the 8,000 center runs of
+  ``make timing-runs`` at three and five lanes fail: in 51 a neighbor or the
+  mirror lane takes the win for a while, mostly before lock or during a deep
+  fade (the lane bits of status beat 0 and the lane term of ``nco_tdata``
+  show it), and in 6 lock is held for a while at a wrong index position.
+  Away from the true alignment, in the blind starts of ``make acquisition``,
+  the lock flag stands at a wrong alignment at 94,436 cycle ends against
+  21,334 at a right one, so the detector should confirm the index position
+  from its own metrics before it trusts the tag; a held lock lasts until the
+  disagreeing cycle ends have used up its count.
 - The network wiring ratio (requirement 6) is not met: on release 2.2, 3,477
   of 20,685 nets route longer than 1.3 times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing

@@ -23,23 +23,24 @@ the history at 5c2d944, 78517b8 and 2e2206e.
 
 ## Status
 
-At 2736773 the RTL, the reference model and the specification mend the
-timing walk at a lane's center (`runs/lock_walk.rst`): the timing error is
-zero while one of the winner's lines is under half the other, the winner
-hold grows from the first full window, and a timing integrator runs while
-lock is held (`KI_TIMING` default -1). In the model every center run from the
-true alignment at three and five lanes keeps the center lane and locks only
-on the right index position, except one run at 30 LSB rms at each lane count
-that never locks (`make lock-runs`: 401 of 444, against 392), acquisition
-stays at 23 of 320 and 129 of 160 runs lock from the true alignment (115).
-The bench's acquisition case gains three center runs that fail on release
-2.2's RTL and pass on this one. Later commits up to feba0a3 restructure the
-reduction for timing; the last of them takes the holder's line order from the
-previous cycle end, which leaves every case and every model figure above as
-it was. The layout of the RTL of feba0a3 (release 2.3) is being built from a
-clean clone of feba0a3 and is not signed off (`runs/release_2_3.rst`);
-release 2.2 below remains the signed-off layout, and its figures are of the
-RTL of 058fbfa.
+At c5e4e5a the RTL, the reference model and the specification mend the
+timing walk at a lane's center further (`runs/lock_walk.rst`,
+`runs/timing_loop.rst`). The timing error is zero while one of the winner's
+lines is under half the other, and while lock is held also at an index cycle
+whose decision differs from the held one. The winner hold grows from the
+first full window, and while lock is held and the coherence average is above
+twice the spread the held winner is pinned. A timing integrator runs while
+lock is held (`KI_TIMING` default -1). `make timing-runs` runs 2,000 center
+runs per lane count and noise from the true alignment and 16 drift runs of
+90,000 samples per direction and lane count: 53 of the 8,000 center runs and
+17 of the 64 drift runs fail (58 and 20 on the RTL of feba0a3, 13 of 320
+center runs of `make lock-runs` on release 2.2). `make timing-rtl` runs the
+failing center runs and all drift runs on the RTL, which matches the model
+beat for beat (49 of 76 pass). Acquisition stays at 23 of 320 and 129 of 160
+runs lock from the true alignment. The layout of this RTL (release 2.3) is
+being built from a clean clone of c5e4e5a and is not signed off
+(`runs/release_2_3.rst`); release 2.2 below remains the signed-off layout, and
+its figures are of the RTL of 058fbfa.
 
 Release 2.2 holds lock once it is acquired (`runs/lock_hold.rst`, RTL of
 058fbfa). Release 2.1's rule restarted its count at any cycle end whose score
@@ -92,10 +93,10 @@ passed the release bars (`runs/release_2.rst`).
 Two of the customer's requirements miss on every release: blind acquisition
 (requirement 1) and the network wiring ratio (requirement 6), measured
 against the Steiner tree at placement as the requirement names it. Lock at a
-lane's center fails in 2 of 320 model runs at 2736773 (one noisy seed that
-never locks, at three and five lanes; 13 of 320 on release 2.2's RTL).
-Lock after the signal ends is shown from windows of
-noise alone (`runs/lock_loss.rst`). Each stands in `signoff/pending` with its figures. `make ci`
+lane's center fails in 53 of 8,000 model runs at c5e4e5a (`make
+timing-runs`), and under a 40 ppm drift 17 of 64 drift runs have locked
+strobes off the symbol starts. Lock after the signal ends is shown from
+windows of noise alone (`runs/lock_loss.rst`). Each stands in `signoff/pending` with its figures. `make ci`
 fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
 now.
@@ -212,42 +213,47 @@ means for the chip.
   alignment 129 of 160 runs over carriers up to 1.5 lane steps hold timing,
   index position and winner at 2736773 (115 on release 2.2, 84 on release
   1.0). No fix fits the specified units.
-- The layout of the RTL of feba0a3 (release 2.3) is not yet signed off: its
-  `make signoff` from a clean clone of feba0a3 finished the third ECO round
-  at -0.885 ns of setup on the CORDIC step of `u_cordic_a`, and its first fix
-  round read -0.668 ns on its own timing while it was still running when this
-  README was last changed (`runs/release_2_3.rst`), so this layout will not
-  close with the present fix rounds. Until a layout of this RTL signs off,
-  the signed-off layout (release 2.2) has the timing walk below.
-- Lock at a lane's center (`lock_runs`): at 2736773, 2 of 320 model runs from
-  the true alignment fail, one seed at 30 LSB rms that never locks and whose
-  winner leaves the center lane, at three and five lanes (it fails on release
-  2.2 too). Release 2.2's RTL (058fbfa) failed 13 of 320 (c4bc1b9): self-noise
-  in a faded line's phase walked the timing loop to the stable point about a
-  quarter sample away, where lock was set and held at the wrong index
-  position, or the winner left the center lane (`runs/lock_walk.rst`,
-  `runs/lock_trials.rst`).
+- The layout of the RTL of c5e4e5a (release 2.3) is not yet signed off.
+  The layout of feba0a3's RTL stopped in its fix stage about 0.67 ns short of
+  setup on the CORDIC step of `u_cordic_a`, and the layout of c5e4e5a was
+  started from a clean clone in this work and had not finished when this
+  README was last changed (`runs/release_2_3.rst`). Until a layout of this RTL
+  signs off, the signed-off layout (release 2.2) has the timing walk below.
+- Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
+  c5e4e5a, 53 of 8,000 model runs from the true alignment at three and five
+  lanes fail, 51 because a neighbor or the mirror lane takes the win for a
+  while, mostly before lock or in a deep fade while the coherence average is
+  below twice the spread, and 6 with lock on a wrong index position for a
+  while (58 on the RTL of feba0a3). No rule over the score, spread and
+  coherence average that was tried holds the winner through those fades and
+  still frees it after the signal ends (`runs/timing_loop.rst`). Of the
+  center runs of `make lock-runs`, 2 of 320 fail, one seed at 30 LSB rms that
+  never locks (it fails on release 2.2 too), and release 2.2's RTL (058fbfa)
+  failed 13 of 320 (c4bc1b9) (`runs/lock_walk.rst`, `runs/lock_trials.rst`).
 - After the signal ends, samples and status replies whose window holds noise
-  alone carry lock (`lock_runs`, `lock_loss`): in the model of 2736773 in 38
-  of 80 signal-loss runs at three and five lanes (36 on release 2.2), lock
-  last set up to 756 index cycles after the switch, and in the RTL's runs at
-  both lane counts (376 samples and 1 reply in 3 of 4 runs at each). At a
-  lane's center the line's window falls to the coherence of noise in 1% of its
-  cycle ends, so lock held through every fade and lock cleared from the first
-  window of noise alone cannot both be had with the present windows
-  (`runs/lock_loss.rst`). Replayed on the model, a presence test outside the
-  line windows (the lag-one correlation of the west samples) meets both on
-  the tests' white noise, but the block has no such unit and band-limited
-  noise would pass it. The replays cover three lanes only.
-- Under a 40 ppm symbol clock drift at a lane's center, lock stays set while
-  the timing loop lags the drift: in 3 of the 4 drift runs of `make
-  lock-runs` at 2736773 locked strobes lie more than 1/8 sample from the
-  symbol start (1, 501 and 1 of about 10,000 strobes; 94, 632 and 1 on
-  release 2.2), with the index position right (`runs/lock_walk.rst`).
+  alone carry lock (`lock_runs`, `lock_loss`): in the model of c5e4e5a in 36
+  of 80 signal-loss runs at three and five lanes (38 at feba0a3, 36 on
+  release 2.2), lock last set up to 759 index cycles after the switch, and in
+  the RTL's runs at both lane counts (656 samples and 2 replies in 3 of 4
+  runs at three lanes, 224 and 1 in 3 of 4 at five; 376 and 1 at each on
+  feba0a3). At a lane's center the line's window falls to the coherence of
+  noise in 1% of its cycle ends, so lock held through every fade and lock
+  cleared from the first window of noise alone cannot both be had with the
+  present windows (`runs/lock_loss.rst`). Replayed on the model, a presence
+  test outside the line windows (the lag-one correlation of the west samples)
+  meets both on the tests' white noise, but the block has no such unit and
+  band-limited noise would pass it. The replays cover three lanes only.
+- Under a 40 ppm symbol clock drift at a lane's center (`timing_runs`), 17 of
+  the 64 drift runs of `make timing-runs` have locked strobes more than 1/8
+  sample from a symbol start (20 at feba0a3): in 8 the first-order loop
+  slides to another stable point before lock and lock is held there, in the
+  others 94 to 964 strobes lie off. Every symbol gets one strobe. The drift
+  runs of `make lock-runs` (3 of 4 fail) count the first output of a
+  seven-output cycle as off, since that script judges it at its own position.
 - The held lock also holds a lock that was set at a wrong stable point: in the
-  blind acquisition runs the lock flag stands at a wrong alignment at 94,150
-  cycle ends at 2736773 (90,326 on release 2.2, 53,789 with release 2.1's
-  rule) against 21,334 at a right one (`runs/lock_hold.rst`,
+  blind acquisition runs the lock flag stands at a wrong alignment at 94,436
+  cycle ends at c5e4e5a (94,150 at feba0a3, 90,326 on release 2.2, 53,789 with
+  release 2.1's rule) against 21,334 at a right one (`runs/lock_hold.rst`,
   `runs/lock_walk.rst`).
 - Lock since release 2.0 comes after 576 to 1,342 index cycles from the true
   alignment (median 756.5 at 2736773, model), about five times later than before, is set
@@ -296,6 +302,8 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make acquisition` | the model's blind acquisition over every timing offset of an index cycle |
 | `make lock-runs` | the model's strobes under symbol-clock drift, lock on noise alone, lock at a lane's center with and without noise, and lock after the signal ends, over many seeds |
 | `make lock-loss` | the RTL bench on signal-loss cases for three and five lanes, written at run time from the model |
+| `make timing-runs` | the model's timing loop: 2,000 center runs from the true alignment per lane count and noise, and 16 drift runs of 90,000 samples per direction and lane count (about 30 min on 6 cores) |
+| `make timing-rtl` | the RTL bench on the failing center runs and all drift runs of `make timing-runs`, for three and five lanes, written at run time from the model (about 4 min) |
 | `make slack-place`, `make slack-grt` | setup slack of the worst 100 endpoints on placement or global-route parasitics |
 | `scripts/lib_table.py SLOW.lib FAST.lib` | the port timing table of `doc/integration.rst` from the hand-off Liberty views |
 
