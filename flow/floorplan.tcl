@@ -100,6 +100,15 @@ if {$lanes >= 4} {
     create_blockage -region [list $channel_left $core_bottom $channel_right $south_mouth] -soft
 }
 
+# Soft blockage over the west third of the delay-line gap
+# The delay line's logic keeps to the east of the gap, and the reduction's CORDIC beside it spread
+# into the free west end, so its rails and step logic lay on both sides of the upper SRAM. The
+# placement estimate takes those nets straight across the SRAM, where the router goes round its
+# west end (release 2.3, u_cordic_a/_2263_: 0.036 pF estimated, 0.100 pF at global route).
+set gap_west [expr {$delay_x - $halo}]
+set gap_east [expr {$delay_x + $delay_width / 3}]
+create_blockage -region [list $gap_west [expr {$lower_y + $delay_height}] $gap_east $upper_y] -soft
+
 # Pins
 # West and east pins sit on Metal3 tracks (0.42 um) in bus and bit order, north to south.
 # South pins sit on Metal2 tracks (0.48 um) in the channel between the south SRAMs.
