@@ -452,9 +452,9 @@ after the update is above ``2 S``. While it is set, the winner is the held
 winner whatever the scores, so that a neighbor's or the mirror lane's
 self-noise cannot take the win through a fade of the held lane. On the signal
 at a lane's center C averages about ``6 S``. After the signal ends, C falls
-below ``2 S`` within about 150 cycle ends, so the winner is free again well
-before the window holds noise alone, and a winner that changes on noise
-counts a held lock down. The winner's unheld score is the one that lock
+below ``2 S`` after about 150 cycle ends (0 to 314 in the model's signal-loss
+runs), mostly before the window holds noise alone, and from then on a winner
+that changes on noise counts a held lock down. The winner's unheld score is the one that lock
 reads.
 
 CORDIC

@@ -427,8 +427,8 @@ class Reduce:
         # that is while its average score is above 11/128 of the spread, just above noise. The
         # next cycle end's winner is pinned to the held winner while lock is held, as it stands
         # before this cycle end's update, and C is above twice the spread. After the signal ends C
-        # falls below that within about 150 cycle ends, so that the winner is free again long
-        # before the window holds noise alone.
+        # falls below that after about 150 cycle ends, mostly before the window holds noise alone,
+        # and a winner that changes on noise then counts a held lock down.
         self.holder_coherent = self.coherence > -(spread << 3)
         self.pinned = self.held and self.coherence > (spread << 1)
 

@@ -78,8 +78,58 @@ so this layout will not close setup with the present fix rounds: about 0.67
 ns are missing on the CORDIC step of ``u_cordic_a``, against 0.598 ns that
 release 2.2's first fix round made up from a better start. The CORDIC step's
 wires of 0.09 to 0.12 pF inside one unit point at its cells being spread over
-the die at placement; that was not read further. The session that ran this
-record ended with the fix stage still running, so the fix rounds, the final
-database, the hand-off views and the sign-off of this layout are not recorded;
-the stages up to the third ECO round are kept in the run's build folder by
-their content keys.
+the die at placement. The session that ran this record ended with the fix
+stage still running, so the fix rounds, the final database, the hand-off
+views and the sign-off of this layout are not recorded. Its build folder did
+not survive to the next session.
+
+Placement of the CORDIC step
+----------------------------
+
+``make grt`` from a clean clone of 739e8ec (RTL of feba0a3) rebuilt the same
+stages to global route, with the same figures (placement repair -0.292 ns,
+global route -1.752 ns). Its cells are not spread over the die: the middle
+80% of ``u_cordic_a``'s 4,228 cells lie within x 1,511 to 1,755 um and y 782
+to 1,104 um, but the unit wraps round the west end of the upper delay-line
+SRAM (x 1,602.7 to 2,199.1, y 820.3 to 939.0). 455 of its cells (4,130 um2)
+sat in the 100 um gap between the two delay-line SRAMs, with the low bits of
+``y_rail`` there and ``x_rail`` and the high bits of ``y_rail`` above the
+SRAM. 54 of its nets cross the SRAM on the placement estimate, which takes
+them straight across, while Metal2 to Metal4 are blocked over the SRAM and
+the router goes round it. The worst path at global route, re-timed on a copy
+of ``5_1_grt.odb``::
+
+    6  0.111  0.580  0.744  3.116 v u_cordic_a/y_rail[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   y 790
+    4  0.107  0.350  0.289  8.034 ^ u_cordic_a/_6333_/Y (sg13g2_nand2_2)                 (1748,964) to (1736,786)
+                                  -1.752 slack
+   net _2263_: 0.036 pF estimated, 0.100 pF at global route
+
+A soft blockage over the west third of the gap, a ``CAP_MARGIN`` of 60 for
+repair and a ``SLEW_MARGIN`` of 50 (each added after the run before showed
+the next worst path) gave, on the same RTL::
+
+                                        baseline   blockage   + CAP_MARGIN   + SLEW_MARGIN
+   placement repair WNS / TNS (ns)      -0.292 / -2.973   -0.048 / -0.048   +0.060 / 0   +0.060 / 0
+   u_cordic_a at 3_place.odb (ns)       -0.269     +0.034     +0.077         +0.073
+   clock-tree repair, setup / hold      -0.282 / +0.080   +0.101 / +0.080   +0.075 / +0.081   +0.055 / +0.080
+   global route WNS (FLW-0009)          -1.752     -1.360     -1.247         -1.342
+   global route TNS                     -662.8     -584.1     -573.0         -548.5
+   u_cordic_a at global route           -1.084 (31 endpoints) in the last run, -1.752 (65) before
+   slew / capacitance misses at grt     0 / 1      4 / 1      2 / 0          0 / 0
+
+With the blockage 48 of the unit's cells are left in the gap and no net
+crosses the SRAM; the worst path at global route is now in the power chain's
+squares (logic depth), with the lanes, both loop filters and ``u_cordic_b``
+within 0.35 ns of it. Repair adds 1,833 buffers (+1.0% area) against 1,399.
+These runs stopped at global route. The floorplan check passes at 47.46%; its
+channel item now counts two soft blockages, so it would still pass if the
+lane channel's blockage went missing, which is listed as a weakness of that
+check. Commit ef0e440 takes the three settings into the flow.
+
+Layout of c5e4e5a
+-----------------
+
+``make signoff`` started from a clean clone of ef0e440 (RTL of c5e4e5a) at
+16:54 on 27 Dec 2026, in a build folder that kept the synthesized netlist of
+c5e4e5a. Its starting utilization is 47.411%.
+

@@ -511,3 +511,23 @@ run did not reach the figure.
      - 0 (deck)
      - 1,385,617
      - ``release_2_2.rst``
+   * - release 2.3, RTL of feba0a3, ``make signoff`` from a clean clone of feba0a3, stopped in the fix stage
+     - 3
+     - third ECO round; fix stage's own estimate
+     - -0.885 (eco3); -0.668 (fix, estimate)
+     - -
+     - +0.056
+     - 0
+     - -
+     - -
+     - ``release_2_3.rst``
+   * - RTL of feba0a3, ``make grt`` from a clean clone of 739e8ec, then soft blockage in the delay-line gap, ``CAP_MARGIN`` 60 and ``SLEW_MARGIN`` 50 (three runs, global route each)
+     - 3
+     - global route
+     - -1.752, then -1.360, -1.247, -1.342 (FLW-0009)
+     - -662.8, then -584.1, -573.0, -548.5
+     - +0.003, then +0.026, +0.026, +0.004
+     - 0
+     - -
+     - -
+     - ``release_2_3.rst``

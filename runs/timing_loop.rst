@@ -85,8 +85,9 @@ Two rules change, in the specification, the model and ``cpm_reduce``
 - While lock is held and the coherence average C is above twice the winner's
   spread, the winner is pinned to the held winner. The pin loads at E27 from
   the held state before that cycle end's update. After the signal ends C
-  falls below 2 S within about 150 cycle ends, so the winner is free again
-  well before the window holds noise alone.
+  falls below 2 S after a median of 152 cycle ends (0 to 314, more than 256
+  in 2 of the 80 signal-loss runs; ``runs/timing_loop/pin_release.py``), so
+  the winner is mostly free again before the window holds noise alone.
 - While lock is held, a cycle end whose d differs from the held decision gives
   no timing error.
 
