@@ -700,6 +700,13 @@ def case_gains():
 # on the wrong index position.
 DRIFT_SEED = 5
 NOISE_RUNS = (("phase", 1), ("gaussian", 3))
+
+# Noise with a close race at the last partial window (cycle end 254), where the holder still adds
+# half of each line, and a gap in the west stream in that index cycle. The whole-line flags must
+# come from the state before cycle end 253's E28, which a gap in the next cycle puts well before
+# its E21 (west sample index of the gap, idle cycles).
+RACE_RUN = ("gaussian", 7)
+RACE_GAP = (2037, 3)
 NOISE_SAMPLES = 8000
 CENTER_RUNS = ((8, 0), (13, 4), (22, 0))
 CENTER_CYCLES = 2048
@@ -836,6 +843,12 @@ def case_acquisition():
     for kind, seed in NOISE_RUNS:
         stimulus.segment("noise")
         noise_samples(stimulus, noise_source(kind, seed))
+
+    stimulus.segment("noise")
+    values = noise_source(*RACE_RUN).samples(NOISE_SAMPLES)
+    stimulus.samples(values[:RACE_GAP[0]])
+    stimulus.gap(RACE_GAP[1])
+    stimulus.samples(values[RACE_GAP[0]:])
 
     for seed, offset in CENTER_RUNS:
         source = center_source(seed, offset)

@@ -58,6 +58,8 @@ got better cases and are caught, and so are two later survivors:
      - ``acquisition``, in its last segment
    * - bit 21 of ``x_term_shifted`` inverted in the carry of line A's y rail counter-clockwise 4:2 row (``cpm_cordic`` line 58, 26 in this draw)
      - ``levels``, in its line A tone
+   * - the reduction's E27 flag gate always enabled (``cpm_reduce`` line 510, ``!rst_n`` stuck at 1, 91 in the control draw of 3b968d6)
+     - ``acquisition``, in its third noise segment
 
 The snapshot mutant was caught by ``status`` until the lock rule changed.
 Its first reply is held back by ``det_tready`` past the next cycle end, but
@@ -73,6 +75,19 @@ the reply shows the later counter:
 
    ERROR edge 131548: det_ beat 122894 is edge 131548 tuser 1 tlast 0 data 31040208,
    expected edge 131548 tuser 1 tlast 0 data 31000208
+
+The E27 flag gate mutant survived the first run on the RTL of 3b968d6
+(``make ci`` at ef0e440: control draw 19 of 20). With the gate always open,
+the whole-line flags and the pin reload at every edge and take the state
+after E28. At eight edges apart the last reload before the next E21 falls on
+that E28 and still sees the old state, so only a longer index cycle, or a gap
+in the west stream, shows the mutant. The third noise segment of
+``acquisition`` (Gaussian seed 7) has a close race at cycle end 254, where the
+holder still adds half of each line, and three idle cycles in that index
+cycle. With the gate forced open by hand the bench fails there (NCO beat
+8422, ``01df8a00`` against ``00484e00``), and ``signoff run --only
+bench,mutants`` then leaves only survivor 17 in the draw (29 of 30 and 20 of
+20).
 
 The winner offset mutant became a survivor when the winner hold came in,
 because lane 1 no longer won within the case. Since commit e583d63
