@@ -38,7 +38,9 @@ center runs of `make lock-runs` on release 2.2). `make timing-rtl` runs the
 failing center runs and all drift runs on the RTL, which matches the model
 beat for beat (49 of 76 pass). Acquisition stays at 23 of 320 and 129 of 160
 runs lock from the true alignment. The layout of this RTL (release 2.3) is
-being built from a clean clone of c5e4e5a and is not signed off
+being built from a clean clone of ef0e440, whose floorplan keeps the
+reduction's CORDIC out of the delay-line gap (on feba0a3's RTL global route
+went from -1.752 to -1.342 ns with it), and is not signed off
 (`runs/release_2_3.rst`); release 2.2 below remains the signed-off layout, and
 its figures are of the RTL of 058fbfa.
 
@@ -215,9 +217,10 @@ means for the chip.
   1.0). No fix fits the specified units.
 - The layout of the RTL of c5e4e5a (release 2.3) is not yet signed off.
   The layout of feba0a3's RTL stopped in its fix stage about 0.67 ns short of
-  setup on the CORDIC step of `u_cordic_a`, and the layout of c5e4e5a was
-  started from a clean clone in this work and had not finished when this
-  README was last changed (`runs/release_2_3.rst`). Until a layout of this RTL
+  setup on the CORDIC step of `u_cordic_a`, whose cells wrapped round the
+  upper delay-line SRAM. The layout of c5e4e5a with the floorplan of ef0e440
+  had not finished when this README was last changed
+  (`runs/release_2_3.rst`). Until a layout of this RTL
   signs off, the signed-off layout (release 2.2) has the timing walk below.
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
   c5e4e5a, 53 of 8,000 model runs from the true alignment at three and five
