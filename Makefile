@@ -277,6 +277,8 @@ signoff-scripts:
 	$(MAKE) --no-print-directory acquisition || status=1; \
 	$(MAKE) --no-print-directory lock-runs || status=1; \
 	$(MAKE) --no-print-directory lock-loss || status=1; \
+	$(MAKE) --no-print-directory timing-runs || status=1; \
+	$(MAKE) --no-print-directory timing-rtl || status=1; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(SHIP)/6_final.odb CLOCK_SDC=$(SHIP)/6_final.sdc CLOCK_CORNER=$$corner \
 		CLOCK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CLOCK_SPEF=$(HANDOFF_DIR)/cpm_sync_$$corner.spef \
