@@ -35,7 +35,9 @@ while lock is held also at an index cycle whose decision differs from the
 held one; the winner hold grows from the first full window, and while lock
 is held and the coherence average is above twice the spread the held winner
 is pinned; the timing integrator runs while lock is held (``KI_TIMING``
-default -1). Its layout is not yet signed off. Release 2.2's layout keeps the
+default -1). Its layout, release 2.3, is signed off (``runs/release_2_3.rst``)
+and its hand-off views passed the hand-off check, but the figures of this
+document's tables are still release 2.2's. Release 2.2's layout keeps the
 earlier timing loop and winner hold (``KI_TIMING`` default 0): in its model
 13 of 320 center runs from the true alignment at three and five lanes lock on
 the wrong index position or leave the center lane, 36 of 80 signal-loss runs

@@ -130,6 +130,107 @@ Layout of c5e4e5a
 -----------------
 
 ``make signoff`` started from a clean clone of ef0e440 (RTL of c5e4e5a) at
-16:54 on 27 Dec 2026, in a build folder that kept the synthesized netlist of
-c5e4e5a. Its starting utilization is 47.411%.
+16:54 on 27 Dec 2026. Its build folder kept the synthesized netlist of an
+earlier ``make grt`` from a clean clone of c5e4e5a in the same folder (16:23
+to 16:26), whose synthesis inputs are the same, and ran every later stage.
+Its starting utilization is 47.411%.
 
+.. list-table:: Stage times (UTC)
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - synthesis (of c5e4e5a, started 16:23)
+     - 16:26
+   * - floorplan, power grid, scan (started 16:54)
+     - 16:54
+   * - placement
+     - 17:05
+   * - clock tree
+     - 17:13
+   * - global route
+     - 17:16
+   * - detailed route
+     - 17:54
+   * - ECO rounds 1, 2, 3
+     - 18:16, 18:28, 18:42
+   * - fix rounds 1, 2
+     - 18:54, 19:06
+   * - final, hand-off
+     - 19:11, 19:14
+   * - sign-off command
+     - 20:02
+   * - own scripts, hand-off check
+     - 20:09
+
+Placement repair ended at -0.017 ns (-0.019 ns after the chained buffers were
+removed), the clock tree's repair at -0.050 ns with hold +0.080 ns, and global
+route had no overflow (Metal2 47.5%, Metal3 48.0%) with the clock at -1.338 ns
+(``FLW-0009``; the same flow gave -1.342 ns on feba0a3's RTL and release 2.2
+-1.516 ns). The rounds read, on the extraction of the previous result before
+their repair and on estimates after it::
+
+   round  before repair (extracted)   after repair (estimates)
+   eco    setup -0.407, hold -0.140   setup -0.103, hold +0.051
+   eco2   setup -0.228, hold +0.048   setup -0.216, hold +0.050
+   eco3   setup -0.221, hold +0.046   setup -0.221, hold +0.050
+   fix    setup -0.221, hold +0.049   setup +0.073, hold +0.050
+   fix2   setup -0.004, hold +0.050   setup +0.024, hold +0.050
+
+The feba0a3 layout's rounds had ended at -0.79 to -0.89 ns on the CORDIC
+step; here the step of ``u_cordic_a`` and ``u_cordic_b`` and the lock counter
+are what the fix rounds give later clocks.
+
+
+Sign-off
+--------
+
+The sign-off command in that run ended in **SIGNOFF PASS** (29 passed; not
+applicable: frozen, rebuilt, levels, faults, record)::
+
+   PASS  slack        30 of 30 items passed, 173 s
+   PASS  drc          3 of 3 items passed, 2346 s
+   PASS  mutants      2 of 2 items passed, 1282 s
+   figures: ... synth_cells=97510 ... cell_area_um2=1.3988e+06 ... power_mw=111.58
+            period_ns=7.142 setup_slack_ns=0.02185 hold_slack_ns=0.050245
+   SIGNOFF PASS cpm_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.022 ns at the slow corner in the func mode (+1.250 ns typical,
++1.628 ns fast; shift +16.286 / +17.668 / +18.426 ns), hold +0.050 ns at the
+fast corner (+0.143 typical, +0.231 slow). Static IR drop is 2.44 mV (0.204%)
+on VDD and 2.86 mV (0.238%) on VSS, power 111.6 mW on the workload at the
+typical corner, the port registers' skew 0.382 ns at the slow corner (mean
+arrival 2.072 ns) and the worst clock slew 100.1 ps. DRC ran 862 rules with no
+marker, LVS passed with the SRAMs as black boxes, and the final netlist is
+proved equal to the synthesized one (69 of 69 outputs, 6,845 registers,
+scan_en held at 0). Coverage 100% of lines and 99.49% of branches; mutants 29
+of 30 and 19 of 20, the control survivor being 91 (the new flag gate always
+enabled), which the acquisition case of ac6d8ac catches. The final
+utilization is 52.93%.
+
+Own scripts and hand-off
+------------------------
+
+In the same run: scan shift PASS (8 chains of 855 or 856 flops, 3,488 shift
+cycles, no mismatch), the four-state reset check PASS after 4,000 cycles, and
+the clock reports complete at both corners. The network wiring ratio misses
+as before: 3,624 of 21,522 nets over 1.3 against the Steiner tree at
+placement (worst 252.4 on ``u_reduce/u_error_gate.enable``, a clock gate's
+enable), 32 of the 2,251 nets of 100 um or more (worst 3.651). ``make
+acquisition`` (23 of 320), ``make lock-runs`` (403 of 444) and ``make
+lock-loss`` (656 samples and 2 replies at three lanes, 225 errors at five)
+give their listed misses, so the run's make exits with an error. The
+hand-off check passed every item: outline, pins, supply, cells, antenna,
+Liberty at both corners (151 port arcs, worst +0.001 ns against flat timing)
+and the four SDCs (280 port paths per file within 0.0001 ns of sign-off).
+
+The run is one ``make signoff`` from a clean clone of ef0e440 whose build
+folder kept only the synthesized netlist of the same inputs, from an earlier
+``make grt`` of c5e4e5a in that folder. Between ef0e440 and the commit that
+records it, no RTL, constraint or stage input changed; the acquisition case
+of ac6d8ac adds a noise segment to the bench, which ``signoff run --only
+bench,mutants`` passed on this RTL (15 of 15, mutants 29 of 30 and 20 of 20).
+``make timing-runs`` and ``make timing-rtl``, which ``make signoff-scripts``
+runs from 247ecd1, were not part of this run; they ran on the same model and
+RTL before it (``runs/timing_loop.rst``). ``signoff run --release`` was not
+run.

@@ -531,3 +531,13 @@ run did not reach the figure.
      - -
      - -
      - ``release_2_3.rst``
+   * - release 2.3, RTL of c5e4e5a, ``make signoff`` from a clean clone of ef0e440 (synthesis kept from the same folder)
+     - 3
+     - GDS, sign-off, SIGNOFF PASS
+     - +0.022 (sign-off)
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (deck)
+     - 1,398,841
+     - ``release_2_3.rst``

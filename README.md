@@ -16,10 +16,10 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of release 2.2 (`scripts/gds_picture.py`, the script of `make
-picture`, rendered from `fix2/6_final.gds` of the run in `runs/release_2_2.rst`,
-with the kit's layer colours). The pictures of releases 1.0, 2.0 and 2.1 are in
-the history at 5c2d944, 78517b8 and 2e2206e.
+The routed GDS of release 2.3 (`scripts/gds_picture.py`, the script of `make
+picture`, rendered from `fix2/6_final.gds` of the run in `runs/release_2_3.rst`,
+with the kit's layer colours). The pictures of releases 1.0, 2.0, 2.1 and 2.2
+are in the history at 5c2d944, 78517b8, 2e2206e and 247ecd1.
 
 ## Status
 
@@ -37,12 +37,17 @@ runs per lane count and noise from the true alignment and 16 drift runs of
 center runs of `make lock-runs` on release 2.2). `make timing-rtl` runs the
 failing center runs and all drift runs on the RTL, which matches the model
 beat for beat (49 of 76 pass). Acquisition stays at 23 of 320 and 129 of 160
-runs lock from the true alignment. The layout of this RTL (release 2.3) is
-being built from a clean clone of ef0e440, whose floorplan keeps the
-reduction's CORDIC out of the delay-line gap (on feba0a3's RTL global route
-went from -1.752 to -1.342 ns with it), and is not signed off
-(`runs/release_2_3.rst`); release 2.2 below remains the signed-off layout, and
-its figures are of the RTL of 058fbfa.
+runs lock from the true alignment.
+
+Release 2.3, the layout of this RTL, is signed off: `make signoff` from a
+clean clone of ef0e440 ended in **SIGNOFF PASS** (setup +0.022 ns, hold
++0.050 ns; `runs/release_2_3.rst`). Its floorplan keeps the reduction's CORDIC
+out of the delay-line gap, which the unit had wrapped round on the layout of
+feba0a3 (global route on that RTL went from -1.752 to -1.342 ns with it). The
+build folder kept the synthesized netlist of the same inputs from an earlier
+`make grt` of c5e4e5a, so the run is not one uninterrupted `make signoff`
+from an empty folder, and `signoff run --release` was not run on it. The
+targets table below gives release 2.3's figures.
 
 Release 2.2 holds lock once it is acquired (`runs/lock_hold.rst`, RTL of
 058fbfa). Release 2.1's rule restarted its count at any cycle end whose score
@@ -116,40 +121,45 @@ reason from a report: fa783d6, 8e14c3c, ab318f5, 1204d95, 541e46e and 0338669
 (timing; `runs/rtl_timing.rst`), 68560bf, 3b8cb4a, 37df41c and aead62d
 (the four function mends; `runs/function_faults.rst`), 198b6b2 and 014aa72,
 merged at 3f4bec3 (the carry-save CORDIC for the starting utilization;
-`runs/utilization.rst`), and 058fbfa (the held lock; `runs/lock_hold.rst`).
+`runs/utilization.rst`), 058fbfa (the held lock; `runs/lock_hold.rst`),
+2736773 to feba0a3 (the timing walk; `runs/lock_walk.rst`), 3b968d6 (the
+timing loop; `runs/timing_loop.rst`) and c5e4e5a (the starting utilization;
+`runs/timing_loop.rst`).
 The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
 1,538.46 um.
 
-Release 2.2's figures, all from the run in `runs/release_2_2.rst` (`make
-signoff` at 0ec2d71 on the build begun from a clean clone of f4206eb, RTL of
-058fbfa) unless the row says otherwise:
+Release 2.3's figures, all from the run in `runs/release_2_3.rst` (`make
+signoff` from a clean clone of ef0e440, RTL of c5e4e5a) unless the row says
+otherwise; release 2.2's table is in this README's history at 247ecd1:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, 0ec2d71 |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, ef0e440 |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
-| mutants caught | 85% / 70% | 28 of 30 / 20 of 20 | same |
-| coverage | 90% lines and branches | 100% / 99.47% | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), 0ec2d71 |
-| lock at a lane's center, on noise, under drift, after the signal ends | no false lock, lock kept while right, one strobe per symbol | **392 of 444** model runs pass (center with three lanes 78 of 80 noise-free, 76 of 80 at 30 LSB rms, with five lanes 77 and 76 of 80; signal loss 44 of 80 at three and five lanes, judged at every window of noise alone; drift 1 of 4, judged by the locked strobes' timing) | `make lock-runs`, c4bc1b9 (release 2.2's run at 0ec2d71 had center runs at three lanes only and judged signal loss by the last 1,000 cycle ends and drift by the strobe count only: 238 of 244) |
-| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (265 samples and replies in 3 of 4 runs) and five lanes (233 in 2 of 4) | `make lock-loss`, e23e8b2 |
-| cells | ceiling 200,000 | 96,865 synthesized (sign-off's synth_cells) | `signoff run`, 0ec2d71 |
-| starting utilization | 47% +- 0.5 | 47.33% (52.55% final) | floorplan check in `make ci`, 7b0ac9f; sign-off's utilisation, 0ec2d71 |
-| setup, func, slow / typical / fast | 0 | +0.090 / +1.407 / +1.726 ns | `signoff run`, 0ec2d71 |
-| setup, shift, slow / typical / fast | 0 | +16.296 / +17.749 / +18.490 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.218 / +0.117 / +0.050 ns | same |
+| mutants caught | 85% / 70% | 29 of 30 / 19 of 20 (20 of 20 with the acquisition case of ac6d8ac, `signoff run --only bench,mutants`) | same |
+| coverage | 90% lines and branches | 100% / 99.49% | same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), ef0e440 |
+| lock at a lane's center from the true alignment | winner on the center lane, lock only on the right index position | **53 of 8,000** model runs fail (51 winner away for a while, 6 with lock on a wrong index position); the RTL's 12 runs that failed on feba0a3's model: 2 pass | `make timing-runs`, `make timing-rtl`, c5e4e5a |
+| strobes under a 40 ppm symbol clock drift | one strobe per symbol, locked strobes within 1/8 sample | **17 of 64** drift runs have locked strobes off (every symbol one strobe); the same 17 of 64 in the RTL | same |
+| lock on noise, at the center, under drift, after the signal ends | no false lock, lock kept while right | **403 of 444** model runs pass (noise 40 of 40, center 80, 79, 80 and 79 of 80, signal loss 44 of 80, drift 1 of 4) | `make lock-runs`, ef0e440 |
+| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (656 samples and 2 replies in 3 of 4 runs) and five lanes (224 and 1 in 3 of 4) | `make lock-loss`, ef0e440 |
+| cells | ceiling 200,000 | 97,510 synthesized (sign-off's synth_cells) | `signoff run`, ef0e440 |
+| starting utilization | 47% +- 0.5 | 47.41% (52.93% final) | floorplan check in `make ci`, ef0e440; sign-off's utilisation |
+| setup, func, slow / typical / fast | 0 | +0.022 / +1.250 / +1.628 ns | `signoff run`, ef0e440 |
+| setup, shift, slow / typical / fast | 0 | +16.286 / +17.668 / +18.426 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.231 / +0.143 / +0.050 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (drc 3 of 3, 2,930 s; no metal fill) | same |
+| DRC | clean | 0 markers (drc 3 of 3, 862 rules, 2,346 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
-| static IR drop | at most 3% per rail | 1.71 mV (0.143%) on VDD, 2.26 mV (0.188%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.166 ns at the slow corner, mean arrival 2.067 ns, clock slew 95.6 ps, clocks check pass | same |
-| power |  | 110.2 mW on the workload (typical corner) | same |
-| final netlist against the RTL | proved or matched | pass (7 of 22,157 compare points rest on 20,000 random cycles, every other proved) | same |
-| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,477 of 20,685** nets over 1.3 (worst 73.0, a clock gate's enable); of the 2,101 nets of 100 um or more, 20 over, worst 3.469 | `scripts/wiring_ratio.sh` in `make signoff`, 0ec2d71 |
-| scan shift, four-state reset | pass | pass (chains 0 to 6 of 863 flops, chain 7 of 864, 3,520 shift cycles), pass (4,000 cycles) | own scripts, 0ec2d71 |
-| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (283 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, 0ec2d71 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, 0ec2d71 |
+| static IR drop | at most 3% per rail | 2.44 mV (0.204%) on VDD, 2.86 mV (0.238%) on VSS, TopMetal1 pins as sources | same |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.382 ns at the slow corner, mean arrival 2.072 ns, clock slew 100.1 ps, clocks check pass | same |
+| power |  | 111.6 mW on the workload (typical corner) | same |
+| final netlist against the RTL | proved or matched | pass (6,899 of 6,907 register next states proved, the rest and all outputs matched in 64 random runs of 20,000 cycles) | same |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,624 of 21,522** nets over 1.3 (worst 252.4, a clock gate's enable); of the 2,251 nets of 100 um or more, 32 over, worst 3.651 | `scripts/wiring_ratio.sh` in `make signoff`, ef0e440 |
+| scan shift, four-state reset | pass | pass (8 chains of 855 or 856 flops, 3,488 shift cycles), pass (4,000 cycles) | own scripts, ef0e440 |
+| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (280 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, ef0e440 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, ef0e440 |
 
 Open misses stand in `signoff/pending`.
 
@@ -215,13 +225,9 @@ means for the chip.
   alignment 129 of 160 runs over carriers up to 1.5 lane steps hold timing,
   index position and winner at 2736773 (115 on release 2.2, 84 on release
   1.0). No fix fits the specified units.
-- The layout of the RTL of c5e4e5a (release 2.3) is not yet signed off.
-  The layout of feba0a3's RTL stopped in its fix stage about 0.67 ns short of
-  setup on the CORDIC step of `u_cordic_a`, whose cells wrapped round the
-  upper delay-line SRAM. The layout of c5e4e5a with the floorplan of ef0e440
-  had not finished when this README was last changed
-  (`runs/release_2_3.rst`). Until a layout of this RTL
-  signs off, the signed-off layout (release 2.2) has the timing walk below.
+- Release 2.3 is not tagged, `signoff run --release` was not run on it, and
+  its build kept the synthesized netlist of an earlier run in the same folder
+  (`runs/release_2_3.rst`). Its setup margin at the slow corner is 22 ps.
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
   c5e4e5a, 53 of 8,000 model runs from the true alignment at three and five
   lanes fail, 51 because a neighbor or the mirror lane takes the win for a
