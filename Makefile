@@ -248,17 +248,22 @@ include flow/handoff.mk
 # The command judges the final database. The project's own scripts cover scan shift, the
 # four-state reset, the network wiring ratio, blind acquisition and the lock runs in the
 # model, the signal-loss runs of the RTL, and the clock tree figures, and the hand-off
-# check reads the views against the database and the command's timing. Every script runs
-# even when an earlier one fails, and the target fails if any did.
+# check reads the views against the database and the command's timing. The stricter antenna
+# check of the final GDS runs beside them. Every script runs even when an earlier one fails,
+# and the target fails if any did.
 SHIP_CONFIG = $(SIGNOFF_CONFIG)
 SHIP_OUT = build/signoff/cpm_sync
 OWN_OUT = build/signoff/own
 
 signoff: final handoff
+	mkdir -p $(ANTENNA_OUT)
 	status=0; \
+	$(MAKE) --no-print-directory antenna-strict > $(ANTENNA_OUT)/check.txt 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	wait $$antenna || status=1; \
+	grep -E '^  (Ant|marker)|^ANTENNA' $(ANTENNA_OUT)/check.txt || { echo "ANTENNA FAIL: no result in $(ANTENNA_OUT)/check.txt"; status=1; }; \
 	exit $$status
 
 # A whole run writes its figures to runs/signoff.csv (--record), for the run records
@@ -287,20 +292,25 @@ signoff-scripts:
 	done; \
 	exit $$status
 
-# Each own script must reject a damaged input
-# Stricter antenna check of the final GDS (scripts/antenna_strict.sh): no gate counts a diode.
-# Not part of make signoff (about 26 min); run by hand, results in runs/antenna.rst.
+# Stricter antenna check of the final GDS (scripts/antenna_strict.sh): every gate is judged
+# against the limits without a diode, and a diffusion counts only from the metal that joins it.
+# About 30 minutes; make signoff runs it beside the sign-off command.
+ANTENNA_OUT = build/antenna
 antenna-strict:
-	scripts/antenna_strict.sh $(SHIP)/6_final.gds cpm_sync build/antenna
+	scripts/antenna_strict.sh $(SHIP)/6_final.gds cpm_sync $(ANTENNA_OUT)
 
-# The check must report a 20 x 20 um Metal2 plate on one inverter's input
+# The check must mark an inverter with a 20 x 20 um Metal2 plate on its input, and one whose
+# diode only a Metal3 strip joins, and must not mark one whose diode the plate itself joins
+# (tests/faults/antenna_plate.py)
 antenna-strict-fails:
 	mkdir -p build/antenna-bad
 	$(PYTHON_EXE) tests/faults/antenna_plate.py build/antenna-bad/plate.gds
 	! scripts/antenna_strict.sh build/antenna-bad/plate.gds bad build/antenna-bad > build/antenna-bad/check.txt
 	cat build/antenna-bad/check.txt
 	grep -q '^ANTENNA FAIL: [1-9][0-9]* markers' build/antenna-bad/check.txt
-	grep -q '^  Ant.b_Metal2 ' build/antenna-bad/check.txt
+	grep -q '^  marker Ant.b_Metal2 at (0\.7, ' build/antenna-bad/check.txt
+	grep -q '^  marker Ant.b_Metal2 at (80\.7, ' build/antenna-bad/check.txt
+	! grep -q '^  marker .* at (4[0-9]\.' build/antenna-bad/check.txt
 
 signoff-faults:
 	mkdir -p $(OWN_OUT)
@@ -317,6 +327,7 @@ signoff-faults:
 	$(MAKE) --no-print-directory acquisition-faults
 	$(MAKE) --no-print-directory bench-hold-fails
 	$(MAKE) --no-print-directory handoff-check-fails
+	$(MAKE) --no-print-directory antenna-strict-fails
 
 # Blind acquisition in the reference model, from every timing offset of one index cycle
 # (model/acquisition.py). ACQUISITION_RULE names one of the rules in model/acquisition_rules.py.
