@@ -27,12 +27,12 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/layer_rc.tcl flow
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/tie_share.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/tie_share.tcl flow/place_repair.tcl flow/chain_buffers.tcl flow/place_connect.tcl
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/sram_hold.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/chain_buffers.tcl flow/sram_hold.tcl flow/macro_diodes.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = flow/pre_detail_route.tcl flow/row_fill.tcl flow/threads.mk
-ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk flow/sram_hold.tcl
+ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_chains.tcl flow/chain_buffers.tcl flow/row_fill.tcl flow/threads.mk flow/sram_hold.tcl flow/macro_diodes.tcl
 FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_extract.tcl flow/extraction.tcl flow/eco_chains.tcl flow/chain_buffers.tcl \
-	flow/row_fill.tcl flow/threads.mk flow/eco.mk
+	flow/row_fill.tcl flow/threads.mk flow/eco.mk flow/macro_diodes.tcl
 FINAL_INPUTS = flow/eco_fill.tcl flow/route.mk
 
 include flow/eco.mk

@@ -235,6 +235,11 @@ source $::env(CPM_FLOW_DIR)/eco_chains.tcl
 eco_remove_chains $before_insts
 eco_report "after removing buffer chains"
 
+# Antenna diodes for the SRAM pins and the gates driven by SRAMs that the edits above gave a
+# new net or added (flow/macro_diodes.tcl); legalised with the other new cells
+source $::env(CPM_FLOW_DIR)/macro_diodes.tcl
+macro_diodes macro_diode_$::env(FLOW_VARIANT)
+
 # Legalise only what the repair created or resized
 set locked {}
 foreach inst [$block getInsts] {
@@ -255,6 +260,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 eco_report "after legalisation"
+macro_diodes macro_diode_check 0
 
 # What changed
 set changed {}

@@ -578,6 +578,11 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -v
 }
 eco_report "after the targeted edits and hold repair"
 
+# Antenna diodes for the SRAM pins and the gates driven by SRAMs that the edits above gave a
+# new net or added (flow/macro_diodes.tcl); legalised with the other new cells
+source $::env(CPM_FLOW_DIR)/macro_diodes.tcl
+macro_diodes macro_diode_$::env(FLOW_VARIANT)
+
 # Legalise only what the repair created or resized
 set locked {}
 foreach inst [$block getInsts] {
@@ -598,6 +603,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 eco_report "after legalisation"
+macro_diodes macro_diode_check 0
 
 # What changed
 set changed {}

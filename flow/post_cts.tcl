@@ -30,6 +30,12 @@ puts "Chained repair buffers after repair: [llength $chained]"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
 }
+
+# Antenna diodes at the SRAMs' input pins and at the gates that the SRAMs drive
+# (flow/macro_diodes.tcl), placed with the rest before global routing
+source $::env(CPM_FLOW_DIR)/macro_diodes.tcl
+macro_diodes macro_diode_cts
 detailed_placement
 check_placement -verbose
 global_connect
+macro_diodes macro_diode_cts 0
