@@ -17,4 +17,4 @@ export SETUP_SLACK_MARGIN = 0.1
 # a diode counts for a pin within this many um (x plus y) of the pin's target place outside
 # the halo, and for a gate within this many um of the gate's cell
 export MACRO_DIODE_PIN_REACH = 60
-export MACRO_DIODE_GATE_REACH = 30
+export MACRO_DIODE_GATE_REACH = 60
