@@ -35,9 +35,10 @@ while lock is held also at an index cycle whose decision differs from the
 held one; the winner hold grows from the first full window, and while lock
 is held and the coherence average is above twice the spread the held winner
 is pinned; the timing integrator runs while lock is held (``KI_TIMING``
-default -1). Its layout, release 2.3, is signed off (``runs/release_2_3.rst``)
-and its hand-off views passed the hand-off check, but the figures of this
-document's tables are still release 2.2's. Release 2.2's layout keeps the
+default -1). Its layouts, release 2.3 and release 2.4 (the same RTL with an
+antenna diode beside every SRAM input pin and every gate that an SRAM output
+drives), are signed off (``runs/release_2_3.rst``, ``runs/release_2_4.rst``),
+but the figures of this document's tables are still release 2.2's. Release 2.2's layout keeps the
 earlier timing loop and winner hold (``KI_TIMING`` default 0): in its model
 13 of 320 center runs from the true alignment at three and five lanes lock on
 the wrong index position or leave the center lane, 36 of 80 signal-loss runs
@@ -166,11 +167,14 @@ values: a long chip-level wire into an input needs the chip's own diode, as on
 any gate of that area. The release 1.0 views were built before these values
 were added; ``make handoff`` from a later commit gives them (``runs/handoff.rst``).
 
-Inside the macro, a stricter copy of the kit's antenna deck in which no gate
-counts a protection diode (``make antenna-strict``, ``runs/antenna.rst``)
-marks one gate on release 2.2's GDS: an SRAM hold delay cell of lane 2 on an
-internal net, at a cumulative ratio of 203.3 against 200, which the kit's deck
-and sign-off pass. Release 1.0's GDS had no marker.
+Inside the macro, every SRAM input pin and every gate that an SRAM output
+drives has an ``sg13g2_antennanp`` of its own beside it (from release 2.4). A
+stricter copy of the kit's antenna deck, which counts a driver's or diode's
+diffusion only from the metal that joins it to the gate and reads the gates
+and wire inside the SRAMs from the GDS (``make antenna-strict``, part of
+``make signoff``; ``runs/antenna.rst``), finds no marker on release 2.4's GDS.
+On release 2.2's GDS it marked one gate, an SRAM hold delay cell of lane 2, at
+a cumulative ratio of 203.3 against 200; release 1.0's GDS had no marker.
 
 Supply
 ------

@@ -541,3 +541,23 @@ run did not reach the figure.
      - 0 (deck)
      - 1,398,841
      - ``release_2_3.rst``
+   * - RTL of c5e4e5a with the SRAM diodes, ``make grt`` in a build of ce12539's stage content, to judge the diodes
+     - 3
+     - global route
+     - -1.305 (FLW-0009)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``release_2_4.rst``
+   * - release 2.4, RTL of c5e4e5a with the SRAM diodes, ``make signoff`` from a clean clone of ce12539 with an empty build folder
+     - 3
+     - GDS, sign-off, SIGNOFF PASS; stricter antenna check 0 markers
+     - +0.011 (sign-off)
+     - 0.0
+     - +0.051
+     - 0
+     - 0 (deck)
+     - 1,408,462
+     - ``release_2_4.rst``, ``antenna.rst``

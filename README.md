@@ -16,12 +16,25 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of release 2.3 (`scripts/gds_picture.py`, the script of `make
-picture`, rendered from `fix2/6_final.gds` of the run in `runs/release_2_3.rst`,
-with the kit's layer colours). The pictures of releases 1.0, 2.0, 2.1 and 2.2
-are in the history at 5c2d944, 78517b8, 2e2206e and 247ecd1.
+The routed GDS of release 2.4 (`scripts/gds_picture.py`, the script of `make
+picture`, rendered from `fix2/6_final.gds` of the run in `runs/release_2_4.rst`,
+with the kit's layer colours). The pictures of releases 1.0, 2.0, 2.1, 2.2 and
+2.3 are in the history at 5c2d944, 78517b8, 2e2206e, 247ecd1 and 59c9066.
 
 ## Status
+
+Release 2.4 is release 2.3's RTL (c5e4e5a) laid out again with an antenna
+diode beside every SRAM input pin and every gate that an SRAM output drives
+(`flow/macro_diodes.tcl`, 1,573 diodes). A check of release 2.3's GDS that
+counts a driver or diode only from the metal that joins it, and reads the
+gates and wire inside the SRAMs from the GDS, had found an SRAM pin's net at
+226 against 200 on Metal4, which sign-off's antenna item passed. `make
+signoff` from a clean clone of ce12539 with an empty build folder ended in
+**SIGNOFF PASS** (setup +0.011 ns, hold +0.051 ns), and the stricter antenna
+check of its GDS, which `make signoff` now runs beside the sign-off command,
+found no marker (`runs/release_2_4.rst`, `runs/antenna.rst`). The targets
+table below gives release 2.4's figures. `signoff run --release` was not run
+on it, and it is not tagged.
 
 At c5e4e5a the RTL, the reference model and the specification mend the
 timing walk at a lane's center further (`runs/lock_walk.rst`,
@@ -46,8 +59,7 @@ out of the delay-line gap, which the unit had wrapped round on the layout of
 feba0a3 (global route on that RTL went from -1.752 to -1.342 ns with it). The
 build folder kept the synthesized netlist of the same inputs from an earlier
 `make grt` of c5e4e5a, so the run is not one uninterrupted `make signoff`
-from an empty folder, and `signoff run --release` was not run on it. The
-targets table below gives release 2.3's figures.
+from an empty folder, and `signoff run --release` was not run on it.
 
 Release 2.2 holds lock once it is acquired (`runs/lock_hold.rst`, RTL of
 058fbfa). Release 2.1's rule restarted its count at any cycle end whose score
@@ -128,38 +140,40 @@ timing loop; `runs/timing_loop.rst`) and c5e4e5a (the starting utilization;
 The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
 1,538.46 um.
 
-Release 2.3's figures, all from the run in `runs/release_2_3.rst` (`make
-signoff` from a clean clone of ef0e440, RTL of c5e4e5a) unless the row says
-otherwise; release 2.2's table is in this README's history at 247ecd1:
+Release 2.4's figures, all from the run in `runs/release_2_4.rst` (`make
+signoff` from a clean clone of ce12539 with an empty build folder, RTL of
+c5e4e5a) unless the row says otherwise; release 2.3's table is in this
+README's history at 59c9066:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, ef0e440 |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, ce12539 |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
-| mutants caught | 85% / 70% | 29 of 30 / 19 of 20 (20 of 20 with the acquisition case of ac6d8ac, `signoff run --only bench,mutants`) | same |
+| mutants caught | 85% / 70% | 29 of 30 / 20 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.49% | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), ef0e440 |
-| lock at a lane's center from the true alignment | winner on the center lane, lock only on the right index position | **53 of 8,000** model runs fail (51 winner away for a while, 6 with lock on a wrong index position); the RTL's 12 runs that failed on feba0a3's model: 2 pass | `make timing-runs`, `make timing-rtl`, c5e4e5a |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), ce12539 |
+| lock at a lane's center from the true alignment | winner on the center lane, lock only on the right index position | **53 of 8,000** model runs fail (51 winner away for a while, 6 with lock on a wrong index position); the RTL's 12 runs that failed on feba0a3's model: 2 pass | `make timing-runs`, `make timing-rtl` (own scripts), ce12539 |
 | strobes under a 40 ppm symbol clock drift | one strobe per symbol, locked strobes within 1/8 sample | **17 of 64** drift runs have locked strobes off (every symbol one strobe); the same 17 of 64 in the RTL | same |
-| lock on noise, at the center, under drift, after the signal ends | no false lock, lock kept while right | **403 of 444** model runs pass (noise 40 of 40, center 80, 79, 80 and 79 of 80, signal loss 44 of 80, drift 1 of 4) | `make lock-runs`, ef0e440 |
-| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (656 samples and 2 replies in 3 of 4 runs) and five lanes (224 and 1 in 3 of 4) | `make lock-loss`, ef0e440 |
-| cells | ceiling 200,000 | 97,510 synthesized (sign-off's synth_cells) | `signoff run`, ef0e440 |
-| starting utilization | 47% +- 0.5 | 47.41% (52.93% final) | floorplan check in `make ci`, ef0e440; sign-off's utilisation |
-| setup, func, slow / typical / fast | 0 | +0.022 / +1.250 / +1.628 ns | `signoff run`, ef0e440 |
-| setup, shift, slow / typical / fast | 0 | +16.286 / +17.668 / +18.426 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.231 / +0.143 / +0.050 ns | same |
+| lock on noise, at the center, under drift, after the signal ends | no false lock, lock kept while right | **403 of 444** model runs pass (noise 40 of 40, center 80, 79, 80 and 79 of 80, signal loss 44 of 80, drift 1 of 4) | `make lock-runs` (own scripts), ce12539 |
+| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (658 errors) and five lanes (225 errors), as on release 2.3 (656 samples and 2 replies in 3 of 4 runs, 224 and 1 in 3 of 4) | `make lock-loss` (own scripts), ce12539 |
+| cells | ceiling 200,000 | 97,510 synthesized (sign-off's synth_cells) | `signoff run`, ce12539 |
+| starting utilization | 47% +- 0.5 | 47.41% (53.21% final) | floorplan check in `make ci` at ef0e440, whose synthesis and floorplan inputs are release 2.4's; sign-off's utilisation |
+| setup, func, slow / typical / fast | 0 | +0.011 / +1.260 / +1.626 ns | `signoff run`, ce12539 |
+| setup, shift, slow / typical / fast | 0 | +16.269 / +17.659 / +18.420 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.259 / +0.136 / +0.051 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (drc 3 of 3, 862 rules, 2,346 s; no metal fill) | same |
+| DRC | clean | 0 markers (drc 3 of 3, 862 rules, 3,593 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
-| static IR drop | at most 3% per rail | 2.44 mV (0.204%) on VDD, 2.86 mV (0.238%) on VSS, TopMetal1 pins as sources | same |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.382 ns at the slow corner, mean arrival 2.072 ns, clock slew 100.1 ps, clocks check pass | same |
-| power |  | 111.6 mW on the workload (typical corner) | same |
-| final netlist against the RTL | proved or matched | pass (6,899 of 6,907 register next states proved, the rest and all outputs matched in 64 random runs of 20,000 cycles) | same |
-| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,624 of 21,522** nets over 1.3 (worst 252.4, a clock gate's enable); of the 2,251 nets of 100 um or more, 32 over, worst 3.651 | `scripts/wiring_ratio.sh` in `make signoff`, ef0e440 |
-| scan shift, four-state reset | pass | pass (8 chains of 855 or 856 flops, 3,488 shift cycles), pass (4,000 cycles) | own scripts, ef0e440 |
-| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (280 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, ef0e440 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, ef0e440 |
+| antenna, GDS with the gates and wire inside the SRAMs, a diffusion counted only from the metal that joins it | no marker | 0 markers on 31 rules | `make antenna-strict` in `make signoff`, ce12539 |
+| static IR drop | at most 3% per rail | 2.29 mV (0.191%) on VDD, 2.86 mV (0.239%) on VSS, TopMetal1 pins as sources | `signoff run`, ce12539 |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.372 ns at the slow corner, mean arrival 2.061 ns, clock slew 119.9 ps, clocks check pass | same |
+| power |  | 111.8 mW on the workload (typical corner) | same |
+| final netlist against the RTL | proved or matched | pass (69 of 69 outputs, 6,845 of 6,845 registers and 1,282 of 1,282 SRAM inputs proved equal to the synthesized netlist) | same |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,611 of 21,522** nets over 1.3 (worst 252.4, a clock gate's enable); of the 2,251 nets of 100 um or more, 33 over, worst 3.654 | `scripts/wiring_ratio.sh` in `make signoff`, ce12539 |
+| scan shift, four-state reset | pass | pass (8 chains of 855 or 856 flops, 3,488 shift cycles), pass (4,000 cycles) | own scripts, ce12539 |
+| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (280 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, ce12539 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, ce12539 |
 
 Open misses stand in `signoff/pending`.
 
@@ -198,7 +212,7 @@ the reference register's clock arrival as figures instead of sourcing the
 sign-off installation, the logic netlist keeps the antenna diodes, and the
 check reads the SDCs in OpenSTA against sign-off's port slack (on a full
 rebuild of d8a7ce5, every port path within 0.1 ps); `make antenna-strict` runs a stricter copy of the kit's
-antenna deck, with 0 markers on the release GDS (`runs/antenna.rst`). What is open
+antenna deck, with 0 markers on release 1.0's GDS (`runs/antenna.rst`). What is open
 is listed below; the integration notes say what each open item
 means for the chip.
 
@@ -213,11 +227,13 @@ means for the chip.
   in its headers (`runs/release_2_2.rst`), but its sign-off command, own
   scripts and hand-off check had not finished when this README was last
   changed, so their results are not recorded.
-- The stricter antenna deck (`make antenna-strict`) marks one gate on
-  release 2.2's GDS, an SRAM hold delay cell of lane 2 at a cumulative ratio
-  of 203.3 against 200 (8 markers, before and after the second fix round), and two on release 2.0's, at 200.9 and
-  222.5, which the kit's deck and sign-off pass; they are not read further,
-  and the deck was not run on release 2.1 (`runs/antenna.rst`).
+- The stricter antenna check (`make antenna-strict`) finds no marker on
+  release 2.4's GDS. It marked one gate on release 2.2's GDS, an SRAM hold
+  delay cell of lane 2 at a cumulative ratio of 203.3 against 200 (8
+  markers, before and after the second fix round), and two on release 2.0's,
+  at 200.9 and 222.5, which the kit's deck and sign-off pass; those nets
+  were not read further, and the check was not run on releases 2.1 and 2.3
+  (`runs/antenna.rst`).
 - Blind acquisition (requirement 1): the line-based timing detector pulls in
   only from within about 1/8 sample, and three acquisition rules tried in the
   model reached at most 34 of 320 runs (`runs/acquisition.rst`). The model
@@ -228,6 +244,9 @@ means for the chip.
 - Release 2.3 is not tagged, `signoff run --release` was not run on it, and
   its build kept the synthesized netlist of an earlier run in the same folder
   (`runs/release_2_3.rst`). Its setup margin at the slow corner is 22 ps.
+- Release 2.4 is not tagged and `signoff run --release` was not run on it.
+  Its setup margin at the slow corner is 11 ps, on the CORDIC step of
+  `u_cordic_a` (`runs/release_2_4.rst`).
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
   c5e4e5a, 53 of 8,000 model runs from the true alignment at three and five
   lanes fail, 51 because a neighbor or the mirror lane takes the win for a
@@ -269,14 +288,15 @@ means for the chip.
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
   margin over the noise seen in the model (`runs/function_faults.rst`).
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
-  as the requirement names it: 3,477 of 20,685 nets over 1.3 on release 2.2
-  (3,361 of 20,363 on release 2.1), most of them short nets whose cells the
-  clock tree, repair and the ECO rounds moved or added after placement (worst
-  73.0, a clock gate's enable); 20 of the 2,101 nets of 100 um or more are
-  over, worst 3.469. Against the final database's own pins alone, 1,151 are
-  over. By cause (`make wiring-causes` on release 2.2) 1,906 are pin-access
-  stubs, 588 detours through congestion, 14 go round an SRAM and 969 fall in
-  no class; the script was not run on release 2.1 (`runs/wiring_ratio.rst`).
+  as the requirement names it: 3,611 of 21,522 nets over 1.3 on release 2.4
+  (3,624 on release 2.3, 3,477 of 20,685 on release 2.2), most of them short
+  nets whose cells the clock tree, repair and the ECO rounds moved or added
+  after placement (worst 252.4, a clock gate's enable); 33 of the 2,251 nets
+  of 100 um or more are over, worst 3.654. Against the final database's own
+  pins alone, 1,235 are over. By cause (`make wiring-causes` on release 2.2)
+  1,906 were pin-access stubs, 588 detours through congestion, 14 went round
+  an SRAM and 969 fell in no class; the script was not run on later releases
+  (`runs/wiring_ratio.rst`).
 - The two fix rounds of release 2.2 give 33 registers a later clock (75
   buffers, up to three on one register; the latest register clock arrives at 2.685 ns at the slow corner,
   against a mean of 2.067 ns) and one select register an earlier one, and put
@@ -300,13 +320,13 @@ Verilog 13, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` (`--check` compares) |
 | `make place` | synthesis, floorplan, power grid, scan and placement under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco2`, `make eco3`, `make fix`, `make final` | the later stages, each rerun only when its inputs' content changed; `make eco` repairs the routed database as the flow variant `eco`, `make eco2` and `make eco3` repeat that on the previous round's routed result, `make fix` makes the targeted edits of `flow/eco_fix.tcl` (clock drivers over their fanout limit, slow clock pins, SRAM outputs near their load limit, cells on setup paths still short on the routed extraction) as `fix`, which `make final` finishes (filler cells in any free site, reports, GDS) |
-| `make signoff` | builds to the final GDS and the hand-off views, runs `signoff run` on `signoff/cpm_sync.toml`, the project's own sign-off scripts and the hand-off check |
+| `make signoff` | builds to the final GDS and the hand-off views, runs `signoff run` on `signoff/cpm_sync.toml`, the project's own sign-off scripts, the hand-off check and, beside them, `make antenna-strict` |
 | `make checksums` | the checksum of each stage's outputs in this build, as `flow/stage.py` recorded them |
 | `make wiring-causes` | the nets over the wiring ratio limit by cause (`scripts/wiring_causes.sh`) |
 | `make signoff-faults` | shows each own sign-off script failing on a damaged input |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, an SDC for each mode and corner, the pin order and the scan chain order under `build/flow/handoff` |
 | `make handoff-check` | the hand-off views read against each other, the final database and the sign-off run's timing |
-| `make antenna-strict` | the final GDS under a stricter copy of the kit's antenna deck (no gate counts a diode; about 26 min) |
+| `make antenna-strict` | the final GDS under a stricter copy of the kit's antenna deck (every gate judged against the limits without a diode, a driver's or diode's diffusion counted only from the metal that joins it, the gates and wire inside the SRAMs read from the GDS; about 30 min); `make antenna-strict-fails` shows it failing on a damaged GDS |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
 | `make acquisition` | the model's blind acquisition over every timing offset of an index cycle |
 | `make lock-runs` | the model's strobes under symbol-clock drift, lock on noise alone, lock at a lane's center with and without noise, and lock after the signal ends, over many seeds |
