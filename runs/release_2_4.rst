@@ -122,5 +122,37 @@ lanes and 225 at five; ``make timing-runs`` 7,994 of 8,064 runs pass (53 of
 So the run's make exits with an error. ``make timing-runs`` and ``make
 timing-rtl`` ran inside ``make signoff`` for the first time.
 
-``signoff run --release`` was not run on this build, and release 2.4 is not
-tagged.
+After ``make signoff``, on the same build: ``signoff run
+signoff/cpm_sync.toml -j 8 --release`` at 2ad4c0f, with the record committed,
+passed the release bars in 23 minutes (09:36 to 09:59)::
+
+   PASS  drc          3 of 3 items passed, 1309 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cpm_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.4 is tagged ``v2.4`` on the commit that records this run; between
+ce12539 and the tag only ``runs/``, ``doc/``, the README and
+``signoff/pending`` changed.
+
+Checksums
+---------
+
+``make checksums`` on this build::
+
+   synth  af6b60e7699574a2a31e8023804998e7bbb0d2c78f301f5cc7021b532096bb71  results/ihp-sg13g2/cpm_sync/base/1_synth.odb
+   floorplan  9e93d7ee2dcd78e3d257d86ddf918cfcd486e4a4b3959a7217a696f2a37d45cd  results/ihp-sg13g2/cpm_sync/base/2_floorplan.odb
+   place  ef37f3eaf37fa3efae4bbdc3083297469fdf5d7ce169104e268990200edab2a8  results/ihp-sg13g2/cpm_sync/base/3_place.odb
+   cts  ed921efaf36a241110c99dd727c5f262021f6bc81bb4fdff6fae74a61afa59e7  results/ihp-sg13g2/cpm_sync/base/4_cts.odb
+   grt  7cd83c28bca33686500516c267230bfb65501a4ac40e8d77a39693cc2b2da79d  results/ihp-sg13g2/cpm_sync/base/5_1_grt.odb
+   route  ec7662753e9b215e359d707ee5e21a9cb2f49ab72befa45a83cd2de7e9fb9e7d  results/ihp-sg13g2/cpm_sync/base/5_route.odb
+   eco  741ebc7d671bd98af1fcb5c57a2df439fdaac6612add27da846d65c7bb886a5e  results/ihp-sg13g2/cpm_sync/eco/5_route.odb
+   eco2  568f26e2244073893c9729da6ad7235b5de0d4e0e280e56fc349f1336cd6ecf4  results/ihp-sg13g2/cpm_sync/eco2/5_route.odb
+   eco3  00740325b4af0a9032a4dce8649e2434372b8eef2d754d6a7ec18537ff5bd077  results/ihp-sg13g2/cpm_sync/eco3/5_route.odb
+   fix  a0aa94070b5a9924d616e358e2e22efcab5a4f8918f0fa6bd50f393a3d39d992  results/ihp-sg13g2/cpm_sync/fix/5_route.odb
+   fix2  ee74e98e19e188779a3fa2214f0e69714e5330ff63cc94c058dce0e7d826512b  results/ihp-sg13g2/cpm_sync/fix2/5_route.odb
+   final  ee74e98e19e188779a3fa2214f0e69714e5330ff63cc94c058dce0e7d826512b  results/ihp-sg13g2/cpm_sync/fix2/6_final.odb
+   final  41e0020717a25486236551db112ca296f0ac18261033165cb9b3805487494c2a  results/ihp-sg13g2/cpm_sync/fix2/6_final.gds
+
+The build that ran the same stage content to global route before this run
+(``make grt``, in another folder) gave the same checksums for synthesis,
+floorplan, placement, clock tree and global route.

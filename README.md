@@ -32,9 +32,12 @@ gates and wire inside the SRAMs from the GDS, had found an SRAM pin's net at
 signoff` from a clean clone of ce12539 with an empty build folder ended in
 **SIGNOFF PASS** (setup +0.011 ns, hold +0.051 ns), and the stricter antenna
 check of its GDS, which `make signoff` now runs beside the sign-off command,
-found no marker (`runs/release_2_4.rst`, `runs/antenna.rst`). The targets
-table below gives release 2.4's figures. `signoff run --release` was not run
-on it, and it is not tagged.
+found no marker (`runs/release_2_4.rst`, `runs/antenna.rst`). `signoff run
+--release -j 8` on the same build, with the record committed (2ad4c0f),
+passed the release bars (SIGNOFF PASS, 30 passed). Release 2.4 is tagged
+`v2.4`; between ce12539 and the tag only `runs/`, `doc/`, this README and
+`signoff/pending` changed. The targets table below gives release 2.4's
+figures.
 
 At c5e4e5a the RTL, the reference model and the specification mend the
 timing walk at a lane's center further (`runs/lock_walk.rst`,
@@ -244,9 +247,8 @@ means for the chip.
 - Release 2.3 is not tagged, `signoff run --release` was not run on it, and
   its build kept the synthesized netlist of an earlier run in the same folder
   (`runs/release_2_3.rst`). Its setup margin at the slow corner is 22 ps.
-- Release 2.4 is not tagged and `signoff run --release` was not run on it.
-  Its setup margin at the slow corner is 11 ps, on the CORDIC step of
-  `u_cordic_a` (`runs/release_2_4.rst`).
+- Release 2.4's setup margin at the slow corner is 11 ps, on the CORDIC step
+  of `u_cordic_a` (`runs/release_2_4.rst`).
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
   c5e4e5a, 53 of 8,000 model runs from the true alignment at three and five
   lanes fail, 51 because a neighbor or the mirror lane takes the win for a
