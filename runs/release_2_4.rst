@@ -124,7 +124,7 @@ timing-rtl`` ran inside ``make signoff`` for the first time.
 
 After ``make signoff``, on the same build: ``signoff run
 signoff/cpm_sync.toml -j 8 --release`` at 2ad4c0f, with the record committed,
-passed the release bars in 23 minutes (09:36 to 09:59)::
+passed the release bars in 21 minutes (09:36 to 09:57)::
 
    PASS  drc          3 of 3 items passed, 1309 s
    PASS  record       16 of 16 items passed, 0 s
