@@ -363,6 +363,8 @@ class Reduce:
         self.holder_coherent = True
         self.a_stronger = [True] * self.lanes
         self.pinned = False
+        self.holder_unlocked = True
+        self.ever_held = False
 
     def select(self, magnitude_a, magnitude_b, scores):
         # The holder is the winner chosen at the last E21, not the copy loaded at E28, because
@@ -371,14 +373,18 @@ class Reduce:
         # nulled can outscore the line, and its phases then pull the timing loop. From the first
         # full window on, the holder adds the line that was its stronger at the last cycle end
         # and half the other, so that a fade of one line costs it less, and its whole score while
-        # its coherence flag, set at the last cycle end, is up. While the pin set at the last cycle
-        # end is up, the held winner wins whatever the scores.
+        # its coherence flag, set at the last cycle end, is up, or twice its score while that flag is
+        # up and lock was not held, so that a neighbor or the mirror lane that won on the partial
+        # windows gives way to the center lane before lock. While the pin set at the last cycle end
+        # is up, the held winner wins whatever the scores.
         if self.pinned:
             return self.held_winner
         held = list(scores)
         a, b, score = magnitude_a[self.holder], magnitude_b[self.holder], scores[self.holder]
         if self.cycles < WINDOW_CYCLES - 1:
             held[self.holder] = score + (a >> 1) + (b >> 1)
+        elif self.holder_coherent and self.holder_unlocked:
+            held[self.holder] = 3 * score
         elif self.holder_coherent:
             held[self.holder] = score + a + b
         elif self.a_stronger[self.holder]:
@@ -431,6 +437,7 @@ class Reduce:
         # and a winner that changes on noise then counts a held lock down.
         self.holder_coherent = self.coherence > -(spread << 3)
         self.pinned = self.held and self.coherence > (spread << 1)
+        self.holder_unlocked = not self.held
 
         # Errors, decision and lock
         difference = (cycle.phase_a - cycle.phase_b - config.read("ref_timing", e0 + 28)) & 0xFFFF
@@ -439,12 +446,14 @@ class Reduce:
         # line's phase then carries the data's self-noise, which can hold the error off zero for
         # hundreds of cycle ends and walk mu to the stable point a quarter sample away, where d
         # is wrong.
-        # While lock is held, no timing error leaves from a cycle end whose decision differs from the
-        # held one either, because its error points at the stable point a quarter sample away.
+        # Once lock has been held, no timing error leaves from a cycle end whose decision differs from
+        # the last held one either, because its error points at the stable point a quarter sample
+        # away. This stays after the hold ends, so that a fade that turned d and ran the count out
+        # does not then walk mu there.
         line_a = cycle.magnitude_a[winner]
         line_b = cycle.magnitude_b[winner]
         unbalanced = 2 * min(line_a, line_b) < max(line_a, line_b)
-        turned = self.held and decision != self.held_decision
+        turned = self.ever_held and decision != self.held_decision
         timing_error = 0 if unbalanced or turned else signed(difference, 15)
         carrier_error = signed(cycle.phase_a + cycle.phase_b - config.read("ref_carrier", e0 + 28), 16)
         stable = winner == self.previous_winner and decision == self.previous_decision
@@ -462,6 +471,7 @@ class Reduce:
                 self.lock_counter = 0
             if self.lock_counter >= LOCK_COUNT_UNIT * config.read("lock_count", e0 + 28):
                 self.held = True
+                self.ever_held = True
                 self.held_winner = winner
                 self.held_decision = decision
         elif winner == self.held_winner and decision == self.held_decision:

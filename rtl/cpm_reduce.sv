@@ -135,6 +135,7 @@ module cpm_reduce #(
   logic [LANES-1:0]       whole_b;
   logic [LANES-1:0]       holder;
   logic [LANES-1:0]       pinned;
+  logic                   doubled;
   logic                   window_full;
   logic                   graded;
 
@@ -151,19 +152,19 @@ module cpm_reduce #(
   // Kogge-Stone carries
   //
   // The compare and the score sum are written as parallel-prefix logic, since
-  // a ripple carry through 27 bits takes most of the cycle at the slow corner.
-  function automatic logic [26:0] prefix_carries(logic [26:0] x, logic [26:0] y);
-    logic [26:0] carry_generate;
-    logic [26:0] carry_propagate;
+  // a ripple carry through 28 bits takes most of the cycle at the slow corner.
+  function automatic logic [27:0] prefix_carries(logic [27:0] x, logic [27:0] y);
+    logic [27:0] carry_generate;
+    logic [27:0] carry_propagate;
     carry_generate = x & y;
     carry_propagate = x ^ y;
-    for (int span = 1; span < 27; span = span * 2) begin
-      for (int position = 26; position >= span; position--) begin
+    for (int span = 1; span < 28; span = span * 2) begin
+      for (int position = 27; position >= span; position--) begin
         carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
         carry_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
       end
     end
-    return {carry_generate[25:0], 1'b0};
+    return {carry_generate[26:0], 1'b0};
   endfunction
 
   // E21 scores and winner compare, all pairs
@@ -177,68 +178,73 @@ module cpm_reduce #(
   // window on, the holder adds the line that was its stronger at the last
   // cycle end and half the other instead, so a fade of one line costs it less
   // against a neighbor's self-noise, and its whole score while its coherence
-  // flag is up. Every lane forms the terms that it would add as the holder
-  // from its own magnitudes and two flags loaded at the last E27, so the
+  // flag is up. While that flag is up and lock was not held, it adds twice its
+  // score, so that a neighbor or the mirror lane that won on the partial
+  // windows gives way to the center lane before lock. Every lane forms the
+  // terms that it would add as the holder from its own magnitudes and three
+  // flags loaded at the last E27, so the
   // holder's select only gates them, while the first two rows of the compare
   // run. The six terms are compressed to two and
   // only the sign is resolved. The carry words take the +1 of each inverted
   // term in their free low bit. The lower lane keeps the win on a tie.
-  // Magnitudes stay below 1.5 * 2^23, so the margin fits 27 bits.
+  // Magnitudes stay below 1.5 * 2^23, so the margin fits 28 bits.
   logic [LANES-1:0][LANES-1:0] wins;
   logic [LANES-1:0]            beats_all;
   logic                        first_full;
-  logic [LANES-1:0][26:0]      term_a;
-  logic [LANES-1:0][26:0]      term_b;
+  logic [LANES-1:0][27:0]      term_a;
+  logic [LANES-1:0][27:0]      term_b;
 
   assign first_full = !window_full && cycle_count == 16'd255;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_term
-    assign term_a[lane] = whole_a[lane] ? 27'(magnitude_a[lane]) : 27'(magnitude_a[lane] >> 1);
-    assign term_b[lane] = whole_b[lane] ? 27'(magnitude_b[lane]) : 27'(magnitude_b[lane] >> 1);
+    assign term_a[lane] = doubled ? {2'd0, magnitude_a[lane], 1'b0} :
+                          whole_a[lane] ? 28'(magnitude_a[lane]) : 28'(magnitude_a[lane] >> 1);
+    assign term_b[lane] = doubled ? {2'd0, magnitude_b[lane], 1'b0} :
+                          whole_b[lane] ? 28'(magnitude_b[lane]) : 28'(magnitude_b[lane] >> 1);
   end
 
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
-    logic [26:0] own_a;
-    logic [26:0] own_b;
+    logic [27:0] own_a;
+    logic [27:0] own_b;
 
-    assign own_a = 27'(magnitude_a[lane]);
-    assign own_b = 27'(magnitude_b[lane]);
+    assign own_a = 28'(magnitude_a[lane]);
+    assign own_b = 28'(magnitude_b[lane]);
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other > lane) begin : g_higher
-        logic [26:0] less_a;
-        logic [26:0] less_b;
-        logic [26:0] first_sum;
-        logic [26:0] first_carry;
-        logic [26:0] second_sum;
-        logic [26:0] second_carry;
+        logic [27:0] less_a;
+        logic [27:0] less_b;
+        logic [27:0] first_sum;
+        logic [27:0] first_carry;
+        logic [27:0] second_sum;
+        logic [27:0] second_carry;
         logic        own_holds;
         logic        other_holds;
-        logic [26:0] hold_a;
-        logic [26:0] hold_b;
-        logic [26:0] third_sum;
-        logic [26:0] third_carry;
-        logic [26:0] fourth_sum;
-        logic [26:0] fourth_carry;
-        logic [26:0] margin_carries;
+        logic [27:0] hold_a;
+        logic [27:0] hold_b;
+        logic [27:0] third_sum;
+        logic [27:0] third_carry;
+        logic [27:0] fourth_sum;
+        logic [27:0] fourth_carry;
+        logic [27:0] margin_carries;
 
-        assign less_a = ~27'(magnitude_a[other]);
-        assign less_b = ~27'(magnitude_b[other]);
+        assign less_a = ~28'(magnitude_a[other]);
+        assign less_b = ~28'(magnitude_b[other]);
         assign first_sum = own_a ^ own_b ^ less_a;
-        assign first_carry = {(own_a[25:0] & own_b[25:0]) | (own_a[25:0] & less_a[25:0]) | (own_b[25:0] & less_a[25:0]), 1'b1};
+        assign first_carry = {(own_a[26:0] & own_b[26:0]) | (own_a[26:0] & less_a[26:0]) | (own_b[26:0] & less_a[26:0]), 1'b1};
         assign second_sum = first_sum ^ first_carry ^ less_b;
-        assign second_carry = {(first_sum[25:0] & first_carry[25:0]) | (first_sum[25:0] & less_b[25:0]) | (first_carry[25:0] & less_b[25:0]), 1'b1};
+        assign second_carry = {(first_sum[26:0] & first_carry[26:0]) | (first_sum[26:0] & less_b[26:0]) | (first_carry[26:0] & less_b[26:0]), 1'b1};
         assign own_holds = holder[lane];
         assign other_holds = holder[other];
-        assign hold_a = own_holds ? term_a[lane] : (other_holds ? ~term_a[other] : 27'd0);
-        assign hold_b = own_holds ? term_b[lane] : (other_holds ? ~term_b[other] : 27'd0);
+        assign hold_a = own_holds ? term_a[lane] : (other_holds ? ~term_a[other] : 28'd0);
+        assign hold_b = own_holds ? term_b[lane] : (other_holds ? ~term_b[other] : 28'd0);
         assign third_sum = second_sum ^ second_carry ^ hold_a;
-        assign third_carry = {(second_sum[25:0] & second_carry[25:0]) | (second_sum[25:0] & hold_a[25:0]) | (second_carry[25:0] & hold_a[25:0]), other_holds};
+        assign third_carry = {(second_sum[26:0] & second_carry[26:0]) | (second_sum[26:0] & hold_a[26:0]) | (second_carry[26:0] & hold_a[26:0]), other_holds};
         assign fourth_sum = third_sum ^ third_carry ^ hold_b;
-        assign fourth_carry = {(third_sum[25:0] & third_carry[25:0]) | (third_sum[25:0] & hold_b[25:0]) | (third_carry[25:0] & hold_b[25:0]), other_holds};
+        assign fourth_carry = {(third_sum[26:0] & third_carry[26:0]) | (third_sum[26:0] & hold_b[26:0]) | (third_carry[26:0] & hold_b[26:0]), other_holds};
         assign margin_carries = prefix_carries(fourth_sum, fourth_carry);
-        assign wins[lane][other] = !(fourth_sum[26] ^ fourth_carry[26] ^ margin_carries[26]);
+        assign wins[lane][other] = !(fourth_sum[27] ^ fourth_carry[27] ^ margin_carries[27]);
       end else if (other < lane) begin : g_lower
         assign wins[lane][other] = !wins[other][lane];
       end else begin : g_self
@@ -448,9 +454,11 @@ module cpm_reduce #(
   // The timing error is zero while one of the winner's lines is under half the
   // other, since the weak line's phase then carries the data's self-noise,
   // which can hold the error off zero for hundreds of cycle ends and walk mu to
-  // the stable point a quarter sample away, where d is wrong. While lock is
-  // held it is also zero at a cycle end whose decision differs from the held
-  // one, since that error points at the other stable point.
+  // the stable point a quarter sample away, where d is wrong. Once lock has
+  // been held it is also zero at a cycle end whose decision differs from the
+  // last held one, since that error points at the other stable point. This
+  // stays after the hold ends, because a fade that turns d can run the count
+  // out while the timing is still right.
   logic               error_clk;
   logic               flag_clk;
   logic [15:0]        difference;
@@ -465,6 +473,7 @@ module cpm_reduce #(
   logic               pin_coherent;
   logic [2:0]         held_winner;
   logic               held_decision;
+  logic               ever_held;
   logic [7:0]         counter;
   logic [7:0]         next_counter;
   logic [7:0]         counter_up;
@@ -484,7 +493,8 @@ module cpm_reduce #(
   // end), so that the terms' selects come from registers. They load a cycle
   // ahead of E28, which at seven edges apart is the next cycle end's E21, and
   // so does the pin: lock held before this cycle end's update and C above
-  // twice the spread.
+  // twice the spread. The doubled holder term loads with them, from the flag
+  // and the held state before the update.
   assign next_graded = graded || cycle_count == 16'd254;
   assign pin_coherent = $signed(35'(next_coherence) - 35'({select_spread, 1'b0})) > 35'sd0;
   assign next_coherent = $signed(35'(next_coherence) + 35'({select_spread, 3'd0})) > 35'sd0;
@@ -517,7 +527,9 @@ module cpm_reduce #(
       whole_a <= '0;
       whole_b <= '0;
       pinned <= '0;
+      doubled <= 1'b0;
     end else begin
+      doubled <= next_graded && next_coherent && !held;
       for (int lane = 0; lane < LANES; lane++) begin
         whole_a[lane] <= next_graded && (next_coherent || a_stronger[lane]);
         whole_b[lane] <= next_graded && (next_coherent || !a_stronger[lane]);
@@ -534,7 +546,7 @@ module cpm_reduce #(
   );
 
   always_ff @(posedge error_clk) begin
-    if (select_unbalanced || (held && next_decision != held_decision)) begin
+    if (select_unbalanced || (ever_held && next_decision != held_decision)) begin
       timing_error <= 16'd0;
     end else begin
       timing_error <= {difference[14], difference[14:0]};
@@ -550,6 +562,7 @@ module cpm_reduce #(
       held <= 1'b0;
       held_winner <= 3'd0;
       held_decision <= 1'b0;
+      ever_held <= 1'b0;
       counter <= 8'd0;
       window_full <= 1'b0;
       graded <= 1'b0;
@@ -560,10 +573,11 @@ module cpm_reduce #(
       decision <= next_decision;
       lock <= next_held && (held ? agrees : 1'b1);
       held <= next_held;
-      if (!held) begin
+      if (!held && next_held) begin
         held_winner <= select_winner;
         held_decision <= next_decision;
       end
+      ever_held <= ever_held | next_held;
       counter <= next_counter;
       window_full <= window_full | first_full;
       graded <= next_graded;
