@@ -380,7 +380,7 @@ lock-loss:
 
 # Timing-loop runs of the RTL at three and five lanes (scripts/timing_rtl.sh), written at run time
 # from the reference model with the stimulus of model/timing_runs.py: the center checks judge the
-# center runs that failed on the model of feba0a3, and the drift_timing check every locked strobe
+# center runs that failed on the models of feba0a3 and c5e4e5a, and the drift_timing check every locked strobe
 # of the drift runs. TIMING_RTL names another copy of the RTL to run in the present bench.
 TIMING_RTL ?= rtl
 TIMING_RTL_OUT ?= build/timing_rtl

@@ -218,10 +218,12 @@ named by their case (``+case=NAME``).
        away, where lock is acquired again on the wrong index position.
      - high
      - While lock is held and the coherence average is above twice the
-       spread, the held winner is pinned. While lock is held, a cycle end
-       whose decision differs from the held one gives no timing error. The
-       lanes that still win before lock, and the runs that lock on a wrong
-       stable point from there, are listed as open.
+       spread, the held winner is pinned. Before lock, a coherent holder
+       must be beaten by twice its score. Once lock has been held, a cycle
+       end whose decision differs from the last held one gives no timing
+       error, also after the hold ends. The lanes that still win before lock
+       or in fades with the coherence average under twice the spread, and
+       the runs that lock on a wrong stable point, are listed as open.
      - ``make timing-runs`` (2,000 center runs per lane count and noise),
        the center checks of ``make timing-rtl``
    * - R24
@@ -233,8 +235,11 @@ named by their case (``+case=NAME``).
      - high
      - The held lock lasts through fades that turn d (R23), so the timing
        integrator is not cleared and carries the drift once lock is held.
-       The lag before lock is not mended, and the runs that slide before lock
-       are listed as open.
+       After a hold that such a fade ran out, cycle ends whose decision
+       differs from the last held one still give no timing error, so the
+       loop does not slide there. The lag before lock is not mended, and the
+       runs that slide before lock or lock with the lag above 1/8 sample are
+       listed as open.
      - ``make timing-runs`` (16 drift runs of 90,000 samples per direction
        and lane count), the drift_timing check of ``make timing-rtl``
 

@@ -351,12 +351,15 @@ The timing loop is of first order until lock is held. While lock is held its
 integrator runs with ``KI_TIMING`` and enters each step shifted down by 4, so
 the loop follows a drift of the symbol clock, and it is cleared when the held
 state ends. The timing loop takes no error from an index cycle in which one
-of the winner's two lines is under half the other, nor, while lock is held,
-from one whose index position differs from the held one. The
+of the winner's two lines is under half the other, nor, once lock has been
+held since reset, from one whose index position differs from the last held
+one, also after the hold ends. The
 last winner keeps the win unless a lane beats it by half its score up to the
-first full window (256 index cycles after reset), and after it by its whole
-score while its average coherence is above noise, or else by its line that
-was the stronger at the previous index cycle and half the other. While lock
+first full window (256 index cycles after reset), and after it by twice its
+score while its average coherence is above noise and lock is not held, by its
+whole score while its average coherence is above noise and lock is held, or
+else by its line that was the stronger at the previous index cycle and half
+the other. While lock
 is held and the average coherence is well above the lock threshold, the held
 winner keeps the win whatever the scores, so the lane term of ``nco_tdata``
 stays on the held lane. The specification, section "Reduction", gives the

@@ -421,7 +421,7 @@ the winner of the previous cycle end, lane 0 after reset. Its held score is:
 .. code-block:: text
 
    k < 255:                  magA + magB + (magA >> 1) + (magB >> 1)
-   k >= 255, flag set:       2 (magA + magB)
+   k >= 255, flag set:       3 (magA + magB) if lock was not held, else 2 (magA + magB)
    k >= 255, flag clear:     magA + magB + magX + (magY >> 1)
 
 with k the cycle end (counted from 0, so k = 255 is the first full window,
@@ -434,7 +434,12 @@ timing loop, so a lane must beat the holder by half the holder's score before
 the first full window, and after it by the holder's line that was the
 stronger at the previous cycle end and half the other, so that a fade of one
 line costs the holder less, or by its whole score while the holder's
-coherence flag is set. The flag is set at each E27 for the next cycle end
+coherence flag is set. While the flag is set and lock was not held, a lane
+must beat the holder by twice its score, so that a neighbor or the mirror
+lane that won on the partial windows, where a lane's line does not yet
+cancel, gives way to the center lane before lock. "Lock was not held" is
+the held state as it stands before the update of the cycle end that loads
+the flag, as for the pin below. The flag is set at each E27 for the next cycle end
 when the average C after that cycle end's update is above ``-8 S``, with S
 the winner's spread (see below), that is while the winner's average score is
 above 11/128 of its spread, just above noise; it is set after reset. Each
@@ -552,20 +557,24 @@ walk mu to the stable point a quarter sample away, where d is wrong, so eT is
 zero then. The reduction forms this flag from the winner's magnitudes at
 E22.
 
-While lock is held (the state loaded at the previous cycle end's E28), eT is
-also zero at a cycle end whose d differs from the held decision. Such a
-cycle end's D lies nearer the other stable point a quarter sample away, so
-its error would pull mu toward it. A fade that turns d therefore leaves mu
-where it is, and only cycle ends that agree with the held decision steer the
-loop.
+Once lock has been held since reset, eT is also zero at a cycle end whose d
+differs from the last held decision, the decision taken when lock was last
+acquired. Such a cycle end's D lies nearer the other stable point a quarter
+sample away, so its error would pull mu toward it. A fade that turns d
+therefore leaves mu where it is, and only cycle ends that agree with the held
+decision steer the loop. The rule stays after the hold ends, because a long
+fade can turn d for long enough to run the held count out while the timing is
+still right, and the loop would then walk to the other stable point and lock
+there. Once lock is acquired again, the new held decision takes over.
 
 At the gain control's level, noise scores as high as the signal, but its
 score is a smaller share of the spread (about 0.08 of the winner's spread
 against 0.19 on the signal in the model). Lock therefore weighs the score
 against 19/128 of the spread and averages that margin over about 256 cycle
 ends. The average C (34 bits signed), the lock counter (8 bits), the held
-flag, the held winner and decision and the previous winner and decision are
-0 after reset. At each cycle end k (counted from 0), with ``score`` and ``S``
+flag, the flag that lock has been held, the held winner and decision and the
+previous winner and decision are 0 after reset. The held winner and decision
+load only when lock is acquired. At each cycle end k (counted from 0), with ``score`` and ``S``
 the winner's score and spread:
 
 .. code-block:: text

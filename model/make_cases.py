@@ -1006,14 +1006,15 @@ def case_loss(lanes):
 
 
 # Timing loop
-# Center runs that failed on the model of feba0a3 (seed, lanes, noise in LSB rms), and the drift runs
+# Center runs that failed on the models of feba0a3 and c5e4e5a (seed, lanes, noise in LSB rms), and the drift runs
 # of model/timing_runs.py, written at run time by make timing-rtl for three and five lanes. The
 # stimulus is that of timing_runs.run_center and run_drift, so that model and RTL runs agree. A drift
 # segment names its carrier's lane, which makes it a timed one for truth.txt and the bench.
 # model/timing_runs.py imports this module, so the builders import it at run time.
 TIMING_CENTER_RUNS = ((105, 3, 0), (427, 3, 0), (111, 3, 30), (408, 3, 30), (432, 3, 30),
                       (105, 5, 0), (239, 5, 0), (333, 5, 0), (479, 5, 0), (384, 5, 30), (432, 5, 30),
-                      (450, 5, 30))
+                      (450, 5, 30), (564, 3, 0), (1210, 3, 0), (1106, 3, 30), (1286, 3, 30), (1053, 5, 0),
+                      (587, 5, 30), (705, 5, 30), (1309, 5, 30))
 TIMING_DRIFT_SEEDS = range(1, 17)
 TIMING_DRIFT_GROUP = 4
 

@@ -208,8 +208,177 @@ compare's own winner, kept the center lane in 18 more of the 55 failing
 center runs, but 39 of 80 signal-loss runs failed with it (38 on feba0a3), so
 it was not kept either.
 
+Second mend
+-----------
+
+A second pass over the same runs (27a57e5) looked again at the three ways a
+run fails. Traces of single drift runs (``model/timing_runs.py`` stimulus,
+cycle ends in blocks of 100 to 250) show:
+
+- Seed 15 at three lanes and -40 ppm holds lock on the true alignment from
+  cycle end 600 to about 6,000, with the strobes within 0.08 sample. A fade
+  then turns d at 227 of 250 cycle ends while the timing is still within 0.09
+  sample, the held count runs out, and with the hold gone the turned cycle
+  ends' error walks mu to the stable point a quarter sample away (-0.26 at
+  6,500, -0.55 at 7,000) and on to a whole sample off, where lock is held again.
+- Seed 5 at three lanes and +40 ppm lags by 0.08 sample from cycle end 300
+  with the first-order loop. From 500 the detector's d turns at 57 of 100 cycle
+  ends at a lag of 0.09 sample, and the loop slides before any lock
+  (+0.22 at 700, +0.95 from 4,000 with lock held).
+- Seed 7 at three lanes and -40 ppm lags by 0.14 sample when lock is first
+  acquired at about cycle end 700, and its first locked strobes are more
+  than 1/8 sample off. The loop then recovers as the integrator learns the drift.
+
+At a lane's center, 20 of the 53 failing runs of c5e4e5a are off the lane at
+cycle end 400 already. The mirror lane or a neighbor wins on the partial
+windows, where a lane one or two steps away does not yet cancel, and the
+center lane, whose score is then only 1.2 to 1.5 times the holder's (seed 564
+at three lanes), cannot beat the holder's bonus until the coherence flag is set.
+
+Two rules change in the specification, the model and ``cpm_reduce``:
+
+- From the first full window, while the holder's coherence flag is set and
+  lock was not held at the last E27, a lane must beat the holder by twice its
+  score (held score ``3 (magA + magB)``). The flag loads at E27 beside the pin,
+  and the pairwise compare grows from 27 to 28 bits.
+- Once lock has been held since reset, a cycle end whose d differs from the
+  decision last held gives no timing error, also after the hold ends. The
+  held winner and decision now load only when lock is acquired, and a flag
+  records that lock has been held.
+
+Rules tried in a scratch copy of the model on this pass, on all 64 drift runs
+and, where a row gives them, all 8,000 center runs of ``make timing-runs``,
+``make acquisition`` with 16 runs each at offsets 0 and 4 per carrier, and
+``make lock-runs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - drift runs passing of 64
+     - center runs failing of 8,000
+     - acquisition of 320; of 160 from the true alignment
+     - signal-loss runs with lock from noise alone, of 80
+   * - rules of c5e4e5a
+     - 47
+     - 53
+     - 23; 129
+     - 36
+   * - integrator kept, not cleared, when the hold ends
+     - 47
+     -
+     - 23; 129
+     - 36
+   * - ``KI_TIMING`` -2 while held (with the two rules below it: 50)
+     -
+     - 53
+     - 23; 127
+     - 41
+   * - ``KI_TIMING`` -4, -8 or -16 while held, integrator kept
+     - 50, 36, 2
+     -
+     -
+     -
+   * - integrator also before lock, ``KI_TIMING`` -1 to -4, from reset or from the first full window
+     - 50 to 53
+     - 67 (-4 from reset, with the decision rule below)
+     - 12 center runs never lock
+     -
+   * - ``KP_TIMING`` -192, -320 or -384 before lock; -128 while held with ``KI_TIMING`` -2 or -4
+     - 41 to 44; 40, 48
+     -
+     -
+     -
+   * - before lock, no timing error from a cycle end whose d differs from a decision that changes only after 32 to 128 cycle ends of the other d
+     - 47 to 49
+     -
+     -
+     -
+   * - first full window compared without a holder
+     -
+     - 45
+     - 21; 129
+     - 36
+   * - holder at 1.5 times its score while its flag is clear
+     -
+     - 66
+     -
+     -
+   * - coherent holder at 4 times its score, held or not
+     - 47
+     - 31
+     - 23; 132
+     - 57
+   * - coherent holder at 4 times its score before lock, and the decision rule kept after the hold
+     - 49
+     - 47
+     - 23; 133
+     - 36
+   * - the same, and 4 times while held with C above 0
+     -
+     - 44
+     - 23; 133
+     - 39
+   * - decision rule kept after the hold, alone
+     - 49
+     -
+     - 23; 130
+     - 36
+   * - **kept: coherent holder at 3 times its score before lock, decision rule kept after the hold**
+     - 49
+     - 49
+     - 23; 130
+     - 36
+
+The rows with the holder's rule before lock took the held state after the
+last cycle end's update. The kept rule takes it before that update, as the
+pin does, because at seven edges apart the flag must load at E27, and the
+figures of the kept row are from the committed model. The holder at four
+times its score costs a row of adders in each pair of the compare, three times
+only a third input on the holder's term select, and the two differ by 2 of
+8,000 center runs. Any hold that is stronger while lock is held keeps the held
+lane through the windows after the signal ends, and the signal-loss runs then
+carry lock from noise alone more often, so none was kept.
+
+.. list-table:: Figures of 27a57e5 against c5e4e5a
+   :header-rows: 1
+
+   * - figure
+     - c5e4e5a
+     - 27a57e5
+   * - ``make timing-runs``, center, three lanes, noise-free (winner away, wrong index position, never locked)
+     - 8 (8, 0, 0)
+     - 7 (7, 0, 0)
+   * - same, three lanes, 30 LSB rms
+     - 18 (18, 2, 1)
+     - 17 (17, 2, 1)
+   * - same, five lanes, noise-free
+     - 10 (9, 1, 0)
+     - 10 (9, 1, 0)
+   * - same, five lanes, 30 LSB rms
+     - 17 (16, 3, 1)
+     - 15 (14, 2, 2)
+   * - ``make timing-runs``, drift runs passing, three lanes, +40 / -40 ppm
+     - 13 / 12 of 16
+     - 13 / 13 of 16
+   * - same, five lanes
+     - 11 / 11 of 16
+     - 11 / 12 of 16
+   * - ``make lock-runs``; signal-loss runs passing
+     - 403 of 444; 44 of 80
+     - 403 of 444; 44 of 80
+   * - ``make acquisition``; from the true alignment
+     - 23 of 320; 129 of 160
+     - 23 of 320; 130 of 160
+   * - cycle ends of ``make acquisition`` with the lock flag at a right / wrong alignment
+     - 21,334 / 94,436
+     - 21,333 / 95,257
+
 What stays open
 ---------------
+
+Neither section is mended. At 27a57e5, 49 of the 8,000 center runs and 15 of
+the 64 drift runs still fail in the model.
 
 - Most center runs that fail lose the center lane before lock is acquired,
   while a neighbor or the mirror lane holds the win from the partial windows
@@ -217,11 +386,12 @@ What stays open
   coherence average is below twice the spread. A rule over the score, the
   spread and the coherence average that holds the winner through these
   fades also holds it after the signal ends, as the signal-loss runs show.
-- A run that slides to another stable point before lock, which the
-  first-order loop does under a 40 ppm drift through long fades, locks there
-  with its strobes a quarter, half or a whole sample off.
-- The RTL's signal-loss runs at three lanes carry lock on more samples than
-  on feba0a3 (656 and 2 replies against 376 and 1); at five lanes on fewer.
-- The lock flag at a wrong alignment in ``make acquisition`` rose by 286 cycle
-  ends.
-- Not run: the layout of c5e4e5a to sign-off (``runs/release_2_3.rst``).
+- Under a 40 ppm drift the first-order loop lags by 0.08 sample before lock,
+  and the detector's own wander at four samples per symbol is of the same
+  size. A run then slides to another stable point before lock and locks
+  there with its strobes a quarter, half or a whole sample off, or its first
+  locked strobes lie more than 1/8 sample off. An integrator before lock or
+  a larger gain, which would shorten the lag, costs acquisition and center
+  runs or makes the loop ring (table above).
+- The lock flag at a wrong alignment in ``make acquisition`` rose by 821
+  cycle ends at 27a57e5 (286 at c5e4e5a).
