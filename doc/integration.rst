@@ -10,41 +10,16 @@ The behaviour at the ports is specified in the Kaolinite-CPMSYNC interface
 specification, and the sections named below are from that document unless the
 specification is named.
 
-Every figure in these notes comes from the release run: one ``make signoff``
-from a clean checkout of commit 5c2d944 (README, "Release 1.0"), its
-final database ``eco3/6_final.odb`` and the hand-off views that it built,
-unless a figure names another run. Figures that rest on the SRAMs' abstract
-views or on models that exist at one corner only are marked as estimates.
-
-Release 2.0 changes the behaviour at the ports in three places (a strobe on
-the first output of a seven-output index cycle, ``rx_tready`` low from edge
-r+1 of a reset, and the lock rule). Release 2.1 keeps that behaviour and is
-laid out again with a smaller CORDIC. Release 2.2 holds lock once it is
-acquired (interface specification, section "East port") and is the release
-that these notes hand off. The sections "Clock" and "Scan", the timing models'
-table and the hand-off SDCs' reference registers in "Port timing" give release
-2.2's figures, from the run in ``runs/release_2_2.rst`` (its final database
-``fix2/6_final.odb`` and the views that ``make signoff`` built from it at
-commit 0ec2d71). The figures in "Pins", "Supply" and "Power" are release
-1.0's, and the pin capacitance example in "Port timing" is release 2.0's.
-
-The interface specification and the section "Open misses" below describe the
-RTL of c5e4e5a, which mends the timing walk at a lane's center: the timing
-error is zero while one of the winner's lines is under half the other, and
-while lock is held also at an index cycle whose decision differs from the
-held one; the winner hold grows from the first full window, and while lock
-is held and the coherence average is above twice the spread the held winner
-is pinned; the timing integrator runs while lock is held (``KI_TIMING``
-default -1). Its layouts, release 2.3 and release 2.4 (the same RTL with an
-antenna diode beside every SRAM input pin and every gate that an SRAM output
-drives), are signed off (``runs/release_2_3.rst``, ``runs/release_2_4.rst``),
-but the figures of this document's tables are still release 2.2's. Release 2.2's layout keeps the
-earlier timing loop and winner hold (``KI_TIMING`` default 0): in its model
-13 of 320 center runs from the true alignment at three and five lanes lock on
-the wrong index position or leave the center lane, 36 of 80 signal-loss runs
-show lock from a window of noise alone, and 115 of 160 acquisition runs from
-the true alignment lock (``runs/lock_walk.rst`` and ``runs/timing_loop.rst``
-compare them).
+These notes hand off release 2.4 (tag ``v2.4``). Its RTL is that of commit
+c5e4e5a, whose behaviour the interface specification gives, and its layout
+and views were built by one ``make signoff`` from a clean clone of commit
+ce12539 (``runs/release_2_4.rst``). Between ce12539 and the tag only run
+records, documents and the sign-off list of open items changed, so the tag
+builds the same design. Every figure in these notes comes from that run, its
+final database ``fix2/6_final.odb`` and the hand-off views that it built,
+unless a figure names another source. Figures that rest on the SRAMs'
+abstract views or on models that exist at one corner only are marked as
+estimates.
 
 Hand-off views
 --------------
@@ -152,36 +127,37 @@ south, the south edge west to east.
 
 Each pin is 1.0 um deep into the die and 0.2 um wide, on a routing track. The
 ``clk`` pin is at x = 1,144.32 um, in the middle of the south group, where the
-channel between the south SRAMs leads the clock to the center. Every port has
-a buffer of its own next to its pin, inside the macro.
+channel between the south SRAMs leads the clock to the center. Every other
+port has a buffer of its own inside the macro, at most 46 um of wire from its
+pin.
 
 Each signal pin of the LEF gives the antenna areas of what stands on its net
 inside the macro, summed from the cell LEFs (``flow/handoff_lef.tcl``): an
-input its gate area (``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``; 0.109 um2 on
-a data input, 2.90 um2 on ``clk``, whose net enters two clock buffers), an
-output the diffusion area of its driver (``ANTENNADIFFAREA``, 0.709 um2 for
-the ``sg13g2_buf_1`` port drivers). The wire from the pin to its buffer inside
-the macro is not given (no ``ANTENNAPARTIALMETALAREA``); it is short, since
-every buffer stands next to its pin. The chip's antenna check reads these
-values: a long chip-level wire into an input needs the chip's own diode, as on
-any gate of that area. The release 1.0 views were built before these values
-were added; ``make handoff`` from a later commit gives them (``runs/handoff.rst``).
+input its gate area (``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``; 0.109 to
+0.213 um2 on every input but ``clk``, and 2.90 um2 on ``clk``), an output
+the diffusion area of its driver (``ANTENNADIFFAREA``, 0.709 um2 for the
+``sg13g2_buf_1`` port drivers and 0.707 um2 for the ``sg13g2_buf_2`` drivers
+of ``scan_out``). The wire from the pin to its cells inside the macro is not
+given (no ``ANTENNAPARTIALMETALAREA``). It is at most 46 um long on every port
+except ``clk``, whose wire runs 1,020 um from the pin to two ``sg13g2_buf_16``
+clock buffers near the die's center. The chip's antenna check reads these
+values, and a long chip-level wire into an input needs the chip's own diode,
+as on any gate of that area.
 
 Inside the macro, every SRAM input pin and every gate that an SRAM output
-drives has an ``sg13g2_antennanp`` of its own beside it (from release 2.4). A
-stricter copy of the kit's antenna deck, which counts a driver's or diode's
-diffusion only from the metal that joins it to the gate and reads the gates
-and wire inside the SRAMs from the GDS (``make antenna-strict``, part of
-``make signoff``; ``runs/antenna.rst``), finds no marker on release 2.4's GDS.
-On release 2.2's GDS it marked one gate, an SRAM hold delay cell of lane 2, at
-a cumulative ratio of 203.3 against 200; release 1.0's GDS had no marker.
+drives has an ``sg13g2_antennanp`` of its own within 60 um. A stricter copy
+of the kit's antenna deck, which counts a driver's or diode's diffusion only
+from the metal that joins it to the gate and reads the gates and wire inside
+the SRAMs from the GDS (``make antenna-strict``, part of ``make signoff``;
+``runs/antenna.rst``), finds no marker on the GDS (0 markers on 31 rules).
 
 Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps: 60 for ``VDD`` and
-60 for ``VSS``, each 4.0 um wide, over y = 10.71 to 1,527.75 um (``VSS``
-10.71 to 1,527.34 um). The pairs repeat every 37.62 um. In R0 the first
+60 for ``VSS``, each 4.0 um wide. Every strap spans at least y = 11.12 to
+1,527.34 um, and the pin-order file gives the exact ends of each. The pairs
+repeat every 37.62 um. In R0 the first
 ``VSS`` strap is centered at x = 30.08 um from the macro origin and each
 ``VDD`` strap lies 8.0 um east of its ``VSS`` strap; the last ``VDD`` strap is
 at x = 2,257.66 um. Mirrored (MY), the first ``VSS`` strap is at x = 2,258.56
@@ -196,14 +172,15 @@ TopMetal2 straps that span the macro's width do that in both orientations.
 The limit for static drop is 36 mV (3%) per rail, shared between the block and
 the chip. Sign-off's static analysis took every TopMetal1 strap as a source
 along its whole length, with the workload's activity at the typical corner
-(106.4 mW), and read 1.84 mV (0.153%) on ``VDD`` and 2.48 mV (0.207%) on ``VSS``. The
-drop with the chip's crossings can only be computed once the chip's TopMetal2
-pitch is fixed, and it adds to the chip's own drop. The SRAMs' share of the
+(111.8 mW), and read 2.29 mV (0.191%) on ``VDD`` and 2.86 mV (0.239%) on
+``VSS``. The drop with the chip's crossings can only be computed once the
+chip's TopMetal2 pitch is fixed, and it adds to the chip's own drop. The SRAMs' share of the
 current comes from their abstract power model, so the drop is an estimate.
 
-Decoupling capacitance is inside the macro: 102,342 ``sg13g2_decap_8`` and 16,026 ``sg13g2_decap_4`` decap cells fill the
-rows wherever no logic stands. The macro carries no metal fill on any layer
-(section "Metal fill and density").
+Decoupling capacitance is inside the macro. Its rows hold 96,178
+``sg13g2_decap_8`` and 16,051 ``sg13g2_decap_4`` cells wherever no logic
+stands. The macro carries no metal fill on any layer (section "Metal fill and
+density").
 
 Metal fill and density
 ----------------------
@@ -212,10 +189,12 @@ The macro carries no metal fill on any layer. Density is judged on the chip,
 and the chip's own fill pass has to run over the macro's area anyway, because
 TopMetal2 above it is the chip's and the global figures count the whole die.
 Fill drawn inside the macro would be fixed shapes that the chip's fill can't
-balance against its neighbours. It also made the GDS several times larger: with
-fill on Metal1 to TopMetal1, the design rule decks ran for 2 h 27 min on this
-block, most of a sign-off run. The chip's fill must therefore treat the macro
-like any other area, keep the fill rules' spacing to the macro's wires and
+balance against its neighbours. On an early layout of this block that was
+never released, fill on Metal1 to TopMetal1 made the GDS several times larger,
+and the design rule decks ran for 2 h 27 min of a 2 h 40 min sign-off run
+(``runs/signoff.rst``). Fill was not tried on release 2.4, whose decks ran for
+3,593 s without it. The chip's fill must therefore treat the macro like any
+other area, keep the fill rules' spacing to the macro's wires and
 leave TopMetal1 over the supply straps to the chip's own grid.
 
 Clock
@@ -223,8 +202,9 @@ Clock
 
 ``clk`` enters at the south pin and is buffered inside the macro. The timing
 models give the insertion delay from the pin to the registers as clock tree
-paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
-2.2, the run in ``runs/release_2_2.rst``):
+paths, and ``scripts/clock_report.tcl``, run at both corners in the release
+run on the final database and the hand-off SPEF, gives the registers'
+arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -233,24 +213,27 @@ paths, and ``scripts/clock_report.tcl`` gives the registers' arrivals (release
      - slow (1.08 V, 125 C)
      - fast (1.32 V, -40 C)
    * - insertion delay, models' clock tree path, min to max
-     - 1.70 to 2.58 ns
-     - 0.80 to 1.18 ns
+     - 1.60 to 2.81 ns
+     - 0.75 to 1.33 ns
    * - registers' arrival, min / mean / max
-     - 1.804 / 2.067 / 2.685 ns
-     - 0.831 / 0.952 / 1.212 ns
+     - 1.718 / 2.061 / 2.926 ns
+     - 0.780 / 0.946 / 1.358 ns
    * - skew at the 115 port registers
-     - 0.305 ns (0.164 ns from the mean)
-     - 0.156 ns (0.082 ns from the mean)
+     - 0.617 ns (0.388 ns from their mean)
+     - 0.350 ns (0.228 ns from their mean)
    * - ``clk`` pin capacitance in the model
-     - 152 fF
-     - 131 fF
+     - 155 fF
+     - 134 fF
 
 The chip drives ``clk`` with an ``sg13g2_buf_8`` or stronger, as the SDCs
 assume, and must deliver the edge to its own registers that talk to the macro
 about as late as the macro's mean register arrival, since the port budgets
 below count from there. With a different latency the budgets shift by the
-difference. Sign-off's clock checks on the macro alone pass (port skew limit 0.5 ns, clock slew
-limit 150 ps), with 6,910 clock pins on the tree.
+difference. Sign-off's clock checks on the macro alone pass, with 6,850 clock
+pins on the tree. Sign-off measures port skew as the largest distance of a
+port register's arrival from the mean of all registers, which is 0.372 ns at
+the slow corner against a limit of 0.5 ns, and reads a worst clock slew of
+119.9 ps against 150 ps.
 
 Reset
 -----
@@ -280,10 +263,10 @@ at 1, and holds ``scan_en`` at 0 in functional operation.
 
    * - chain
      - flip-flops
-   * - 0 to 6
-     - 863
-   * - 7
-     - 864
+   * - 0, 2, 5
+     - 855
+   * - 1, 3, 4, 6, 7
+     - 856
 
 The chains are stitched by location in the placement stage
 (``flow/scan_stitch.tcl``), so the order of flip-flops follows placement and
@@ -346,15 +329,15 @@ by corner and the reference register is picked in each mode:
      - early arrival
      - registers' mean
    * - ``cpm_sync_func_slow.sdc``, ``cpm_sync_shift_slow.sdc``
-     - ``u_tx_port/skid_data[6][17]$_DFFE_PP_/CLK``
-     - 2.1700 ns
-     - 1.9634 ns
-     - 2.0667 ns
+     - ``u_farrow/g_rail[1].v2_e2[11]$_DFF_P_/CLK``
+     - 2.1636 ns
+     - 1.9575 ns
+     - 2.0605 ns
    * - ``cpm_sync_func_fast.sdc``, ``cpm_sync_shift_fast.sdc``
-     - ``u_tx_port/skid_data[7][3]$_DFFE_PP_/CLK``
-     - 1.0001 ns
-     - 0.9049 ns
-     - 0.9525 ns
+     - ``u_power_chain/g_square[2].u_square.p_sum_stage[19]$_DFF_P_/CLK``
+     - 0.9937 ns
+     - 0.8990 ns
+     - 0.9463 ns
 
 With a propagated clock, OpenSTA counts a port delay that has a reference pin
 from the clock's arrival at that pin, the late arrival for ``-max`` and the
@@ -362,18 +345,18 @@ early one for ``-min``, at inputs and outputs alike. A delay against the clock
 alone counts from the clock edge at the ``clk`` pin. Each hand-off file
 therefore adds the late arrival to the ``-max`` input delays and the early
 arrival to the ``-min`` ones, and subtracts them from the output delays (the
-west inputs at the slow corner become 6.8100 ns ``-max`` and 1.9634 ns
+west inputs at the slow corner become 6.8036 ns ``-max`` and 1.9575 ns
 ``-min``). The arrivals include the derates of the SDC (0.95 early, 1.05 late)
 and hold only with the clock tree propagated, which the files set. Clocks,
 uncertainty, derates, case analysis, drivers, loads and fanout are those of
 the mode's constraints. A chip team times the macro alone with the file of the
 mode and corner, ``cpm_sync.v`` and that corner's SPEF and Liberty;
 ``make handoff-check`` does the same in OpenSTA and finds sign-off's slack
-within 0.1 ps on every port path of both modes at both corners
-(``runs/handoff.rst``).
+within 0.1 ps on every port path of both modes at both corners (280 paths
+per file in the release run, ``runs/handoff.rst``).
 
-The figures above come from ``make handoff`` on ``fix2/6_final.odb`` of
-release 2.2 (``runs/release_2_2.rst``). They change with the database,
+The figures above come from ``make handoff`` on ``fix2/6_final.odb`` in the
+release run (``runs/release_2_4.rst``). They change with the database,
 so the files of the database that is handed off must be used, never these
 numbers typed into an SDC.
 
@@ -387,9 +370,9 @@ per corner serves both modes, and the chip sets ``scan_en`` by its own case
 analysis. The models' area is the sum of the cell areas, not the die area of
 the LEF.
 
-The final models of release 2.2 read as follows (``scripts/lib_table.py`` on
-``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib`` of the run in
-``runs/release_2_2.rst``; clock-to-output at 20 fF of chip load).
+The final models read as follows (``scripts/lib_table.py`` on
+``cpm_sync_slow.lib`` and ``cpm_sync_fast.lib`` of the release run,
+clock-to-output at 20 fF of chip load).
 They carry the tree's insertion delay: clock-to-output grows by it, input
 setup shrinks by it and can be negative, and input hold grows by it.
 
@@ -400,29 +383,29 @@ setup shrinks by it and can be negative, and input hold grows by it.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - -0.80 ns
-     - -0.47 ns
+     - -0.49 ns
+     - -0.36 ns
    * - ``rx_*`` hold, worst bit
-     - 1.19 ns
-     - 0.65 ns
+     - 1.12 ns
+     - 0.63 ns
    * - ``det_tready`` setup
-     - 1.17 ns
-     - 0.23 ns
+     - 1.23 ns
+     - 0.31 ns
    * - ``det_tready`` hold
-     - 0.99 ns
-     - 0.55 ns
+     - 0.56 ns
+     - 0.39 ns
    * - ``rst_n`` setup
-     - -1.16 ns
-     - -0.65 ns
+     - -1.01 ns
+     - -0.59 ns
    * - ``clk`` to ``det_*``
-     - 3.16 to 4.14 ns
-     - 1.38 to 1.70 ns
+     - 2.79 to 3.39 ns
+     - 1.26 to 1.55 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.53 to 3.40 ns
-     - 1.14 to 1.41 ns
+     - 2.36 to 3.12 ns
+     - 1.04 to 1.35 ns
    * - ``clk`` to ``scan_out``
-     - 2.81 to 3.74 ns
-     - 1.26 to 1.60 ns
+     - 2.62 to 3.25 ns
+     - 1.16 to 1.48 ns
 
 What the chip must meet, from these arcs: in ``func`` an input must arrive at
 the pin no later than 7.142 ns less its setup arc and the clock uncertainty
@@ -432,14 +415,14 @@ In ``shift`` the same arcs hold against the 40 ns period, which leaves every
 scan port more than 15 ns of margin.
 
 Each output pin of a model carries the capacitance of its own net inside the
-macro (``det_tdata[7]`` of release 2.0: 4.9 fF slow, 3.8 fF fast), and the clock-to-output
+macro (``det_tdata[7]``: 1.9 fF slow, 1.5 fF fast), and the clock-to-output
 tables are indexed by the whole load on that net. OpenSTA adds the pin's
 capacitance to the chip's load on the net, and a chip flow in another tool
 must do the same. With 20 fF of chip load, ``det_tdata[7]`` is read at
-24.9 fF and gives 3.698 ns at the slow corner; read at 20 fF alone it would
-give 3.673 ns, 26 ps short. ``make handoff-check`` compares every arc, read
+21.9 fF and gives 3.099 ns at the slow corner. Read at 20 fF alone it would
+give 3.091 ns, 9 ps short. ``make handoff-check`` compares every arc, read
 this way, with flat timing of the final database under the same constraints
-(release 2.0's views: every arc within 1 ps at both corners), and with
+(151 arcs at each corner, every one within 1 ps), and with
 sign-off's slack of the same ports, which is lower by the derates
 (``runs/handoff.rst``).
 
@@ -456,7 +439,7 @@ repeat beats.
 
 For the chip this means that the detector's ready must arrive within its
 3.2 ns budget at every edge, and that its setup check ends inside the macro
-(1.21 ns at the slow corner in the final model, which counts from
+(1.23 ns at the slow corner in the final model, which counts from
 the ``clk`` pin). The path ends at registers, so it forms no combinational
 loop with the detector, whatever the detector does with ``det_tvalid``. The
 macro's ``det_tvalid`` never depends on ``det_tready`` in the same cycle.
@@ -492,13 +475,21 @@ Power
 -----
 
 On the bench's workload at the typical corner (1.20 V, 25 C), with activity
-from the RTL simulation of the same run, sign-off reads 106.4 mW: 74.5 mW internal, 31.8 mW switching, 0.11 mW leakage; by group 35.9 mW in the clock network, 37.2 mW in registers, 27.5 mW in logic and 5.8 mW in the SRAMs.
+from a simulation of the gate-level netlist without cell delays in the same
+run, sign-off reads 111.8 mW. Of that, 77.3 mW is internal, 34.5 mW switching
+and 0.10 mW leakage. By group, the clock network takes 38.2 mW, the registers
+36.8 mW, the logic 31.0 mW and the SRAMs 5.8 mW.
 The SRAMs' part rests on their own power model and is an estimate; glitch
 power is left out, since the activity comes from a simulation without cell
 delays.
 
 Open misses and what they mean for the chip
 -------------------------------------------
+
+Unless a figure names another source, the model and RTL figures below come
+from the release run's own scripts (``make acquisition``, ``make lock-runs``,
+``make lock-loss`` and ``make timing-runs`` in ``make signoff`` at ce12539),
+which run the reference model and the RTL of c5e4e5a.
 
 - Blind acquisition (requirement 1) is not met: the timing loop pulls in only
   from within about 1/8 sample of a symbol start, and in the reference model
@@ -510,10 +501,12 @@ Open misses and what they mean for the chip
   window, a positive coherence average and 128 stable cycle ends: from the
   true alignment at a lane's center the model first sets it after 576 to
   1,342 index cycles (median 756.5) without noise, and after 624 to 1,443
-  (median 836) at 30 LSB rms, in 79 of 80 runs. Half a lane step off the center it comes
-  in fewer runs, and at the edges of the lanes' range hardly at all. Once
-  set, lock holds through fades of the signal while winner, index position
-  and strobes stay right.
+  (median 836) at 30 LSB rms, in 79 of 80 runs. These times were not
+  measured on release 2.4 (model of c5e4e5a). They come from the model of
+  feba0a3, an earlier RTL that was never released (``runs/lock_walk.rst``).
+  Half a lane step off the center lock comes in fewer runs, and at the edges
+  of the lanes' range hardly at all. Once set, lock holds through fades of the
+  signal while winner, index position and strobes stay right.
 - After the signal ends, lock stays set for up to several hundred index
   cycles, also on samples and status replies whose 512-symbol window holds
   noise alone. In the model's signal-loss runs of ``make lock-runs`` this
@@ -541,12 +534,12 @@ Open misses and what they mean for the chip
   21,334 at a right one, so the detector should confirm the index position
   from its own metrics before it trusts the tag; a held lock lasts until the
   disagreeing cycle ends have used up its count.
-- The network wiring ratio (requirement 6) is not met: on release 2.2, 3,477
-  of 20,685 nets route longer than 1.3 times their Steiner tree at placement.
+- The network wiring ratio (requirement 6) is not met. In the release run
+  (``scripts/wiring_ratio.sh``), 3,611 of 21,522 nets route longer than 1.3
+  times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
-- Setup inside the macro closes with 90 ps to spare at the slow corner and
-  hold with 50 ps at the fast corner (release 2.2's sign-off, derates 0.95 /
-  1.05). The chip
-  sees neither figure directly, but a supply drop larger than sign-off's
+- Setup inside the macro closes with 11 ps to spare at the slow corner and
+  hold with 51 ps at the fast corner (the release run's sign-off, derates
+  0.95 / 1.05). The chip sees neither figure directly, but a supply drop larger than sign-off's
   ideal-supply assumption eats into them.
