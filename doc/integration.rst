@@ -11,7 +11,7 @@ specification, and the sections named below are from that document unless the
 specification is named.
 
 These notes hand off release 2.4 (tag ``v2.4``). Its RTL is that of commit
-c5e4e5a, whose behaviour the interface specification gives, and its layout
+c5e4e5a, and its layout
 and views were built by one ``make signoff`` from a clean clone of commit
 ce12539 (``runs/release_2_4.rst``). Between ce12539 and the tag only run
 records, documents and the sign-off list of open items changed, so the tag
@@ -20,6 +20,13 @@ final database ``fix2/6_final.odb`` and the hand-off views that it built,
 unless a figure names another source. Figures that rest on the SRAMs'
 abstract views or on models that exist at one corner only are marked as
 estimates.
+
+The interface specification describes the RTL of 27a57e5, which differs from
+release 2.4 in two rules of the section "East port". In release 2.4 a
+coherent last winner keeps the win unless a lane beats it by its whole score,
+also before lock, and the timing loop ignores an index cycle whose index
+position differs from the held one only while lock is held. Every other rule
+at the ports is the same.
 
 Hand-off views
 --------------
