@@ -63,15 +63,15 @@ over the window and cancels, can still outscore the center lane now and then,
 and its phases would then pull the timing loop, so the winner is held (section
 "Magnitudes and winner"). Off the center the winning lane loses up to 3.9 dB
 of line magnitude, and even from the true alignment the loop holds timing,
-index position and winner in 129 of 160 runs of the model over carriers up to
+index position and winner in 130 of 160 runs of the model over carriers up to
 1.5 lane steps. Self-noise in the center lane's own phases can still move the
 loop to the stable point about a quarter sample away before lock, where the
 index decision is wrong, a neighbor can still take the win before lock, and
 under a drift of the symbol clock the first-order loop can slide to another
-stable point before lock. In the model about one center run in 110 to 250
-from the true alignment fails in one of these ways. This is a limit of
-line-based timing at four samples per symbol, and it is listed as open in the
-README.
+stable point before lock. In the model about one center run in 120 to 290
+from the true alignment fails in one of these ways, and so do 15 of 64 runs
+under a 40 ppm drift. The requirement allows none of these failures, and
+they are listed as open faults in the README.
 
 Number formats and rounding
 ---------------------------

@@ -39,6 +39,22 @@ passed the release bars (SIGNOFF PASS, 30 passed). Release 2.4 is tagged
 `signoff/pending` changed. The targets table below gives release 2.4's
 figures.
 
+At 27a57e5 the RTL, the reference model and the specification change two
+rules of the timing loop and the winner hold (`runs/timing_loop.rst`, section
+"Second mend"). While the holder's coherence flag is set and lock was not
+held, a lane must beat the holder by twice its score, so that a lane that won
+on the partial windows gives way to the center lane before lock. Once lock has
+been held, an index cycle whose decision differs from the last held one gives
+no timing error, also after the hold ends, so that a fade that ran the held
+count out does not walk the loop to another stable point. In the model 49 of
+the 8,000 center runs and 15 of the 64 drift runs of `make timing-runs` fail
+(53 and 17 at c5e4e5a), so neither fault is mended. Acquisition stays at 23
+of 320 with 130 of 160 from the true alignment, `make lock-runs` at 403 of
+444 and the RTL's signal-loss runs at the figures of release 2.4, while the
+lock flag at a wrong alignment in the blind runs rose from 94,436 to 95,257
+cycle ends. `make timing-rtl` matches the model beat for beat (52 of 84 runs
+pass). LAYOUT_STATUS_25
+
 At c5e4e5a the RTL, the reference model and the specification mend the
 timing walk at a lane's center further (`runs/lock_walk.rst`,
 `runs/timing_loop.rst`). The timing error is zero while one of the winner's
@@ -115,9 +131,9 @@ passed the release bars (`runs/release_2.rst`).
 Two of the customer's requirements miss on every release: blind acquisition
 (requirement 1) and the network wiring ratio (requirement 6), measured
 against the Steiner tree at placement as the requirement names it. Lock at a
-lane's center fails in 53 of 8,000 model runs at c5e4e5a (`make
-timing-runs`), and under a 40 ppm drift 17 of 64 drift runs have locked
-strobes off the symbol starts. Lock after the signal ends is shown from
+lane's center fails in 49 of 8,000 model runs at 27a57e5 (53 at c5e4e5a,
+`make timing-runs`), and under a 40 ppm drift 15 of 64 drift runs have
+locked strobes off the symbol starts (17 at c5e4e5a). Lock after the signal ends is shown from
 windows of noise alone (`runs/lock_loss.rst`). Each stands in `signoff/pending` with its figures. `make ci`
 fails on any failed floorplan item unless the Makefile lists it as a miss
 with its row in `signoff/pending` (`scripts/listed_misses.py`); none is listed
@@ -138,8 +154,9 @@ reason from a report: fa783d6, 8e14c3c, ab318f5, 1204d95, 541e46e and 0338669
 merged at 3f4bec3 (the carry-save CORDIC for the starting utilization;
 `runs/utilization.rst`), 058fbfa (the held lock; `runs/lock_hold.rst`),
 2736773 to feba0a3 (the timing walk; `runs/lock_walk.rst`), 3b968d6 (the
-timing loop; `runs/timing_loop.rst`) and c5e4e5a (the starting utilization;
-`runs/timing_loop.rst`).
+timing loop; `runs/timing_loop.rst`), c5e4e5a (the starting utilization;
+`runs/timing_loop.rst`) and 27a57e5 (the winner hold before lock and the
+decision gate after the hold; `runs/timing_loop.rst`).
 The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
 1,538.46 um.
 
@@ -250,18 +267,19 @@ means for the chip.
 - Release 2.4's setup margin at the slow corner is 11 ps, on the CORDIC step
   of `u_cordic_a` (`runs/release_2_4.rst`).
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
-  c5e4e5a, 53 of 8,000 model runs from the true alignment at three and five
-  lanes fail, 51 because a neighbor or the mirror lane takes the win for a
-  while, mostly before lock or in a deep fade while the coherence average is
-  below twice the spread, and 6 with lock on a wrong index position for a
-  while (58 on the RTL of feba0a3). No rule over the score, spread and
+  27a57e5, 49 of 8,000 model runs from the true alignment at three and five
+  lanes fail (53 at c5e4e5a, 58 at feba0a3), 47 because a neighbor or the
+  mirror lane takes the win for a while, mostly before lock or in a deep fade
+  while the coherence average is below twice the spread, and 5 with lock on a
+  wrong index position for a while. Of the 20 RTL center runs of `make
+  timing-rtl`, which failed on the models of feba0a3 and c5e4e5a, 3 pass. No rule over the score, spread and
   coherence average that was tried holds the winner through those fades and
   still frees it after the signal ends (`runs/timing_loop.rst`). Of the
   center runs of `make lock-runs`, 2 of 320 fail, one seed at 30 LSB rms that
   never locks (it fails on release 2.2 too), and release 2.2's RTL (058fbfa)
   failed 13 of 320 (c4bc1b9) (`runs/lock_walk.rst`, `runs/lock_trials.rst`).
 - After the signal ends, samples and status replies whose window holds noise
-  alone carry lock (`lock_runs`, `lock_loss`): in the model of c5e4e5a in 36
+  alone carry lock (`lock_runs`, `lock_loss`): in the model of 27a57e5, as of c5e4e5a, in 36
   of 80 signal-loss runs at three and five lanes (38 at feba0a3, 36 on
   release 2.2), lock last set up to 759 index cycles after the switch, and in
   the RTL's runs at both lane counts (656 samples and 2 replies in 3 of 4
@@ -273,17 +291,20 @@ means for the chip.
   test outside the line windows (the lag-one correlation of the west samples)
   meets both on the tests' white noise, but the block has no such unit and
   band-limited noise would pass it. The replays cover three lanes only.
-- Under a 40 ppm symbol clock drift at a lane's center (`timing_runs`), 17 of
+- Under a 40 ppm symbol clock drift at a lane's center (`timing_runs`), 15 of
   the 64 drift runs of `make timing-runs` have locked strobes more than 1/8
-  sample from a symbol start (20 at feba0a3): in 8 the first-order loop
-  slides to another stable point before lock and lock is held there, in the
-  others 94 to 964 strobes lie off. Every symbol gets one strobe. The drift
+  sample from a symbol start at 27a57e5 (17 at c5e4e5a, 20 at feba0a3): in 6
+  the first-order loop, which lags by about 0.08 sample, slides to another
+  stable point before lock and lock is held there, in the others 94 to 964
+  strobes lie off while the lag exceeds 1/8 sample. No integrator or gain
+  tried shortens the lag without costing acquisition or center runs
+  (`runs/timing_loop.rst`). Every symbol gets one strobe. The drift
   runs of `make lock-runs` (3 of 4 fail) count the first output of a
   seven-output cycle as off, since that script judges it at its own position.
 - The held lock also holds a lock that was set at a wrong stable point: in the
-  blind acquisition runs the lock flag stands at a wrong alignment at 94,436
-  cycle ends at c5e4e5a (94,150 at feba0a3, 90,326 on release 2.2, 53,789 with
-  release 2.1's rule) against 21,334 at a right one (`runs/lock_hold.rst`,
+  blind acquisition runs the lock flag stands at a wrong alignment at 95,257
+  cycle ends at 27a57e5 (94,436 at c5e4e5a, 94,150 at feba0a3, 90,326 on release 2.2, 53,789 with
+  release 2.1's rule) against 21,333 at a right one (21,334 at c5e4e5a) (`runs/lock_hold.rst`,
   `runs/lock_walk.rst`).
 - Lock since release 2.0 comes after 576 to 1,342 index cycles from the true
   alignment (median 756.5 at 2736773, model), about five times later than before, is set
