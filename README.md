@@ -53,7 +53,10 @@ of 320 with 130 of 160 from the true alignment, `make lock-runs` at 403 of
 444 and the RTL's signal-loss runs at the figures of release 2.4, while the
 lock flag at a wrong alignment in the blind runs rose from 94,436 to 95,257
 cycle ends. `make timing-rtl` matches the model beat for beat (52 of 84 runs
-pass). LAYOUT_STATUS_25
+pass). A layout of 27a57e5 (release 2.5) was begun from a clean clone with an
+empty build folder and had not finished when this README was last changed.
+Release 2.4 is the last finished and signed-off layout, and the targets table
+below gives its figures.
 
 At c5e4e5a the RTL, the reference model and the specification mend the
 timing walk at a lane's center further (`runs/lock_walk.rst`,
