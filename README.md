@@ -53,10 +53,13 @@ of 320 with 130 of 160 from the true alignment, `make lock-runs` at 403 of
 444 and the RTL's signal-loss runs at the figures of release 2.4, while the
 lock flag at a wrong alignment in the blind runs rose from 94,436 to 95,257
 cycle ends. `make timing-rtl` matches the model beat for beat (52 of 84 runs
-pass). A layout of 27a57e5 (release 2.5) was begun from a clean clone with an
-empty build folder and had not finished when this README was last changed.
-Release 2.4 is the last finished and signed-off layout, and the targets table
-below gives its figures.
+pass). The layout of 27a57e5 (release 2.5, `make final handoff` from a clean
+clone with an empty build folder, `runs/release_2_5.rst`) is finished but not
+signed off. Its sign-off command fails setup at the slow corner by 0.098 ns
+on two endpoints of the CORDIC `u_cordic_b`, while every other item that had
+finished passed, including LVS, equivalence and the bench. Release 2.4 is the
+last signed-off layout, the integration notes hand it off, and the targets
+table below gives its figures.
 
 At c5e4e5a the RTL, the reference model and the specification mend the
 timing walk at a lane's center further (`runs/lock_walk.rst`,
@@ -269,6 +272,11 @@ means for the chip.
   (`runs/release_2_3.rst`). Its setup margin at the slow corner is 22 ps.
 - Release 2.4's setup margin at the slow corner is 11 ps, on the CORDIC step
   of `u_cordic_a` (`runs/release_2_4.rst`).
+- Release 2.5, the layout of 27a57e5, is not signed off: setup misses by
+  0.098 ns at the slow corner (2 of 14,066 endpoints, `u_cordic_b`'s step
+  counter), its ECO rounds read the reduction's lock counter up to 0.98 ns
+  short, and after every legalisation 8 SRAM pins or SRAM-driven gates had
+  no antenna diode of their own within 60 um (`runs/release_2_5.rst`).
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
   27a57e5, 49 of 8,000 model runs from the true alignment at three and five
   lanes fail (53 at c5e4e5a, 58 at feba0a3), 47 because a neighbor or the
