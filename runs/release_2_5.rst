@@ -117,9 +117,27 @@ second fix round left short on its estimates. The equivalence item proves the
 final netlist against the RTL apart from 8 compare points, one of them a
 carry of the widened winner compare, which rest on random simulation.
 
-Scan shift passes (8 chains of 855 or 856 flops, 3,488 shift cycles,
-``scripts/scan_shift.sh``). The layout picture is ``runs/release_2_5_layout.png``
+Gate-level simulation (24 of 24), routing (6 of 6), mutants (2 of 2, mutant
+17 survives in the general draw as before) and IR (2 of 2) passed later in
+the same run.
+
+The project's own layout checks on this build:
+
+- Stricter antenna check of the final GDS (``make antenna-strict``, beside
+  the sign-off command): ANTENNA PASS, 0 markers on 31 rules, so the 8 pins
+  and gates without a diode within 60 um carry no marker.
+- Scan shift passes (8 chains of 855 or 856 flops, 3,488 shift cycles,
+  ``scripts/scan_shift.sh``), and the four-state reset check passes after
+  4,000 cycles (``scripts/reset_xcheck.sh``).
+- Network wiring ratio (``scripts/wiring_ratio.sh``): 3,675 of 21,780 nets
+  over 1.3 against the Steiner tree at placement, worst 64.2 on a clock gate's
+  enable; of the 2,225 nets of 100 um or more, 18 are over, worst 1.804
+  (release 2.4: 3,611 of 21,522, 33 of 2,251). The layout picture is ``runs/release_2_5_layout.png``
 (``scripts/gds_picture.py`` on ``fix2/6_final.gds``).
+
+DRC and the command's record were still running when this record was
+written (20:00), and the clock reports and the hand-off check were not run on
+this build, so their results are not recorded.
 
 What is next
 ------------
@@ -130,5 +148,3 @@ layout. Setup at the slow corner misses by 98 ps on two CORDIC endpoints of
 reduction up to 0.98 ns short. The counter's path and the CORDIC's step
 inputs need a look at the RTL level or a further fix round on the routed
 database, and the macro diode placement needs room for its last 8 diodes.
-
-DRC, gate-level simulation, mutants, routing, IR and the record were still running when this record was written (20:00), as were the stricter antenna check, the four-state reset check, the wiring ratio, the clock reports and the hand-off check, so their results are not recorded.
