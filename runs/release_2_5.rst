@@ -93,9 +93,16 @@ The sign-off command on the final database fails setup at the slow corner
            note: not a full proof: 8 of 21974 compare points rest on 20000 random
            cycles (u_reduce.g_compare[0].g_other[1].g_higher.fourth_carry, ...)
 
+   PASS  drc          3 of 3 items passed, 2539 s
+   figures: synth_cells=97888 cell_area_um2=1.404e+06 wire_length_um=3.7821e+06 power_mw=110.51
+            setup_slack_ns=-0.09763 hold_slack_ns=0.050644
+   SIGNOFF FAIL cpm_sync (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
 Lock, design, size, placement, structure, antenna, coverage, crossings,
 parasitics, electrical, corners, grid, constrained, exceptions, clocks, sdc,
-macros and power passed as well. Worst slack per mode and corner (ns), from
+macros and power passed as well. The figures that the command wrote with
+``--record`` into ``runs/signoff.csv`` of the release clone were not
+committed, so that file keeps release 2.4's, the last signed-off run. Worst slack per mode and corner (ns), from
 the command's timing reports:
 
 .. list-table::
@@ -118,8 +125,8 @@ final netlist against the RTL apart from 8 compare points, one of them a
 carry of the widened winner compare, which rest on random simulation.
 
 Gate-level simulation (24 of 24), routing (6 of 6), mutants (2 of 2, mutant
-17 survives in the general draw as before) and IR (2 of 2) passed later in
-the same run.
+17 survives in the general draw as before), IR (2 of 2) and DRC (3 of 3, no
+metal fill) passed later in the same run.
 
 The project's own layout checks on this build:
 
@@ -135,9 +142,8 @@ The project's own layout checks on this build:
   (release 2.4: 3,611 of 21,522, 33 of 2,251). The layout picture is ``runs/release_2_5_layout.png``
 (``scripts/gds_picture.py`` on ``fix2/6_final.gds``).
 
-DRC and the command's record were still running when this record was
-written (20:00), and the clock reports and the hand-off check were not run on
-this build, so their results are not recorded.
+The clock reports and the hand-off check were not run on this build, so
+their results are not recorded.
 
 What is next
 ------------

@@ -563,11 +563,11 @@ run did not reach the figure.
      - ``release_2_4.rst``, ``antenna.rst``
    * - release 2.5, RTL of 27a57e5, ``make final handoff`` from a clean clone with an empty build folder, sign-off command by hand
      - 3
-     - GDS, sign-off, setup FAIL at the slow corner (2 endpoints)
+     - GDS, sign-off, SIGNOFF FAIL on setup at the slow corner (2 endpoints), 28 passed
      - -0.098 (sign-off)
      - -0.158
      - +0.051
      - 0
-     - not finished
-     - -
+     - 0 (deck)
+     - 1,404,000
      - ``release_2_5.rst``

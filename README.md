@@ -55,9 +55,10 @@ lock flag at a wrong alignment in the blind runs rose from 94,436 to 95,257
 cycle ends. `make timing-rtl` matches the model beat for beat (52 of 84 runs
 pass). The layout of 27a57e5 (release 2.5, `make final handoff` from a clean
 clone with an empty build folder, `runs/release_2_5.rst`) is finished but not
-signed off. Its sign-off command fails setup at the slow corner by 0.098 ns
-on two endpoints of the CORDIC `u_cordic_b`, while every other item that had
-finished passed, including LVS, equivalence and the bench. Release 2.4 is the
+signed off. Its sign-off command ends in SIGNOFF FAIL on setup at the slow
+corner, 0.098 ns short on two endpoints of the CORDIC `u_cordic_b`, and 28
+items pass, among them DRC, LVS, equivalence and the bench. The stricter
+antenna check finds no marker on its GDS. Release 2.4 is the
 last signed-off layout, the integration notes hand it off, and the targets
 table below gives its figures.
 
