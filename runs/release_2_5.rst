@@ -17,7 +17,7 @@ folder, started at 16:34 on 28 Dec 2026, at the pinned thread counts (8, and
 machine during placement and routing, so the stage times are longer than
 release 2.4's. The sign-off command and the stricter antenna check were
 started by hand on the final database as soon as the GDS was written, beside
-the hand-off views, to fit the session, so the run is not one ``make
+the hand-off views, to save time, so the run is not one ``make
 signoff``. The function-level own scripts (``make acquisition``, ``make
 lock-runs``, ``make lock-loss``, ``make timing-runs``, ``make timing-rtl``)
 ran on the same RTL in another checkout before the layout finished
