@@ -8,13 +8,14 @@ SIGNOFF_CONFIG ?= signoff/cpm_sync.toml
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/base
 # The ECO stage runs three times, as the flow variants "eco" (from the routed base), "eco2" and
 # "eco3" (each from the previous round's routed result); then the fix stage makes targeted edits
-# twice, as the variant "fix" on the third round's result and as "fix2" on the first fix
-# round's result, on which the finishing steps run
+# three times, as the variant "fix" on the third round's result, as "fix2" on the first fix
+# round's result and as "fix3" on the second's, on which the finishing steps run
 ECO1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco
 ECO2 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco2
 ECO3 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/eco3
 FIX1 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix
-FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix2
+FIX2 = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix2
+FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/cpm_sync/fix3
 RTL_FILES = $(shell python3 flow/sources.py --relative $(DESIGN_JSON))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -42,7 +43,7 @@ include flow/threads.mk
 # The shipped design
 SHIP = $(FINAL)
 
-.PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix fix2 final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
+.PHONY: checksums synth floorplan place-gp place place-timing place-ir slack-place slack-grt cts grt route eco eco2 eco3 fix fix2 fix3 final flow-place check-floorplan check-floorplan-fails antenna-strict antenna-strict-fails ci \
 	signoff signoff-command signoff-scripts signoff-faults picture acquisition acquisition-faults lock-runs timing-runs lock-loss timing-rtl bench-hold-fails
 
 # SRAM views
@@ -140,23 +141,36 @@ fix: eco3
 # "fix2". The fix stage times the nets that it changes on placement estimates: on the held-lock
 # layout it read its own result at +0.024 ns and sign-off read the same layout at -0.057 ns.
 fix2: fix
-	$(STAGE) fix2 --after fix --inputs $(FIX_INPUTS) --outputs $(FINAL)/5_route.odb \
-		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
-			&& cp $(FIX1)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(FIX1)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+	$(STAGE) fix2 --after fix --inputs $(FIX_INPUTS) --outputs $(FIX2)/5_route.odb \
+		--command 'rm -rf $(FIX2) && mkdir -p $(FIX2) \
+			&& cp $(FIX1)/5_route.odb $(FIX2)/5_0_routed.odb && cp $(FIX1)/5_route.sdc $(FIX2)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=fix2 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& test -s $(FIX2)/5_0_routed_slow.spef && test -s $(FIX2)/5_0_routed_fast.spef \
 			&& $(ORFS) FLOW_VARIANT=fix2 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
+			&& test -s $(FIX2)/5_route.odb && test -s $(FIX2)/5_route.sdc'
+
+# The same edits a third time on the second fix round's routed and extracted result, as the
+# variant "fix3". On the layout of 27a57e5 the second round read its own result at -0.038 ns
+# and sign-off read it at -0.098 ns (u_reduce/u_cordic_b/counter, launched by
+# u_reduce/select_b_i[23] on the gated select clock).
+fix3: fix2
+	$(STAGE) fix3 --after fix2 --inputs $(FIX_INPUTS) --outputs $(FINAL)/5_route.odb \
+		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
+			&& cp $(FIX2)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(FIX2)/5_route.sdc $(FINAL)/5_0_routed.sdc \
+			&& $(ORFS) FLOW_VARIANT=fix3 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
+			&& $(ORFS) FLOW_VARIANT=fix3 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
-# reports and the merged GDS of the fix2 variant
-final: fix2
-	$(STAGE) final --after fix2 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
-		--command '$(ORFS) FLOW_VARIANT=fix2 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
-			&& $(ORFS) FLOW_VARIANT=fix2 do-finish && $(ORFS) FLOW_VARIANT=fix2 do-gds'
+# reports and the merged GDS of the fix3 variant
+final: fix3
+	$(STAGE) final --after fix3 --inputs $(FINAL_INPUTS) --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds \
+		--command '$(ORFS) FLOW_VARIANT=fix3 run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+			&& $(ORFS) FLOW_VARIANT=fix3 do-finish && $(ORFS) FLOW_VARIANT=fix3 do-gds'
 
 # Checksums of each stage's outputs in this build, in flow order (recorded by flow/stage.py)
-CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix fix2 final
+CHECKSUM_STAGES = synth floorplan place cts grt route eco eco2 eco3 fix fix2 fix3 final
 checksums:
 	@for stage in $(CHECKSUM_STAGES); do \
 		test -s $(FLOW_BUILD)/stamps/$$stage.outputs || { echo "no output checksums of stage $$stage" >&2; exit 1; }; \

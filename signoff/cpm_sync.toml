@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/cpm_sync/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/cpm_sync/fix2/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/cpm_sync/fix2/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/cpm_sync/fix3/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cpm_sync/fix3/6_final.gds"
 
 [[mode]]
 name = "func"
