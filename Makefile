@@ -151,15 +151,19 @@ fix2: fix
 
 # The same edits a third time on the second fix round's routed and extracted result, as the
 # variant "fix3". On the layout of 27a57e5 the second round read its own result at -0.038 ns
-# and sign-off read it at -0.098 ns (u_reduce/u_cordic_b/counter, launched by
-# u_reduce/select_b_i[23] on the gated select clock).
+# and sign-off read it at -0.098 ns (u_reduce/u_cordic_b/counter and clockwise, launched by
+# the select registers on the gated select clock, which arrives 0.15 ns after the CORDIC's
+# own clock). Sizing had nothing left there. The worst output path of counter is its own loop,
+# which a later clock does not change, so this round lets a register take a later clock with
+# the setup margin on its outputs (ECO_FIX_SKEW_OUTPUT_SLACK 0.1 instead of 0.3).
+FIX3_SETTINGS = ECO_FIX_SKEW_OUTPUT_SLACK=0.1
 fix3: fix2
-	$(STAGE) fix3 --after fix2 --inputs $(FIX_INPUTS) --outputs $(FINAL)/5_route.odb \
+	$(STAGE) fix3 --after fix2 --inputs $(FIX_INPUTS) --extra "$(FIX3_SETTINGS)" --outputs $(FINAL)/5_route.odb \
 		--command 'rm -rf $(FINAL) && mkdir -p $(FINAL) \
 			&& cp $(FIX2)/5_route.odb $(FINAL)/5_0_routed.odb && cp $(FIX2)/5_route.sdc $(FINAL)/5_0_routed.sdc \
 			&& $(ORFS) FLOW_VARIANT=fix3 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 			&& test -s $(FINAL)/5_0_routed_slow.spef && test -s $(FINAL)/5_0_routed_fast.spef \
-			&& $(ORFS) FLOW_VARIANT=fix3 NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
+			&& $(ORFS) FLOW_VARIANT=fix3 NUM_CORES=$(ROUTE_THREADS) $(FIX3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix \
 			&& test -s $(FINAL)/5_route.odb && test -s $(FINAL)/5_route.sdc'
 
 # Filler cells in the sites that the ECO's row fill missed (flow/eco_fill.tcl), then the final
