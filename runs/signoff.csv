@@ -1,18 +1,18 @@
 name,figure,value
 cpm_sync,bench_loop_latency_cycles,30
 cpm_sync,bench_samples_per_cycle,1
-cpm_sync,cell_area_um2,1.40846e+06
+cpm_sync,cell_area_um2,1.40423e+06
 cpm_sync,core_area_um2,3.43852e+06
 cpm_sync,die_area_um2,3.52098e+06
 cpm_sync,excepted_endpoints,0
 cpm_sync,exceptions,2
-cpm_sync,hold_slack_ns,0.05107
+cpm_sync,hold_slack_ns,0.050621
 cpm_sync,period_ns,7.142
-cpm_sync,power_mw,111.832
-cpm_sync,setup_slack_ns,0.010806
-cpm_sync,synth_cells,97510
-cpm_sync,timed_endpoints,28278
-cpm_sync,wire_length_um,3.78557e+06
+cpm_sync,power_mw,110.579
+cpm_sync,setup_slack_ns,0.083856
+cpm_sync,synth_cells,97888
+cpm_sync,timed_endpoints,28286
+cpm_sync,wire_length_um,3.78232e+06
 cpm_sync_eco,bench_loop_latency_cycles,30
 cpm_sync_eco,bench_samples_per_cycle,1
 cpm_sync_eco,cell_area_um2,1.33718e+06
