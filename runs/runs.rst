@@ -571,3 +571,23 @@ run did not reach the figure.
      - 0 (deck)
      - 1,404,000
      - ``release_2_5.rst``
+   * - third fix round on release 2.5's routed database with the stock fix settings (e4684e1), stopped before its detailed route
+     - 3
+     - fix round 3, estimates after the edits
+     - -0.090 (estimate)
+     - -0.144
+     - +0.051
+     - -
+     - -
+     - -
+     - ``release_2_6.rst``
+   * - release 2.6, RTL of 27a57e5, ``make signoff`` from a clean clone of cdccad0 on release 2.5's stage outputs up to the second fix round
+     - 3
+     - GDS, sign-off, SIGNOFF PASS (29 passed); stricter antenna check 0 markers
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.051
+     - 0
+     - 0 (deck)
+     - 1,404,226
+     - ``release_2_6.rst``

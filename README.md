@@ -16,28 +16,30 @@ and the plan's review in `doc/design_review.rst`.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed GDS of release 2.4 (`scripts/gds_picture.py`, the script of `make
-picture`, rendered from `fix2/6_final.gds` of the run in `runs/release_2_4.rst`,
-with the kit's layer colours). The pictures of releases 1.0, 2.0, 2.1, 2.2 and
-2.3 are in the history at 5c2d944, 78517b8, 2e2206e, 247ecd1 and 59c9066.
+The routed GDS of release 2.6 (`scripts/gds_picture.py`, the script of `make
+picture`, rendered from `fix3/6_final.gds` of the run in `runs/release_2_6.rst`,
+with the kit's layer colours). The pictures of releases 1.0, 2.0, 2.1, 2.2,
+2.3 and 2.4 are in the history at 5c2d944, 78517b8, 2e2206e, 247ecd1, 59c9066
+and 4df2780.
 
 ## Status
 
-Release 2.4 is release 2.3's RTL (c5e4e5a) laid out again with an antenna
-diode beside every SRAM input pin and every gate that an SRAM output drives
-(`flow/macro_diodes.tcl`, 1,573 diodes). A check of release 2.3's GDS that
-counts a driver or diode only from the metal that joins it, and reads the
-gates and wire inside the SRAMs from the GDS, had found an SRAM pin's net at
-226 against 200 on Metal4, which sign-off's antenna item passed. `make
-signoff` from a clean clone of ce12539 with an empty build folder ended in
-**SIGNOFF PASS** (setup +0.011 ns, hold +0.051 ns), and the stricter antenna
-check of its GDS, which `make signoff` now runs beside the sign-off command,
-found no marker (`runs/release_2_4.rst`, `runs/antenna.rst`). `signoff run
---release -j 8` on the same build, with the record committed (2ad4c0f),
-passed the release bars (SIGNOFF PASS, 30 passed). Release 2.4 is tagged
-`v2.4`; between ce12539 and the tag only `runs/`, `doc/`, this README and
-`signoff/pending` changed. The targets table below gives release 2.4's
-figures.
+Release 2.6 is signed off. It is the RTL of 27a57e5 with release 2.4's
+floorplan and SRAM antenna diodes, and a third fix round on the routed
+database that gives the CORDIC's step counter and direction a later clock
+(`runs/release_2_6.rst`). `make signoff` from a clean clone of cdccad0 ended
+in **SIGNOFF PASS** (setup +0.084 ns, hold +0.051 ns), and the stricter
+antenna check of its GDS found no marker. Its build folder held release 2.5's
+stage outputs up to the second fix round, whose inputs' content was
+unchanged, so the run did the third fix round and everything after it and is
+not one run from an empty folder. Of the own scripts in the run, scan shift,
+the four-state reset, the clock reports and the hand-off check pass, and the
+wiring ratio and the function-level runs fail on the listed misses below, as
+on every release. The targets table below
+gives release 2.6's figures, and the integration notes hand it off. Release
+2.5, the first layout of 27a57e5, missed setup at the slow corner by 0.098 ns
+(`runs/release_2_5.rst`). Release 2.4 (tag `v2.4`, RTL of c5e4e5a) is the
+signed-off layout before it.
 
 At 27a57e5 the RTL, the reference model and the specification change two
 rules of the timing loop and the winner hold (`runs/timing_loop.rst`, section
@@ -53,14 +55,7 @@ of 320 with 130 of 160 from the true alignment, `make lock-runs` at 403 of
 444 and the RTL's signal-loss runs at the figures of release 2.4, while the
 lock flag at a wrong alignment in the blind runs rose from 94,436 to 95,257
 cycle ends. `make timing-rtl` matches the model beat for beat (52 of 84 runs
-pass). The layout of 27a57e5 (release 2.5, `make final handoff` from a clean
-clone with an empty build folder, `runs/release_2_5.rst`) is finished but not
-signed off. Its sign-off command ends in SIGNOFF FAIL on setup at the slow
-corner, 0.098 ns short on two endpoints of the CORDIC `u_cordic_b`, and 28
-items pass, among them DRC, LVS, equivalence and the bench. The stricter
-antenna check finds no marker on its GDS. Release 2.4 is the
-last signed-off layout, the integration notes hand it off, and the targets
-table below gives its figures.
+pass).
 
 At c5e4e5a the RTL, the reference model and the specification mend the
 timing walk at a lane's center further (`runs/lock_walk.rst`,
@@ -167,40 +162,39 @@ decision gate after the hold; `runs/timing_loop.rst`).
 The outline is frozen (49f4ca7): core 2,268.48 x 1,515.78 um, die 2,288.64 x
 1,538.46 um.
 
-Release 2.4's figures, all from the run in `runs/release_2_4.rst` (`make
-signoff` from a clean clone of ce12539 with an empty build folder, RTL of
-c5e4e5a) unless the row says otherwise; release 2.3's table is in this
-README's history at 59c9066:
+Release 2.6's figures, all from the run in `runs/release_2_6.rst` (`make
+signoff` from a clean clone of cdccad0, RTL of 27a57e5) unless the row says
+otherwise; release 2.4's table is in this README's history at 4df2780:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, ce12539 |
+| function, bit-exact against the model | every beat of twelve cases | 15 of 15 bench items pass | `signoff run`, cdccad0 |
 | throughput | 1.0 sample per cycle | 1.0 | same |
 | loop latency | at most 32 cycles | 30 in every NCO beat | same |
 | mutants caught | 85% / 70% | 29 of 30 / 20 of 20 | same |
 | coverage | 90% lines and branches | 100% / 99.49% | same |
-| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), ce12539 |
-| lock at a lane's center from the true alignment | winner on the center lane, lock only on the right index position | **53 of 8,000** model runs fail (51 winner away for a while, 6 with lock on a wrong index position); the RTL's 12 runs that failed on feba0a3's model: 2 pass | `make timing-runs`, `make timing-rtl` (own scripts), ce12539 |
-| strobes under a 40 ppm symbol clock drift | one strobe per symbol, locked strobes within 1/8 sample | **17 of 64** drift runs have locked strobes off (every symbol one strobe); the same 17 of 64 in the RTL | same |
-| lock on noise, at the center, under drift, after the signal ends | no false lock, lock kept while right | **403 of 444** model runs pass (noise 40 of 40, center 80, 79, 80 and 79 of 80, signal loss 44 of 80, drift 1 of 4) | `make lock-runs` (own scripts), ce12539 |
-| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (658 errors) and five lanes (225 errors), as on release 2.3 (656 samples and 2 replies in 3 of 4 runs, 224 and 1 in 3 of 4) | `make lock-loss` (own scripts), ce12539 |
-| cells | ceiling 200,000 | 97,510 synthesized (sign-off's synth_cells) | `signoff run`, ce12539 |
-| starting utilization | 47% +- 0.5 | 47.41% (53.21% final) | floorplan check in `make ci` at ef0e440, whose synthesis and floorplan inputs are release 2.4's; sign-off's utilisation |
-| setup, func, slow / typical / fast | 0 | +0.011 / +1.260 / +1.626 ns | `signoff run`, ce12539 |
-| setup, shift, slow / typical / fast | 0 | +16.269 / +17.659 / +18.420 ns | same |
-| hold, func and shift, slow / typical / fast | 0 | +0.259 / +0.136 / +0.051 ns | same |
+| blind acquisition (requirement 1) | lock from every offset | **23 of 320** model runs (7.2%) | `make acquisition` (own scripts), cdccad0 |
+| lock at a lane's center from the true alignment | winner on the center lane, lock only on the right index position | **49 of 8,000** model runs fail (47 winner away for a while, 5 with lock on a wrong index position, 3 never locked); the RTL's 20 runs that failed on the models of feba0a3 and c5e4e5a: 3 pass | `make timing-runs`, `make timing-rtl` (own scripts), cdccad0 |
+| strobes under a 40 ppm symbol clock drift | one strobe per symbol, locked strobes within 1/8 sample | **15 of 64** drift runs have locked strobes off (every symbol one strobe); the same 15 of 64 in the RTL | same |
+| lock on noise, at the center, under drift, after the signal ends | no false lock, lock kept while right | **403 of 444** model runs pass (noise 40 of 40, center 80, 79, 80 and 79 of 80, signal loss 44 of 80, drift 1 of 4) | `make lock-runs` (own scripts), cdccad0 |
+| lock after the signal ends, RTL | no lock from a window of noise alone | **fail** at three lanes (658 errors) and five lanes (225 errors) | `make lock-loss` (own scripts), cdccad0 |
+| cells | ceiling 200,000 | 97,888 synthesized (sign-off's synth_cells) | `signoff run`, cdccad0 |
+| starting utilization | 47% +- 0.5 | 47.47% (53.09% final) | clock report in `make signoff`, cdccad0 |
+| setup, func, slow / typical / fast | 0 | +0.084 / +1.304 / +1.639 ns | `signoff run`, cdccad0 |
+| setup, shift, slow / typical / fast | 0 | +16.284 / +17.691 / +18.508 ns | same |
+| hold, func and shift, slow / typical / fast | 0 | +0.242 / +0.124 / +0.051 ns | same |
 | slew, capacitance, fanout | within limits | no miss | same |
-| DRC | clean | 0 markers (drc 3 of 3, 862 rules, 3,593 s; no metal fill) | same |
+| DRC | clean | 0 markers (drc 3 of 3, 862 rules, 2,576 s; no metal fill) | same |
 | LVS, antenna, routing | clean | pass (the SRAMs are black boxes in LVS) | same |
-| antenna, GDS with the gates and wire inside the SRAMs, a diffusion counted only from the metal that joins it | no marker | 0 markers on 31 rules | `make antenna-strict` in `make signoff`, ce12539 |
-| static IR drop | at most 3% per rail | 2.29 mV (0.191%) on VDD, 2.86 mV (0.239%) on VSS, TopMetal1 pins as sources | `signoff run`, ce12539 |
-| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.372 ns at the slow corner, mean arrival 2.061 ns, clock slew 119.9 ps, clocks check pass | same |
-| power |  | 111.8 mW on the workload (typical corner) | same |
-| final netlist against the RTL | proved or matched | pass (69 of 69 outputs, 6,845 of 6,845 registers and 1,282 of 1,282 SRAM inputs proved equal to the synthesized netlist) | same |
-| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,611 of 21,522** nets over 1.3 (worst 252.4, a clock gate's enable); of the 2,251 nets of 100 um or more, 33 over, worst 3.654 | `scripts/wiring_ratio.sh` in `make signoff`, ce12539 |
-| scan shift, four-state reset | pass | pass (8 chains of 855 or 856 flops, 3,488 shift cycles), pass (4,000 cycles) | own scripts, ce12539 |
-| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (280 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, ce12539 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, ce12539 |
+| antenna, GDS with the gates and wire inside the SRAMs, a diffusion counted only from the metal that joins it | no marker | 0 markers on 31 rules | `make antenna-strict` in `make signoff`, cdccad0 |
+| static IR drop | at most 3% per rail | 1.83 mV (0.153%) on VDD, 3.91 mV (0.326%) on VSS, TopMetal1 pins as sources | `signoff run`, cdccad0 |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps | port registers' skew 0.187 ns at the slow corner, mean arrival 2.03 ns, clock slew 99.4 ps, clocks check pass | same |
+| power |  | 110.6 mW on the workload (typical corner) | same |
+| final netlist against the RTL | proved or matched | pass (69 of 69 outputs, 6,847 of 6,847 registers and 1,282 of 1,282 SRAM inputs proved equal to the synthesized netlist; 8 of 21,974 RTL compare points rest on 20,000 random cycles) | same |
+| network wiring ratio (requirement 6), against the Steiner tree at placement | at most 1.3 on every net | **3,675 of 21,780** nets over 1.3 (worst 64.2, a clock gate's enable); of the 2,225 nets of 100 um or more, 18 over, worst 1.804 | `scripts/wiring_ratio.sh` in `make signoff`, cdccad0 |
+| scan shift, four-state reset | pass | pass (8 chains of 855 or 856 flops, 3,488 shift cycles), pass (4,000 cycles) | own scripts, cdccad0 |
+| hand-off views against each other and sign-off | agree | pass: outline, pins, supply, cells, antenna, Liberty (every arc within 1 ps of flat timing at both corners) and the four SDCs (279 to 283 port paths per file within 0.1 ps of sign-off) | `make handoff-check`, cdccad0 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `signoff run`, cdccad0 |
 
 Open misses stand in `signoff/pending`.
 
@@ -273,11 +267,14 @@ means for the chip.
   (`runs/release_2_3.rst`). Its setup margin at the slow corner is 22 ps.
 - Release 2.4's setup margin at the slow corner is 11 ps, on the CORDIC step
   of `u_cordic_a` (`runs/release_2_4.rst`).
-- Release 2.5, the layout of 27a57e5, is not signed off: setup misses by
-  0.098 ns at the slow corner (2 of 14,066 endpoints, `u_cordic_b`'s step
-  counter), its ECO rounds read the reduction's lock counter up to 0.98 ns
-  short, and after every legalisation 8 SRAM pins or SRAM-driven gates had
-  no antenna diode of their own within 60 um (`runs/release_2_5.rst`).
+- Release 2.6's setup margin at the slow corner is 84 ps, and it rests on 11
+  clock buffers that the third fix round put on the CORDIC registers of
+  `u_cordic_b` (`runs/release_2_6.rst`). The ECO rounds of its layout read
+  the reduction's lock counter up to 0.98 ns short before their repair, and
+  after every legalisation 8 SRAM pins or SRAM-driven gates have no antenna
+  diode of their own within 60 um, as in release 2.5, whose first layout of
+  27a57e5 missed setup by 0.098 ns (`runs/release_2_5.rst`). The stricter
+  antenna check finds no marker on release 2.6's GDS.
 - Lock at a lane's center (`timing_runs`, `timing_rtl`, `lock_runs`): at
   27a57e5, 49 of 8,000 model runs from the true alignment at three and five
   lanes fail (53 at c5e4e5a, 58 at feba0a3), 47 because a neighbor or the
@@ -323,12 +320,12 @@ means for the chip.
   in fewer runs off a lane's center, and the coherence threshold has 0.8 dB of
   margin over the noise seen in the model (`runs/function_faults.rst`).
 - Network wiring ratio (requirement 6), against the Steiner tree at placement
-  as the requirement names it: 3,611 of 21,522 nets over 1.3 on release 2.4
-  (3,624 on release 2.3, 3,477 of 20,685 on release 2.2), most of them short
-  nets whose cells the clock tree, repair and the ECO rounds moved or added
-  after placement (worst 252.4, a clock gate's enable); 33 of the 2,251 nets
-  of 100 um or more are over, worst 3.654. Against the final database's own
-  pins alone, 1,235 are over. By cause (`make wiring-causes` on release 2.2)
+  as the requirement names it: 3,675 of 21,780 nets over 1.3 on release 2.6
+  (3,611 of 21,522 on release 2.4, 3,477 of 20,685 on release 2.2), most of
+  them short nets whose cells the clock tree, repair and the ECO rounds moved
+  or added after placement (worst 64.2, a clock gate's enable); 18 of the
+  2,225 nets of 100 um or more are over, worst 1.804. Against the final
+  database's own pins alone, 1,250 of 21,995 are over. By cause (`make wiring-causes` on release 2.2)
   1,906 were pin-access stubs, 588 detours through congestion, 14 went round
   an SRAM and 969 fell in no class; the script was not run on later releases
   (`runs/wiring_ratio.rst`).
