@@ -374,6 +374,78 @@ carry lock from noise alone more often, so none was kept.
      - 21,334 / 94,436
      - 21,333 / 95,257
 
+Third pass on the drift runs
+----------------------------
+
+A further pass (28 Dec 2026) tried rules that give the timing integrator the
+drift at lock or run it before lock, in a scratch copy of the model of
+27a57e5 whose switches leave it bit-exact to the model when off. The drift
+runs ran on seeds 1 to 16 of ``make timing-runs`` and again on seeds 17 to 32,
+since one to three runs either way are within the spread; center runs at 500
+per case unless the row says 8,000. The average step before lock is an
+exponential average of the first-order loop's step, whose mean is the drift
+per cycle end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - drift runs passing of 64, seeds 1-16; 17-32
+     - center runs failing of 2,000 (of 8,000)
+     - acquisition of 320; of 160 from the true alignment
+     - signal-loss runs with lock from noise alone, of 80
+   * - rules of 27a57e5
+     - 49; 49
+     - 10 (49)
+     - 23; 130
+     - 36
+   * - at lock, integrator loaded from the average step (shift 8)
+     - 54; 59
+     -
+     -
+     -
+   * - the same, loaded only when the average is at least 14 steps (about 27 ppm)
+     - 52; 57
+     - 11 (53)
+     - 23; 130
+     - 36
+   * - the same, loaded at 10 steps; at half the average; with a shift-5 average mixed in
+     - 54; 59 / 54; 57 / 56; 59
+     - 11 / 10 / 21
+     - 23; 128 / 23; 128 / 23; 122
+     - 35 / 38 / 33
+   * - integrator also before lock from the first full window at 8 times ``KI_TIMING``, kept when the hold ends
+     - 56; 61
+     - 25
+     - 23; 114
+     - 35
+   * - the same at 4, 6, 12 or 16 times
+     - 53, 55, 53, 46
+     -
+     -
+     -
+   * - before the first lock, the error taken round a slow decision (64 to 256 cycle ends, or frozen at the first full window)
+     - 46 to 48
+     -
+     -
+     -
+   * - before lock, a cycle end without error repeats the average step
+     - 49
+     -
+     -
+     -
+
+None was kept. Loading the integrator at lock removes most of the partial
+failures but not the slides before lock, and the average at a lane's center
+without drift wanders by 0 +- 5 steps (up to 15.6) against 20 +- 7.5 at
+40 ppm, so it also loads the pull-in just before lock as drift: with the
+floor of 14 steps, 4 more center runs fail (seeds 185, 1,267, 1,416 and 1,673
+at three lanes), one of them locking again at a wrong index position. An
+integrator before lock is the only rule that reduces the slides, but it
+integrates the detector's wander and costs 16 runs from the true alignment.
+Seed 7 at -40 ppm wanders from +0.038 to -0.068 sample without drift and
+locks at -0.137 with it, even when the lag is gone by cycle end 400.
+
 What stays open
 ---------------
 
@@ -392,6 +464,6 @@ the 64 drift runs still fail in the model.
   there with its strobes a quarter, half or a whole sample off, or its first
   locked strobes lie more than 1/8 sample off. An integrator before lock or
   a larger gain, which would shorten the lag, costs acquisition and center
-  runs or makes the loop ring (table above).
+  runs or makes the loop ring (tables above).
 - The lock flag at a wrong alignment in ``make acquisition`` rose by 821
   cycle ends at 27a57e5 (286 at c5e4e5a).
