@@ -10,23 +10,18 @@ The behaviour at the ports is specified in the Kaolinite-CPMSYNC interface
 specification, and the sections named below are from that document unless the
 specification is named.
 
-These notes hand off release 2.4 (tag ``v2.4``). Its RTL is that of commit
-c5e4e5a, and its layout
-and views were built by one ``make signoff`` from a clean clone of commit
-ce12539 (``runs/release_2_4.rst``). Between ce12539 and the tag only run
-records, documents and the sign-off list of open items changed, so the tag
-builds the same design. Every figure in these notes comes from that run, its
-final database ``fix2/6_final.odb`` and the hand-off views that it built,
-unless a figure names another source. Figures that rest on the SRAMs'
-abstract views or on models that exist at one corner only are marked as
-estimates.
-
-The interface specification describes the RTL of 27a57e5, which differs from
-release 2.4 in two rules of the section "East port". In release 2.4 a
-coherent last winner keeps the win unless a lane beats it by its whole score,
-also before lock, and the timing loop ignores an index cycle whose index
-position differs from the held one only while lock is held. Every other rule
-at the ports is the same.
+These notes hand off release 2.6. Its RTL is that of commit 27a57e5, and its
+layout and views were built by one ``make signoff`` from a clean clone of
+commit cdccad0 (``runs/release_2_6.rst``). The build folder of that run held
+release 2.5's stage outputs up to the second fix round, and since their
+inputs' content was unchanged the run kept them. The run itself did the third
+fix round ``fix3``, the final stage, the hand-off views, the sign-off command,
+the stricter antenna check, the own scripts and the hand-off check. Its
+sign-off command ended in SIGNOFF PASS with 29 checks passed. Every figure in
+these notes comes from that run, its final database ``fix3/6_final.odb`` and
+the hand-off views that it built, unless a figure names another source.
+Figures that rest on the SRAMs' abstract views or on models that exist at one
+corner only are marked as estimates.
 
 Hand-off views
 --------------
@@ -63,7 +58,7 @@ database and the sign-off run (``runs/handoff.rst``).
      - every port with its edge, order, layer and position, and the supply straps
      - ``handoff-pins``
    * - ``cpm_sync_scan_chains.txt``
-     - every scan chain from ``scan_in`` to ``scan_out``, one flip-flop a line, as read back from the final database
+     - every scan chain from ``scan_in`` to ``scan_out``, one flip-flop a line, as the placement stage stitched it (the scan shift check of the release run shifts every chain of the final database in that order)
      - ``handoff-scan``
 
 Placement in the channel slots
@@ -146,17 +141,23 @@ the diffusion area of its driver (``ANTENNADIFFAREA``, 0.709 um2 for the
 ``sg13g2_buf_1`` port drivers and 0.707 um2 for the ``sg13g2_buf_2`` drivers
 of ``scan_out``). The wire from the pin to its cells inside the macro is not
 given (no ``ANTENNAPARTIALMETALAREA``). It is at most 46 um long on every port
-except ``clk``, whose wire runs 1,020 um from the pin to two ``sg13g2_buf_16``
+except ``clk``, whose wire runs 980 um from the pin to two ``sg13g2_buf_16``
 clock buffers near the die's center. The chip's antenna check reads these
 values, and a long chip-level wire into an input needs the chip's own diode,
 as on any gate of that area.
 
-Inside the macro, every SRAM input pin and every gate that an SRAM output
-drives has an ``sg13g2_antennanp`` of its own within 60 um. A stricter copy
+Inside the macro, the flow gives each of the 1,282 SRAM input pins and the
+288 gates that SRAM outputs drive an ``sg13g2_antennanp`` of its own within
+60 um where there is room. In the final layout 1,562 of them have one. The
+other 8 are left without a diode of their own within 60 um after every
+legalisation. They are five tied pins of ``u_sram_odd`` and the D inputs of
+the ``u_delay_line`` registers ``word_odd[38]``, ``word_odd[40]`` and
+``word_odd[41]``. A stricter copy
 of the kit's antenna deck, which counts a driver's or diode's diffusion only
 from the metal that joins it to the gate and reads the gates and wire inside
-the SRAMs from the GDS (``make antenna-strict``, part of ``make signoff``;
-``runs/antenna.rst``), finds no marker on the GDS (0 markers on 31 rules).
+the SRAMs from the GDS (``make antenna-strict``, part of ``make signoff``,
+described in ``runs/antenna.rst``), finds no marker on the GDS (0 markers on
+31 rules), including the nets of these 8.
 
 Supply
 ------
@@ -179,13 +180,13 @@ TopMetal2 straps that span the macro's width do that in both orientations.
 The limit for static drop is 36 mV (3%) per rail, shared between the block and
 the chip. Sign-off's static analysis took every TopMetal1 strap as a source
 along its whole length, with the workload's activity at the typical corner
-(111.8 mW), and read 2.29 mV (0.191%) on ``VDD`` and 2.86 mV (0.239%) on
+(110.6 mW), and read 1.83 mV (0.153%) on ``VDD`` and 3.91 mV (0.326%) on
 ``VSS``. The drop with the chip's crossings can only be computed once the
 chip's TopMetal2 pitch is fixed, and it adds to the chip's own drop. The SRAMs' share of the
 current comes from their abstract power model, so the drop is an estimate.
 
-Decoupling capacitance is inside the macro. Its rows hold 96,178
-``sg13g2_decap_8`` and 16,051 ``sg13g2_decap_4`` cells wherever no logic
+Decoupling capacitance is inside the macro. Its rows hold 96,648
+``sg13g2_decap_8`` and 15,828 ``sg13g2_decap_4`` cells wherever no logic
 stands. The macro carries no metal fill on any layer (section "Metal fill and
 density").
 
@@ -199,8 +200,8 @@ Fill drawn inside the macro would be fixed shapes that the chip's fill can't
 balance against its neighbours. On an early layout of this block that was
 never released, fill on Metal1 to TopMetal1 made the GDS several times larger,
 and the design rule decks ran for 2 h 27 min of a 2 h 40 min sign-off run
-(``runs/signoff.rst``). Fill was not tried on release 2.4, whose decks ran for
-3,593 s without it. The chip's fill must therefore treat the macro like any
+(``runs/signoff.rst``). Fill was not tried on release 2.6, whose decks ran for
+2,576 s without it. The chip's fill must therefore treat the macro like any
 other area, keep the fill rules' spacing to the macro's wires and
 leave TopMetal1 over the supply straps to the chip's own grid.
 
@@ -220,14 +221,14 @@ arrivals:
      - slow (1.08 V, 125 C)
      - fast (1.32 V, -40 C)
    * - insertion delay, models' clock tree path, min to max
-     - 1.60 to 2.81 ns
-     - 0.75 to 1.33 ns
+     - 1.62 to 2.36 ns
+     - 0.76 to 1.10 ns
    * - registers' arrival, min / mean / max
-     - 1.718 / 2.061 / 2.926 ns
-     - 0.780 / 0.946 / 1.358 ns
+     - 1.734 / 2.030 / 2.424 ns
+     - 0.792 / 0.930 / 1.103 ns
    * - skew at the 115 port registers
-     - 0.617 ns (0.388 ns from their mean)
-     - 0.350 ns (0.228 ns from their mean)
+     - 0.262 ns (0.165 ns from their mean)
+     - 0.145 ns (0.086 ns from their mean)
    * - ``clk`` pin capacitance in the model
      - 155 fF
      - 134 fF
@@ -236,11 +237,11 @@ The chip drives ``clk`` with an ``sg13g2_buf_8`` or stronger, as the SDCs
 assume, and must deliver the edge to its own registers that talk to the macro
 about as late as the macro's mean register arrival, since the port budgets
 below count from there. With a different latency the budgets shift by the
-difference. Sign-off's clock checks on the macro alone pass, with 6,850 clock
+difference. Sign-off's clock checks on the macro alone pass, with 6,852 clock
 pins on the tree. Sign-off measures port skew as the largest distance of a
-port register's arrival from the mean of all registers, which is 0.372 ns at
+port register's arrival from the mean of all registers, which is 0.187 ns at
 the slow corner against a limit of 0.5 ns, and reads a worst clock slew of
-119.9 ps against 150 ps.
+99.4 ps against 150 ps.
 
 Reset
 -----
@@ -270,9 +271,9 @@ at 1, and holds ``scan_en`` at 0 in functional operation.
 
    * - chain
      - flip-flops
-   * - 0, 2, 5
+   * - 0
      - 855
-   * - 1, 3, 4, 6, 7
+   * - 1 to 7
      - 856
 
 The chains are stitched by location in the placement stage
@@ -336,15 +337,15 @@ by corner and the reference register is picked in each mode:
      - early arrival
      - registers' mean
    * - ``cpm_sync_func_slow.sdc``, ``cpm_sync_shift_slow.sdc``
-     - ``u_farrow/g_rail[1].v2_e2[11]$_DFF_P_/CLK``
-     - 2.1636 ns
-     - 1.9575 ns
-     - 2.0605 ns
+     - ``u_tx_port/skid_data[7][21]$_DFFE_PP_/CLK``
+     - 2.1317 ns
+     - 1.9287 ns
+     - 2.0302 ns
    * - ``cpm_sync_func_fast.sdc``, ``cpm_sync_shift_fast.sdc``
-     - ``u_power_chain/g_square[2].u_square.p_sum_stage[19]$_DFF_P_/CLK``
-     - 0.9937 ns
-     - 0.8990 ns
-     - 0.9463 ns
+     - ``g_lane[0].u_lane/oldest_word[39]$_DFF_P_/CLK``
+     - 0.9761 ns
+     - 0.8832 ns
+     - 0.9297 ns
 
 With a propagated clock, OpenSTA counts a port delay that has a reference pin
 from the clock's arrival at that pin, the late arrival for ``-max`` and the
@@ -352,18 +353,19 @@ early one for ``-min``, at inputs and outputs alike. A delay against the clock
 alone counts from the clock edge at the ``clk`` pin. Each hand-off file
 therefore adds the late arrival to the ``-max`` input delays and the early
 arrival to the ``-min`` ones, and subtracts them from the output delays (the
-west inputs at the slow corner become 6.8036 ns ``-max`` and 1.9575 ns
+west inputs at the slow corner become 6.7717 ns ``-max`` and 1.9287 ns
 ``-min``). The arrivals include the derates of the SDC (0.95 early, 1.05 late)
 and hold only with the clock tree propagated, which the files set. Clocks,
 uncertainty, derates, case analysis, drivers, loads and fanout are those of
 the mode's constraints. A chip team times the macro alone with the file of the
 mode and corner, ``cpm_sync.v`` and that corner's SPEF and Liberty;
 ``make handoff-check`` does the same in OpenSTA and finds sign-off's slack
-within 0.1 ps on every port path of both modes at both corners (280 paths
-per file in the release run, ``runs/handoff.rst``).
+within 0.1 ps on every port path of both modes at both corners
+(``runs/handoff.rst``). In the release run it compared 279 to 283 port paths
+per file.
 
-The figures above come from ``make handoff`` on ``fix2/6_final.odb`` in the
-release run (``runs/release_2_4.rst``). They change with the database,
+The figures above come from ``make handoff`` on ``fix3/6_final.odb`` in the
+release run (``runs/release_2_6.rst``). They change with the database,
 so the files of the database that is handed off must be used, never these
 numbers typed into an SDC.
 
@@ -390,29 +392,29 @@ setup shrinks by it and can be negative, and input hold grows by it.
      - slow
      - fast
    * - ``rx_*`` setup, worst bit
-     - -0.49 ns
+     - -0.60 ns
      - -0.36 ns
    * - ``rx_*`` hold, worst bit
-     - 1.12 ns
-     - 0.63 ns
+     - 1.32 ns
+     - 0.66 ns
    * - ``det_tready`` setup
-     - 1.23 ns
-     - 0.31 ns
+     - 1.24 ns
+     - 0.24 ns
    * - ``det_tready`` hold
-     - 0.56 ns
-     - 0.39 ns
+     - 0.98 ns
+     - 0.53 ns
    * - ``rst_n`` setup
-     - -1.01 ns
-     - -0.59 ns
+     - -1.06 ns
+     - -0.61 ns
    * - ``clk`` to ``det_*``
-     - 2.79 to 3.39 ns
-     - 1.26 to 1.55 ns
+     - 2.76 to 3.30 ns
+     - 1.25 to 1.41 ns
    * - ``clk`` to ``nco_*`` and ``rx_tready``
-     - 2.36 to 3.12 ns
-     - 1.04 to 1.35 ns
+     - 2.34 to 3.05 ns
+     - 1.04 to 1.32 ns
    * - ``clk`` to ``scan_out``
-     - 2.62 to 3.25 ns
-     - 1.16 to 1.48 ns
+     - 2.63 to 3.16 ns
+     - 1.16 to 1.41 ns
 
 What the chip must meet, from these arcs: in ``func`` an input must arrive at
 the pin no later than 7.142 ns less its setup arc and the clock uncertainty
@@ -422,12 +424,12 @@ In ``shift`` the same arcs hold against the 40 ns period, which leaves every
 scan port more than 15 ns of margin.
 
 Each output pin of a model carries the capacitance of its own net inside the
-macro (``det_tdata[7]``: 1.9 fF slow, 1.5 fF fast), and the clock-to-output
+macro (``det_tdata[7]``: 1.1 fF slow, 0.9 fF fast), and the clock-to-output
 tables are indexed by the whole load on that net. OpenSTA adds the pin's
 capacitance to the chip's load on the net, and a chip flow in another tool
 must do the same. With 20 fF of chip load, ``det_tdata[7]`` is read at
-21.9 fF and gives 3.099 ns at the slow corner. Read at 20 fF alone it would
-give 3.091 ns, 9 ps short. ``make handoff-check`` compares every arc, read
+21.1 fF and gives 2.763 ns at the slow corner. Read at 20 fF alone it would
+give 2.758 ns, 5 ps short. ``make handoff-check`` compares every arc, read
 this way, with flat timing of the final database under the same constraints
 (151 arcs at each corner, every one within 1 ps), and with
 sign-off's slack of the same ports, which is lower by the derates
@@ -446,7 +448,7 @@ repeat beats.
 
 For the chip this means that the detector's ready must arrive within its
 3.2 ns budget at every edge, and that its setup check ends inside the macro
-(1.23 ns at the slow corner in the final model, which counts from
+(1.24 ns at the slow corner in the final model, which counts from
 the ``clk`` pin). The path ends at registers, so it forms no combinational
 loop with the detector, whatever the detector does with ``det_tvalid``. The
 macro's ``det_tvalid`` never depends on ``det_tready`` in the same cycle.
@@ -483,9 +485,9 @@ Power
 
 On the bench's workload at the typical corner (1.20 V, 25 C), with activity
 from a simulation of the gate-level netlist without cell delays in the same
-run, sign-off reads 111.8 mW. Of that, 77.3 mW is internal, 34.5 mW switching
-and 0.10 mW leakage. By group, the clock network takes 38.2 mW, the registers
-36.8 mW, the logic 31.0 mW and the SRAMs 5.8 mW.
+run, sign-off reads 110.6 mW. Of that, 76.3 mW is internal, 34.1 mW switching
+and 0.10 mW leakage. By group, the clock network takes 36.9 mW, the registers
+36.8 mW, the logic 31.1 mW and the SRAMs 5.8 mW.
 The SRAMs' part rests on their own power model and is an estimate; glitch
 power is left out, since the activity comes from a simulation without cell
 delays.
@@ -495,8 +497,8 @@ Open misses and what they mean for the chip
 
 Unless a figure names another source, the model and RTL figures below come
 from the release run's own scripts (``make acquisition``, ``make lock-runs``,
-``make lock-loss`` and ``make timing-runs`` in ``make signoff`` at ce12539),
-which run the reference model and the RTL of c5e4e5a.
+``make lock-loss`` and ``make timing-runs`` in ``make signoff`` at cdccad0),
+which run the reference model and the RTL of 27a57e5.
 
 - Blind acquisition (requirement 1) is not met: the timing loop pulls in only
   from within about 1/8 sample of a symbol start, and in the reference model
@@ -509,7 +511,7 @@ which run the reference model and the RTL of c5e4e5a.
   true alignment at a lane's center the model first sets it after 576 to
   1,342 index cycles (median 756.5) without noise, and after 624 to 1,443
   (median 836) at 30 LSB rms, in 79 of 80 runs. These times were not
-  measured on release 2.4 (model of c5e4e5a). They come from the model of
+  measured on release 2.6 (model of 27a57e5). They come from the model of
   feba0a3, an earlier RTL that was never released (``runs/lock_walk.rst``).
   Half a lane step off the center lock comes in fewer runs, and at the edges
   of the lanes' range hardly at all. Once set, lock holds through fades of the
@@ -523,30 +525,30 @@ which run the reference model and the RTL of c5e4e5a.
   one window the signal at a lane's center can look no more coherent than
   noise, so the receiver should not take the lock bit as proof that a signal
   is present within about 760 index cycles after it may have ended.
-- Under a 40 ppm drift of the symbol clock, 17 of the 64 drift runs of
+- Under a 40 ppm drift of the symbol clock, 15 of the 64 drift runs of
   ``make timing-runs`` (90,000 samples each, at three and five lanes) have
-  locked strobes more than 1/8 sample from a symbol start. In eight of them
+  locked strobes more than 1/8 sample from a symbol start. In six of them
   the timing loop slides to another stable point before lock, through long
   fades of the lines, and lock is then held with most strobes a quarter,
-  half or a whole sample off (6,200 to 17,800 strobes per run); in the
+  half or a whole sample off (13,400 to 17,800 strobes per run). In the
   others 94 to 964 strobes lie off. Every symbol gets one strobe. The detector should not rely on the
   strobes' timing to better than about a quarter sample under such a drift.
-- At a lane's center from the true alignment, 53 of the 8,000 center runs of
-  ``make timing-runs`` at three and five lanes fail: in 51 a neighbor or the
+- At a lane's center from the true alignment, 49 of the 8,000 center runs of
+  ``make timing-runs`` at three and five lanes fail. In 47 a neighbor or the
   mirror lane takes the win for a while, mostly before lock or during a deep
   fade (the lane bits of status beat 0 and the lane term of ``nco_tdata``
-  show it), and in 6 lock is held for a while at a wrong index position.
+  show it), and in 5 lock is held for a while at a wrong index position.
   Away from the true alignment, in the blind starts of ``make acquisition``,
-  the lock flag stands at a wrong alignment at 94,436 cycle ends against
-  21,334 at a right one, so the detector should confirm the index position
+  the lock flag stands at a wrong alignment at 95,257 cycle ends against
+  21,333 at a right one, so the detector should confirm the index position
   from its own metrics before it trusts the tag; a held lock lasts until the
   disagreeing cycle ends have used up its count.
 - The network wiring ratio (requirement 6) is not met. In the release run
-  (``scripts/wiring_ratio.sh``), 3,611 of 21,522 nets route longer than 1.3
+  (``scripts/wiring_ratio.sh``), 3,675 of 21,780 nets route longer than 1.3
   times their Steiner tree at placement.
   It is a layout figure inside the macro with no effect at the ports; timing
   and sign-off include those wires.
-- Setup inside the macro closes with 11 ps to spare at the slow corner and
+- Setup inside the macro closes with 84 ps to spare at the slow corner and
   hold with 51 ps at the fast corner (the release run's sign-off, derates
   0.95 / 1.05). The chip sees neither figure directly, but a supply drop larger than sign-off's
   ideal-supply assumption eats into them.
