@@ -123,6 +123,20 @@ Port skew is 0.187 ns at the slow corner (limit 0.5), the worst clock slew
 ``VDD`` and 3.91 mV (0.326%) on ``VSS``, and power 110.6 mW on the workload
 at the typical corner. The figures are in ``runs/signoff.csv``.
 
+Release bars
+------------
+
+With the record committed (6305398), ``signoff run signoff/cpm_sync.toml
+--release -j 8`` on the same build, from the clone at 7b3dad5, in which only
+``runs/``, the README and ``signoff/pending`` had changed since cdccad0,
+passed the release bars in 20 minutes::
+
+   PASS  drc          3 of 3 items passed, 1172 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cpm_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
 Own scripts
 -----------
 

@@ -32,7 +32,10 @@ in **SIGNOFF PASS** (setup +0.084 ns, hold +0.051 ns), and the stricter
 antenna check of its GDS found no marker. Its build folder held release 2.5's
 stage outputs up to the second fix round, whose inputs' content was
 unchanged, so the run did the third fix round and everything after it and is
-not one run from an empty folder. Of the own scripts in the run, scan shift,
+not one run from an empty folder. `signoff run --release -j 8` on the same
+build, with the record committed (6305398), passed the release bars
+(SIGNOFF PASS, 30 passed). Release 2.6 is tagged `v2.6`, and between cdccad0
+and the tag only `runs/`, `doc/`, this README and `signoff/pending` changed. Of the own scripts in the run, scan shift,
 the four-state reset, the clock reports and the hand-off check pass, and the
 wiring ratio and the function-level runs fail on the listed misses below, as
 on every release. The targets table below
